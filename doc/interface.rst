@@ -1,0 +1,352 @@
+.. ------------------------------------------------------------------
+.. interface.rst
+.. Ports, formats and registers of Velan-MCS
+.. ------------------------------------------------------------------
+
+==========================
+Velan-MCS interface
+==========================
+
+1. Overview
+===========
+
+Velan-MCS takes memory requests from two credited links of the mesh,
+stamps each with a virtual finish time and queues it for one of eight
+DDR5 subchannels. Each subchannel partition (``mcs_chan``) groups row
+hits per bank and sends one command per subchannel cycle to its back
+end. This document gives every port, word format, register and
+ordering rule that can be seen from outside the block. The plan with
+floorplan and clocking is in *Velan-MCS specification*.
+
+2. Clocks and resets
+====================
+
+The clocks below are asynchronous to each other.
+
+============  =========  ====================================================
+Port          Frequency  Clocks
+============  =========  ====================================================
+clk_core      850 MHz    links, intake, virtual-clock pipelines, queue writes
+clk_ch<i>     600 MHz    partition i, queue read and return write of slice i
+clk_ring      100 MHz    configuration ring nodes
+scan_clk      100 MHz    every scan flip-flop in shift mode
+============  =========  ====================================================
+
+Each reset input is active low and is synchronized inside each level
+that uses it. Logic is reset synchronously. A reset input must be held
+low for at least 4 cycles of its own clock, and the clock must run
+while it is low.
+
+3. Top-level ports
+==================
+
+The ports are listed by interface. Lane ``i`` uses the digit ``i``
+in each name.
+
+==========================  ===  =====  =====================================
+Port                        Dir  Width  Description
+==========================  ===  =====  =====================================
+link<k>_req_valid           in   1      request word valid, k = 0, 1
+link<k>_req_data            in   128    request word (section 4)
+link<k>_credit              out  1      one-cycle pulse returns one credit
+cmd<i>_data                 out  48     command word (section 6)
+cmd<i>_valid                out  1      command valid
+cmd<i>_parity               out  1      even parity over data and valid
+clk_fwd<i>                  out  1      inverted clk_ch<i>, sent with the lane
+clk_ch<i>                   in   1      subchannel clock
+rst_ch<i>_n                 in   1      subchannel reset
+sts<i>_ready                in   32     bank ready, bit b for bank b
+sts<i>_refresh              in   1      refresh in progress
+sts<i>_credit               in   1      one-cycle pulse returns one command credit
+sts<i>_parity               in   1      even parity over the status word
+clk_core                    in   1      core clock
+rst_core_n                  in   1      core reset
+clk_ring                    in   1      ring clock
+rst_ring_n                  in   1      ring reset
+ring_in_data, ring_in_valid in   8, 1   ring input
+ring_out_data,              out  8, 1   ring output
+ring_out_valid
+scan_clk                    in   1      scan shift clock
+scan_en                     in   1      scan shift enable
+scan_mode                   in   1      selects scan_clk at every clock root
+scan_in                     in   36     chain inputs
+scan_out                    out  36     chain outputs
+==========================  ===  =====  =====================================
+
+Chains 0 to 3 are the top's own. Chains ``4 + 4i`` to ``7 + 4i`` are
+those of partition ``i``.
+
+4. Request link
+===============
+
+4.1 Word format
+---------------
+
+The request word is sampled on every ``clk_core`` rise at which
+``link<k>_req_valid`` is high.
+
+=========  =======  ===============================================
+Bits       Field    Meaning
+=========  =======  ===============================================
+[37:0]     address  byte address (section 4.2)
+[38]       write    1 for a write, 0 for a read
+[46:39]    thread   thread, 0 to 255
+[54:47]    stride   the thread's stride, the inverse of its share
+[64:55]    tag      request tag, returned to the back end unchanged
+[127:65]   --       reserved, ignored
+=========  =======  ===============================================
+
+4.2 Address map
+---------------
+
+==========  ===============
+Bits        Field
+==========  ===============
+[5:0]       byte in the 64-byte line, ignored
+[8:6]       subchannel
+[11:9]      bank group
+[13:12]     bank in the group
+[20:14]     column
+[37:21]     row
+==========  ===============
+
+The bank number used everywhere below is ``{bank group, bank}``, 0 to 31.
+
+4.3 Credits
+-----------
+
+Each link has a buffer of six entries and works by credit. The mesh may
+send one request per credit that it holds. A credit pulse is returned
+when an entry leaves the buffer, at most one per link per cycle.
+
+``rst_core_n`` resets the mesh end of each link with the block, to zero
+credits. After ``rst_core_n`` is released, the block returns exactly
+six credit pulses on each link, one per buffer entry, once every slice
+whose subchannel is out of reset has finished its sweep (section 8).
+A slice whose subchannel is held in reset does not hold back these
+credits.
+
+4.4 Dispatch and order
+----------------------
+
+A link dispatches its oldest entry whose slice can take it. Requests
+of one link for one subchannel keep their order. When both links
+offer a request to the same subchannel in one cycle, they take turns,
+starting with link 0 after reset. The top accepts two requests per
+core cycle when they go to different subchannels.
+
+A request for a subchannel whose ``rst_ch<i>_n`` is low is discarded
+when it is dispatched and counted in that subchannel's discard counter
+(section 9). A request for a subchannel whose slice is sweeping stays
+in the buffer.
+
+5. Stamping
+===========
+
+Virtual time and virtual clocks are 15 bits and are compared modulo
+2^15: ``a`` is later than ``b`` when ``(a - b) mod 2^15`` lies in 1 to
+16,383. Each slice keeps the subchannel virtual time ``VT`` from the
+newest return message, and one word per thread in its virtual-clock
+SRAM: an 8-bit stride and eight 15-bit bank-group clocks.
+
+For a request of thread ``t`` to bank group ``g`` with stride ``s``:
+
+- ``start`` is the later of clock ``g`` of thread ``t`` and ``VT``;
+- ``finish = start + s * hit_cost``, where ``hit_cost`` is a ring
+  register, saturated at ``VT + 4096``;
+- the word is written back with clock ``g`` set to ``finish`` and the
+  stride set to ``s``;
+- the queue word carries ``finish``.
+
+A return message of thread ``t`` and bank group ``g`` with occupancy
+``occ`` charges ``(occ - hit_cost) * s`` to clock ``g`` when ``occ``
+exceeds ``hit_cost``, where ``s`` is the stride held in the word,
+saturated at ``VT + 4096``. Every return message updates ``VT``.
+
+A scrub raises every clock that is earlier than ``VT`` to ``VT``. It
+takes idle port slots and one reserved read and write slot pair in
+every 16 core cycles. When ``VT`` has moved 8,192 or more since the
+current scrub pass started, intake of that slice stalls and the scrub
+takes every slot until the pass ends, so that no clock falls 16,384
+behind ``VT``.
+
+From the link pins to the queue write takes at most 7 core cycles for
+a request whose slice is not stalled by a sweep, a scrub stall or a
+full queue.
+
+6. Command lane
+===============
+
+One command per subchannel cycle at most. ``cmd<i>_data`` and
+``cmd<i>_valid`` change on the ``clk_ch<i>`` rise. ``cmd<i>_parity`` makes
+the 50 bits even (``cmd_parity = ^{cmd_valid, cmd_data}``).
+
+=========  =======  ====================================
+Bits       Field    Meaning
+=========  =======  ====================================
+[47]       write    from the request
+[46:42]    bank     ``{bank group, bank}``
+[41:25]    row      from the request address
+[24:18]    column   from the request address
+[17:10]    thread   from the request
+[9:0]      tag      from the request
+=========  =======  ====================================
+
+``clk_fwd<i>`` is ``clk_ch<i>`` inverted. At the partition pins all 50
+bits fall in a 50 ps window, and the ``clk_fwd`` rise sits 833 +/- 60 ps
+after the window's centre.
+
+7. Status lane
+==============
+
+The status word is sampled on every ``clk_ch<i>`` rise. It is valid
+from 450 ps before to 450 ps after that rise at the pins.
+
+===================  ====================================================
+Field                Meaning
+===================  ====================================================
+sts<i>_ready[b]      bank b can take a command
+sts<i>_refresh       refresh in progress, no bank can take a command
+sts<i>_credit        one command credit returned
+sts<i>_parity        ``^{sts_ready, sts_refresh, sts_credit}``, even parity
+===================  ====================================================
+
+A word with bad parity is ignored as a whole, including its credit, and
+counted in the partition's parity error counter. A credit lost this way
+is recovered by ``rst_ch<i>_n``, which sets the command credit count of
+the partition to the ring register ``credit_init`` and is also applied
+to the back end.
+
+The partition sends a command only while its credit count, less the
+pick still in flight, is above zero. A picked bank stays busy until the
+status lane shows it not ready or ``hold_cycles`` subchannel cycles
+have passed since the pick.
+
+8. Partition port (inside the block)
+====================================
+
+Partition ``i`` connects to slice ``i`` of the top on ``clk_ch<i>``.
+Both use valid and ready: a word moves in a cycle in which valid and
+ready are both high. Every valid, ready and data signal is driven from
+a register at its own end.
+
+===============  ===  =====  =============================================
+Port             Dir  Width  Description
+===============  ===  =====  =============================================
+q_valid          in   1      queue word valid
+q_data           in   64     queue word
+q_ready          out  1      partition can take a queue word
+ret_valid        out  1      return message valid
+ret_data         out  36     return message
+ret_ready        in   1      slice can take a return message
+===============  ===  =====  =============================================
+
+Queue word:
+
+=========  ========  ==================================================
+Bits       Field     Meaning
+=========  ========  ==================================================
+[47:0]     command   as in section 6
+[62:48]    finish    15-bit finish time
+[63]       sync      1 for a sync word, which carries no request
+=========  ========  ==================================================
+
+Return message:
+
+=========  ==========  ==================================================
+Bits       Field       Meaning
+=========  ==========  ==================================================
+[35]       time_only   1 for a time-only message
+[34:20]    vt          subchannel virtual time
+[19:11]    occupancy   bank and bus occupancy in subchannel cycles
+[10:8]     bank group  of the released request
+[7:0]      thread      of the released request
+=========  ==========  ==================================================
+
+A time-only message has zero in bits [19:0].
+
+The partition sends one return message per released command, in
+release order, and the occupancy is ``hit_cost`` for a row hit and
+``miss_cost`` for a row miss, both ring registers of the partition. It
+does not release a command while its return message cannot be queued.
+
+After its two-clock FIFOs of subchannel ``i`` leave reset, the slice
+sends one sync word. The partition drops any return message that it
+has not yet sent, and answers with one time-only message. The slice
+then sweeps: it writes every one of its 256 words with the stride 0
+and every clock equal to the message's ``vt``, before it stamps any
+request for that subchannel.
+
+9. Configuration ring
+=====================
+
+9.1 Frames
+----------
+
+The ring carries frames of four bytes on consecutive ``clk_ring``
+cycles with ``ring_in_valid`` high. It passes the top's node and then
+partitions 0 to 7 in order, one register stage in each node, and
+leaves on ``ring_out_data`` and ``ring_out_valid``.
+
+=====  ==========================================================
+Byte   Content
+=====  ==========================================================
+0      [7:4] hop count, [3] write, [2:0] zero
+1      register address
+2      data [15:8]
+3      data [7:0]
+=====  ==========================================================
+
+A node takes a frame whose hop count is zero. Every node passes the
+frame on with the hop count less one (modulo 16). The top's node is
+hop 0, and partition ``i`` is hop ``i + 1``. The target of a write
+frame loads its register. The target of a read frame replaces bytes 2
+and 3 with the register's value. A node counts the bytes of a frame
+from its own reset, so frames must be sent whole.
+
+9.2 Registers
+-------------
+
+Registers are 16 bits. Unused bits read as zero. A register that the
+ring writes is copied into its functional domain after each write and
+after each reset of that functional domain, so that a functional
+domain keeps its last copy while ``rst_ring_n`` is low.
+
+Top node registers:
+
+=======  ===================  =======  ==================================
+Address  Name                 Reset    Meaning
+=======  ===================  =======  ==================================
+0x01     hit_cost             2        charge of one request, 1 to 15
+0x10+i   discard_count<i>     0        requests discarded for subchannel
+                                       i, saturating, read only
+=======  ===================  =======  ==================================
+
+Partition node registers:
+
+=======  ===================  =======  ==================================
+Address  Name                 Reset    Meaning
+=======  ===================  =======  ==================================
+0x01     hit_cost             2        occupancy of a row hit, 1 to 15
+0x02     miss_cost            20       occupancy of a row miss, up to 511
+0x03     hold_cycles          12       bank busy time after a pick
+0x04     credit_init          8        back-end command credits, 1 to 15
+0x10     parity_errors        0        status words with bad parity,
+                                       saturating, read only
+=======  ===================  =======  ==================================
+
+10. Ordering rules
+==================
+
+- Requests to one bank and one row leave in arrival order at the
+  partition.
+- A bank's batch is its pending requests to one row. The open row's
+  batch goes first, unless a request to another row of that bank has
+  a lower finish time. The batch is then closed to new requests, later
+  hits to that row form a new batch, and the least finish time chooses
+  between batches.
+- Across banks, the eligible bank whose next request has the least
+  finish time goes first. The order of requests to different banks or
+  rows is otherwise free.
+- Requests of one link to one subchannel reach the queue in link order.
+  The order between the two links is free.
