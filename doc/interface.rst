@@ -329,7 +329,7 @@ Address  Name                 Reset    Meaning
 =======  ===================  =======  ==================================
 0x01     hit_cost             2        occupancy of a row hit, 1 to 15
 0x02     miss_cost            20       occupancy of a row miss, up to 511
-0x03     hold_cycles          12       bank busy time after a pick
+0x03     hold_cycles          6        bank busy time after a pick
 0x04     credit_init          8        back-end command credits, 1 to 15
 0x10     parity_errors        0        status words with bad parity,
                                        saturating, read only
