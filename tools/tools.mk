@@ -1,0 +1,20 @@
+# ------------------------------------------------------------------
+# tools.mk
+# Commands that run synthesis and layout steps
+# ------------------------------------------------------------------
+
+THREADS ?= 8
+
+# Synthesis: gatesyn with the project's script
+SYNTHESIS = gatesyn tools/synth.tcl -threads $(THREADS)
+SYNTHESIS_VERSION := $(shell gatesyn --version)
+
+# Layout: laypnr runs one stage script with the level in LEVEL
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT_VERSION := $(shell laypnr --version)
+
+# $(call synthesize,LEVEL,OUT_DIR,SDC,OPTIONS,SOURCES)
+synthesize = $(SYNTHESIS) -top $(1) -out $(2) -sdc $(3) $(4) -- $(5) > $(2)/synth.log 2>&1
+
+# $(call layout_stage,LEVEL,STAGE)
+layout_stage = LEVEL=$(1) $(LAYOUT) -log build/$(1)/$(2).log flow/$(2).tcl > /dev/null
