@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------
+# Makefile
+# Synthesis and layout of Velan-MCS by level and stage
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+
+BATCH_DEPTH ?= 48
+
+CHAN := build/mcs_chan
+TOP  := build/mcs_top
+
+# Packages first, then the modules in name order
+rtl_files = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+
+COMMON_RTL := $(call rtl_files,rtl/common)
+CHAN_RTL   := $(COMMON_RTL) $(call rtl_files,rtl/chan)
+TOP_RTL    := $(CHAN_RTL) $(call rtl_files,rtl/top)
+
+# ==================================================================
+# Content stamps
+# ==================================================================
+
+# A stamp holds the SHA-256 of a step's inputs and the words that steer
+# it. It is rewritten only when that content changes, so a step runs
+# again on a change of content, never of a date alone.
+# $(call stamp,FILE,INPUTS,WORDS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ==================================================================
+# Partition
+# ==================================================================
+
+CHAN_SYNTH_INPUTS := $(CHAN_RTL) constraints/mcs_chan_func.sdc tools/synth.tcl tools/tools.mk
+CHAN_SYNTH_WORDS  := BATCH_DEPTH=$(BATCH_DEPTH) $(SYNTHESIS_VERSION)
+
+$(CHAN)/synth.stamp: FORCE
+	$(call stamp,$@,$(CHAN_SYNTH_INPUTS),$(CHAN_SYNTH_WORDS))
+
+$(CHAN)/synth.v: $(CHAN)/synth.stamp
+	$(call synthesize,mcs_chan,$(CHAN),constraints/mcs_chan_func.sdc,-parameter BATCH_DEPTH=$(BATCH_DEPTH),$(CHAN_RTL))
+
+# ==================================================================
+# Layout stages
+# ==================================================================
+
+# Every stage reads the previous stage's database and writes its own
+# .odb and .def under build/LEVEL.
+# $(call layout_rules,LEVEL,STAGE,PREVIOUS OUTPUT)
+define layout_rules
+build/$(1)/$(2).stamp: $(3) FORCE
+	$$(call stamp,$$@,$(3) flow/$(2).tcl flow/library.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).stamp
+	$$(call layout_stage,$(1),$(2))
+endef
+
+$(eval $(call layout_rules,mcs_chan,floorplan,$(CHAN)/synth.v))
+$(eval $(call layout_rules,mcs_chan,grid,$(CHAN)/floorplan.odb))
+$(eval $(call layout_rules,mcs_chan,scan_swap,$(CHAN)/grid.odb))
+$(eval $(call layout_rules,mcs_chan,global_place,$(CHAN)/scan_swap.odb))
+$(eval $(call layout_rules,mcs_chan,scan_stitch,$(CHAN)/global_place.odb))
+$(eval $(call layout_rules,mcs_chan,detail_place,$(CHAN)/scan_stitch.odb))
+
+.PHONY: synth-chan floorplan-chan grid-chan swap-chan gplace-chan stitch-chan place-chan
+synth-chan:     $(CHAN)/synth.v
+floorplan-chan: $(CHAN)/floorplan.odb
+grid-chan:      $(CHAN)/grid.odb
+swap-chan:      $(CHAN)/scan_swap.odb
+gplace-chan:    $(CHAN)/global_place.odb
+stitch-chan:    $(CHAN)/scan_stitch.odb
+place-chan:     $(CHAN)/detail_place.odb
+
+# ==================================================================
+# Top
+# ==================================================================
+
+# The partition is a black box here and its RTL only gives its ports
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/mcs_top_func.sdc tools/synth.tcl tools/tools.mk
+TOP_SYNTH_WORDS  := $(SYNTHESIS_VERSION)
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,mcs_top,$(TOP),constraints/mcs_top_func.sdc,-blackbox mcs_chan,$(TOP_RTL))
+
+.PHONY: synth-top
+synth-top: $(TOP)/synth.v
+
+# ==================================================================
+# Housekeeping
+# ==================================================================
+
+.PHONY: clean
+clean:
+	rm -rf $(CHAN) $(TOP)

@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# mcs_top_shift.sdc
+# Scan shift constraints of the Velan-MCS top level
+# ------------------------------------------------------------------
+
+# Times in ps and loads in fF, as in the kit's Liberty.
+
+set lanes {0 1 2 3 4 5 6 7}
+
+# ==================================================================
+# Clocks
+# ==================================================================
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# Each clk_fwd follows its partition's clk_ch pin, which carries scan_clk
+foreach i $lanes {
+    create_generated_clock -name scan_fwd$i -source [get_ports scan_clk] -master_clock scan_clk \
+        -divide_by 1 -invert [get_ports clk_fwd$i]
+}
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold  8   [all_clocks]
+
+# ==================================================================
+# Mode
+# ==================================================================
+
+# Every clock multiplexer selects scan_clk
+set_case_analysis 1 [get_ports scan_mode]
+# Shift holds scan_en high for the whole mode
+set_case_analysis 1 [get_ports scan_en]
+
+# ==================================================================
+# Variation, drivers and loads
+# ==================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have typical-corner Liberty only, so they take 10%
+set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late  1.10 -cell_delay $memories
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ==================================================================
+# scan_clk: chains
+# ==================================================================
+
+set shift [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$shift -max 3000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$shift -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$shift -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift -min 0    [get_ports {scan_out[*]}]
+
+# ==================================================================
+# scan_clk: functional ports held by the tester
+# ==================================================================
+
+set held_inputs [get_ports {link*_req_* sts* ring_in_*}]
+set_input_delay {*}$shift -max 3000 $held_inputs
+set_input_delay {*}$shift -min 0    $held_inputs
+
+set held_outputs [get_ports {link*_credit cmd* ring_out_*}]
+set_output_delay {*}$shift -max 3000 $held_outputs
+set_output_delay {*}$shift -min 0    $held_outputs
+
+# ==================================================================
+# Asynchronous inputs
+# ==================================================================
+
+# Resets are synchronized inside, so hold is not checked. The bound is
+# the functional mode's.
+set resets [get_ports {rst_core_n rst_ring_n rst_ch*_n}]
+set_max_delay 1176 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,101 @@
+# ------------------------------------------------------------------
+# mcs_chan.tcl
+# Layout settings of the subchannel partition by stage
+# ------------------------------------------------------------------
+
+# ==================================================================
+# All stages
+# ==================================================================
+
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG*
+    DFFHQx4* DFFLQx4* DFFASRH* DHL* DLL*
+}
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# Core sized from the synthesized cells, counted as scan flip-flops
+set floorplan(utilization)   0.58
+set floorplan(aspect)        [expr {120.0 / 52.0}]
+set floorplan(core_margin)   1.08
+set floorplan(site)          asap7sc7p5t
+set floorplan(signal_layers) M2-M6
+set floorplan(clock_layers)  M4-M6
+set floorplan(tap_cell)      TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)  24
+
+# Lane pins on the south edge, west to east, clk_fwd amid the command
+set floorplan(south_pins) {}
+for {set bit 0} {$bit < 32} {incr bit} { lappend floorplan(south_pins) sts_ready\[$bit\] }
+lappend floorplan(south_pins) sts_refresh sts_credit sts_parity rst_ch_n clk_ch
+for {set bit 0} {$bit < 24} {incr bit} { lappend floorplan(south_pins) cmd_data\[$bit\] }
+lappend floorplan(south_pins) clk_fwd
+for {set bit 24} {$bit < 48} {incr bit} { lappend floorplan(south_pins) cmd_data\[$bit\] }
+lappend floorplan(south_pins) cmd_valid cmd_parity
+
+# Ring enters from the west neighbour and leaves to the east
+set floorplan(north_pins) [concat \
+    ring_in_data\[*\] ring_in_valid clk_ring rst_ring_n \
+    scan_en scan_in\[*\] scan_out\[*\] \
+    q_valid q_data\[*\] q_ready \
+    ret_valid ret_data\[*\] ret_ready \
+    ring_out_data\[*\] ring_out_valid]
+
+set floorplan(pin_layer)     M5
+set floorplan(pin_edge_gap)  1.0
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+set grid(rail_width)     0.018
+set grid(m5_width)       0.12
+set grid(m5_pitch)       6.48
+set grid(m5_offset)      1.0
+set grid(m6_width)       0.288
+set grid(m6_pitch)       6.48
+set grid(m6_offset)      1.5
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+# Both stages of every synchronizer stay plain flip-flops
+set scan(synchronizers)  {*sync_stage1* *sync_stage2*}
+set scan(enable)         scan_en
+
+# Chains by clock pin: clk_ch holds almost every flip-flop
+set scan(chains)         {clk_ch {0 1 2} clk_ring {3}}
+set scan(band)           4.32
+
+# ==================================================================
+# Global placement
+# ==================================================================
+
+set global_place(density)       0.68
+
+# Command flip-flops and the clk_fwd cell in two rows at the lane pins
+set global_place(lane_ports)    {cmd_data[*] cmd_valid cmd_parity}
+set global_place(lane_clock)    clk_fwd
+set global_place(lane_rows)     2
+set global_place(lane_width)    38.0
+set global_place(lane_row_base) 1
+
+# ==================================================================
+# Detailed placement
+# ==================================================================
+
+set detail_place(setup_margin)  0.0
+set detail_place(max_util)      0.80
+set detail_place(output_buffer) BUFx4f_ASAP7_75t_R
+set detail_place(fixed_buffers) {cmd_data[*] cmd_valid cmd_parity}
+
+# Clock of each output port's budget, for the slack report
+set detail_place(port_clocks) {
+    clk_fwd  {cmd_data[*] cmd_valid cmd_parity}
+    clk_ch   {q_ready ret_valid ret_data[*] scan_out[0] scan_out[1] scan_out[2]}
+    clk_ring {ring_out_data[*] ring_out_valid scan_out[3]}
+}
