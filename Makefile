@@ -5,8 +5,6 @@
 
 include tools/tools.mk
 
-BATCH_DEPTH ?= 48
-
 CHAN := build/mcs_chan
 TOP  := build/mcs_top
 
@@ -39,13 +37,13 @@ FORCE:
 # ==================================================================
 
 CHAN_SYNTH_INPUTS := $(CHAN_RTL) constraints/mcs_chan_func.sdc tools/synth.tcl tools/tools.mk
-CHAN_SYNTH_WORDS  := BATCH_DEPTH=$(BATCH_DEPTH) $(SYNTHESIS_VERSION)
+CHAN_SYNTH_WORDS  := $(SYNTHESIS_VERSION)
 
 $(CHAN)/synth.stamp: FORCE
 	$(call stamp,$@,$(CHAN_SYNTH_INPUTS),$(CHAN_SYNTH_WORDS))
 
 $(CHAN)/synth.v: $(CHAN)/synth.stamp
-	$(call synthesize,mcs_chan,$(CHAN),constraints/mcs_chan_func.sdc,-parameter BATCH_DEPTH=$(BATCH_DEPTH),$(CHAN_RTL))
+	$(call synthesize,mcs_chan,$(CHAN),constraints/mcs_chan_func.sdc,,$(CHAN_RTL))
 
 # ==================================================================
 # Layout stages
