@@ -1,0 +1,448 @@
+// ------------------------------------------------------------------
+// mcs_model_pkg.sv
+// Reference model and scoreboard of Velan-MCS
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+package mcs_model_pkg;
+
+  // ----------------------------------------------------------------
+  // Sizes and bounds
+  // ----------------------------------------------------------------
+  localparam int LANES           = 8;
+  localparam int LINKS           = 2;
+  localparam int BANKS           = 32;
+  localparam int LINK_CREDITS    = 6;
+  localparam int SWEEP_WORDS     = 256;
+  localparam int BATCH_DEPTH_MIN = 32;
+  localparam int BATCH_DEPTH_MAX = 64;
+  localparam int STATUS_TO_LANE  = 7;
+  localparam int RING_NODES      = 9;
+
+  // Ring register reset values
+  localparam int HIT_COST_RESET    = 2;
+  localparam int MISS_COST_RESET   = 20;
+  localparam int HOLD_CYCLES_RESET = 6;
+  localparam int CREDIT_INIT_RESET = 8;
+
+  // A core reset can meet a few picks already made and the stall latency.
+  localparam int SURVIVOR_SLACK  = 8;
+
+  // Core cycles after a subchannel reset pin falls before a request is
+  // sure to be dispatched into the reset, and around each reset edge
+  // within which a request may go either way.
+  localparam int DISCARD_MARGIN  = 10;
+  localparam int EDGE_WINDOW     = 40;
+
+  typedef enum int {
+    PENDING,
+    DELIVERED,
+    MAYBE_CORE,
+    MAYBE_CHAN,
+    CLEARED,
+    DISCARD,
+    EDGE
+  } fate_t;
+
+  // ----------------------------------------------------------------
+  // Word formats
+  // ----------------------------------------------------------------
+  function automatic logic [127:0] request_word(bit write, int thread, int stride, int tag,
+                                                int lane, int bank, int row, int column,
+                                                logic [68:0] filler);
+    logic [127:0] word;
+    word         = '0;
+    word[5:0]    = filler[68:63];
+    word[8:6]    = 3'(lane);
+    word[11:9]   = 3'(bank >> 2);
+    word[13:12]  = 2'(bank);
+    word[20:14]  = 7'(column);
+    word[37:21]  = 17'(row);
+    word[38]     = write;
+    word[46:39]  = 8'(thread);
+    word[54:47]  = 8'(stride);
+    word[64:55]  = 10'(tag);
+    word[127:65] = filler[62:0];
+    return word;
+  endfunction
+
+  function automatic logic [47:0] command_of(logic [127:0] word);
+    return {word[38], word[11:9], word[13:12], word[37:21], word[20:14], word[46:39], word[64:55]};
+  endfunction
+
+  function automatic int lane_of(logic [127:0] word);
+    return int'(word[8:6]);
+  endfunction
+
+  function automatic int command_bank(logic [47:0] command);
+    return int'(command[46:42]);
+  endfunction
+
+  function automatic int command_row(logic [47:0] command);
+    return int'(command[41:25]);
+  endfunction
+
+  function automatic int command_thread(logic [47:0] command);
+    return int'(command[17:10]);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Random numbers, the same in every simulator
+  // ----------------------------------------------------------------
+  class mcs_random;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed ^ 32'h9e37_79b9;
+      if (state == 0)
+        state = 32'h1234_5678;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % $unsigned(limit));
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
+  // One request as sent on a link
+  // ----------------------------------------------------------------
+  class mcs_request;
+    logic [127:0] word;
+    logic [47:0]  command;
+    int           index;
+    int           link;
+    int           lane;
+    int           bank;
+    int           row;
+    int           thread;
+    fate_t        fate;
+    fate_t        sent_fate;
+    int           core_epoch;
+    int           survivor_epoch;
+    longint       sent_cycle;
+    longint       release_cycle;
+    int           release_rank;
+  endclass
+
+  // ----------------------------------------------------------------
+  // Scoreboard
+  // ----------------------------------------------------------------
+  class mcs_scoreboard;
+    mcs_request requests[$];
+    int         by_command[bit [50:0]];
+    int         order_lists[bit [25:0]][$];
+    int         next_serial[LANES];
+    mcs_random  random;
+
+    int         errors;
+    int         error_limit;
+    int         open_count;
+
+    // core reset and link credits
+    int         core_epoch;
+    bit         core_in_reset;
+    longint     core_assert_cycle;
+    longint     core_release_cycle;
+    int         link_credits[LINKS];
+    bit         first_credit_seen[LINKS];
+    int         link_sent[LINKS];
+
+    // subchannel resets and discards
+    bit         lane_in_reset[LANES];
+    longint     lane_assert_cycle[LANES];
+    longint     lane_release_cycle[LANES];
+    bit         lane_released_once[LANES];
+    int         discard_total[LANES];
+    int         discard_epoch[LANES];
+    int         discard_uncertain[LANES];
+    int         releases[LANES];
+
+    function new(int unsigned seed);
+      random        = new(seed);
+      error_limit   = 25;
+      core_in_reset = 1;
+      foreach (link_credits[k])
+        first_credit_seen[k] = 1;
+    endfunction
+
+    function void error(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("BENCH ERROR %0.3f ns: %s", $realtime, message);
+    endfunction
+
+    function void set_fate(mcs_request request, fate_t fate);
+      if (request.fate == PENDING)
+        open_count--;
+      if (fate == PENDING)
+        open_count++;
+      request.fate = fate;
+    endfunction
+
+    // Build a request whose command is unique in its lane: the column
+    // and tag carry a serial number.
+    function logic [127:0] make_request(bit write, int thread, int stride, int lane, int bank, int row);
+      int          serial;
+      logic [68:0] filler;
+      serial = next_serial[lane];
+      next_serial[lane]++;
+      filler = {random.next(), random.next(), random.next()};
+      return request_word(write, thread, stride, serial % 1024, lane, bank, row,
+                          (serial / 1024) % 128, filler);
+    endfunction
+
+    // --------------------------------------------------------------
+    // Link side
+    // --------------------------------------------------------------
+    function void sent(int link, logic [127:0] word, longint core_cycle);
+      mcs_request request;
+      bit [50:0]  key;
+      request                = new;
+      request.word           = word;
+      request.command        = command_of(word);
+      request.index          = requests.size();
+      request.link           = link;
+      request.lane           = lane_of(word);
+      request.bank           = command_bank(request.command);
+      request.row            = command_row(request.command);
+      request.thread         = command_thread(request.command);
+      request.core_epoch     = core_epoch;
+      request.survivor_epoch = -1;
+      request.sent_cycle     = core_cycle;
+      request.release_rank   = -1;
+      key                    = {3'(request.lane), request.command};
+
+      if (core_in_reset)
+        error($sformatf("link %0d: request sent while rst_core_n is low", link));
+      link_credits[link]--;
+      link_sent[link]++;
+      if (link_credits[link] < 0)
+        error($sformatf("link %0d: request sent without a credit", link));
+      if (by_command.exists(key))
+        error($sformatf("lane %0d: bench sent command %h twice", request.lane, request.command));
+
+      if (lane_in_reset[request.lane]) begin
+        if (core_cycle >= lane_assert_cycle[request.lane] + DISCARD_MARGIN) begin
+          request.fate = DISCARD;
+          discard_total[request.lane]++;
+          discard_epoch[request.lane]++;
+        end else begin
+          request.fate = MAYBE_CHAN;
+          discard_uncertain[request.lane]++;
+        end
+      end else if (lane_released_once[request.lane]
+                   && core_cycle < lane_release_cycle[request.lane] + EDGE_WINDOW) begin
+        request.fate = EDGE;
+      end else begin
+        request.fate = PENDING;
+        open_count++;
+      end
+      request.sent_fate = request.fate;
+
+      requests.push_back(request);
+      by_command[key] = request.index;
+      order_lists[order_key(request)].push_back(request.index);
+    endfunction
+
+    function bit [25:0] order_key(mcs_request request);
+      return {3'(request.lane), 1'(request.link), 5'(request.bank), 17'(request.row)};
+    endfunction
+
+    function void credit_pulse(int link, longint core_cycle);
+      // The mesh end is held at zero credits while rst_core_n is low.
+      if (core_in_reset) begin
+        if (core_cycle > core_assert_cycle + 3)
+          error($sformatf("link %0d: credit returned while rst_core_n is low", link));
+        return;
+      end
+      if (!first_credit_seen[link]) begin
+        first_credit_seen[link] = 1;
+        if (core_cycle < core_release_cycle + SWEEP_WORDS)
+          error($sformatf("link %0d: first credit %0d core cycles after reset, before a sweep of %0d words could end",
+                          link, core_cycle - core_release_cycle, SWEEP_WORDS));
+      end
+      link_credits[link]++;
+      if (link_credits[link] > LINK_CREDITS)
+        error($sformatf("link %0d: credit count exceeds %0d", link, LINK_CREDITS));
+    endfunction
+
+    // --------------------------------------------------------------
+    // Resets
+    // --------------------------------------------------------------
+    function void core_reset_asserted(longint core_cycle);
+      core_in_reset     = 1;
+      core_assert_cycle = core_cycle;
+      core_epoch++;
+      foreach (link_credits[k])
+        link_credits[k] = 0;
+      foreach (discard_epoch[lane])
+        discard_epoch[lane] = 0;
+      foreach (requests[i])
+        if (requests[i].fate inside {PENDING, EDGE}) begin
+          set_fate(requests[i], MAYBE_CORE);
+          requests[i].survivor_epoch = core_epoch;
+        end
+    endfunction
+
+    function void core_reset_released(longint core_cycle);
+      core_in_reset      = 0;
+      core_release_cycle = core_cycle;
+      foreach (first_credit_seen[k])
+        first_credit_seen[k] = 0;
+    endfunction
+
+    function void chan_reset_asserted(int lane, longint core_cycle);
+      lane_in_reset[lane]     = 1;
+      lane_assert_cycle[lane] = core_cycle;
+      foreach (requests[i])
+        if (requests[i].lane == lane && requests[i].fate inside {PENDING, EDGE, MAYBE_CORE}) begin
+          if (requests[i].sent_cycle + EDGE_WINDOW > core_cycle)
+            discard_uncertain[lane]++;
+          set_fate(requests[i], MAYBE_CHAN);
+        end
+    endfunction
+
+    function void chan_reset_released(int lane, longint core_cycle);
+      lane_in_reset[lane]      = 0;
+      lane_release_cycle[lane] = core_cycle;
+      lane_released_once[lane] = 1;
+      foreach (requests[i])
+        if (requests[i].lane == lane && requests[i].fate == MAYBE_CHAN)
+          set_fate(requests[i], CLEARED);
+    endfunction
+
+    // --------------------------------------------------------------
+    // Command lane side
+    // --------------------------------------------------------------
+    function void released(int lane, logic [47:0] command, longint ch_cycle);
+      bit [50:0]  key;
+      mcs_request request;
+      mcs_request earlier;
+      bit [25:0]  list_key;
+      int         same_row[$];
+      key = {3'(lane), command};
+      if (!by_command.exists(key)) begin
+        error($sformatf("lane %0d: command %h was never sent to this lane", lane, command));
+        return;
+      end
+      request = requests[by_command[key]];
+      case (request.fate)
+        DELIVERED: begin
+          error($sformatf("lane %0d: command %h released twice", lane, command));
+          return;
+        end
+        CLEARED: begin
+          error($sformatf("lane %0d: command %h released after its queue was cleared or a later request of its row went first",
+                          lane, command));
+          return;
+        end
+        DISCARD: begin
+          error($sformatf("lane %0d: command %h released although dispatched while rst_ch%0d_n was low",
+                          lane, command, lane));
+          return;
+        end
+        default: ;
+      endcase
+
+      // Requests of one link to one bank and row leave in link order.
+      list_key = order_key(request);
+      same_row = order_lists[list_key];
+      foreach (same_row[i]) begin
+        earlier = requests[same_row[i]];
+        if (earlier.index >= request.index)
+          break;
+        if (earlier.fate == DELIVERED || earlier.fate == CLEARED || earlier.fate == DISCARD)
+          continue;
+        if (earlier.fate == PENDING || earlier.fate == MAYBE_CHAN
+            || (earlier.fate == MAYBE_CORE && request.fate == MAYBE_CORE
+                && earlier.survivor_epoch == request.survivor_epoch))
+          error($sformatf("lane %0d bank %0d row %0h: command %h overtook %h of the same link",
+                          lane, request.bank, request.row, command, earlier.command));
+        else
+          set_fate(earlier, CLEARED);
+      end
+
+      set_fate(request, DELIVERED);
+      request.release_cycle = ch_cycle;
+      request.release_rank  = releases[lane];
+      releases[lane]++;
+      while (same_row.size() > 0 && requests[same_row[0]].fate inside {DELIVERED, CLEARED, DISCARD})
+        void'(same_row.pop_front());
+      order_lists[list_key] = same_row;
+    endfunction
+
+    // --------------------------------------------------------------
+    // End-of-run checks
+    // --------------------------------------------------------------
+    function int edge_undelivered(int lane, int epoch);
+      int count;
+      foreach (requests[i])
+        if (requests[i].lane == lane && requests[i].sent_fate == EDGE
+            && requests[i].fate != DELIVERED && requests[i].core_epoch >= epoch)
+          count++;
+      return count;
+    endfunction
+
+    // The count may run from the first reset or from the last core reset.
+    function void check_discards(int lane, int value);
+      int low_total;
+      int low_epoch;
+      int high_total;
+      int high_epoch;
+      low_total  = discard_total[lane] + edge_undelivered(lane, 0);
+      high_total = low_total + discard_uncertain[lane];
+      low_epoch  = discard_epoch[lane] + edge_undelivered(lane, core_epoch);
+      high_epoch = low_epoch + discard_uncertain[lane];
+      if ((value < low_total || value > high_total) && (value < low_epoch || value > high_epoch))
+        error($sformatf("discard_count%0d reads %0d, expected %0d to %0d", lane, value, low_total, high_total));
+    endfunction
+
+    // Requests that a core reset found undelivered either stay in the
+    // batch table or are cleared with the queue. Those released form a
+    // prefix of their link's order and fit in the largest batch table.
+    function int check_survivors(int epoch, int lane);
+      int delivered_count;
+      bit gap_seen[LINKS];
+      foreach (requests[i])
+        if (requests[i].lane == lane && requests[i].survivor_epoch == epoch) begin
+          if (requests[i].fate == DELIVERED) begin
+            delivered_count++;
+            if (gap_seen[requests[i].link])
+              error($sformatf("lane %0d: command %h released after a core reset although an earlier request of link %0d was cleared",
+                              lane, requests[i].command, requests[i].link));
+          end else begin
+            gap_seen[requests[i].link] = 1;
+          end
+        end
+      if (delivered_count > BATCH_DEPTH_MAX + SURVIVOR_SLACK)
+        error($sformatf("lane %0d: %0d requests released after a core reset, more than a batch table holds",
+                        lane, delivered_count));
+      return delivered_count;
+    endfunction
+
+    function void check_final();
+      int lost;
+      foreach (requests[i])
+        if (requests[i].fate == PENDING) begin
+          lost++;
+          if (lost <= 5)
+            error($sformatf("lane %0d: command %h (link %0d, sent at core cycle %0d) never released",
+                            requests[i].lane, requests[i].command, requests[i].link, requests[i].sent_cycle));
+        end
+      if (lost > 5)
+        error($sformatf("%0d requests never released", lost));
+      if (!core_in_reset)
+        foreach (link_credits[k])
+          if (link_credits[k] != LINK_CREDITS)
+            error($sformatf("link %0d: %0d credits held at the end, expected %0d", k, link_credits[k], LINK_CREDITS));
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1263 @@
+// ------------------------------------------------------------------
+// mcs_top_tb.sv
+// Self-checking top-level testbench of Velan-MCS
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module mcs_top_tb;
+
+  import mcs_model_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Run settings
+  // ----------------------------------------------------------------
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         ch_period;
+  real         ring_period;
+  real         scan_period;
+  real         watchdog_ns;
+  bit          settings_ready = 1'b0;
+  bit          scan_clock_on;
+  bit          check_enable;
+  bit          trace;
+
+  // ----------------------------------------------------------------
+  // Scoreboard
+  // ----------------------------------------------------------------
+  mcs_scoreboard scoreboard;
+  mcs_random     stimulus;
+  longint        core_cycle;
+  realtime       core_reset_time;
+  int            bench_errors;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 25)
+      $display("BENCH ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  initial begin
+    scan_clock_on  = 0;
+    check_enable   = 0;
+    bench_errors   = 0;
+    core_cycle     = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.176;
+    trace          = $test$plusargs("trace");
+    ch_period      = 1.666;
+    ring_period    = 10.0;
+    scan_period    = 10.0;
+    watchdog_ns    = 15_000.0;
+    settings_ready = 1;
+  end
+
+  // ----------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  logic clk_ch [LANES];
+
+  initial begin
+    wait (settings_ready);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    #(0.9);
+    forever begin
+      #(ring_period / 2.0);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    forever begin
+      #(scan_period / 2.0);
+      if (scan_clock_on)
+        scan_clk = ~scan_clk;
+    end
+  end
+
+  // Each subchannel clock gets its own phase.
+  for (genvar i = 0; i < LANES; i++) begin : g_clock
+    initial begin
+      clk_ch[i] = 1'b0;
+      wait (settings_ready);
+      #(0.05 + 0.193 * i);
+      forever begin
+        #(ch_period / 2.0);
+        clk_ch[i] = ~clk_ch[i];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------
+  logic         rst_core_n;
+  logic         rst_ring_n;
+  logic         rst_ch_n [LANES];
+  logic         link_pause [LINKS];
+  wire          link_req_valid [LINKS];
+  wire  [127:0] link_req_data [LINKS];
+  wire          link_credit [LINKS];
+  wire  [47:0]  cmd_data [LANES];
+  wire          cmd_valid [LANES];
+  wire          cmd_parity [LANES];
+  wire          clk_fwd [LANES];
+  wire  [31:0]  sts_ready [LANES];
+  wire          sts_refresh [LANES];
+  wire          sts_credit [LANES];
+  wire          sts_parity [LANES];
+  wire  [7:0]   ring_in_data;
+  wire          ring_in_valid;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_valid;
+  logic         scan_en   = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [35:0]  scan_in   = '0;
+  wire  [35:0]  scan_out;
+
+  mcs_top dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .link0_req_valid  (link_req_valid[0]),
+    .link0_req_data   (link_req_data[0]),
+    .link0_credit     (link_credit[0]),
+    .link1_req_valid  (link_req_valid[1]),
+    .link1_req_data   (link_req_data[1]),
+    .link1_credit     (link_credit[1]),
+
+    .clk_ch0          (clk_ch[0]),
+    .rst_ch0_n        (rst_ch_n[0]),
+    .cmd0_data        (cmd_data[0]),
+    .cmd0_valid       (cmd_valid[0]),
+    .cmd0_parity      (cmd_parity[0]),
+    .clk_fwd0         (clk_fwd[0]),
+    .sts0_ready       (sts_ready[0]),
+    .sts0_refresh     (sts_refresh[0]),
+    .sts0_credit      (sts_credit[0]),
+    .sts0_parity      (sts_parity[0]),
+
+    .clk_ch1          (clk_ch[1]),
+    .rst_ch1_n        (rst_ch_n[1]),
+    .cmd1_data        (cmd_data[1]),
+    .cmd1_valid       (cmd_valid[1]),
+    .cmd1_parity      (cmd_parity[1]),
+    .clk_fwd1         (clk_fwd[1]),
+    .sts1_ready       (sts_ready[1]),
+    .sts1_refresh     (sts_refresh[1]),
+    .sts1_credit      (sts_credit[1]),
+    .sts1_parity      (sts_parity[1]),
+
+    .clk_ch2          (clk_ch[2]),
+    .rst_ch2_n        (rst_ch_n[2]),
+    .cmd2_data        (cmd_data[2]),
+    .cmd2_valid       (cmd_valid[2]),
+    .cmd2_parity      (cmd_parity[2]),
+    .clk_fwd2         (clk_fwd[2]),
+    .sts2_ready       (sts_ready[2]),
+    .sts2_refresh     (sts_refresh[2]),
+    .sts2_credit      (sts_credit[2]),
+    .sts2_parity      (sts_parity[2]),
+
+    .clk_ch3          (clk_ch[3]),
+    .rst_ch3_n        (rst_ch_n[3]),
+    .cmd3_data        (cmd_data[3]),
+    .cmd3_valid       (cmd_valid[3]),
+    .cmd3_parity      (cmd_parity[3]),
+    .clk_fwd3         (clk_fwd[3]),
+    .sts3_ready       (sts_ready[3]),
+    .sts3_refresh     (sts_refresh[3]),
+    .sts3_credit      (sts_credit[3]),
+    .sts3_parity      (sts_parity[3]),
+
+    .clk_ch4          (clk_ch[4]),
+    .rst_ch4_n        (rst_ch_n[4]),
+    .cmd4_data        (cmd_data[4]),
+    .cmd4_valid       (cmd_valid[4]),
+    .cmd4_parity      (cmd_parity[4]),
+    .clk_fwd4         (clk_fwd[4]),
+    .sts4_ready       (sts_ready[4]),
+    .sts4_refresh     (sts_refresh[4]),
+    .sts4_credit      (sts_credit[4]),
+    .sts4_parity      (sts_parity[4]),
+
+    .clk_ch5          (clk_ch[5]),
+    .rst_ch5_n        (rst_ch_n[5]),
+    .cmd5_data        (cmd_data[5]),
+    .cmd5_valid       (cmd_valid[5]),
+    .cmd5_parity      (cmd_parity[5]),
+    .clk_fwd5         (clk_fwd[5]),
+    .sts5_ready       (sts_ready[5]),
+    .sts5_refresh     (sts_refresh[5]),
+    .sts5_credit      (sts_credit[5]),
+    .sts5_parity      (sts_parity[5]),
+
+    .clk_ch6          (clk_ch[6]),
+    .rst_ch6_n        (rst_ch_n[6]),
+    .cmd6_data        (cmd_data[6]),
+    .cmd6_valid       (cmd_valid[6]),
+    .cmd6_parity      (cmd_parity[6]),
+    .clk_fwd6         (clk_fwd[6]),
+    .sts6_ready       (sts_ready[6]),
+    .sts6_refresh     (sts_refresh[6]),
+    .sts6_credit      (sts_credit[6]),
+    .sts6_parity      (sts_parity[6]),
+
+    .clk_ch7          (clk_ch[7]),
+    .rst_ch7_n        (rst_ch_n[7]),
+    .cmd7_data        (cmd_data[7]),
+    .cmd7_valid       (cmd_valid[7]),
+    .cmd7_parity      (cmd_parity[7]),
+    .clk_fwd7         (clk_fwd[7]),
+    .sts7_ready       (sts_ready[7]),
+    .sts7_refresh     (sts_refresh[7]),
+    .sts7_credit      (sts_credit[7]),
+    .sts7_parity      (sts_parity[7]),
+
+    .clk_ring         (clk_ring),
+    .rst_ring_n       (rst_ring_n),
+    .ring_in_data     (ring_in_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_valid   (ring_out_valid),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Link drivers
+  // ----------------------------------------------------------------
+  mcs_link_driver #(.LINK(0)) u_link0 (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .link_credit    (link_credit[0]),
+    .check_enable   (check_enable),
+    .pause          (link_pause[0]),
+    .link_req_valid (link_req_valid[0]),
+    .link_req_data  (link_req_data[0])
+  );
+
+  mcs_link_driver #(.LINK(1)) u_link1 (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .link_credit    (link_credit[1]),
+    .check_enable   (check_enable),
+    .pause          (link_pause[1]),
+    .link_req_valid (link_req_valid[1]),
+    .link_req_data  (link_req_data[1])
+  );
+
+  // ----------------------------------------------------------------
+  // Back ends
+  // ----------------------------------------------------------------
+  int          credit_init_now [LANES];
+  int          hold_cycles_now [LANES];
+  int          busy_cycles [LANES];
+  int          credit_latency [LANES];
+  logic        credit_stop [LANES];
+  logic [31:0] bank_hold [LANES];
+  int          refresh_period [LANES];
+  int          refresh_length [LANES];
+  int          parity_permille [LANES];
+  int          lost_credit_limit [LANES];
+  longint      lane_cycle [LANES];
+  int          backend_commands [LANES];
+  int          backend_credits_returned [LANES];
+  int          backend_credits_lost [LANES];
+  int          backend_parity_injected [LANES];
+  int          backend_errors [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    mcs_backend #(.LANE(i)) u_backend (
+      .clk_ch            (clk_ch[i]),
+      .rst_ch_n          (rst_ch_n[i]),
+      .clk_fwd           (clk_fwd[i]),
+      .cmd_data          (cmd_data[i]),
+      .cmd_valid         (cmd_valid[i]),
+      .cmd_parity        (cmd_parity[i]),
+      .sts_ready         (sts_ready[i]),
+      .sts_refresh       (sts_refresh[i]),
+      .sts_credit        (sts_credit[i]),
+      .sts_parity        (sts_parity[i]),
+      .check_enable      (check_enable),
+      .credit_init       (credit_init_now[i]),
+      .hold_cycles       (hold_cycles_now[i]),
+      .busy_cycles       (busy_cycles[i]),
+      .credit_latency    (credit_latency[i]),
+      .credit_stop       (credit_stop[i]),
+      .bank_hold         (bank_hold[i]),
+      .refresh_period    (refresh_period[i]),
+      .refresh_length    (refresh_length[i]),
+      .parity_permille   (parity_permille[i]),
+      .lost_credit_limit (lost_credit_limit[i]),
+      .seed              (seed),
+      .cycle             (lane_cycle[i]),
+      .commands          (backend_commands[i]),
+      .credits_returned  (backend_credits_returned[i]),
+      .credits_lost      (backend_credits_lost[i]),
+      .parity_injected   (backend_parity_injected[i]),
+      .errors            (backend_errors[i])
+    );
+
+    // Command monitor
+    always @(negedge clk_ch[i]) begin
+      if (check_enable && cmd_valid[i] === 1'b1 && !$isunknown(cmd_data[i])) begin
+        if (trace)
+          $display("TRACE %0.3f ns: lane %0d releases command %h", $realtime, i, cmd_data[i]);
+        scoreboard.released(i, cmd_data[i], lane_cycle[i]);
+        if (!rst_core_n && $realtime - core_reset_time > 12.0 * ch_period)
+          fail($sformatf("lane %0d: command %h released while rst_core_n is low", i, cmd_data[i]));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Ring driver
+  // ----------------------------------------------------------------
+  int ring_errors;
+
+  mcs_ring_driver u_ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .check_enable   (check_enable),
+    .errors         (ring_errors)
+  );
+
+  // ----------------------------------------------------------------
+  // Link monitors
+  // ----------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (scoreboard != null)
+      for (int k = 0; k < LINKS; k++)
+        if (link_req_valid[k] === 1'b1) begin
+          if (trace)
+            $display("TRACE %0.3f ns: link %0d sends lane %0d command %h", $realtime, k,
+                     lane_of(link_req_data[k]), command_of(link_req_data[k]));
+          scoreboard.sent(k, link_req_data[k], core_cycle);
+        end
+  end
+
+  always @(negedge clk_core) begin
+    if (check_enable)
+      for (int k = 0; k < LINKS; k++) begin
+        if ($isunknown(link_credit[k]))
+          fail($sformatf("link%0d_credit unknown", k));
+        else if (link_credit[k])
+          scoreboard.credit_pulse(k, core_cycle);
+      end
+  end
+
+  // ----------------------------------------------------------------
+  // Ring register image
+  // ----------------------------------------------------------------
+  localparam int REG_HIT_COST      = 8'h01;
+  localparam int REG_MISS_COST     = 8'h02;
+  localparam int REG_HOLD_CYCLES   = 8'h03;
+  localparam int REG_CREDIT_INIT   = 8'h04;
+  localparam int REG_PARITY_ERRORS = 8'h10;
+  localparam int REG_DISCARD_COUNT = 8'h10;
+
+  int ring_credit_init [LANES];
+  int ring_hold_cycles [LANES];
+
+  function automatic int node_of(int lane);
+    return lane + 1;
+  endfunction
+
+  task automatic ring_write(int node, int address, int data);
+    u_ring.write_register(node, address, data);
+    if (node > 0 && address == REG_CREDIT_INIT) begin
+      ring_credit_init[node - 1] = data;
+    end
+    if (node > 0 && address == REG_HOLD_CYCLES) begin
+      ring_hold_cycles[node - 1] = data;
+      hold_cycles_now[node - 1]  = data;
+    end
+  endtask
+
+  task automatic ring_read(int node, int address, output int data);
+    u_ring.read_register(node, address, data);
+  endtask
+
+  task automatic ring_expect(int node, int address, int expected, string name);
+    u_ring.expect_register(node, address, expected, name);
+  endtask
+
+  // Reads a list of registers in one train of frames.
+  int          block_nodes[$];
+  int          block_addresses[$];
+  int          block_expected[$];
+
+  task automatic block_add(int node, int address, int expected);
+    block_nodes.push_back(node);
+    block_addresses.push_back(address);
+    block_expected.push_back(expected);
+  endtask
+
+  task automatic block_check(string what);
+    logic [31:0] frames[$];
+    int          data[$];
+    foreach (block_nodes[i])
+      frames.push_back(u_ring.frame_of(block_nodes[i], 1'b0, block_addresses[i], 0));
+    u_ring.transfer_block(frames, data);
+    foreach (data[i])
+      if (data[i] != block_expected[i])
+        fail($sformatf("%s: node %0d register 0x%02h reads %0d, expected %0d",
+                       what, block_nodes[i], block_addresses[i], data[i], block_expected[i]));
+    block_nodes.delete();
+    block_addresses.delete();
+    block_expected.delete();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Traffic profile, one per link
+  // ----------------------------------------------------------------
+  bit          traffic_enable = 1'b0;
+  logic [7:0]  traffic_lanes [LINKS];
+  logic [31:0] traffic_banks [LINKS];
+  int          traffic_thread_low [LINKS];
+  int          traffic_thread_high [LINKS];
+  int          traffic_stride [LINKS];
+  int          traffic_row_uses [LINKS];
+  int          traffic_write_percent [LINKS];
+  int          traffic_cap [LANES];
+  int          row_now [LANES][BANKS];
+  int          row_left [LANES][BANKS];
+  int          lane_turn [LINKS];
+  int          thread_turn [LINKS];
+  int          stride_table [256];
+
+  function automatic int backlog_of(int link);
+    return link == 0 ? u_link0.backlog.size() : u_link1.backlog.size();
+  endfunction
+
+  task automatic push(int link, logic [127:0] word);
+    if (link == 0)
+      u_link0.push(word);
+    else
+      u_link1.push(word);
+  endtask
+
+  function automatic logic [127:0] request(bit write, int thread, int stride, int lane, int bank, int row);
+    return scoreboard.make_request(write, thread, stride, lane, bank, row);
+  endfunction
+
+  function automatic int pick_bank(logic [31:0] mask);
+    int bank;
+    do
+      bank = stimulus.below(BANKS);
+    while (!mask[bank]);
+    return bank;
+  endfunction
+
+  function automatic bit next_request(int link, output logic [127:0] word);
+    int lane;
+    int bank;
+    int thread;
+    int span;
+    lane = -1;
+    for (int step = 0; step < LANES && lane < 0; step++) begin
+      int candidate;
+      candidate = (lane_turn[link] + step) % LANES;
+      if (traffic_lanes[link][candidate] && traffic_cap[candidate] != 0) begin
+        lane            = candidate;
+        lane_turn[link] = candidate + 1;
+      end
+    end
+    if (lane < 0)
+      return 0;
+    bank = pick_bank(traffic_banks[link]);
+    if (row_left[lane][bank] <= 0) begin
+      row_now[lane][bank]  = stimulus.below(1 << 17);
+      row_left[lane][bank] = traffic_row_uses[link];
+    end
+    row_left[lane][bank]--;
+    span   = traffic_thread_high[link] - traffic_thread_low[link] + 1;
+    thread = traffic_thread_low[link] + thread_turn[link] % span;
+    thread_turn[link]++;
+    if (traffic_cap[lane] > 0)
+      traffic_cap[lane]--;
+    word = request(stimulus.below(100) < traffic_write_percent[link], thread,
+                   traffic_stride[link] > 0 ? traffic_stride[link] : stride_table[thread],
+                   lane, bank, row_now[lane][bank]);
+    return 1;
+  endfunction
+
+  // Requests are queued just after the rise, ahead of the driver.
+  always @(posedge clk_core) begin
+    #0.2;
+    if (traffic_enable && rst_core_n)
+      for (int k = 0; k < LINKS; k++) begin
+        logic [127:0] word;
+        if (traffic_lanes[k] != 0 && backlog_of(k) < 3 && next_request(k, word))
+          push(k, word);
+      end
+  end
+
+  task automatic set_traffic(int link, logic [7:0] lanes, logic [31:0] banks, int thread_low,
+                             int thread_high, int stride, int row_uses, int write_percent);
+    traffic_lanes[link]         = lanes;
+    traffic_banks[link]         = banks;
+    traffic_thread_low[link]    = thread_low;
+    traffic_thread_high[link]   = thread_high;
+    traffic_stride[link]        = stride;
+    traffic_row_uses[link]      = row_uses;
+    traffic_write_percent[link] = write_percent;
+  endtask
+
+  // Queues a whole burst at once, so that it leaves back to back.
+  task automatic burst(int link, int lane, logic [31:0] banks, int thread_low, int thread_high,
+                       int stride, int row_uses, int count);
+    for (int n = 0; n < count; n++) begin
+      int bank;
+      int thread;
+      bank = pick_bank(banks);
+      if (row_left[lane][bank] <= 0) begin
+        row_now[lane][bank]  = stimulus.below(1 << 17);
+        row_left[lane][bank] = row_uses;
+      end
+      row_left[lane][bank]--;
+      thread = thread_low + n % (thread_high - thread_low + 1);
+      push(link, request(stimulus.below(100) < 30, thread, stride, lane, bank, row_now[lane][bank]));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Waits
+  // ----------------------------------------------------------------
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_lane(int lane, int cycles);
+    repeat (cycles) @(negedge clk_ch[lane]);
+  endtask
+
+  task automatic wait_backlogs(int limit);
+    for (int n = 0; n < limit && (backlog_of(0) > 0 || backlog_of(1) > 0); n++)
+      @(posedge clk_core);
+    if (backlog_of(0) > 0 || backlog_of(1) > 0)
+      fail($sformatf("links still hold %0d and %0d requests after %0d core cycles",
+                     backlog_of(0), backlog_of(1), limit));
+  endtask
+
+  task automatic wait_credits(int limit, string reason);
+    int n;
+    for (n = 0; n < limit; n++) begin
+      if (scoreboard.link_credits[0] == LINK_CREDITS && scoreboard.link_credits[1] == LINK_CREDITS)
+        break;
+      @(posedge clk_core);
+    end
+    if (n == limit)
+      fail($sformatf("%s: links hold %0d and %0d credits after %0d core cycles",
+                     reason, scoreboard.link_credits[0], scoreboard.link_credits[1], limit));
+  endtask
+
+  // Waits until every request that must arrive has arrived.
+  task automatic drain(int limit);
+    int n;
+    traffic_enable = 0;
+    wait_backlogs(limit);
+    for (n = 0; n < limit && scoreboard.open_count > 0; n += 16)
+      wait_core(16);
+    if (scoreboard.open_count > 0)
+      fail($sformatf("%0d requests still outstanding after %0d core cycles", scoreboard.open_count, limit));
+    wait_core(100);
+    wait_credits(limit, "drain");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------
+  // Reset pins change just after a clk_core rise, so that the next rise
+  // is the first cycle after a reset ends.
+  task automatic core_reset(int cycles, int access_link);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n      = 1'b0;
+    core_reset_time = $realtime;
+    scoreboard.core_reset_asserted(core_cycle);
+    u_link0.flush();
+    u_link1.flush();
+    repeat (cycles) @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    scoreboard.core_reset_released(core_cycle);
+    if (access_link >= 0)
+      push(access_link, request(1'b0, 3, 2, access_link * 4, 1, 5));
+  endtask
+
+  task automatic chan_reset_assert(int lane);
+    @(posedge clk_core);
+    #0.1;
+    rst_ch_n[lane] = 1'b0;
+    scoreboard.chan_reset_asserted(lane, core_cycle);
+    credit_init_now[lane] = ring_credit_init[lane];
+    hold_cycles_now[lane] = ring_hold_cycles[lane];
+  endtask
+
+  task automatic chan_reset_release(int lane, int access_link, output logic [127:0] access);
+    @(posedge clk_core);
+    #0.1;
+    rst_ch_n[lane] = 1'b1;
+    scoreboard.chan_reset_released(lane, core_cycle);
+    access = '0;
+    if (access_link >= 0) begin
+      access = request(1'b1, 60, 2, lane, 3, 7);
+      push(access_link, access);
+    end
+  endtask
+
+  task automatic chan_reset_pulse(int lane);
+    logic [127:0] unused;
+    chan_reset_assert(lane);
+    wait_lane(lane, 12);
+    chan_reset_release(lane, -1, unused);
+    wait_core(20);
+  endtask
+
+  task automatic ring_reset_values();
+    foreach (ring_credit_init[lane]) begin
+      ring_credit_init[lane] = CREDIT_INIT_RESET;
+      ring_hold_cycles[lane] = HOLD_CYCLES_RESET;
+    end
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    foreach (rst_ch_n[lane])
+      rst_ch_n[lane] = 1'b0;
+    #40.0;
+    check_enable = 1;
+    #30.0;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    foreach (rst_ch_n[lane])
+      rst_ch_n[lane] = 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    scoreboard.core_reset_released(core_cycle);
+    wait_credits(3000, "start-up");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Common checks
+  // ----------------------------------------------------------------
+  function automatic int rank_of(int lane, logic [127:0] word);
+    bit [50:0] key;
+    key = {3'(lane), command_of(word)};
+    if (!scoreboard.by_command.exists(key))
+      return -1;
+    return scoreboard.requests[scoreboard.by_command[key]].release_rank;
+  endfunction
+
+  // A sweep after a subchannel reset may still delay the burst.
+  task automatic expect_credit_count(int lane, int expected, logic [31:0] banks);
+    int previous;
+    credit_stop[lane] = 1'b1;
+    wait_lane(lane, 2 * STATUS_TO_LANE + 4);
+    previous = backend_commands[lane];
+    burst(0, lane, banks, 40, 40, 2, 1, expected + 4);
+    for (int n = 0; n < 600 && backend_commands[lane] - previous < expected; n++)
+      wait_lane(lane, 1);
+    wait_lane(lane, 40);
+    if (backend_commands[lane] - previous != expected)
+      fail($sformatf("lane %0d: %0d commands sent with credits held back, expected %0d",
+                     lane, backend_commands[lane] - previous, expected));
+    credit_stop[lane] = 1'b0;
+  endtask
+
+  task automatic check_discard_counts(logic [7:0] lanes);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane]) begin
+        int value;
+        ring_read(0, REG_DISCARD_COUNT + lane, value);
+        scoreboard.check_discards(lane, value);
+      end
+  endtask
+
+  function automatic int figure(longint count, longint cycles);
+    return cycles > 0 ? int'((count * 1000) / cycles) : 0;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------
+  task automatic run_workload();
+    longint sent_start;
+    longint cycle_start;
+    longint sent_end;
+    foreach (refresh_period[lane]) begin
+      refresh_period[lane] = 950;
+      refresh_length[lane] = 26;
+    end
+    set_traffic(0, 8'h0f, '1, 0, 255, 0, 4, 25);
+    set_traffic(1, 8'hf0, '1, 0, 255, 0, 4, 25);
+    thread_turn[1] = 128;
+    traffic_enable = 1;
+    wait_core(150);
+    sent_start  = scoreboard.link_sent[0] + scoreboard.link_sent[1];
+    cycle_start = core_cycle;
+    wait_core(1000);
+    sent_end = scoreboard.link_sent[0] + scoreboard.link_sent[1];
+    $display("FIGURE accepted_per_kcycle %0d", figure(sent_end - sent_start, core_cycle - cycle_start));
+    drain(20000);
+  endtask
+
+  task automatic run_release();
+    int     start_count;
+    longint first_cycle;
+    longint last_cycle;
+    int     window;
+    window            = 100;
+    bank_hold[0]      = '1;
+    busy_cycles[0]    = 0;
+    credit_latency[0] = 1;
+    set_traffic(0, 8'h01, '1, 0, 63, 0, 4, 30);
+    set_traffic(1, 8'h01, '1, 64, 127, 0, 4, 30);
+    traffic_cap[0] = 160;
+    traffic_enable = 1;
+    for (int n = 0; n < 4000 && traffic_cap[0] != 0; n++)
+      wait_core(1);
+    traffic_enable = 0;
+    wait_backlogs(2000);
+    wait_core(100);
+
+    @(negedge clk_ch[0]);
+    start_count  = scoreboard.releases[0];
+    bank_hold[0] = '0;
+    first_cycle  = -1;
+    for (int n = 0; n < 2000 && scoreboard.releases[0] < start_count + window; n++) begin
+      @(negedge clk_ch[0]);
+      #0.2;
+      if (first_cycle < 0 && scoreboard.releases[0] > start_count)
+        first_cycle = lane_cycle[0];
+    end
+    last_cycle = lane_cycle[0];
+    if (scoreboard.releases[0] < start_count + window)
+      fail($sformatf("lane 0 released only %0d of %0d in the burst", scoreboard.releases[0] - start_count, window));
+    $display("FIGURE release_per_kcycle %0d", figure(window, last_cycle - first_cycle + 1));
+    drain(20000);
+  endtask
+
+  task automatic run_reset_core();
+    int kept;
+    int credits_early;
+    set_traffic(0, 8'h40, '1, 0, 127, 0, 4, 25);
+    set_traffic(1, 8'hbf, '1, 128, 255, 0, 4, 25);
+    bank_hold[6]   = '1;
+    traffic_cap[6] = 150;
+    traffic_enable = 1;
+    for (int n = 0; n < 1000 && traffic_cap[6] != 0; n++)
+      wait_core(1);
+    traffic_lanes[0] = 8'h07;
+    wait_core(100);
+    if (traffic_cap[6] != 0)
+      fail("lane 6 did not receive its fill before the core reset");
+
+    // Reset in mid-traffic, then a request as soon as a credit is held
+    traffic_enable = 0;
+    core_reset(12, 0);
+    wait_core(SWEEP_WORDS + 100);
+    credits_early = scoreboard.link_credits[1];
+    if (credits_early < LINK_CREDITS)
+      note($sformatf("link 1 holds %0d credits %0d core cycles after the core reset, with lane 6 full and not ready",
+                     credits_early, SWEEP_WORDS + 100));
+    bank_hold[6] = '0;
+    for (int n = 0; n < 3000 && (scoreboard.link_credits[1] < LINK_CREDITS || backlog_of(0) > 0); n++)
+      wait_core(1);
+    if (scoreboard.link_credits[1] != LINK_CREDITS || backlog_of(0) > 0)
+      fail("links did not get their credits back after the core reset");
+    wait_credits(1000, "core reset");
+
+    traffic_lanes[0] = 8'h47;
+    traffic_enable   = 1;
+    wait_core(200);
+    drain(20000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept = scoreboard.check_survivors(scoreboard.core_epoch, lane);
+      if (lane == 6) begin
+        note($sformatf("lane 6 released %0d requests from its batch table after the core reset", kept));
+        if (kept < BATCH_DEPTH_MIN)
+          fail($sformatf("lane 6 kept only %0d requests across the core reset", kept));
+      end
+    end
+  endtask
+
+  task automatic run_reset_chan();
+    logic [127:0] access;
+    logic [127:0] fair_words[$];
+    int           threads_by_rank[int];
+    int           count_a;
+    int           count_b;
+    int           worst;
+    int           start_count;
+
+    // Drive thread 201 far ahead on lane 5
+    busy_cycles[5]    = 2;
+    credit_latency[5] = 3;
+    set_traffic(0, 8'h20, '1, 201, 201, 255, 1, 30);
+    set_traffic(1, 8'hdf, '1, 0, 255, 0, 4, 25);
+    traffic_enable = 1;
+    wait_core(300);
+    traffic_lanes[0] = 8'h00;
+    wait_core(EDGE_WINDOW + 10);
+
+    // Reset lane 5 alone, with requests to it while it is held
+    chan_reset_assert(5);
+    wait_core(DISCARD_MARGIN + 4);
+    set_traffic(0, 8'h20, '1, 50, 59, 0, 4, 30);
+    traffic_cap[5] = 20;
+    wait_core(40);
+    traffic_lanes[0] = 8'h00;
+    traffic_cap[5]   = -1;
+    wait_core(EDGE_WINDOW);
+    chan_reset_release(5, 0, access);
+    wait_core(SWEEP_WORDS + 60);
+    traffic_enable = 0;
+    drain(20000);
+    if (rank_of(5, access) < 0)
+      note("the request in the first cycle after rst_ch5_n rose was discarded");
+    else
+      note("the request in the first cycle after rst_ch5_n rose was released");
+
+    // Row hits to two always-ready banks test hold_cycles after the reset
+    busy_cycles[5] = 0;
+    burst(0, 5, 32'h0000_0101, 70, 70, 2, 8, 24);
+    drain(5000);
+    busy_cycles[5] = 2;
+
+    // Two threads of equal stride after the reset. Each thread has four
+    // requests at each finish time, so a fair order keeps them within four.
+    bank_hold[5] = '1;
+    for (int n = 0; n < 16; n++) begin
+      fair_words.push_back(request(1'b0, 201, 4, 5, n, 100 + n));
+      push(0, fair_words[$]);
+      fair_words.push_back(request(1'b0, 202, 4, 5, 16 + n, 200 + n));
+      push(1, fair_words[$]);
+    end
+    wait_backlogs(500);
+    wait_core(100);
+    start_count  = scoreboard.releases[5];
+    bank_hold[5] = '0;
+    drain(5000);
+    foreach (fair_words[i])
+      threads_by_rank[rank_of(5, fair_words[i]) - start_count] = command_thread(command_of(fair_words[i]));
+    worst = 0;
+    for (int rank = 0; rank < 32; rank++) begin
+      if (!threads_by_rank.exists(rank)) begin
+        fail($sformatf("lane 5: release %0d of the fair burst is missing", rank));
+        break;
+      end
+      if (threads_by_rank[rank] == 201)
+        count_a++;
+      else
+        count_b++;
+      if (count_a - count_b > worst)
+        worst = count_a - count_b;
+      if (count_b - count_a > worst)
+        worst = count_b - count_a;
+    end
+    note($sformatf("lane 5: threads 201 and 202 were at most %0d releases apart", worst));
+    if (worst > 4)
+      fail($sformatf("lane 5: threads of equal stride were %0d releases apart after the reset", worst));
+    check_discard_counts(8'h21);
+  endtask
+
+  task automatic run_reset_ring();
+    int          value;
+    logic [31:0] frame;
+    logic [31:0] back;
+    bit          found;
+    scan_clock_on = 1;
+
+    // Reset values and write-back
+    block_add(0, REG_HIT_COST, HIT_COST_RESET);
+    block_add(0, REG_DISCARD_COUNT + 7, 0);
+    block_add(node_of(7), REG_HIT_COST, HIT_COST_RESET);
+    block_add(node_of(7), REG_MISS_COST, MISS_COST_RESET);
+    block_add(node_of(7), REG_HOLD_CYCLES, HOLD_CYCLES_RESET);
+    block_add(node_of(7), REG_CREDIT_INIT, CREDIT_INIT_RESET);
+    block_add(node_of(7), REG_PARITY_ERRORS, 0);
+    block_check("reset values");
+    ring_write(0, REG_HIT_COST, 5);
+    ring_write(node_of(2), REG_CREDIT_INIT, 3);
+    block_add(0, REG_HIT_COST, 5);
+    block_add(node_of(2), REG_CREDIT_INIT, 3);
+    block_check("written values");
+
+    // credit_init takes effect at the next subchannel reset
+    chan_reset_pulse(2);
+
+    // Ring reset in mid-traffic, and a frame in the first cycle after it
+    set_traffic(0, 8'h0f, '1, 0, 127, 0, 4, 25);
+    set_traffic(1, 8'hf0, '1, 128, 255, 0, 4, 25);
+    traffic_enable = 1;
+    wait_core(100);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (6) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    ring_reset_values();
+    frame = u_ring.frame_of(node_of(2), 1'b0, REG_CREDIT_INIT, 0);
+    u_ring.send_frame(frame);
+    u_ring.wait_frame(found, back);
+    if (found) begin
+      u_ring.check_return(frame, back, value);
+      if (value != CREDIT_INIT_RESET)
+        fail($sformatf("credit_init read in the first cycle after rst_ring_n rose gives %0d, expected %0d",
+                       value, CREDIT_INIT_RESET));
+    end
+    ring_expect(node_of(2), REG_CREDIT_INIT, CREDIT_INIT_RESET, "credit_init after ring reset");
+
+    // A second ring reset with no frame near it lets the rest of the run
+    // go on when the frame above has left the ring out of step.
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (6) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (4) @(negedge clk_ring);
+    u_ring.received.delete();
+    block_add(0, REG_HIT_COST, HIT_COST_RESET);
+    block_add(node_of(2), REG_CREDIT_INIT, CREDIT_INIT_RESET);
+    block_check("after ring reset");
+    drain(20000);
+
+    // The partition keeps its copy until its own reset
+    expect_credit_count(2, 3, 32'h0003_fc00);
+    drain(5000);
+    chan_reset_pulse(2);
+    expect_credit_count(2, CREDIT_INIT_RESET, 32'h0fff_0000);
+    drain(5000);
+  endtask
+
+  task automatic run_held_chan();
+    longint       sent_start;
+    longint       cycle_start;
+    int           value;
+    logic [127:0] access;
+    int           rate;
+
+    chan_reset_assert(2);
+    wait_core(DISCARD_MARGIN + 4);
+    set_traffic(0, 8'h0f, '1, 0, 127, 0, 4, 25);
+    set_traffic(1, 8'hf4, '1, 128, 255, 0, 4, 25);
+    traffic_enable = 1;
+    wait_core(50);
+    sent_start  = scoreboard.link_sent[0] + scoreboard.link_sent[1];
+    cycle_start = core_cycle;
+    wait_core(300);
+    rate = figure(scoreboard.link_sent[0] + scoreboard.link_sent[1] - sent_start, core_cycle - cycle_start);
+    $display("FIGURE held_accepted_per_kcycle %0d", rate);
+    if (rate < 1500)
+      fail($sformatf("%0d requests per 1,000 core cycles with lane 2 held in reset", rate));
+    traffic_enable = 0;
+    wait_core(60);
+    ring_read(0, REG_DISCARD_COUNT + 2, value);
+    scoreboard.check_discards(2, value);
+
+    // Core reset in mid-traffic while lane 2 stays in reset
+    traffic_enable = 1;
+    wait_core(100);
+    traffic_enable = 0;
+    core_reset(12, -1);
+    wait_credits(3000, "core reset with lane 2 held");
+    traffic_enable = 1;
+    wait_core(100);
+    traffic_lanes[0] = 8'h0b;
+    traffic_lanes[1] = 8'hf0;
+    wait_core(EDGE_WINDOW + 20);
+    traffic_enable = 0;
+    wait_backlogs(1000);
+
+    // Release lane 2 with a request in the first cycle after it
+    chan_reset_release(2, 0, access);
+    wait_core(SWEEP_WORDS + 60);
+    traffic_lanes[0] = 8'h0f;
+    traffic_lanes[1] = 8'hf4;
+    traffic_enable   = 1;
+    wait_core(60);
+    drain(20000);
+    check_discard_counts(8'h05);
+  endtask
+
+  task automatic run_back_to_back();
+    busy_cycles[3] = 2;
+    burst(0, 3, 32'h0000_000f, 7, 7, 3, 4, 64);
+    burst(1, 4, 32'h0000_f000, 9, 9, 5, 4, 64);
+    wait_backlogs(3000);
+    burst(0, 3, 32'h00f0_0000, 10, 13, 3, 4, 48);
+    burst(1, 3, 32'h00f0_0000, 10, 13, 3, 4, 48);
+    wait_backlogs(3000);
+    burst(0, 3, 32'h0000_0003, 7, 7, 3, 4, 32);
+    burst(1, 3, 32'h0000_0003, 7, 7, 3, 4, 32);
+    drain(20000);
+  endtask
+
+  task automatic run_single_credit();
+    ring_write(node_of(1), REG_CREDIT_INIT, 1);
+    ring_write(node_of(4), REG_CREDIT_INIT, 2);
+    chan_reset_assert(1);
+    chan_reset_assert(4);
+    wait_lane(1, 12);
+    begin
+      logic [127:0] unused;
+      chan_reset_release(1, -1, unused);
+      chan_reset_release(4, -1, unused);
+    end
+    busy_cycles[1]    = 0;
+    credit_latency[1] = 1;
+    busy_cycles[4]    = 2;
+    credit_latency[4] = 6;
+    expect_credit_count(1, 1, 32'h0000_00ff);
+    expect_credit_count(4, 2, 32'h0000_00ff);
+    drain(5000);
+    burst(0, 1, 32'h0020_0020, 30, 33, 2, 4, 60);
+    burst(1, 4, 32'h0000_0f00, 34, 37, 2, 4, 60);
+    drain(40000);
+  endtask
+
+  task automatic run_bank_hold();
+    logic [127:0] first_write;
+    logic [127:0] late_read;
+    logic [127:0] other_write;
+    logic [127:0] other_read;
+    longint       hold_start;
+
+    refresh_period[6] = 250;
+    refresh_length[6] = 10;
+    busy_cycles[6]    = 3;
+    credit_latency[6] = 3;
+    set_traffic(1, 8'hbf, '1, 0, 200, 0, 4, 25);
+    traffic_enable = 1;
+    wait_core(100);
+
+    @(negedge clk_ch[6]);
+    bank_hold[6][0] = 1'b1;
+    hold_start      = lane_cycle[6];
+    first_write     = request(1'b1, 255, 255, 6, 0, 24'h1234);
+    push(0, first_write);
+    other_write     = request(1'b1, 254, 255, 6, 0, 24'h1234);
+    push(0, other_write);
+    set_traffic(0, 8'h40, 32'hffff_fffe, 255, 255, 255, 1, 30);
+    wait_lane(6, 150);
+    traffic_lanes[0] = 8'h00;
+    wait_backlogs(500);
+    late_read  = request(1'b0, 255, 255, 6, 0, 24'h1234);
+    push(0, late_read);
+    other_read = request(1'b0, 254, 255, 6, 0, 24'h1234);
+    push(0, other_read);
+    wait (lane_cycle[6] >= hold_start + 200);
+    @(negedge clk_ch[6]);
+    bank_hold[6][0] = 1'b0;
+    wait_core(100);
+    drain(20000);
+    if (rank_of(6, first_write) < 0 || rank_of(6, late_read) < 0
+        || rank_of(6, first_write) > rank_of(6, late_read))
+      fail($sformatf("lane 6: write ranked %0d and the later read %0d on the held bank",
+                     rank_of(6, first_write), rank_of(6, late_read)));
+    if (rank_of(6, other_write) > rank_of(6, other_read))
+      fail("lane 6: the second write left after its read on the held bank");
+  endtask
+
+  task automatic run_miss_only();
+    longint first_release;
+    longint last_release;
+    int     count;
+    foreach (busy_cycles[lane]) begin
+      busy_cycles[lane]    = 2;
+      credit_latency[lane] = 2;
+    end
+    set_traffic(0, 8'h01, '1, 0, 31, 0, 1, 50);
+    set_traffic(1, 8'h80, '1, 32, 63, 0, 1, 50);
+    traffic_cap[0] = 160;
+    traffic_cap[7] = 160;
+    traffic_enable = 1;
+    for (int n = 0; n < 4000 && (traffic_cap[0] != 0 || traffic_cap[7] != 0); n++)
+      wait_core(1);
+    drain(40000);
+
+    first_release = -1;
+    last_release  = -1;
+    count         = 0;
+    foreach (scoreboard.requests[i])
+      if (scoreboard.requests[i].lane == 0 && scoreboard.requests[i].fate == DELIVERED) begin
+        if (first_release < 0 || scoreboard.requests[i].release_cycle < first_release)
+          first_release = scoreboard.requests[i].release_cycle;
+        if (scoreboard.requests[i].release_cycle > last_release)
+          last_release = scoreboard.requests[i].release_cycle;
+        count++;
+      end
+    $display("FIGURE miss_release_per_kcycle %0d", figure(count, last_release - first_release + 1));
+  endtask
+
+  task automatic run_parity();
+    parity_permille[3]   = 40;
+    credit_latency[3]    = 12;
+    lost_credit_limit[3] = 3;
+    bank_hold[3]         = 32'hffff_0000;
+    set_traffic(0, 8'h08, '1, 0, 63, 0, 4, 30);
+    set_traffic(1, 8'hf7, '1, 64, 255, 0, 4, 25);
+    traffic_cap[3] = 100;
+    traffic_enable = 1;
+    for (int n = 0; n < 6000 && traffic_cap[3] != 0; n++)
+      wait_core(1);
+    traffic_lanes[1] = 8'h00;
+    wait_lane(3, 250);
+    parity_permille[3] = 0;
+    bank_hold[3]       = '0;
+    drain(40000);
+    if (backend_credits_lost[3] == 0)
+      fail("lane 3: no credit was lost to a bad status word, so the run did not exercise the credit rule");
+    note($sformatf("lane 3: %0d bad status words, %0d credits lost with them",
+                   backend_parity_injected[3], backend_credits_lost[3]));
+    ring_expect(node_of(3), REG_PARITY_ERRORS,
+                backend_parity_injected[3] > 65535 ? 65535 : backend_parity_injected[3], "parity_errors");
+    ring_expect(node_of(4), REG_PARITY_ERRORS, 0, "parity_errors");
+
+    // A subchannel reset gives back the lost credits
+    chan_reset_pulse(3);
+    expect_credit_count(3, CREDIT_INIT_RESET, 32'h0000_0fff);
+    drain(5000);
+  endtask
+
+  task automatic run_row_starve();
+    logic [127:0] waiting [LINKS];
+    logic [127:0] hits [LINKS][$];
+    int           bank [LINKS];
+    int           overtaken;
+    bank[0]        = 9;
+    bank[1]        = 20;
+    busy_cycles[4] = 2;
+    for (int k = 0; k < LINKS; k++) begin
+      push(k, request(1'b0, 30 + k, 1, 4, bank[k], 16'h0a0a));
+      waiting[k] = request(1'b1, 30 + k, 1, 4, bank[k], 16'h0b0b);
+      push(k, waiting[k]);
+    end
+    for (int n = 0; n < 60; n++)
+      for (int k = 0; k < LINKS; k++) begin
+        hits[k].push_back(request(n % 3 == 0, 30 + k, 1, 4, bank[k], 16'h0a0a));
+        push(k, hits[k][$]);
+      end
+    drain(20000);
+    for (int k = 0; k < LINKS; k++) begin
+      overtaken = 0;
+      for (int n = 0; n < hits[k].size(); n++)
+        if (rank_of(4, hits[k][n]) < rank_of(4, waiting[k]))
+          overtaken++;
+      if (overtaken > 0)
+        fail($sformatf("lane 4 bank %0d: %0d later row hits went ahead of the waiting request of lower finish time",
+                       bank[k], overtaken));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main sequence
+  // ----------------------------------------------------------------
+  task automatic finish_run();
+    int total;
+    scoreboard.check_final();
+    total = bench_errors + scoreboard.errors + ring_errors;
+    foreach (backend_errors[lane])
+      total += backend_errors[lane];
+    $display("NOTE test %s: %0d requests sent, %0d released, %0d errors",
+             test_name, scoreboard.requests.size(),
+             scoreboard.releases.sum(), total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL test=%s with %0d errors", test_name, total);
+    $finish;
+  endtask
+
+  initial begin
+    wait (settings_ready);
+    scoreboard = new(seed);
+    stimulus   = new(seed * 7 + 3);
+    foreach (stride_table[thread])
+      stride_table[thread] = 1 + (thread * 29) % 48;
+    stride_table[255] = 255;
+    for (int lane = 0; lane < LANES; lane++) begin
+      credit_init_now[lane]   = CREDIT_INIT_RESET;
+      hold_cycles_now[lane]   = HOLD_CYCLES_RESET;
+      busy_cycles[lane]       = 3;
+      credit_latency[lane]    = 4;
+      credit_stop[lane]       = 1'b0;
+      bank_hold[lane]         = '0;
+      refresh_period[lane]    = 0;
+      refresh_length[lane]    = 0;
+      parity_permille[lane]   = 0;
+      lost_credit_limit[lane] = 0;
+      traffic_cap[lane]       = -1;
+    end
+    ring_reset_values();
+    foreach (row_left[lane, bank]) begin
+      row_now[lane][bank]  = 0;
+      row_left[lane][bank] = 0;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      link_pause[k]    = 1'b0;
+      lane_turn[k]     = 0;
+      thread_turn[k]   = 0;
+      traffic_lanes[k] = '0;
+    end
+    $display("NOTE test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
+
+    start_up();
+    case (test_name)
+      "workload":      run_workload();
+      "release":       run_release();
+      "reset_core":    run_reset_core();
+      "reset_chan":    run_reset_chan();
+      "reset_ring":    run_reset_ring();
+      "held_chan":     run_held_chan();
+      "back_to_back":  run_back_to_back();
+      "single_credit": run_single_credit();
+      "bank_hold":     run_bank_hold();
+      "miss_only":     run_miss_only();
+      "parity":        run_parity();
+      "row_starve":    run_row_starve();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (settings_ready);
+    #(watchdog_ns);
+    $display("BENCH FAIL test=%s watchdog at %0.1f ns", test_name, $realtime);
+    $finish;
+  end
+
+endmodule
