@@ -35,7 +35,9 @@ scan_clk      100 MHz    every scan flip-flop in shift mode
 Each reset input is active low and is synchronized inside each level
 that uses it. Logic is reset synchronously. A reset input must be held
 low for at least 4 cycles of its own clock, and the clock must run
-while it is low.
+while it is low. A reset ends two cycles of its clock after its pin
+rises, which is the synchronizer's latency. A port may be used from the
+first cycle after that, and a ring frame may start in that cycle.
 
 3. Top-level ports
 ==================
@@ -271,8 +273,11 @@ release order, and the occupancy is ``hit_cost`` for a row hit and
 does not release a command while its return message cannot be queued.
 
 After its two-clock FIFOs of subchannel ``i`` leave reset, the slice
-sends one sync word. The partition drops any return message that it
-has not yet sent, and answers with one time-only message. The slice
+sends one sync word, valid for one cycle. The partition takes a sync
+word in any cycle in which it is valid, whether ``q_ready`` is high or
+not, so that a full batch table can't hold it back. The partition
+drops any return message that it has not yet sent, and answers with
+one time-only message. The slice
 then sweeps: it writes every one of its 256 words with the stride 0
 and every clock equal to the message's ``vt``, before it stamps any
 request for that subchannel.
@@ -319,7 +324,8 @@ Address  Name                 Reset    Meaning
 =======  ===================  =======  ==================================
 0x01     hit_cost             2        charge of one request, 1 to 15
 0x10+i   discard_count<i>     0        requests discarded for subchannel
-                                       i, saturating, read only
+                                       i, saturating, read only, cleared
+                                       by rst_core_n
 =======  ===================  =======  ==================================
 
 Partition node registers:
