@@ -1,0 +1,177 @@
+# ------------------------------------------------------------------
+# mcs_top.tcl
+# Layout settings of the top level by stage
+# ------------------------------------------------------------------
+
+# ==================================================================
+# All stages
+# ==================================================================
+
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG*
+    DFFHQx4* DFFLQx4* DFFASRH* DHL* DLL*
+}
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+set floorplan(aspect)          2.4
+set floorplan(site)            asap7sc7p5t
+set floorplan(core_margin_x)   0.864
+set floorplan(core_margin_y)   1.08
+set floorplan(signal_layers)   M2-M7
+set floorplan(clock_layers)    M4-M7
+
+# Partitions and macros sit on a grid of 0.432 um, the least common
+# multiple of the site width and the M2 to M6 track pitches, so that
+# their pins and supply stripes fall on the top's tracks.
+set floorplan(grid)            0.432
+
+# Regions from south to north
+set floorplan(south_strip)     15.12
+set floorplan(north_strip)     8.1
+
+# Partition row, west to east, with the intake area after partition 3
+set floorplan(partitions)      {u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7}
+set floorplan(intake_after)    u_chan3
+set floorplan(channel)         12.0
+set floorplan(intake_width)    80.0
+set floorplan(partition_layers) {M1 M2 M3 M4 M5 M6}
+
+# Slice cluster over partitions 2 to 5 and the intake area. Each slice
+# has its two macros facing each other across its own logic, and
+# neighbouring slices are mirrored so that macro backs abut.
+set floorplan(cluster_from)    u_chan2
+set floorplan(cluster_to)      u_chan5
+set floorplan(slices)          8
+set floorplan(slice_gap)       18.0
+# The ? stands for the hierarchy divider of the netlist
+set floorplan(vc_macro)        {u_slice%d?u_vc_ram?u_macro}
+set floorplan(queue_macro)     {u_slice%d?u_queue_ram?u_macro}
+
+# Rows beside a macro that are too narrow for a tap are removed. The
+# least slice gap above keeps the rows between two macros, halos
+# taken off, wider than that.
+set floorplan(tap_cell)        TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)    24
+set floorplan(row_min_width)   14.0
+set floorplan(macro_halo)      1.08
+
+# Clock multiplexers, fixed beside the clock pins that they feed:
+# clk_ch under the partition, clk_ring over it, roots under their ports
+set floorplan(partition_muxes) {
+    u_lane%d_clock_mux      clk_ch   south
+    u_lane%d_ring_clock_mux clk_ring north
+}
+set floorplan(root_muxes) {
+    u_core_clock_mux clk_core
+    u_ring_clock_mux clk_ring
+}
+set floorplan(mux_distance)    2.0
+
+# Pins
+set floorplan(pin_layer)       M5
+set floorplan(pin_size)        {0.024 0.24}
+
+# Lane ports take the place of the partition pin that they feed or
+# are fed from. The link ports share the intake area, link 0 first.
+set floorplan(lane_ports) {
+    cmd%d_data     cmd_data
+    cmd%d_valid    cmd_valid
+    cmd%d_parity   cmd_parity
+    clk_fwd%d      clk_fwd
+    clk_ch%d       clk_ch
+    rst_ch%d_n     rst_ch_n
+    sts%d_ready    sts_ready
+    sts%d_refresh  sts_refresh
+    sts%d_credit   sts_credit
+    sts%d_parity   sts_parity
+}
+set floorplan(link_ports)      {link0_req_valid link0_req_data[*] link0_credit
+                                link1_req_valid link1_req_data[*] link1_credit}
+set floorplan(link_margin)     4.0
+
+# North edge: ring input and top chains west of centre, clk_core in
+# the middle, partition chains over their partitions, ring output at
+# the east end over partition 7.
+set floorplan(north_centre)    {ring_in_data[*] ring_in_valid clk_ring rst_ring_n
+                                scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                scan_clk scan_mode scan_en rst_core_n clk_core
+                                scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set floorplan(north_pitch)     0.96
+set floorplan(ring_out)        {ring_out_data[*] ring_out_valid}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+# Rails on M1 and M2, upright M5 and flat M6 straps as in the
+# partition, and upright M7 straps over the whole core that join the
+# partitions' M6 pins and carry the top's own pins.
+set grid(rail_width)     0.018
+set grid(m5_width)       0.12
+set grid(m5_pitch)       6.48
+set grid(m5_offset)      1.0
+set grid(m6_width)       0.288
+set grid(m6_pitch)       6.48
+set grid(m6_offset)      1.5
+set grid(m7_width)       0.544
+set grid(m7_pitch)       8.64
+set grid(m7_offset)      2.0
+
+# The default V6 arrays break the cut spacing rule
+set grid(m6_m7_cut_pitch) {0.34 0.08}
+
+# M5 straps over each SRAM join its M4 supply bars
+set grid(macro_m5_width)  0.12
+set grid(macro_m5_pitch)  2.16
+set grid(macro_halo)      0.5
+
+# Static drop budget of the top, of the 3% shared with the partitions
+set grid(ir_limit_pct)    2.0
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+set scan(synchronizers)  {*sync_stage1* *sync_stage2*}
+set scan(enable)         scan_en
+
+# ==================================================================
+# Global placement
+# ==================================================================
+
+set global_place(density)       0.45
+
+# ==================================================================
+# Detailed placement
+# ==================================================================
+
+set detail_place(setup_margin) 0.0
+set detail_place(max_util)     0.70
+
+# ==================================================================
+# Clock tree trial
+# ==================================================================
+
+# RVT buffers gave 610 ps of clk_core insertion at the slow corner, so
+# the tree is built of SLVT buffers.
+set clock_trial(clock)         clk_core
+set clock_trial(macros)        {fakeram_256x128 fakeregfile_128x64}
+set clock_trial(macro_clock_pins) {clk wclk rclk}
+set clock_trial(buffers)       {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_trial(root_buffer)   BUFx16f_ASAP7_75t_SL
+set clock_trial(max_skew)      40
+set clock_trial(insertion_limit) 350
+set clock_trial(skew_limit)    80
+
+# ==================================================================
+# Route and drop check
+# ==================================================================
+
+# Watts per SRAM for the drop estimate, and the slow corner's supply
+set route_check(macro_power)     {fakeram_256x128 0.004 fakeregfile_128x64 0.002}
+set route_check(supply)          0.63
+set route_check(partition_power) build/top_flow/mcs_chan_power.txt
