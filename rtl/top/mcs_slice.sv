@@ -1,0 +1,526 @@
+// ------------------------------------------------------------------
+// mcs_slice.sv
+// Stamping pipeline, queue and return path of one subchannel
+// ------------------------------------------------------------------
+
+module mcs_slice
+  import mcs_top_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        rst_core_n,
+  input  logic        clk_chan,
+  input  logic        rst_chan_n,
+  input  logic        scan_en,
+  input  logic [3:0]  hit_cost,
+
+  input  logic        in_valid,
+  input  logic [55:0] in_data,
+  output logic        ready,
+  output logic        discard,
+  output logic        settled,
+
+  output logic        q_valid,
+  output logic [63:0] q_data,
+  input  logic        q_ready,
+  input  logic        ret_valid,
+  input  logic [35:0] ret_data,
+  output logic        ret_ready
+);
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  logic rst_n;
+  logic core_enable;
+  logic space;
+  logic chan_rst_n;
+  logic chan_enable;
+
+  mcs_fifo_reset u_fifo_reset (
+    .clk_core         (clk_core),
+    .core_rst_n       (core_rst_n),
+    .rst_core_n       (rst_core_n),
+    .clk_chan         (clk_chan),
+    .rst_chan_n       (rst_chan_n),
+    .chan_reset       (discard),
+    .core_side_rst_n  (rst_n),
+    .core_side_enable (core_enable),
+    .chan_side_rst_n  (chan_rst_n),
+    .chan_side_enable (chan_enable)
+  );
+
+  // ------------------------------------------------------------------
+  // State and virtual time
+  // ------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    STATE_LINK  = 2'd0,
+    STATE_WAIT  = 2'd1,
+    STATE_SWEEP = 2'd2,
+    STATE_RUN   = 2'd3
+  } state_t;
+
+  state_t      state;
+  logic        run;
+  logic [14:0] vt;
+  logic [7:0]  sweep_address;
+
+  logic        message_available;
+  logic [35:0] message;
+  logic        message_pop;
+  logic        message_time_only;
+  logic [8:0]  message_excess;
+
+  logic        charge_valid;
+  logic [7:0]  charge_thread;
+  logic [2:0]  charge_group;
+  logic [8:0]  charge_excess;
+  logic        charge_issue;
+
+  assign run      = state == STATE_RUN;
+  assign settled  = run || discard;
+
+  assign message_time_only = message[35];
+  assign message_excess    = message[19:11] - 9'(hit_cost);
+  assign message_pop       = message_available && (state == STATE_WAIT || (run && !charge_valid));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      state         <= STATE_LINK;
+      vt            <= '0;
+      sweep_address <= '0;
+    end else begin
+      if (message_pop) begin
+        vt <= message[34:20];
+      end
+      case (state)
+        STATE_LINK: begin
+          if (core_enable) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          if (message_pop && message_time_only) begin
+            state <= STATE_SWEEP;
+          end
+        end
+        STATE_SWEEP: begin
+          sweep_address <= sweep_address + 8'd1;
+          if (sweep_address == 8'd255) begin
+            state <= STATE_RUN;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Charge waiting for a slot
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      charge_valid <= 1'b0;
+    end else if (message_pop && run) begin
+      charge_valid <= !message_time_only && message[19:11] > 9'(hit_cost);
+    end else if (charge_issue) begin
+      charge_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (message_pop) begin
+      charge_thread <= message[7:0];
+      charge_group  <= message[10:8];
+      charge_excess <= message_excess;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // I3 request register
+  // ------------------------------------------------------------------
+
+  logic        request_valid;
+  logic [55:0] request;
+  logic [7:0]  request_thread;
+  logic        request_clock;
+  logic        intake_issue;
+
+  assign request_thread = request[17:10];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= in_valid || (request_valid && !intake_issue);
+    end
+  end
+
+  mcs_clock_gate u_request_gate (
+    .clk         (clk_core),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request <= in_data;
+  end
+
+  // ------------------------------------------------------------------
+  // Port slots and hazards
+  // ------------------------------------------------------------------
+
+  logic         stage4_valid;
+  op_t          stage4_op;
+  logic [7:0]   stage4_thread;
+  logic [2:0]   stage4_group;
+  logic         stage4_bypass;
+  logic [47:0]  stage4_command;
+  logic [8:0]   stage4_operand;
+  logic [11:0]  stage4_increment;
+  logic [14:0]  stage4_offset;
+  logic [14:0]  stage4_vt;
+
+  logic         stage5_valid;
+  op_t          stage5_op;
+  logic [7:0]   stage5_thread;
+  logic [2:0]   stage5_group;
+  logic [127:0] stage5_word;
+  logic [47:0]  stage5_command;
+  logic [14:0]  stage5_finish;
+
+  // A write is dropped when the op behind it carries the same thread,
+  // because that op took the word from the bypass and writes it later.
+  logic write_drop;
+  logic write_now;
+
+  assign write_drop = stage4_valid && stage5_valid && stage4_thread == stage5_thread;
+  assign write_now  = stage5_valid && !write_drop;
+
+  // An op takes the word from I5 when the op ahead of it in I4 has its
+  // thread. A charge in I4 has no final word yet, and a write in I5
+  // holds the port, so both make the op wait.
+  logic intake_match4;
+  logic intake_match5;
+  logic charge_match4;
+  logic charge_match5;
+  logic scrub_match4;
+  logic scrub_match5;
+  logic intake_can;
+  logic charge_can;
+  logic scrub_can;
+  logic [7:0] scrub_address;
+
+  assign intake_match4 = stage4_valid && stage4_thread == request_thread;
+  assign intake_match5 = stage5_valid && stage5_thread == request_thread;
+  assign charge_match4 = stage4_valid && stage4_thread == charge_thread;
+  assign charge_match5 = stage5_valid && stage5_thread == charge_thread;
+  assign scrub_match4  = stage4_valid && stage4_thread == scrub_address;
+  assign scrub_match5  = stage5_valid && stage5_thread == scrub_address;
+
+  assign intake_can = intake_match4 ? stage4_op != OP_CHARGE : !(intake_match5 || write_now);
+  assign charge_can = charge_match4 ? stage4_op != OP_CHARGE : !(charge_match5 || write_now);
+  assign scrub_can  = scrub_match4  ? stage4_op != OP_CHARGE : !(scrub_match5  || write_now);
+
+  // ------------------------------------------------------------------
+  // Scrub
+  // ------------------------------------------------------------------
+
+  logic [14:0] pass_start;
+  logic [3:0]  scrub_wait;
+  logic        scrub_stall;
+  logic        scrub_force;
+  logic        scrub_first;
+  logic        scrub_issue;
+  logic [14:0] pass_distance;
+
+  assign scrub_force   = scrub_wait == 4'd15;
+  assign scrub_first   = run && (scrub_stall || scrub_force) && scrub_can;
+  assign pass_distance = vt - pass_start;
+
+  // ------------------------------------------------------------------
+  // I3 issue
+  // ------------------------------------------------------------------
+
+  logic sweep_issue;
+  logic issue;
+  logic issue_read;
+  logic issue_bypass;
+  op_t  issue_op;
+  logic [7:0] issue_thread;
+  logic [2:0] issue_group;
+  logic [8:0] issue_operand;
+
+  assign sweep_issue  = state == STATE_SWEEP;
+  assign intake_issue = run && !scrub_stall && !scrub_first && request_valid && intake_can;
+  assign charge_issue = run && !scrub_stall && !scrub_first && !request_valid && charge_valid && charge_can;
+  assign scrub_issue  = scrub_first || (run && !scrub_stall && !request_valid && !charge_issue && scrub_can);
+  assign issue        = sweep_issue || intake_issue || charge_issue || scrub_issue;
+
+  always_comb begin
+    issue_op      = OP_SCRUB;
+    issue_thread  = scrub_address;
+    issue_group   = '0;
+    issue_operand = '0;
+    issue_bypass  = scrub_match4;
+    if (sweep_issue) begin
+      issue_op     = OP_SWEEP;
+      issue_thread = sweep_address;
+      issue_bypass = 1'b0;
+    end else if (intake_issue) begin
+      issue_op      = OP_INTAKE;
+      issue_thread  = request_thread;
+      issue_group   = request[46:44];
+      issue_operand = {1'b0, request[55:48]};
+      issue_bypass  = intake_match4;
+    end else if (charge_issue) begin
+      issue_op      = OP_CHARGE;
+      issue_thread  = charge_thread;
+      issue_group   = charge_group;
+      issue_operand = charge_excess;
+      issue_bypass  = charge_match4;
+    end
+  end
+
+  assign issue_read = issue && !sweep_issue && !issue_bypass;
+
+  assign ready = run && !scrub_stall && space && (!request_valid || intake_issue);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      scrub_address <= '0;
+      pass_start    <= '0;
+      scrub_wait    <= '0;
+      scrub_stall   <= 1'b0;
+    end else if (!run) begin
+      scrub_address <= '0;
+      pass_start    <= vt;
+      scrub_wait    <= '0;
+      scrub_stall   <= 1'b0;
+    end else begin
+      scrub_stall <= pass_distance >= 15'd8192;
+      if (scrub_issue) begin
+        scrub_address <= scrub_address + 8'd1;
+        scrub_wait    <= '0;
+        if (scrub_address == 8'd255) begin
+          pass_start <= vt;
+        end
+      end else if (!scrub_force) begin
+        scrub_wait <= scrub_wait + 4'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // I4 registers and word update
+  // ------------------------------------------------------------------
+
+  logic         stage4_clock;
+  logic [11:0]  increment;
+  logic [127:0] ram_read_data;
+  logic [127:0] stage4_word;
+  logic [127:0] word_next;
+  logic [14:0]  finish;
+  logic [46:0]  charge_terms;
+
+  assign increment = request[55:48] * hit_cost;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= issue;
+    end
+  end
+
+  mcs_clock_gate u_stage4_gate (
+    .clk         (clk_core),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clock)
+  );
+
+  always_ff @(posedge stage4_clock) begin
+    stage4_op        <= issue_op;
+    stage4_thread    <= issue_thread;
+    stage4_group     <= issue_group;
+    stage4_bypass    <= issue_bypass;
+    stage4_command   <= request[47:0];
+    stage4_operand   <= issue_operand;
+    stage4_increment <= increment;
+    stage4_offset    <= 15'(increment) - vt;
+    stage4_vt        <= vt;
+  end
+
+  assign stage4_word = stage4_bypass ? stage5_word : ram_read_data;
+
+  mcs_stamp u_stamp (
+    .op         (stage4_op),
+    .bank_group (stage4_group),
+    .operand    (stage4_operand),
+    .increment  (stage4_increment),
+    .offset     (stage4_offset),
+    .vt         (stage4_vt),
+    .word       (stage4_word),
+    .word_next  (word_next),
+    .finish     (finish),
+    .charge     (charge_terms)
+  );
+
+  // ------------------------------------------------------------------
+  // I5 registers, charge and writes
+  // ------------------------------------------------------------------
+
+  logic         stage5_clock;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+  end
+
+  mcs_clock_gate u_stage5_gate (
+    .clk         (clk_core),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clock)
+  );
+
+  // A charge keeps its product, distance and limit in the command field
+  always_ff @(posedge stage5_clock) begin
+    stage5_op      <= stage4_op;
+    stage5_thread  <= stage4_thread;
+    stage5_group   <= stage4_group;
+    stage5_word    <= word_next;
+    stage5_command <= (stage4_op == OP_CHARGE) ? {1'b0, charge_terms} : stage4_command;
+    stage5_finish  <= finish;
+  end
+
+  // Charge finish
+  logic [16:0]  charge_product;
+  logic [14:0]  charge_distance;
+  logic [14:0]  charge_limit;
+  logic [14:0]  charge_clock;
+  logic [18:0]  charge_total;
+  logic [14:0]  charge_finish;
+  logic [127:0] write_word;
+
+  assign charge_product  = stage5_command[46:30];
+  assign charge_distance = stage5_command[29:15];
+  assign charge_limit    = stage5_command[14:0];
+  assign charge_clock    = stage5_word[8+15*stage5_group +: 15];
+  assign charge_total    = {{4{charge_distance[14]}}, charge_distance} + {2'b00, charge_product};
+  assign charge_finish   = ($signed(charge_total) > 19'sd4096) ? charge_limit : charge_clock + charge_product[14:0];
+
+  always_comb begin
+    write_word = stage5_word;
+    if (stage5_op == OP_CHARGE) begin
+      write_word[8+15*stage5_group +: 15] = charge_finish;
+    end
+  end
+
+  // Virtual-clock SRAM
+  mcs_vc_ram u_vc_ram (
+    .clk        (clk_core),
+    .enable     (write_now || issue_read),
+    .write      (write_now),
+    .address    (write_now ? stage5_thread : issue_thread),
+    .write_data (write_word),
+    .read_data  (ram_read_data)
+  );
+
+  // ------------------------------------------------------------------
+  // Queue and return FIFO
+  // ------------------------------------------------------------------
+
+  logic        queue_write;
+  logic        ram_write_enable;
+  logic [6:0]  ram_write_address;
+  logic [63:0] ram_write_data;
+  logic        ram_read_enable;
+  logic [6:0]  ram_read_address;
+  logic [63:0] queue_read_data;
+
+  assign queue_write = stage5_valid && stage5_op == OP_INTAKE;
+
+  mcs_queue u_queue (
+    .scan_en           (scan_en),
+    .clk_core          (clk_core),
+    .core_rst_n        (rst_n),
+    .core_enable       (core_enable),
+    .reserve           (in_valid),
+    .space             (space),
+    .write             (queue_write),
+    .write_data        ({stage5_finish, stage5_command}),
+    .clk_chan          (clk_chan),
+    .chan_rst_n        (chan_rst_n),
+    .chan_enable       (chan_enable),
+    .q_valid           (q_valid),
+    .q_data            (q_data),
+    .q_ready           (q_ready),
+    .ram_write_enable  (ram_write_enable),
+    .ram_write_address (ram_write_address),
+    .ram_write_data    (ram_write_data),
+    .ram_read_enable   (ram_read_enable),
+    .ram_read_address  (ram_read_address),
+    .ram_read_data     (queue_read_data)
+  );
+
+  mcs_queue_ram u_queue_ram (
+    .write_clk     (clk_core),
+    .write_enable  (ram_write_enable),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data),
+    .read_clk      (clk_chan),
+    .read_enable   (ram_read_enable),
+    .read_address  (ram_read_address),
+    .read_data     (queue_read_data)
+  );
+
+  mcs_return_fifo u_return_fifo (
+    .scan_en     (scan_en),
+    .clk_chan    (clk_chan),
+    .chan_rst_n  (chan_rst_n),
+    .chan_enable (chan_enable),
+    .ret_valid   (ret_valid),
+    .ret_data    (ret_data),
+    .ret_ready   (ret_ready),
+    .clk_core    (clk_core),
+    .core_rst_n  (rst_n),
+    .core_enable (core_enable),
+    .available   (message_available),
+    .message     (message),
+    .pop         (message_pop)
+  );
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+
+  // With one cycle each in I1, I2, I4 and I5 and the issue cycle in I3,
+  // a wait of at most two cycles in I3 keeps a request within seven
+  // cycles of the link pins. A scrub stall or a forced scrub is excused.
+  logic intake_done;
+
+  assign intake_done = intake_issue || scrub_stall || (scrub_first && request_valid);
+
+  intake_wait_bound : assert property (
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    $past(in_valid, 3) && !$past(intake_done, 2) && !$past(intake_done, 1) |-> intake_done
+  );
+
+  intake_when_ready : assert property (
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    in_valid |-> ready
+  );
+
+  port_single_use : assert property (
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    !(write_now && issue_read)
+  );
+
+endmodule
