@@ -45,35 +45,34 @@ first cycle after that, and a ring frame may start in that cycle.
 The ports are listed by interface. Lane ``i`` uses the digit ``i``
 in each name.
 
-==========================  ===  =====  =====================================
-Port                        Dir  Width  Description
-==========================  ===  =====  =====================================
-link<k>_req_valid           in   1      request word valid, k = 0, 1
-link<k>_req_data            in   128    request word (section 4)
-link<k>_credit              out  1      one-cycle pulse returns one credit
-cmd<i>_data                 out  48     command word (section 6)
-cmd<i>_valid                out  1      command valid
-cmd<i>_parity               out  1      even parity over data and valid
-clk_fwd<i>                  out  1      inverted clk_ch<i>, sent with the lane
-clk_ch<i>                   in   1      subchannel clock
-rst_ch<i>_n                 in   1      subchannel reset
-sts<i>_ready                in   32     bank ready, bit b for bank b
-sts<i>_refresh              in   1      refresh in progress
-sts<i>_credit               in   1      one-cycle pulse returns one command credit
-sts<i>_parity               in   1      even parity over the status word
-clk_core                    in   1      core clock
-rst_core_n                  in   1      core reset
-clk_ring                    in   1      ring clock
-rst_ring_n                  in   1      ring reset
-ring_in_data, ring_in_valid in   8, 1   ring input
-ring_out_data,              out  8, 1   ring output
-ring_out_valid
-scan_clk                    in   1      scan shift clock
-scan_en                     in   1      scan shift enable
-scan_mode                   in   1      selects scan_clk at every clock root
-scan_in                     in   36     chain inputs
-scan_out                    out  36     chain outputs
-==========================  ===  =====  =====================================
+=============================  ===  =====  ==========================================
+Port                           Dir  Width  Description
+=============================  ===  =====  ==========================================
+link<k>_req_valid              in   1      request word valid, k = 0, 1
+link<k>_req_data               in   128    request word (section 4)
+link<k>_credit                 out  1      one-cycle pulse returns one credit
+cmd<i>_data                    out  48     command word (section 6)
+cmd<i>_valid                   out  1      command valid
+cmd<i>_parity                  out  1      even parity over data and valid
+clk_fwd<i>                     out  1      inverted clk_ch<i>, sent with the lane
+clk_ch<i>                      in   1      subchannel clock
+rst_ch<i>_n                    in   1      subchannel reset
+sts<i>_ready                   in   32     bank ready, bit b for bank b
+sts<i>_refresh                 in   1      refresh in progress
+sts<i>_credit                  in   1      one-cycle pulse returns one command credit
+sts<i>_parity                  in   1      even parity over the status word
+clk_core                       in   1      core clock
+rst_core_n                     in   1      core reset
+clk_ring                       in   1      ring clock
+rst_ring_n                     in   1      ring reset
+ring_in_data, ring_in_valid    in   8, 1   ring input
+ring_out_data, ring_out_valid  out  8, 1   ring output
+scan_clk                       in   1      scan shift clock
+scan_en                        in   1      scan shift enable
+scan_mode                      in   1      selects scan_clk at every clock root
+scan_in                        in   36     chain inputs
+scan_out                       out  36     chain outputs
+=============================  ===  =====  ==========================================
 
 Chains 0 to 3 are the top's own. Chains ``4 + 4i`` to ``7 + 4i`` are
 those of partition ``i``.
@@ -119,7 +118,8 @@ The bank number used everywhere below is ``{bank group, bank}``, 0 to 31.
 
 Each link has a buffer of six entries and works by credit. The mesh may
 send one request per credit that it holds. A credit pulse is returned
-when an entry leaves the buffer, at most one per link per cycle.
+when an entry leaves the buffer, whether dispatched or discarded, at
+most one per link per cycle.
 
 ``rst_core_n`` resets the mesh end of each link with the block, to zero
 credits. After ``rst_core_n`` is released, the block returns exactly
@@ -163,18 +163,27 @@ For a request of thread ``t`` to bank group ``g`` with stride ``s``:
 A return message of thread ``t`` and bank group ``g`` with occupancy
 ``occ`` charges ``(occ - hit_cost) * s`` to clock ``g`` when ``occ``
 exceeds ``hit_cost``, where ``s`` is the stride held in the word,
-saturated at ``VT + 4096``. Every return message updates ``VT``.
+saturated at ``VT + 4096``. A charge never lowers a clock. Every return
+message updates ``VT``.
 
-A scrub raises every clock that is earlier than ``VT`` to ``VT``. It
-takes idle port slots and one reserved read and write slot pair in
-every 16 core cycles. When ``VT`` has moved 8,192 or more since the
-current scrub pass started, intake of that slice stalls and the scrub
-takes every slot until the pass ends, so that no clock falls 16,384
-behind ``VT``.
+A scrub raises every clock that is earlier than ``VT`` to ``VT``,
+visiting the 256 words in order. It takes idle port slots and one
+reserved read and write slot pair in every 16 core cycles. The reserved
+pair is taken when no scrub step has had a slot in the last 16 core
+cycles, and it yields to a request that takes its word from the bypass.
+When ``VT`` has moved 8,192 or more since the start of the previous
+scrub pass, intake of that slice stalls and the scrub takes every slot.
+While the stall lasts, every update saturates at the value ``VT + 4096``
+had when it began. The condition is checked again at each pass boundary,
+and the stall ends at the first boundary where it no longer holds. No
+clock then falls 16,384 behind ``VT``.
 
-From the link pins to the queue write takes at most 7 core cycles for
-a request whose slice is not stalled by a sweep, a scrub stall or a
-full queue.
+From the link pins to the queue write takes at most 7 core cycles for a
+request that its slice takes in its first dispatch cycle, and for every
+request of a stream of one thread at one request per cycle. Four
+back-to-back requests of four threads to one subchannel take at most 9
+core cycles each. These bounds do not apply while the slice is stalled
+by a sweep, a scrub stall or a full queue.
 
 6. Command lane
 ===============
@@ -275,12 +284,16 @@ does not release a command while its return message cannot be queued.
 After its two-clock FIFOs of subchannel ``i`` leave reset, the slice
 sends one sync word, valid for one cycle. The partition takes a sync
 word in any cycle in which it is valid, whether ``q_ready`` is high or
-not, so that a full batch table can't hold it back. The partition
-drops any return message that it has not yet sent, and answers with
-one time-only message. The slice
-then sweeps: it writes every one of its 256 words with the stride 0
-and every clock equal to the message's ``vt``, before it stamps any
-request for that subchannel.
+not, so that a full batch table can't hold it back. The slice holds
+``ret_ready`` low from the reset of its return FIFO until two cycles
+after it has sent the sync word, so the partition holds any return
+message that it has not yet sent, and releases at most as many commands
+as its return queue has slots. On the sync word it drops the messages
+that it holds and answers with one time-only message.
+The slice then sweeps: it writes every one of its 256 words with the
+stride 0 and every clock equal to the message's ``vt``, before it stamps
+any request for that subchannel. While the sweep runs, the slice leaves
+return messages in the return FIFO.
 
 9. Configuration ring
 =====================
@@ -315,7 +328,11 @@ from its own reset, so frames must be sent whole.
 Registers are 16 bits. Unused bits read as zero. A register that the
 ring writes is copied into its functional domain after each write and
 after each reset of that functional domain, so that a functional
-domain keeps its last copy while ``rst_ring_n`` is low.
+domain keeps its last copy while ``rst_ring_n`` is low. After
+``rst_ring_n`` the registers read their reset values, and a later reset
+of a functional domain copies those values, so every register must be
+written again. The top's and each partition's ``hit_cost`` must be
+equal.
 
 Top node registers:
 

@@ -1,0 +1,255 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Review findings on the Velan-MCS plan and their cover
+.. ------------------------------------------------------------------
+
+===========================
+Velan-MCS design review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by reviewers who had no
+part in it, in two rounds. Each finding below gives the failing case,
+its severity, the fix that the plan now carries and the run that covers
+it. Bench runs are named by their plusarg, and the models are those of
+*Velan-MCS specification, section 10*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the read at I3 and the write at I6 on the one SRAM port, the
+       fourth of four back-to-back requests to one subchannel reached the
+       queue nine cycles after the pins, and two links streaming to two
+       subchannels gave one request per cycle instead of two.
+     - serious
+     - Five stages (read at I3, write at I5), bypass from I4 and I5 that
+       skips the read, a write dropped when a younger write of the thread
+       follows. Different threads sustain 0.5 per core cycle per
+       subchannel.
+     - slice model (two-cycle wait, seven-cycle bound), RTL latency
+       assertion, ``+test=one_thread``
+   * - DR-2
+     - With in-order link buffers a head request for a busy slice, a full
+       queue or a subchannel in reset stopped its link, and the workload
+       fell to about 1,530 requests per 1,000 cycles against 1,900.
+     - serious
+     - A link dispatches its oldest entry whose slice can take it,
+       entries of one subchannel keep their order, requests for a
+       subchannel in reset are discarded and counted.
+     - ``+test=workload`` (``accepted_per_kcycle``), ``+test=held_reset``
+   * - DR-3
+     - With the busy flag set at R4, a bank picked at R3 could be picked
+       again two cycles later and its entry released twice, and with one
+       back-end credit left three commands could go out.
+     - serious
+     - The pick at R3 sets the busy flag and takes the credit. R3 uses a
+       group's second-best bank in place of the pick in flight and tests
+       the credit count less that pick.
+     - ``+test=credit_one``, ``+test=release``, RTL assertions (no pick
+       while busy, no command without credit)
+   * - DR-4
+     - A 14-bit virtual time clamped only at intake let large charges
+       alias to a credit, let a request held back by refresh fall half
+       the range behind so that a read overtook a write to its row, and
+       left old tags in the batch tables after a core reset.
+     - serious
+     - 15-bit clocks with an 8-bit stride, every update saturated at
+       4,096 above VT, 20-bit finish times in the partition with VT held
+       to 4,095 above the least pending one, arrival order within a bank
+       and row, a scrub of stale clocks.
+     - slice model (window invariant), ``+test=not_ready``
+   * - DR-5
+     - A core reset that cleared only the write pointer of a queue made
+       the reader release up to 216 stale commands again, and the return
+       FIFO replayed old messages after either reset.
+     - serious
+     - Each two-clock FIFO is reset as one unit with each side's reset
+       synchronized into the other, no transfer until both sides are out
+       of reset, and the partitions stall releases during a core reset.
+     - message model (the write-pointer variant fails),
+       ``+test=reset_core``, ``+test=reset_ch``, ``+test=reset_ring``
+   * - DR-6
+     - With a slice above every partition the farthest ``clk_core``
+       register was about 400 um from the north root, an estimated
+       420 ps of insertion against 350 ps.
+     - serious
+     - The 16 SRAMs and eight slices form one cluster above partitions 2
+       to 5 and the intake area, within about 280 um of the root. Queue
+       and return paths run on ``clk_ch<i>``, registered at both ends.
+     - insertion and skew script on a trial clock tree and after routing
+   * - DR-7
+     - The command budget of +/-0.180 ns against ``clk_fwd`` checks only
+       the back end's setup and hold, so a bit 200 ps out of the 50 ps
+       window still passed with 400 ps of slack.
+     - serious
+     - The window and the ``clk_fwd`` placement are measured at the
+       partition pins of every placement at both corners, and a miss is
+       listed as pending with its figure.
+     - lane-window script, seen to fail once on a layout with one bit
+       moved out of the window
+   * - DR-8
+     - 50 command flip-flops of 1.35 um need 68 um against a partition
+       52 um wide.
+     - moderate
+     - Two adjacent rows of 25 on one leaf buffer under the lane pins.
+     - floorplan check in CI, lane-window report
+   * - DR-9
+     - Rows under 14 um beside a macro get no tap cells, so a 6 um south
+       strip and 12 um channels left port buffers about 190 um from a
+       tap.
+     - moderate
+     - South strip 15 um high, channels between partitions free of
+       cells.
+     - ``signoff run --early`` tap rule, floorplan check in CI
+   * - DR-10
+     - A charge needs two port slots, so a miss-heavy burst at one
+       release per subchannel cycle fills the return FIFO and caps
+       releases near 700 per 1,000 cycles.
+     - moderate
+     - None to the design. The release figure's burst reuses rows about
+       four times, and the cap for miss-only traffic is stated.
+     - ``+test=release``, ``+test=miss_only``
+   * - DR-11
+     - The partition's shift constraints time ``clk_ch`` and
+       ``clk_ring`` as one ``scan_clk``, but the top feeds them through
+       separate muxes, so hold on a chain hop between them was checked at
+       neither level.
+     - moderate
+     - A chain never mixes flip-flops of two clock pins.
+     - scan check in CI, scan shift simulation through every chain
+   * - DR-12
+     - A credit pulse arrives under one parity bit, so ignoring a bad
+       word loses a credit and using it can create one.
+     - moderate
+     - A bad word is ignored and counted, and ``rst_ch<i>_n`` restores
+       the credit count on both sides.
+     - ``+test=parity``
+   * - R2-1
+     - After a core reset the credits wait for every slice to sweep, so a
+       subchannel held in reset keeps both links without credits.
+     - serious
+     - Slices whose subchannel is in reset are left out of the credit
+       condition, and their sweep runs when their own reset ends.
+     - message model (credit liveness, the wait-for-all variant fails),
+       ``+test=held_reset``
+   * - R2-2
+     - A stream of row hits to the open row keeps its batch first, so a
+       request to another row of that bank never leaves and virtual time
+       stops at its finish time.
+     - serious
+     - The open batch is closed to new requests once a request to
+       another row of the bank has a lower finish time.
+     - ``+test=row_hog``
+   * - R2-3
+     - The number of link credits held by the mesh after a core reset was
+       not defined, so the mesh could overrun a buffer or wait for ever.
+     - serious
+     - The mesh end resets to zero credits with ``rst_core_n``, and the
+       block returns exactly six credits per link after the sweeps.
+     - message model (credit invariant), ``+test=reset_core``
+   * - R2-4
+     - A subchannel reset clears its virtual time, but the slice keeps
+       clocks measured against the old one, so new requests are stamped
+       far ahead or behind.
+     - serious
+     - After ``rst_ch<i>_n`` the slice sends the sync word, takes the
+       time-only message and sweeps its 256 words before it stamps.
+     - message model (stamp and charge epoch checks), slice model
+       (sweep), ``+test=reset_ch``
+   * - R2-5
+     - Under sustained intake the scrub gets no idle SRAM slot, so an
+       idle thread's clock falls half the range behind VT.
+     - serious
+     - One reserved read and write slot pair every 16 core cycles. Intake
+       of the slice stalls until the pass ends once VT has moved 8,192
+       since the pass began. The slice model refined this (section 3).
+     - slice model (window invariant, stall liveness),
+       ``+test=not_ready``
+
+2. Findings not taken
+=====================
+
+The findings below were not taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Reason for no change
+     - Covered by
+   * - NT-1
+     - The cell ceilings in the sign-off limits (24,000 for the top and
+       48,000 for the partition) are looser than the planned 12,000 and
+       24,000.
+     - minor
+     - They stay at twice each estimate, because synthesis settings
+       alone move the count by about half and the check is a ceiling.
+     - the project's cell count against the planned size, and
+       ``BATCH_DEPTH``
+   * - NT-2
+     - The limits carry no goals for clock insertion and skew.
+     - minor
+     - The sign-off figures count one level's own registers, not the
+       insertion from the partition pin that the requirement states.
+     - insertion and skew script at each level
+
+3. Changes from the protocol models
+===================================
+
+The Murphi models changed the plan in the points below. M-1 to M-4 are
+counterexamples of the models. M-5 was found by working a stream
+through the slice schedule while the model was written, since the model
+has no link buffer. The changes are in the specification and await the
+same review as any other change to the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - Counterexample
+     - Change
+     - Covered by
+   * - M-1
+     - With the stall of R2-5 measured from the start of the current
+       pass, a word raised early in one pass and late in the next fell
+       half the range behind VT.
+     - The stall is measured from the start of the previous pass and
+       carries over a pass boundary while it holds.
+     - slice model, ``+test=not_ready``
+   * - M-2
+     - Requests already in I3 and I4 when the stall began were stamped
+       4,096 above a VT that kept moving, and VT passed the window.
+     - The saturation ceiling is frozen while the stall lasts.
+     - slice model, ``+test=not_ready``
+   * - M-3
+     - A return message held in the partition across a core reset
+       reached the slice ahead of the time-only message.
+     - The partition holds its output and its releases from the FIFO
+       reset until the sync word, then drops the output.
+     - message model, ``+test=reset_core``
+   * - M-4
+     - An entry kept through a core reset was released after the
+       time-only message and its return message reached a slice that was
+       still sweeping.
+     - The slice leaves return messages in the FIFO while it sweeps.
+     - message model, ``+test=reset_core``
+   * - M-5
+     - The reserved scrub slot, taken once in 16 cycles, held a
+       one-thread stream at one request per cycle, so each slot it met
+       added a cycle to every later request.
+     - The reserved slot yields to a request that will take its word
+       from the bypass.
+     - slice model, ``+test=one_thread``

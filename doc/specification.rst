@@ -1,0 +1,608 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Design, floorplan and clocking of Velan-MCS
+.. ------------------------------------------------------------------
+
+===========================
+Velan-MCS specification
+===========================
+
+1. Design
+=========
+
+Velan-MCS is the front-end scheduler for eight DDR5-4800 subchannels in
+ASAP7 at 850 MHz. Requests arrive on two credited 128-bit links from the
+mesh. The top level (``mcs_top``) maps each address to subchannel, bank
+and row, stamps the request with a virtual finish time from its thread's
+virtual clock and share, and writes it into the queue of its
+subchannel. One hardened partition (``mcs_chan``), placed eight times,
+serves each subchannel on its own clock. It groups row hits per bank in
+a flop batch table and releases one request per subchannel cycle in
+least-finish-time order across the 32 banks that report ready. For
+every release it returns the bank and bus occupancy, which the top
+charges to the thread's virtual clock.
+
+Everything that is seen at the ports and registers is given in
+*Velan-MCS interface*. This document gives the structure, the budgets
+and the reasons for them.
+
+The levels and the sizing parameter are listed below.
+
+==============  ============  ==================================================
+Item            Name          Content
+==============  ============  ==================================================
+Top level       mcs_top       links, intake, eight slices, 16 SRAM macros,
+                              about 12,000 cells of its own
+Partition       mcs_chan      one per subchannel, ``u_chan0`` to ``u_chan7``,
+                              about 24,000 cells each
+Modes           func, shift   shift is scan shift on ``scan_clk``
+Parameter       BATCH_DEPTH   batch-table entries, planned 48, accepted 32 to 64
+==============  ============  ==================================================
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+All functional clocks are asynchronous to each other. The setup
+uncertainty is 3% of each period and the hold uncertainty 8 ps.
+
+==========  =====================  =========  ======  ===========  ==========================
+Clock       Source                 Frequency  Period  Setup unc.   Clocks
+==========  =====================  =========  ======  ===========  ==========================
+clk_core    SoC clock generator    850 MHz    1176    35.3 ps      links, intake, slices,
+                                              ps                   queue write sides
+clk_ch<i>   back end of lane i     600 MHz    1666    50 ps        partition i, queue read and
+                                              ps                   return write side of slice i
+clk_fwd<i>  partition i, inverted  600 MHz    1666    50 ps        command lane i
+            clk_ch<i>                         ps
+clk_ring    SoC                    100 MHz    10 ns   300 ps       ring nodes
+scan_clk    tester                 100 MHz    10 ns   300 ps       every scan flip-flop in shift
+==========  =====================  =========  ======  ===========  ==========================
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, synchronized inside each level
+that uses it. Logic is reset synchronously because no ASAP7 scan
+flip-flop has an asynchronous reset. Each two-clock FIFO (the queue and
+the return FIFO of every slice) is reset as one unit. Each side's reset
+is synchronized into the other side, both pointers and their
+synchronizers are cleared, and neither side accepts a transfer until both
+sides are out of reset.
+
+A reset of one domain alone has the effects below.
+
+``rst_core_n``
+  Clears the links, the link buffers, every slice pipeline, every queue
+  and every return FIFO. The mesh end of each link resets to zero
+  credits with it. The partitions keep their batch tables and their
+  virtual time. Each partition stalls its releases and holds any return
+  message it has not yet sent from the moment its return FIFO enters
+  reset until it has read the sync word. After the FIFOs leave reset,
+  each slice sends its sync word, the partition drops its unsent return
+  message and answers with one time-only message, and the slice sweeps
+  its 256 words to the message's virtual time. The block then returns
+  exactly six credits on each link. Slices whose subchannel is in reset
+  are left out of that condition, and their sweep runs when their own
+  reset ends.
+
+``rst_ch<i>_n``
+  Clears partition ``i`` (batch table, virtual time, credit count) and
+  queue ``i`` and return FIFO ``i``. Slice ``i`` discards the requests
+  in its pipeline and every request dispatched to it while the reset is
+  seen, and counts them in ``discard_count<i>``. Requests for other
+  subchannels go on. When the reset ends, slice ``i`` sends the sync word
+  and sweeps to the virtual time of the time-only message before it
+  stamps any request, because its old clocks belong to a virtual time
+  that the partition no longer holds. Link credits are not affected.
+
+``rst_ring_n``
+  Resets the ring nodes. The functional domains keep their last copy of
+  every register, and no transfer on a link, queue, return FIFO or lane
+  is stalled or changed.
+
+While the sweep of a slice runs, requests for its subchannel stay in
+the link buffer and the slice leaves return messages in the return FIFO,
+so a partition with a full return FIFO stalls its releases.
+
+3. Top level
+============
+
+3.1 Intake pipeline
+-------------------
+
+The intake has five stages. It takes two requests per core cycle when
+they go to different subchannels.
+
+=====  ============================================================  ====================
+Stage  Work                                                          Place
+=====  ============================================================  ====================
+I1     link input register, 128-bit request and valid                intake area
+I2     address map, dispatch of the oldest buffer entry whose slice  intake area to slice
+       can take it
+I3     virtual-clock SRAM read, address = thread, skipped when the   slice
+       bypass holds the word
+I4     clock select, start = later of clock and VT, add stride x     slice
+       hit_cost, saturate, build the SRAM and queue words
+I5     virtual-clock SRAM write and queue SRAM write                 slice
+=====  ============================================================  ====================
+
+Each link buffer has six decoded entries, enough to cover the credit
+loop through the mesh at one request per cycle. A request for a
+subchannel whose reset is seen is discarded at dispatch and counted. A
+request for a slice that is sweeping, stalled by the scrub, or whose
+queue has no room counting the requests in I3 to I5, stays in the
+buffer.
+
+3.2 SRAM port schedule and bypass
+---------------------------------
+
+The virtual-clock SRAM has one port and no write mask, so every
+operation reads and rewrites the whole 128-bit word. Three kinds of
+operation pass through I3 to I5: intake requests, charges and scrub
+steps. Each cycle the port serves one access in this order of priority:
+
+1. the I5 write, unless a younger operation of the same thread is in I4,
+   in which case the write is dropped;
+2. the I3 read, skipped when an operation of the same thread is in I4 or
+   I5.
+
+An operation entering I4 takes its word from the youngest older
+operation of its thread: the I4 result if one is in I4, otherwise the
+I5 word, otherwise the SRAM read. The I3 stage is filled in this order:
+the reserved scrub slot, an intake request, a charge, an idle scrub
+step. A charge or an idle scrub step enters only when no intake request
+waits at I2. The reserved slot is taken when no scrub step has entered
+in the last 16 core cycles, and it yields to a request at I2 that will
+take its word from the bypass.
+
+An operation waits at I3 only for the writes of the two operations
+ahead of it, so it waits at most two cycles. The timing of a request
+follows from this.
+
+==============================================================  ===========
+Case                                                            Link pins to
+                                                                queue write
+==============================================================  ===========
+request that finds I3 to I5 empty                               5 cycles
+request taken at I2 in its first cycle                          at most 7
+stream of one thread, one request per cycle, any length         at most 7
+four back-to-back requests of four threads, I3 to I5 empty      at most 7
+four back-to-back requests of four threads, any slice state     at most 9
+==============================================================  ===========
+
+The last row allows for up to two charge or scrub steps in I4 and I5 as
+the first request arrives. Since the scrub takes every idle slot, this
+is the usual case.
+
+Requests of different threads need a read and a write each, so one
+subchannel sustains 0.5 of them per core cycle, which is 425 million per
+second against 600 million releases per second, or about 71%.
+
+3.3 Virtual time
+----------------
+
+Virtual time is 15 bits and is compared modulo 2^15, so a clock is
+compared correctly while it lies less than 16,384 from VT. Every update
+is saturated at 4,096 above VT, so a clock is never more than 4,096
+ahead. The scrub keeps clocks from falling 16,384 behind. It visits the
+256 words in order, one step at a time, and raises every clock of the
+word that is earlier than VT to VT.
+
+The stall rule below was decided from the slice model (section 9).
+Intake of the slice stalls when VT has moved 8,192 or more since the
+start of the previous scrub pass, and the scrub then takes every slot.
+While the stall lasts, every update saturates at the ceiling taken when
+it began (VT then + 4,096). The check is repeated at every pass
+boundary, and the stall ends at the first boundary where it no longer
+holds.
+
+The margin follows from three terms. A word is raised at least once per
+two consecutive passes, so the movement between two raises of a word is
+at most the movement since the start of the previous pass. Before the
+stall begins that is at most 8,191 plus one step of VT. One step is at
+most 4,096, because VT is the largest released finish time and every
+finish time is at most 4,096 ahead of the VT it was stamped against.
+After the stall begins VT cannot pass the frozen ceiling, which is at
+most 4,096 further. The total is 8,191 + 4,096 + 4,096 = 16,383, one
+less than half the range.
+
+The partition extends each finish time to 20 bits on arrival against
+its own virtual time. A queued finish time is at least the slice VT it
+was stamped against, and the partition VT is at most 4,096 above that,
+so the extension is exact.
+
+3.4 Charges
+-----------
+
+The partition returns one message per release with the occupancy in
+subchannel cycles. Where the occupancy exceeds ``hit_cost``, the excess
+times the stride is added to the thread's bank-group clock by a charge,
+which takes a read and a write slot. A charge that would pass the
+saturation limit is clamped and never lowers a clock.
+
+4. Partition
+============
+
+The partition releases one request per subchannel cycle. Status at the
+pins reaches the command lane pins in five cycles, within the budget of
+seven.
+
+=====  ================================================================
+Stage  Work
+=====  ================================================================
+R1     status lane input register at the pins, parity check
+R2     per bank, eligible = ready, no refresh, not busy, entries
+       pending. Best and second-best bank of each of the 8 groups
+R3     least finish time across the groups, using a group's second-best
+       bank where its best is the bank picked in the previous cycle.
+       The pick sets the bank's busy flag and takes a back-end credit,
+       tested as the count less the pick in flight
+R4     read the picked bank's next entry, send the return message
+R5     command lane output register, at the pins
+=====  ================================================================
+
+A picked bank stays busy until the status lane shows it not ready or
+``hold_cycles`` have passed. A status word with bad parity is ignored,
+credit included, and counted. The batch table, the batch rules and the
+order of release are those of *Velan-MCS interface, section 10*.
+
+The partition's virtual time is the largest released finish time, held
+to at most 4,095 above the least finish time still pending.
+
+5. Memories
+===========
+
+Each slice holds two macros. Both have typical-corner Liberty only, so
+timing through them carries a 10% derate and is marked as an estimate.
+
+========================  ==================  ===========  ===================  ===============================
+Instance                  Macro               Size (um)    Ports and clocks     Content
+========================  ==================  ===========  ===================  ===============================
+u_slice<i>.u_vc_ram       fakeram_256x128     16.72 x 84   one port, clk_core   per thread: 8-bit stride and
+                                                                                eight 15-bit bank-group clocks
+u_slice<i>.u_queue_ram    fakeregfile_128x64  8.36 x 33.6  write clk_core,      48-bit command, 15-bit finish,
+                                                           read clk_ch<i>       sync bit
+========================  ==================  ===========  ===================  ===============================
+
+The virtual-clock word uses 8 + 8 x 15 = 128 bits. The queue is an
+asynchronous FIFO with Gray-coded pointers and the register file as its
+storage. The project supplies its own model of ``fakeregfile_128x64``,
+because the kit's model has the wrong ports. The pins of both macros
+are on one vertical M4 edge, so the macros are placed R0 or MY, in pairs
+whose pin edges face the slice logic, and never rotated.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The partition outline follows from its cell count. With an average
+ASAP7 cell of about 0.151 um^2 (an estimate, to be redone from the first
+synthesis), 24,000 cells take 3,620 um^2, and at 58% utilization the
+partition needs 6,240 um^2, which is 52 x 120 um. The die is built up
+from the partition row.
+
+The widths along the south edge add up as follows.
+
+==============================  =====  ========
+Item                            Count  Width um
+==============================  =====  ========
+partitions                      8      416
+plain channels, free of cells   6      72
+intake area, partitions 3 to 4  1      80
+west and east margins           2      16
+die width                              584
+==============================  =====  ========
+
+The heights add up as follows.
+
+===========================================================  =========
+Region                                                       Height um
+===========================================================  =========
+south strip: port buffers, partition clock muxes, tap cells  15
+partition row                                                120
+slice band: 16 macros and eight slices                       100
+north strip: core, ring and scan ports, ring node, roots     8
+die height                                                   243
+===========================================================  =========
+
+The die is therefore 584 x 243 um, a ratio of 2.40 to 1. The south strip
+is 15 um high because rows under 14 um beside a macro get no tap cells.
+
+6.2 Slice band
+--------------
+
+The slice cluster sits above partitions 2 to 5 and the intake area, from
+x = 136 to x = 448 um (312 um). The eight ``fakeram_256x128`` are 84 um
+high and take 134 um of width as four facing pairs. The eight
+``fakeregfile_128x64`` stack two to a column in 34 um. That leaves about
+145 um of the cluster for slice logic between the pin edges. Every
+``clk_core`` register lies in the cluster or the intake area, which
+keeps the tree within about 280 um of the root at the middle of the
+north edge. The queue read and return paths to partitions 0, 1, 6 and 7
+run along the band on ``clk_ch<i>``, registered at both ends.
+
+6.3 Pins and layers
+-------------------
+
+The south edge carries, from west to east, lanes 0 to 3, link 0, link 1
+and lanes 4 to 7. Each lane has 88 pins (51 out, 37 in) under its
+partition, a pitch of about 0.6 um, and the two links have 260 pins in
+the 80 um intake area, about 0.3 um apart. The ring, ``clk_core``,
+``rst_core_n`` and scan enter on the north edge. A partition has its lane
+pins on its south edge and its queue, return, ring and scan pins on its
+north edge.
+
+Partitions route up to M6 and the top up to M7. Over a partition the
+top can use only M7, which is vertical, so horizontal top wiring runs in
+the slice band and the south strip.
+
+7. Clock plan
+=============
+
+7.1 Trees
+---------
+
+The insertion and skew budgets apply to each tree at its own level.
+
+=========  ===================================  =========  ======
+Tree       Root and reach                       Insertion  Skew
+=========  ===================================  =========  ======
+clk_core   middle of the north edge, 280 um     350 ps     80 ps
+clk_ch<i>  partition pin, whole partition       350 ps     80 ps
+=========  ===================================  =========  ======
+
+Each ``clk_ch<i>`` enters at lane ``i``, passes the partition's clock
+mux in the south strip and feeds the partition pin. Over the partition
+on M7 and along the band it also feeds the ``clk_ch<i>`` side of slice
+``i``, whose registers are balanced to the partition's internal
+insertion because the queue read and return paths cross the boundary
+synchronously.
+
+7.2 Command lane and clk_fwd
+----------------------------
+
+The 50 command flip-flops sit in two adjacent rows of 25 at the lane pins
+on one leaf of the tree, since 50 cells of 1.35 um need 68 um against a
+partition 52 um wide. ``clk_fwd`` is made from the same leaf through a
+path that mirrors a flip-flop and its output buffer. The back end then
+sees the margin below on each side.
+
+==============================================  ======
+Term                                            ps
+==============================================  ======
+clk_fwd edge after the centre of the window     833
+half of the 50 ps window                        -25
+clk_fwd placement tolerance                     -60
+route to the back end                           -30
+back-end setup or hold                          -150
+margin                                          568
+==============================================  ======
+
+The window and the ``clk_fwd`` placement are measured by the project's
+lane-window script at the partition pins of every placement, at the
+slow and fast corners.
+
+7.3 Port budgets
+----------------
+
+The status lane is valid from 450 ps before to 450 ps after each
+``clk_ch<i>`` rise, which gives input delays of 0.450 ns (minimum) and
+1.666 - 0.450 = 1.217 ns (maximum) against the pin. Command data is
+constrained at the pin against ``clk_fwd<i>`` with +/-0.180 ns, which is
+150 ps of setup or hold plus 30 ps of route. The links have 530 ps of
+input delay and the credits 470 ps of output delay, which leaves
+1176 - 530 - 35 = 611 ps from a link pin to I1 and 671 ps from the
+credit register to its pin.
+
+8. Scan, clock gating and power
+===============================
+
+Each partition has four scan chains and the top has four, 36 in all.
+Chains stay within one level and one clock pin, because the two clock
+pins of a partition reach ``scan_clk`` through different muxes.
+Synchronizer flip-flops are not scanned. With about 4,700 flip-flops in
+a partition (3,400 of them in the batch table) a chain holds about
+1,200, which shifts in 12 us at 100 MHz (an estimate).
+
+The batch-table entries, the link buffers and the slice pipeline
+registers are clock-gated by the kit's integrated clock gate behind
+``mcs_clock_gate``, with the test enable on ``scan_en``.
+
+The static IR-drop limit of 3% is shared out as 1% inside a partition
+and 2% in the top, because the drops add. The partition grid runs from
+M1 to M6 with its supply pins on M6. The top adds M7 straps, which join
+the partitions' pins. The SRAMs are taken at 4 mW for each
+``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64``, 48 mW for
+the 16 macros, all in the slice band.
+
+9. Size and throughput
+======================
+
+The planned size is about 204,000 placed cells: 12,000 in the top and
+24,000 in each partition. ``BATCH_DEPTH`` is set after the first
+synthesis to come nearest to 24,000 cells per partition.
+
+The throughput goals are derived below.
+
+``accepted_per_kcycle`` (goal 1,900)
+  Both links offer one request per core cycle to different
+  subchannels, so the peak is 2,000 per 1,000 cycles. Each slice then
+  sees 0.25 requests per cycle on average against its 0.5, and needs
+  0.5 port slots for them plus 0.125 for charges when rows are reused
+  about four times (one miss in four, two slots each). The goal leaves 5%
+  for two heads on one subchannel and for reserved scrub slots.
+
+``release_per_kcycle`` (goal 950)
+  The peak is one release per subchannel cycle. A bank is picked at most
+  once per busy time, which runs from the pick until the status lane
+  shows the bank not ready (or ``hold_cycles`` pass) and then ready
+  again. The rate is therefore at most the number of banks with pending
+  requests divided by the busy time. With every bank shown ready
+  throughout and ``hold_cycles`` at 12, at least 12 banks must hold
+  requests, or ``hold_cycles`` must not exceed the number of such banks.
+  The goal leaves 5% for the start of the burst and the second-best
+  rule.
+
+Miss-only cap (DR-10)
+  A charge takes two of the 850 million port slots per second. When
+  every release is a miss and intake is idle, charges keep up with
+  850 / 2 = 425 million releases per second, 71% of 600 million. The
+  return FIFO then fills and releases settle near 708 per 1,000
+  subchannel cycles. No return message is lost, because the partition
+  does not release while its message cannot be queued.
+
+10. Protocol models
+===================
+
+10.1 Models and results
+-----------------------
+
+Two Murphi models were checked with Rumur before the slice RTL was
+written. ``make model`` generates, compiles and runs them, and then
+runs each variant in the project's test cases, each of which must fail
+with its own message. The runs are listed below.
+
+=============================================  ==================  =========  ======
+Run                                            Result              States     Time s
+=============================================  ==================  =========  ======
+messages                                       no error            4,670,338  224
+slice                                          no error            6,414,268  194
+messages, queue reset clears write pointer     fails as planted    458        0
+only
+messages, return output not held until sync    fails               328        0
+messages, credits wait for every slice         fails (liveness)    4,670,338  218
+slice, bypass prefers the older word           fails as planted    7,794      0
+slice, stall measured from the current pass    fails               1,310,612  11
+slice, ceiling not frozen during the stall     fails               2,968,292  35
+=============================================  ==================  =========  ======
+
+Times are for four verifier threads on a shared machine, and the whole
+set takes about 12 minutes. About half of each passing run is the
+liveness proof after the search.
+
+10.2 Message model
+------------------
+
+The message model has two links and two subchannels. It holds the mesh
+credits, the link buffers (two entries) with dispatch, the slice states
+around the sync word and sweep, the queues (two words, with their
+pointers and storage), the batch table (one entry), the partition's
+return output, the return FIFOs (one message) and three request tags.
+It allows up to two reset events of any domain, a subchannel reset may
+be held for ever, and request identities are symmetric. A message that
+a state does not expect is an error. It checks that credits are
+conserved, that the mesh never meets a full buffer, that one subchannel's
+requests leave a link in order, that no request is taken from the queue
+or released twice, that no request reaches the partition ahead of the
+sync word or stamped against another virtual time, and that no charge
+reaches clocks of another virtual time. Its liveness checks are that
+link credits come back, that every request leaves, and that every
+subchannel out of reset runs again.
+
+It leaves out the synchronizer delay of a reset into the other side of a
+two-clock FIFO, which the ``reset_core`` and ``reset_ch`` bench runs and
+the crossing check cover, and the turn-taking between links, since the
+order between the links is free.
+
+10.3 Slice model
+----------------
+
+The slice model runs the slice cycle by cycle: the I2 request, I3 to I5
+with the single SRAM port, the bypass, dropped writes, charges with
+their slot, the scrub with its reserved slot and stall, and the sweep
+after a reset. Time values are scaled by 1/4096 with the same ratios
+(saturation 1, stall 2, half range 4) and held as offsets from VT. It
+has three threads and one bank group. A reference copy of every word is
+updated in operation order, and each operation entering I4 must see
+exactly that word, so no clock update can be lost. It also checks the
+two-cycle wait at I3, the seven-cycle bound for a request not held at
+I2 behind another thread, that no live clock falls half the range behind
+VT, that a stored word is current whenever no write of it is pending,
+and that every stall ends.
+
+Bank groups are cut to one because the word moves whole through the
+bypass and the group only selects which clock I4 changes. A run with two
+threads and two groups passed 13 million states without an error and
+had not finished after 280 s. Three threads are needed because only a
+word in the middle of a pass shows the stall fault. The link buffer is
+not in the model, so the bound for a stream of one thread is shown by
+the argument in section 3.2 and by the ``one_thread`` bench run.
+
+10.4 Decisions from the models
+------------------------------
+
+The models led to the rules below, all of which are now in section 2.2
+and section 3.
+
+* Stall measure. With the stall measured from the start of the current
+  pass, a word raised early in one pass and late in the next fell half
+  the range behind VT. The stall is measured from the start of the
+  previous pass.
+* Frozen ceiling. Requests already in I3 and I4 when the stall begins
+  were still stamped 4,096 above the moving VT, and VT passed the window.
+  The ceiling is frozen for the length of the stall.
+* Return output after a FIFO reset. A return message held in the
+  partition across a core reset reached the slice before the time-only
+  message. The partition holds its output and its releases until the
+  sync word arrives, and then drops the output.
+* Return messages during the sweep. A release of an entry kept through
+  a core reset sent a message while the slice was sweeping. The slice
+  leaves messages in the return FIFO until the sweep ends.
+* Credits after a core reset. Waiting for every slice left both links
+  without credits while one subchannel was held in reset.
+* Reserved scrub slot. It yields to a request that will take its word
+  from the bypass, so a stream of one thread is never held by it.
+
+11. Verification plan
+=====================
+
+The self-checking testbench is written from this specification and
+*Velan-MCS interface* by someone other than the RTL's author, with a
+reference model as its scoreboard. The runs below are planned.
+
+===========  ================================================================
+Run          Checks
+===========  ================================================================
+workload     both links every cycle to different subchannels, rows reused
+             about four times, prints ``FIGURE accepted_per_kcycle``, gives
+             the activity for power
+release      partition 0 burst as in section 9, prints
+             ``FIGURE release_per_kcycle``
+reset_core   rst_core_n alone in mid-traffic, then an access in the first
+             cycle after it; no command released twice or after its queue
+             was cleared, six credits per link after the sweeps
+reset_ch     rst_ch<i>_n alone in mid-traffic at high virtual time, then two
+             threads; discards counted, fair order after the sweep
+reset_ring   rst_ring_n alone in mid-traffic; no transfer disturbed,
+             registers read their reset values
+one_thread   back-to-back requests of one thread, and four threads to one
+             subchannel; delivery, order and the latency of section 3.2
+held_reset   one subchannel held in reset while others carry traffic, and
+             across a core reset; the others get their credits
+credit_one   one back-end credit; commands never exceed credits, no bank
+             gets two commands within its hold time
+not_ready    a bank not ready for 200 subchannel cycles under a thread of
+             the largest stride, then a write and a read to one row in
+             arrival order
+miss_only    every release a row miss; every request delivered
+parity       injected status parity errors; counter read over the ring
+row_hog      a stream of row hits while another row of the bank waits with a
+             lower finish time; the waiting request goes out
+===========  ================================================================
+
+The RTL carries assertions for what the ports cannot show: the
+seven-cycle intake bound for requests not held at I2, no bank picked
+while busy, no command without a credit, and no entry released twice.
+Each counterexample of section 10 is covered by a run or an assertion
+(see *Velan-MCS design review*).
+
+Project scripts cover the targets that the sign-off command does not
+measure: the lane-window report per placement, clock insertion and skew
+from the partition pin, the floorplan and scan check in CI, the scan
+shift simulation through every chain and the four-state simulation after
+reset.
