@@ -51,10 +51,10 @@ $(CHAN)/synth.v: $(CHAN)/synth.stamp
 
 # Every stage reads the previous stage's database and writes its own
 # .odb and .def under build/LEVEL.
-# $(call layout_rules,LEVEL,STAGE,PREVIOUS OUTPUT)
+# $(call layout_rules,LEVEL,STAGE,PREVIOUS OUTPUT,OTHER INPUTS)
 define layout_rules
 build/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$$@,$(3) flow/$(2).tcl flow/library.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
+	$$(call stamp,$$@,$(3) flow/$(2).tcl $(4) flow/library.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	$$(call layout_stage,$(1),$(2))
@@ -67,7 +67,51 @@ $(eval $(call layout_rules,mcs_chan,global_place,$(CHAN)/scan_swap.odb))
 $(eval $(call layout_rules,mcs_chan,scan_stitch,$(CHAN)/global_place.odb))
 $(eval $(call layout_rules,mcs_chan,detail_place,$(CHAN)/scan_stitch.odb))
 
-.PHONY: synth-chan floorplan-chan grid-chan swap-chan gplace-chan stitch-chan place-chan
+# Stages behind the clock tree time both modes at both corners
+CHAN_TIMED := flow/modes.tcl constraints/mcs_chan_shift.sdc
+
+$(eval $(call layout_rules,mcs_chan,clock_tree,$(CHAN)/detail_place.odb,$(CHAN_TIMED)))
+$(eval $(call layout_rules,mcs_chan,global_route,$(CHAN)/clock_tree.odb,$(CHAN_TIMED)))
+$(eval $(call layout_rules,mcs_chan,detail_route,$(CHAN)/global_route.odb,$(CHAN_TIMED)))
+$(eval $(call layout_rules,mcs_chan,eco,$(CHAN)/detail_route.odb,$(CHAN_TIMED)))
+$(eval $(call layout_rules,mcs_chan,finish,$(CHAN)/eco.odb,$(CHAN_TIMED)))
+
+# The finish stage also writes the final database, DEF, netlists and
+# parasitics
+CHAN_FINAL := $(CHAN)/final.odb $(CHAN)/final.def $(CHAN)/final.v $(CHAN)/final_power.v $(CHAN)/final.spef
+$(CHAN_FINAL): $(CHAN)/finish.odb ;
+
+# ==================================================================
+# Partition hand-off
+# ==================================================================
+
+$(CHAN)/gds.stamp: $(CHAN)/final.def FORCE
+	$(call stamp,$@,$(CHAN)/final.def flow/gds.py tools/tools.mk,$(GDS_VERSION))
+
+$(CHAN)/final.gds: $(CHAN)/gds.stamp
+	$(GDS_MERGE) flow/gds.py $(CHAN)/final.def $@ > $(CHAN)/gds.log 2>&1
+
+# Each corner's timing view is written in a session of its own
+CHAN_CORNERS := slow fast typical
+CHAN_HANDOFF := $(CHAN)/views/mcs_chan.lef $(foreach corner,$(CHAN_CORNERS),$(CHAN)/views/mcs_chan_$(corner).lib)
+
+$(CHAN)/views.stamp: $(CHAN)/finish.odb FORCE
+	$(call stamp,$@,$(CHAN_FINAL) flow/views.tcl flow/library.tcl constraints/mcs_chan_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
+
+$(CHAN_HANDOFF) &: $(CHAN)/views.stamp
+	$(foreach corner,$(CHAN_CORNERS),CORNER=$(corner) LEVEL=mcs_chan $(LAYOUT) -log $(CHAN)/views_$(corner).log flow/views.tcl > /dev/null &&) true
+
+# Insertion and skew of clk_ch on the final layout, one corner a session
+CHAN_TREE := $(CHAN)/finish/clock_clk_ch_slow.txt $(CHAN)/finish/clock_clk_ch_fast.txt
+
+$(CHAN)/finish/clock_clk_ch_%.txt: $(CHAN)/finish.odb flow/tree_report.tcl scripts/clock_report.tcl
+	CORNER=$* LEVEL=mcs_chan $(LAYOUT) -log $(CHAN)/tree_report_$*.log flow/tree_report.tcl > /dev/null
+
+$(CHAN)/final.png: $(CHAN)/final.def flow/picture.tcl
+	LEVEL=mcs_chan $(PICTURE) -log $(CHAN)/picture.log flow/picture.tcl > /dev/null
+
+.PHONY: synth-chan floorplan-chan grid-chan swap-chan gplace-chan stitch-chan place-chan \
+        cts-chan groute-chan route-chan eco-chan finish-chan gds-chan views-chan tree-chan picture-chan chan
 synth-chan:     $(CHAN)/synth.v
 floorplan-chan: $(CHAN)/floorplan.odb
 grid-chan:      $(CHAN)/grid.odb
@@ -75,6 +119,16 @@ swap-chan:      $(CHAN)/scan_swap.odb
 gplace-chan:    $(CHAN)/global_place.odb
 stitch-chan:    $(CHAN)/scan_stitch.odb
 place-chan:     $(CHAN)/detail_place.odb
+cts-chan:       $(CHAN)/clock_tree.odb
+groute-chan:    $(CHAN)/global_route.odb
+route-chan:     $(CHAN)/detail_route.odb
+eco-chan:       $(CHAN)/eco.odb
+finish-chan:    $(CHAN_FINAL)
+gds-chan:       $(CHAN)/final.gds
+views-chan:     $(CHAN_HANDOFF)
+tree-chan:      $(CHAN_TREE)
+picture-chan:   $(CHAN)/final.png
+chan:           gds-chan views-chan tree-chan picture-chan
 
 # ==================================================================
 # Top

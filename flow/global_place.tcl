@@ -92,8 +92,9 @@ set row    [lindex [$block getRows] 0]
 set height [[$row getSite] getHeight]
 set low    [expr {[$core yMin] + $global_place(lane_row_base) * $height}]
 set high   [expr {$low + $global_place(lane_rows) * $height}]
-set left   [expr {max([$core xMin], int($centre) - $half)}]
-set right  [expr {min([$core xMax], int($centre) + $half)}]
+# Near the east end of the core the window is slid west, not cut short
+set left   [expr {max([$core xMin], min(int($centre) - $half, [$core xMax] - 2 * $half))}]
+set right  [expr {$left + 2 * $half}]
 
 set region [odb::dbRegion_create $block lane_registers]
 $region setRegionType EXCLUSIVE

@@ -20,24 +20,39 @@ foreach vt {R L SL} {
 if {$level eq "mcs_top"} {
     read_lef $lef_dir/fakeram_256x128.lef
     read_lef $lef_dir/fakeregfile_128x64.lef
-    read_lef build/mcs_chan/mcs_chan.lef
+    read_lef build/mcs_chan/views/mcs_chan.lef
 }
 
 # ==================================================================
-# Timing views, slow corner
+# Timing views by corner
 # ==================================================================
 
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# A stage may set corners before it sources this file; the default
+# is the slow corner alone
+if {![info exists corners]} {
+    set corners {slow}
 }
-if {$level eq "mcs_top"} {
-    read_liberty $lib_dir/fakeram_256x128.lib
-    read_liberty $lib_dir/fakeregfile_128x64.lib
-    read_liberty build/mcs_chan/mcs_chan_ss.lib
+set corner_process {slow SS fast FF typical TT}
+
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+
+foreach corner $corners {
+    set process [dict get $corner_process $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    if {$level eq "mcs_top"} {
+        read_liberty {*}$scene $lib_dir/fakeram_256x128.lib
+        read_liberty {*}$scene $lib_dir/fakeregfile_128x64.lib
+        read_liberty {*}$scene build/mcs_chan/views/mcs_chan_${corner}.lib
+    }
 }
 
 source flow/settings/$level.tcl

@@ -99,3 +99,63 @@ set detail_place(port_clocks) {
     clk_ch   {q_ready ret_valid ret_data[*] scan_out[0] scan_out[1] scan_out[2]}
     clk_ring {ring_out_data[*] ring_out_valid scan_out[3]}
 }
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+# One threshold for every tree cell, so that both corners scale alike
+set clock_tree(buffers)       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree(root_buffer)   BUFx12f_ASAP7_75t_L
+set clock_tree(max_skew)      40
+
+# The 50 command flip-flops and the clk_fwd inverter share this leaf
+set clock_tree(lane_buffer)   BUFx12f_ASAP7_75t_L
+
+# Every lane bit gets the same strong inverter between its flip-flop
+# and its port buffer, so that wire lengths move the window less. The
+# mirror's delay cell is the slowest of its kind, because the smallest
+# left clk_fwd 90 ps early at the slow corner.
+set clock_tree(lane_inverter) INVx3_ASAP7_75t_R
+set clock_tree(mirror_delay)  HB4xp67_ASAP7_75t_R
+
+# Hold is repaired past sign-off, because flat timing at the top reads
+# a partition's hold 4 to 6 ps worse than its own run
+set clock_tree(setup_margin)  20
+set clock_tree(hold_margin)   12
+set clock_tree(max_util)      0.80
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+set global_route(adjustment)   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set global_route(setup_margin) 10
+set global_route(hold_margin)  12
+
+# ==================================================================
+# Detailed route
+# ==================================================================
+
+set detail_route(bottom_layer) M2
+set detail_route(top_layer)    M6
+
+# ==================================================================
+# ECO
+# ==================================================================
+
+set eco(setup_margin) 5
+set eco(hold_margin)  10
+set eco(max_util)     0.85
+
+# ==================================================================
+# Finish
+# ==================================================================
+
+# Fill without decap, placed after routing, so that no cell metal
+# comes near the router's wires. Each threshold needs its own fill to
+# keep its implant whole.
+set finish(fill_cells) {}
+foreach vt {R L SL} {
+    lappend finish(fill_cells) FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
