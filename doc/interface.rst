@@ -138,9 +138,10 @@ starting with link 0 after reset. The top accepts two requests per
 core cycle when they go to different subchannels.
 
 A request for a subchannel whose ``rst_ch<i>_n`` is low is discarded
-when it is dispatched and counted in that subchannel's discard counter
-(section 9). A request for a subchannel whose slice is sweeping stays
-in the buffer.
+when it is dispatched, as is every request that the reset clears from
+that subchannel's queue and stamping pipeline, and each is counted in
+that subchannel's discard counter (section 9). A request for a
+subchannel whose slice is sweeping stays in the buffer.
 
 5. Stamping
 ===========

@@ -4,13 +4,12 @@
 // ------------------------------------------------------------------
 
 module mcs_queue (
-  input  logic        scan_en,
-
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        core_enable,
   input  logic        reserve,
   output logic        space,
+  output logic [7:0]  occupancy,
   input  logic        write,
   input  logic [62:0] write_data,
 
@@ -26,7 +25,10 @@ module mcs_queue (
   output logic [63:0] ram_write_data,
   output logic        ram_read_enable,
   output logic [6:0]  ram_read_address,
+  // Bit 63 of a stored word is the spare bit
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] ram_read_data
+  // verilator lint_on UNUSEDSIGNAL
 );
 
   function automatic logic [7:0] to_gray(input logic [7:0] value);
@@ -74,6 +76,7 @@ module mcs_queue (
   // The reservation arrives late in the cycle, so it only selects
   // between results worked out from registers.
   assign reserved_used = reserved - from_gray(read_gray_core);
+  assign occupancy     = reserved_used;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -101,16 +104,13 @@ module mcs_queue (
   // Read side, clk_chan
   // ------------------------------------------------------------------
 
-  logic [7:0]  read_pointer;
-  logic [7:0]  write_gray_sync;
-  logic [7:0]  write_gray_chan;
-  logic        ram_valid;
-  logic        sync_pending;
-  logic        out_free;
-  logic        move;
-  logic        send_sync;
-  logic        load_out;
-  logic        out_clock;
+  logic [7:0] read_pointer;
+  logic [7:0] write_gray_sync;
+  logic [7:0] write_gray_chan;
+  logic       sync_pending;
+  logic       sync_out;
+  logic       out_free;
+  logic       send_sync;
 
   mcs_sync #(.WIDTH(8)) u_write_pointer_sync (
     .clk      (clk_chan),
@@ -126,45 +126,33 @@ module mcs_queue (
     end
   end
 
-  // The macro output holds a word until the output register takes it,
-  // so the queue runs at one word per cycle without a skid register.
-  assign out_free        = !q_valid || q_ready;
-  assign move            = ram_valid && out_free;
-  assign send_sync       = sync_pending && chan_enable && out_free && !ram_valid;
-  assign ram_read_enable = chan_enable && !sync_pending && (read_gray != write_gray_chan) && (!ram_valid || move);
+  // q_data comes straight from the macro's output register, which holds
+  // a word until the next read. A sync word is shown for one cycle only,
+  // because the partition takes it whatever q_ready says.
+  assign out_free         = !q_valid || q_ready || sync_out;
+  assign send_sync        = sync_pending && chan_enable;
+  assign ram_read_enable  = chan_enable && !sync_pending && (read_gray != write_gray_chan) && out_free;
   assign ram_read_address = read_pointer[6:0];
-  assign load_out        = move || send_sync;
+  assign q_data           = {sync_out, ram_read_data[62:0]};
 
   always_ff @(posedge clk_chan) begin
     if (!chan_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      ram_valid    <= 1'b0;
       sync_pending <= 1'b1;
+      sync_out     <= 1'b0;
       q_valid      <= 1'b0;
     end else begin
       if (ram_read_enable) begin
         read_pointer <= read_pointer + 8'd1;
         read_gray    <= to_gray(read_pointer + 8'd1);
       end
-      ram_valid <= ram_read_enable || (ram_valid && !move);
       if (send_sync) begin
         sync_pending <= 1'b0;
       end
-      q_valid <= load_out || !out_free;
+      sync_out <= send_sync;
+      q_valid  <= send_sync || ram_read_enable || !out_free;
     end
-  end
-
-  // Output register
-  mcs_clock_gate u_out_gate (
-    .clk         (clk_chan),
-    .enable      (load_out),
-    .test_enable (scan_en),
-    .gated_clk   (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    q_data <= move ? ram_read_data : {1'b1, 63'd0};
   end
 
 endmodule

@@ -17,6 +17,7 @@ module mcs_return_fifo (
   input  logic        core_rst_n,
   input  logic        core_enable,
   output logic        available,
+  output logic        half_full,
   output logic [35:0] message,
   input  logic        pop
 );
@@ -105,6 +106,7 @@ module mcs_return_fifo (
   logic [3:0] read_pointer;
   logic [3:0] write_gray_sync;
   logic [3:0] write_gray_core;
+  logic [3:0] used;
 
   mcs_sync #(.WIDTH(4)) u_write_pointer_sync (
     .clk      (clk_core),
@@ -122,6 +124,7 @@ module mcs_return_fifo (
 
   assign available = core_enable && (read_gray != write_gray_core);
   assign message   = entry[read_pointer[2:0]];
+  assign used      = from_gray(write_gray_core) - read_pointer;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -130,6 +133,15 @@ module mcs_return_fifo (
     end else if (pop) begin
       read_pointer <= read_pointer + 4'd1;
       read_gray    <= to_gray(read_pointer + 4'd1);
+    end
+  end
+
+  // Occupancy of four or more, one cycle late
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      half_full <= 1'b0;
+    end else begin
+      half_full <= used >= 4'd4;
     end
   end
 

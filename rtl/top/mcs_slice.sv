@@ -18,6 +18,7 @@ module mcs_slice
   input  logic [55:0] in_data,
   output logic        ready,
   output logic        discard,
+  output logic [7:0]  discard_flush,
   output logic        settled,
 
   output logic        q_valid,
@@ -68,12 +69,14 @@ module mcs_slice
   logic [7:0]  sweep_address;
 
   logic        message_available;
+  logic        message_backlog;
   logic [35:0] message;
   logic        message_pop;
   logic        message_time_only;
   logic [8:0]  message_excess;
 
   logic        charge_valid;
+  logic        charge_first;
   logic [7:0]  charge_thread;
   logic [2:0]  charge_group;
   logic [8:0]  charge_excess;
@@ -84,7 +87,11 @@ module mcs_slice
 
   assign message_time_only = message[35];
   assign message_excess    = message[19:11] - 9'(hit_cost);
-  assign message_pop       = message_available && (state == STATE_WAIT || (run && !charge_valid));
+  assign message_pop       = message_available && (state == STATE_WAIT || (run && (!charge_valid || charge_issue)));
+
+  // Charges go ahead of intake while the return FIFO is half full, so
+  // that intake of different threads can't starve the return path.
+  assign charge_first = charge_valid && message_backlog;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -189,7 +196,7 @@ module mcs_slice
   logic [2:0]   stage5_group;
   logic [127:0] stage5_word;
   logic [47:0]  stage5_command;
-  logic [14:0]  stage5_finish;
+  logic [14:0]  stage5_clock_group;
 
   // A write is dropped when the op behind it carries the same thread,
   // because that op took the word from the bypass and writes it later.
@@ -254,8 +261,8 @@ module mcs_slice
   logic [8:0] issue_operand;
 
   assign sweep_issue  = state == STATE_SWEEP;
-  assign intake_issue = run && !scrub_stall && !scrub_first && request_valid && intake_can;
-  assign charge_issue = run && !scrub_stall && !scrub_first && !request_valid && charge_valid && charge_can;
+  assign intake_issue = run && !scrub_stall && !scrub_first && !charge_first && request_valid && intake_can;
+  assign charge_issue = run && !scrub_stall && !scrub_first && (charge_first || !request_valid) && charge_valid && charge_can;
   assign scrub_issue  = scrub_first || (run && !scrub_stall && !request_valid && !charge_issue && scrub_can);
   assign issue        = sweep_issue || intake_issue || charge_issue || scrub_issue;
 
@@ -322,7 +329,6 @@ module mcs_slice
   logic [127:0] ram_read_data;
   logic [127:0] stage4_word;
   logic [127:0] word_next;
-  logic [14:0]  finish;
   logic [46:0]  charge_terms;
 
   assign increment = request[55:48] * hit_cost;
@@ -365,7 +371,6 @@ module mcs_slice
     .vt         (stage4_vt),
     .word       (stage4_word),
     .word_next  (word_next),
-    .finish     (finish),
     .charge     (charge_terms)
   );
 
@@ -397,14 +402,15 @@ module mcs_slice
     stage5_group   <= stage4_group;
     stage5_word    <= word_next;
     stage5_command <= (stage4_op == OP_CHARGE) ? {1'b0, charge_terms} : stage4_command;
-    stage5_finish  <= finish;
   end
+
+  // The finish of a request is its new group clock in the word
+  assign stage5_clock_group = stage5_word[8+15*stage5_group +: 15];
 
   // Charge finish
   logic [16:0]  charge_product;
   logic [14:0]  charge_distance;
   logic [14:0]  charge_limit;
-  logic [14:0]  charge_clock;
   logic [18:0]  charge_total;
   logic [14:0]  charge_finish;
   logic [127:0] write_word;
@@ -412,9 +418,8 @@ module mcs_slice
   assign charge_product  = stage5_command[46:30];
   assign charge_distance = stage5_command[29:15];
   assign charge_limit    = stage5_command[14:0];
-  assign charge_clock    = stage5_word[8+15*stage5_group +: 15];
   assign charge_total    = {{4{charge_distance[14]}}, charge_distance} + {2'b00, charge_product};
-  assign charge_finish   = ($signed(charge_total) > 19'sd4096) ? charge_limit : charge_clock + charge_product[14:0];
+  assign charge_finish   = ($signed(charge_total) > 19'sd4096) ? charge_limit : stage5_clock_group + charge_product[14:0];
 
   always_comb begin
     write_word = stage5_word;
@@ -444,18 +449,19 @@ module mcs_slice
   logic        ram_read_enable;
   logic [6:0]  ram_read_address;
   logic [63:0] queue_read_data;
+  logic [7:0]  queue_occupancy;
 
   assign queue_write = stage5_valid && stage5_op == OP_INTAKE;
 
   mcs_queue u_queue (
-    .scan_en           (scan_en),
     .clk_core          (clk_core),
     .core_rst_n        (rst_n),
     .core_enable       (core_enable),
     .reserve           (in_valid),
     .space             (space),
+    .occupancy         (queue_occupancy),
     .write             (queue_write),
-    .write_data        ({stage5_finish, stage5_command}),
+    .write_data        ({stage5_clock_group, stage5_command}),
     .clk_chan          (clk_chan),
     .chan_rst_n        (chan_rst_n),
     .chan_enable       (chan_enable),
@@ -493,33 +499,59 @@ module mcs_slice
     .core_rst_n  (rst_n),
     .core_enable (core_enable),
     .available   (message_available),
+    .half_full   (message_backlog),
     .message     (message),
     .pop         (message_pop)
   );
 
   // ------------------------------------------------------------------
+  // Discards at a subchannel reset
+  // ------------------------------------------------------------------
+
+  // The reset clears the queue and drops the requests in I3 to I5, all
+  // of which the reservation count still holds in its first cycle.
+  logic discard_last;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      discard_last  <= 1'b0;
+      discard_flush <= '0;
+    end else begin
+      discard_last  <= discard;
+      discard_flush <= (discard && !discard_last) ? queue_occupancy : '0;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
 
+  // Checks run only while the synchronized reset is a known high, so an
+  // unknown reset at start-up neither arms nor fires them.
+  logic checks_on;
+
+  assign checks_on = rst_n === 1'b1;
+
   // With one cycle each in I1, I2, I4 and I5 and the issue cycle in I3,
   // a wait of at most two cycles in I3 keeps a request within seven
-  // cycles of the link pins. A scrub stall or a forced scrub is excused.
+  // cycles of the link pins. A scrub stall, a forced scrub or a charge
+  // ahead of intake is excused.
   logic intake_done;
 
-  assign intake_done = intake_issue || scrub_stall || (scrub_first && request_valid);
+  assign intake_done = intake_issue || scrub_stall || (request_valid && (scrub_first || charge_first));
 
   intake_wait_bound : assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
-    $past(in_valid, 3) && !$past(intake_done, 2) && !$past(intake_done, 1) |-> intake_done
+    @(posedge clk_core) disable iff (!checks_on)
+    $past(checks_on, 3) && $past(in_valid, 3) && !$past(intake_done, 2) && !$past(intake_done, 1) |-> intake_done
   );
 
   intake_when_ready : assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!checks_on)
     in_valid |-> ready
   );
 
   port_single_use : assert property (
-    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (!checks_on)
     !(write_now && issue_read)
   );
 

@@ -14,7 +14,6 @@ module mcs_stamp
   input  logic [14:0]  vt,
   input  logic [127:0] word,
   output logic [127:0] word_next,
-  output logic [14:0]  finish,
   output logic [46:0]  charge
 );
 
@@ -26,6 +25,7 @@ module mcs_stamp
   logic        later;
   logic [14:0] ahead;
   logic [14:0] distance_window;
+  logic [14:0] finish;
   logic        saturate;
   logic [14:0] limit;
   logic [16:0] product;
@@ -43,7 +43,8 @@ module mcs_stamp
 
   // Start and finish of a request. The offset is the increment less VT,
   // so a later clock needs one add to find the distance past VT.
-  assign later           = behind[bank_group][14] && (clock_group[13:0] != vt[13:0]);
+  assign distance        = clock_group - vt;
+  assign later           = !distance[14] && (distance[13:0] != 14'd0);
   assign ahead           = clock_group + 15'(increment);
   assign distance_window = clock_group + offset;
   assign saturate        = distance_window > 15'd4096;
@@ -61,7 +62,6 @@ module mcs_stamp
 
   // Charge terms, finished in I5
   assign product  = operand * word[7:0];
-  assign distance = clock_group - vt;
   assign charge   = {product, distance, limit};
 
   // New word

@@ -4,17 +4,18 @@
 // ------------------------------------------------------------------
 
 module mcs_top_regs (
-  input  logic       clk_ring,
-  input  logic       ring_rst_n,
-  input  logic [7:0] ring_in_data,
-  input  logic       ring_in_valid,
-  output logic [7:0] ring_out_data,
-  output logic       ring_out_valid,
+  input  logic            clk_ring,
+  input  logic            ring_rst_n,
+  input  logic [7:0]      ring_in_data,
+  input  logic            ring_in_valid,
+  output logic [7:0]      ring_out_data,
+  output logic            ring_out_valid,
 
-  input  logic       clk_core,
-  input  logic       core_rst_n,
-  output logic [3:0] hit_cost,
-  input  logic [7:0] discard_pulse
+  input  logic            clk_core,
+  input  logic            core_rst_n,
+  output logic [3:0]      hit_cost,
+  input  logic [7:0]      discard_pulse,
+  input  logic [7:0][7:0] discard_flush
 );
 
   // ------------------------------------------------------------------
@@ -80,13 +81,20 @@ module mcs_top_regs (
 
   logic [15:0] discard_count [8];
   logic [15:0] discard_copy [8];
+  logic [16:0] discard_sum [8];
 
+  // A dispatched request and the words cleared from a queue can be
+  // counted in one cycle.
   for (genvar i = 0; i < 8; i++) begin : gen_discard
+    assign discard_sum[i] = {1'b0, discard_count[i]} + 17'(discard_flush[i]) + 17'(discard_pulse[i]);
+
     always_ff @(posedge clk_core) begin
       if (!core_rst_n) begin
         discard_count[i] <= '0;
-      end else if (discard_pulse[i] && discard_count[i] != 16'hFFFF) begin
-        discard_count[i] <= discard_count[i] + 16'd1;
+      end else if (discard_sum[i][16]) begin
+        discard_count[i] <= 16'hFFFF;
+      end else begin
+        discard_count[i] <= discard_sum[i][15:0];
       end
     end
 
