@@ -320,8 +320,12 @@ A node takes a frame whose hop count is zero. Every node passes the
 frame on with the hop count less one (modulo 16). The top's node is
 hop 0, and partition ``i`` is hop ``i + 1``. The target of a write
 frame loads its register. The target of a read frame replaces bytes 2
-and 3 with the register's value. A node counts the bytes of a frame
-from its own reset, so frames must be sent whole.
+and 3 with the register's value.
+
+A node counts the bytes of each frame, and a cycle without a byte
+starts a new count. Frames must therefore be sent whole, and one may
+follow another directly. A frame whose first byte reaches a node while
+that node is in reset is dropped whole by that node.
 
 9.2 Registers
 -------------

@@ -13,6 +13,13 @@ module mcs_chan_busy (
   output logic [31:0] busy
 );
 
+  logic [7:0] hold_start;
+
+  // R2 sees the count from the cycle after the pick and R3 picks one cycle
+  // after R2, so the count starts two below hold_cycles. The bank is then
+  // free for a pick exactly hold_cycles cycles after its last one.
+  assign hold_start = (hold_cycles > 8'd2) ? hold_cycles - 8'd2 : 8'd0;
+
   for (genvar bank = 0; bank < 32; bank++) begin : g_bank
     logic [7:0] hold_count;
 
@@ -20,7 +27,7 @@ module mcs_chan_busy (
       if (!rst_n) begin
         hold_count <= 8'd0;
       end else if (pick_valid && pick_bank == bank) begin
-        hold_count <= hold_cycles;
+        hold_count <= hold_start;
       end else if (bank_not_ready[bank]) begin
         hold_count <= 8'd0;
       end else if (hold_count != 8'd0) begin
@@ -32,10 +39,9 @@ module mcs_chan_busy (
   end
 
   // A picked bank must be free of its hold
-  always_ff @(posedge clk) begin
-    if (rst_n && pick_valid) begin
-      assert (!busy[pick_bank]);
-    end
-  end
+  pick_of_free_bank : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    pick_valid |-> !busy[pick_bank]
+  );
 
 endmodule

@@ -30,18 +30,11 @@ module mcs_chan_credit (
   end
 
   // A command never leaves without a credit
-  // The check takes credit_init of the pick cycle, because a ring write
-  // may change it in between.
-  logic [3:0] credit_init_at_pick;
-
-  always_ff @(posedge clk) begin
-    credit_init_at_pick <= credit_init;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && release_valid) begin
-      assert (outstanding < {1'b0, credit_init_at_pick});
-    end
-  end
+  // The bound is credit_init of the pick cycle, because a ring write may
+  // change it in between. Checks run only under a known-high reset.
+  credit_at_release : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    release_valid |-> outstanding < {1'b0, $past(credit_init)}
+  );
 
 endmodule

@@ -25,6 +25,9 @@ module mcs_chan_intake #(
   localparam int CW = $clog2(DEPTH + 1);
 
   logic          accept;
+  logic          accept_request;
+  logic          sync_valid;
+  logic          sync_last;
   logic          word_valid;
   logic [63:0]   word;
   logic [CW-1:0] used;
@@ -32,13 +35,20 @@ module mcs_chan_intake #(
   logic [14:0]   finish_offset;
 
   // Queue word register
-  assign accept = q_valid & q_ready;
+  // A sync word is taken whatever q_ready says, so that a full table can't
+  // hold back the answer. It takes no entry, and it is taken once even where
+  // the slice holds it valid for several cycles, to avoid a second answer.
+  assign sync_valid = q_valid & q_data[63];
+  assign accept_request = q_valid & q_ready & ~q_data[63];
+  assign accept = accept_request | (sync_valid & ~sync_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      sync_last <= 1'b0;
     end else begin
       word_valid <= accept;
+      sync_last <= sync_valid;
     end
   end
 
@@ -68,7 +78,7 @@ module mcs_chan_intake #(
       q_ready <= 1'b0;
     end else begin
       used <= used_next;
-      q_ready <= (used_next + CW'(accept)) < CW'(DEPTH);
+      q_ready <= (used_next + CW'(accept_request)) < CW'(DEPTH);
     end
   end
 

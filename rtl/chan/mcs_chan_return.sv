@@ -84,10 +84,10 @@ module mcs_chan_return (
   // Room for the picks still in flight and one more
   assign space_available = (count + 3'(release_valid) + 3'(message_valid)) < 3'(SLOTS);
 
-  always_ff @(posedge clk) begin
-    if (rst_n && push) begin
-      assert (count_popped < 3'(SLOTS));
-    end
-  end
+  // The queue never overflows
+  return_no_overflow : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    push |-> count_popped < 3'(SLOTS)
+  );
 
 endmodule

@@ -190,13 +190,14 @@ module mcs_chan_table #(
   end
 
   // Table rules
-  always_ff @(posedge clk) begin
-    if (rst_n && release_valid) begin
-      assert (valid[release_index]);
-    end
-    if (rst_n && write_valid) begin
-      assert (free != '0);
-    end
-  end
+  release_of_valid_entry : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    release_valid |-> valid[release_index]
+  );
+
+  write_to_free_entry : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    write_valid |-> free != '0
+  );
 
 endmodule
