@@ -1,0 +1,30 @@
+.. ------------------------------------------------------------------
+.. README.rst
+.. Table of the layout and sign-off runs
+.. ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is
+in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty, and hold at the fast corner (FF), unless
+the stage has no clock tree yet, in which case the clocks are ideal and
+hold is not judged. Area is standard-cell area without taps and fill.
+A record of each run that decided something is kept beside this table.
+
+======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
+Run     Commit   Level     Stage reached        WNS     TNS    Hold    Overflow  DRC    Area um2  Record
+======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
+R01     3e6a0e8  mcs_chan  detailed placement   +117.0  0      --      --        --     4,292     r01_chan_first_place.rst
+R02     34320d1  mcs_top   detailed placement   -2.7    -2.7   --      0         --     6,140     r02_top_first_place.rst
+R03     001dd04  mcs_chan  finish, GDS, views   +74.7   0      +12.6   0         0      4,174     r03_chan_first_route.rst
+R04     001dd04  mcs_chan  sign-off, whole run  +62.2   0      +12.4   0         0      4,157     r04_chan_first_signoff.rst
+======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
+
+R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
+gives the top's own area. Its WNS is that of ``clk_core``; the worst
+``clk_ch`` endpoint, a ``scan_en`` path into a partition, missed by
+39.7 ps. R04's figures are the sign-off command's, on the layout of
+R03 before the lane cells were resized.
