@@ -140,9 +140,10 @@ set_max_delay 1666 -ignore_clock_latency -from [get_ports {rst_ch_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_ch_n rst_ring_n}]
 
 # scan_en is held low in functional operation and changes only while
-# the clocks are stopped between tests. It is bounded to one clk_ch
-# period, which sizes its buffer tree, and has no hold check.
-set_max_delay 1666 -ignore_clock_latency -from [get_ports scan_en]
+# the clocks are stopped between tests. It is bounded to 4 ns, half a
+# scan_clk period, which sizes its buffer tree without taking a share
+# of the functional period, and has no hold check.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # ==================================================================

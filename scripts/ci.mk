@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------
+# ci.mk
+# Checks that run on every landing
+# ------------------------------------------------------------------
+
+CI_DIR          ?= build/ci
+CI_THREADS      ?= 4
+EQUIVALENCE_DIR := $(CI_DIR)/eqcheck
+
+include tools/eqcheck.mk
+
+# Run in this order. Each step reads what the steps before it built,
+# and a failed step does not stop the ones after it.
+CI_STEPS := \
+    ci-bench-top \
+    ci-bench-chan \
+    ci-flow-chan \
+    ci-stage-chan \
+    ci-eqcheck-chan \
+    ci-early-chan \
+    ci-synth-top \
+    ci-early-top \
+    ci-floorplan-chan \
+    ci-floorplan-fault
+
+# Steps run in a make of their own, which reads this file too until
+# the Makefile includes it
+CI_MAKE := $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/ci.mk Makefile),,-f scripts/ci.mk)
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(CI_MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	    fi; \
+	    echo "$$verdict  $$step ($$(( $$(date +%s) - start )) s, $(CI_DIR)/$$step.log)"; \
+	    if [ $$verdict = FAIL ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/        /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ==================================================================
+# Sign-off on the sources
+# ==================================================================
+
+SIGNOFF_SOURCES := lock,design,bench
+
+ci-bench-top:
+	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES) -j $(CI_THREADS) --out $(CI_DIR)/signoff_top
+
+ci-bench-chan:
+	signoff run signoff/mcs_chan.toml --only $(SIGNOFF_SOURCES) -j $(CI_THREADS) --out $(CI_DIR)/signoff_chan
+
+# ==================================================================
+# Partition through global placement
+# ==================================================================
+
+ci-flow-chan:
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) stitch-chan
+
+ci-stage-chan eqcheck-chan: THREADS = $(CI_THREADS)
+
+ci-stage-chan:
+	for mode in func shift; do \
+	    LEVEL=mcs_chan STAGE=scan_stitch MODE=$$mode \
+	        $(LAYOUT) -log $(CI_DIR)/stage_chan_$$mode.log scripts/check_stage.tcl > /dev/null; \
+	    status=$$?; grep -E '^(PASS|FAIL)|passed' $(CI_DIR)/stage_chan_$$mode.log; \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ -z "$$failed" ]
+
+ci-eqcheck-chan: eqcheck-chan
+
+# ==================================================================
+# Early sign-off of both levels
+# ==================================================================
+
+ci-early-chan:
+	signoff run signoff/mcs_chan.toml --early $(CHAN)/scan_stitch.def -j $(CI_THREADS) --out $(CI_DIR)/early_chan
+
+ci-synth-top:
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) synth-top
+
+ci-early-top:
+	signoff run signoff/mcs_top.toml --early $(TOP)/synth.v -D partition=rtl -j $(CI_THREADS) --out $(CI_DIR)/early_top
+
+# ==================================================================
+# Floorplan and scan
+# ==================================================================
+
+FLOORPLAN_CHECK = openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+
+ci-floorplan-chan: check-floorplan-chan
+
+.PHONY: check-floorplan-chan check-floorplan-top check-floorplan-fault
+check-floorplan-chan:
+	LEVEL=mcs_chan DEF=$(CHAN)/scan_stitch.def $(FLOORPLAN_CHECK)
+
+check-floorplan-top:
+	LEVEL=mcs_top DEF=$(TOP)/detail_place.def $(FLOORPLAN_CHECK)
+
+# The bad case must fail, and on each item that it plants
+ci-floorplan-fault: check-floorplan-fault
+
+check-floorplan-fault:
+	@mkdir -p $(CI_DIR)
+	LEVEL=mcs_chan DEF=tests/cases/floorplan_bad.def SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	    $(FLOORPLAN_CHECK) > $(CI_DIR)/floorplan_fault.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(CI_DIR)/floorplan_fault.log; \
+	[ $$status -ne 0 ] || { echo "the bad case passed"; exit 1; }; \
+	for item in $$(grep -v '^#' tests/cases/floorplan_bad.expect); do \
+	    grep -q "^FAIL  $$item:" $(CI_DIR)/floorplan_fault.log || { echo "not caught: $$item"; missed=1; }; \
+	done; \
+	[ -z "$$missed" ]

@@ -1,0 +1,169 @@
+# ------------------------------------------------------------------
+# mcs_chan.toml
+# Sign-off configuration of the subchannel partition
+# ------------------------------------------------------------------
+
+include  = "signoff/mcs_chan.limits.toml"
+design   = "designs/mcs_chan.json"
+patience = 2
+
+# ==================================================================
+# Built views
+# ==================================================================
+
+# The layout stage can be set for a check on an earlier database
+# (-D stage=detail_place); sign-off reads the final one.
+[vars]
+stage = "final"
+
+[files]
+synth = "build/mcs_chan/synth.v"
+def   = "build/mcs_chan/$stage.def"
+gds   = "build/mcs_chan/final.gds"
+
+# ==================================================================
+# Modes
+# ==================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcs_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcs_chan_shift.sdc"]
+
+# ==================================================================
+# Port budgets
+# ==================================================================
+
+# The partition's share of the top's budgets. Lane ports keep the
+# specification's window at the pins. Slice ports get 1.0 ns of the
+# clk_ch period for the slice register and the wire through the slice
+# band. The ring and the clk_ring chain get 4 ns of the top's 5 ns.
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name     = "sts*"
+modes    = ["func"]
+input_ns = [0.450, 1.217]
+against  = "pin"
+
+[[timing.port]]
+name      = "cmd*"
+modes     = ["func"]
+output_ns = [-0.180, 0.180]
+against   = "pin"
+
+[[timing.port]]
+name     = "q_valid"
+modes    = ["func"]
+input_ns = [0.020, 1.0]
+
+[[timing.port]]
+name     = "q_data*"
+modes    = ["func"]
+input_ns = [0.020, 1.0]
+
+[[timing.port]]
+name     = "ret_ready"
+modes    = ["func"]
+input_ns = [0.020, 1.0]
+
+[[timing.port]]
+name      = "q_ready"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "ret_*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+# Chains 0 to 2 are on clk_ch and chain 3 on clk_ring
+[[timing.port]]
+name     = "scan_in[3]"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out[3]"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.020, 0.666]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+# ==================================================================
+# Crossings
+# ==================================================================
+
+# The status lane is sampled on clk_ch with the input delays of the
+# specification's window, so it is a synchronous input and has no entry.
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ch_n", "rst_ring_n"]
+reason = "each reset pin is asynchronous and passes a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_config_cdc.src_request", "u_ring.u_config_cdc.dst_acknowledge", "u_ring.u_config_cdc.dst_fresh"]
+reason = "toggle handshake of the configuration copy from clk_ring into clk_ch"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_parity_cdc.src_request", "u_ring.u_parity_cdc.dst_acknowledge"]
+reason = "toggle handshake of the parity error count copy from clk_ch into clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_config_cdc.src_hold"]
+reason = "configuration word held stable while the synchronized request loads it into clk_ch"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_parity_cdc.src_hold"]
+reason = "counter copy held stable while the synchronized request loads it into clk_ring"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan_en is held low in functional operation and changes only while the clocks are stopped"
