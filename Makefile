@@ -147,6 +147,50 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 .PHONY: synth-top
 synth-top: $(TOP)/synth.v
 
+include flow/top.mk
+
+# ==================================================================
+# Bench on the RTL
+# ==================================================================
+
+BENCH_RUNS := workload release reset_core reset_chan reset_ring held_chan \
+              back_to_back single_credit bank_hold miss_only parity row_starve
+BENCH_DIR  := build/bench
+
+$(BENCH_DIR)/bench: $(TOP_RTL) tb/mcs_top_tb.f $(wildcard tb/*.sv tb/macros/*.sv model/*.sv)
+	@mkdir -p $(BENCH_DIR)
+	$(call compile_bench,$(BENCH_DIR))
+
+.PHONY: sim
+sim: $(BENCH_DIR)/bench
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    $(BENCH_DIR)/bench +test=$$run +period_ns=1.176 > $(BENCH_DIR)/$$run.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	    echo "$$run: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+# ==================================================================
+# Models, CI and the project's own checks
+# ==================================================================
+
+include formal/model.mk
+include scripts/ci.mk
+-include scripts/checks.mk
+
+# ==================================================================
+# Sign-off of every level
+# ==================================================================
+
+# Rebuilds both levels to GDS, runs the sign-off command on each, the
+# partition first, and then the project's own checks. One whole run at
+# a time, because each needs much of the machine's memory.
+.PHONY: signoff
+signoff: chan top
+	signoff run signoff/mcs_chan.toml > build/signoff_mcs_chan.log 2>&1; tail -n 1 build/signoff_mcs_chan.log
+	signoff run signoff/mcs_top.toml > build/signoff_mcs_top.log 2>&1; tail -n 1 build/signoff_mcs_top.log
+	$(MAKE) --no-print-directory own-checks
+
 # ==================================================================
 # Housekeeping
 # ==================================================================
