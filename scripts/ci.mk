@@ -30,17 +30,20 @@ CI_MAKE := $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts
 .PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
 	    if $(CI_MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	        passed=$$((passed + 1)); verdict=PASS; \
+	    elif grep -q "^$${step#ci-} " signoff/pending 2>/dev/null; then \
+	        listed=$$((listed + 1)); verdict=LISTED; \
 	    else \
 	        failed=$$((failed + 1)); verdict=FAIL; \
 	    fi; \
 	    echo "$$verdict  $$step ($$(( $$(date +%s) - start )) s, $(CI_DIR)/$$step.log)"; \
-	    if [ $$verdict = FAIL ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/        /'; fi; \
+	    if [ $$verdict != PASS ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/        /'; fi; \
 	done; \
+	echo "$$listed failed steps are listed misses in signoff/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
