@@ -36,7 +36,7 @@ it. Bench runs are named by their plusarg, and the models are those of
        follows. Different threads sustain 0.5 per core cycle per
        subchannel.
      - slice model (two-cycle wait, seven-cycle bound), RTL latency
-       assertion, ``+test=one_thread``
+       assertion, ``+test=back_to_back``
    * - DR-2
      - With in-order link buffers a head request for a busy slice, a full
        queue or a subchannel in reset stopped its link, and the workload
@@ -45,7 +45,7 @@ it. Bench runs are named by their plusarg, and the models are those of
      - A link dispatches its oldest entry whose slice can take it,
        entries of one subchannel keep their order, requests for a
        subchannel in reset are discarded and counted.
-     - ``+test=workload`` (``accepted_per_kcycle``), ``+test=held_reset``
+     - ``+test=workload`` (``accepted_per_kcycle``), ``+test=held_chan``
    * - DR-3
      - With the busy flag set at R4, a bank picked at R3 could be picked
        again two cycles later and its entry released twice, and with one
@@ -54,7 +54,7 @@ it. Bench runs are named by their plusarg, and the models are those of
      - The pick at R3 sets the busy flag and takes the credit. R3 uses a
        group's second-best bank in place of the pick in flight and tests
        the credit count less that pick.
-     - ``+test=credit_one``, ``+test=release``, RTL assertions (no pick
+     - ``+test=single_credit``, ``+test=release``, RTL assertions (no pick
        while busy, no command without credit)
    * - DR-4
      - A 14-bit virtual time clamped only at intake let large charges
@@ -66,7 +66,7 @@ it. Bench runs are named by their plusarg, and the models are those of
        4,096 above VT, 20-bit finish times in the partition with VT held
        to 4,095 above the least pending one, arrival order within a bank
        and row, a scrub of stale clocks.
-     - slice model (window invariant), ``+test=not_ready``
+     - slice model (window invariant), ``+test=bank_hold``
    * - DR-5
      - A core reset that cleared only the write pointer of a queue made
        the reader release up to 216 stale commands again, and the return
@@ -76,7 +76,7 @@ it. Bench runs are named by their plusarg, and the models are those of
        synchronized into the other, no transfer until both sides are out
        of reset, and the partitions stall releases during a core reset.
      - message model (the write-pointer variant fails),
-       ``+test=reset_core``, ``+test=reset_ch``, ``+test=reset_ring``
+       ``+test=reset_core``, ``+test=reset_chan``, ``+test=reset_ring``
    * - DR-6
      - With a slice above every partition the farthest ``clk_core``
        register was about 400 um from the north root, an estimated
@@ -140,7 +140,7 @@ it. Bench runs are named by their plusarg, and the models are those of
      - Slices whose subchannel is in reset are left out of the credit
        condition, and their sweep runs when their own reset ends.
      - message model (credit liveness, the wait-for-all variant fails),
-       ``+test=held_reset``
+       ``+test=held_chan``
    * - R2-2
      - A stream of row hits to the open row keeps its batch first, so a
        request to another row of that bank never leaves and virtual time
@@ -148,7 +148,7 @@ it. Bench runs are named by their plusarg, and the models are those of
      - serious
      - The open batch is closed to new requests once a request to
        another row of the bank has a lower finish time.
-     - ``+test=row_hog``
+     - ``+test=row_starve``
    * - R2-3
      - The number of link credits held by the mesh after a core reset was
        not defined, so the mesh could overrun a buffer or wait for ever.
@@ -164,7 +164,7 @@ it. Bench runs are named by their plusarg, and the models are those of
      - After ``rst_ch<i>_n`` the slice sends the sync word, takes the
        time-only message and sweeps its 256 words before it stamps.
      - message model (stamp and charge epoch checks), slice model
-       (sweep), ``+test=reset_ch``
+       (sweep), ``+test=reset_chan``
    * - R2-5
      - Under sustained intake the scrub gets no idle SRAM slot, so an
        idle thread's clock falls half the range behind VT.
@@ -173,7 +173,7 @@ it. Bench runs are named by their plusarg, and the models are those of
        of the slice stalls until the pass ends once VT has moved 8,192
        since the pass began. The slice model refined this (section 3).
      - slice model (window invariant, stall liveness),
-       ``+test=not_ready``
+       ``+test=bank_hold``
 
 2. Findings not taken
 =====================
@@ -228,17 +228,20 @@ same review as any other change to the architecture.
        half the range behind VT.
      - The stall is measured from the start of the previous pass and
        carries over a pass boundary while it holds.
-     - slice model, ``+test=not_ready``
+     - slice model, ``+test=bank_hold``
    * - M-2
      - Requests already in I3 and I4 when the stall began were stamped
        4,096 above a VT that kept moving, and VT passed the window.
      - The saturation ceiling is frozen while the stall lasts.
-     - slice model, ``+test=not_ready``
+     - slice model, ``+test=bank_hold``
    * - M-3
      - A return message held in the partition across a core reset
        reached the slice ahead of the time-only message.
-     - The partition holds its output and its releases from the FIFO
-       reset until the sync word, then drops the output.
+     - The partition holds its unsent return messages until the sync
+       word and then drops them. The slice keeps ``ret_ready`` low from
+       the FIFO reset until two cycles after the sync word, so the
+       partition needs no sign of the reset and releases at most as many
+       commands as its return queue has slots.
      - message model, ``+test=reset_core``
    * - M-4
      - An entry kept through a core reset was released after the
@@ -252,4 +255,54 @@ same review as any other change to the architecture.
        added a cycle to every later request.
      - The reserved slot yields to a request that will take its word
        from the bypass.
-     - slice model, ``+test=one_thread``
+     - slice model, ``+test=back_to_back``
+
+4. Changes from the bench and the layout
+========================================
+
+The bench runs and the first layouts changed the plan in the points
+below. Like M-1 to M-5 they are in the specification and await the same
+review as any other change to the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - Failing case
+     - Change
+     - Covered by
+   * - L-1
+     - After a core reset, a partition whose batch table was full and
+       whose banks were not ready kept ``q_ready`` low, so the sync word
+       could not enter, no time-only message came back and no link
+       credit returned.
+     - The partition takes a sync word in any cycle in which it is
+       valid, whatever ``q_ready`` says, and the slice holds it valid
+       for one cycle only.
+     - ``+test=reset_core``
+   * - L-2
+     - A ring frame that started in the first cycle after ``rst_ring_n``
+       rose lost two bytes in nodes still held by their synchronizers,
+       and every later frame was read two bytes out of step.
+     - A reset ends two cycles after its pin rises, and a frame may start
+       in the next cycle. A node restarts its byte count in any idle
+       cycle and drops whole a frame that began while it was in reset.
+     - ``+test=reset_ring``
+   * - L-3
+     - The top's flip-flops sit on ten clock roots in shift mode
+       (``clk_core``, ``clk_ring`` and the eight ``clk_ch<i>``
+       multiplexers), and the plan gives the top four chains, so a top
+       chain can't keep to one root.
+     - Top chains cross roots only through a lockup latch at each root
+       change, and the top's shift constraints time every hop, because
+       all ten multiplexers sit in the top. Partition chains still never
+       mix clock pins (DR-11).
+     - floorplan and scan check (top), scan shift simulation
+   * - L-4
+     - Under miss-only traffic, intake of different threads held the
+       virtual-clock port, charges waited, the return FIFO filled and the
+       partitions stalled at 241 releases per 1,000 cycles.
+     - Charges go ahead of intake while the return FIFO is at least half
+       full.
+     - ``+test=miss_only``
