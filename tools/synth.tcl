@@ -92,7 +92,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Synthesis
 # ==================================================================
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages
+synthesize -effort medium -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 
