@@ -17,6 +17,7 @@ CI_STEPS := \
     ci-flow-chan \
     ci-stage-chan \
     ci-eqcheck-chan \
+    ci-eqcheck-fault \
     ci-early-chan \
     ci-synth-top \
     ci-early-top \
@@ -66,7 +67,7 @@ ci-bench-chan:
 ci-flow-chan:
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) stitch-chan
 
-ci-stage-chan eqcheck-chan: THREADS = $(CI_THREADS)
+ci-stage-chan eqcheck-chan eqcheck-chan-fault: THREADS = $(CI_THREADS)
 
 ci-stage-chan:
 	for mode in func shift; do \
@@ -78,6 +79,9 @@ ci-stage-chan:
 	[ -z "$$failed" ]
 
 ci-eqcheck-chan: eqcheck-chan
+
+# The planted netlist fault must be found, with a trace
+ci-eqcheck-fault: eqcheck-chan-fault
 
 # ==================================================================
 # Early sign-off of both levels
