@@ -363,6 +363,11 @@ Address  Name                 Reset    Meaning
                                        saturating, read only
 =======  ===================  =======  ==================================
 
+``credit_init`` is a static setting. The partition compares its
+outstanding commands with it at every pick, so it must equal the back
+end's buffer depth, and it is written before traffic starts or while
+``rst_ch<i>_n`` of that lane is low.
+
 10. Ordering rules
 ==================
 
