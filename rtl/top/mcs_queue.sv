@@ -19,6 +19,7 @@ module mcs_queue (
   output logic        q_valid,
   output logic [63:0] q_data,
   input  logic        q_ready,
+  output logic        sync_sent,
 
   output logic        ram_write_enable,
   output logic [6:0]  ram_write_address,
@@ -134,6 +135,7 @@ module mcs_queue (
   assign ram_read_enable  = chan_enable && !sync_pending && (read_gray != write_gray_chan) && out_free;
   assign ram_read_address = read_pointer[6:0];
   assign q_data           = {sync_out, ram_read_data[62:0]};
+  assign sync_sent        = sync_out;
 
   always_ff @(posedge clk_chan) begin
     if (!chan_rst_n) begin

@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // mcs_return_fifo.sv
-// Two-clock FIFO of return messages, eight entries
+// Two-clock FIFO of return messages, eight entries and head
 // ------------------------------------------------------------------
 
 module mcs_return_fifo (
@@ -9,6 +9,7 @@ module mcs_return_fifo (
   input  logic        clk_chan,
   input  logic        chan_rst_n,
   input  logic        chan_enable,
+  input  logic        sync_sent,
   input  logic        ret_valid,
   input  logic [35:0] ret_data,
   output logic        ret_ready,
@@ -17,7 +18,6 @@ module mcs_return_fifo (
   input  logic        core_rst_n,
   input  logic        core_enable,
   output logic        available,
-  output logic        half_full,
   output logic [35:0] message,
   input  logic        pop
 );
@@ -48,6 +48,7 @@ module mcs_return_fifo (
   logic       push;
   logic [3:0] write_next;
   logic [3:0] used_next;
+  logic [1:0] sync_age;
 
   mcs_sync #(.WIDTH(4)) u_read_pointer_sync (
     .clk      (clk_chan),
@@ -69,15 +70,20 @@ module mcs_return_fifo (
   assign write_next = write_pointer + 4'(push);
   assign used_next  = write_next - from_gray(read_gray_chan);
 
+  // ret_ready stays low until two cycles after the sync word, so that no
+  // message that the partition held over the reset gets in before its
+  // answer to the sync word.
   always_ff @(posedge clk_chan) begin
     if (!chan_rst_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
+      sync_age      <= '0;
       ret_ready     <= 1'b0;
     end else begin
       write_pointer <= write_next;
       write_gray    <= to_gray(write_next);
-      ret_ready     <= chan_enable && used_next <= 4'd7;
+      sync_age      <= {sync_age[0], sync_age[0] || sync_sent};
+      ret_ready     <= chan_enable && sync_age[1] && used_next <= 4'd7;
     end
   end
 
@@ -106,7 +112,9 @@ module mcs_return_fifo (
   logic [3:0] read_pointer;
   logic [3:0] write_gray_sync;
   logic [3:0] write_gray_core;
-  logic [3:0] used;
+  logic       stored;
+  logic       load;
+  logic       head_clock;
 
   mcs_sync #(.WIDTH(4)) u_write_pointer_sync (
     .clk      (clk_core),
@@ -122,27 +130,34 @@ module mcs_return_fifo (
     end
   end
 
-  assign available = core_enable && (read_gray != write_gray_core);
-  assign message   = entry[read_pointer[2:0]];
-  assign used      = from_gray(write_gray_core) - read_pointer;
+  // Head register, refilled whenever it is empty or popped, so that the
+  // slice decides on a message from a register and not through the mux
+  assign stored = core_enable && (read_gray != write_gray_core);
+  assign load   = stored && (!available || pop);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-    end else if (pop) begin
-      read_pointer <= read_pointer + 4'd1;
-      read_gray    <= to_gray(read_pointer + 4'd1);
+      available    <= 1'b0;
+    end else begin
+      if (load) begin
+        read_pointer <= read_pointer + 4'd1;
+        read_gray    <= to_gray(read_pointer + 4'd1);
+      end
+      available <= load || (available && !pop);
     end
   end
 
-  // Occupancy of four or more, one cycle late
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      half_full <= 1'b0;
-    end else begin
-      half_full <= used >= 4'd4;
-    end
+  mcs_clock_gate u_head_gate (
+    .clk         (clk_core),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    message <= entry[read_pointer[2:0]];
   end
 
 endmodule

@@ -66,16 +66,18 @@ module mcs_slice
   state_t      state;
   logic        run;
   logic [14:0] vt;
+  logic [14:0] vt_next;
   logic [7:0]  sweep_address;
 
   logic        message_available;
-  logic        message_backlog;
   logic [35:0] message;
   logic        message_pop;
   logic        message_time_only;
-  logic [8:0]  message_excess;
+  logic [9:0]  message_excess;
+  logic        message_charge;
 
   logic        charge_valid;
+  logic        charge_room;
   logic        charge_first;
   logic [7:0]  charge_thread;
   logic [2:0]  charge_group;
@@ -85,13 +87,14 @@ module mcs_slice
   assign run      = state == STATE_RUN;
   assign settled  = run || discard;
 
+  // A message leaves the return FIFO whenever the charge queue has room,
+  // also when it carries no charge, so that the pop never waits for the
+  // port schedule.
   assign message_time_only = message[35];
-  assign message_excess    = message[19:11] - 9'(hit_cost);
-  assign message_pop       = message_available && (state == STATE_WAIT || (run && (!charge_valid || charge_issue)));
-
-  // Charges go ahead of intake while the return FIFO is half full, so
-  // that intake of different threads can't starve the return path.
-  assign charge_first = charge_valid && message_backlog;
+  assign message_excess    = {1'b0, message[19:11]} - 10'(hit_cost);
+  assign message_charge    = !message_time_only && !message_excess[9] && message_excess[8:0] != 9'd0;
+  assign message_pop       = message_available && (state == STATE_WAIT || (run && charge_room));
+  assign vt_next           = message_pop ? message[34:20] : vt;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -99,9 +102,7 @@ module mcs_slice
       vt            <= '0;
       sweep_address <= '0;
     end else begin
-      if (message_pop) begin
-        vt <= message[34:20];
-      end
+      vt <= vt_next;
       case (state)
         STATE_LINK: begin
           if (core_enable) begin
@@ -125,22 +126,40 @@ module mcs_slice
     end
   end
 
-  // Charge waiting for a slot
+  // Charge queue, head in slot 0
+  localparam int CHARGE_SLOTS = 4;
+
+  logic [CHARGE_SLOTS-1:0][19:0] charge_slot;
+  logic [2:0]                    charge_count;
+  logic [2:0]                    charge_kept;
+  logic                          charge_push;
+
+  assign charge_push  = message_pop && run && message_charge;
+  assign charge_kept  = charge_count - 3'(charge_issue);
+  assign charge_valid = charge_count != 3'd0;
+  assign charge_room  = charge_count != 3'(CHARGE_SLOTS);
+
+  // Charges go ahead of intake while the queue is full, so that intake of
+  // different threads can't starve the return path.
+  assign charge_first = !charge_room;
+
+  assign {charge_thread, charge_group, charge_excess} = charge_slot[0];
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      charge_valid <= 1'b0;
-    end else if (message_pop && run) begin
-      charge_valid <= !message_time_only && message[19:11] > 9'(hit_cost);
-    end else if (charge_issue) begin
-      charge_valid <= 1'b0;
+      charge_count <= '0;
+    end else begin
+      charge_count <= charge_kept + 3'(charge_push);
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (message_pop) begin
-      charge_thread <= message[7:0];
-      charge_group  <= message[10:8];
-      charge_excess <= message_excess;
+  for (genvar position = 0; position < CHARGE_SLOTS; position++) begin : gen_charge
+    always_ff @(posedge clk_core) begin
+      if (charge_push && charge_kept == 3'(position)) begin
+        charge_slot[position] <= {message[7:0], message[10:8], message_excess[8:0]};
+      end else if (charge_issue && position < CHARGE_SLOTS - 1) begin
+        charge_slot[position] <= charge_slot[(position + 1) % CHARGE_SLOTS];
+      end
     end
   end
 
@@ -186,6 +205,7 @@ module mcs_slice
   logic         stage4_bypass;
   logic [47:0]  stage4_command;
   logic [8:0]   stage4_operand;
+  logic [10:0]  stage4_triple;
   logic [11:0]  stage4_increment;
   logic [14:0]  stage4_offset;
   logic [14:0]  stage4_vt;
@@ -236,16 +256,66 @@ module mcs_slice
   // ------------------------------------------------------------------
 
   logic [14:0] pass_start;
+  logic [14:0] previous_start;
   logic [3:0]  scrub_wait;
   logic        scrub_stall;
   logic        scrub_force;
   logic        scrub_first;
   logic        scrub_issue;
-  logic [14:0] pass_distance;
+  logic        intake_bypass;
+  logic        pass_end;
+  logic [14:0] pass_moved;
+  logic [14:0] stall_moved;
+  logic        stall_kept;
+  logic        stall_next;
 
+  // The reserved slot yields to a request that takes its word from the
+  // bypass, which would otherwise cost a one-thread stream three cycles.
+  assign intake_bypass = request_valid && intake_match4 && stage4_op != OP_CHARGE;
   assign scrub_force   = scrub_wait == 4'd15;
-  assign scrub_first   = run && (scrub_stall || scrub_force) && scrub_can;
-  assign pass_distance = vt - pass_start;
+  assign scrub_first   = run && (scrub_stall || (scrub_force && !intake_bypass)) && scrub_can;
+
+  // A pass ends as its last word enters I4. The stall is measured from
+  // the start of the previous pass and is only dropped at a pass end.
+  // Only a VT step can cross the threshold, so the stall starts with
+  // that step. Intake and charges saturate against the VT of their issue
+  // cycle and don't issue during a stall, so no update passes VT + 4096
+  // as it was when the stall began.
+  assign pass_end    = stage4_valid && stage4_op == OP_SCRUB && stage4_thread == 8'd255;
+  assign pass_moved  = vt - pass_start;
+  assign stall_moved = message[34:20] - (pass_end ? pass_start : previous_start);
+  assign stall_kept  = scrub_stall && !(pass_end && pass_moved < 15'd8192);
+  assign stall_next  = stall_kept || (message_pop && stall_moved >= 15'd8192);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      scrub_address  <= '0;
+      pass_start     <= '0;
+      previous_start <= '0;
+      scrub_wait     <= '0;
+      scrub_stall    <= 1'b0;
+    end else if (!run) begin
+      scrub_address  <= '0;
+      pass_start     <= vt;
+      previous_start <= vt;
+      scrub_wait     <= '0;
+      scrub_stall    <= 1'b0;
+    end else begin
+      scrub_stall <= stall_next;
+
+      if (pass_end) begin
+        previous_start <= pass_start;
+        pass_start     <= vt;
+      end
+
+      if (scrub_issue) begin
+        scrub_address <= scrub_address + 8'd1;
+        scrub_wait    <= '0;
+      end else if (!scrub_force) begin
+        scrub_wait <= scrub_wait + 4'd1;
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // I3 issue
@@ -263,7 +333,7 @@ module mcs_slice
   assign sweep_issue  = state == STATE_SWEEP;
   assign intake_issue = run && !scrub_stall && !scrub_first && !charge_first && request_valid && intake_can;
   assign charge_issue = run && !scrub_stall && !scrub_first && (charge_first || !request_valid) && charge_valid && charge_can;
-  assign scrub_issue  = scrub_first || (run && !scrub_stall && !request_valid && !charge_issue && scrub_can);
+  assign scrub_issue  = scrub_first || (run && !scrub_stall && !request_valid && !charge_valid && scrub_can);
   assign issue        = sweep_issue || intake_issue || charge_issue || scrub_issue;
 
   always_comb begin
@@ -294,31 +364,6 @@ module mcs_slice
   assign issue_read = issue && !sweep_issue && !issue_bypass;
 
   assign ready = run && !scrub_stall && space && (!request_valid || intake_issue);
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      scrub_address <= '0;
-      pass_start    <= '0;
-      scrub_wait    <= '0;
-      scrub_stall   <= 1'b0;
-    end else if (!run) begin
-      scrub_address <= '0;
-      pass_start    <= vt;
-      scrub_wait    <= '0;
-      scrub_stall   <= 1'b0;
-    end else begin
-      scrub_stall <= pass_distance >= 15'd8192;
-      if (scrub_issue) begin
-        scrub_address <= scrub_address + 8'd1;
-        scrub_wait    <= '0;
-        if (scrub_address == 8'd255) begin
-          pass_start <= vt;
-        end
-      end else if (!scrub_force) begin
-        scrub_wait <= scrub_wait + 4'd1;
-      end
-    end
-  end
 
   // ------------------------------------------------------------------
   // I4 registers and word update
@@ -355,6 +400,7 @@ module mcs_slice
     stage4_bypass    <= issue_bypass;
     stage4_command   <= request[47:0];
     stage4_operand   <= issue_operand;
+    stage4_triple    <= 11'(charge_excess) + {1'b0, charge_excess, 1'b0};
     stage4_increment <= increment;
     stage4_offset    <= 15'(increment) - vt;
     stage4_vt        <= vt;
@@ -363,15 +409,16 @@ module mcs_slice
   assign stage4_word = stage4_bypass ? stage5_word : ram_read_data;
 
   mcs_stamp u_stamp (
-    .op         (stage4_op),
-    .bank_group (stage4_group),
-    .operand    (stage4_operand),
-    .increment  (stage4_increment),
-    .offset     (stage4_offset),
-    .vt         (stage4_vt),
-    .word       (stage4_word),
-    .word_next  (word_next),
-    .charge     (charge_terms)
+    .op             (stage4_op),
+    .bank_group     (stage4_group),
+    .operand        (stage4_operand),
+    .operand_triple (stage4_triple),
+    .increment      (stage4_increment),
+    .offset         (stage4_offset),
+    .vt             (stage4_vt),
+    .word           (stage4_word),
+    .word_next      (word_next),
+    .charge         (charge_terms)
   );
 
   // ------------------------------------------------------------------
@@ -450,6 +497,7 @@ module mcs_slice
   logic [6:0]  ram_read_address;
   logic [63:0] queue_read_data;
   logic [7:0]  queue_occupancy;
+  logic        sync_sent;
 
   assign queue_write = stage5_valid && stage5_op == OP_INTAKE;
 
@@ -468,6 +516,7 @@ module mcs_slice
     .q_valid           (q_valid),
     .q_data            (q_data),
     .q_ready           (q_ready),
+    .sync_sent         (sync_sent),
     .ram_write_enable  (ram_write_enable),
     .ram_write_address (ram_write_address),
     .ram_write_data    (ram_write_data),
@@ -492,6 +541,7 @@ module mcs_slice
     .clk_chan    (clk_chan),
     .chan_rst_n  (chan_rst_n),
     .chan_enable (chan_enable),
+    .sync_sent   (sync_sent),
     .ret_valid   (ret_valid),
     .ret_data    (ret_data),
     .ret_ready   (ret_ready),
@@ -499,7 +549,6 @@ module mcs_slice
     .core_rst_n  (rst_n),
     .core_enable (core_enable),
     .available   (message_available),
-    .half_full   (message_backlog),
     .message     (message),
     .pop         (message_pop)
   );
@@ -553,6 +602,40 @@ module mcs_slice
   port_single_use : assert property (
     @(posedge clk_core) disable iff (!checks_on)
     !(write_now && issue_read)
+  );
+
+  // Every clock entering I4 lies at most 4096 ahead of VT, and while a
+  // stall lasts at most 4096 ahead of VT as it was at the start.
+  logic [14:0] stall_vt;
+  logic [14:0] clock_lead [8];
+  logic [14:0] ceiling_lead;
+  logic [7:0]  clock_ahead;
+  logic [7:0]  clock_above;
+
+  assign ceiling_lead = stall_vt + 15'd4096 - vt;
+
+  always_ff @(posedge clk_core) begin
+    if (!stall_kept) begin
+      stall_vt <= vt_next;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      clock_lead[j]  = stage4_word[8+15*j +: 15] - vt;
+      clock_ahead[j] = !clock_lead[j][14] && clock_lead[j] > 15'd4096;
+      clock_above[j] = !clock_lead[j][14] && clock_lead[j] > ceiling_lead;
+    end
+  end
+
+  clock_window : assert property (
+    @(posedge clk_core) disable iff (!checks_on)
+    run && stage4_valid && stage4_op != OP_SWEEP |-> clock_ahead == 8'd0
+  );
+
+  clock_ceiling : assert property (
+    @(posedge clk_core) disable iff (!checks_on)
+    run && scrub_stall && stage4_valid && stage4_op != OP_SWEEP |-> clock_above == 8'd0
   );
 
 endmodule

@@ -9,6 +9,7 @@ module mcs_stamp
   input  op_t          op,
   input  logic [2:0]   bank_group,
   input  logic [8:0]   operand,
+  input  logic [10:0]  operand_triple,
   input  logic [11:0]  increment,
   input  logic [14:0]  offset,
   input  logic [14:0]  vt,
@@ -29,6 +30,7 @@ module mcs_stamp
   logic        saturate;
   logic [14:0] limit;
   logic [16:0] product;
+  logic [10:0] multiple [4];
   logic [14:0] distance;
 
   always_comb begin
@@ -60,8 +62,22 @@ module mcs_stamp
     end
   end
 
-  // Charge terms, finished in I5
-  assign product  = operand * word[7:0];
+  // Charge terms, finished in I5. The stride arrives late from the SRAM
+  // or the bypass, so its bit pairs only select among multiples of the
+  // operand that I3 has prepared.
+  always_comb begin
+    product = '0;
+    for (int k = 0; k < 4; k++) begin
+      case (word[2*k +: 2])
+        2'd0:    multiple[k] = '0;
+        2'd1:    multiple[k] = 11'(operand);
+        2'd2:    multiple[k] = {1'b0, operand, 1'b0};
+        default: multiple[k] = operand_triple;
+      endcase
+      product = product + (17'(multiple[k]) << (2 * k));
+    end
+  end
+
   assign charge   = {product, distance, limit};
 
   // New word
