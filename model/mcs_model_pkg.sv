@@ -29,8 +29,8 @@ package mcs_model_pkg;
   localparam int SURVIVOR_SLACK  = 8;
 
   // Core cycles after a subchannel reset pin falls before a request is
-  // sure to be dispatched into the reset, and around each reset edge
-  // within which a request may go either way.
+  // sure to be dispatched into the reset, and after it rises within which
+  // a request may still be discarded.
   localparam int DISCARD_MARGIN  = 10;
   localparam int EDGE_WINDOW     = 40;
 
@@ -159,9 +159,8 @@ package mcs_model_pkg;
     longint     lane_assert_cycle[LANES];
     longint     lane_release_cycle[LANES];
     bit         lane_released_once[LANES];
-    int         discard_total[LANES];
-    int         discard_epoch[LANES];
-    int         discard_uncertain[LANES];
+    int         discard_sure[LANES];
+    int         discard_unsure[LANES];
     int         releases[LANES];
 
     function new(int unsigned seed);
@@ -193,7 +192,7 @@ package mcs_model_pkg;
       logic [68:0] filler;
       serial = next_serial[lane];
       next_serial[lane]++;
-      filler = {random.next(), random.next(), random.next()};
+      filler = 69'({random.next(), random.next(), random.next()});
       return request_word(write, thread, stride, serial % 1024, lane, bank, row,
                           (serial / 1024) % 128, filler);
     endfunction
@@ -229,16 +228,14 @@ package mcs_model_pkg;
         error($sformatf("lane %0d: bench sent command %h twice", request.lane, request.command));
 
       if (lane_in_reset[request.lane]) begin
-        if (core_cycle >= lane_assert_cycle[request.lane] + DISCARD_MARGIN) begin
+        if (core_cycle >= lane_assert_cycle[request.lane] + longint'(DISCARD_MARGIN)) begin
           request.fate = DISCARD;
-          discard_total[request.lane]++;
-          discard_epoch[request.lane]++;
+          discard_sure[request.lane]++;
         end else begin
           request.fate = MAYBE_CHAN;
-          discard_uncertain[request.lane]++;
         end
       end else if (lane_released_once[request.lane]
-                   && core_cycle < lane_release_cycle[request.lane] + EDGE_WINDOW) begin
+                   && core_cycle < lane_release_cycle[request.lane] + longint'(EDGE_WINDOW)) begin
         request.fate = EDGE;
       end else begin
         request.fate = PENDING;
@@ -249,6 +246,14 @@ package mcs_model_pkg;
       requests.push_back(request);
       by_command[key] = request.index;
       order_lists[order_key(request)].push_back(request.index);
+    endfunction
+
+    function int open_of(int lane);
+      int count;
+      for (int i = requests.size() - 1; i >= 0; i--)
+        if (requests[i].lane == lane && requests[i].fate inside {PENDING, EDGE})
+          count++;
+      return count;
     endfunction
 
     function bit [25:0] order_key(mcs_request request);
@@ -264,7 +269,7 @@ package mcs_model_pkg;
       end
       if (!first_credit_seen[link]) begin
         first_credit_seen[link] = 1;
-        if (core_cycle < core_release_cycle + SWEEP_WORDS)
+        if (core_cycle < core_release_cycle + longint'(SWEEP_WORDS))
           error($sformatf("link %0d: first credit %0d core cycles after reset, before a sweep of %0d words could end",
                           link, core_cycle - core_release_cycle, SWEEP_WORDS));
       end
@@ -282,8 +287,10 @@ package mcs_model_pkg;
       core_epoch++;
       foreach (link_credits[k])
         link_credits[k] = 0;
-      foreach (discard_epoch[lane])
-        discard_epoch[lane] = 0;
+      foreach (discard_sure[lane]) begin
+        discard_sure[lane]   = 0;
+        discard_unsure[lane] = 0;
+      end
       foreach (requests[i])
         if (requests[i].fate inside {PENDING, EDGE}) begin
           set_fate(requests[i], MAYBE_CORE);
@@ -298,13 +305,17 @@ package mcs_model_pkg;
         first_credit_seen[k] = 0;
     endfunction
 
-    function void chan_reset_asserted(int lane, longint core_cycle);
+    // A request that the reset finds undelivered may be counted if it is
+    // still in the top, and is lost uncounted if it has reached the
+    // partition. With held_in_top the run vouches that the slice was
+    // sweeping, so every such request is still in a link buffer.
+    function void chan_reset_asserted(int lane, longint core_cycle, bit held_in_top);
       lane_in_reset[lane]     = 1;
       lane_assert_cycle[lane] = core_cycle;
       foreach (requests[i])
         if (requests[i].lane == lane && requests[i].fate inside {PENDING, EDGE, MAYBE_CORE}) begin
-          if (requests[i].sent_cycle + EDGE_WINDOW > core_cycle)
-            discard_uncertain[lane]++;
+          if (requests[i].fate != MAYBE_CORE && requests[i].core_epoch == core_epoch && !held_in_top)
+            discard_unsure[lane]++;
           set_fate(requests[i], MAYBE_CHAN);
         end
     endfunction
@@ -381,27 +392,28 @@ package mcs_model_pkg;
     // --------------------------------------------------------------
     // End-of-run checks
     // --------------------------------------------------------------
-    function int edge_undelivered(int lane, int epoch);
+    // discard_count<i> runs from the last core reset. Every request of
+    // the lane sent since then is either released once or counted, except
+    // those that a subchannel reset found inside the partition.
+    function int never_released(int lane);
       int count;
       foreach (requests[i])
-        if (requests[i].lane == lane && requests[i].sent_fate == EDGE
-            && requests[i].fate != DELIVERED && requests[i].core_epoch >= epoch)
+        if (requests[i].lane == lane && requests[i].core_epoch == core_epoch
+            && requests[i].fate != DELIVERED)
           count++;
       return count;
     endfunction
 
-    // The count may run from the first reset or from the last core reset.
     function void check_discards(int lane, int value);
-      int low_total;
-      int low_epoch;
-      int high_total;
-      int high_epoch;
-      low_total  = discard_total[lane] + edge_undelivered(lane, 0);
-      high_total = low_total + discard_uncertain[lane];
-      low_epoch  = discard_epoch[lane] + edge_undelivered(lane, core_epoch);
-      high_epoch = low_epoch + discard_uncertain[lane];
-      if ((value < low_total || value > high_total) && (value < low_epoch || value > high_epoch))
-        error($sformatf("discard_count%0d reads %0d, expected %0d to %0d", lane, value, low_total, high_total));
+      int high;
+      int low;
+      high = never_released(lane);
+      low  = high - discard_unsure[lane];
+      if (low < discard_sure[lane])
+        low = discard_sure[lane];
+      if (value < low || value > high)
+        error($sformatf("discard_count%0d reads %0d, expected %0d to %0d (%0d never released, %0d sure discards)",
+                        lane, value, low, high, high, discard_sure[lane]));
     endfunction
 
     // Requests that a core reset found undelivered either stay in the

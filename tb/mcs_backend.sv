@@ -106,7 +106,7 @@ module mcs_backend #(
         if (!ready_after_seen[bank] || ready_after_cycle[bank] > cycle - 2)
           report($sformatf("bank %0d picked again before it showed ready after its command at cycle %0d",
                            bank, last_command[bank]));
-      end else if (cycle - last_command[bank] < hold_cycles - 1) begin
+      end else if (cycle - last_command[bank] < longint'(hold_cycles) - 1) begin
         report($sformatf("bank %0d got two commands %0d cycles apart with hold_cycles %0d",
                          bank, cycle - last_command[bank], hold_cycles));
       end
@@ -227,16 +227,31 @@ module mcs_backend #(
   // ----------------------------------------------------------------
   // Forwarded clock
   // ----------------------------------------------------------------
-  always @(posedge clk_ch) begin
-    #0.1;
-    if (check_enable && clk_fwd !== 1'b0)
-      report("clk_fwd is not low after the clk_ch rise");
+  // Each clk_fwd edge must find clk_ch at the opposite level, and one
+  // clk_fwd rise must come in every clk_ch cycle. Checking on the edges
+  // themselves adds no time step to the simulation.
+  int fwd_rises;
+  int fwd_rises_last;
+
+  initial begin
+    fwd_rises      = 0;
+    fwd_rises_last = 0;
   end
 
-  always @(negedge clk_ch) begin
-    #0.1;
-    if (check_enable && clk_fwd !== 1'b1)
-      report("clk_fwd is not high after the clk_ch fall");
+  always @(posedge clk_fwd) begin
+    fwd_rises++;
+    if (check_enable && clk_ch !== 1'b0)
+      report("clk_fwd rose while clk_ch is high");
+  end
+
+  always @(negedge clk_fwd)
+    if (check_enable && clk_ch !== 1'b1)
+      report("clk_fwd fell while clk_ch is low");
+
+  always @(posedge clk_ch) begin
+    if (check_enable && fwd_rises == fwd_rises_last)
+      report("no clk_fwd rise in the last clk_ch cycle");
+    fwd_rises_last = fwd_rises;
   end
 
 endmodule

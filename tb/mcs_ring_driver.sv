@@ -17,7 +17,7 @@ module mcs_ring_driver (
 
   import mcs_model_pkg::*;
 
-  localparam int TIMEOUT_CYCLES = 40;
+  localparam int TIMEOUT_CYCLES = 24;
 
   logic [31:0] received[$];
   logic [31:0] assembling;
@@ -110,10 +110,7 @@ module mcs_ring_driver (
     logic [31:0] frame;
     logic [31:0] back;
     bit          found;
-    if (received.size() > 0) begin
-      report($sformatf("%0d frames arrived that were never sent", received.size()));
-      received.delete();
-    end
+    expect_quiet("before a frame");
     frame = frame_of(node, write, address, data);
     @(negedge clk_ring);
     send_frame(frame);
@@ -125,17 +122,8 @@ module mcs_ring_driver (
       check_return(frame, back, read_data);
   endtask
 
-  // Sends frames back to back and checks each one that comes back.
-  task automatic transfer_block(input logic [31:0] frames[$], output int data[$]);
-    logic [31:0] back;
-    bit          found;
-    int          value;
-    if (received.size() > 0) begin
-      report($sformatf("%0d frames arrived that were never sent", received.size()));
-      received.delete();
-    end
-    data.delete();
-    @(negedge clk_ring);
+  // Drives a train of frames back to back from the current cycle on.
+  task automatic send_train(input logic [31:0] frames[$]);
     foreach (frames[i])
       for (int k = 0; k < 4; k++) begin
         ring_in_valid = 1'b1;
@@ -144,6 +132,14 @@ module mcs_ring_driver (
       end
     ring_in_valid = 1'b0;
     ring_in_data  = 8'h00;
+  endtask
+
+  // Waits for the frames of a train and checks each one that comes back.
+  task automatic collect_train(input logic [31:0] frames[$], output int data[$]);
+    logic [31:0] back;
+    bit          found;
+    int          value;
+    data.delete();
     foreach (frames[i]) begin
       wait_frame(found, back);
       value = -1;
@@ -153,6 +149,22 @@ module mcs_ring_driver (
         check_return(frames[i], back, value);
       data.push_back(value);
     end
+  endtask
+
+  task automatic expect_quiet(input string what);
+    if (received.size() > 0) begin
+      report($sformatf("%s: %0d frames arrived that were never sent or should have been dropped",
+                       what, received.size()));
+      received.delete();
+    end
+  endtask
+
+  // Sends frames back to back and checks each one that comes back.
+  task automatic transfer_block(input logic [31:0] frames[$], output int data[$]);
+    expect_quiet("before a train");
+    @(negedge clk_ring);
+    send_train(frames);
+    collect_train(frames, data);
   endtask
 
   task automatic write_register(input int node, input int address, input int data);

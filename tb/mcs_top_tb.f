@@ -3,6 +3,11 @@
 // File list of the top-level testbench
 // ------------------------------------------------------------------
 
+// Simulator options. The kit's timing blocks are not simulated, and the
+// RTL takes the bench's time unit.
+--timescale 1ns/1ps
+-Wno-SPECIFYIGN
+
 // Kit cells behind the wrappers
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v

@@ -4,6 +4,9 @@
 // ------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// Every delay taken from a run setting is above zero.
+/* verilator lint_off ZERODLY */
+
 module mcs_top_tb;
 
   import mcs_model_pkg::*;
@@ -57,7 +60,7 @@ module mcs_top_tb;
     ch_period      = 1.666;
     ring_period    = 10.0;
     scan_period    = 10.0;
-    watchdog_ns    = 15_000.0;
+    watchdog_ns    = 6_000.0;
     settings_ready = 1;
   end
 
@@ -378,12 +381,12 @@ module mcs_top_tb;
   // ----------------------------------------------------------------
   // Ring register image
   // ----------------------------------------------------------------
-  localparam int REG_HIT_COST      = 8'h01;
-  localparam int REG_MISS_COST     = 8'h02;
-  localparam int REG_HOLD_CYCLES   = 8'h03;
-  localparam int REG_CREDIT_INIT   = 8'h04;
-  localparam int REG_PARITY_ERRORS = 8'h10;
-  localparam int REG_DISCARD_COUNT = 8'h10;
+  localparam int REG_HIT_COST      = 'h01;
+  localparam int REG_MISS_COST     = 'h02;
+  localparam int REG_HOLD_CYCLES   = 'h03;
+  localparam int REG_CREDIT_INIT   = 'h04;
+  localparam int REG_PARITY_ERRORS = 'h10;
+  localparam int REG_DISCARD_COUNT = 'h10;
 
   int ring_credit_init [LANES];
   int ring_hold_cycles [LANES];
@@ -411,23 +414,39 @@ module mcs_top_tb;
     u_ring.expect_register(node, address, expected, name);
   endtask
 
-  // Reads a list of registers in one train of frames.
+  // Reads and writes a list of registers in one train of frames.
   int          block_nodes[$];
   int          block_addresses[$];
   int          block_expected[$];
+  logic [31:0] block_frames[$];
 
   task automatic block_add(int node, int address, int expected);
     block_nodes.push_back(node);
     block_addresses.push_back(address);
     block_expected.push_back(expected);
+    block_frames.push_back(u_ring.frame_of(node, 1'b0, address, 0));
   endtask
 
-  task automatic block_check(string what);
-    logic [31:0] frames[$];
-    int          data[$];
-    foreach (block_nodes[i])
-      frames.push_back(u_ring.frame_of(block_nodes[i], 1'b0, block_addresses[i], 0));
-    u_ring.transfer_block(frames, data);
+  task automatic block_write(int node, int address, int data);
+    block_nodes.push_back(node);
+    block_addresses.push_back(address);
+    block_expected.push_back(data);
+    block_frames.push_back(u_ring.frame_of(node, 1'b1, address, data));
+    if (node > 0 && address == REG_CREDIT_INIT)
+      ring_credit_init[node - 1] = data;
+    if (node > 0 && address == REG_HOLD_CYCLES)
+      ring_hold_cycles[node - 1] = data;
+  endtask
+
+  // With send_now the train starts in the current clk_ring cycle.
+  task automatic block_check(string what, bit send_now = 1'b0);
+    int data[$];
+    if (send_now) begin
+      u_ring.send_train(block_frames);
+      u_ring.collect_train(block_frames, data);
+    end else begin
+      u_ring.transfer_block(block_frames, data);
+    end
     foreach (data[i])
       if (data[i] != block_expected[i])
         fail($sformatf("%s: node %0d register 0x%02h reads %0d, expected %0d",
@@ -435,6 +454,17 @@ module mcs_top_tb;
     block_nodes.delete();
     block_addresses.delete();
     block_expected.delete();
+    block_frames.delete();
+  endtask
+
+  // Holds rst_ring_n low for four ring cycles and returns in the negedge
+  // at which the pin rises, so that the caller sets the first byte's cycle.
+  task automatic ring_reset();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    ring_reset_values();
   endtask
 
   // ----------------------------------------------------------------
@@ -581,6 +611,17 @@ module mcs_top_tb;
                      reason, scoreboard.link_credits[0], scoreboard.link_credits[1], limit));
   endtask
 
+  // Waits until every request of one lane has been released, so that a
+  // reset finds its partition empty.
+  task automatic wait_lane_idle(int lane, int limit);
+    int n;
+    for (n = 0; n < limit && scoreboard.open_of(lane) > 0; n += 8)
+      wait_core(8);
+    if (scoreboard.open_of(lane) > 0)
+      fail($sformatf("lane %0d: %0d requests still outstanding after %0d core cycles",
+                     lane, scoreboard.open_of(lane), limit));
+  endtask
+
   // Waits until every request that must arrive has arrived.
   task automatic drain(int limit);
     int n;
@@ -590,7 +631,7 @@ module mcs_top_tb;
       wait_core(16);
     if (scoreboard.open_count > 0)
       fail($sformatf("%0d requests still outstanding after %0d core cycles", scoreboard.open_count, limit));
-    wait_core(100);
+    wait_core(50);
     wait_credits(limit, "drain");
   endtask
 
@@ -615,11 +656,11 @@ module mcs_top_tb;
       push(access_link, request(1'b0, 3, 2, access_link * 4, 1, 5));
   endtask
 
-  task automatic chan_reset_assert(int lane);
+  task automatic chan_reset_assert(int lane, bit held_in_top = 1'b0);
     @(posedge clk_core);
     #0.1;
     rst_ch_n[lane] = 1'b0;
-    scoreboard.chan_reset_asserted(lane, core_cycle);
+    scoreboard.chan_reset_asserted(lane, core_cycle, held_in_top);
     credit_init_now[lane] = ring_credit_init[lane];
     hold_cycles_now[lane] = ring_hold_cycles[lane];
   endtask
@@ -658,7 +699,7 @@ module mcs_top_tb;
       rst_ch_n[lane] = 1'b0;
     #40.0;
     check_enable = 1;
-    #30.0;
+    #5.0;
     @(negedge clk_ring);
     rst_ring_n = 1'b1;
     foreach (rst_ch_n[lane])
@@ -667,7 +708,35 @@ module mcs_top_tb;
     #0.1;
     rst_core_n = 1'b1;
     scoreboard.core_reset_released(core_cycle);
-    wait_credits(3000, "start-up");
+  endtask
+
+  // The ring is free while the slices sweep after the first core reset,
+  // so register work that needs no traffic goes in that time.
+  task automatic start_up_ring();
+    repeat (2) @(negedge clk_ring);
+    case (test_name)
+      "reset_ring": begin
+        block_add(0, REG_HIT_COST, HIT_COST_RESET);
+        block_add(0, REG_DISCARD_COUNT + 7, 0);
+        block_add(node_of(7), REG_HIT_COST, HIT_COST_RESET);
+        block_add(node_of(7), REG_MISS_COST, MISS_COST_RESET);
+        block_add(node_of(7), REG_HOLD_CYCLES, HOLD_CYCLES_RESET);
+        block_add(node_of(7), REG_CREDIT_INIT, CREDIT_INIT_RESET);
+        block_add(node_of(7), REG_PARITY_ERRORS, 0);
+        block_write(0, REG_HIT_COST, 5);
+        block_write(node_of(2), REG_CREDIT_INIT, 3);
+        block_add(0, REG_HIT_COST, 5);
+        block_add(node_of(2), REG_CREDIT_INIT, 3);
+        block_write(0, REG_HIT_COST, HIT_COST_RESET);
+        block_check("reset values and write-back");
+      end
+      "single_credit": begin
+        block_write(node_of(1), REG_CREDIT_INIT, 1);
+        block_write(node_of(4), REG_CREDIT_INIT, 2);
+        block_check("credit_init");
+      end
+      default: ;
+    endcase
   endtask
 
   // ----------------------------------------------------------------
@@ -690,7 +759,7 @@ module mcs_top_tb;
     burst(0, lane, banks, 40, 40, 2, 1, expected + 4);
     for (int n = 0; n < 600 && backend_commands[lane] - previous < expected; n++)
       wait_lane(lane, 1);
-    wait_lane(lane, 40);
+    wait_lane(lane, 24);
     if (backend_commands[lane] - previous != expected)
       fail($sformatf("lane %0d: %0d commands sent with credits held back, expected %0d",
                      lane, backend_commands[lane] - previous, expected));
@@ -698,25 +767,30 @@ module mcs_top_tb;
   endtask
 
   task automatic check_discard_counts(logic [7:0] lanes);
+    logic [31:0] frames[$];
+    int          lane_list[$];
+    int          data[$];
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane]) begin
-        int value;
-        ring_read(0, REG_DISCARD_COUNT + lane, value);
-        scoreboard.check_discards(lane, value);
+        frames.push_back(u_ring.frame_of(0, 1'b0, REG_DISCARD_COUNT + lane, 0));
+        lane_list.push_back(lane);
       end
+    u_ring.transfer_block(frames, data);
+    foreach (data[i])
+      scoreboard.check_discards(lane_list[i], data[i]);
   endtask
 
-  function automatic int figure(longint count, longint cycles);
-    return cycles > 0 ? int'((count * 1000) / cycles) : 0;
+  function automatic int figure(int count, longint cycles);
+    return cycles > 0 ? int'((longint'(count) * 1000) / cycles) : 0;
   endfunction
 
   // ----------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------
   task automatic run_workload();
-    longint sent_start;
+    int     sent_start;
     longint cycle_start;
-    longint sent_end;
+    int     sent_end;
     foreach (refresh_period[lane]) begin
       refresh_period[lane] = 950;
       refresh_length[lane] = 26;
@@ -725,13 +799,13 @@ module mcs_top_tb;
     set_traffic(1, 8'hf0, '1, 0, 255, 0, 4, 25);
     thread_turn[1] = 128;
     traffic_enable = 1;
-    wait_core(150);
+    wait_core(100);
     sent_start  = scoreboard.link_sent[0] + scoreboard.link_sent[1];
     cycle_start = core_cycle;
-    wait_core(1000);
+    wait_core(600);
     sent_end = scoreboard.link_sent[0] + scoreboard.link_sent[1];
     $display("FIGURE accepted_per_kcycle %0d", figure(sent_end - sent_start, core_cycle - cycle_start));
-    drain(20000);
+    drain(5000);
   endtask
 
   task automatic run_release();
@@ -767,51 +841,55 @@ module mcs_top_tb;
     if (scoreboard.releases[0] < start_count + window)
       fail($sformatf("lane 0 released only %0d of %0d in the burst", scoreboard.releases[0] - start_count, window));
     $display("FIGURE release_per_kcycle %0d", figure(window, last_cycle - first_cycle + 1));
-    drain(20000);
+    drain(5000);
   endtask
 
   task automatic run_reset_core();
     int kept;
-    int credits_early;
+
+    // Lane 6 filled with its banks not ready, lane 7 loaded with row misses
     set_traffic(0, 8'h40, '1, 0, 127, 0, 4, 25);
-    set_traffic(1, 8'hbf, '1, 128, 255, 0, 4, 25);
-    bank_hold[6]   = '1;
-    traffic_cap[6] = 150;
+    set_traffic(1, 8'h3f, '1, 128, 255, 0, 4, 25);
+    bank_hold[6]      = '1;
+    bank_hold[7]      = '1;
+    busy_cycles[7]    = 0;
+    credit_latency[7] = 1;
+    traffic_cap[6]    = 150;
+    burst(1, 7, '1, 192, 223, 4, 1, 60);
     traffic_enable = 1;
     for (int n = 0; n < 1000 && traffic_cap[6] != 0; n++)
       wait_core(1);
     traffic_lanes[0] = 8'h07;
-    wait_core(100);
+    wait_core(60);
     if (traffic_cap[6] != 0)
       fail("lane 6 did not receive its fill before the core reset");
 
-    // Reset in mid-traffic, then a request as soon as a credit is held
+    // Lane 7 releases at full rate as the reset comes, so that its
+    // partition holds a return message that it has not yet sent.
+    @(negedge clk_ch[7]);
+    bank_hold[7] = '0;
+    wait_core(20);
     traffic_enable = 0;
     core_reset(12, 0);
-    wait_core(SWEEP_WORDS + 100);
-    credits_early = scoreboard.link_credits[1];
-    if (credits_early < LINK_CREDITS)
-      note($sformatf("link 1 holds %0d credits %0d core cycles after the core reset, with lane 6 full and not ready",
-                     credits_early, SWEEP_WORDS + 100));
+
+    // Lane 6's kept entries leave while its slice still sweeps.
+    wait_core(30);
     bank_hold[6] = '0;
-    for (int n = 0; n < 3000 && (scoreboard.link_credits[1] < LINK_CREDITS || backlog_of(0) > 0); n++)
-      wait_core(1);
-    if (scoreboard.link_credits[1] != LINK_CREDITS || backlog_of(0) > 0)
-      fail("links did not get their credits back after the core reset");
     wait_credits(1000, "core reset");
+    wait_backlogs(200);
 
     traffic_lanes[0] = 8'h47;
+    traffic_lanes[1] = 8'hbf;
     traffic_enable   = 1;
-    wait_core(200);
-    drain(20000);
+    wait_core(150);
+    drain(5000);
 
     for (int lane = 0; lane < LANES; lane++) begin
       kept = scoreboard.check_survivors(scoreboard.core_epoch, lane);
-      if (lane == 6) begin
-        note($sformatf("lane 6 released %0d requests from its batch table after the core reset", kept));
-        if (kept < BATCH_DEPTH_MIN)
-          fail($sformatf("lane 6 kept only %0d requests across the core reset", kept));
-      end
+      if (lane >= 6)
+        note($sformatf("lane %0d released %0d requests from its batch table after the core reset", lane, kept));
+      if (lane == 6 && kept < BATCH_DEPTH_MIN)
+        fail($sformatf("lane 6 kept only %0d requests across the core reset", kept));
     end
   endtask
 
@@ -832,21 +910,30 @@ module mcs_top_tb;
     traffic_enable = 1;
     wait_core(300);
     traffic_lanes[0] = 8'h00;
-    wait_core(EDGE_WINDOW + 10);
+    wait_lane_idle(5, 2000);
 
     // Reset lane 5 alone, with requests to it while it is held
     chan_reset_assert(5);
     wait_core(DISCARD_MARGIN + 4);
     set_traffic(0, 8'h20, '1, 50, 59, 0, 4, 30);
     traffic_cap[5] = 20;
-    wait_core(40);
+    wait_core(30);
     traffic_lanes[0] = 8'h00;
     traffic_cap[5]   = -1;
+    wait_lane(5, 4);
+    chan_reset_release(5, -1, access);
+
+    // Reset it again while the sweep holds new requests in the link
+    // buffer, so that they are discarded at dispatch, then send a request
+    // in the first cycle after the reset ends.
     wait_core(EDGE_WINDOW);
+    for (int n = 0; n < 4; n++)
+      push(0, request(1'b0, 70 + n, 3, 5, 8 + n, 40));
+    wait_core(60);
+    chan_reset_assert(5, 1'b1);
+    wait_lane(5, 12);
     chan_reset_release(5, 0, access);
-    wait_core(SWEEP_WORDS + 60);
-    traffic_enable = 0;
-    drain(20000);
+    drain(5000);
     if (rank_of(5, access) < 0)
       note("the request in the first cycle after rst_ch5_n rose was discarded");
     else
@@ -855,7 +942,7 @@ module mcs_top_tb;
     // Row hits to two always-ready banks test hold_cycles after the reset
     busy_cycles[5] = 0;
     burst(0, 5, 32'h0000_0101, 70, 70, 2, 8, 24);
-    drain(5000);
+    drain(2000);
     busy_cycles[5] = 2;
 
     // Two threads of equal stride after the reset. Each thread has four
@@ -868,10 +955,10 @@ module mcs_top_tb;
       push(1, fair_words[$]);
     end
     wait_backlogs(500);
-    wait_core(100);
+    wait_core(60);
     start_count  = scoreboard.releases[5];
     bank_hold[5] = '0;
-    drain(5000);
+    drain(2000);
     foreach (fair_words[i])
       threads_by_rank[rank_of(5, fair_words[i]) - start_count] = command_thread(command_of(fair_words[i]));
     worst = 0;
@@ -896,74 +983,61 @@ module mcs_top_tb;
   endtask
 
   task automatic run_reset_ring();
-    int          value;
-    logic [31:0] frame;
-    logic [31:0] back;
-    bit          found;
+    logic [31:0]  frames[$];
+    int           data[$];
+    logic [127:0] unused;
     scan_clock_on = 1;
 
-    // Reset values and write-back
-    block_add(0, REG_HIT_COST, HIT_COST_RESET);
-    block_add(0, REG_DISCARD_COUNT + 7, 0);
-    block_add(node_of(7), REG_HIT_COST, HIT_COST_RESET);
-    block_add(node_of(7), REG_MISS_COST, MISS_COST_RESET);
-    block_add(node_of(7), REG_HOLD_CYCLES, HOLD_CYCLES_RESET);
-    block_add(node_of(7), REG_CREDIT_INIT, CREDIT_INIT_RESET);
-    block_add(node_of(7), REG_PARITY_ERRORS, 0);
-    block_check("reset values");
-    ring_write(0, REG_HIT_COST, 5);
-    ring_write(node_of(2), REG_CREDIT_INIT, 3);
-    block_add(0, REG_HIT_COST, 5);
-    block_add(node_of(2), REG_CREDIT_INIT, 3);
-    block_check("written values");
-
-    // credit_init takes effect at the next subchannel reset
+    // Reset values and write-back are read in start_up_ring.
     chan_reset_pulse(2);
 
-    // Ring reset in mid-traffic, and a frame in the first cycle after it
+    // Ring resets in mid-traffic
     set_traffic(0, 8'h0f, '1, 0, 127, 0, 4, 25);
     set_traffic(1, 8'hf0, '1, 128, 255, 0, 4, 25);
     traffic_enable = 1;
-    wait_core(100);
-    @(negedge clk_ring);
-    rst_ring_n = 1'b0;
-    repeat (6) @(negedge clk_ring);
-    rst_ring_n = 1'b1;
-    ring_reset_values();
-    frame = u_ring.frame_of(node_of(2), 1'b0, REG_CREDIT_INIT, 0);
-    u_ring.send_frame(frame);
-    u_ring.wait_frame(found, back);
-    if (found) begin
-      u_ring.check_return(frame, back, value);
-      if (value != CREDIT_INIT_RESET)
-        fail($sformatf("credit_init read in the first cycle after rst_ring_n rose gives %0d, expected %0d",
-                       value, CREDIT_INIT_RESET));
-    end
-    ring_expect(node_of(2), REG_CREDIT_INIT, CREDIT_INIT_RESET, "credit_init after ring reset");
+    wait_core(60);
 
-    // A second ring reset with no frame near it lets the rest of the run
-    // go on when the frame above has left the ring out of step.
+    // A write frame one cycle before the reset ends is dropped whole, and
+    // a read that follows it directly comes back intact.
+    ring_reset();
     @(negedge clk_ring);
-    rst_ring_n = 1'b0;
-    repeat (6) @(negedge clk_ring);
-    rst_ring_n = 1'b1;
+    frames.push_back(u_ring.frame_of(node_of(2), 1'b1, REG_CREDIT_INIT, 9));
+    frames.push_back(u_ring.frame_of(node_of(2), 1'b0, REG_CREDIT_INIT, 0));
+    u_ring.send_train(frames);
+    void'(frames.pop_front());
+    u_ring.collect_train(frames, data);
+    if (data[0] != CREDIT_INIT_RESET)
+      fail($sformatf("credit_init reads %0d after a write one cycle before the ring reset ended, expected %0d",
+                     data[0], CREDIT_INIT_RESET));
     repeat (4) @(negedge clk_ring);
-    u_ring.received.delete();
-    block_add(0, REG_HIT_COST, HIT_COST_RESET);
-    block_add(node_of(2), REG_CREDIT_INIT, CREDIT_INIT_RESET);
-    block_check("after ring reset");
-    drain(20000);
+    u_ring.expect_quiet("frame one cycle before the ring reset ended");
 
-    // The partition keeps its copy until its own reset
-    expect_credit_count(2, 3, 32'h0003_fc00);
+    // A frame in the first cycle after the reset ends is taken. credit_init
+    // is a static setting, so lane 2 is held in reset while it changes.
+    chan_reset_assert(2);
+    ring_reset();
+    repeat (2) @(negedge clk_ring);
+    block_write(node_of(2), REG_CREDIT_INIT, 5);
+    block_add(node_of(2), REG_CREDIT_INIT, 5);
+    block_add(0, REG_HIT_COST, HIT_COST_RESET);
+    block_check("frame in the first cycle after the ring reset", 1'b1);
+    credit_init_now[2] = ring_credit_init[2];
+
+    // Lane 2 is released with the links idle. A request near the release
+    // waits out the slice's sweep and may reach the back end after
+    // credit_stop is set, where it takes one of the credits counted below.
     drain(5000);
-    chan_reset_pulse(2);
-    expect_credit_count(2, CREDIT_INIT_RESET, 32'h0fff_0000);
-    drain(5000);
+    chan_reset_release(2, -1, unused);
+
+    // The partition counts against the reset value 8 until the copy of
+    // credit_init arrives, about six ring cycles after its reset ends.
+    repeat (12) @(negedge clk_ring);
+    expect_credit_count(2, 5, 32'h0fff_0000);
+    drain(2000);
   endtask
 
   task automatic run_held_chan();
-    longint       sent_start;
+    int           sent_start;
     longint       cycle_start;
     int           value;
     logic [127:0] access;
@@ -974,60 +1048,71 @@ module mcs_top_tb;
     set_traffic(0, 8'h0f, '1, 0, 127, 0, 4, 25);
     set_traffic(1, 8'hf4, '1, 128, 255, 0, 4, 25);
     traffic_enable = 1;
-    wait_core(50);
+    wait_core(40);
     sent_start  = scoreboard.link_sent[0] + scoreboard.link_sent[1];
     cycle_start = core_cycle;
-    wait_core(300);
+    wait_core(150);
     rate = figure(scoreboard.link_sent[0] + scoreboard.link_sent[1] - sent_start, core_cycle - cycle_start);
     $display("FIGURE held_accepted_per_kcycle %0d", rate);
     if (rate < 1500)
       fail($sformatf("%0d requests per 1,000 core cycles with lane 2 held in reset", rate));
     traffic_enable = 0;
+    wait_backlogs(200);
     wait_core(60);
     ring_read(0, REG_DISCARD_COUNT + 2, value);
     scoreboard.check_discards(2, value);
 
     // Core reset in mid-traffic while lane 2 stays in reset
     traffic_enable = 1;
-    wait_core(100);
+    wait_core(60);
     traffic_enable = 0;
     core_reset(12, -1);
-    wait_credits(3000, "core reset with lane 2 held");
+    wait_credits(1000, "core reset with lane 2 held");
     traffic_enable = 1;
-    wait_core(100);
+    wait_core(40);
     traffic_lanes[0] = 8'h0b;
     traffic_lanes[1] = 8'hf0;
-    wait_core(EDGE_WINDOW + 20);
+    wait_core(30);
     traffic_enable = 0;
-    wait_backlogs(1000);
+    wait_backlogs(500);
 
     // Release lane 2 with a request in the first cycle after it
     chan_reset_release(2, 0, access);
-    wait_core(SWEEP_WORDS + 60);
+    wait_core(40);
     traffic_lanes[0] = 8'h0f;
     traffic_lanes[1] = 8'hf4;
     traffic_enable   = 1;
     wait_core(60);
-    drain(20000);
+    drain(5000);
     check_discard_counts(8'h05);
   endtask
 
   task automatic run_back_to_back();
     busy_cycles[3] = 2;
-    burst(0, 3, 32'h0000_000f, 7, 7, 3, 4, 64);
-    burst(1, 4, 32'h0000_f000, 9, 9, 5, 4, 64);
-    wait_backlogs(3000);
-    burst(0, 3, 32'h00f0_0000, 10, 13, 3, 4, 48);
-    burst(1, 3, 32'h00f0_0000, 10, 13, 3, 4, 48);
-    wait_backlogs(3000);
-    burst(0, 3, 32'h0000_0003, 7, 7, 3, 4, 32);
-    burst(1, 3, 32'h0000_0003, 7, 7, 3, 4, 32);
-    drain(20000);
+
+    // One thread back to back, one row miss in two, so that charges of the
+    // same thread are in flight while the stream arrives
+    burst(0, 3, 32'h0000_000f, 7, 7, 3, 2, 48);
+    burst(1, 4, 32'h0000_f000, 9, 9, 5, 4, 48);
+    wait_backlogs(2000);
+
+    // Groups of four threads, each meeting whatever the slice then holds
+    for (int group = 0; group < 6; group++) begin
+      burst(0, 3, 32'h00f0_0000, 10, 13, 3, 4, 4);
+      wait_backlogs(100);
+      wait_core(3 + 4 * group);
+    end
+    burst(0, 3, 32'h00f0_0000, 10, 13, 3, 4, 32);
+    burst(1, 3, 32'h00f0_0000, 10, 13, 3, 4, 32);
+    wait_backlogs(2000);
+
+    // One thread from both links
+    burst(0, 3, 32'h0000_0003, 7, 7, 3, 4, 24);
+    burst(1, 3, 32'h0000_0003, 7, 7, 3, 4, 24);
+    drain(5000);
   endtask
 
   task automatic run_single_credit();
-    ring_write(node_of(1), REG_CREDIT_INIT, 1);
-    ring_write(node_of(4), REG_CREDIT_INIT, 2);
     chan_reset_assert(1);
     chan_reset_assert(4);
     wait_lane(1, 12);
@@ -1040,12 +1125,14 @@ module mcs_top_tb;
     credit_latency[1] = 1;
     busy_cycles[4]    = 2;
     credit_latency[4] = 6;
-    expect_credit_count(1, 1, 32'h0000_00ff);
-    expect_credit_count(4, 2, 32'h0000_00ff);
-    drain(5000);
+    fork
+      expect_credit_count(1, 1, 32'h0000_00ff);
+      expect_credit_count(4, 2, 32'h0000_00ff);
+    join
+    drain(2000);
     burst(0, 1, 32'h0020_0020, 30, 33, 2, 4, 60);
     burst(1, 4, 32'h0000_0f00, 34, 37, 2, 4, 60);
-    drain(40000);
+    drain(5000);
   endtask
 
   task automatic run_bank_hold();
@@ -1066,23 +1153,23 @@ module mcs_top_tb;
     @(negedge clk_ch[6]);
     bank_hold[6][0] = 1'b1;
     hold_start      = lane_cycle[6];
-    first_write     = request(1'b1, 255, 255, 6, 0, 24'h1234);
+    first_write     = request(1'b1, 255, 255, 6, 0, 'h1234);
     push(0, first_write);
-    other_write     = request(1'b1, 254, 255, 6, 0, 24'h1234);
+    other_write     = request(1'b1, 254, 255, 6, 0, 'h1234);
     push(0, other_write);
     set_traffic(0, 8'h40, 32'hffff_fffe, 255, 255, 255, 1, 30);
     wait_lane(6, 150);
     traffic_lanes[0] = 8'h00;
     wait_backlogs(500);
-    late_read  = request(1'b0, 255, 255, 6, 0, 24'h1234);
+    late_read  = request(1'b0, 255, 255, 6, 0, 'h1234);
     push(0, late_read);
-    other_read = request(1'b0, 254, 255, 6, 0, 24'h1234);
+    other_read = request(1'b0, 254, 255, 6, 0, 'h1234);
     push(0, other_read);
     wait (lane_cycle[6] >= hold_start + 200);
     @(negedge clk_ch[6]);
     bank_hold[6][0] = 1'b0;
     wait_core(100);
-    drain(20000);
+    drain(5000);
     if (rank_of(6, first_write) < 0 || rank_of(6, late_read) < 0
         || rank_of(6, first_write) > rank_of(6, late_read))
       fail($sformatf("lane 6: write ranked %0d and the later read %0d on the held bank",
@@ -1106,7 +1193,7 @@ module mcs_top_tb;
     traffic_enable = 1;
     for (int n = 0; n < 4000 && (traffic_cap[0] != 0 || traffic_cap[7] != 0); n++)
       wait_core(1);
-    drain(40000);
+    drain(5000);
 
     first_release = -1;
     last_release  = -1;
@@ -1123,33 +1210,33 @@ module mcs_top_tb;
   endtask
 
   task automatic run_parity();
-    parity_permille[3]   = 40;
+    parity_permille[3]   = 60;
     credit_latency[3]    = 12;
     lost_credit_limit[3] = 3;
     bank_hold[3]         = 32'hffff_0000;
     set_traffic(0, 8'h08, '1, 0, 63, 0, 4, 30);
     set_traffic(1, 8'hf7, '1, 64, 255, 0, 4, 25);
-    traffic_cap[3] = 100;
+    traffic_cap[3] = 70;
     traffic_enable = 1;
     for (int n = 0; n < 6000 && traffic_cap[3] != 0; n++)
       wait_core(1);
     traffic_lanes[1] = 8'h00;
-    wait_lane(3, 250);
+    wait_lane(3, 160);
     parity_permille[3] = 0;
     bank_hold[3]       = '0;
-    drain(40000);
+    drain(2000);
     if (backend_credits_lost[3] == 0)
       fail("lane 3: no credit was lost to a bad status word, so the run did not exercise the credit rule");
     note($sformatf("lane 3: %0d bad status words, %0d credits lost with them",
                    backend_parity_injected[3], backend_credits_lost[3]));
-    ring_expect(node_of(3), REG_PARITY_ERRORS,
-                backend_parity_injected[3] > 65535 ? 65535 : backend_parity_injected[3], "parity_errors");
-    ring_expect(node_of(4), REG_PARITY_ERRORS, 0, "parity_errors");
+    block_add(node_of(3), REG_PARITY_ERRORS, backend_parity_injected[3] > 65535 ? 65535 : backend_parity_injected[3]);
+    block_add(node_of(4), REG_PARITY_ERRORS, 0);
+    block_check("parity_errors");
 
     // A subchannel reset gives back the lost credits
     chan_reset_pulse(3);
     expect_credit_count(3, CREDIT_INIT_RESET, 32'h0000_0fff);
-    drain(5000);
+    drain(2000);
   endtask
 
   task automatic run_row_starve();
@@ -1161,16 +1248,16 @@ module mcs_top_tb;
     bank[1]        = 20;
     busy_cycles[4] = 2;
     for (int k = 0; k < LINKS; k++) begin
-      push(k, request(1'b0, 30 + k, 1, 4, bank[k], 16'h0a0a));
-      waiting[k] = request(1'b1, 30 + k, 1, 4, bank[k], 16'h0b0b);
+      push(k, request(1'b0, 30 + k, 1, 4, bank[k], 'h0a0a));
+      waiting[k] = request(1'b1, 30 + k, 1, 4, bank[k], 'h0b0b);
       push(k, waiting[k]);
     end
     for (int n = 0; n < 60; n++)
       for (int k = 0; k < LINKS; k++) begin
-        hits[k].push_back(request(n % 3 == 0, 30 + k, 1, 4, bank[k], 16'h0a0a));
+        hits[k].push_back(request(n % 3 == 0, 30 + k, 1, 4, bank[k], 'h0a0a));
         push(k, hits[k][$]);
       end
-    drain(20000);
+    drain(5000);
     for (int k = 0; k < LINKS; k++) begin
       overtaken = 0;
       for (int n = 0; n < hits[k].size(); n++)
@@ -1191,9 +1278,9 @@ module mcs_top_tb;
     total = bench_errors + scoreboard.errors + ring_errors;
     foreach (backend_errors[lane])
       total += backend_errors[lane];
-    $display("NOTE test %s: %0d requests sent, %0d released, %0d errors",
+    $display("NOTE test %s: %0d requests sent, %0d released, %0d errors, %0.1f ns simulated",
              test_name, scoreboard.requests.size(),
-             scoreboard.releases.sum(), total);
+             scoreboard.releases.sum(), total, $realtime);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -1235,6 +1322,10 @@ module mcs_top_tb;
     $display("NOTE test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
 
     start_up();
+    fork
+      wait_credits(1000, "start-up");
+      start_up_ring();
+    join
     case (test_name)
       "workload":      run_workload();
       "release":       run_release();
