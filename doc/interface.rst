@@ -363,6 +363,10 @@ Address  Name                 Reset    Meaning
                                        saturating, read only
 =======  ===================  =======  ==================================
 
+A copy reaches its functional domain within 12 ``clk_ring`` cycles of
+the write or of the end of that domain's reset. After ``rst_ch<i>_n``
+the slice's sweep holds the lane's requests for longer than that.
+
 ``credit_init`` is a static setting. The partition compares its
 outstanding commands with it at every pick, so it must equal the back
 end's buffer depth, and it is written before traffic starts or while
