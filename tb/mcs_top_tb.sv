@@ -1112,6 +1112,45 @@ module mcs_top_tb;
     drain(5000);
   endtask
 
+  // Side process for work that runs beside the main sequence. It stands
+  // in for fork and join, which Verilator's split output mis-compiles in
+  // a large initial block.
+  localparam int SIDE_RING_START   = 0;
+  localparam int SIDE_CREDIT_LANE4 = 1;
+
+  event side_start;
+  int   side_job;
+  bit   side_done;
+
+  initial begin
+    forever begin
+      @(side_start);
+      case (side_job)
+        SIDE_RING_START:   start_up_ring();
+        SIDE_CREDIT_LANE4: expect_credit_count(4, 2, 32'h0000_00ff);
+        default:           fail($sformatf("unknown side job %0d", side_job));
+      endcase
+      side_done = 1'b1;
+    end
+  end
+
+  task automatic run_beside(int job);
+    side_done = 1'b0;
+    side_job  = job;
+    -> side_start;
+  endtask
+
+  task automatic wait_beside();
+    wait (side_done);
+  endtask
+
+  // Link credits and the ring's start-up run side by side
+  task automatic start_up_links_and_ring();
+    run_beside(SIDE_RING_START);
+    wait_credits(1000, "start-up");
+    wait_beside();
+  endtask
+
   task automatic run_single_credit();
     chan_reset_assert(1);
     chan_reset_assert(4);
@@ -1125,10 +1164,9 @@ module mcs_top_tb;
     credit_latency[1] = 1;
     busy_cycles[4]    = 2;
     credit_latency[4] = 6;
-    fork
-      expect_credit_count(1, 1, 32'h0000_00ff);
-      expect_credit_count(4, 2, 32'h0000_00ff);
-    join
+    run_beside(SIDE_CREDIT_LANE4);
+    expect_credit_count(1, 1, 32'h0000_00ff);
+    wait_beside();
     drain(2000);
     burst(0, 1, 32'h0020_0020, 30, 33, 2, 4, 60);
     burst(1, 4, 32'h0000_0f00, 34, 37, 2, 4, 60);
@@ -1322,10 +1360,7 @@ module mcs_top_tb;
     $display("NOTE test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
 
     start_up();
-    fork
-      wait_credits(1000, "start-up");
-      start_up_ring();
-    join
+    start_up_links_and_ring();
     case (test_name)
       "workload":      run_workload();
       "release":       run_release();
