@@ -171,11 +171,3 @@ foreach i $lanes {
     bound_crossing clk_core clk_ch$i 1176
     bound_crossing clk_ch$i clk_core 1176
 }
-
-# Inside each partition the configuration and counter copies cross
-# between its clk_ch and clk_ring, bounded as in the partition's own
-# constraints. Flat timing of the hierarchy sees these paths here.
-foreach i $lanes {
-    bound_crossing clk_ring clk_ch$i 1666
-    bound_crossing clk_ch$i clk_ring 1666
-}
