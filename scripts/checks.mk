@@ -118,7 +118,9 @@ flat-timing:
 	@for mode in func shift; do \
 	    for corner in slow fast; do \
 	        log=$(CHECKS_DIR)/flat_timing_$(FLAT_LEVEL)_$${mode}_$$corner.log; \
-	        LEVEL=$(FLAT_LEVEL) MODE=$$mode CORNER=$$corner REPORTS=$(CHECKS_DIR) \
+	        sdc=constraints/$(FLAT_LEVEL)_$${mode}.sdc; \
+	        [ ! -f constraints/$(FLAT_LEVEL)_$${mode}_flat.sdc ] || sdc=constraints/$(FLAT_LEVEL)_$${mode}_flat.sdc; \
+	        LEVEL=$(FLAT_LEVEL) MODE=$$mode CORNER=$$corner REPORTS=$(CHECKS_DIR) CHECK_SDC=$$sdc \
 	            $(LAYOUT) -log $$log scripts/flat_timing.tcl > /dev/null; \
 	        status=$$?; \
 	        grep -E '^(PASS|FAIL)  ' $$log || echo "FAIL  flat_timing $(FLAT_LEVEL) $$mode $$corner: no verdict"; \
