@@ -36,7 +36,7 @@ Top level       mcs_top       links, intake, eight slices, 16 SRAM macros,
 Partition       mcs_chan      one per subchannel, ``u_chan0`` to ``u_chan7``,
                               about 24,000 cells each
 Modes           func, shift   shift is scan shift on ``scan_clk``
-Parameter       BATCH_DEPTH   batch-table entries, planned 48, accepted 32 to 64
+Parameter       BATCH_DEPTH   batch-table entries, 32 (planned 48, accepted 32 to 64)
 ==============  ============  ==================================================
 
 2. Clocks and resets
@@ -153,8 +153,9 @@ An operation entering I4 takes its word from the youngest older
 operation of its thread: the I4 result if one is in I4, otherwise the
 I5 word, otherwise the SRAM read. The I3 stage is filled in this order:
 the reserved scrub slot, an intake request, a charge, an idle scrub
-step. A charge or an idle scrub step enters only when no intake request
-waits at I2. The reserved slot is taken when no scrub step has entered
+step. A charge enters ahead of intake only while the charge queue is
+full, and an idle scrub step only when neither a request nor a charge
+waits. The reserved slot is taken when no scrub step has entered
 in the last 16 core cycles, and it yields to a request at I2 that will
 take its word from the bypass.
 
@@ -222,6 +223,11 @@ subchannel cycles. Where the occupancy exceeds ``hit_cost``, the excess
 times the stride is added to the thread's bank-group clock by a charge,
 which takes a read and a write slot. A charge that would pass the
 saturation limit is clamped and never lowers a clock.
+
+Return messages leave the two-clock FIFO at up to one per core cycle
+into a charge queue of four entries, so a row miss waiting for its port
+slots never holds back the messages behind it. While the queue is full,
+its charges go ahead of intake.
 
 4. Partition
 ============
@@ -425,7 +431,11 @@ the 16 macros, all in the slice band.
 
 The planned size is about 204,000 placed cells: 12,000 in the top and
 24,000 in each partition. ``BATCH_DEPTH`` is set after the first
-synthesis to come nearest to 24,000 cells per partition.
+synthesis to come nearest to 24,000 cells per partition. The first
+synthesis gave 25,520 cells at 32 entries, 31,916 at 48 and 38,092 at
+64, so ``BATCH_DEPTH`` is 32. The top's own logic came to about 36,000
+cells, three times the plan's estimate, most of them in the eight
+slices' 128-bit word pipelines and return paths. That figure is open.
 
 The throughput goals are derived below.
 
@@ -443,8 +453,8 @@ The throughput goals are derived below.
   shows the bank not ready (or ``hold_cycles`` pass) and then ready
   again. The rate is therefore at most the number of banks with pending
   requests divided by the busy time. With every bank shown ready
-  throughout and ``hold_cycles`` at 12, at least 12 banks must hold
-  requests, or ``hold_cycles`` must not exceed the number of such banks.
+  throughout and ``hold_cycles`` at its reset value of 6, at least six
+  banks must hold requests.
   The goal leaves 5% for the start of the burst and the second-best
   rule.
 
