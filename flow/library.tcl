@@ -19,7 +19,8 @@ foreach vt {R L SL} {
 }
 if {$level eq "mcs_top"} {
     read_lef $lef_dir/fakeram_256x128.lef
-    read_lef $lef_dir/fakeregfile_128x64.lef
+    # Run-time copy whose supply bars clear the pins (flow/top_regfile_lef.py)
+    read_lef build/mcs_top/fakeregfile_128x64.lef
     read_lef build/mcs_chan/views/mcs_chan.lef
 }
 

@@ -5,7 +5,7 @@
 
 source flow/library.tcl
 source flow/top_reports.tcl
-open_stage global_place
+open_stage scan_stitch
 
 # ==================================================================
 # Repair at the slow corner

@@ -160,17 +160,28 @@ set gap     [snap_down [expr {($cluster_x1 - $cluster_x0 - $macro_w) / $slices}]
 set used    [expr {$macro_w + $slices * $gap}]
 set x       [expr {$cluster_x0 + [snap_down [expr {($cluster_x1 - $cluster_x0 - $used) / 2}] $grid_step]}]
 
-set vc_y    [expr {$band_y0 + [snap_down [expr {($band_h - $vc_h) / 2}] $grid_step]}]
-set queue_y [expr {$vc_y + [snap_down [expr {($vc_h - $queue_h) / 2}] $grid_step]}]
+# The macros' M4 pins lie on the track pitch from their origin, so
+# both rows of macros and every pin edge are put on the grid, or the
+# router finds no access to the pins.
+set vc_y    [snap_down [expr {$band_y0 + ($band_h - $vc_h) / 2}] $grid_step]
+set queue_y [snap_down [expr {$vc_y + ($vc_h - $queue_h) / 2}] $grid_step]
 
 # Even slices: VC (pins east), logic, queue (pins west).
 # Odd slices:  queue (pins east), logic, VC (pins west).
+# Returns the macro's east edge.
 proc place_sram {inst x y orient} {
-    global dbu
+    global dbu grid_step
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    if {$orient eq "MY"} {
+        set x [expr {[snap_up [expr {$x + $width}] $grid_step] - $width}]
+    } else {
+        set x [snap_up $x $grid_step]
+    }
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     puts [format "  %-28s %-2s at (%8.3f, %8.3f)" [$inst getName] $orient $x $y]
+    return [expr {$x + $width}]
 }
 
 puts [format "Slice cluster %.3f to %.3f um, logic gap %.3f um per slice" $cluster_x0 $cluster_x1 $gap]
@@ -178,15 +189,11 @@ for {set slice 0} {$slice < $slices} {incr slice} {
     set vc    [lindex $vc_insts $slice]
     set queue [lindex $queue_insts $slice]
     if {$slice % 2 == 0} {
-        place_sram $vc $x $vc_y MY
-        set x [expr {$x + $vc_w + $gap}]
-        place_sram $queue $x $queue_y R0
-        set x [expr {$x + $queue_w}]
+        set x [expr {[place_sram $vc $x $vc_y MY] + $gap}]
+        set x [place_sram $queue $x $queue_y R0]
     } else {
-        place_sram $queue $x $queue_y MY
-        set x [expr {$x + $queue_w + $gap}]
-        place_sram $vc $x $vc_y R0
-        set x [expr {$x + $vc_w}]
+        set x [expr {[place_sram $queue $x $queue_y MY] + $gap}]
+        set x [place_sram $vc $x $vc_y R0]
     }
 }
 

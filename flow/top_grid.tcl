@@ -54,7 +54,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitc
 # ==================================================================
 
 # M5 straps over each macro join its M4 supply bars to the core's M6.
-# The halo keeps the straps off the pin edge.
+# The halo keeps the core grid's straps and vias clear of the pin edge.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
     -cells {fakeram_256x128 fakeregfile_128x64} -halo $grid(macro_halo)
 add_pdn_stripe -grid srams -layer M5 -width $grid(macro_m5_width) \

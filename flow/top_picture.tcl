@@ -11,15 +11,16 @@ foreach vt {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $lef_dir/fakeram_256x128.lef
-read_lef $lef_dir/fakeregfile_128x64.lef
-read_lef build/mcs_chan/mcs_chan.lef
+read_lef build/mcs_top/fakeregfile_128x64.lef
+read_lef build/mcs_chan/views/mcs_chan.lef
 
 read_def $env(PICTURE_DEF)
 
-# The supply wiring and pins are taken out of this session's copy of
-# the layout, because they would cover the cells in the picture
+# Supply wiring, pins and fill are taken out of this session's copy of
+# the layout, because they would cover the cells and signal wires
+set block [ord::get_db_block]
 foreach name {VDD VSS} {
-    set net [[ord::get_db_block] findNet $name]
+    set net [$block findNet $name]
     foreach wire [$net getSWires] {
         odb::dbSWire_destroy $wire
     }
@@ -29,5 +30,10 @@ foreach name {VDD VSS} {
         }
     }
 }
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 
-save_image -width 3000 $env(PICTURE_PNG)
+save_image -width $env(PICTURE_WIDTH) $env(PICTURE_PNG)

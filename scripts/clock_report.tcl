@@ -5,17 +5,29 @@
 
 # Latency of a pin is the mean of its early and late arrival of the
 # clock's rising edge, measured from the clock port, so that the
-# timing derates cancel. Flip-flops are the registers. Macro clock
-# pins are listed apart, and clock gates are left out.
+# timing derates cancel. Flip-flops are the registers. Clock pins of
+# the kit's SRAMs (fake*) and of hardened partitions are listed apart,
+# and clock gates are left out.
 proc clock_latencies {clock} {
     set block [ord::get_db_block]
-    set found [dict create registers {} macros {}]
+    set found [dict create registers {} macros {} partitions {}]
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
         if {$early eq "" || $late eq ""} continue
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+        set master [$inst getMaster]
+        # A macro lists every clock pin under every clock
+        if {[$master isBlock] && $clock ni [lmap reached [get_property $pin clocks] { get_name $reached }]} {
+            continue
+        }
+        if {![$master isBlock]} {
+            set kind registers
+        } elseif {[string match fake* [$master getName]]} {
+            set kind macros
+        } else {
+            set kind partitions
+        }
         dict lappend found $kind [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
     }
     return $found
@@ -29,15 +41,29 @@ proc latency_summary {latencies} {
 }
 
 # Writes insertion (mean and max latency) and skew (max less min) of
-# a clock against the limits, and returns 1 if both are met
-proc clock_report {clock insertion_limit skew_limit file} {
+# a clock against the limits, and returns 1 if both are met. Where the
+# clock also reaches a partition pin, internal is the partition's own
+# mean insertion. The partition's registers then count as one more
+# register at the pin's arrival plus internal, insertion is measured
+# from that pin, and the balance is the top registers' mean latency
+# less the partition registers'.
+proc clock_report {clock insertion_limit skew_limit file {internal ""}} {
     set found [clock_latencies $clock]
     set registers [dict get $found registers]
     if {![llength $registers]} { error "no register clock pins on $clock" }
     lassign [latency_summary $registers] mean low high
     set max  [lindex $high 1]
     set skew [expr {$max - [lindex $low 1]}]
-    set met  [expr {$max <= $insertion_limit && $skew <= $skew_limit}]
+    set partitions [dict get $found partitions]
+    if {[llength $partitions] && $internal ne ""} {
+        lassign [latency_summary $partitions] pin_mean pin_low pin_high
+        set inside [expr {$pin_mean + $internal}]
+        set skew [expr {max($max, $inside) - min([lindex $low 1], $inside)}]
+        set from_pin [expr {max($max, $inside) - $pin_mean}]
+        set met [expr {$from_pin <= $insertion_limit && $skew <= $skew_limit}]
+    } else {
+        set met [expr {$max <= $insertion_limit && $skew <= $skew_limit}]
+    }
 
     set report [open $file w]
     puts $report [format "%-18s %s" clock $clock]
@@ -52,6 +78,19 @@ proc clock_report {clock insertion_limit skew_limit file} {
         lassign [latency_summary $macros] macro_mean macro_low macro_high
         puts $report [format "%-18s %d, %.1f to %.1f ps" macro_pins [llength $macros] \
             [lindex $macro_low 1] [lindex $macro_high 1]]
+    }
+    if {[llength $partitions]} {
+        lassign [latency_summary $partitions] pin_mean pin_low pin_high
+        puts $report [format "%-18s %d, %.1f to %.1f ps" partition_pins [llength $partitions] \
+            [lindex $pin_low 1] [lindex $pin_high 1]]
+        if {$internal ne ""} {
+            puts $report [format "%-18s %8.1f ps  pin %.1f + internal %.1f" partition_registers \
+                $inside $pin_mean $internal]
+            puts $report [format "%-18s %8.1f ps  from the partition pin, limit %.0f" insertion_from_pin \
+                $from_pin $insertion_limit]
+            puts $report [format "%-18s %8.1f ps  top registers' mean less partition registers" \
+                balance [expr {$mean - $inside}]]
+        }
     }
     puts $report [format "%-18s %s" result [expr {$met ? "met" : "missed"}]]
     close $report

@@ -46,7 +46,7 @@ set floorplan(partition_layers) {M1 M2 M3 M4 M5 M6}
 set floorplan(cluster_from)    u_chan2
 set floorplan(cluster_to)      u_chan5
 set floorplan(slices)          8
-set floorplan(slice_gap)       18.0
+set floorplan(slice_gap)       22.0
 # The ? stands for the hierarchy divider of the netlist
 set floorplan(vc_macro)        {u_slice%d?u_vc_ram?u_macro}
 set floorplan(queue_macro)     {u_slice%d?u_queue_ram?u_macro}
@@ -57,7 +57,11 @@ set floorplan(queue_macro)     {u_slice%d?u_queue_ram?u_macro}
 set floorplan(tap_cell)        TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)    24
 set floorplan(row_min_width)   14.0
-set floorplan(macro_halo)      1.08
+
+# The SRAM pins lie on every M4 track of their edge, so rows and the
+# core grid's vias stay this far off, and the pins leave on M4 before
+# they turn up.
+set floorplan(macro_halo)      2.16
 
 # Clock multiplexers, fixed beside the clock pins that they feed:
 # clk_ch under the partition, clk_ring over it, roots under their ports
@@ -127,7 +131,7 @@ set grid(m6_m7_cut_pitch) {0.34 0.08}
 # M5 straps over each SRAM join its M4 supply bars
 set grid(macro_m5_width)  0.12
 set grid(macro_m5_pitch)  2.16
-set grid(macro_halo)      0.5
+set grid(macro_halo)      2.0
 
 # Static drop budget of the top, of the 3% shared with the partitions
 set grid(ir_limit_pct)    2.0
@@ -138,6 +142,21 @@ set grid(ir_limit_pct)    2.0
 
 set scan(synchronizers)  {*sync_stage1* *sync_stage2*}
 set scan(enable)         scan_en
+
+# Clock roots of each chain in stitch order. The top's flip-flops sit
+# on ten roots, so two chains cross roots through lockup latches.
+set scan(chains) {
+    0 {clk_core}
+    1 {clk_core}
+    2 {clk_ch0 clk_ch1 clk_ch2 clk_ch3}
+    3 {clk_ch4 clk_ch5 clk_ch6 clk_ch7 clk_ring}
+}
+set scan(band)           4.32
+set scan(lockup_latch)   DLLx1_ASAP7_75t_R
+
+# A root is the functional clock port behind its multiplexer
+set scan(mux_cells)      {*_clock_mux.u_select}
+set scan(mux_input)      A1
 
 # ==================================================================
 # Global placement
@@ -153,19 +172,66 @@ set detail_place(setup_margin) 0.0
 set detail_place(max_util)     0.70
 
 # ==================================================================
-# Clock tree trial
+# Clock tree
 # ==================================================================
 
-# RVT buffers gave 610 ps of clk_core insertion at the slow corner, so
-# the tree is built of SLVT buffers.
-set clock_trial(clock)         clk_core
-set clock_trial(macros)        {fakeram_256x128 fakeregfile_128x64}
-set clock_trial(macro_clock_pins) {clk wclk rclk}
-set clock_trial(buffers)       {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_trial(root_buffer)   BUFx16f_ASAP7_75t_SL
-set clock_trial(max_skew)      40
-set clock_trial(insertion_limit) 350
-set clock_trial(skew_limit)    80
+# RVT buffers gave 610 ps of clk_core insertion at the slow corner in a
+# trial, so the trees are built of SLVT buffers.
+set clock_tree(buffers)          {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_tree(root_buffer)      BUFx16f_ASAP7_75t_SL
+set clock_tree(max_skew)         40
+set clock_tree(macros)           {fakeram_256x128 fakeregfile_128x64}
+set clock_tree(macro_clock_pins) {clk wclk rclk}
+
+# Shift clock and period, and the port that switches the roots to it
+set clock_tree(shift_clock)      {scan_clk 10000}
+set clock_tree(shift_select)     scan_mode
+
+set clock_tree(setup_margin)     20
+set clock_tree(hold_margin)      10
+set clock_tree(max_util)         0.80
+
+# The specification's tree limits, in ps
+set clock_tree(insertion_limit)  350
+set clock_tree(skew_limit)       80
+
+# Clocks of the tree report, and the partition's report of its own
+# clk_ch insertion by corner, which the slice registers are balanced to
+set clock_tree(clocks) {clk_core clk_ring clk_ch0 clk_ch1 clk_ch2 clk_ch3 clk_ch4 clk_ch5 clk_ch6 clk_ch7}
+set clock_tree(partition_report) build/mcs_chan/finish/clock_clk_ch_%s.txt
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+set global_route(adjustment)   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set global_route(setup_margin) 10
+set global_route(hold_margin)  8
+
+# ==================================================================
+# Detailed route
+# ==================================================================
+
+set detail_route(bottom_layer) M2
+set detail_route(top_layer)    M7
+
+# ==================================================================
+# ECO
+# ==================================================================
+
+set eco(setup_margin) 5
+set eco(hold_margin)  5
+set eco(max_util)     0.85
+
+# ==================================================================
+# Finish
+# ==================================================================
+
+# Fill without decap, as in the partition, one kind for each threshold
+set finish(fill_cells) {}
+foreach vt {R L SL} {
+    lappend finish(fill_cells) FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # ==================================================================
 # Route and drop check
@@ -174,4 +240,4 @@ set clock_trial(skew_limit)    80
 # Watts per SRAM for the drop estimate, and the slow corner's supply
 set route_check(macro_power)     {fakeram_256x128 0.004 fakeregfile_128x64 0.002}
 set route_check(supply)          0.63
-set route_check(partition_power) build/top_flow/mcs_chan_power.txt
+set route_check(partition_power) build/mcs_top/mcs_chan_power.txt
