@@ -41,12 +41,9 @@ sdc  = ["constraints/mcs_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# The kit's model of this register file has the wrong ports
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# The partition's views stand in signoff/mcs_top_views.toml. An early
+# The partition's views, and the register file's LEF as the layout used
+# it, stand in signoff/mcs_top_views.toml. An early
 # run on the synthesized netlist takes signoff/mcs_top_rtl.toml
 # instead (-D partition=rtl), where the partition has its RTL's ports
 # and no arcs, because CI does not build its views.
@@ -159,6 +156,11 @@ reason = "scan_en is held low in functional operation and changes only while the
 # ==================================================================
 # Structure
 # ==================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where top scan chains 2 and 3 pass from one clock root to the next; transparent while their clock is low"
 
 [[allow]]
 what   = "unread_input"
