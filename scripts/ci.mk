@@ -57,7 +57,7 @@ SIGNOFF_SOURCES := lock,design,bench
 # Mutants are drawn over every module of the RTL at the top, the
 # partition's included, so the partition's own run leaves them out
 ci-bench-top:
-	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES),mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_top
+	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES),mutants -D partition=rtl -j $(CI_THREADS) --out $(CI_DIR)/signoff_top
 
 ci-bench-chan:
 	signoff run signoff/mcs_chan.toml --only $(SIGNOFF_SOURCES) -j $(CI_THREADS) --out $(CI_DIR)/signoff_chan
