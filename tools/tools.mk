@@ -20,6 +20,7 @@ synthesize = $(SYNTHESIS) -top $(1) -out $(2) -sdc $(3) $(4) -- $(5) > $(2)/synt
 layout_stage = LEVEL=$(1) $(LAYOUT) -log build/$(1)/$(2).log flow/$(2).tcl > /dev/null
 
 # GDS merge: KLayout's Python module with the project's script
+PYTHON_EXE ?= python3
 GDS_MERGE = $(PYTHON_EXE)
 GDS_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
 
