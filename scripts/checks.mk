@@ -25,7 +25,7 @@ FAULTS_DIR    := $(CHECKS_DIR)/faults
 CHAN_SIGNOFF ?= build/signoff/mcs_chan/report.json
 TOP_SIGNOFF  ?= build/signoff/mcs_top/report.json
 
-OWN_CHECKS := lane-window flat-timing slvt-share utilization four-state scan-shift ir-total
+OWN_CHECKS := lane-window flat-timing slvt-share utilization cell-count four-state scan-shift ir-total
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS) lane-window-chan lane-window-top
@@ -222,3 +222,16 @@ ir-total-fault:
 	    python3 scripts/ir_total.py --top tests/cases/ir_total_high_top.json --partition tests/cases/ir_total_low_chan.json)
 	$(call expect_failure,$(FAULTS_DIR)/ir_total_figure.log,^FAIL  ir_total: .* has no figure ir_drop_pct,\
 	    python3 scripts/ir_total.py --top tests/cases/ir_total_high_top.json --partition tests/cases/ir_total_no_figure.json)
+
+# ==================================================================
+# Cells against the plan
+# ==================================================================
+
+cell-count:
+	python3 scripts/cell_count.py mcs_chan=$(CHAN)/synth.v mcs_top=$(TOP)/synth.v
+
+cell-count-fault:
+	@mkdir -p $(FAULTS_DIR)
+	python3 scripts/cell_count.py mcs_chan=tests/cases/cell_count_empty.v > $(FAULTS_DIR)/cell_count.log 2>&1; \
+	status=$$?; cat $(FAULTS_DIR)/cell_count.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL  cell_count mcs_chan: .*no kit cell' $(FAULTS_DIR)/cell_count.log && echo "EXPECTED  cell_count fails on a netlist with no cell"
