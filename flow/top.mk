@@ -145,3 +145,8 @@ tree-top:        $(TOP_TREE)
 picture-top:     $(TOP)/final.png $(TOP)/final_small.png
 route-check-top: $(TOP)/route_check/ir_drop.txt
 top:             gds-top views-top tree-top picture-top
+
+# The README's picture is the small one, copied into doc/ and committed
+.PHONY: readme-picture
+readme-picture: $(TOP)/final_small.png
+	cp $< doc/layout.png
