@@ -79,18 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=release",
-      "+test=reset_core",
-      "+test=reset_chan",
-      "+test=reset_ring",
-      "+test=held_chan",
-      "+test=back_to_back",
-      "+test=single_credit",
-      "+test=bank_hold",
-      "+test=miss_only",
-      "+test=parity",
-      "+test=row_starve"
+      "+test=workload +level=chan",
+      "+test=release +level=chan",
+      "+test=reset_core +level=chan",
+      "+test=reset_chan +level=chan",
+      "+test=reset_ring +level=chan",
+      "+test=held_chan +level=chan",
+      "+test=back_to_back +level=chan",
+      "+test=single_credit +level=chan",
+      "+test=bank_hold +level=chan",
+      "+test=miss_only +level=chan",
+      "+test=parity +level=chan",
+      "+test=row_starve +level=chan"
     ],
     "instance": "dut.u_chan0"
   },
