@@ -242,33 +242,48 @@ build without a warning, so the build below needs no ``-Wno-fatal``:
    build/tb/verilator/bench +test=workload +period_ns=1.176
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
-run at 6 us of simulated time, about twice the longest run.
+run at 12 us of simulated time, about one and a half times the longest
+run. ``+period_ns`` sets the period of ``clk_core``, or of every
+``clk_ch<i>`` where ``+level=chan`` is also given, as in the
+partition's own sign-off configuration.
 
 6. Results
 ==========
 
-The results below were taken in Verilator in one pass, four runs at a
-time on a shared machine. Figures are rounded down.
+The results below were taken in Verilator, in the sign-off command's
+build with split output, in one pass with all twelve runs at once on a
+loaded machine. Figures are rounded down.
 
 =============  ======  =======  ===================================================
 Run            Result  CPU (s)  Figure or finding
 =============  ======  =======  ===================================================
-workload       pass    1.6      ``accepted_per_kcycle`` 2000 (goal 1,900)
-release        pass    1.6      ``release_per_kcycle`` 990 (goal 950)
-reset_core     pass    1.5      32 requests kept by lane 6, 35 by lane 7
-reset_chan     pass    3.9      request after the second reset discarded and counted
-reset_ring     pass    3.1      five commands with ``credit_init`` 5
-held_chan      pass    2.2      2000 requests per 1,000 core cycles
-back_to_back   pass    1.5
-single_credit  pass    1.6
-bank_hold      pass    1.0
-miss_only      pass    1.7      ``miss_release_per_kcycle`` 320
-parity         pass    2.4      15 bad status words, one credit lost
-row_starve     pass    1.4
+workload       pass    2.1      ``accepted_per_kcycle`` 2000 (goal 1,900)
+release        pass    2.8      ``release_per_kcycle`` 990 (goal 950); 32 banks of
+                                every lane leave in stride order
+reset_core     pass    2.5
+reset_chan     pass    4.8      request after the second reset discarded and counted
+reset_ring     pass    12.7     every register of all nine nodes written and read
+                                back both ways
+held_chan      pass    2.6      2000 requests per 1,000 core cycles
+back_to_back   pass    1.4
+single_credit  pass    1.8
+bank_hold      pass    3.8      every repeat pick of a ready bank exactly 20 cycles
+                                after the last
+miss_only      pass    2.0      ``miss_release_per_kcycle`` 320
+parity         pass    3.6      parity errors read back in all eight partitions
+row_starve     pass    1.3
 =============  ======  =======  ===================================================
 
-The twelve runs simulate 18.8 us together and took 24 s of CPU time,
-against 40 s allowed.
+The twelve runs took 41 s of CPU time together on the loaded machine
+and 37 s in an earlier pass, against the 40 s that the sign-off command
+allows for them. ``reset_ring`` takes most of it, because the register
+check passes 150 ring frames while every other clock runs.
+
+The release-order, hold-time, ring and parity checks were added for
+mutants that survived the first draw. Re-run by hand, survivors 1 (a
+selection tree of partition 1), 5 and 9 (ring decode of partitions 3
+and 1) are now caught. Survivors 2 and 6 (the choice between requests
+inside one bank) and 3 (a hold-counter bit of one bank) still survive.
 
 In ``reset_ring`` a write frame one ring cycle before the reset ends is
 dropped whole, the read that follows it returns the reset value, and a

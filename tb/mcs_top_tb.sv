@@ -54,13 +54,22 @@ module mcs_top_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 1.176;
-    trace          = $test$plusargs("trace");
+    // +period_ns gives the period of the first clock of the level under
+    // test: clk_core at the top, clk_ch where +level=chan names the
+    // partition.
+    core_period    = 1.176;
     ch_period      = 1.666;
+    if ($test$plusargs("level=chan")) begin
+      if (!$value$plusargs("period_ns=%f", ch_period))
+        ch_period = 1.666;
+    end else begin
+      if (!$value$plusargs("period_ns=%f", core_period))
+        core_period = 1.176;
+    end
+    trace          = $test$plusargs("trace");
     ring_period    = 10.0;
     scan_period    = 10.0;
-    watchdog_ns    = 6_000.0;
+    watchdog_ns    = 12_000.0;
     settings_ready = 1;
   end
 
@@ -735,6 +744,12 @@ module mcs_top_tb;
         block_write(node_of(4), REG_CREDIT_INIT, 2);
         block_check("credit_init");
       end
+      // An odd hit_cost makes neighbouring finish times differ in bit 0.
+      "release": begin
+        for (int node = 0; node < RING_NODES; node++)
+          block_write(node, REG_HIT_COST, 3);
+        block_check("hit_cost");
+      end
       default: ;
     endcase
   endtask
@@ -780,6 +795,167 @@ module mcs_top_tb;
       scoreboard.check_discards(lane_list[i], data[i]);
   endtask
 
+  // ----------------------------------------------------------------
+  // Release order across banks
+  // ----------------------------------------------------------------
+  // Each bank of every lane gets one request of a fresh thread while all
+  // banks are held not ready. No release can then move VT, so each finish
+  // time is VT + stride * hit_cost, and the strides of one lane are a
+  // permutation of 1 to 32. Once the banks turn ready together, every lane
+  // must release its banks in stride order.
+  function automatic int order_stride(int lane, int bank);
+    return 1 + (bank * 13 + lane * 5) % BANKS;
+  endfunction
+
+  task automatic check_bank_order(int thread_base);
+    logic [127:0] words [LANES][BANKS];
+    int           start_count [LANES];
+    int           rank;
+    int           wrong;
+
+    foreach (bank_hold[lane]) begin
+      bank_hold[lane]      = '1;
+      busy_cycles[lane]    = 0;
+      credit_latency[lane] = 1;
+    end
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        words[lane][bank] = request(bank % 3 == 0, thread_base + bank, order_stride(lane, bank),
+                                    lane, bank, 'h100 + bank);
+        push((lane + bank) % LINKS, words[lane][bank]);
+      end
+    wait_backlogs(2000);
+    wait_core(100);
+
+    foreach (start_count[lane])
+      start_count[lane] = scoreboard.releases[lane];
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '0;
+    drain(3000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      wrong = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rank = rank_of(lane, words[lane][bank]);
+        if (rank >= 0)
+          rank -= start_count[lane];
+        if (rank != order_stride(lane, bank) - 1) begin
+          wrong++;
+          if (wrong == 1)
+            fail($sformatf("lane %0d: bank %0d of stride %0d left as release %0d of the burst, expected %0d",
+                           lane, bank, order_stride(lane, bank), rank, order_stride(lane, bank) - 1));
+        end
+      end
+      if (wrong > 1)
+        fail($sformatf("lane %0d: %0d of %0d banks left out of least-finish-time order", lane, wrong, BANKS));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Exact hold time
+  // ----------------------------------------------------------------
+  // Four always-ready banks of each lane hold six row hits each, queued
+  // while the banks are held. Each bank must then be picked once every
+  // hold cycles, no sooner and no later.
+  localparam int HOLD_BANKS = 4;
+  localparam int HOLD_HITS  = 6;
+
+  task automatic check_hold_exact(int hold);
+    logic [127:0] words [LANES][HOLD_BANKS][HOLD_HITS];
+    longint       previous;
+    longint       gap;
+    int           bank;
+    int           wrong;
+
+    for (int lane = 0; lane < LANES; lane++)
+      block_write(node_of(lane), REG_HOLD_CYCLES, hold);
+    block_check("hold_cycles");
+    repeat (12) @(negedge clk_ring);
+
+    foreach (bank_hold[lane]) begin
+      hold_cycles_now[lane] = hold;
+      bank_hold[lane]       = '1;
+      busy_cycles[lane]     = 0;
+      credit_latency[lane]  = 1;
+      refresh_period[lane]  = 0;
+    end
+    for (int n = 0; n < HOLD_HITS; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int j = 0; j < HOLD_BANKS; j++) begin
+          bank = (lane + 1) % 8 + 8 * j;
+          words[lane][j][n] = request(n % 2 == 1, 220 + j, 3, lane, bank, 'h2000 + bank);
+          push((lane + j) % LINKS, words[lane][j][n]);
+        end
+    wait_backlogs(2000);
+    wait_core(100);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '0;
+    drain(3000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      wrong = 0;
+      for (int j = 0; j < HOLD_BANKS; j++) begin
+        bank     = (lane + 1) % 8 + 8 * j;
+        previous = -1;
+        for (int n = 0; n < HOLD_HITS; n++) begin
+          if (rank_of(lane, words[lane][j][n]) < 0)
+            break;
+          gap = scoreboard.requests[scoreboard.by_command[{3'(lane), command_of(words[lane][j][n])}]].release_cycle
+                - previous;
+          if (previous >= 0 && gap != longint'(hold)) begin
+            wrong++;
+            if (wrong == 1)
+              fail($sformatf("lane %0d bank %0d: row hit %0d left %0d cycles after the previous one, hold_cycles %0d",
+                             lane, bank, n, gap, hold));
+          end
+          previous += gap;
+        end
+      end
+      if (wrong > 1)
+        fail($sformatf("lane %0d: %0d picks missed the hold time", lane, wrong));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Ring registers of all nodes
+  // ----------------------------------------------------------------
+  // Two complementary rounds, so that every register bit of every node is
+  // written both ways. The values differ between nodes, and each round
+  // reads back only after all nodes are written, to show a write that
+  // lands in the wrong node or register.
+  function automatic int ring_pattern(int node, int address, int round);
+    int value;
+    int mask;
+    case (address)
+      REG_HIT_COST:    begin value = 'h5 ^ (node * 'h7);   mask = 'hf;   end
+      REG_MISS_COST:   begin value = 'h0aa ^ (node * 'h47); mask = 'h1ff; end
+      REG_HOLD_CYCLES: begin value = 'h5a ^ (node * 'h13);  mask = 'hff;  end
+      default:         begin value = 'ha ^ (node * 'h3);   mask = 'hf;   end
+    endcase
+    value &= mask;
+    if (round == 1)
+      value = ~value & mask;
+    return value;
+  endfunction
+
+  task automatic check_ring_registers();
+    int addresses[4] = '{REG_HIT_COST, REG_MISS_COST, REG_HOLD_CYCLES, REG_CREDIT_INIT};
+    for (int round = 0; round < 2; round++) begin
+      block_write(0, REG_HIT_COST, ring_pattern(0, REG_HIT_COST, round));
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (addresses[i])
+          block_write(node_of(lane), addresses[i], ring_pattern(node_of(lane), addresses[i], round));
+      block_add(0, REG_HIT_COST, ring_pattern(0, REG_HIT_COST, round));
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (addresses[i])
+          block_add(node_of(lane), addresses[i], ring_pattern(node_of(lane), addresses[i], round));
+      if (round == 1)
+        for (int lane = 0; lane < LANES; lane++)
+          block_add(node_of(lane), REG_PARITY_ERRORS, backend_parity_injected[lane]);
+      block_check($sformatf("register pattern %0d", round));
+    end
+  endtask
+
   function automatic int figure(int count, longint cycles);
     return cycles > 0 ? int'((longint'(count) * 1000) / cycles) : 0;
   endfunction
@@ -813,6 +989,7 @@ module mcs_top_tb;
     longint first_cycle;
     longint last_cycle;
     int     window;
+    check_bank_order(160);
     window            = 100;
     bank_hold[0]      = '1;
     busy_cycles[0]    = 0;
@@ -1034,6 +1211,9 @@ module mcs_top_tb;
     repeat (12) @(negedge clk_ring);
     expect_credit_count(2, 5, 32'h0fff_0000);
     drain(2000);
+
+    // With no traffic left, the registers can take values out of use.
+    check_ring_registers();
   endtask
 
   task automatic run_held_chan();
@@ -1214,6 +1394,9 @@ module mcs_top_tb;
                      rank_of(6, first_write), rank_of(6, late_read)));
     if (rank_of(6, other_write) > rank_of(6, other_read))
       fail("lane 6: the second write left after its read on the held bank");
+
+    // Above 15, so that the upper counter bits toggle
+    check_hold_exact(20);
   endtask
 
   task automatic run_miss_only();
@@ -1252,6 +1435,11 @@ module mcs_top_tb;
     credit_latency[3]    = 12;
     lost_credit_limit[3] = 3;
     bank_hold[3]         = 32'hffff_0000;
+
+    // Bad words without a credit on every other lane
+    foreach (parity_permille[lane])
+      if (lane != 3)
+        parity_permille[lane] = 20;
     set_traffic(0, 8'h08, '1, 0, 63, 0, 4, 30);
     set_traffic(1, 8'hf7, '1, 64, 255, 0, 4, 25);
     traffic_cap[3] = 70;
@@ -1260,15 +1448,19 @@ module mcs_top_tb;
       wait_core(1);
     traffic_lanes[1] = 8'h00;
     wait_lane(3, 160);
-    parity_permille[3] = 0;
-    bank_hold[3]       = '0;
+    foreach (parity_permille[lane])
+      parity_permille[lane] = 0;
+    bank_hold[3] = '0;
     drain(2000);
     if (backend_credits_lost[3] == 0)
       fail("lane 3: no credit was lost to a bad status word, so the run did not exercise the credit rule");
     note($sformatf("lane 3: %0d bad status words, %0d credits lost with them",
                    backend_parity_injected[3], backend_credits_lost[3]));
-    block_add(node_of(3), REG_PARITY_ERRORS, backend_parity_injected[3] > 65535 ? 65535 : backend_parity_injected[3]);
-    block_add(node_of(4), REG_PARITY_ERRORS, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 3 && backend_parity_injected[lane] == 0)
+        fail($sformatf("lane %0d: no bad status word was sent", lane));
+      block_add(node_of(lane), REG_PARITY_ERRORS, backend_parity_injected[lane]);
+    end
     block_check("parity_errors");
 
     // A subchannel reset gives back the lost credits
