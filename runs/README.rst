@@ -21,10 +21,20 @@ R01     3e6a0e8  mcs_chan  detailed placement   +117.0  0      --      --       
 R02     34320d1  mcs_top   detailed placement   -2.7    -2.7   --      0         --     6,140     r02_top_first_place.rst
 R03     001dd04  mcs_chan  finish, GDS, views   +74.7   0      +12.6   0         0      4,174     r03_chan_first_route.rst
 R04     001dd04  mcs_chan  sign-off, whole run  +62.2   0      +12.4   0         0      4,157     r04_chan_first_signoff.rst
+R05     a065eac  mcs_top   finish, GDS, views   -2207   -2207  +10.6   3         0      7,621     r05_top_first_route.rst
+R06     93903a9  mcs_chan  finish, GDS, views   +74.9   0      +12.5   1         0      4,174     r06_both_levels_rebuilt.rst
+R06     93903a9  mcs_top   finish, GDS, views   +40.3   0      +11.9   3         0      8,242     r06_both_levels_rebuilt.rst
+R07     93903a9  mcs_chan  sign-off, whole run  +103.0  0      +11.9   --        0      4,174     r07_chan_signoff.rst
+R08     93903a9  mcs_top   sign-off, partial    +50.2   0      --      --        --     8,242     r08_top_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
 gives the top's own area. Its WNS is that of ``clk_core``; the worst
 ``clk_ch`` endpoint, a ``scan_en`` path into a partition, missed by
 39.7 ps. R04's figures are the sign-off command's, on the layout of
-R03 before the lane cells were resized.
+R03 before the lane cells were resized. R05's WNS is the one
+scan-chain hop that its constraints left unrelated; without it clk_core
+had +10.0 ps. The overflow column gives the tracks left over after
+global routing on edges that still had free tracks; detailed routing
+then ended with no violation in every run. R08 ended before its fast
+corner and its DRC deck, so its hold and DRC cells are empty.
