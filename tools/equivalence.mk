@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eqcheck.mk
+# equivalence.mk
 # Equivalence of the placed partition netlist with its RTL
 # ------------------------------------------------------------------
 
@@ -8,7 +8,7 @@ REFERENCE   = gatesyn ref
 
 EQUIVALENCE_DIR       ?= build/ci/eqcheck
 EQUIVALENCE_FAULT_DIR ?= $(EQUIVALENCE_DIR)_fault
-EQUIVALENCE_FAULT     := tests/cases/eqcheck_chan_swapped_pins.sed
+EQUIVALENCE_FAULT     := tests/cases/equivalence_swapped_pins.sed
 
 # Slow corner cells of every threshold, unpacked for the checker
 EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -67,3 +67,9 @@ eqcheck-chan-fault: $(CHAN)/scan_stitch.odb
 	    grep -E 'Found difference for|Verdict' run.log | tail -n 2; \
 	    [ $$status -eq 1 ] || { echo "expected exit 1, got $$status"; exit 1; }; \
 	    [ -s trace.vcd ] || { echo "no trace of the difference"; exit 1; }
+
+# Names by which the rest of the project calls these steps
+.PHONY: equivalence-chan equivalence-chan-fault
+equivalence-chan: eqcheck-chan
+equivalence-chan-fault: eqcheck-chan-fault
+eqcheck-chan eqcheck-chan-fault: THREADS = $(CI_THREADS)

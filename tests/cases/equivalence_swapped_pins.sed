@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eqcheck_chan_swapped_pins.sed
+# equivalence_swapped_pins.sed
 # Swaps D and SI of one scan flip-flop in a netlist copy
 # ------------------------------------------------------------------
 # Bit 0 of the credit count then loads the previous flip-flop of its
