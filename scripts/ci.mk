@@ -5,9 +5,9 @@
 
 CI_DIR          ?= build/ci
 CI_THREADS      ?= 4
-EQUIVALENCE_DIR := $(CI_DIR)/eqcheck
+EQUIVALENCE_DIR := $(CI_DIR)/equivalence
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Run in this order. Each step reads what the steps before it built,
 # and a failed step does not stop the ones after it.
@@ -16,8 +16,8 @@ CI_STEPS := \
     ci-bench-chan \
     ci-flow-chan \
     ci-stage-chan \
-    ci-eqcheck-chan \
-    ci-eqcheck-fault \
+    ci-equivalence-chan \
+    ci-equivalence-fault \
     ci-early-chan \
     ci-synth-top \
     ci-early-top \
@@ -69,7 +69,7 @@ ci-bench-chan:
 ci-flow-chan:
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) stitch-chan
 
-ci-stage-chan eqcheck-chan eqcheck-chan-fault: THREADS = $(CI_THREADS)
+ci-stage-chan equivalence-chan equivalence-chan-fault: THREADS = $(CI_THREADS)
 
 ci-stage-chan:
 	for mode in func shift; do \
@@ -80,10 +80,10 @@ ci-stage-chan:
 	done; \
 	[ -z "$$failed" ]
 
-ci-eqcheck-chan: eqcheck-chan
+ci-equivalence-chan: equivalence-chan
 
 # The planted netlist fault must be found, with a trace
-ci-eqcheck-fault: eqcheck-chan-fault
+ci-equivalence-fault: equivalence-chan-fault
 
 # ==================================================================
 # Early sign-off of both levels
