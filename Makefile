@@ -183,13 +183,19 @@ include scripts/ci.mk
 # ==================================================================
 
 # Rebuilds both levels to GDS, runs the sign-off command on each, the
-# partition first, and then the project's own checks. One whole run at
-# a time, because each needs much of the machine's memory.
-.PHONY: signoff
-signoff: chan top
-	signoff run signoff/mcs_chan.toml > build/signoff_mcs_chan.log 2>&1; tail -n 1 build/signoff_mcs_chan.log
-	signoff run signoff/mcs_top.toml > build/signoff_mcs_top.log 2>&1; tail -n 1 build/signoff_mcs_top.log
+# partition first, and then the project's own checks. With make -j2 the
+# partition's run goes side by side with the top's layout. The two
+# sign-off runs never overlap, because each needs much of the machine's
+# memory.
+.PHONY: signoff signoff-chan signoff-top
+signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory own-checks
+
+signoff-chan: chan
+	signoff run signoff/mcs_chan.toml > build/signoff_mcs_chan.log 2>&1; tail -n 1 build/signoff_mcs_chan.log
+
+signoff-top: top | signoff-chan
+	signoff run signoff/mcs_top.toml > build/signoff_mcs_top.log 2>&1; tail -n 1 build/signoff_mcs_top.log
 
 # ==================================================================
 # Housekeeping
