@@ -187,15 +187,17 @@ include scripts/ci.mk
 # partition's run goes side by side with the top's layout. The two
 # sign-off runs never overlap, because each needs much of the machine's
 # memory.
+SIGNOFF_THREADS ?= 7
+
 .PHONY: signoff signoff-chan signoff-top
 signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 signoff-chan: chan
-	signoff run signoff/mcs_chan.toml > build/signoff_mcs_chan.log 2>&1; tail -n 1 build/signoff_mcs_chan.log
+	signoff run signoff/mcs_chan.toml -j $(SIGNOFF_THREADS) --record > build/signoff_mcs_chan.log 2>&1; tail -n 1 build/signoff_mcs_chan.log
 
 signoff-top: top | signoff-chan
-	signoff run signoff/mcs_top.toml > build/signoff_mcs_top.log 2>&1; tail -n 1 build/signoff_mcs_top.log
+	signoff run signoff/mcs_top.toml -j $(SIGNOFF_THREADS) --record > build/signoff_mcs_top.log 2>&1; tail -n 1 build/signoff_mcs_top.log
 
 # ==================================================================
 # Housekeeping
