@@ -10,7 +10,7 @@ Velan-MCS integration notes
 1. Block
 ========
 
-Velan-MCS is a hard block of 584 x 243 um in ASAP7 that schedules
+Velan-MCS is a hard block of 597.942 x 249.210 um in ASAP7 that schedules
 requests from two mesh links onto eight DDR5-4800 subchannels. Its south
 edge faces the PHY row, with lane 0 at the west end and the two request
 links between lanes 3 and 4, where the mesh stop sits. The ring, the
@@ -102,7 +102,10 @@ comes with the block.
 Scan shift uses ``scan_mode`` = 1 and ``scan_en`` = 1, with every clock
 root switched to ``scan_clk``. Chains 0 to 3 are the top's, and chains
 ``4 + 4i`` to ``7 + 4i`` those of partition ``i``. Outside scan,
-``scan_mode`` and ``scan_en`` must be held low.
+``scan_mode`` and ``scan_en`` must be held low. A partition used in
+another top must see its ``clk_ring`` pin within 142 ps of its
+``clk_ch`` pin in shift mode, the skew for which its shift hold is
+closed.
 
 The block's static IR drop stays within its 3% of the supply, 1% in the
 partitions and 2% in the top, with the 16 SRAMs taken at 48 mW. The SoC

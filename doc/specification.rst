@@ -319,6 +319,18 @@ die height                                                   243
 The die is therefore 584 x 243 um, a ratio of 2.40 to 1. The south strip
 is 15 um high because rows under 14 um beside a macro get no tap cells.
 
+The first synthesis gave 22,789 cells for the partition. At 58%
+utilization and with the core rounded to the placement rows, the
+partition and the die came out as in the table below. These are the
+outlines fixed at RTL freeze.
+
+==========  ========  =========  ==========
+Level       Width um  Height um  Area um^2
+==========  ========  =========  ==========
+mcs_chan    55.782    125.820    7,018.5
+mcs_top     597.942   249.210    149,012.9
+==========  ========  =========  ==========
+
 6.2 Slice band
 --------------
 
@@ -411,6 +423,13 @@ credit register to its pin.
 Each partition has four scan chains and the top has four, 36 in all.
 Chains stay within one level and one clock pin, because the two clock
 pins of a partition reach ``scan_clk`` through different muxes.
+The partition's shift constraints time its two pins as two clocks of
+one waveform (``scan_clk`` on ``clk_ch``, ``scan_ring`` on
+``clk_ring``) with 150 ps of hold uncertainty between them, so hold
+between the two domains is closed for up to 142 ps of skew between the
+pins either way. The top's shift tree is balanced to the registers
+behind the pins, not to the pins, and flat timing of the first routed
+top put 106 ps between them at the fast corner.
 Synchronizer flip-flops are not scanned. With about 4,700 flip-flops in
 a partition (3,400 of them in the batch table) a chain holds about
 1,200, which shifts in 12 us at 100 MHz (an estimate).
