@@ -157,17 +157,20 @@ BENCH_RUNS := workload release reset_core reset_chan reset_ring held_chan \
               back_to_back single_credit bank_hold miss_only parity row_starve
 BENCH_DIR  := build/bench
 
-$(BENCH_DIR)/bench: $(TOP_RTL) tb/mcs_top_tb.f $(wildcard tb/*.sv tb/macros/*.sv model/*.sv)
-	@mkdir -p $(BENCH_DIR)
-	$(call compile_bench,$(BENCH_DIR))
-
+# Every run at the top, and again with the partition as the level under
+# test, as the two sign-off configurations run them
 .PHONY: sim
-sim: $(BENCH_DIR)/bench
+sim:
+	@mkdir -p $(BENCH_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	    $(BENCH_DIR)/bench +test=$$run +period_ns=1.176 > $(BENCH_DIR)/$$run.log 2>&1; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1); \
-	    echo "$$run: $${verdict:-no verdict}"; \
-	    case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	    for level in top chan; do \
+	        case $$level in top) args="+period_ns=1.176" ;; chan) args="+level=chan" ;; esac; \
+	        log=$(BENCH_DIR)/$${run}_$$level.log; \
+	        $(call run_bench,$(BENCH_DIR),+test=$$run $$args) > $$log 2>&1; \
+	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	        echo "$$run ($$level): $${verdict:-no verdict}"; \
+	        case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	    done; \
 	done; exit $$failed
 
 # ==================================================================
