@@ -27,10 +27,6 @@ GDS_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__v
 # Pictures: OpenROAD's viewer without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-# Bench: Verilator builds it, as the sign-off command does
-# $(call compile_bench,OUT_DIR)
-compile_bench = verilator --binary --timing --assert -Wno-fatal -j $(THREADS) -Mdir $(1)/obj --top-module mcs_top_tb -f tb/mcs_top_tb.f -o ../bench > $(1)/compile.log 2>&1
-
 # Bench: poppy compiles and runs one run at a time, in four states. The
 # sign-off command builds the same bench in Verilator.
 # $(call run_bench,OUT_DIR,PLUSARGS)
