@@ -52,15 +52,17 @@ ci:
 # Sign-off on the sources
 # ==================================================================
 
-SIGNOFF_SOURCES := lock,design,bench
+# Coverage joined at RTL freeze. Both levels draw their own mutants,
+# the top over every module and the partition inside one copy. The
+# draws take most of the time, so they get more cores than the rest.
+SIGNOFF_SOURCES    := lock,design,bench,coverage,mutants
+CI_SIGNOFF_THREADS ?= 7
 
-# Mutants are drawn over every module of the RTL at the top, the
-# partition's included, so the partition's own run leaves them out
 ci-bench-top:
-	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES),mutants -D partition=rtl -j $(CI_THREADS) --out $(CI_DIR)/signoff_top
+	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES) -D partition=rtl -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_top
 
 ci-bench-chan:
-	signoff run signoff/mcs_chan.toml --only $(SIGNOFF_SOURCES) -j $(CI_THREADS) --out $(CI_DIR)/signoff_chan
+	signoff run signoff/mcs_chan.toml --only $(SIGNOFF_SOURCES) -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_chan
 
 # ==================================================================
 # Partition through global placement
