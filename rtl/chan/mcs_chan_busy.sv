@@ -38,9 +38,18 @@ module mcs_chan_busy (
     assign busy[bank] = hold_count != 8'd0;
   end
 
+  // Gate-level runs start every register at random, so the checks wait
+  // for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // A picked bank must be free of its hold
   pick_of_free_bank : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pick_valid |-> !busy[pick_bank]
   );
 

@@ -29,11 +29,20 @@ module mcs_chan_credit (
     end
   end
 
+  // Gate-level runs start every register at random, so the checks wait
+  // for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // A command never leaves without a credit
   // The bound is credit_init of the pick cycle, because a ring write may
   // change it in between. Checks run only under a known-high reset.
   credit_at_release : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     release_valid |-> outstanding < {1'b0, $past(credit_init)}
   );
 

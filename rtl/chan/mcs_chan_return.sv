@@ -84,9 +84,18 @@ module mcs_chan_return (
   // Room for the picks still in flight and one more
   assign space_available = (count + 3'(release_valid) + 3'(message_valid)) < 3'(SLOTS);
 
+  // Gate-level runs start every register at random, so the checks wait
+  // for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // The queue never overflows
   return_no_overflow : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     push |-> count_popped < 3'(SLOTS)
   );
 

@@ -189,14 +189,23 @@ module mcs_chan_table #(
     proposal_finish <= write_finish;
   end
 
+  // Gate-level runs start every register at random, so the checks wait
+  // for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // Table rules
   release_of_valid_entry : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     release_valid |-> valid[release_index]
   );
 
   write_to_free_entry : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write_valid |-> free != '0
   );
 
