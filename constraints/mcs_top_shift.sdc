@@ -56,8 +56,15 @@ source /opt/signoff/sdc.tcl
 
 set shift [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$shift -max 3000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$shift -min 0    [get_ports {scan_in[*]}]
+# The flow loads both corners in one session, so the reference register
+# of the input budgets is chosen for both at once. Sign-off takes one
+# corner at a time and picks another register at FF, which left a ring
+# input 3.8 ps short of hold that the flow read as met. Inputs are
+# closed against a minimum delay 20 ps below the budget to cover that.
+set hold_cover -20
+
+set_input_delay  {*}$shift -max 3000        [get_ports {scan_in[*]}]
+set_input_delay  {*}$shift -min $hold_cover [get_ports {scan_in[*]}]
 set_output_delay {*}$shift -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0    [get_ports {scan_out[*]}]
 
@@ -66,8 +73,8 @@ set_output_delay {*}$shift -min 0    [get_ports {scan_out[*]}]
 # ==================================================================
 
 set held_inputs [get_ports {link*_req_* sts* ring_in_*}]
-set_input_delay {*}$shift -max 3000 $held_inputs
-set_input_delay {*}$shift -min 0    $held_inputs
+set_input_delay {*}$shift -max 3000        $held_inputs
+set_input_delay {*}$shift -min $hold_cover $held_inputs
 
 set held_outputs [get_ports {link*_credit cmd* ring_out_*}]
 set_output_delay {*}$shift -max 3000 $held_outputs
