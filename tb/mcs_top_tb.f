@@ -64,5 +64,4 @@ model/mcs_model_pkg.sv
 tb/mcs_backend.sv
 tb/mcs_link_driver.sv
 tb/mcs_ring_driver.sv
-tb/mcs_chan_checker.sv
 tb/mcs_top_tb.sv
