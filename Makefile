@@ -167,9 +167,10 @@ sim:
 	        case $$level in top) args="+period_ns=1.176" ;; chan) args="+level=chan" ;; esac; \
 	        log=$(BENCH_DIR)/$${run}_$$level.log; \
 	        $(call run_bench,$(BENCH_DIR),+test=$$run $$args) > $$log 2>&1; \
+	        status=$$?; \
 	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	        echo "$$run ($$level): $${verdict:-no verdict}"; \
-	        case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	        echo "$$run ($$level): $${verdict:-no verdict}, exit $$status"; \
+	        case "$$status $$verdict" in "0 BENCH PASS") ;; *) failed=1 ;; esac; \
 	    done; \
 	done; exit $$failed
 
