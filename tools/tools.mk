@@ -27,7 +27,7 @@ GDS_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__v
 # Pictures: OpenROAD's viewer without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-# Bench: poppy compiles and runs one run at a time, in four states. The
-# sign-off command builds the same bench in Verilator.
-# $(call run_bench,OUT_DIR,PLUSARGS)
-run_bench = poppy sim -f tb/mcs_top_tb.f --top mcs_top_tb --threads 1 --build-threads $(THREADS) --cache $(1)/cache $(2)
+# Benches: poppy compiles and runs one run at a time, in four states. The
+# sign-off command builds the same benches in Verilator.
+# $(call run_bench,OUT_DIR,PLUSARGS[,FILE_LIST,TOP])
+run_bench = poppy sim -f $(or $(3),tb/mcs_top_tb.f) --top $(or $(4),mcs_top_tb) --threads 1 --build-threads $(THREADS) --cache $(1)/cache $(2)
