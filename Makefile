@@ -174,6 +174,28 @@ sim:
 	    done; \
 	done; exit $$failed
 
+# The partition's own bench. Its sign-off runs are the first twelve.
+# The last run sends a sync word while a release is in flight, which
+# the RTL answers out of order, so it fails and stands in
+# signoff/pending.
+CHAN_BENCH_RUNS := workload release reset_chan reset_ring reset_core single_credit \
+                   bank_hold miss_only parity row_order backpressure random:+seed=3 \
+                   reset_core:+sync_in_flight
+CHAN_BENCH_DIR  := build/bench_chan
+
+.PHONY: sim-chan
+sim-chan:
+	@mkdir -p $(CHAN_BENCH_DIR)
+	@failed=0; for run in $(CHAN_BENCH_RUNS); do \
+	    args="+test=$$(echo $$run | tr ':' ' ')"; \
+	    log=$(CHAN_BENCH_DIR)/$$(echo $$run | tr ':+=' '___').log; \
+	    $(call run_bench,$(CHAN_BENCH_DIR),$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    echo "$$args: $${verdict:-no verdict}, exit $$status"; \
+	    case "$$status $$verdict" in "0 BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
 # ==================================================================
 # Models, CI and the project's own checks
 # ==================================================================

@@ -12,6 +12,8 @@ include tools/equivalence.mk
 # Run in this order. Each step reads what the steps before it built,
 # and a failed step does not stop the ones after it.
 CI_STEPS := \
+    ci-sim \
+    ci-sim-chan \
     ci-bench-top \
     ci-bench-chan \
     ci-flow-chan \
@@ -47,6 +49,16 @@ ci:
 	echo "$$listed failed steps are listed misses in signoff/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ==================================================================
+# Benches in the project's simulator
+# ==================================================================
+
+ci-sim:
+	$(MAKE) --no-print-directory sim BENCH_DIR=$(CI_DIR)/bench
+
+ci-sim-chan:
+	$(MAKE) --no-print-directory sim-chan CHAN_BENCH_DIR=$(CI_DIR)/bench_chan
 
 # ==================================================================
 # Sign-off on the sources

@@ -167,3 +167,17 @@ reason = "counter copy held stable while the synchronized request loads it into 
 scheme = "static"
 from   = ["scan_en"]
 reason = "scan_en is held low in functional operation and changes only while the clocks are stopped"
+
+# ==================================================================
+# Bench at the partition's ports
+# ==================================================================
+
+# The top's bench reaches the partition only through the slices. This
+# bench drives mcs_chan at its own ports and carries the port checker.
+[[extra_bench]]
+top       = "mcs_chan_tb"
+files     = ["model/mcs_model_pkg.sv", "tb/mcs_backend.sv", "tb/mcs_chan_checker.sv", "tb/mcs_chan_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload",      "+test=release",       "+test=reset_chan", "+test=reset_ring",
+             "+test=reset_core",    "+test=single_credit", "+test=bank_hold",  "+test=miss_only",
+             "+test=parity",        "+test=row_order",     "+test=backpressure", "+test=random +seed=3"]
