@@ -153,8 +153,11 @@ include flow/top.mk
 # Bench on the RTL
 # ==================================================================
 
+# The sign-off runs, and release with +charge, which the sign-off
+# command's model of the RTL can't run (see the verification notes)
 BENCH_RUNS := workload release reset_core reset_chan reset_ring held_chan \
-              back_to_back single_credit bank_hold miss_only parity row_starve
+              back_to_back single_credit bank_hold miss_only parity row_starve \
+              release:+charge
 BENCH_DIR  := build/bench
 
 # Every run at the top, and again with the partition as the level under
@@ -165,11 +168,12 @@ sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    for level in top chan; do \
 	        case $$level in top) args="+period_ns=1.176" ;; chan) args="+level=chan" ;; esac; \
-	        log=$(BENCH_DIR)/$${run}_$$level.log; \
-	        $(call run_bench,$(BENCH_DIR),+test=$$run $$args) > $$log 2>&1; \
+	        args="+test=$$(echo $$run | tr ':' ' ') $$args"; \
+	        log=$(BENCH_DIR)/$$(echo $$run | tr ':+=' '___')_$$level.log; \
+	        $(call run_bench,$(BENCH_DIR),$$args) > $$log 2>&1; \
 	        status=$$?; \
 	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	        echo "$$run ($$level): $${verdict:-no verdict}, exit $$status"; \
+	        echo "$$args: $${verdict:-no verdict}, exit $$status"; \
 	        case "$$status $$verdict" in "0 BENCH PASS") ;; *) failed=1 ;; esac; \
 	    done; \
 	done; exit $$failed

@@ -16,7 +16,8 @@ specification* without reference to the RTL, instantiates the design
 once as ``dut`` with its own parameters, and uses no DPI and no file
 output. A run is chosen with ``+test=NAME`` and ``+seed=N``, and
 ``+period_ns`` sets the ``clk_core`` period. ``+trace`` prints every
-request sent and every command released.
+request sent and every command released, and ``+charge`` adds the check
+of a charged clock to ``release`` (section 6).
 
 The bench is built from the parts below.
 
@@ -28,7 +29,7 @@ Part                   Function
 ``mcs_backend``        back end of one lane, drives the status lane and
                        checks the command lane
 ``mcs_ring_driver``    sends ring frames and checks the frames that return
-``mcs_model_pkg``      reference model and scoreboard
+``mcs_model_pkg``      reference model, slice model and scoreboard
 =====================  =====================================================
 
 The clocks run at the periods below. Each subchannel clock has its own
@@ -37,8 +38,10 @@ phase, so that no two domains are aligned.
 ============  ==========  ============================================
 Clock         Period      Note
 ============  ==========  ============================================
-clk_core      1.176 ns    or the value of ``+period_ns``
-clk_ch0..7    1.666 ns    phase offset of 0.193 ns per lane
+clk_core      1.176 ns    or the value of ``+period_ns``, stopped in
+                          the last part of ``reset_ring``
+clk_ch0..7    1.666 ns    phase offset of 0.193 ns per lane, stopped
+                          with clk_core
 clk_ring      10 ns
 scan_clk      10 ns       toggles in ``reset_ring`` only, with
                           ``scan_mode`` low
@@ -87,6 +90,17 @@ reset found requests that may be in the partition, the model would allow
 the count to fall short by their number. The runs hold a subchannel
 reset for at least 12 of its cycles, so that the link buffers dispatch
 every old entry of that lane into the reset.
+
+The slice model (``mcs_slice_model``) predicts finish times from the
+rules of *Velan-MCS interface*, section 5. It keeps each thread's stride
+and eight bank-group clocks in plain integers counted from the VT at
+which a prediction starts, so VT itself need not be known. Stamping is
+predicted exactly while VT stands still, which the bench ensures by
+holding every bank of the lane not ready. A clock is kept as a range,
+because the ports do not show the VT of the cycle in which a charge
+runs, nor whether a scrub raised the clock to VT first. The stamping
+plan (``mcs_stamp_plan``) draws one request per bank from the model and
+predicts the order in which the banks must leave.
 
 3. Checks
 =========
@@ -150,7 +164,17 @@ workload       link 0 to lanes 0 to 3 and link 1 to lanes 4 to 7, a
                request every cycle, all 256 threads, rows used four
                times, refresh windows. Prints ``accepted_per_kcycle``
                over 600 core cycles after 100 cycles of warm-up.
-release        160 requests to lane 0 over 32 banks with all banks held
+release        ``hit_cost`` 7 in every node and ``miss_cost`` 20 to 511
+               by lane. Each lane gets one request per bank with all
+               banks held not ready, from six threads in chains within
+               a bank group, back to back or interleaved, one of them
+               climbing to the saturation limit. Once the banks turn
+               ready together, each lane must release them in the
+               finish order of the slice model. A second burst reads
+               back one thread's clocks in all eight groups, left ahead
+               of VT through a scrub pass, and with ``+charge`` brackets
+               the climbing thread's charged clock between fresh threads
+               7 apart. Then 160 requests to lane 0 over 32 banks held
                not ready, then every bank ready and credits returned
                after one cycle. Prints ``release_per_kcycle`` over the
                first 100 releases.
@@ -163,7 +187,11 @@ reset_core     lane 6 filled with its banks not ready and lane 7 loaded
                reset, so that its kept entries leave while its slice
                sweeps. At least 32 of lane 6's requests must survive, and
                no command may be released twice.
-reset_chan     thread 201 at stride 255 drives lane 5 ahead, then
+reset_chan     threads 201 and 203 at stride 255 drive lanes 5 and 3
+               ahead with a request every 8 core cycles, while threads
+               that send once in each quarter of the race fall idle.
+               Each idle thread must then leave ahead of a thread
+               stamped after the race with twice its stride. Then
                ``rst_ch5_n`` alone with 20 requests during it. A second
                reset while the slice sweeps finds four requests in the
                link buffer, and a request follows in the first cycle
@@ -179,23 +207,34 @@ reset_ring     reset values and write-back over the ring while the slices
                ``credit_init`` of lane 2 is written while ``rst_ch2_n``
                is low, and after the release with the links idle and 12
                ring cycles for the copy, exactly five commands must leave
-               with credits held back.
+               with credits held back. The final register pattern runs
+               with clk_core and the subchannel clocks stopped.
 held_chan      lane 2 held in reset while the others carry traffic
                (at least 1,500 requests per 1,000 core cycles), then
                ``rst_core_n`` while lane 2 stays held, which must not hold
                back the credits, then lane 2 released while requests for
-               it and for other lanes share the link buffers.
-back_to_back   one thread back to back to one subchannel for 48 requests,
+               it and for other lanes share the link buffers. Last,
+               every lane is reset at once with 256 to 263 requests
+               dispatched into the reset, and all eight discard
+               counters are read.
+back_to_back   three pairs per lane sent on both links in one cycle to
+               one bank and row, which must reach the queue with link 0
+               first after reset, then link 1, then link 0. Then
+               one thread back to back to one subchannel for 48 requests,
                one row miss in two, so that charges of that thread are in
                flight. Six groups of four back-to-back requests of four
                threads to one subchannel after idle gaps of 3 to 23 core
                cycles, then four threads and one thread from both links.
-single_credit  ``credit_init`` 1 on lane 1 and 2 on lane 4, exact credit
-               counts with credits held back, then traffic to two and four
-               banks.
+single_credit  ``credit_init`` 1, 3, 6, 7, 2, 10, 11 and 14 on lanes 0
+               to 7, exact credit counts on every lane at once with
+               credits held back, then traffic to two banks of lane 1
+               and four of lane 4.
 bank_hold      bank 0 of lane 6 held not ready for 200 subchannel cycles
                while thread 255 at stride 255 sends row misses, a write
                then a read to one row before and after, refresh windows.
+               Then ``hold_cycles`` 40 and six row hits on each of four
+               always-ready banks per lane, each bank picked exactly
+               every 40 cycles.
 miss_only      every request a row miss on lanes 0 and 7. Prints
                ``miss_release_per_kcycle``.
 parity         6% bad status words on lane 3, credits returned after 12
@@ -214,12 +253,12 @@ assertions.
 ======  ===================================================================
 Case    Run and stimulus
 ======  ===================================================================
-M-1     ``reset_chan``, thread 201 at stride 255 for 300 core cycles
-        brings slice 5 into the scrub stall, for 476 core cycles as seen
-        once with a probe outside the bench. Whether the stall carries
+M-1     ``reset_chan``, threads 201 and 203 at stride 255 move VT of
+        slices 5 and 3 by more than half the range, and threads idle
+        through it must start from VT again. Whether the stall carries
         over a pass boundary is not observed.
-M-2     ``reset_chan``, requests of thread 201 keep arriving as the
-        stall begins
+M-2     ``reset_chan``, requests of threads 201 and 203 keep arriving as
+        the stall begins
 M-3     ``reset_core``, lane 7 releasing as ``rst_core_n`` falls
 M-4     ``reset_core``, lane 6's kept entries released during its sweep
 M-5     ``back_to_back``, one-thread stream of 48 with charges of the
@@ -233,57 +272,144 @@ the groups of ``back_to_back``.
 ====================
 
 ``tb/mcs_top_tb.f`` lists the simulator options, the RTL, the project's
-macro models, the kit's cell models and the bench. The bench's own files
-build without a warning, so the build below needs no ``-Wno-fatal``:
+macro models, the kit's cell models and the bench, and
+``tb/mcs_chan_tb.f`` does the same for the partition's own bench. The
+commands below run every run in the project's simulator (see
+``tools/README.rst``). The sign-off command builds both benches itself
+in Verilator.
 
-.. code-block:: sh
-
-   verilator --binary --timing --assert -j 4 -Mdir build/tb/verilator --top-module mcs_top_tb -f tb/mcs_top_tb.f -o bench
-   build/tb/verilator/bench +test=workload +period_ns=1.176
+=================  =============================================================
+Command            Runs
+=================  =============================================================
+``make sim``       the twelve sign-off runs of ``mcs_top_tb`` at the top and
+                   again with ``+level=chan``, and ``release`` with ``+charge``
+``make sim-chan``  the twelve sign-off runs of ``mcs_chan_tb`` and
+                   ``reset_core`` with ``+sync_in_flight``
+=================  =============================================================
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
 run at 12 us of simulated time, about one and a half times the longest
-run. ``+period_ns`` sets the period of ``clk_core``, or of every
+run.
+
+The simulator inlines every task into the process that calls it and
+unrolls loops of constant length. With the stamping plan written as
+tasks, the release run alone compiled to one function of more than
+150,000 lines, which took over 20 minutes to build. The plan is
+therefore a class of the model package, whose methods are compiled once,
+and each run is started from a process of its own. The bench now builds
+in about a minute. ``+period_ns`` sets the period of ``clk_core``, or of every
 ``clk_ch<i>`` where ``+level=chan`` is also given, as in the
 partition's own sign-off configuration.
 
 6. Results
 ==========
 
-The results below were taken in Verilator, in the sign-off command's
-build with split output, in one pass with all twelve runs at once on a
-loaded machine. Figures are rounded down.
+The results below were taken in the sign-off command's own build of
+the bench for its mutant step, with no mutant on and three runs at a time on
+a loaded machine. Figures are rounded down.
 
 =============  ======  =======  ===================================================
 Run            Result  CPU (s)  Figure or finding
 =============  ======  =======  ===================================================
-workload       pass    2.1      ``accepted_per_kcycle`` 2000 (goal 1,900)
-release        pass    2.8      ``release_per_kcycle`` 990 (goal 950); 32 banks of
-                                every lane leave in stride order
-reset_core     pass    2.5
-reset_chan     pass    4.8      request after the second reset discarded and counted
-reset_ring     pass    12.7     every register of all nine nodes written and read
+workload       pass    0.7      ``accepted_per_kcycle`` 2000 (goal 1,900)
+release        pass    2.0      ``release_per_kcycle`` 1000 (goal 950); both
+                                bursts leave in the predicted finish order on
+                                every lane
+reset_core     pass    0.7
+reset_chan     pass    1.7      request after the second reset discarded and counted
+reset_ring     pass    1.1      every register of all nine nodes written and read
                                 back both ways
-held_chan      pass    2.6      2000 requests per 1,000 core cycles
-back_to_back   pass    1.4
-single_credit  pass    1.8
-bank_hold      pass    3.8      every repeat pick of a ready bank exactly 20 cycles
+held_chan      pass    2.0      2000 requests per 1,000 core cycles; every discard
+                                counter past 256 and exact
+back_to_back   pass    0.6      link turns as stated on all eight lanes
+single_credit  pass    0.8      exact credit counts for eight values of
+                                ``credit_init``
+bank_hold      pass    1.1      every repeat pick of a ready bank exactly 40 cycles
                                 after the last
-miss_only      pass    2.0      ``miss_release_per_kcycle`` 320
-parity         pass    3.6      parity errors read back in all eight partitions
-row_starve     pass    1.3
+miss_only      pass    0.7      ``miss_release_per_kcycle`` 320
+parity         pass    1.0      parity errors read back in all eight partitions
+row_starve     pass    0.4
 =============  ======  =======  ===================================================
 
-The twelve runs took 41 s of CPU time together on the loaded machine
-and 37 s in an earlier pass, against the 40 s that the sign-off command
-allows for them. ``reset_ring`` takes most of it, because the register
-check passes 150 ring frames while every other clock runs.
+The twelve runs took 13 s of CPU time together, against the 40 s that
+the sign-off command allows for them. ``reset_ring`` took 12.7 s before
+its final register pattern ran with the other clocks stopped.
 
-The release-order, hold-time, ring and parity checks were added for
-mutants that survived the first draw. Re-run by hand, survivors 1 (a
-selection tree of partition 1), 5 and 9 (ring decode of partitions 3
-and 1) are now caught. Survivors 2 and 6 (the choice between requests
-inside one bank) and 3 (a hold-counter bit of one bank) still survive.
+Coverage, measured by the sign-off command over all twelve runs, is
+given below.
+
+=========  ======================  ======================
+Level      Lines                   Branches
+=========  ======================  ======================
+mcs_top    99.7% (752 of 754)      99.3% (311 of 313)
+mcs_chan   100% (403 of 403)       100% (185 of 185)
+=========  ======================  ======================
+
+What the top leaves out is the saturation of a discard counter, which
+needs 65,535 discards, and a read of an unused address of the top node.
+No exclusion is needed.
+
+Each check added in this round was seen to fail on one fault planted
+by hand in a scratch copy of the RTL, with the design's own assertions
+switched off. The faults and the runs that failed are listed below.
+
+==========================  ============================================  =============
+Check                       Planted fault                                 Failing run
+==========================  ============================================  =============
+stamping order              slice 4 takes the SRAM word instead of the    release
+                            bypass
+stamping order              slice 2's SRAM clock held low                 release
+stamping order              partition 6, group 3: one pairwise finish     release
+                            compare forced
+clocks through a scrub      slice 6 scrub raises group 1 clocks that are  release
+pass                        ahead of VT instead of behind
+charged clock (+charge)     slice 4 return FIFO reloads its head instead  release
+                            of holding it
+scrub after the race        slice 3 never enters the scrub stall          reset_chan
+link turns                  the turn never changes                        back_to_back
+credit counts               partition 1 credit compare, bit 1 of the      single_credit
+                            count stuck at 0
+discard counters            bit 8 of the sum stuck at 0 (lane 2 and       held_chan
+                            lane 5), lane 3 copy synchronizer stuck
+hold time 40                partition 6, bank 7, bit 4 of the hold count  bank_hold
+                            ignored
+read-only write             a write to an unused partition address        reset_ring
+                            loads ``hold_cycles``
+==========================  ============================================  =============
+
+In the sign-off command's mutant draw at the top, the bench now catches
+20 of the 30 mutants drawn over all modules and 14 of the 20 drawn in
+control logic, against 13 and 13 before and bars of 26 and 14. The
+survivors fall into three groups, listed below.
+
+* Inside a partition, where the ports show them only through orders that
+  no run sets up: the choice among one bank's requests, a candidate key
+  bit, the intake's room test and the bound on the partition's VT.
+* No effect at the ports was found in functional operation for the
+  scrub's start address after a sweep, a live flag of a two-clock FIFO,
+  the dirty flag of a configuration copy, a ring node's frame start and
+  a scan clock input.
+* Effects that reach the ports through charges: the return FIFO's head
+  and valid flag, the partition's row-hit test and the issue of a
+  charge that takes its word from the bypass. The scrub-stall mutant of
+  slice 3 is in this group as well, because the race in ``reset_chan``
+  moves VT through charges. Planted by hand in the RTL, the head mutant
+  fails ``release`` with ``+charge``, the stall mutant fails
+  ``reset_chan``, and the valid-flag mutant made ``release`` hang in an
+  earlier version of the bench. The sign-off command simulates a model
+  of the RTL read through Yosys, in which a charge clears the clock
+  instead of raising it (below).
+
+With ``+charge``, ``release`` passes on the RTL but fails on the model
+of the RTL that the sign-off command reads through Yosys for its mutant
+step. There the climbing thread's request in the second burst leaves
+first on every lane, as if its charges had not reached its clock. The
+cause is in that model. The slice writes a charge into the word with a
+part-select at a variable position, which the model gives as a select
+from the 15-bit result with a negative start, and Verilator reads such
+a select as zero. Every charge there therefore clears the charged
+clock. The RTL is not affected, and the check stays out of the sign-off
+runs while the model differs from it.
 
 In ``reset_ring`` a write frame one ring cycle before the reset ends is
 dropped whole, the read that follows it returns the reset value, and a
@@ -295,7 +421,8 @@ with credits held back.
 The links are drained before lane 2 is released, because a request
 that reaches the slice just after a subchannel reset waits for the end
 of the sweep, about 300 ns. It can then reach the back end after the
-credits are held back and take one of the five. The partition also counts against the reset value 8 for about six ring
+credits are held back and take one of the five. The partition also
+counts against the reset value 8 for about six ring
 cycles after its reset ends, until the copy of ``credit_init``
 arrives, so the burst starts 12 ring cycles after the release.
 
@@ -307,3 +434,54 @@ The first request after the second subchannel reset of ``reset_chan``
 is always discarded, because the slice still sees the reset in that
 cycle. The interface allows it, since it leaves open in which core cycle
 a subchannel reset ends for the links.
+
+7. Partition bench
+==================
+
+The top's bench reaches a partition only through a slice, so the
+choice among one bank's requests and other orders inside the partition
+show at the top's ports only when a run happens to set them up. The
+partition therefore has a testbench of its own, ``mcs_chan_tb``, which
+drives one ``mcs_chan`` only at its ports and stands in for the slice
+(queue words, sync words and sweeps, ``ret_ready`` with back-pressure)
+and for the back end (``mcs_backend``). A small ring sender and
+receiver replace the ring driver, which expects nine nodes. The port
+checker ``mcs_chan_checker`` sits on the same signals. It keeps a
+model of the batch table and checks the items below.
+
+======================  ========================================================
+Item                    Check
+======================  ========================================================
+release choice          no eligible bank and no waiting row head with a lower
+                        key, the open batch first on a tie
+hold and credits        ``hold_cycles`` between commands to one bank, never more
+                        than ``credit_init`` outstanding
+release bound           a command leaves when a bank is surely eligible and
+                        credits and return space are free
+command lane            parity, no unknown bit, each command one queued request,
+                        rows of one bank in arrival order
+queue port              ``q_ready`` low in reset, at most ``BATCH_DEPTH`` held,
+                        sync word taken in its first cycle
+return port             one message per command in order, thread, group and
+                        occupancy, VT bounds, one time-only answer per sync word
+ring                    hop count and forwarding, register read-back, copies in
+                        the functional domain within 14 ring cycles
+======================  ========================================================
+
+The twelve runs are workload, release, reset_chan, reset_ring,
+reset_core, single_credit, bank_hold, miss_only, parity, row_order,
+backpressure and random (seed 3). Each took under 0.3 s of CPU time.
+The bench is the partition's extra bench in sign-off, where with the
+top's bench it caught 30 of 30 mutants and 19 of 20 in control logic
+(24 and 16 with the top's bench alone).
+
+The run ``reset_core`` with ``+sync_in_flight`` fails on the RTL. A
+release already in R3 or R4 when the sync word is read sends its
+return message ahead of the time-only answer, which breaks the sync
+word rule of *Velan-MCS interface*. The sign-off runs hold ``ret_ready``
+low three cycles longer after the sync word, which the interface
+allows, and pass. The failing run stays in ``make sim-chan`` and in CI
+as a listed miss until the RTL is fixed. The checker also ignores a
+ring frame that starts in the first cycle after ``rst_ring_n`` ends,
+so the bench repeats such a write before it reads, and the first-cycle
+write is not checked by itself.

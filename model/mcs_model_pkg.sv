@@ -111,6 +111,89 @@ package mcs_model_pkg;
   endclass
 
   // ----------------------------------------------------------------
+  // Virtual clocks of one slice
+  // ----------------------------------------------------------------
+  // Times are plain integers counted from the VT at which a run starts
+  // to predict, so no value wraps and VT itself need not be known. A
+  // clock is kept as a range, because the VT of a charge's cycle and a
+  // scrub that raises a clock first are not seen at the ports. A clock
+  // not written since the sweep lies at or below VT.
+  localparam int SATURATION = 4096;
+  localparam int FAR_BELOW  = -(1 << 30);
+
+  class mcs_slice_model;
+    int hit_cost;
+    int vt;
+    int clock_low [256][8];
+    int clock_high [256][8];
+    int stride [256];
+
+    function new(int hit_cost);
+      this.hit_cost = hit_cost;
+      restart();
+    endfunction
+
+    // A sweep sets every stride to zero and every clock to VT.
+    function void restart();
+      vt = 0;
+      foreach (clock_low[t, g]) begin
+        clock_low[t][g]  = FAR_BELOW;
+        clock_high[t][g] = FAR_BELOW;
+      end
+      foreach (stride[t])
+        stride[t] = 0;
+    endfunction
+
+    static function int larger(int a, int b);
+      return a > b ? a : b;
+    endfunction
+
+    static function int smaller(int a, int b);
+      return a < b ? a : b;
+    endfunction
+
+    // Stamp a request while VT stands still, and return its finish range.
+    function void intake(int thread, int group, int request_stride, output int low, output int high);
+      low  = smaller(larger(clock_low[thread][group], vt) + request_stride * hit_cost, vt + SATURATION);
+      high = smaller(larger(clock_high[thread][group], vt) + request_stride * hit_cost, vt + SATURATION);
+      clock_low[thread][group]  = low;
+      clock_high[thread][group] = high;
+      stride[thread]            = request_stride;
+    endfunction
+
+    // Releases of one phase in release order, each with the exact finish
+    // that it was stamped with and its occupancy. The charge of a release
+    // runs at a VT between the one that its message carries and the one
+    // at the end of the phase, and a scrub may raise the clock to any VT
+    // up to that point before the charge reaches it.
+    function void charge_phase(int threads[$], int groups[$], int finishes[$], int occupancies[$]);
+      int vt_end;
+      int vt_message;
+      int excess;
+      int product;
+      int raised;
+      vt_end = vt;
+      foreach (finishes[i])
+        vt_end = larger(vt_end, finishes[i]);
+      vt_message = vt;
+      foreach (threads[i]) begin
+        vt_message = larger(vt_message, finishes[i]);
+        excess     = occupancies[i] - hit_cost;
+        if (excess <= 0)
+          continue;
+        product = excess * stride[threads[i]];
+        raised  = clock_high[threads[i]][groups[i]];
+        if (clock_low[threads[i]][groups[i]] < vt_end)
+          raised = larger(raised, vt_end);
+        clock_low[threads[i]][groups[i]]  = smaller(clock_low[threads[i]][groups[i]] + product,
+                                                    vt_message + SATURATION);
+        clock_high[threads[i]][groups[i]] = smaller(raised + product, vt_end + SATURATION);
+      end
+      vt = vt_end;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
   // One request as sent on a link
   // ----------------------------------------------------------------
   class mcs_request;
@@ -454,6 +537,275 @@ package mcs_model_pkg;
         foreach (link_credits[k])
           if (link_credits[k] != LINK_CREDITS)
             error($sformatf("link %0d: %0d credits held at the end, expected %0d", k, link_credits[k], LINK_CREDITS));
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
+  // Stamping plan of one lane
+  // ----------------------------------------------------------------
+  // One request per bank, stamped while every bank is held not ready, so
+  // that VT stands still and the slice model gives every finish exactly.
+  // Thread base + 0 climbs in bank group `lane` with three requests of
+  // stride 255, the third saturating, and sends the last request of the
+  // lane with a small stride, which its charges use later. Other threads
+  // send chains in one group, back to back or interleaved, and keep
+  // clear of the finish times that the small stride can give. No two
+  // finish times are equal, so the order of release is fixed.
+  localparam int PLAN_THREADS = 6;
+  localparam int BRACKET      = 7;
+  localparam int EARLY_FIRST  = 1;
+  localparam int EARLY_LAST   = 8;
+
+  class mcs_stamp_plan;
+    int             lane;
+    int             hit_cost;
+    mcs_slice_model model;
+    mcs_scoreboard  scoreboard;
+    mcs_random      random;
+    int             base;
+    logic [127:0]   words [BANKS];
+    int             threads [BANKS];
+    int             finishes [BANKS];
+    bit             used [BANKS];
+
+    function new(int lane, int hit_cost, mcs_scoreboard scoreboard, mcs_random random);
+      this.lane       = lane;
+      this.hit_cost   = hit_cost;
+      this.scoreboard = scoreboard;
+      this.random     = random;
+      model           = new(hit_cost);
+    endfunction
+
+    function int free_bank(int group);
+      for (int b = 4 * group; b < 4 * group + 4; b++)
+        if (!used[b])
+          return b;
+      return -1;
+    endfunction
+
+    // Stamps one request in the model, or leaves the model as it was and
+    // returns 0 when the finish would tie with an earlier one, lie within
+    // `floor` of VT, or saturate where saturation is not wanted.
+    function bit try_stamp(int count, int thread, int group, int stride, bit saturate_ok, int floor);
+      int low;
+      int high;
+      int old_low;
+      int old_high;
+      int old_stride;
+      bit tied;
+      old_low    = model.clock_low[thread][group];
+      old_high   = model.clock_high[thread][group];
+      old_stride = model.stride[thread];
+      model.intake(thread, group, stride, low, high);
+      tied = 0;
+      for (int n = 0; n < count; n++)
+        tied |= finishes[n] == low;
+      if (tied || low != high || low - model.vt <= floor || (!saturate_ok && low == model.vt + SATURATION)) begin
+        model.clock_low[thread][group]  = old_low;
+        model.clock_high[thread][group] = old_high;
+        model.stride[thread]            = old_stride;
+        return 0;
+      end
+      finishes[count] = low;
+      return 1;
+    endfunction
+
+    function void place(int count, int thread, int stride, int group, int row);
+      int bank;
+      bank            = free_bank(group);
+      used[bank]      = 1;
+      threads[count]  = thread;
+      words[count]    = scoreboard.make_request(count % 3 == 0, thread, stride, lane, bank, row);
+    endfunction
+
+    function bit stamp(int thread_base, int last_stride_limit);
+      int last_group [PLAN_THREADS];
+      int open_groups [$];
+      int newer;
+      int older;
+      int thread;
+      int group;
+      int stride;
+      int climb_group;
+      int floor;
+      bit placed;
+
+      base        = model.vt;
+      climb_group = lane % 8;
+      floor       = hit_cost * last_stride_limit;
+      foreach (used[b])
+        used[b] = 0;
+      foreach (last_group[k])
+        last_group[k] = -1;
+      newer = 1;
+      older = 2;
+      for (int n = 0; n < BANKS; n++) begin
+        placed = 0;
+        open_groups.delete();
+        for (int g = 0; g < 8; g++)
+          if (free_bank(g) >= 0 && (g == climb_group) == (n == 0))
+            open_groups.push_back(g);
+
+        if (n == 2 || n == 3 || n == 9) begin
+          thread = 0;
+          group  = climb_group;
+          for (int trial = 255; trial > 240 && !placed; trial--) begin
+            stride = trial;
+            placed = try_stamp(n, thread_base, group, stride, n == 9, 0);
+          end
+        end else if (n == BANKS - 1) begin
+          thread = 0;
+          group  = open_groups[0];
+          for (int trial = last_stride_limit; trial >= 1 && !placed; trial--) begin
+            stride = trial;
+            placed = try_stamp(n, thread_base, group, stride, 0, 0);
+          end
+        end else begin
+          for (int attempt = 0; attempt < 64 && !placed; attempt++) begin
+            case (random.below(4))
+              0, 1:    thread = newer;
+              2:       thread = older;
+              default: thread = 1 + random.below(PLAN_THREADS - 1);
+            endcase
+            group = last_group[thread];
+            if (!(group inside {open_groups}) || random.below(3) == 0)
+              group = open_groups[random.below(open_groups.size())];
+            stride = random.below(4) == 0 ? 1 + random.below(255) : 1 + random.below(24);
+            placed = try_stamp(n, thread_base + thread, group, stride, 0, floor);
+          end
+
+          // Rarely the random draws all tie, so search in order
+          for (int candidate = 1; candidate < PLAN_THREADS && !placed; candidate++)
+            foreach (open_groups[i])
+              for (int trial = 1; trial <= 255 && !placed; trial++) begin
+                thread = candidate;
+                group  = open_groups[i];
+                stride = trial;
+                placed = try_stamp(n, thread_base + thread, group, stride, 0, floor);
+              end
+        end
+
+        if (!placed) begin
+          scoreboard.error($sformatf("lane %0d: no untied finish time for step %0d of the stamping plan", lane, n));
+          return 0;
+        end
+        place(n, thread_base + thread, stride, group, 'h100 + 2 * n);
+        if (thread != 0) begin
+          last_group[thread] = group;
+          older              = newer;
+          newer              = thread;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Charges of the burst, whose releases leave in finish order. The
+    // step `hit_step` is a row hit and every other release a row miss.
+    function void charge(int hit_step, int miss_cost);
+      int order [$];
+      int charged_threads [$];
+      int groups [$];
+      int finish_list [$];
+      int occupancies [$];
+      for (int n = 0; n < BANKS; n++)
+        order.push_back(n);
+      order.sort() with (finishes[item]);
+      foreach (order[i]) begin
+        charged_threads.push_back(threads[order[i]]);
+        groups.push_back(command_bank(command_of(words[order[i]])) / 4);
+        finish_list.push_back(finishes[order[i]]);
+        occupancies.push_back(order[i] == hit_step ? hit_cost : miss_cost);
+      end
+      model.charge_phase(charged_threads, groups, finish_list, occupancies);
+    endfunction
+
+    // The climbing thread's charged clock, bracketed by fresh threads
+    // whose finish times lie one hit_cost apart on both sides of it. Steps
+    // 1 to 8 come first: thread `fresh_base` stamps once in every bank
+    // group, which leaves its clocks ahead of VT. Its second request in
+    // each group, steps 9 to 16, comes after a scrub pass, which must
+    // not have moved those clocks.
+    // Without `charged`, a fresh thread takes the climbing thread's step.
+    function bit bracket(int thread_base, int fresh_base, bit charged);
+      int climb_group;
+      int center;
+      int stride;
+      int group;
+      int first;
+      bit placed;
+      base        = model.vt;
+      climb_group = lane % 8;
+      first       = charged ? thread_base : fresh_base + BANKS;
+      foreach (used[b])
+        used[b] = 0;
+      placed = 0;
+      for (int trial = 1 + random.below(6); trial < 64 && !placed; trial++) begin
+        stride = trial;
+        placed = try_stamp(0, first, climb_group, stride, 0, 0);
+      end
+      if (!placed) begin
+        scoreboard.error($sformatf("lane %0d: the charged clock of thread %0d is not known exactly", lane, first));
+        return 0;
+      end
+      place(0, first, stride, climb_group, 'h400);
+
+      // Clocks ahead of VT, then the requests that read them back
+      for (int n = EARLY_FIRST; n < EARLY_FIRST + 16; n++) begin
+        group  = (n - EARLY_FIRST) % 8;
+        placed = 0;
+        for (int trial = n <= EARLY_LAST ? 40 + group : 10; trial < 256 && !placed; trial += 8) begin
+          stride = trial;
+          placed = try_stamp(n, fresh_base, group, stride, 0, 0);
+        end
+        if (!placed) begin
+          scoreboard.error($sformatf("lane %0d: no untied finish time for step %0d of the charge plan", lane, n));
+          return 0;
+        end
+        place(n, fresh_base, stride, group, 'h480 + n);
+      end
+
+      center = (finishes[0] - model.vt) / hit_cost;
+      stride = center > BRACKET ? center - BRACKET : 1;
+      for (int n = EARLY_FIRST + 16; n < BANKS; n++) begin
+        for (group = 0; group < 8 && free_bank(group) < 0; group++)
+          ;
+        placed = 0;
+        for (; stride < 256 && !placed; stride++)
+          placed = try_stamp(n, fresh_base + n, group, stride, 0, 0);
+        if (!placed) begin
+          scoreboard.error($sformatf("lane %0d: no untied finish time for step %0d of the charge plan", lane, n));
+          return 0;
+        end
+        place(n, fresh_base + n, stride - 1, group, 'h500 + n);
+      end
+      return 1;
+    endfunction
+
+    // Checks the release ranks of the burst against the finish order.
+    function void check_order(int start_count, string what);
+      int wrong;
+      int expected;
+      int rank;
+      bit [50:0] key;
+      wrong = 0;
+      for (int n = 0; n < BANKS; n++) begin
+        expected = 0;
+        for (int m = 0; m < BANKS; m++)
+          if (finishes[m] < finishes[n])
+            expected++;
+        key  = {3'(lane), command_of(words[n])};
+        rank = scoreboard.by_command.exists(key) ? scoreboard.requests[scoreboard.by_command[key]].release_rank : -1;
+        if (rank >= 0)
+          rank -= start_count;
+        if (rank != expected) begin
+          wrong++;
+          if (wrong == 1)
+            scoreboard.error($sformatf("lane %0d, %s: thread %0d with finish VT + %0d left as release %0d, expected %0d",
+                                       lane, what, threads[n], finishes[n] - base, rank, expected));
+        end
+      end
+      if (wrong > 1)
+        scoreboard.error($sformatf("lane %0d, %s: %0d of %0d banks left out of finish order", lane, what, wrong, BANKS));
     endfunction
   endclass
 
