@@ -26,6 +26,10 @@ R06     93903a9  mcs_chan  finish, GDS, views   +74.9   0      +12.5   1        
 R06     93903a9  mcs_top   finish, GDS, views   +40.3   0      +11.9   3         0      8,242     r06_both_levels_rebuilt.rst
 R07     93903a9  mcs_chan  sign-off, whole run  +103.0  0      +11.9   --        0      4,174     r07_chan_signoff.rst
 R08     93903a9  mcs_top   sign-off, partial    +50.2   0      --      --        --     8,242     r08_top_signoff.rst
+R09     ae4fb2c  mcs_chan  make signoff, GDS    +62.9   0      +13.1   1         0      4,197     r09_make_signoff.rst
+R09     ae4fb2c  mcs_top   make signoff, GDS    +6.5    0      +11.3   5         0      8,489     r09_make_signoff.rst
+R09     ae4fb2c  mcs_chan  sign-off, whole run  +88.2   0      +13.0   --        0      4,197     r09_make_signoff.rst
+R09     ae4fb2c  mcs_top   sign-off, whole run  +9.2    0      -3.8    --        0      8,489     r09_make_signoff.rst
 R10     e31506a  mcs_chan  sign-off, whole run  +88.2   0      +13.0   --        0      4,197     r10_chan_signoff_pass.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
