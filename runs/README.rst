@@ -31,6 +31,8 @@ R09     ae4fb2c  mcs_top   make signoff, GDS    +6.5    0      +11.3   5        
 R09     ae4fb2c  mcs_chan  sign-off, whole run  +88.2   0      +13.0   --        0      4,197     r09_make_signoff.rst
 R09     ae4fb2c  mcs_top   sign-off, whole run  +9.2    0      -3.8    --        0      8,489     r09_make_signoff.rst
 R10     e31506a  mcs_chan  sign-off, whole run  +88.2   0      +13.0   --        0      4,197     r10_chan_signoff_pass.rst
+R11     65b9e19  mcs_top   finish, GDS, views   +34.2   0      +11.3   2         0      8,511     r11_top_signoff.rst
+R11     5d4466d  mcs_top   sign-off, partial    +41.0   0      -5.3    --        --     8,511     r11_top_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -42,4 +44,6 @@ scan-chain hop that its constraints left unrelated; without it clk_core
 had +10.0 ps. The overflow column gives the tracks left over after
 global routing on edges that still had free tracks; detailed routing
 then ended with no violation in every run. R08 ended before its fast
-corner and its DRC deck, so its hold and DRC cells are empty.
+corner and its DRC deck, so its hold and DRC cells are empty. R11's whole run
+was killed for lack of memory; its sign-off row gives the timing
+sessions that ran alone after it, so its DRC cell is empty.

@@ -3,9 +3,9 @@
 .. Partition sign-off with its own bench at the ports
 .. ------------------------------------------------------------------
 
-===================================================
+=====================================================
 R10: the partition's sign-off with a bench of its own
-===================================================
+=====================================================
 
 Both runs below judged the partition that ``make -j2 signoff`` built
 from a clean checkout of da4ed5c. Its synthesized netlist is the same,
