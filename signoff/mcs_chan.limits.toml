@@ -44,3 +44,8 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_release_per_kcycle"
 min = 950
+
+# Partition outline at RTL freeze, 55.782 x 125.820 um
+[[goal]]
+figure = "die_area_um2"
+max = 7019

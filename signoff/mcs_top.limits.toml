@@ -3,10 +3,10 @@
 # Sign-off limits of the Velan-MCS top level
 # ------------------------------------------------------------------
 
-# Kit and cell ceiling
+# Kit and cell ceiling, twice the planned 36,000
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 72000
 
 # Power and routing
 [limits]
@@ -86,3 +86,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_accepted_per_kcycle"
 min = 1900
+
+# Die outline at RTL freeze, 597.942 x 249.210 um
+[[goal]]
+figure = "die_area_um2"
+max = 149014
