@@ -19,9 +19,16 @@ TOP_RTL    := $(CHAN_RTL) $(call rtl_files,rtl/top)
 # Content stamps
 # ==================================================================
 
+SYNTHESIS_WORDS := $(SYNTHESIS_VERSION) $(SYNTHESIS)
+LAYOUT_WORDS    := $(LAYOUT_VERSION) $(LAYOUT)
+GDS_WORDS       := $(GDS_VERSION) $(GDS_MERGE)
+
 # A stamp holds the SHA-256 of a step's inputs and the words that steer
 # it. It is rewritten only when that content changes, so a step runs
-# again on a change of content, never of a date alone.
+# again on a change of content, never of a date alone. The words are
+# the command line and version of the tool that runs the step, not the
+# make include that holds them, so that a change to another command
+# there rebuilds nothing.
 # $(call stamp,FILE,INPUTS,WORDS)
 define stamp
 	@mkdir -p $(dir $(1))
@@ -36,8 +43,8 @@ FORCE:
 # Partition
 # ==================================================================
 
-CHAN_SYNTH_INPUTS := $(CHAN_RTL) constraints/mcs_chan_func.sdc tools/synth.tcl tools/tools.mk
-CHAN_SYNTH_WORDS  := $(SYNTHESIS_VERSION)
+CHAN_SYNTH_INPUTS := $(CHAN_RTL) constraints/mcs_chan_func.sdc tools/synth.tcl
+CHAN_SYNTH_WORDS  := $(SYNTHESIS_WORDS)
 
 $(CHAN)/synth.stamp: FORCE
 	$(call stamp,$@,$(CHAN_SYNTH_INPUTS),$(CHAN_SYNTH_WORDS))
@@ -54,7 +61,7 @@ $(CHAN)/synth.v: $(CHAN)/synth.stamp
 # $(call layout_rules,LEVEL,STAGE,PREVIOUS OUTPUT,OTHER INPUTS)
 define layout_rules
 build/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$$@,$(3) flow/$(2).tcl $(4) flow/library.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
+	$$(call stamp,$$@,$(3) flow/$(2).tcl $(4) flow/library.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc,$(LAYOUT_WORDS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	$$(call layout_stage,$(1),$(2))
@@ -86,7 +93,7 @@ $(CHAN_FINAL): $(CHAN)/finish.odb ;
 # ==================================================================
 
 $(CHAN)/gds.stamp: $(CHAN)/final.def FORCE
-	$(call stamp,$@,$(CHAN)/final.def flow/gds.py tools/tools.mk,$(GDS_VERSION))
+	$(call stamp,$@,$(CHAN)/final.def flow/gds.py,$(GDS_WORDS))
 
 $(CHAN)/final.gds: $(CHAN)/gds.stamp
 	$(GDS_MERGE) flow/gds.py $(CHAN)/final.def $@ > $(CHAN)/gds.log 2>&1
@@ -96,7 +103,7 @@ CHAN_CORNERS := slow fast typical
 CHAN_HANDOFF := $(CHAN)/views/mcs_chan.lef $(foreach corner,$(CHAN_CORNERS),$(CHAN)/views/mcs_chan_$(corner).lib)
 
 $(CHAN)/views.stamp: $(CHAN)/finish.odb FORCE
-	$(call stamp,$@,$(CHAN_FINAL) flow/views.tcl flow/library.tcl constraints/mcs_chan_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(CHAN_FINAL) flow/views.tcl flow/library.tcl constraints/mcs_chan_func.sdc,$(LAYOUT_WORDS))
 
 $(CHAN_HANDOFF) &: $(CHAN)/views.stamp
 	$(foreach corner,$(CHAN_CORNERS),CORNER=$(corner) LEVEL=mcs_chan $(LAYOUT) -log $(CHAN)/views_$(corner).log flow/views.tcl > /dev/null &&) true
@@ -135,8 +142,8 @@ chan:           gds-chan views-chan tree-chan picture-chan
 # ==================================================================
 
 # The partition is a black box here and its RTL only gives its ports
-TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/mcs_top_func.sdc tools/synth.tcl tools/tools.mk
-TOP_SYNTH_WORDS  := $(SYNTHESIS_VERSION)
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/mcs_top_func.sdc tools/synth.tcl
+TOP_SYNTH_WORDS  := $(SYNTHESIS_WORDS)
 
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))

@@ -16,7 +16,7 @@ CHAN_VIEWS := $(CHAN)/views/mcs_chan.lef $(CHAN)/views/mcs_chan_slow.lib $(CHAN)
 
 # Partition power for the top's drop estimate
 $(TOP)/partition_power.stamp: $(CHAN)/final.odb FORCE
-	$(call stamp,$@,$(CHAN)/final.odb $(CHAN)/final.spef flow/top_partition_power.tcl flow/library.tcl constraints/mcs_chan_func.sdc,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(CHAN)/final.odb $(CHAN)/final.spef flow/top_partition_power.tcl flow/library.tcl constraints/mcs_chan_func.sdc,$(LAYOUT_WORDS))
 
 $(TOP)/mcs_chan_power.txt: $(TOP)/partition_power.stamp
 	LEVEL=mcs_chan PARTITION_POWER=$@ $(LAYOUT) -log $(TOP)/partition_power.log flow/top_partition_power.tcl > /dev/null
@@ -37,7 +37,7 @@ $(TOP)/fakeregfile_128x64.lef: flow/top_regfile_lef.py
 # Stages
 # ==================================================================
 
-TOP_LAYOUT_INPUTS := flow/library.tcl flow/settings/mcs_top.tcl constraints/mcs_top_func.sdc tools/tools.mk
+TOP_LAYOUT_INPUTS := flow/library.tcl flow/settings/mcs_top.tcl constraints/mcs_top_func.sdc
 
 # Stages behind the clock tree time both modes at both corners
 TOP_TIMED := flow/top_modes.tcl flow/modes.tcl flow/top_reports.tcl constraints/mcs_top_shift.sdc
@@ -46,7 +46,7 @@ TOP_TIMED := flow/top_modes.tcl flow/modes.tcl flow/top_reports.tcl constraints/
 # $(call top_stage,STAGE,SCRIPT,PREVIOUS OUTPUT,OTHER INPUTS)
 define top_stage
 $(TOP)/$(1).stamp: $(3) $(CHAN_VIEWS) $(TOP_MACRO_VIEWS) FORCE
-	$$(call stamp,$$@,$(3) flow/$(2).tcl $(4) $(CHAN_VIEWS) $(TOP_MACRO_VIEWS) $(TOP_LAYOUT_INPUTS),$(LAYOUT_VERSION))
+	$$(call stamp,$$@,$(3) flow/$(2).tcl $(4) $(CHAN_VIEWS) $(TOP_MACRO_VIEWS) $(TOP_LAYOUT_INPUTS),$(LAYOUT_WORDS))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 	$$(call layout_stage,mcs_top,$(2))
@@ -71,7 +71,7 @@ $(TOP_FINAL): $(TOP)/finish.odb ;
 
 # Global route and drop estimate on the placed top, saving no layout
 $(TOP)/route_check.stamp: $(TOP)/detail_place.odb $(CHAN_VIEWS) $(TOP)/mcs_chan_power.txt FORCE
-	$(call stamp,$@,$(TOP)/detail_place.odb $(TOP)/mcs_chan_power.txt flow/top_route_check.tcl flow/top_reports.tcl $(CHAN_VIEWS) $(TOP_LAYOUT_INPUTS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(TOP)/detail_place.odb $(TOP)/mcs_chan_power.txt flow/top_route_check.tcl flow/top_reports.tcl $(CHAN_VIEWS) $(TOP_LAYOUT_INPUTS),$(LAYOUT_WORDS))
 
 $(TOP)/route_check/ir_drop.txt: $(TOP)/route_check.stamp
 	$(call layout_stage,mcs_top,top_route_check)
@@ -82,7 +82,7 @@ $(TOP)/route_check/ir_drop.txt: $(TOP)/route_check.stamp
 
 # The partition's GDS is merged into the top's eight instances
 $(TOP)/gds.stamp: $(TOP)/final.def $(CHAN)/final.gds FORCE
-	$(call stamp,$@,$(TOP)/final.def $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP_MACRO_VIEWS) flow/top_gds.py tools/tools.mk,$(GDS_VERSION))
+	$(call stamp,$@,$(TOP)/final.def $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP_MACRO_VIEWS) flow/top_gds.py,$(GDS_WORDS))
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(GDS_MERGE) flow/top_gds.py $(TOP)/final.def $(CHAN)/final.gds $@ > $(TOP)/gds.log 2>&1
@@ -92,7 +92,7 @@ TOP_CORNERS := slow fast typical
 TOP_HANDOFF := $(TOP)/views/mcs_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/views/mcs_top_$(corner).lib)
 
 $(TOP)/views.stamp: $(TOP)/finish.odb FORCE
-	$(call stamp,$@,$(TOP_FINAL) $(CHAN_VIEWS) $(CHAN)/views/mcs_chan_typical.lib flow/views.tcl flow/library.tcl constraints/mcs_top_func.sdc tools/tools.mk,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(TOP_FINAL) $(CHAN_VIEWS) $(CHAN)/views/mcs_chan_typical.lib flow/views.tcl flow/library.tcl constraints/mcs_top_func.sdc,$(LAYOUT_WORDS))
 
 $(TOP_HANDOFF) &: $(TOP)/views.stamp
 	$(foreach corner,$(TOP_CORNERS),CORNER=$(corner) LEVEL=mcs_top $(LAYOUT) -log $(TOP)/views_$(corner).log flow/views.tcl > /dev/null &&) true
