@@ -37,8 +37,8 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
-# SRAMs last, typical corner only
-if {$top eq "mcs_top"} {
+# SRAMs last, typical corner only, for the top and its units
+if {$top ne "mcs_chan"} {
     read_liberty $lib_dir/fakeram_256x128.lib
     read_liberty $lib_dir/fakeregfile_128x64.lib
 }
