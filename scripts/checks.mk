@@ -230,6 +230,22 @@ ir-total-fault:
 cell-count:
 	python3 scripts/cell_count.py mcs_chan=$(CHAN)/synth.v mcs_top=$(TOP)/synth.v
 
+# The top's size by unit, each unit synthesized alone with the top's
+# libraries. The slice's own logic is its pipeline and charge queue.
+TOP_UNITS     := mcs_link mcs_intake mcs_top_regs mcs_slice mcs_stamp mcs_queue mcs_return_fifo mcs_fifo_reset
+UNIT_DIR      ?= build/units
+UNIT_SOURCES   = $(sort $(wildcard rtl/common/*_pkg.sv rtl/top/*_pkg.sv)) \
+                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
+
+.PHONY: unit-cells
+unit-cells:
+	@for unit in $(TOP_UNITS); do \
+	    mkdir -p $(UNIT_DIR)/$$unit; \
+	    $(call synthesize,$$unit,$(UNIT_DIR)/$$unit,constraints/mcs_top_units.sdc,,$(UNIT_SOURCES)) || exit 1; \
+	done
+	python3 scripts/cell_count.py --units $(foreach unit,$(TOP_UNITS),$(unit)=$(UNIT_DIR)/$(unit)/synth.v) \
+	    mcs_top=$(TOP)/synth.v
+
 cell-count-fault:
 	@mkdir -p $(FAULTS_DIR)
 	python3 scripts/cell_count.py mcs_chan=tests/cases/cell_count_empty.v > $(FAULTS_DIR)/cell_count.log 2>&1; \
