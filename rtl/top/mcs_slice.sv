@@ -451,8 +451,21 @@ module mcs_slice
     stage5_command <= (stage4_op == OP_CHARGE) ? {1'b0, charge_terms} : stage4_command;
   end
 
-  // The finish of a request is its new group clock in the word
-  assign stage5_clock_group = stage5_word[8+15*stage5_group +: 15];
+  // The finish of a request is its new group clock in the word. The
+  // group is selected by a case and not by a variable part-select, which
+  // the sign-off command's model of the RTL reads as zero.
+  always_comb begin
+    case (stage5_group)
+      3'd0:    stage5_clock_group = stage5_word[22:8];
+      3'd1:    stage5_clock_group = stage5_word[37:23];
+      3'd2:    stage5_clock_group = stage5_word[52:38];
+      3'd3:    stage5_clock_group = stage5_word[67:53];
+      3'd4:    stage5_clock_group = stage5_word[82:68];
+      3'd5:    stage5_clock_group = stage5_word[97:83];
+      3'd6:    stage5_clock_group = stage5_word[112:98];
+      default: stage5_clock_group = stage5_word[127:113];
+    endcase
+  end
 
   // Charge finish
   logic [16:0]  charge_product;
@@ -468,10 +481,20 @@ module mcs_slice
   assign charge_total    = {{4{charge_distance[14]}}, charge_distance} + {2'b00, charge_product};
   assign charge_finish   = ($signed(charge_total) > 19'sd4096) ? charge_limit : stage5_clock_group + charge_product[14:0];
 
+  // Charge write, one case item per group for the same reason
   always_comb begin
     write_word = stage5_word;
     if (stage5_op == OP_CHARGE) begin
-      write_word[8+15*stage5_group +: 15] = charge_finish;
+      case (stage5_group)
+        3'd0:    write_word[22:8]    = charge_finish;
+        3'd1:    write_word[37:23]   = charge_finish;
+        3'd2:    write_word[52:38]   = charge_finish;
+        3'd3:    write_word[67:53]   = charge_finish;
+        3'd4:    write_word[82:68]   = charge_finish;
+        3'd5:    write_word[97:83]   = charge_finish;
+        3'd6:    write_word[112:98]  = charge_finish;
+        default: write_word[127:113] = charge_finish;
+      endcase
     end
   end
 
