@@ -33,6 +33,7 @@ module mcs_chan_return (
   logic [2:0]             count_next;
   logic                   pop;
   logic                   answer;
+  logic                   answer_due;
   logic                   push;
   logic [35:0]            push_data;
 
@@ -48,6 +49,11 @@ module mcs_chan_return (
       sync_hold <= 1'b0;
     end
   end
+
+  // A release already in R3 or R4 when the sync word arrives still queues
+  // its message, so the port shows nothing from the sync word until the
+  // answer has replaced the queue. Otherwise that message could leave first.
+  assign answer_due = sync_request | (sync_hold & ~answer);
 
   // Message to queue
   assign push = message_valid | answer;
@@ -65,7 +71,7 @@ module mcs_chan_return (
       ret_valid <= 1'b0;
     end else begin
       count <= count_next;
-      ret_valid <= count_next != 3'd0;
+      ret_valid <= (count_next != 3'd0) & ~answer_due;
     end
   end
 
