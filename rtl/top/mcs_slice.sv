@@ -139,9 +139,6 @@ module mcs_slice
   assign charge_valid = charge_count != 3'd0;
   assign charge_room  = charge_count != 3'(CHARGE_SLOTS);
 
-  // Charges go ahead of intake while the queue is full, so that intake of
-  // different threads can't starve the return path.
-  assign charge_first = !charge_room;
 
   assign {charge_thread, charge_group, charge_excess} = charge_slot[0];
 
@@ -238,6 +235,7 @@ module mcs_slice
   logic intake_can;
   logic charge_can;
   logic scrub_can;
+  logic request_turn;
   logic [7:0] scrub_address;
 
   assign intake_match4 = stage4_valid && stage4_thread == request_thread;
@@ -271,9 +269,11 @@ module mcs_slice
 
   // The reserved slot yields to a request that takes its word from the
   // bypass, which would otherwise cost a one-thread stream three cycles.
+  // It also yields to a waiting request whose turn it is, so that a
+  // request is passed at most once.
   assign intake_bypass = request_valid && intake_match4 && stage4_op != OP_CHARGE;
   assign scrub_force   = scrub_wait == 4'd15;
-  assign scrub_first   = run && (scrub_stall || (scrub_force && !intake_bypass)) && scrub_can;
+  assign scrub_first   = run && (scrub_stall || (scrub_force && !intake_bypass && !(request_valid && request_turn))) && scrub_can;
 
   // A pass ends as its last word enters I4. The stall is measured from
   // the start of the previous pass and is only dropped at a pass end.
@@ -314,6 +314,31 @@ module mcs_slice
       end else if (!scrub_force) begin
         scrub_wait <= scrub_wait + 4'd1;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Turns at I3
+  // ------------------------------------------------------------------
+
+  // While the charge queue is full, requests that need a read and the
+  // other operations (charges, reserved scrub steps) take turns at I3.
+  // Without the turns a return path kept full by row misses holds every
+  // slot and intake waits without bound. A request that takes its word
+  // from the bypass needs no read slot and never waits for a charge, and
+  // a charge never passes a waiting request of its own thread.
+  logic intake_read;
+
+  assign charge_first = !charge_room && !request_turn && !intake_bypass && charge_can && charge_thread != request_thread;
+  assign intake_read  = intake_issue && !intake_match4;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      request_turn <= 1'b1;
+    end else if (intake_read) begin
+      request_turn <= 1'b0;
+    end else if (charge_issue || scrub_issue) begin
+      request_turn <= 1'b1;
     end
   end
 
@@ -604,17 +629,38 @@ module mcs_slice
 
   assign checks_on = rst_n === 1'b1;
 
-  // With one cycle each in I1, I2, I4 and I5 and the issue cycle in I3,
-  // a wait of at most two cycles in I3 keeps a request within seven
-  // cycles of the link pins. A scrub stall, a forced scrub or a charge
-  // ahead of intake is excused.
-  logic intake_done;
+  // A request waits at I3 for the writes of at most two operations ahead
+  // of it, and one cycle more when a charge or a reserved scrub step
+  // passes it, which happens at most once. A scrub stall is excused.
+  logic [2:0] request_wait;
+  logic       request_passed;
+  logic       request_excused;
+  logic       request_waits;
+  logic       passing;
 
-  assign intake_done = intake_issue || scrub_stall || (request_valid && (scrub_first || charge_first));
+  assign request_waits = request_valid && !intake_issue;
+  assign passing       = charge_issue || scrub_issue;
+
+  always_ff @(posedge clk_core) begin
+    if (in_valid) begin
+      request_wait    <= '0;
+      request_passed  <= 1'b0;
+      request_excused <= !checks_on;
+    end else if (request_waits) begin
+      request_wait    <= (request_wait == 3'd7) ? request_wait : request_wait + 3'd1;
+      request_passed  <= request_passed || passing;
+      request_excused <= request_excused || scrub_stall || !checks_on;
+    end
+  end
 
   intake_wait_bound : assert property (
     @(posedge clk_core) disable iff (!checks_on)
-    $past(checks_on, 3) && $past(in_valid, 3) && !$past(intake_done, 2) && !$past(intake_done, 1) |-> intake_done
+    request_waits && !scrub_stall && !request_excused |-> request_wait < 3'd2 + 3'(request_passed || passing)
+  );
+
+  intake_passed_once : assert property (
+    @(posedge clk_core) disable iff (!checks_on)
+    request_waits && !scrub_stall && !request_excused && request_passed |-> !passing
   );
 
   intake_when_ready : assert property (
