@@ -28,11 +28,12 @@ package mcs_model_pkg;
   // A core reset can meet a few picks already made and the stall latency.
   localparam int SURVIVOR_SLACK  = 8;
 
-  // Core cycles after a subchannel reset pin falls before a request is
-  // sure to be dispatched into the reset, and after it rises within which
-  // a request may still be discarded.
-  localparam int DISCARD_MARGIN  = 10;
-  localparam int EDGE_WINDOW     = 40;
+  // Edges of a subchannel reset, in clk_core rises counted from the one
+  // before the edge. A request sampled at the link pins after a fall is
+  // never delivered and is counted. One sampled at the first two rises
+  // after a rise may be discarded or kept, and a later one is kept.
+  localparam int DISCARD_MARGIN  = 0;
+  localparam int EDGE_WINDOW     = 3;
 
   typedef enum int {
     PENDING,
@@ -159,6 +160,61 @@ package mcs_model_pkg;
       clock_low[thread][group]  = low;
       clock_high[thread][group] = high;
       stride[thread]            = request_stride;
+    endfunction
+
+    // Charge of one return message while VT stands still, with the stride
+    // that the word then holds. A charge never lowers a clock.
+    function void charge_now(int thread, int group, int excess);
+      int product;
+      if (excess <= 0)
+        return;
+      product = excess * stride[thread];
+      clock_low[thread][group]  = larger(clock_low[thread][group],
+                                         smaller(clock_low[thread][group] + product, vt + SATURATION));
+      clock_high[thread][group] = larger(clock_high[thread][group],
+                                         smaller(clock_high[thread][group] + product, vt + SATURATION));
+    endfunction
+
+    // A request and a charge of one thread, while VT stands still. A charge
+    // never passes a waiting request of its own thread at I3, so when the
+    // charge's message reached the slice after the request reached I3
+    // (request_first), the request is stamped first and the charge uses the
+    // stride that it wrote. Otherwise the charge may have been issued
+    // before the request, and the finish and the clock are kept as the
+    // range over both orders.
+    function void intake_with_charge(int thread, int group, int request_stride, int excess,
+                                     bit request_first, output int low, output int high);
+      int saved_low;
+      int saved_high;
+      int saved_stride;
+      int charge_low;
+      int charge_high;
+      int clock_first_low;
+      int clock_first_high;
+      int stride_after;
+      saved_low    = clock_low[thread][group];
+      saved_high   = clock_high[thread][group];
+      saved_stride = stride[thread];
+
+      intake(thread, group, request_stride, low, high);
+      charge_now(thread, group, excess);
+      if (request_first)
+        return;
+
+      clock_first_low  = clock_low[thread][group];
+      clock_first_high = clock_high[thread][group];
+      stride_after     = stride[thread];
+      clock_low[thread][group]  = saved_low;
+      clock_high[thread][group] = saved_high;
+      stride[thread]            = saved_stride;
+      charge_now(thread, group, excess);
+      intake(thread, group, request_stride, charge_low, charge_high);
+
+      low  = smaller(low, charge_low);
+      high = larger(high, charge_high);
+      clock_low[thread][group]  = smaller(clock_low[thread][group], clock_first_low);
+      clock_high[thread][group] = larger(clock_high[thread][group], clock_first_high);
+      stride[thread]            = stride_after;
     endfunction
 
     // Releases of one phase in release order, each with the exact finish
