@@ -372,10 +372,11 @@ begin
 end;
 
 ruleset e: Entry do
+-- The partition is not told of a core reset. It goes on releasing while
+-- its return output has room, and the sync word drops what it holds.
 rule "partition releases a command"
   !core_reset & !partition[s].reset & partition[s].batch[e].valid
   & !partition[s].output.valid
-  & (RETURN_WAITS_FOR_SYNC = 0 | !partition[s].expect_sync)
 ==>
 begin
   if place[partition[s].batch[e].tag] != PENDING then
