@@ -632,35 +632,20 @@ module mcs_slice
   // A request waits at I3 for the writes of at most two operations ahead
   // of it, and one cycle more when a charge or a reserved scrub step
   // passes it, which happens at most once. A scrub stall is excused.
-  logic [2:0] request_wait;
-  logic       request_passed;
-  logic       request_excused;
-  logic       request_waits;
-  logic       passing;
+  logic intake_done;
+  logic intake_passed;
 
-  assign request_waits = request_valid && !intake_issue;
-  assign passing       = charge_issue || scrub_issue;
-
-  always_ff @(posedge clk_core) begin
-    if (in_valid) begin
-      request_wait    <= '0;
-      request_passed  <= 1'b0;
-      request_excused <= !checks_on;
-    end else if (request_waits) begin
-      request_wait    <= (request_wait == 3'd7) ? request_wait : request_wait + 3'd1;
-      request_passed  <= request_passed || passing;
-      request_excused <= request_excused || scrub_stall || !checks_on;
-    end
-  end
+  assign intake_done   = intake_issue || scrub_stall;
+  assign intake_passed = intake_done || charge_issue || scrub_issue;
 
   intake_wait_bound : assert property (
     @(posedge clk_core) disable iff (!checks_on)
-    request_waits && !scrub_stall && !request_excused |-> request_wait < 3'd2 + 3'(request_passed || passing)
+    $past(checks_on, 4) && $past(in_valid, 4) && !$past(intake_done, 3) && !$past(intake_done, 2) && !$past(intake_done, 1) |-> intake_done
   );
 
-  intake_passed_once : assert property (
+  intake_wait_unpassed : assert property (
     @(posedge clk_core) disable iff (!checks_on)
-    request_waits && !scrub_stall && !request_excused && request_passed |-> !passing
+    $past(checks_on, 3) && $past(in_valid, 3) && !$past(intake_passed, 2) && !$past(intake_passed, 1) |-> intake_passed
   );
 
   intake_when_ready : assert property (
