@@ -240,8 +240,9 @@ same review as any other change to the architecture.
      - The partition holds its unsent return messages until the sync
        word and then drops them. The slice keeps ``ret_ready`` low from
        the FIFO reset until two cycles after the sync word, so the
-       partition needs no sign of the reset and releases at most as many
-       commands as its return queue has slots.
+       partition needs no sign of the reset and releases at most five
+       commands after it, four for the slots of its return queue and one
+       whose message can still leave.
      - message model, ``+test=reset_core``
    * - M-4
      - An entry kept through a core reset was released after the
@@ -304,5 +305,78 @@ review as any other change to the architecture.
        virtual-clock port, charges waited, the return FIFO filled and the
        partitions stalled at 241 releases per 1,000 cycles.
      - Charges go ahead of intake while the return FIFO is at least half
-       full.
+       full. Superseded by RV-2.
      - ``+test=miss_only``
+   * - L-5
+     - The group select and the charge write of the virtual-clock word
+       used a variable part-select, which the sign-off command's model of
+       the RTL reads as zero, so there every charge cleared the wrong
+       clock and the release run with ``+charge`` failed.
+     - Both are a case over the eight groups, which every tool reads
+       alike.
+     - ``+test=release +charge``
+
+5. Review of the changes from the models, the bench and the layout
+==================================================================
+
+The changes M-1 to M-5 and L-1 to L-4 were reviewed in one round by
+reading. Each finding below names the run or model step that covers
+it, and its resolution says whether the design or only the documents
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - RV-2
+     - Partition 3 releases row misses faster than charges drain, so the
+       charge queue stays full, every I3 slot went to a charge and a
+       one-thread stream to subchannel 3 waited at I2 for as long as the
+       return path stayed full, against the seven-cycle bound. The
+       specification gave no order for a charge and a request of one
+       thread.
+     - serious
+     - Fixed. Requests that need a read take turns at I3 with charges and
+       reserved scrub steps, a bypassed request passes both, and a charge
+       never passes a request of its own thread. The rule is in the
+       specification, section 3.2, the bounds and the miss-only cap in
+       the interface, section 5, and the specification, section 9, and
+       the reference model orders a charge and a request of one thread by
+       it. ``charge_bound`` failed before the fix with 30 core cycles of
+       extra wait at dispatch and passes with none.
+     - ``+test=charge_bound``, slice assertions on the wait at I3
+   * - RV-3
+     - The specification stalled releases from the moment the return
+       FIFO enters reset, M-3 says the partition cannot see that moment,
+       and the interface gave no count.
+     - moderate
+     - Fixed in the documents, as the RTL already behaved. The partition
+       releases while its return queue has room, at most five commands
+       after the fall of ``rst_core_n`` (interface, section 8). The
+       message model now lets the partition release during the reset
+       while its output has room.
+     - ``+test=reset_core`` (count), message model
+   * - RV-4
+     - A request dispatched near either edge of ``rst_ch<i>_n`` has two
+       outcomes, because the core side sees the edge through a
+       synchronizer, and the interface promised delivery just after the
+       rise.
+     - moderate
+     - Fixed in the documents, as the RTL already behaved. The interface,
+       section 4.4, gives the outcome by dispatch cycle. At the fall
+       none is open, at the rise one core cycle. The reference model
+       uses the same windows.
+     - ``+test=dispatch_edge``, ``+test=reset_chan``
+   * - RV-6
+     - The specification's scan section kept every chain to one clock
+       pin, while the top's chains cross roots through lockup latches
+       (L-3).
+     - moderate
+     - Fixed in the documents. The specification, section 8, states the
+       L-3 rule for the top and the one-pin rule for the partition.
+     - scan check (top), scan shift simulation

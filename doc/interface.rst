@@ -143,6 +143,37 @@ that subchannel's queue and stamping pipeline, and each is counted in
 that subchannel's discard counter (section 9). A request for a
 subchannel whose slice is sweeping stays in the buffer.
 
+The core side sees ``rst_ch<i>_n`` through a two-stage synchronizer,
+so the outcome of a request dispatched near either edge depends on the
+``clk_core`` rise at which the synchronizer resolves the edge. The
+rises are counted from the edge at the pin: rise 1 is the first at or
+after the edge and rise 0 the one before it. A request is dispatched
+at the earliest in the cycle that begins at the rise at which its link
+pins are sampled, later when older entries or the other link go first.
+The outcome by the cycle of dispatch is given below.
+
+=====  ===================  ===============================================
+Edge   Dispatch cycle       Outcome
+       begins at
+=====  ===================  ===============================================
+fall   rise -3 or earlier   as any queued request: delivered, lost with the
+                            batch table, or cleared and counted
+fall   rise -2 to rise 1    taken into the slice, cleared by the reset and
+                            counted, never delivered
+fall   rise 2               discarded at dispatch, or taken into the slice
+                            and cleared, counted once, never delivered
+fall   rise 3 or later      discarded at dispatch and counted
+rise   rise 1 or earlier    discarded at dispatch and counted
+rise   rise 2               discarded and counted, or kept
+rise   rise 3 or later      kept in the buffer until the sweep has ended,
+                            then delivered
+=====  ===================  ===============================================
+
+At the fall, every request dispatched from rise -2 on is therefore
+counted exactly once and never delivered, whichever rise resolves the
+edge. At the rise, the outcome is open for requests dispatched in one
+core cycle, the one that begins at rise 2.
+
 5. Stamping
 ===========
 
@@ -171,7 +202,8 @@ A scrub raises every clock that is earlier than ``VT`` to ``VT``,
 visiting the 256 words in order. It takes idle port slots and one
 reserved read and write slot pair in every 16 core cycles. The reserved
 pair is taken when no scrub step has had a slot in the last 16 core
-cycles, and it yields to a request that takes its word from the bypass.
+cycles. It yields to a request that takes its word from the bypass, and
+to a waiting request whose turn it is (see below).
 When ``VT`` has moved 8,192 or more since the start of the previous
 scrub pass, intake of that slice stalls and the scrub takes every slot.
 While the stall lasts, every update saturates at the value ``VT + 4096``
@@ -179,12 +211,36 @@ had when it began. The condition is checked again at each pass boundary,
 and the stall ends at the first boundary where it no longer holds. No
 clock then falls 16,384 behind ``VT``.
 
-From the link pins to the queue write takes at most 7 core cycles for a
-request that its slice takes in its first dispatch cycle, and for every
-request of a stream of one thread at one request per cycle. Four
-back-to-back requests of four threads to one subchannel take at most 9
-core cycles each. These bounds do not apply while the slice is stalled
-by a sweep, a scrub stall or a full queue.
+A request reaches the queue write five core cycles after its link pins
+are sampled, plus the cycles that it waits in the link buffer and at
+stage I3 of its slice, where it shares the SRAM port with charges and
+scrub steps (*Velan-MCS specification, section 3.2*). A request at I3
+whose thread has an intake or scrub operation in I4 takes its word from
+the bypass and does not wait. Any other request waits at I3 at most
+three cycles: up to two for the writes of the operations ahead of it,
+and one when a charge or a reserved scrub step passes it. A request is
+passed at most once, and only when the operation that last left I3
+before the pass, of the requests that need a read, the charges and the
+scrub steps, was a request that needs a read. The bounds below
+follow from this. They do not apply while the slice sweeps, while the
+scrub stall lasts or while its queue is full.
+
+============================================================  ==================
+Request                                                       Link pins to queue
+                                                              write, core cycles
+============================================================  ==================
+dispatched in the cycle in which it is sampled, not passed    at most 7
+dispatched in the cycle in which it is sampled, passed        at most 8
+any of a stream of one thread at one request per cycle        as the stream's
+                                                              first request
+============================================================  ==================
+
+Every request of a stream takes the latency of its first request,
+because each later one waits in the link buffer only while the one
+ahead of it waits at I3, and then takes its word from the bypass. A
+request that waits in the link buffer behind requests of other threads
+for the same subchannel adds their waits. While the charge queue is
+full, the turns give such requests one I3 slot in four core cycles.
 
 6. Command lane
 ===============
@@ -287,14 +343,26 @@ sends one sync word, valid for one cycle. The partition takes a sync
 word in any cycle in which it is valid, whether ``q_ready`` is high or
 not, so that a full batch table can't hold it back. The slice holds
 ``ret_ready`` low from the reset of its return FIFO until two cycles
-after it has sent the sync word, so the partition holds any return
-message that it has not yet sent, and releases at most as many commands
-as its return queue has slots. On the sync word it drops the messages
-that it holds and answers with one time-only message.
+after it has sent the sync word. On the sync word the partition drops
+the messages that it holds and answers with one time-only message.
 The slice then sweeps: it writes every one of its 256 words with the
 stride 0 and every clock equal to the message's ``vt``, before it stamps
 any request for that subchannel. While the sweep runs, the slice leaves
 return messages in the return FIFO.
+
+The partition is not told of a core reset. It holds every return
+message that it has not yet sent, and goes on releasing commands while
+its return queue of four messages has room, counting the releases in
+flight. ``ret_ready`` is low from the third or the fourth ``clk_ch<i>``
+rise after ``rst_core_n`` falls at its pin (two synchronizer stages and
+the ``ret_ready`` register). The return message of a command leaves no
+earlier than the second rise after the command appears on ``cmd<i>``.
+Of the commands that appear from the second rise after the fall, at
+most one therefore has its message leave, and at most four more fit in
+the queue. At most five commands appear on ``cmd<i>`` from the second
+``clk_ch<i>`` rise after the fall of ``rst_core_n`` until the partition
+has answered the sync word, which comes after ``rst_core_n`` has risen.
+The messages that leave in that time are cleared with the return FIFO.
 
 9. Configuration ring
 =====================

@@ -78,9 +78,12 @@ A reset of one domain alone has the effects below.
   Clears the links, the link buffers, every slice pipeline, every queue
   and every return FIFO. The mesh end of each link resets to zero
   credits with it. The partitions keep their batch tables and their
-  virtual time. Each partition stalls its releases and holds any return
-  message it has not yet sent from the moment its return FIFO enters
-  reset until it has read the sync word. After the FIFOs leave reset,
+  virtual time. A partition is not told of the reset. The slice holds
+  ``ret_ready`` low from the reset of its return FIFO, so the partition
+  keeps the return messages that it has not yet sent and releases
+  commands only while its return queue has room, at most five after the
+  reset pin falls (*Velan-MCS interface, section 8*). After the FIFOs
+  leave reset,
   each slice sends its sync word, the partition drops its unsent return
   message and answers with one time-only message, and the slice sweeps
   its 256 words to the message's virtual time. The block then returns
@@ -151,36 +154,44 @@ steps. Each cycle the port serves one access in this order of priority:
 
 An operation entering I4 takes its word from the youngest older
 operation of its thread: the I4 result if one is in I4, otherwise the
-I5 word, otherwise the SRAM read. The I3 stage is filled in this order:
-the reserved scrub slot, an intake request, a charge, an idle scrub
-step. A charge enters ahead of intake only while the charge queue is
-full, and an idle scrub step only when neither a request nor a charge
-waits. The reserved slot is taken when no scrub step has entered
-in the last 16 core cycles, and it yields to a request at I2 that will
-take its word from the bypass.
+I5 word, otherwise the SRAM read. A charge in I4 has no final word
+yet, so an operation of its thread waits for it. A request whose word
+comes from an intake or scrub operation in I4 needs no read slot and is
+called bypassed below.
 
-An operation waits at I3 only for the writes of the two operations
-ahead of it, so it waits at most two cycles. The timing of a request
-follows from this.
+Requests that need a read take turns at I3 with charges and reserved
+scrub steps. The turn passes to the charges when such a request enters
+I4, and back to the requests when a charge or a scrub step enters I4.
+I3 is filled in this order of priority:
 
-==============================================================  ===========
-Case                                                            Link pins to
-                                                                queue write
-==============================================================  ===========
-request that finds I3 to I5 empty                               5 cycles
-request taken at I2 in its first cycle                          at most 7
-stream of one thread, one request per cycle, any length         at most 7
-four back-to-back requests of four threads, I3 to I5 empty      at most 7
-four back-to-back requests of four threads, any slice state     at most 9
-==============================================================  ===========
+1. a scrub step, while the scrub stall lasts;
+2. the reserved scrub step, unless a bypassed request waits or a
+   request waits whose turn it is;
+3. a charge, while the charge queue is full and the turn is the
+   charges', unless the waiting request is bypassed or of the charge's
+   own thread;
+4. the waiting request;
+5. a charge;
+6. an idle scrub step.
 
-The last row allows for up to two charge or scrub steps in I4 and I5 as
-the first request arrives. Since the scrub takes every idle slot, this
-is the usual case.
+The reserved step is due when no scrub step has entered in the last 16
+core cycles. Without the turns, a return path kept full by row misses
+would take every slot and hold intake without bound. Because a charge
+never passes a waiting request of its own thread, a request and a
+charge of one thread that wait at I3 together are applied in that
+order, and the charge uses the stride that the request wrote.
+
+A request that needs a read therefore waits at I3 for the writes of at
+most two operations ahead of it, and is passed at most once, by one
+charge or one reserved scrub step, which costs it one more cycle. A
+bypassed request does not wait. The bounds from the link pins to the
+queue write are given in *Velan-MCS interface, section 5*.
 
 Requests of different threads need a read and a write each, so one
 subchannel sustains 0.5 of them per core cycle, which is 425 million per
-second against 600 million releases per second, or about 71%.
+second against 600 million releases per second, or about 71%. While the
+charge queue is full and such requests keep arriving, the turns give
+them and the charges 0.25 per core cycle each.
 
 3.3 Virtual time
 ----------------
@@ -227,7 +238,7 @@ saturation limit is clamped and never lowers a clock.
 Return messages leave the two-clock FIFO at up to one per core cycle
 into a charge queue of four entries, so a row miss waiting for its port
 slots never holds back the messages behind it. While the queue is full,
-its charges go ahead of intake.
+its charges take turns with intake (section 3.2).
 
 4. Partition
 ============
@@ -421,8 +432,18 @@ credit register to its pin.
 ===============================
 
 Each partition has four scan chains and the top has four, 36 in all.
-Chains stay within one level and one clock pin, because the two clock
-pins of a partition reach ``scan_clk`` through different muxes.
+A chain stays within one level. A partition chain also stays on one
+clock pin, because the partition's two clock pins reach ``scan_clk``
+through different muxes in the top.
+The top's flip-flops sit on ten clock roots in shift mode (``clk_core``,
+``clk_ring`` and the eight ``clk_ch<i>`` muxes), so two of its chains
+cross roots. Chains 0 and 1 run on ``clk_core``, chain 2 on
+``clk_ch0`` to ``clk_ch3`` and chain 3 on ``clk_ch4`` to ``clk_ch7``
+and then ``clk_ring``. At each change of root the chain passes a
+lockup latch on the clock of the flip-flop before it, which holds that
+bit for half a cycle. All ten muxes sit in the top, so the top's shift
+constraints time every such hop. The scan check in CI and the scan
+shift simulation must judge the chains by this rule.
 The partition's shift constraints time its two pins as two clocks of
 one waveform (``scan_clk`` on ``clk_ch``, ``scan_ring`` on
 ``clk_ring``) with 150 ps of hold uncertainty between them, so hold
@@ -482,8 +503,11 @@ Miss-only cap (DR-10)
   every release is a miss and intake is idle, charges keep up with
   850 / 2 = 425 million releases per second, 71% of 600 million. The
   return FIFO then fills and releases settle near 708 per 1,000
-  subchannel cycles. No return message is lost, because the partition
-  does not release while its message cannot be queued.
+  subchannel cycles. While requests of other threads for that
+  subchannel also need the port, the turns of section 3.2 leave the
+  charges half of it, and releases settle near 354 per 1,000 subchannel
+  cycles. No return message is lost, because the partition does not
+  release while its message cannot be queued.
 
 10. Protocol models
 ===================
@@ -560,7 +584,11 @@ threads and two groups passed 13 million states without an error and
 had not finished after 280 s. Three threads are needed because only a
 word in the middle of a pass shows the stall fault. The link buffer is
 not in the model, so the bound for a stream of one thread is shown by
-the argument in section 3.2 and by the ``one_thread`` bench run.
+the argument in section 3.2 and by the ``one_thread`` bench run. The
+model has a single charge and no charge queue, so a charge enters I3
+only when no request waits and the turns of section 3.2 are not in it.
+They are covered by the argument there, by the slice's wait assertions
+and by the ``charge_bound`` bench run.
 
 10.4 Decisions from the models
 ------------------------------
@@ -577,8 +605,9 @@ and section 3.
   The ceiling is frozen for the length of the stall.
 * Return output after a FIFO reset. A return message held in the
   partition across a core reset reached the slice before the time-only
-  message. The partition holds its output and its releases until the
-  sync word arrives, and then drops the output.
+  message. The partition holds its output until the sync word arrives,
+  and then drops it. It is not told of the reset, so it goes on
+  releasing while its output has room.
 * Return messages during the sweep. A release of an entry kept through
   a core reset sent a message while the slice was sweeping. The slice
   leaves messages in the return FIFO until the sweep ends.
@@ -624,8 +653,8 @@ row_hog      a stream of row hits while another row of the bank waits with a
              lower finish time; the waiting request goes out
 ===========  ================================================================
 
-The RTL carries assertions for what the ports cannot show: the
-seven-cycle intake bound for requests not held at I2, no bank picked
+The RTL carries assertions for what the ports cannot show: the wait
+of a request at I3 of section 3.2, no bank picked
 while busy, no command without a credit, and no entry released twice.
 Each counterexample of section 10 is covered by a run or an assertion
 (see *Velan-MCS design review*).
