@@ -31,7 +31,8 @@ package mcs_model_pkg;
   // Edges of a subchannel reset, in clk_core rises counted from the one
   // before the edge. A request sampled at the link pins after a fall is
   // never delivered and is counted. One sampled at the first two rises
-  // after a rise may be discarded or kept, and a later one is kept.
+  // after a rise may be discarded or kept, because it can wait in the
+  // link buffer, and a later one is kept.
   localparam int DISCARD_MARGIN  = 0;
   localparam int EDGE_WINDOW     = 3;
 
