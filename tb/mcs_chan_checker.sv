@@ -8,6 +8,15 @@ package mcs_chan_checker_pkg;
 
   int unsigned error_count = 0;
 
+  // Ring rule after rst_ring_n. A node drops a frame whose first byte
+  // arrives while it is in reset, and with this set it also drops every
+  // byte up to the first cycle without one.
+  localparam bit RING_DROP_TO_IDLE = 1'b0;
+
+  // A ring reset ends two cycles after its pin rises, so the node takes a
+  // byte from the third clk_ring rise on.
+  localparam int RING_LIVE_AGE = 3;
+
 endpackage
 
 module mcs_chan_checker #(
@@ -629,6 +638,7 @@ module mcs_chan_checker #(
   // ----------------------------------------------------------------
   int          ring_reset_age = 0;
   int          byte_count = 0;
+  bit          ring_dropping = 1'b0;
   bit          frame_checked;
   bit          frame_target;
   bit          frame_write;
@@ -672,7 +682,7 @@ module mcs_chan_checker #(
     parity_history[4'(ring_cycle)] = ring_reset_age >= 1 ? parity_low : 0;
 
     // Node output against the byte taken in the previous cycle
-    if (out_check && ring_reset_age >= 4) begin
+    if (out_check && ring_reset_age > mcs_chan_checker_pkg::RING_LIVE_AGE) begin
       if (ring_out_valid !== out_valid_expected)
         fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, out_valid_expected));
       else if (out_valid_expected && !out_data_any && ring_out_data !== out_data_expected)
@@ -685,17 +695,19 @@ module mcs_chan_checker #(
       out_parity_high = ring_out_data;
 
     // Node input
-    out_check          = ring_reset_age >= 4;
+    out_check          = ring_reset_age >= mcs_chan_checker_pkg::RING_LIVE_AGE;
     out_valid_expected = ring_in_valid === 1'b1;
     out_data_expected  = ring_in_data;
     out_data_any       = 1'b0;
     out_parity_read    = 1'b0;
-    if (ring_in_valid !== 1'b1)
-      byte_count = 0;
-    else begin
+    if (ring_in_valid !== 1'b1) begin
+      byte_count    = 0;
+      ring_dropping = 1'b0;
+    end else begin
       case (byte_count)
         0: begin
-          frame_checked = ring_reset_age >= 4;
+          frame_checked = ring_reset_age >= mcs_chan_checker_pkg::RING_LIVE_AGE
+                          && !(mcs_chan_checker_pkg::RING_DROP_TO_IDLE && ring_dropping);
           frame_target  = ring_in_data[7:4] == 4'd0;
           frame_write   = ring_in_data[3];
           out_data_expected = {ring_in_data[7:4] - 4'd1, ring_in_data[3:0]};
@@ -732,7 +744,11 @@ module mcs_chan_checker #(
           end
         end
       endcase
-      out_check  = out_check && frame_checked;
+      // A dropped frame is not passed on
+      if (!frame_checked)
+        out_valid_expected = 1'b0;
+      if (ring_reset_age < mcs_chan_checker_pkg::RING_LIVE_AGE)
+        ring_dropping = 1'b1;
       byte_count = byte_count == 3 ? 0 : byte_count + 1;
     end
   end

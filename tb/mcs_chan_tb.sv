@@ -17,6 +17,11 @@ module mcs_chan_tb;
   // reset.
   localparam int      SWEEP_CYCLES = 190;
 
+  // Commands that a partition may release after the slice resets its
+  // return FIFO and before it reads the sync word, one per message of its
+  // return queue
+  localparam int      RESET_RELEASES = 4;
+
   // ================================================================
   // Run selection
   // ================================================================
@@ -385,6 +390,10 @@ module mcs_chan_tb;
   longint       release_cycles [$];
   int           chan_low       = 0;
 
+  // Releases from the reset of the slice's return FIFO to the sync word
+  int           reset_releases = 0;
+  bit           reset_counting = 1'b0;
+
   initial
     foreach (clocks[t, g])
       clocks[t][g] = 0;
@@ -447,6 +456,8 @@ module mcs_chan_tb;
       bench_error($sformatf("command %h was never queued or left twice", command));
     released++;
     release_cycles.push_back(ch_cycle);
+    if (reset_counting)
+      reset_releases++;
     if (ch_cycle > sync_cycle + 4)
       released_sure++;
     if (ch_cycle >= sync_cycle - 2)
@@ -477,6 +488,10 @@ module mcs_chan_tb;
       sync_cycle     = ch_cycle;
       released_sure  = 0;
       released_maybe = 0;
+      if (reset_counting && reset_releases > RESET_RELEASES)
+        bench_error($sformatf("%0d commands released between the core reset and the sync word, at most %0d allowed",
+                              reset_releases, RESET_RELEASES));
+      reset_counting = 1'b0;
     end
     word_moving = 1'b0;
     sync_moving = 1'b0;
@@ -657,7 +672,9 @@ module mcs_chan_tb;
 
   task automatic core_reset(input int cycles);
     @(negedge clk_ch);
-    fifo_reset = 1'b1;
+    fifo_reset     = 1'b1;
+    reset_releases = 0;
+    reset_counting = rst_ch_n === 1'b1;
     wait_cycles(cycles);
     @(negedge clk_ch);
     fifo_reset = 1'b0;
@@ -823,6 +840,8 @@ module mcs_chan_tb;
     #0.1 rst_ring_n = 1'b1;
     @(negedge clk_ring);
     ring_send({4'd0, 1'b1, 3'b000, 8'h03, 16'd2});
+    if (mcs_chan_checker_pkg::RING_DROP_TO_IDLE)
+      @(negedge clk_ring);
     ring_access(0, 1'b0, 'h03, 0, value);
     if (value != 6)
       bench_error($sformatf("hold_cycles reads %0d after the ring reset, expected 6", value));
@@ -850,16 +869,15 @@ module mcs_chan_tb;
     wait_cycles(20);
 
     // Each write copies every register, so all are written again with the
-    // lane idle. The first comes in the first cycle after the reset ends.
+    // lane idle. The first comes in the first cycle after the reset ends,
+    // and its value is read back with no other write to hit_cost.
     ring_reset_low();
     repeat (5) @(posedge clk_ring);
     ring_reset_high();
     ring_access(0, 1'b1, 'h01, 7, value);
-
-    // The port checker ignores a frame that starts in the first cycle
-    // after a ring reset, so the write is repeated before any read.
-    ring_write('h01, 7);
+    ring_hit     = 7;
     hit_cost_top = 7;
+    ring_expect('h01, 7, "hit_cost written in the first cycle after the ring reset");
     ring_write('h02, 77);
     ring_write('h03, 3);
     ring_write('h04, 8);
@@ -868,6 +886,58 @@ module mcs_chan_tb;
     ring_expect_all();
     random_traffic(300, '1, 4, 1, 4, 64);
     ring_pass_through();
+  endtask
+
+  // Frames sent back to back through the end of a ring reset. Frame A
+  // starts one cycle before the reset ends and B follows at once. A is
+  // dropped whole, and B too where a node drops every byte up to its
+  // first idle cycle. C follows one idle cycle later and must be taken.
+  task automatic run_ring_back_to_back();
+    logic [31:0] frame_a;
+    logic [31:0] frame_b;
+    logic [31:0] frame_c;
+    int          value;
+    lane_busy_cycles    = 3;
+    lane_credit_latency = 2;
+    start_up(3, 30, 5, 8);
+    random_traffic(1500, '1, 4, 2, 4, 128);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(200);
+      ring_reset_low();
+      repeat (4) @(posedge clk_ring);
+      @(posedge clk_ring);
+      #0.1 rst_ring_n = 1'b1;
+      ring_hit    = 2;
+      ring_miss   = 20;
+      ring_hold   = 6;
+      ring_credit = 8;
+
+      // The second rise after the pin is the last cycle of the reset.
+      repeat (2) @(negedge clk_ring);
+      frame_a = {4'd0, 1'b1, 3'b000, 8'h03, 16'(11 + round)};
+      frame_b = {4'd0, 1'b0, 3'b000, 8'h03, 16'd0};
+      frame_c = {4'd0, 1'b0, 3'b000, round == 2 ? 8'h01 : 8'h03, 16'd0};
+      ring_send(frame_a);
+      ring_send(frame_b);
+      @(negedge clk_ring);
+      ring_send(frame_c);
+      if (!mcs_chan_checker_pkg::RING_DROP_TO_IDLE) begin
+        ring_check(frame_b, value);
+        if (value != 6)
+          bench_error($sformatf("hold_cycles reads %0d in the frame behind a dropped write, expected 6", value));
+      end
+      ring_check(frame_c, value);
+      if (value != (round == 2 ? 2 : 6))
+        bench_error($sformatf("register 0x%02h reads %0d in the first frame after an idle cycle, expected %0d",
+                              frame_c[23:16], value, round == 2 ? 2 : 6));
+      repeat (6) @(negedge clk_ring);
+      if (ring_frames.size() > 0) begin
+        bench_error($sformatf("%0d more ring frames came back from a train through the ring reset than the ring rule lets through",
+                              ring_frames.size()));
+        ring_frames.delete();
+      end
+      ring_expect_all();
+    end
   endtask
 
   task automatic run_reset_core();
@@ -1118,6 +1188,7 @@ module mcs_chan_tb;
       "row_order":     run_row_order();
       "backpressure":  run_backpressure();
       "random":        run_random();
+      "ring_back_to_back": run_ring_back_to_back();
       default:         bench_error($sformatf("no run named %s", test_name));
     endcase
     drain_and_finish();

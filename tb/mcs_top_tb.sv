@@ -33,7 +33,6 @@ module mcs_top_tb;
   mcs_scoreboard scoreboard;
   mcs_random     stimulus;
   longint        core_cycle;
-  realtime       core_reset_time;
   int            bench_errors;
 
   function automatic void fail(string message);
@@ -343,8 +342,6 @@ module mcs_top_tb;
         if (trace)
           $display("TRACE %0.3f ns: lane %0d releases command %h", $realtime, i, cmd_data[i]);
         scoreboard.released(i, cmd_data[i], lane_cycle[i]);
-        if (!rst_core_n && $realtime - core_reset_time > 12.0 * ch_period)
-          fail($sformatf("lane %0d: command %h released while rst_core_n is low", i, cmd_data[i]));
       end
     end
   end
@@ -403,6 +400,11 @@ module mcs_top_tb;
 
   int ring_credit_init [LANES];
   int ring_hold_cycles [LANES];
+
+  // Ring rule after rst_ring_n. A node drops a frame whose first byte
+  // arrives while it is in reset, and with this set it also drops every
+  // byte up to the first cycle without one.
+  localparam bit RING_DROP_TO_IDLE = 1'b0;
 
   function automatic int node_of(int lane);
     return lane + 1;
@@ -649,6 +651,54 @@ module mcs_top_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Core reset counts
+  // ----------------------------------------------------------------
+  // Commands that a lane may send from the second clk_ch rise after
+  // rst_core_n falls until its partition answers the sync word. The
+  // bench counts them while the pin is low.
+  localparam int CORE_RESET_RELEASES = 5;
+  localparam int CORE_RESET_CYCLES   = 40;
+
+  bit sync_skew;
+
+  initial
+    sync_skew = $test$plusargs("sync_skew");
+
+  int core_reset_releases [LANES];
+  int core_reset_rises [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_reset_releases
+    always @(posedge clk_ch[i])
+      core_reset_rises[i] = rst_core_n ? 0 : core_reset_rises[i] + 1;
+
+    always @(negedge clk_ch[i])
+      if (check_enable && core_reset_rises[i] >= 2 && cmd_valid[i] === 1'b1)
+        core_reset_releases[i]++;
+  end
+
+  task automatic check_core_reset_releases();
+    string counts;
+    foreach (core_reset_releases[lane]) begin
+      if (core_reset_releases[lane] > CORE_RESET_RELEASES)
+        fail($sformatf("lane %0d sent %0d commands from the second clk_ch rise after rst_core_n fell, at most %0d allowed",
+                       lane, core_reset_releases[lane], CORE_RESET_RELEASES));
+      counts = {counts, $sformatf(" %0d", core_reset_releases[lane])};
+    end
+    note($sformatf("commands of lanes 0 to 7 from the second clk_ch rise after rst_core_n fell:%s", counts));
+  endtask
+
+  // A queue that has carried traffic and is empty holds both pointers at
+  // one value other than zero.
+  task automatic note_idle_queues(string what);
+    logic [7:0] idle;
+    foreach (idle[lane])
+      idle[lane] = scoreboard.releases[lane] > 0 && scoreboard.open_of(lane) == 0;
+    note($sformatf("%s: lanes %b idle after traffic", what, idle));
+    if (idle == '0)
+      fail($sformatf("%s: no lane idle after traffic, so no queue is reset at equal pointers", what));
+  endtask
+
+  // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
   // Reset pins change just after a clk_core rise, so that the next rise
@@ -656,8 +706,7 @@ module mcs_top_tb;
   task automatic core_reset(int cycles, int access_link);
     @(posedge clk_core);
     #0.1;
-    rst_core_n      = 1'b0;
-    core_reset_time = $realtime;
+    rst_core_n = 1'b0;
     scoreboard.core_reset_asserted(core_cycle);
     u_link0.flush();
     u_link1.flush();
@@ -1174,13 +1223,27 @@ module mcs_top_tb;
     if (traffic_cap[6] != 0)
       fail("lane 6 did not receive its fill before the core reset");
 
+    // With the skewed synchronizers, lanes 0 to 5 go idle first, so that
+    // their queues meet the reset empty at equal pointers.
+    if (sync_skew) begin
+      traffic_lanes[0] = 8'h00;
+      traffic_lanes[1] = 8'h00;
+      for (int lane = 0; lane < 6; lane++)
+        wait_lane_idle(lane, 2000);
+      note_idle_queues("core reset");
+    end
+
     // Lane 7 releases at full rate as the reset comes, so that its
-    // partition holds a return message that it has not yet sent.
+    // partition holds a return message that it has not yet sent. The
+    // reset lasts long enough for every partition to stall.
     @(negedge clk_ch[7]);
     bank_hold[7] = '0;
     wait_core(20);
     traffic_enable = 0;
-    core_reset(12, 0);
+    foreach (core_reset_releases[lane])
+      core_reset_releases[lane] = 0;
+    core_reset(CORE_RESET_CYCLES, 0);
+    check_core_reset_releases();
 
     // Lane 6's kept entries leave while its slice still sweeps.
     wait_core(30);
@@ -1201,6 +1264,33 @@ module mcs_top_tb;
       if (lane == 6 && kept < BATCH_DEPTH_MIN)
         fail($sformatf("lane 6 kept only %0d requests across the core reset", kept));
     end
+
+    // Short core resets while every lane releases row misses, so that a
+    // sync word meets releases in flight
+    if ($test$plusargs("sync_in_flight"))
+      for (int round = 0; round < 12; round++) begin
+        foreach (busy_cycles[lane]) begin
+          busy_cycles[lane]    = 0;
+          credit_latency[lane] = 1;
+          bank_hold[lane]      = '1;
+        end
+        set_traffic(0, 8'h0f, '1, 0, 127, 0, 1, 25);
+        set_traffic(1, 8'hf0, '1, 128, 255, 0, 1, 25);
+        traffic_enable = 1;
+        wait_core(80);
+        traffic_enable = 0;
+        foreach (bank_hold[lane])
+          bank_hold[lane] = '0;
+        wait_core(10 + stimulus.below(30));
+        foreach (core_reset_releases[lane])
+          core_reset_releases[lane] = 0;
+        core_reset(4 + stimulus.below(CORE_RESET_CYCLES), -1);
+        check_core_reset_releases();
+        wait_credits(1000, $sformatf("core reset %0d with releases in flight", round));
+        drain(5000);
+        for (int lane = 0; lane < LANES; lane++)
+          void'(scoreboard.check_survivors(scoreboard.core_epoch, lane));
+      end
   endtask
 
   // Threads that fell idle at points spread over the race must start
@@ -1285,6 +1375,8 @@ module mcs_top_tb;
     check_scrub_raise();
 
     // Reset lane 5 alone, with requests to it while it is held
+    if (sync_skew)
+      note_idle_queues("lane 5 reset");
     chan_reset_assert(5);
     wait_core(DISCARD_MARGIN + 4);
     set_traffic(0, 8'h20, '1, 50, 59, 0, 4, 30);
@@ -1370,12 +1462,20 @@ module mcs_top_tb;
     wait_core(60);
 
     // A write frame one cycle before the reset ends is dropped whole, and
-    // a read that follows it directly comes back intact.
+    // a read after it comes back intact. The read follows at once, or
+    // after one idle cycle where a node drops every byte up to its first
+    // idle cycle.
     ring_reset();
     @(negedge clk_ring);
     frames.push_back(u_ring.frame_of(node_of(2), 1'b1, REG_CREDIT_INIT, 9));
-    frames.push_back(u_ring.frame_of(node_of(2), 1'b0, REG_CREDIT_INIT, 0));
+    if (!RING_DROP_TO_IDLE)
+      frames.push_back(u_ring.frame_of(node_of(2), 1'b0, REG_CREDIT_INIT, 0));
     u_ring.send_train(frames);
+    if (RING_DROP_TO_IDLE) begin
+      frames.push_back(u_ring.frame_of(node_of(2), 1'b0, REG_CREDIT_INIT, 0));
+      @(negedge clk_ring);
+      u_ring.send_train(frames[1:1]);
+    end
     void'(frames.pop_front());
     u_ring.collect_train(frames, data);
     if (data[0] != CREDIT_INIT_RESET)
@@ -1711,11 +1811,220 @@ module mcs_top_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Review runs
+  // ----------------------------------------------------------------
+  // Link credits leave as entries are dispatched. With one lane on a link
+  // they come back in send order and give each entry's wait in the buffer.
+  bit     latency_watch [LINKS];
+  longint latency_clock;
+  longint latency_sent [LINKS][$];
+  int     latency_cycles [LINKS][$];
+
+  always @(posedge clk_core) begin
+    latency_clock++;
+    for (int k = 0; k < LINKS; k++)
+      if (latency_watch[k] && link_req_valid[k] === 1'b1)
+        latency_sent[k].push_back(latency_clock);
+  end
+
+  always @(negedge clk_core)
+    for (int k = 0; k < LINKS; k++)
+      if (latency_watch[k] && link_credit[k] === 1'b1 && latency_sent[k].size() > 0)
+        latency_cycles[k].push_back(int'(latency_clock - latency_sent[k].pop_front()));
+
+  // Review case 2. Lane 3 releases a backlog of row misses at full rate,
+  // so charges fill the return FIFO, while thread 9 streams to it one
+  // request per cycle. Every request of the stream must be dispatched
+  // within the wait of an uncontested stream plus DISPATCH_WAIT.
+  // A stream keeps the latency of its first request, at most 8 core
+  // cycles from the link pins to the queue write, which is the five
+  // intake stages and three cycles of wait. The first request waits at
+  // I3, out of the bench's sight, and each later one waits for as long
+  // in the link buffer before it takes its word from the bypass.
+  localparam int DISPATCH_WAIT = 3;
+  localparam int BOUND_LANE    = 3;
+  localparam int BOUND_THREAD  = 9;
+  localparam int BOUND_MISSES  = 120;
+  localparam int BOUND_STREAM  = 48;
+
+  task automatic run_charge_bound();
+    int baseline;
+    int worst;
+    int late;
+    int released_start;
+    int missed_left;
+
+    busy_cycles[BOUND_LANE]    = 0;
+    credit_latency[BOUND_LANE] = 1;
+
+    // Uncontested stream
+    latency_watch[0] = 1'b1;
+    for (int n = 0; n < 16; n++)
+      push(0, request(1'b0, BOUND_THREAD, 2, BOUND_LANE, 4 + n % 4, 'h300));
+    drain(2000);
+    latency_watch[0] = 1'b0;
+    baseline = latency_cycles[0].min()[0];
+    note($sformatf("uncontested stream: credit %0d to %0d core cycles after the request",
+                   baseline, latency_cycles[0].max()[0]));
+    latency_cycles[0].delete();
+
+    // Backlog of row misses from many threads, each to a new row
+    bank_hold[BOUND_LANE] = '1;
+    for (int n = 0; n < BOUND_MISSES; n++)
+      push(1, request(n % 4 == 0, 20 + n % 64, 3, BOUND_LANE, n % BANKS, 'h1000 + n));
+    wait_backlogs(2000);
+    wait_core(100);
+    released_start = scoreboard.releases[BOUND_LANE];
+    bank_hold[BOUND_LANE] = '0;
+    wait_core(60);
+
+    // One-thread stream into the charges
+    latency_watch[0] = 1'b1;
+    for (int n = 0; n < BOUND_STREAM; n++)
+      push(0, request(1'b0, BOUND_THREAD, 2, BOUND_LANE, 8 + n % 4, 'h310));
+    wait_backlogs(3000);
+    missed_left = BOUND_MISSES - (scoreboard.releases[BOUND_LANE] - released_start);
+    drain(5000);
+    latency_watch[0] = 1'b0;
+
+    worst = 0;
+    late  = 0;
+    foreach (latency_cycles[0][n]) begin
+      if (latency_cycles[0][n] > worst)
+        worst = latency_cycles[0][n];
+      if (latency_cycles[0][n] > baseline + DISPATCH_WAIT)
+        late++;
+    end
+    $display("FIGURE charge_bound_worst_wait %0d", worst - baseline);
+    if (latency_cycles[0].size() != BOUND_STREAM)
+      fail($sformatf("%0d credits timed for a stream of %0d", latency_cycles[0].size(), BOUND_STREAM));
+    if (missed_left <= 0)
+      fail("the row misses were all released before the stream had been sent, so it met no charges");
+    else
+      note($sformatf("%0d of %0d row misses still unreleased when the stream had been sent", missed_left, BOUND_MISSES));
+    if (late > 0)
+      fail($sformatf("%0d of %0d stream requests waited more than %0d core cycles at dispatch behind charges (worst %0d)",
+                     late, BOUND_STREAM, DISPATCH_WAIT, worst - baseline));
+    latency_cycles[0].delete();
+  endtask
+
+  // Review case 4. On each lane, requests reach the link pins at the
+  // last core rise before each edge of rst_ch<i>_n and at the rises after
+  // it, one dispatched in each cycle. The scoreboard decides each fate
+  // from its send cycle. A request dispatched from the third rise after
+  // the rise must be released, and every request that is not released
+  // must be counted exactly once.
+  localparam int DISPATCH_EDGE_WINDOW = 2;
+  localparam int FALL_REQUESTS        = 3;
+  localparam int RISE_REQUESTS        = LINK_CREDITS;
+
+  task automatic run_dispatch_edge();
+    logic [127:0] unused;
+    logic [127:0] words [LANES][2][$];
+    longint       edge_cycle;
+    longint       offset;
+    int           lane;
+
+    for (lane = 0; lane < LANES; lane++) begin
+      wait_credits(1000, "dispatch_edge");
+      for (int rise = 0; rise < 2; rise++) begin
+        @(posedge clk_core);
+        #0.2;
+        for (int n = 0; n < (rise == 1 ? RISE_REQUESTS : FALL_REQUESTS); n++) begin
+          words[lane][rise].push_back(request(1'b0, 90 + n, 2, lane, 12 + n, 'h900 + 2 * lane + rise));
+          push(lane % LINKS, words[lane][rise][$]);
+        end
+        if (rise == 1) begin
+          chan_reset_release(lane, -1, unused);
+          wait_core(40);
+        end else begin
+          chan_reset_assert(lane);
+          wait_lane(lane, 12);
+        end
+      end
+    end
+    drain(5000);
+
+    for (lane = 0; lane < LANES; lane++)
+      for (int rise = 0; rise < 2; rise++) begin
+        edge_cycle = rise == 1 ? scoreboard.lane_release_cycle[lane] : scoreboard.lane_assert_cycle[lane];
+        foreach (words[lane][rise][n]) begin
+          offset = scoreboard.requests[scoreboard.by_command[{3'(lane), command_of(words[lane][rise][n])}]].sent_cycle
+                   - edge_cycle;
+          note($sformatf("lane %0d: request at the pins %0d core cycles after the %s of rst_ch%0d_n %s",
+                         lane, offset, rise == 1 ? "rise" : "fall", lane,
+                         rank_of(lane, words[lane][rise][n]) >= 0 ? "released" : "not released"));
+          if (rise == 1 && offset > longint'(DISPATCH_EDGE_WINDOW) && rank_of(lane, words[lane][rise][n]) < 0)
+            fail($sformatf("lane %0d: request sent %0d core cycles after rst_ch%0d_n rose was not released",
+                           lane, offset, lane));
+        end
+      end
+    check_discard_counts(8'hff);
+    for (lane = 0; lane < LANES; lane++) begin
+      int value;
+      ring_read(0, REG_DISCARD_COUNT + lane, value);
+      if (value != scoreboard.never_released(lane))
+        fail($sformatf("discard_count%0d reads %0d, but %0d requests near the edges of rst_ch%0d_n were not released",
+                       lane, value, scoreboard.never_released(lane), lane));
+    end
+  endtask
+
+  // Review case 5. Frames A and B back to back, A starting one cycle
+  // before the ring reset ends, then C after one idle cycle, three times
+  // in mid-traffic. A is dropped whole and must not take effect, B is
+  // dropped too where a node drops every byte up to its first idle cycle,
+  // and C and every later frame must come back intact.
+  task automatic run_ring_back_to_back();
+    logic [31:0] frames[$];
+    logic [31:0] expected[$];
+    int          data[$];
+    int          value;
+
+    set_traffic(0, 8'h0f, '1, 0, 127, 0, 4, 25);
+    set_traffic(1, 8'hf0, '1, 128, 255, 0, 4, 25);
+    traffic_enable = 1;
+    for (int round = 0; round < 3; round++) begin
+      wait_core(60);
+      ring_reset();
+      @(negedge clk_ring);
+      frames.delete();
+      expected.delete();
+      frames.push_back(u_ring.frame_of(0, 1'b1, REG_HIT_COST, 9 + round));
+      frames.push_back(u_ring.frame_of(node_of(round), 1'b0, REG_HOLD_CYCLES, 0));
+      u_ring.send_train(frames);
+      if (!RING_DROP_TO_IDLE)
+        expected.push_back(frames[1]);
+      frames.delete();
+      frames.push_back(u_ring.frame_of(0, 1'b0, REG_HIT_COST, 0));
+      @(negedge clk_ring);
+      u_ring.send_train(frames);
+      expected.push_back(frames[0]);
+      u_ring.collect_train(expected, data);
+      value = data[data.size() - 1];
+      if (value != HIT_COST_RESET)
+        fail($sformatf("round %0d: hit_cost reads %0d after a write one cycle before the ring reset ended, expected %0d",
+                       round, value, HIT_COST_RESET));
+      if (!RING_DROP_TO_IDLE && data[0] != HOLD_CYCLES_RESET)
+        fail($sformatf("round %0d: hold_cycles reads %0d behind a dropped frame, expected %0d",
+                       round, data[0], HOLD_CYCLES_RESET));
+      repeat (6) @(negedge clk_ring);
+      u_ring.expect_quiet($sformatf("round %0d: train through the ring reset", round));
+
+      // Later frames stay in step on every node
+      block_add(0, REG_HIT_COST, HIT_COST_RESET);
+      block_add(node_of(7 - round), REG_MISS_COST, MISS_COST_RESET);
+      block_add(node_of(round + 2), REG_CREDIT_INIT, CREDIT_INIT_RESET);
+      block_check($sformatf("round %0d: frames after the ring reset", round));
+    end
+    drain(5000);
+  endtask
+
+  // ----------------------------------------------------------------
   // Main sequence
   // ----------------------------------------------------------------
-  localparam string RUN_NAMES [12] = '{"workload", "release", "reset_core", "reset_chan", "reset_ring", "held_chan",
+  localparam string RUN_NAMES [15] = '{"workload", "release", "reset_core", "reset_chan", "reset_ring", "held_chan",
                                        "back_to_back", "single_credit", "bank_hold", "miss_only", "parity",
-                                       "row_starve"};
+                                       "row_starve", "charge_bound", "dispatch_edge", "ring_back_to_back"};
 
   bit run_go = 1'b0;
 
@@ -1871,6 +2180,30 @@ module mcs_top_tb;
     wait (run_go);
     if (test_name == "row_starve") begin
       run_row_starve();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "charge_bound") begin
+      run_charge_bound();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "dispatch_edge") begin
+      run_dispatch_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ring_back_to_back") begin
+      run_ring_back_to_back();
       finish_run();
     end
   end
