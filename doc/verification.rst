@@ -119,11 +119,11 @@ Row order             requests of one link to one bank and row leave in
                       link order
 Core reset            no credit while ``rst_core_n`` is low, the first
                       credit no earlier than 256 core cycles after it
-                      ends, exactly six per link, no command later than
-                      12 subchannel cycles after it falls, and the
-                      requests released from a batch table afterwards
-                      are a prefix of their link's order, at most 72 per
-                      lane
+                      ends, exactly six per link, at most five commands
+                      per lane from its second ``clk_ch<i>`` rise after
+                      the fall until the pin rises, and the requests released
+                      from a batch table afterwards are a prefix of their
+                      link's order, at most 72 per lane
 Subchannel reset      no command later than 4 cycles after
                       ``rst_ch<i>_n`` falls, none of its old requests
                       after it ends, ``discard_count<i>`` equal to the
@@ -183,10 +183,15 @@ reset_core     lane 6 filled with its banks not ready and lane 7 loaded
                before ``rst_core_n``, so that lane 7 releases at full
                rate as the reset comes and its partition holds a return
                message. A request in the first cycle a credit is held.
-               Lane 6's banks become ready 30 core cycles after the
-               reset, so that its kept entries leave while its slice
-               sweeps. At least 32 of lane 6's requests must survive, and
-               no command may be released twice.
+               The reset lasts 40 core cycles, so that every partition
+               stalls within it, and the commands of each lane while it
+               is low are counted. Lane 6's banks become ready 30 core
+               cycles after the reset, so that its kept entries leave
+               while its slice sweeps. At least 32 of lane 6's requests
+               must survive, and no command may be released twice. With
+               ``+sync_in_flight`` twelve short core resets follow, each
+               while every lane releases row misses at full rate, so
+               that sync words meet releases in flight.
 reset_chan     threads 201 and 203 at stride 255 drive lanes 5 and 3
                ahead with a request every 8 core cycles, while threads
                that send once in each quarter of the race fall idle.
@@ -268,6 +273,61 @@ M-5     ``back_to_back``, one-thread stream of 48 with charges of the
 The bound for four back-to-back requests of four threads is driven by
 the groups of ``back_to_back``.
 
+The runs below cover the cases found in the review of the model and
+bench changes (*Velan-MCS design review*). They run in ``make sim`` at
+the top only and are not part of the sign-off bench.
+
+====================  ======================================================
+Run                   Stimulus and run-specific checks
+====================  ======================================================
+reset_core,           ``reset_core`` and ``reset_chan`` built with the
+reset_chan with       synchronizer model ``tb/mcs_sync_skew.sv`` in place of
+``+sync_skew``        the RTL one (file list ``tb/mcs_top_tb_skew.f``). Each
+                      synchronizer instance draws from its name and
+                      ``+seed`` whether it resolves in two cycles or three,
+                      so the two synchronizers of a two-clock FIFO reset
+                      can differ by one cycle. Lanes 0 to 5 go idle after
+                      traffic before the core reset, and every lane is
+                      idle before the reset of lane 5, so that queues meet
+                      a reset empty at equal pointers other than zero. No
+                      command may be released twice or lost, and the
+                      discard counts stay exact.
+charge_bound          an uncontested one-thread stream of 16 to lane 3
+                      sets the credit delay of a request dispatched in its
+                      first cycle. Then 120 row misses of 64 threads, each
+                      to a new row, are queued with the banks not ready and
+                      released at full rate, and after 60 core cycles
+                      thread 9 streams 48 requests to lane 3 on the other
+                      link. The link credit leaves as an entry is
+                      dispatched, so each request's wait is timed from its
+                      credit. No request may wait more than three core
+                      cycles longer than in the uncontested stream, which
+                      with the five intake stages is the stream's bound of
+                      8 core cycles from the link pins to the queue write.
+                      The first request waits at I3, where the bench can't
+                      see it, and each later one waits as long in the link
+                      buffer. At least one row
+                      miss must still be unreleased when the stream has
+                      been sent. Prints ``charge_bound_worst_wait``.
+dispatch_edge         on each lane in turn, three requests reach the link
+                      pins from the core rise at which ``rst_ch<i>_n``
+                      falls, and six from the rise at which it rises. The
+                      requests are dispatched one a cycle from the rise at
+                      which they are sampled. The scoreboard gives each its
+                      fate from its send cycle, a request dispatched from
+                      the third core rise after the rise must be released,
+                      and each discard counter must equal the requests of
+                      its lane that were not released.
+ring_back_to_back     three ``rst_ring_n`` pulses in mid-traffic. A write
+                      of the top's ``hit_cost`` starts one ring cycle
+                      before the reset ends, a read of a partition node
+                      follows at once, and a read of ``hit_cost`` follows
+                      after one idle cycle. The write must be dropped whole
+                      and never take effect, both reads must come back
+                      intact with the reset values, and three reads of
+                      other nodes follow in step.
+====================  ======================================================
+
 5. Running the bench
 ====================
 
@@ -282,9 +342,11 @@ in Verilator.
 Command            Runs
 =================  =============================================================
 ``make sim``       the twelve sign-off runs of ``mcs_top_tb`` at the top and
-                   again with ``+level=chan``, and ``release`` with ``+charge``
-``make sim-chan``  the twelve sign-off runs of ``mcs_chan_tb`` and
-                   ``reset_core`` with ``+sync_in_flight``
+                   again with ``+level=chan``, ``release`` with ``+charge``,
+                   and the review runs of section 4 at the top
+``make sim-chan``  the twelve sign-off runs of ``mcs_chan_tb``,
+                   ``reset_core`` with ``+sync_in_flight`` and
+                   ``ring_back_to_back``
 =================  =============================================================
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
@@ -435,6 +497,59 @@ is always discarded, because the slice still sees the reset in that
 cycle. The interface allows it, since it leaves open in which core cycle
 a subchannel reset ends for the links.
 
+The review runs of section 4 were run in the project's simulator, one
+at a time per run, on the RTL with the fixes for review cases 2 and 4
+and the partition's sync word fix. Their results are below.
+
+============================  ======  ================================================
+Run                           Result  Figure or finding
+============================  ======  ================================================
+charge_bound                  pass    ``charge_bound_worst_wait`` 0, with 82 of 120 row
+                                      misses still unreleased when the stream had
+                                      been sent
+dispatch_edge                 pass    none released at the fall, and at the rise
+                                      those sampled at rises 0 and 1 discarded and
+                                      those from rise 2 on released, on all eight
+                                      lanes, with exact discard counts
+ring_back_to_back             pass    the write one cycle before the reset ends never
+                                      took effect in three rounds
+reset_core                    pass    at most 4 commands per lane from the second
+                                      ``clk_ch`` rise after the fall
+reset_core +sync_in_flight    pass    twelve short resets, no command released twice
+reset_core +sync_skew         pass    seeds 1 to 3, lanes 0 to 5 idle at the reset
+reset_chan +sync_skew         pass    seeds 1 to 3, every lane idle at the reset of
+                                      lane 5
+============================  ======  ================================================
+
+With the RTL before the fix for review case 2, ``charge_bound`` failed:
+46 of the 48 stream requests waited longer than allowed, the worst by 30
+core cycles. The skewed synchronizers did not bring out review case 1 on
+the committed RTL, also with two cycles of extra latency in the late
+instances. As the RTL reads, each side of a two-clock FIFO takes the
+other side's reset from the pin through its own synchronizer, well
+ahead of the pointer that the reset clears.
+
+Each new check was seen to fail once on the bad input below, run once
+from a scratch copy and then restored.
+
+===============================  ==========================================  ======================
+Check                            Bad input                                   Failing run
+===============================  ==========================================  ======================
+stream wait at dispatch          the RTL before the fix for review case 2    charge_bound
+window after the rise            window of 0 core cycles in place of 2       dispatch_edge
+exact discard count              expected count one higher                   dispatch_edge
+commands during a core reset     three allowed in place of five (lane 2      reset_core
+                                 sent four)
+commands before the sync word    one allowed in place of four (three sent)   reset_core (partition)
+first frame after a ring reset   the frame sent one cycle early, in the      reset_ring (partition)
+                                 last cycle of the reset (reads 2, not 7)
+frame behind a dropped frame     the review's drop-to-idle rule in place of  ring_back_to_back,
+                                 the interface's (the frame came back)       both benches
+skewed synchronizers             eight cycles of extra latency in the late   reset_core and
+                                 instances (43 requests lost, a discard      reset_chan with
+                                 counter 84 against 25)                      ``+sync_skew``
+===============================  ==========================================  ======================
+
 7. Partition bench
 ==================
 
@@ -468,20 +583,33 @@ ring                    hop count and forwarding, register read-back, copies in
                         the functional domain within 14 ring cycles
 ======================  ========================================================
 
-The twelve runs are workload, release, reset_chan, reset_ring,
+The twelve sign-off runs are workload, release, reset_chan, reset_ring,
 reset_core, single_credit, bank_hold, miss_only, parity, row_order,
 backpressure and random (seed 3). Each took under 0.3 s of CPU time.
 The bench is the partition's extra bench in sign-off, where with the
 top's bench it caught 30 of 30 mutants and 19 of 20 in control logic
 (24 and 16 with the top's bench alone).
 
-The run ``reset_core`` with ``+sync_in_flight`` fails on the RTL. A
-release already in R3 or R4 when the sync word is read sends its
-return message ahead of the time-only answer, which breaks the sync
-word rule of *Velan-MCS interface*. The sign-off runs hold ``ret_ready``
-low three cycles longer after the sync word, which the interface
-allows, and pass. The failing run stays in ``make sim-chan`` and in CI
-as a listed miss until the RTL is fixed. The checker also ignores a
-ring frame that starts in the first cycle after ``rst_ring_n`` ends,
-so the bench repeats such a write before it reads, and the first-cycle
-write is not checked by itself.
+The run ``reset_core`` with ``+sync_in_flight`` raises ``ret_ready``
+three cycles after the sync word, so that a release already in R3 or R4
+when the sync word is read meets the answer. Its return message must not
+leave ahead of the time-only answer. The sign-off runs hold ``ret_ready``
+low three cycles longer. In every run the partition may release at most
+4 commands from the reset of the slice's return FIFO to the sync word.
+
+The port checker takes a ring byte from the third ``clk_ring`` rise
+after ``rst_ring_n`` rises, which is the first cycle after the reset
+ends, and a frame that starts there is checked like any other. A frame
+whose first byte arrives in reset is dropped whole and must not leave
+the node. ``reset_ring`` writes ``hit_cost`` in the first cycle after a
+ring reset and reads it back with no other write in between.
+``ring_back_to_back`` sends a write one cycle before the reset ends, a
+read directly behind it and a read after one idle cycle, three times in
+mid-traffic. The write must be dropped and both reads must come back.
+
+Both benches hold the ring rule in one constant,
+``RING_DROP_TO_IDLE``. Set, it makes a node also drop every byte up to
+its first idle cycle after a reset, the rule that the review proposed
+for case 5, and then only the read after the idle cycle may come back.
+The RTL follows the interface, so both ``ring_back_to_back`` runs fail
+with it set (the read directly behind the write comes back).
