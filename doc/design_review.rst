@@ -76,7 +76,8 @@ it. Bench runs are named by their plusarg, and the models are those of
        synchronized into the other, no transfer until both sides are out
        of reset, and the partitions stall releases during a core reset.
      - message model (the write-pointer variant fails),
-       ``+test=reset_core``, ``+test=reset_chan``, ``+test=reset_ring``
+       ``+test=reset_core``, ``+test=reset_chan``, ``+test=reset_ring``,
+       both resets with ``+sync_skew``
    * - DR-6
      - With a slice above every partition the farthest ``clk_core``
        register was about 400 um from the north root, an estimated
@@ -243,7 +244,8 @@ same review as any other change to the architecture.
        partition needs no sign of the reset and releases at most five
        commands after it, four for the slots of its return queue and one
        whose message can still leave.
-     - message model, ``+test=reset_core``
+     - message model, ``+test=reset_core`` (count) and
+       ``+test=reset_core +sync_in_flight`` in both benches
    * - M-4
      - An entry kept through a core reset was released after the
        time-only message and its return message reached a slice that was
@@ -289,7 +291,8 @@ review as any other change to the architecture.
      - A reset ends two cycles after its pin rises, and a frame may start
        in the next cycle. A node restarts its byte count in any idle
        cycle and drops whole a frame that began while it was in reset.
-     - ``+test=reset_ring``
+     - ``+test=reset_ring`` (first frame checked by itself) and
+       ``+test=ring_back_to_back``, in both benches
    * - L-3
      - The top's flip-flops sit on ten clock roots in shift mode
        (``clk_core``, ``clk_ring`` and the eight ``clk_ch<i>``
@@ -360,7 +363,7 @@ changed.
        after the fall of ``rst_core_n`` (interface, section 8). The
        message model now lets the partition release during the reset
        while its output has room.
-     - ``+test=reset_core`` (count), message model
+     - ``+test=reset_core`` (count) in both benches, message model
    * - RV-4
      - A request dispatched near either edge of ``rst_ch<i>_n`` has two
        outcomes, because the core side sees the edge through a
