@@ -1512,7 +1512,87 @@ module mcs_top_tb;
     // the run short.
     clocks_stopped = 1;
     check_ring_registers();
+    check_ring_scan_mode();
     clocks_stopped = 0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Ring latency
+  // ----------------------------------------------------------------
+  // Every node is one register stage, and node 0 registers a byte in the
+  // cycle in which it is sampled, so a frame leaves the ring
+  // RING_NODES - 1 cycles after it enters. While ring_latency_watch is
+  // set, each frame's first byte is timed from ring_in to ring_out.
+  bit     ring_latency_watch = 1'b0;
+  longint ring_cycle;
+  longint ring_frame_start [$];
+  int     ring_in_bytes;
+  int     ring_out_bytes;
+  int     ring_latency_errors;
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (ring_latency_watch && ring_in_valid === 1'b1) begin
+      if (ring_in_bytes == 0)
+        ring_frame_start.push_back(ring_cycle);
+      ring_in_bytes = (ring_in_bytes + 1) % 4;
+    end else begin
+      ring_in_bytes = 0;
+    end
+  end
+
+  always @(negedge clk_ring) begin
+    if (ring_latency_watch && ring_out_valid === 1'b1) begin
+      if (ring_out_bytes == 0 && ring_frame_start.size() > 0) begin
+        if (ring_cycle - ring_frame_start[0] != longint'(RING_NODES - 1)) begin
+          ring_latency_errors++;
+          if (ring_latency_errors == 1)
+            fail($sformatf("ring frame left %0d cycles after it entered, expected %0d",
+                           ring_cycle - ring_frame_start[0], RING_NODES - 1));
+        end
+        void'(ring_frame_start.pop_front());
+      end
+      ring_out_bytes = (ring_out_bytes + 1) % 4;
+    end else begin
+      ring_out_bytes = 0;
+    end
+  end
+
+  // In scan_mode every clock root takes scan_clk, which here follows
+  // clk_ring edge for edge, so that the switch makes no glitch. The
+  // stopped clocks follow it too, because the back ends check clk_fwd
+  // against clk_ch. One read per node, each frame timed.
+  bit scan_follows_ring = 1'b0;
+
+  always @(clk_ring)
+    if (scan_follows_ring) begin
+      scan_clk = clk_ring;
+      clk_core = clk_ring;
+      foreach (clk_ch[lane])
+        clk_ch[lane] = clk_ring;
+    end
+
+  task automatic check_ring_scan_mode();
+    @(negedge clk_ring);
+    scan_clock_on     = 0;
+    scan_clk          = 1'b0;
+    clk_core          = 1'b0;
+    foreach (clk_ch[lane])
+      clk_ch[lane] = 1'b0;
+    scan_follows_ring = 1'b1;
+    scan_mode         = 1'b1;
+    ring_frame_start.delete();
+    ring_latency_watch = 1'b1;
+    block_add(0, REG_HIT_COST, ring_pattern(0, REG_HIT_COST, 1));
+    for (int lane = 0; lane < LANES; lane++)
+      block_add(node_of(lane), REG_HOLD_CYCLES, ring_pattern(node_of(lane), REG_HOLD_CYCLES, 1));
+    block_check("ring in scan_mode");
+    ring_latency_watch = 1'b0;
+    if (ring_frame_start.size() > 0)
+      fail($sformatf("%0d ring frames timed in scan_mode never left", ring_frame_start.size()));
+    @(negedge clk_ring);
+    scan_mode         = 1'b0;
+    scan_follows_ring = 1'b0;
   endtask
 
   task automatic run_held_chan();
@@ -1708,6 +1788,56 @@ module mcs_top_tb;
     // Above 32, so that the upper counter bits toggle, and long enough
     // that a bank freed early has its next entry ready to go
     check_hold_exact(40);
+    check_vt_hold();
+  endtask
+
+  // ----------------------------------------------------------------
+  // VT held behind a waiting request
+  // ----------------------------------------------------------------
+  // Bank 0 of every lane holds a fresh thread's request at finish F
+  // while thread 255 at stride 255 races through the ready banks. VT
+  // must stop at F + 4095, so a fresh thread's request sent after the
+  // race (bank 2, VT + hit_cost) leaves before a saturated request sent
+  // in mid-race (bank 1, VT + 4096). Were VT to follow the race, the
+  // fresh request would leave last.
+  localparam int HOLD_RACE_STEPS = 24;
+  localparam int HOLD_RACE_GAP   = 8;
+
+  task automatic check_vt_hold();
+    logic [127:0] saturated [LANES];
+    logic [127:0] fresh [LANES];
+
+    foreach (bank_hold[lane]) begin
+      bank_hold[lane]      = 32'h0000_0007;
+      busy_cycles[lane]    = 0;
+      credit_latency[lane] = 1;
+    end
+    wait_lane(0, STATUS_TO_LANE);
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane % LINKS, request(1'b0, 250, 1, lane, 0, 'h5000));
+    for (int n = 0; n < 2 * HOLD_RACE_STEPS; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (n == HOLD_RACE_STEPS) begin
+          saturated[lane] = request(1'b0, 255, 255, lane, 1, 'h5100);
+          push(lane % LINKS, saturated[lane]);
+        end
+        push(lane % LINKS, request(1'b0, 255, 255, lane, 3 + n % 29, 'h5200 + n));
+      end
+      wait_core(HOLD_RACE_GAP);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      fresh[lane] = request(1'b0, 251, 1, lane, 2, 'h5300);
+      push(lane % LINKS, fresh[lane]);
+    end
+    wait_backlogs(2000);
+    wait_core(100);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '0;
+    drain(3000);
+    for (int lane = 0; lane < LANES; lane++)
+      if (rank_of(lane, fresh[lane]) < 0 || rank_of(lane, fresh[lane]) > rank_of(lane, saturated[lane]))
+        fail($sformatf("lane %0d: a fresh request sent after the race left as release %0d, after a saturated one of the race (%0d)",
+                       lane, rank_of(lane, fresh[lane]), rank_of(lane, saturated[lane])));
   endtask
 
   task automatic run_miss_only();
@@ -1808,6 +1938,169 @@ module mcs_top_tb;
         fail($sformatf("lane 4 bank %0d: %0d later row hits went ahead of the waiting request of lower finish time",
                        bank[k], overtaken));
     end
+    check_row_choice();
+    check_hit_no_charge();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Choice between rows and banks
+  // ----------------------------------------------------------------
+  // With hit_cost 1 a fresh thread's finish is VT plus its stride, so
+  // finish times one apart can be set up while every bank of a lane is
+  // held not ready. VT itself is not known, so each case is set up twice
+  // with finish times of both parities or of four positions.
+  //
+  // Next request of a bank after a release: bank A releases row X, is
+  // held not ready again, and then offers the head of row Y against bank
+  // B of a lower group, whose request has a finish one later. Both turn
+  // ready in one status word, and A must go first.
+  //
+  // New row of a waiting bank: a row's first request arrives behind
+  // another row's request with a finish 3 later and must leave first.
+  localparam int CHOICE_THREAD = 130;
+  localparam int CHOICE_FIRST [2] = '{10, 61};
+
+  // Releases the given requests of every lane from their banks, and
+  // holds each bank not ready again as soon as its request has left.
+  task automatic release_and_hold(logic [127:0] words [LANES][$], logic [31:0] banks);
+    int waiting;
+    foreach (bank_hold[lane])
+      bank_hold[lane] = ~banks;
+    for (int n = 0; n < 400; n++) begin
+      waiting = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (words[lane][i])
+          if (rank_of(lane, words[lane][i]) >= 0)
+            bank_hold[lane][command_bank(command_of(words[lane][i]))] = 1'b1;
+          else
+            waiting++;
+      if (waiting == 0)
+        break;
+      wait_core(1);
+    end
+    if (waiting > 0)
+      fail($sformatf("%0d requests of released banks still waiting", waiting));
+    wait_core(60);
+  endtask
+
+  task automatic check_row_choice();
+    logic [127:0] first_words [LANES][$];
+    logic [127:0] head_words [LANES][2];
+    logic [127:0] other_words [LANES][2];
+    logic [127:0] older_words [LANES][4];
+    logic [127:0] newer_words [LANES][4];
+    int           bank_a;
+    int           bank_b;
+
+    for (int node = 0; node < RING_NODES; node++)
+      block_write(node, REG_HIT_COST, 1);
+    block_check("hit_cost 1");
+    repeat (12) @(negedge clk_ring);
+
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '1;
+    wait_lane(0, STATUS_TO_LANE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        bank_a = 12 + 16 * k;
+        bank_b = 4 + 16 * k;
+        first_words[lane].push_back(request(1'b0, CHOICE_THREAD + 3 * k, 4 + k, lane, bank_a, 'h3100 + k));
+        head_words[lane][k]  = request(1'b0, CHOICE_THREAD + 3 * k + 1, CHOICE_FIRST[k], lane, bank_a, 'h3200 + k);
+        other_words[lane][k] = request(1'b0, CHOICE_THREAD + 3 * k + 2, CHOICE_FIRST[k] + 1, lane, bank_b, 'h3300 + k);
+        push(lane % LINKS, first_words[lane][k]);
+        push(lane % LINKS, head_words[lane][k]);
+        push(lane % LINKS, other_words[lane][k]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        older_words[lane][k] = request(1'b0, CHOICE_THREAD + 6 + 2 * k, 20 + 8 * k, lane, 1 + 8 * k, 'h3400 + k);
+        newer_words[lane][k] = request(1'b0, CHOICE_THREAD + 7 + 2 * k, 17 + 8 * k, lane, 1 + 8 * k, 'h3500 + k);
+        push(lane % LINKS, older_words[lane][k]);
+        push(lane % LINKS, newer_words[lane][k]);
+      end
+    end
+    wait_backlogs(2000);
+    wait_core(100);
+
+    release_and_hold(first_words, 32'h1000_1000);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '0;
+    drain(3000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 2; k++)
+        if (rank_of(lane, head_words[lane][k]) < 0 || rank_of(lane, head_words[lane][k]) > rank_of(lane, other_words[lane][k]))
+          fail($sformatf("lane %0d: the next row of bank %0d at VT + %0d left as release %0d, after bank %0d at VT + %0d (release %0d)",
+                         lane, 12 + 16 * k, CHOICE_FIRST[k], rank_of(lane, head_words[lane][k]),
+                         4 + 16 * k, CHOICE_FIRST[k] + 1, rank_of(lane, other_words[lane][k])));
+      for (int k = 0; k < 4; k++)
+        if (rank_of(lane, newer_words[lane][k]) > rank_of(lane, older_words[lane][k]))
+          fail($sformatf("lane %0d bank %0d: a new row at VT + %0d left after an older row at VT + %0d",
+                         lane, 1 + 8 * k, 17 + 8 * k, 20 + 8 * k));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Row hits carry no charge
+  // ----------------------------------------------------------------
+  // Thread 151 has a row hit released in bank 5 of every lane while its
+  // next request in the same group waits in bank 6, so its clock stays
+  // ahead of VT. The hit must carry no charge, so its third request
+  // must fall between two fresh threads' requests whose finish times lie
+  // one below and one above. Bank 8 releases another row between the
+  // opening request and the hit, which must not change bank 5's open
+  // row. hit_cost is still 1, and VT stands at the finish of bank 8's
+  // request once it is released.
+  localparam int HIT_THREAD = 150;
+  localparam int HIT_STRIDE = 6;
+
+  task automatic check_hit_no_charge();
+    logic [127:0] opening [LANES][$];
+    logic [127:0] hit [LANES][$];
+    logic [127:0] third [LANES];
+    logic [127:0] below [LANES];
+    logic [127:0] above [LANES];
+
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '1;
+    wait_lane(0, STATUS_TO_LANE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      opening[lane].push_back(request(1'b0, HIT_THREAD, 2, lane, 5, 'h3600));
+      opening[lane].push_back(request(1'b0, HIT_THREAD + 4, 3, lane, 8, 'h3900));
+      foreach (opening[lane][i])
+        push(lane % LINKS, opening[lane][i]);
+    end
+    wait_backlogs(2000);
+    wait_core(60);
+    release_and_hold(opening, 32'h0000_0120);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      hit[lane].push_back(request(1'b0, HIT_THREAD + 1, HIT_STRIDE, lane, 5, 'h3600));
+      push(lane % LINKS, hit[lane][0]);
+      push(lane % LINKS, request(1'b0, HIT_THREAD + 1, HIT_STRIDE, lane, 6, 'h3700));
+    end
+    wait_backlogs(2000);
+    wait_core(60);
+    release_and_hold(hit, 32'h0000_0020);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      third[lane] = request(1'b0, HIT_THREAD + 1, HIT_STRIDE, lane, 7, 'h3800);
+      below[lane] = request(1'b0, HIT_THREAD + 2, 2 * HIT_STRIDE - 1, lane, 24, 'h3a00);
+      above[lane] = request(1'b0, HIT_THREAD + 3, 2 * HIT_STRIDE + 1, lane, 25, 'h3b00);
+      push(lane % LINKS, third[lane]);
+      push(lane % LINKS, below[lane]);
+      push(lane % LINKS, above[lane]);
+    end
+    wait_backlogs(2000);
+    wait_core(60);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '0;
+    drain(3000);
+
+    for (int lane = 0; lane < LANES; lane++)
+      if (!(rank_of(lane, below[lane]) < rank_of(lane, third[lane]) && rank_of(lane, third[lane]) < rank_of(lane, above[lane])))
+        fail($sformatf("lane %0d: thread %0d after a row hit left as release %0d, expected between %0d and %0d",
+                       lane, HIT_THREAD + 1, rank_of(lane, third[lane]), rank_of(lane, below[lane]),
+                       rank_of(lane, above[lane])));
   endtask
 
   // ----------------------------------------------------------------
