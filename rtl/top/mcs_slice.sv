@@ -321,12 +321,13 @@ module mcs_slice
   // Turns at I3
   // ------------------------------------------------------------------
 
-  // While the charge queue is full, requests that need a read and the
-  // other operations (charges, reserved scrub steps) take turns at I3.
-  // Without the turns a return path kept full by row misses holds every
-  // slot and intake waits without bound. A request that takes its word
-  // from the bypass needs no read slot and never waits for a charge, and
-  // a charge never passes a waiting request of its own thread.
+  // Requests that need a read take turns at I3 with charges and reserved
+  // scrub steps, and charges use their turn only while the charge queue
+  // is full. Without the turns a return path kept full by row misses
+  // holds every slot and intake waits without bound. A request that
+  // takes its word from the bypass needs no read slot and never waits
+  // for a charge, and a charge never passes a waiting request of its own
+  // thread.
   logic intake_read;
 
   assign charge_first = !charge_room && !request_turn && !intake_bypass && charge_can && charge_thread != request_thread;
