@@ -78,7 +78,31 @@ module mcs_fifo_reset (
     .sync_out (core_live_chan)
   );
 
-  assign core_side_enable = core_live && chan_live_core;
-  assign chan_side_enable = chan_live && core_live_chan;
+  // Live flags two stages late
+  // A side raises its live flag after it has cleared its pointer, and the
+  // pointer arrives here one register past its synchronizer. Two more
+  // stages keep the flag behind it at any clock ratio, even where the two
+  // synchronizers resolve a cycle apart.
+  logic [1:0] chan_live_delay;
+  logic [1:0] core_live_delay;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_side_rst_n) begin
+      chan_live_delay <= '0;
+    end else begin
+      chan_live_delay <= {chan_live_delay[0], chan_live_core};
+    end
+  end
+
+  always_ff @(posedge clk_chan) begin
+    if (!chan_side_rst_n) begin
+      core_live_delay <= '0;
+    end else begin
+      core_live_delay <= {core_live_delay[0], core_live_chan};
+    end
+  end
+
+  assign core_side_enable = core_live && chan_live_delay[1];
+  assign chan_side_enable = chan_live && core_live_delay[1];
 
 endmodule
