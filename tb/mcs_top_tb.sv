@@ -1869,6 +1869,72 @@ module mcs_top_tb;
         count++;
       end
     $display("FIGURE miss_release_per_kcycle %0d", figure(count, last_release - first_release + 1));
+    check_charges_land();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Every charge of a burst lands
+  // ----------------------------------------------------------------
+  // Thread 240 sends 16 requests of stride 1 to four banks of one group
+  // on every lane, each to a new row, while the banks are held. Once
+  // they turn ready every release is a row miss, and the charges of one
+  // thread wait for each other, so the charge queue fills and messages
+  // wait behind it. Each charge adds (miss_cost - hit_cost) to the group
+  // clock, so the thread's next request must fall between two fresh
+  // threads' requests whose finish times lie two below and two above the
+  // sum. A lost charge or return message moves it out of that range.
+  localparam int LAND_THREAD = 240;
+  localparam int LAND_COUNT  = 16;
+  localparam int LAND_GROUP  = 3;
+
+  task automatic check_charges_land();
+    logic [127:0] next [LANES];
+    logic [127:0] below [LANES];
+    logic [127:0] above [LANES];
+    int           excess;
+    int           bank;
+
+    excess = MISS_COST_RESET - HIT_COST_RESET;
+    foreach (bank_hold[lane]) begin
+      bank_hold[lane]      = '1;
+      busy_cycles[lane]    = 0;
+      credit_latency[lane] = 1;
+    end
+    wait_lane(0, STATUS_TO_LANE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < LAND_COUNT; n++) begin
+        bank = 4 * LAND_GROUP + n % 4;
+        push(lane % LINKS, request(1'b0, LAND_THREAD, 1, lane, bank, 'h6000 + n));
+      end
+    end
+    wait_backlogs(2000);
+    wait_core(60);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = ~(32'hf << 4 * LAND_GROUP);
+    wait_core(400);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '1;
+    wait_lane(0, STATUS_TO_LANE);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      next[lane]  = request(1'b0, LAND_THREAD, 1, lane, 4 * LAND_GROUP, 'h6200);
+      below[lane] = request(1'b0, LAND_THREAD + 1, excess * LAND_COUNT / 2, lane, 16, 'h6300);
+      above[lane] = request(1'b0, LAND_THREAD + 2, excess * LAND_COUNT / 2 + 2, lane, 17, 'h6400);
+      push(lane % LINKS, next[lane]);
+      push(lane % LINKS, below[lane]);
+      push(lane % LINKS, above[lane]);
+    end
+    wait_backlogs(2000);
+    wait_core(60);
+    foreach (bank_hold[lane])
+      bank_hold[lane] = '0;
+    drain(3000);
+
+    for (int lane = 0; lane < LANES; lane++)
+      if (!(rank_of(lane, below[lane]) < rank_of(lane, next[lane]) && rank_of(lane, next[lane]) < rank_of(lane, above[lane])))
+        fail($sformatf("lane %0d: thread %0d after %0d charged misses left as release %0d, expected between %0d and %0d",
+                       lane, LAND_THREAD, LAND_COUNT, rank_of(lane, next[lane]), rank_of(lane, below[lane]),
+                       rank_of(lane, above[lane])));
   endtask
 
   task automatic run_parity();
