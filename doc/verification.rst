@@ -213,7 +213,10 @@ reset_ring     reset values and write-back over the ring while the slices
                is low, and after the release with the links idle and 12
                ring cycles for the copy, exactly five commands must leave
                with credits held back. The final register pattern runs
-               with clk_core and the subchannel clocks stopped.
+               with clk_core and the subchannel clocks stopped. Last, in
+               ``scan_mode`` with every clock following clk_ring, each
+               node is read once and every frame must leave the ring 8
+               cycles after it enters.
 held_chan      lane 2 held in reset while the others carry traffic
                (at least 1,500 requests per 1,000 core cycles), then
                ``rst_core_n`` while lane 2 stays held, which must not hold
@@ -239,16 +242,19 @@ bank_hold      bank 0 of lane 6 held not ready for 200 subchannel cycles
                then a read to one row before and after, refresh windows.
                Then ``hold_cycles`` 40 and six row hits on each of four
                always-ready banks per lane, each bank picked exactly
-               every 40 cycles.
+               every 40 cycles. Last, the VT hold on every lane
+               (section 8).
 miss_only      every request a row miss on lanes 0 and 7. Prints
-               ``miss_release_per_kcycle``.
+               ``miss_release_per_kcycle``. Then 16 charged row misses of
+               one thread on every lane (section 8).
 parity         6% bad status words on lane 3, credits returned after 12
                cycles, up to three credits lost, ``parity_errors`` read
                over the ring, then a subchannel reset that restores eight
                credits.
 row_starve     a request to another row of a bank behind a stream of 60
                row hits of the same thread, on two banks. No hit sent
-               after it may leave before it.
+               after it may leave before it. Then ``hit_cost`` 1 and the
+               row choice and row-hit checks on every lane (section 8).
 =============  ===========================================================
 
 The cases of *Velan-MCS design review*, section 3, are driven as
@@ -439,39 +445,8 @@ read-only write             a write to an unused partition address        reset_
                             loads ``hold_cycles``
 ==========================  ============================================  =============
 
-In the sign-off command's mutant draw at the top, the bench now catches
-20 of the 30 mutants drawn over all modules and 14 of the 20 drawn in
-control logic, against 13 and 13 before and bars of 26 and 14. The
-survivors fall into three groups, listed below.
-
-* Inside a partition, where the ports show them only through orders that
-  no run sets up: the choice among one bank's requests, a candidate key
-  bit, the intake's room test and the bound on the partition's VT.
-* No effect at the ports was found in functional operation for the
-  scrub's start address after a sweep, a live flag of a two-clock FIFO,
-  the dirty flag of a configuration copy, a ring node's frame start and
-  a scan clock input.
-* Effects that reach the ports through charges: the return FIFO's head
-  and valid flag, the partition's row-hit test and the issue of a
-  charge that takes its word from the bypass. The scrub-stall mutant of
-  slice 3 is in this group as well, because the race in ``reset_chan``
-  moves VT through charges. Planted by hand in the RTL, the head mutant
-  fails ``release`` with ``+charge``, the stall mutant fails
-  ``reset_chan``, and the valid-flag mutant made ``release`` hang in an
-  earlier version of the bench. The sign-off command simulates a model
-  of the RTL read through Yosys, in which a charge clears the clock
-  instead of raising it (below).
-
-With ``+charge``, ``release`` passes on the RTL but fails on the model
-of the RTL that the sign-off command reads through Yosys for its mutant
-step. There the climbing thread's request in the second burst leaves
-first on every lane, as if its charges had not reached its clock. The
-cause is in that model. The slice writes a charge into the word with a
-part-select at a variable position, which the model gives as a select
-from the 15-bit result with a negative start, and Verilator reads such
-a select as zero. Every charge there therefore clears the charged
-clock. The RTL is not affected, and the check stays out of the sign-off
-runs while the model differs from it.
+The sign-off command's mutant draw at the top and the checks added for
+it are described in section 8.
 
 In ``reset_ring`` a write frame one ring cycle before the reset ends is
 dropped whole, the read that follows it returns the reset value, and a
@@ -524,10 +499,15 @@ reset_chan +sync_skew         pass    seeds 1 to 3, every lane idle at the reset
 With the RTL before the fix for review case 2, ``charge_bound`` failed:
 46 of the 48 stream requests waited longer than allowed, the worst by 30
 core cycles. The skewed synchronizers did not bring out review case 1 on
-the committed RTL, also with two cycles of extra latency in the late
-instances. As the RTL reads, each side of a two-clock FIFO takes the
-other side's reset from the pin through its own synchronizer, well
-ahead of the pointer that the reset clears.
+the RTL, also with two cycles of extra latency in the late instances.
+As the RTL reads, each side of a two-clock FIFO takes the other side's
+reset from the pin through its own synchronizer, well ahead of the
+pointer that the reset clears. The message model with synchronizer
+delays found an order at the end of a reset that the RTL held only by
+the ratio of its clocks, and the live flags were delayed for it. These
+runs did not show that order on the RTL before that change, with
+``clk_core`` at 0.6, 1.176, 2.5 and 3.0 ns and with ``clk_ch`` at
+4.0 ns, so the bench does not cover it and the model does.
 
 Each new check was seen to fail once on the bad input below, run once
 from a scratch copy and then restored.
@@ -613,3 +593,123 @@ its first idle cycle after a reset, the rule that the review proposed
 for case 5, and then only the read after the idle cycle may come back.
 The RTL follows the interface, so both ``ring_back_to_back`` runs fail
 with it set (the read directly behind the write comes back).
+
+8. Mutants at the top
+=====================
+
+The sign-off command draws 30 mutants over all modules of the top's
+RTL, the eight partition copies included, and 20 more in control logic.
+The top's bench must catch 26 and 14 of them. The draw is the
+command's own and was never changed. Every survivor was read, and
+where a run from the top's ports can set up the order that a mutant
+changes, a check was added to one of the twelve runs. The checks are
+listed below. Each runs on every lane, because a mutant sits in one
+partition copy or one slice only.
+
+=====================  ============  =================================================
+Check                  Run           Rule
+=====================  ============  =================================================
+next row after a       row_starve    with ``hit_cost`` 1, a bank that has released row
+release                              X and offers the head of row Y at VT + s leaves
+                                     before a bank of a lower group at VT + s + 1,
+                                     for s = 10 and 61
+new row of lower       row_starve    a row's first request, arriving behind another
+finish                               row's request 3 later in the same bank, leaves
+                                     first, at four finish positions 8 apart
+row hit without        row_starve    a row hit, with another bank's release between
+charge                               it and the release that opened the row, carries
+                                     no charge: the thread's next request falls
+                                     between fresh requests one finish below and
+                                     one above
+charges of a burst     miss_only     16 row misses of one thread in one group, with
+                                     the charge queue full, add exactly
+                                     16 x (``miss_cost`` - ``hit_cost``) to its clock
+VT held behind a       bank_hold     after a race of thread 255 at stride 255 past a
+waiting request                      waiting request, a fresh request leaves before a
+                                     saturated request sent in mid-race
+ring in scan_mode      reset_ring    with every clock root on ``scan_clk``, each node
+                                     answers, and each frame leaves the ring 8 cycles
+                                     after it enters (one register stage per node)
+=====================  ============  =================================================
+
+VT itself is not visible at the ports, so each finish-time case is set
+up while every bank of the lane is held not ready and VT stands still,
+in pairs or fours that differ in the parity or position of the finish.
+
+The survivors of the draw on 76d20fc and their outcome are listed
+below. Each check was first seen to fail on the same change planted in
+a scratch copy of the RTL in the project's simulator, and then on the
+mutant itself in the sign-off command's model.
+
+===================================  ==========================================  ===============
+Place                                Change                                      Outcome
+===================================  ==========================================  ===============
+partition 0, search for the next     finish bit 0 of the search result stuck    row_starve
+candidate                            at 1
+partition 6, candidate of a bank     bit 5 of the current key cleared in the    row_starve
+                                     compare with a new row
+partition 0, row-hit test            row bit 0 of the release stuck at 1 in     row_starve
+                                     the compare with the open row
+partition 2, least pending finish    merge of the entries read stuck at 0       bank_hold
+slice 7, return FIFO                 valid flag inverted while held             miss_only
+lane 1, ring clock multiplexer       ``scan_clk`` inverted                      reset_ring
+slice 4, return FIFO (control)       head reloaded while held                   miss_only
+partition 0, open row of bank 21     loaded on every release                    survives
+(control)
+slice 3, scrub stall (control)       never entered                              reset_chan
+slice 1, issue of a charge (control) bypass taken from the request's match      survives
+partition 5, least pending finish    pass-valid term of the merge stuck at 1    survives
+(control)
+partition 0, intake room test        bit 3 of the count stuck at 1              survives
+slice 4, scrub address after a       bit 5 inverted, so the first pass starts   survives
+sweep                                at thread 32
+slice 0, live flag of the core side  stuck at 1                                 survives
+partition 1, configuration copy      dirty flag set whenever no write arrives   survives
+partition 6, ring node (control)     frame start taken from any byte            survives
+===================================  ==========================================  ===============
+
+The scrub-stall mutant is caught by the race of ``reset_chan`` since the
+charge write became a case over the eight groups. Before that, the
+command's model of the RTL read the variable part-select of the charge
+write as zero, so every charge cleared its clock, the race did not move
+VT far enough to stall, and ``release`` with ``+charge`` failed on that
+model. Both now run in the model as in the RTL.
+
+The survivors that no run catches change nothing that the ports show,
+for the reasons below.
+
+* The intake room test compares the table count with 32. Only bit 5 of
+  a six-bit count decides that compare, so bit 3 never changes
+  ``q_ready``.
+* After a sweep the scrub starts its first pass at thread 32, ends it at
+  thread 255, and visits threads 0 to 31 at the start of the second
+  pass. The stall rule bounds the movement of VT between two visits of
+  any thread, wherever a pass starts, so no clock comes near 16,384
+  behind VT in either case.
+* The core side of a two-clock FIFO always leaves reset before the
+  subchannel side, because ``clk_core`` is the faster clock and both
+  take the reset through two-stage synchronizers. A core live flag
+  stuck at 1 only lets the subchannel side start two of its cycles
+  sooner, which moves the sync word and nothing that the interface
+  times.
+* A configuration copy whose dirty flag stays set keeps copying the
+  current value. The destination loads the value that it already holds,
+  and a written value still arrives within the 12 ring cycles that the
+  interface allows.
+* Every ring node's reset ends in the same ring cycle, so no node after
+  the top's sees the tail of a frame whose first byte came during its
+  reset, and the frame-start term of the partitions' nodes never acts.
+* The open row of one bank loaded on every release, the bypass choice
+  of a charge issued behind an intake of its thread, and the pass-valid
+  term of the least-pending search act only in cycle-exact orders inside
+  one partition copy or slice that the runs did not set up. They are
+  control mutants, and the control bar is met without them.
+
+The results of the draw are given below.
+
+=========  ===================  ===================  =====
+Draw       76d20fc              0528f77              Bar
+=========  ===================  ===================  =====
+all        20 of 30             25 of 30             26
+control    14 of 20             15 of 20             14
+=========  ===================  ===================  =====
