@@ -2108,21 +2108,28 @@ module mcs_top_tb;
   // ----------------------------------------------------------------
   // Row hits carry no charge
   // ----------------------------------------------------------------
-  // Thread 151 has a row hit released in bank 5 of every lane while its
-  // next request in the same group waits in bank 6, so its clock stays
-  // ahead of VT. The hit must carry no charge, so its third request
-  // must fall between two fresh threads' requests whose finish times lie
-  // one below and one above. Bank 8 releases another row between the
-  // opening request and the hit, which must not change bank 5's open
-  // row. hit_cost is still 1, and VT stands at the finish of bank 8's
-  // request once it is released.
-  localparam int HIT_THREAD = 150;
-  localparam int HIT_STRIDE = 6;
+  // Thread W opens a row in each of the 32 banks of every lane, and one
+  // more release follows in bank 0 on the same row, so that every
+  // opening release has another bank's release behind it. Thread H + g
+  // then has a row hit in each bank of group g, while its next request in
+  // that group waits in the group's first bank, so its clock stays ahead
+  // of VT. No hit may carry a charge, so H + g's third request must fall
+  // between two fresh threads' requests whose finish times lie one below
+  // and one above. hit_cost is still 1, and VT stands at the finish of
+  // the last hit once the hits are released.
+  localparam int HIT_OPEN_THREAD = 150;
+  localparam int HIT_THREAD      = 158;
+  localparam int HIT_STRIDE      = 6;
+
+  function automatic int hit_row(int bank);
+    return 'h3600 + 2 * bank;
+  endfunction
 
   task automatic check_hit_no_charge();
     logic [127:0] opening [LANES][$];
-    logic [127:0] hit [LANES][$];
-    logic [127:0] third [LANES];
+    logic [127:0] again [LANES][$];
+    logic [127:0] hits [LANES][$];
+    logic [127:0] third [LANES][8];
     logic [127:0] below [LANES];
     logic [127:0] above [LANES];
 
@@ -2130,29 +2137,37 @@ module mcs_top_tb;
       bank_hold[lane] = '1;
     wait_lane(0, STATUS_TO_LANE);
     for (int lane = 0; lane < LANES; lane++) begin
-      opening[lane].push_back(request(1'b0, HIT_THREAD, 2, lane, 5, 'h3600));
-      opening[lane].push_back(request(1'b0, HIT_THREAD + 4, 3, lane, 8, 'h3900));
-      foreach (opening[lane][i])
-        push(lane % LINKS, opening[lane][i]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        opening[lane].push_back(request(1'b0, HIT_OPEN_THREAD + bank / 4, 1, lane, bank, hit_row(bank)));
+        push(lane % LINKS, opening[lane][$]);
+      end
+      again[lane].push_back(request(1'b0, HIT_OPEN_THREAD, 1, lane, 0, hit_row(0)));
+      push(lane % LINKS, again[lane][0]);
     end
     wait_backlogs(2000);
     wait_core(60);
-    release_and_hold(opening, 32'h0000_0120);
+    release_and_hold(opening, '1);
+    release_and_hold(again, 32'h1);
 
     for (int lane = 0; lane < LANES; lane++) begin
-      hit[lane].push_back(request(1'b0, HIT_THREAD + 1, HIT_STRIDE, lane, 5, 'h3600));
-      push(lane % LINKS, hit[lane][0]);
-      push(lane % LINKS, request(1'b0, HIT_THREAD + 1, HIT_STRIDE, lane, 6, 'h3700));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        hits[lane].push_back(request(1'b0, HIT_THREAD + bank / 4, HIT_STRIDE, lane, bank, hit_row(bank)));
+        push(lane % LINKS, hits[lane][$]);
+      end
+      for (int group = 0; group < 8; group++)
+        push(lane % LINKS, request(1'b0, HIT_THREAD + group, HIT_STRIDE, lane, 4 * group, 'h3700 + group));
     end
     wait_backlogs(2000);
     wait_core(60);
-    release_and_hold(hit, 32'h0000_0020);
+    release_and_hold(hits, '1);
 
     for (int lane = 0; lane < LANES; lane++) begin
-      third[lane] = request(1'b0, HIT_THREAD + 1, HIT_STRIDE, lane, 7, 'h3800);
-      below[lane] = request(1'b0, HIT_THREAD + 2, 2 * HIT_STRIDE - 1, lane, 24, 'h3a00);
-      above[lane] = request(1'b0, HIT_THREAD + 3, 2 * HIT_STRIDE + 1, lane, 25, 'h3b00);
-      push(lane % LINKS, third[lane]);
+      for (int group = 0; group < 8; group++) begin
+        third[lane][group] = request(1'b0, HIT_THREAD + group, HIT_STRIDE, lane, 4 * group + 1, 'h3800 + group);
+        push(lane % LINKS, third[lane][group]);
+      end
+      below[lane] = request(1'b0, HIT_THREAD + 8, 2 * HIT_STRIDE - 1, lane, 2, 'h3a00);
+      above[lane] = request(1'b0, HIT_THREAD + 9, 2 * HIT_STRIDE + 1, lane, 3, 'h3b00);
       push(lane % LINKS, below[lane]);
       push(lane % LINKS, above[lane]);
     end
@@ -2163,10 +2178,12 @@ module mcs_top_tb;
     drain(3000);
 
     for (int lane = 0; lane < LANES; lane++)
-      if (!(rank_of(lane, below[lane]) < rank_of(lane, third[lane]) && rank_of(lane, third[lane]) < rank_of(lane, above[lane])))
-        fail($sformatf("lane %0d: thread %0d after a row hit left as release %0d, expected between %0d and %0d",
-                       lane, HIT_THREAD + 1, rank_of(lane, third[lane]), rank_of(lane, below[lane]),
-                       rank_of(lane, above[lane])));
+      for (int group = 0; group < 8; group++)
+        if (!(rank_of(lane, below[lane]) < rank_of(lane, third[lane][group])
+              && rank_of(lane, third[lane][group]) < rank_of(lane, above[lane])))
+          fail($sformatf("lane %0d: thread %0d after row hits in group %0d left as release %0d, expected between %0d and %0d",
+                         lane, HIT_THREAD + group, group, rank_of(lane, third[lane][group]),
+                         rank_of(lane, below[lane]), rank_of(lane, above[lane])));
   endtask
 
   // ----------------------------------------------------------------
