@@ -616,9 +616,10 @@ release                              X and offers the head of row Y at VT + s le
 new row of lower       row_starve    a row's first request, arriving behind another
 finish                               row's request 3 later in the same bank, leaves
                                      first, at four finish positions 8 apart
-row hit without        row_starve    a row hit, with another bank's release between
-charge                               it and the release that opened the row, carries
-                                     no charge: the thread's next request falls
+row hit without        row_starve    a row hit in each of the 32 banks, each behind
+charge                               another bank's release that followed the one
+                                     that opened its row, carries no charge: the
+                                     next request of each group's thread falls
                                      between fresh requests one finish below and
                                      one above
 charges of a burst     miss_only     16 row misses of one thread in one group, with
@@ -641,9 +642,9 @@ below. Each check was first seen to fail on the same change planted in
 a scratch copy of the RTL in the project's simulator, and then on the
 mutant itself in the sign-off command's model.
 
-===================================  ==========================================  ===============
-Place                                Change                                      Outcome
-===================================  ==========================================  ===============
+===================================  =========================================  ===============
+Place                                Change                                     Outcome
+===================================  =========================================  ===============
 partition 0, search for the next     finish bit 0 of the search result stuck    row_starve
 candidate                            at 1
 partition 6, candidate of a bank     bit 5 of the current key cleared in the    row_starve
@@ -654,10 +655,10 @@ partition 2, least pending finish    merge of the entries read stuck at 0       
 slice 7, return FIFO                 valid flag inverted while held             miss_only
 lane 1, ring clock multiplexer       ``scan_clk`` inverted                      reset_ring
 slice 4, return FIFO (control)       head reloaded while held                   miss_only
-partition 0, open row of bank 21     loaded on every release                    survives
+partition 0, open row of bank 21     loaded on every release                    row_starve
 (control)
 slice 3, scrub stall (control)       never entered                              reset_chan
-slice 1, issue of a charge (control) bypass taken from the request's match      survives
+slice 1, charge issue (control)      bypass taken from the request's match      survives
 partition 5, least pending finish    pass-valid term of the merge stuck at 1    survives
 (control)
 partition 0, intake room test        bit 3 of the count stuck at 1              survives
@@ -666,7 +667,7 @@ sweep                                at thread 32
 slice 0, live flag of the core side  stuck at 1                                 survives
 partition 1, configuration copy      dirty flag set whenever no write arrives   survives
 partition 6, ring node (control)     frame start taken from any byte            survives
-===================================  ==========================================  ===============
+===================================  =========================================  ===============
 
 The scrub-stall mutant is caught by the race of ``reset_chan`` since the
 charge write became a case over the eight groups. Before that, the
@@ -699,17 +700,22 @@ for the reasons below.
 * Every ring node's reset ends in the same ring cycle, so no node after
   the top's sees the tail of a frame whose first byte came during its
   reset, and the frame-start term of the partitions' nodes never acts.
-* The open row of one bank loaded on every release, the bypass choice
-  of a charge issued behind an intake of its thread, and the pass-valid
-  term of the least-pending search act only in cycle-exact orders inside
-  one partition copy or slice that the runs did not set up. They are
+* The bypass choice of a charge issued behind an intake of its own
+  thread, and the pass-valid term of the least-pending search, act only
+  in cycle-exact orders inside one slice or partition copy that the runs
+  did not set up. Planted in the RTL, the second failed ``bank_hold`` in
+  the project's simulator but not in the command's model. Both are
   control mutants, and the control bar is met without them.
 
 The results of the draw are given below.
 
 =========  ===================  ===================  =====
-Draw       76d20fc              0528f77              Bar
+Draw       76d20fc              1fb263e              Bar
 =========  ===================  ===================  =====
 all        20 of 30             25 of 30             26
 control    14 of 20             15 of 20             14
 =========  ===================  ===================  =====
+
+The run on 1fb263e had ``+charge`` in ``release``. It had neither the
+charges of a burst in ``miss_only`` nor the row-hit check in every
+bank, which catch the return FIFO mutants and the open-row mutant.
