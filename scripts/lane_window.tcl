@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # lane_window.tcl
-# Command-lane window and clk_fwd placement of each copy
+# Command-lane window and clk_fwd placement with OCV
 # ------------------------------------------------------------------
 
 # LEVEL (mcs_chan or mcs_top) and CORNER (slow or fast) come from the
@@ -13,115 +13,256 @@ set level   [setting LEVEL mcs_chan]
 set corner  [setting CORNER slow]
 set reports [setting REPORTS build/checks]
 
-# The specification's window at the partition pins, in ps
+# The specification's window at the partition pins and the back end's
+# needs, in ps
 set window_limit   50.0
 set forward_target 833.0
 set forward_limit  60.0
+set period         1666.0
+set route          30.0
+set back_end_setup 150.0
+set back_end_hold  150.0
+
+# Derates of the functional constraints. Each unshared path must show
+# at least these, so that constraints without them can't pass.
+set early_derate 0.95
+set late_derate  1.05
 
 set lane_ports {}
 for {set bit 0} {$bit < 48} {incr bit} { lappend lane_ports cmd_data\[$bit\] }
 lappend lane_ports cmd_valid cmd_parity
 
 # ==================================================================
-# Arrivals
+# Pins and arrivals
 # ==================================================================
 
-# Each arrival is the mean of its early and late figure, so that the
-# 5% derates cancel, as in the clock-tree report. The lane's spread
-# from the earliest early to the latest late arrival is reported too,
-# and not judged.
-proc arrival {pin transition} {
+# Early and late arrival of one transition at a pin, in ps
+proc arrivals {pin transition} {
     set early [get_property $pin arrival_min_$transition]
     set late  [get_property $pin arrival_max_$transition]
     if {![string is double -strict $early] || ![string is double -strict $late]
         || abs($early) > 1e6 || abs($late) > 1e6} {
         error "no $transition arrival at [get_full_name $pin]"
     }
-    return [list [expr {($early + $late) / 2.0}] $early $late]
+    return [list $early $late]
 }
 
 # Alone, the partition's ports are its pins. In the flat top the pin
 # of a copy is hierarchical and carries no arrival, so the output of
 # the cell that drives it inside the partition stands in. That cell is
-# the port buffer, placed at the pin.
-proc lane_pin {instance port} {
-    if {$instance eq ""} { return [get_ports $port] }
-    set net [get_nets $instance/$port]
+# the port buffer, placed at the pin. A net may be given in place of
+# the instance and port.
+proc lane_pin {instance port {net ""}} {
+    if {$net eq ""} {
+        if {$instance eq ""} { return [get_ports $port] }
+        set net [get_nets $instance/$port]
+    }
     foreach pin [get_pins -quiet -of_objects $net] {
         if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
             return $pin
         }
     }
-    error "no driver of $instance/$port"
+    error "no driver of [get_full_name $net]"
 }
 
-# Window of a set of lane pins and the clk_fwd rise after its centre:
-# spread, centre, clk_fwd arrival and offset
-proc window {pins forward_pin} {
-    set means {}
-    foreach pin $pins {
-        lappend means [lindex [arrival $pin rise] 0] [lindex [arrival $pin fall] 0]
+# Clock pins that lead to a pin: the pin's own fan-in when it is
+# clock-driven (clk_fwd), else the clock path of its launching
+# register. The timer's fan-in stops at a register's clock pin, so the
+# path is taken from the driver of that pin's net.
+proc clock_path {pin} {
+    set path {}
+    foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        if {[get_property $start is_port]} continue
+        lappend path [get_full_name $start]
+        set driver [lane_pin "" "" [get_nets -of_objects $start]]
+        foreach node [get_fanin -to $driver -flat] {
+            lappend path [get_full_name $node]
+        }
     }
-    set low    [tcl::mathfunc::min {*}$means]
-    set high   [tcl::mathfunc::max {*}$means]
-    set centre [expr {($high + $low) / 2.0}]
-    set forward [lindex [arrival $forward_pin rise] 0]
-    return [list [expr {$high - $low}] $centre $forward [expr {$forward - $centre}] $low $high]
+    if {![llength $path]} {
+        foreach node [get_fanin -to $pin -flat] { lappend path [get_full_name $node] }
+    }
+    return [lsort -unique $path]
 }
+
+# ==================================================================
+# Common clock path
+# ==================================================================
+
+# Each clock pin carries two arrivals, one from the clk_ch rise at the
+# port and one from its fall half a period later. The rise is the
+# earlier of the two, since insertion is far below half a period.
+proc edge_arrivals {pin} {
+    lassign [arrivals $pin rise] rise_early rise_late
+    lassign [arrivals $pin fall] fall_early fall_late
+    if {$rise_late < $fall_late} {
+        return [list rise [list $rise_early $rise_late] fall [list $fall_early $fall_late]]
+    }
+    return [list rise [list $fall_early $fall_late] fall [list $rise_early $rise_late]]
+}
+
+# The clock path that every bit and clk_fwd share ends at the deepest
+# pin common to all of their clock paths. It takes its nominal delay,
+# the mean of its early and late arrival, for each edge, so the 5% OCV
+# applies only to the part of each path that is not shared.
+proc common_point {pins} {
+    set common ""
+    foreach pin $pins {
+        set path [clock_path $pin]
+        if {$common eq ""} {
+            set common $path
+        } else {
+            set common [lmap node $common { expr {$node in $path ? $node : [continue]} }]
+        }
+    }
+    set deepest ""
+    set deepest_arrival -1e30
+    foreach name $common {
+        set node [get_pins -quiet $name]
+        if {$node eq ""} { set node [get_ports -quiet $name] }
+        if {$node eq "" || [catch {edge_arrivals $node} edges]} continue
+        set arrival [lindex [dict get $edges rise] 1]
+        if {$arrival > $deepest_arrival} {
+            set deepest $node
+            set deepest_arrival $arrival
+        }
+    }
+    if {$deepest eq ""} { error "the lane pins share no clock pin" }
+    return $deepest
+}
+
+# Early and late arrival of one transition at a pin, with the shared
+# part of its clock path taken at its nominal delay
+proc shared_arrivals {pin transition common} {
+    lassign [arrivals $pin $transition] early late
+    set edges [edge_arrivals $common]
+    set best ""
+    foreach edge {rise fall} {
+        lassign [dict get $edges $edge] common_early common_late
+        set unshared [expr {$late - $common_late}]
+        if {$unshared >= 0 && ($best eq "" || $unshared < [lindex $best 0])} {
+            set nominal [expr {($common_early + $common_late) / 2.0}]
+            set best [list $unshared $edge [expr {$nominal + $early - $common_early}] [expr {$nominal + $late - $common_late}]]
+        }
+    }
+    if {$best eq ""} { error "no edge of [get_full_name $common] leads to [get_full_name $pin]" }
+
+    # The unshared path must show at least the constraints' derates
+    global early_derate late_derate
+    lassign $best unshared_late edge
+    lassign [dict get $edges $edge] common_early
+    set unshared_early [expr {$early - $common_early}]
+    if {$unshared_early * $late_derate > $unshared_late * $early_derate + 0.1} {
+        error [format "paths to %s are %.1f ps early and %.1f ps late, less apart than the derates" \
+            [get_full_name $pin] $unshared_early $unshared_late]
+    }
+    return [lrange $best 1 3]
+}
+
+# ==================================================================
+# One placement
+# ==================================================================
 
 proc measure {instance file} {
-    global lane_ports window_limit forward_target forward_limit level corner
+    global lane_ports level corner window_limit forward_target forward_limit period route \
+        back_end_setup back_end_hold early_derate late_derate
+
+    set pins [lmap port $lane_ports { lane_pin $instance $port }]
+    set forward_pin [lane_pin $instance clk_fwd]
+    set common [common_point [concat $pins [list $forward_pin]]]
+
+    # Bits
     set table {}
-    set pins {}
     set earliest 1e30
     set latest -1e30
-    foreach port $lane_ports {
-        set pin [lane_pin $instance $port]
-        lappend pins $pin
-        lassign [arrival $pin rise] rise rise_early rise_late
-        lassign [arrival $pin fall] fall fall_early fall_late
-        set earliest [expr {min($earliest, $rise_early, $fall_early)}]
-        set latest   [expr {max($latest, $rise_late, $fall_late)}]
-        lappend table [format "%-16s %-44s %8.1f %8.1f" $port [get_full_name $pin] $rise $fall]
+    foreach port $lane_ports pin $pins {
+        set row [format "%-16s %-44s" $port [get_full_name $pin]]
+        foreach transition {rise fall} {
+            lassign [shared_arrivals $pin $transition $common] edge early late
+            if {$edge ne "rise"} { error "$port $transition is not launched by the clk_ch rise" }
+            append row [format " %8.1f %8.1f" $early $late]
+            set earliest [expr {min($earliest, $early)}]
+            set latest   [expr {max($latest, $late)}]
+        }
+        lappend table $row
     }
-    set forward_pin [lane_pin $instance clk_fwd]
-    lassign [window $pins $forward_pin] spread centre forward offset low high
+    set window [expr {$latest - $earliest}]
+    set centre [expr {($latest + $earliest) / 2.0}]
 
-    set window_met  [expr {$spread <= $window_limit}]
-    set forward_met [expr {abs($offset - $forward_target) <= $forward_limit}]
+    # clk_fwd and the back end
+    lassign [shared_arrivals $forward_pin rise $common] forward_edge forward_early forward_late
+    if {$forward_edge ne "fall"} { error "clk_fwd rise is not made from the clk_ch fall" }
+    set offset_early [expr {$forward_early - $centre}]
+    set offset_late  [expr {$forward_late - $centre}]
+    set setup_margin [expr {$forward_early - $latest - $route - $back_end_setup}]
+    set hold_margin  [expr {$earliest + $period - $forward_late - $route - $back_end_hold}]
+
+    set window_met  [expr {$window <= $window_limit}]
+    set forward_met [expr {abs($offset_early - $forward_target) <= $forward_limit
+                           && abs($offset_late - $forward_target) <= $forward_limit}]
+    set margins_met [expr {$setup_margin >= 0 && $hold_margin >= 0}]
     set name [expr {$instance eq "" ? $level : $instance}]
+    set verdict [expr {$window_met && $forward_met && $margins_met}]
 
     set report [open $file w]
     puts $report "Lane window of $name at the $corner corner"
-    puts $report "Arrivals in ps after the clk_ch rise at the clock port, mean of early and late"
     puts $report ""
-    puts $report [format "%-16s %-44s %8s %8s" port pin rise fall]
+    puts $report "Arrivals in ps after the clk_ch edge at the clock port. The clock path up to"
+    puts $report "[get_full_name $common] is shared by every bit and clk_fwd and is taken at"
+    puts $report "its nominal delay, the mean of its early and late arrival. Past it, each"
+    puts $report "arrival is the timer's early or late one, with derates of $early_derate and $late_derate."
+    puts $report ""
+    puts $report [format "%-16s %-44s %8s %8s %8s %8s" port pin rise_min rise_max fall_min fall_max]
     puts $report [join $table \n]
     puts $report ""
-    puts $report [format "%-22s %8.1f ps" "earliest bit" $low]
-    puts $report [format "%-22s %8.1f ps" "latest bit" $high]
-    puts $report [format "%-22s %8.1f ps  limit %.0f  %s" window $spread $window_limit \
+    puts $report [format "%-24s %8.1f ps" "earliest early arrival" $earliest]
+    puts $report [format "%-24s %8.1f ps" "latest late arrival" $latest]
+    puts $report [format "%-24s %8.1f ps  limit %.0f  %s" window $window $window_limit \
         [expr {$window_met ? "met" : "missed"}]]
-    puts $report [format "%-22s %8.1f ps" "window centre" $centre]
-    puts $report [format "%-22s %8.1f ps  at %s" "clk_fwd rise" $forward [get_full_name $forward_pin]]
-    puts $report [format "%-22s %8.1f ps  %.0f +/- %.0f  %s" "clk_fwd after centre" $offset \
+    puts $report [format "%-24s %8.1f ps" "window centre" $centre]
+    puts $report [format "%-24s %8.1f ps  early" "clk_fwd rise" $forward_early]
+    puts $report [format "%-24s %8.1f ps  late, at %s" "" $forward_late [get_full_name $forward_pin]]
+    puts $report [format "%-24s %8.1f ps  early" "clk_fwd after centre" $offset_early]
+    puts $report [format "%-24s %8.1f ps  late, %.0f +/- %.0f  %s" "" $offset_late \
         $forward_target $forward_limit [expr {$forward_met ? "met" : "missed"}]]
     puts $report ""
-    puts $report "Not judged:"
-    puts $report [format "%-22s %8.1f ps  early of the first bit to late of the last" \
-        "window with 5% OCV" [expr {$latest - $earliest}]]
+    puts $report "Back end after a $route ps route, $back_end_setup ps setup and $back_end_hold ps hold:"
+    puts $report [format "%-24s %8.1f ps  clk_fwd early less the latest bit" "setup margin" $setup_margin]
+    puts $report [format "%-24s %8.1f ps  earliest bit of the next cycle less clk_fwd late" "hold margin" $hold_margin]
 
     # The same lane at the top's ports, behind the south strip
     if {[regexp {(\d+)$} $instance -> lane]} {
         set top_pins [get_ports [concat cmd${lane}_data\[*\] cmd${lane}_valid cmd${lane}_parity]]
         if {[llength $top_pins] != 50} { error "lane $lane has [llength $top_pins] command ports" }
-        lassign [window $top_pins [get_ports clk_fwd$lane]] top_spread top_centre top_forward top_offset
-        puts $report [format "%-22s %8.1f ps" "window at top ports" $top_spread]
-        puts $report [format "%-22s %8.1f ps" "clk_fwd$lane after centre" $top_offset]
+        set top_earliest 1e30
+        set top_latest -1e30
+        foreach pin $top_pins {
+            foreach transition {rise fall} {
+                lassign [shared_arrivals $pin $transition $common] edge early late
+                set top_earliest [expr {min($top_earliest, $early)}]
+                set top_latest   [expr {max($top_latest, $late)}]
+            }
+        }
+        lassign [shared_arrivals [get_ports clk_fwd$lane] rise $common] edge top_forward_early top_forward_late
+        set top_centre [expr {($top_latest + $top_earliest) / 2.0}]
+        puts $report ""
+        puts $report "At the top's ports, measured the same way and not judged:"
+        puts $report [format "%-24s %8.1f to %.1f ps" "bits" $top_earliest $top_latest]
+        puts $report [format "%-24s %8.1f ps" window [expr {$top_latest - $top_earliest}]]
+        puts $report [format "%-24s %8.1f to %.1f ps" "clk_fwd$lane after centre" \
+            [expr {$top_forward_early - $top_centre}] [expr {$top_forward_late - $top_centre}]]
+        puts $report [format "%-24s %8.1f ps" "setup margin" \
+            [expr {$top_forward_early - $top_latest - $route - $back_end_setup}]]
+        puts $report [format "%-24s %8.1f ps" "hold margin" \
+            [expr {$top_earliest + $period - $top_forward_late - $route - $back_end_hold}]]
     }
     close $report
 
-    return [list $name [expr {$window_met && $forward_met}] $spread $offset]
+    set missed {}
+    if {!$window_met}  { lappend missed window }
+    if {!$forward_met} { lappend missed clk_fwd }
+    if {!$margins_met} { lappend missed margins }
+    return [list $name $verdict $window $offset_early $offset_late $setup_margin $hold_margin $missed]
 }
 
 # ==================================================================
@@ -151,9 +292,11 @@ if {[catch {
 
 set failed 0
 foreach result $results {
-    lassign $result name met spread offset
-    puts [format "%s  lane_window %s %s: window %.1f ps (limit %.0f), clk_fwd %.1f ps after centre (%.0f +/- %.0f)" \
-        [expr {$met ? "PASS" : "FAIL"}] $name $corner $spread $window_limit $offset $forward_target $forward_limit]
+    lassign $result name met window offset_early offset_late setup_margin hold_margin missed
+    puts [format "%s  lane_window %s %s: window %.1f ps (limit %.0f), clk_fwd %.1f to %.1f ps after centre (%.0f +/- %.0f), setup %.1f ps, hold %.1f ps%s" \
+        [expr {$met ? "PASS" : "FAIL"}] $name $corner $window $window_limit $offset_early $offset_late \
+        $forward_target $forward_limit $setup_margin $hold_margin \
+        [expr {$met ? "" : ", missed [join $missed {, }]"}]]
     if {!$met} { incr failed }
 }
 exit [expr {$failed ? 1 : 0}]
