@@ -236,7 +236,10 @@ proc measure {instance file} {
         if {[llength $top_pins] != 50} { error "lane $lane has [llength $top_pins] command ports" }
         set top_earliest 1e30
         set top_latest -1e30
+        set strip_cells {}
         foreach pin $top_pins {
+            set cells [get_fanin -to $pin -flat -only_cells]
+            lappend strip_cells [llength [lsearch -all -inline -not -glob [lmap cell $cells { get_full_name $cell }] $instance/*]]
             foreach transition {rise fall} {
                 lassign [shared_arrivals $pin $transition $common] edge early late
                 set top_earliest [expr {min($top_earliest, $early)}]
@@ -247,6 +250,8 @@ proc measure {instance file} {
         set top_centre [expr {($top_latest + $top_earliest) / 2.0}]
         puts $report ""
         puts $report "At the top's ports, measured the same way and not judged:"
+        puts $report [format "%-24s %8d to %d" "cells after the pin" \
+            [tcl::mathfunc::min {*}$strip_cells] [tcl::mathfunc::max {*}$strip_cells]]
         puts $report [format "%-24s %8.1f to %.1f ps" "bits" $top_earliest $top_latest]
         puts $report [format "%-24s %8.1f ps" window [expr {$top_latest - $top_earliest}]]
         puts $report [format "%-24s %8.1f to %.1f ps" "clk_fwd$lane after centre" \
