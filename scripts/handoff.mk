@@ -29,13 +29,14 @@ HANDOFF_RUN    ?= make-handoff
 HANDOFF_LEVELS  := mcs_chan mcs_top
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff handoff-views handoff-copies handoff-manifest handoff-load handoff-fault lanes lanes-fault
+.PHONY: handoff handoff-views handoff-copies handoff-manifest handoff-load handoff-pins handoff-fault \
+        lanes lanes-fault
 
-handoff-views handoff-load handoff-fault lanes lanes-fault: THREADS = $(HANDOFF_THREADS)
+handoff-views handoff-load handoff-pins handoff-fault lanes lanes-fault: THREADS = $(HANDOFF_THREADS)
 
 handoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views handoff-copies
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-manifest handoff-load
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-manifest handoff-load handoff-pins
 
 # ==================================================================
 # Views
@@ -69,6 +70,15 @@ handoff-copies:
 
 handoff-manifest:
 	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(LAYOUT_COMMIT) $(LAYOUT_RUN) $(HANDOFF_COMMIT) $(HANDOFF_RUN)
+
+# Pin map, supply pins and placements for the integration notes
+handoff-pins:
+	@mkdir -p $(HANDOFF_DIR)/figures
+	@for level in $(HANDOFF_LEVELS); do \
+	    LEVEL=$$level FIGURES=$(HANDOFF_DIR)/figures \
+	        $(LAYOUT) -log $(HANDOFF_DIR)/figures/pins_$$level.log flow/handoff_pins.tcl > /dev/null || exit 1; \
+	    echo "PASS  handoff pins $$level ($(HANDOFF_DIR)/figures/pins_$$level.txt)"; \
+	done
 
 # ==================================================================
 # Load check
