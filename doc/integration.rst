@@ -10,37 +10,138 @@ Velan-MCS integration notes
 1. Block
 ========
 
-Velan-MCS is a hard block of 597.942 x 249.210 um in ASAP7 that schedules
-requests from two mesh links onto eight DDR5-4800 subchannels. Its south
-edge faces the PHY row, with lane 0 at the west end and the two request
-links between lanes 3 and 4, where the mesh stop sits. The ring, the
-core clock and scan enter on the north edge. Ports, word formats and
-registers are given in *Velan-MCS interface*.
+Velan-MCS is a hard block in ASAP7 that schedules requests from two mesh
+links onto eight DDR5-4800 subchannels. The SoC places two instances,
+one for each half of its memory system. Each instance holds the top
+level ``mcs_top`` with eight copies of the partition ``mcs_chan`` and
+16 SRAM macros. Its south edge faces the PHY row, and its ports,
+word formats and registers are given in *Velan-MCS interface*.
 
-2. Clocks and resets
-====================
+The block's main figures are listed below.
 
-The SoC must provide the clocks and resets below. The clocks are
-asynchronous to each other and must run while their reset is low.
+=====================  ==============================================
+Item                   Value
+=====================  ==============================================
+outline                597.942 x 249.210 um
+routing layers         M1 to M7, pins on M5, supply pins on M7
+supply                 VDD and VSS, 0.63 V at the slow corner
+partitions             ``u_chan0`` to ``u_chan7``, all R0, 55.782 x
+                       125.820 um each
+macros                 8 ``fakeram_256x128``, 8 ``fakeregfile_128x64``
+=====================  ==============================================
 
-===========  =========  =========================================  =====================
-Input        Frequency  Source                                     Reset held low for
-===========  =========  =========================================  =====================
-clk_core     850 MHz    SoC clock generator, north edge            rst_core_n, 4 cycles
-clk_ch<i>    600 MHz    back end of lane i, with its status lane   rst_ch<i>_n, 4 cycles
-clk_ring     100 MHz    SoC, north edge                            rst_ring_n, 4 cycles
-scan_clk     100 MHz    tester, used only with scan_mode = 1       none
-===========  =========  =========================================  =====================
+The figures in these notes were taken from the routed layouts of run
+R11 by the hand-off and lane-window scripts in run R14, unless a
+section names another run.
+
+2. Pins
+=======
+
+2.1 Pin map
+-----------
+
+Every signal pin is on M5 and sits on the south or the north edge. The
+table gives the pin groups of each edge in order from west to east,
+with the span of their centres.
+
+=====  ====================  =====  ===================  ==========
+Edge   Group                 Pins   Span (um)            Pitch (um)
+=====  ====================  =====  ===================  ==========
+south  lane 0                88     2.172 to 55.356      0.611
+south  lane 1                88     69.564 to 122.748    0.611
+south  lane 2                88     136.956 to 190.140   0.611
+south  lane 3                88     204.348 to 257.532   0.611
+south  link 0                130    262.956 to 298.812   0.278
+south  link 1                130    299.100 to 335.004   0.278
+south  lane 4                88     340.428 to 393.612   0.611
+south  lane 5                88     407.820 to 461.004   0.611
+south  lane 6                88     475.212 to 528.396   0.611
+south  lane 7                88     542.604 to 595.788   0.611
+north  scan chains           72     25.404 to 572.556    spread
+north  ring in               9      287.916 to 295.596   0.960
+north  clk_ring, rst_ring_n  2      296.556 to 297.516   0.960
+north  scan_clk, scan_en,    3      302.316 to 304.236   0.960
+       scan_mode
+north  clk_core, rst_core_n  2      305.196 to 306.156   0.960
+north  ring out              9      587.004 to 594.684   0.960
+=====  ====================  =====  ===================  ==========
+
+A lane's 88 pins lie directly under its partition, in the partition's
+own order: the 35 status pins, ``rst_ch<i>_n`` and ``clk_ch<i>`` at the
+west end, then the 50 command pins with ``clk_fwd<i>`` in their middle.
+The eight scan pins of partition ``i`` lie on the north edge above it.
+
+2.2 Supply pins
+---------------
+
+The block's supply pins are the top's vertical M7 straps, which run
+over 247.068 um of the block's 249.210 um height.
+
+=====  =====  ======  ==========  ==========  ===========
+Net    Layer  Straps  Width (um)  Pitch (um)  Length (um)
+=====  =====  ======  ==========  ==========  ===========
+VDD    M7     69      0.544       8.640       247.068
+VSS    M7     69      0.544       8.640       247.068
+=====  =====  ======  ==========  ==========  ===========
+
+A partition placed alone has its supply pins on M6, 19 straps of VDD
+and 19 of VSS at a pitch of 6.48 um, and its signal pins on M5.
+
+3. Clocks
+=========
+
+The SoC provides the clocks below. They are asynchronous to each other
+and must run while their reset is low. Insertion is measured from the
+block pin to the clock pins of the top's registers at the slow (SS) and
+fast (FF) corners, in the finish-stage clock reports of run R11. For
+``clk_ch<i>`` the range covers the eight lanes.
+
+==========  ========================  =======  ======  ==============  ==============  ==============
+Clock       Source                    Period   Corner  First (ps)      Mean (ps)       Last (ps)
+==========  ========================  =======  ======  ==============  ==============  ==============
+clk_core    SoC clock generator       1176 ps  SS      272.8           287.9           319.3
+                                               FF      173.0           187.7           219.6
+clk_ch<i>   back end of lane i        1666 ps  SS      240.6 to 341.5  243.7 to 358.8  253.6 to 372.8
+                                               FF      147.0 to 234.1  151.3 to 240.4  164.8 to 249.1
+clk_ring    SoC                       10 ns    SS      286.0           288.3           290.8
+                                               FF      190.1           192.5           194.7
+scan_clk    tester, scan shift only   10 ns    --      not measured    not measured    not measured
+==========  ========================  =======  ======  ==============  ==============  ==============
+
+Inside each partition ``clk_ch`` reaches its registers 202.5 ps after
+the partition pin on average at SS (120.1 ps at FF), with 18.7 ps of
+skew. ``clk_fwd<i>`` is an output, made in partition ``i`` as the
+inverse of ``clk_ch<i>`` (section 6.2).
+
+4. Resets
+=========
+
+Each reset is active low, must be held low for at least four cycles of
+its own clock while that clock runs, and ends two cycles after its pin
+rises. Each can be applied alone at any time. The table below
+summarizes what one reset alone does, and the full rules are given in
+*Velan-MCS specification, section 2.2*.
+
+============  =========  =====================================================
+Reset         Clock      Effect when applied alone
+============  =========  =====================================================
+rst_core_n    clk_core   stops both links and clears every queue and return
+                         FIFO. The partitions keep their batch tables and
+                         stall their releases. After it ends, every slice
+                         sweeps its clocks and the block returns six
+                         credits on each link.
+rst_ch<i>_n   clk_ch<i>  clears partition i, its queue and its return FIFO.
+                         Requests for subchannel i are discarded and counted
+                         while it is seen, and the other subchannels go on.
+rst_ring_n    clk_ring   resets the ring nodes. The functional domains keep
+                         their copies of every register.
+============  =========  =====================================================
 
 ``rst_ch<i>_n`` must be applied to the back end of lane ``i`` at the
-same time, because it sets the command credit count on both sides. Each
-reset can be applied alone at any time, with the effects given in
-*Velan-MCS specification, section 2.2*. A subchannel may be held in
-reset for as long as needed. Its requests are discarded and counted, and
-the other subchannels and both links go on.
+same time, because it sets the command credit count on both sides.
 
-3. Bring-up order
-=================
+5. Bring-up
+===========
 
 The registers are written over the ring. A register is copied into its
 functional domain after each write and after each reset of that
@@ -57,76 +158,213 @@ domain, so the order below loads every value before it is used.
    once every slice whose subchannel is out of reset has swept its 256
    clocks, about 300 core cycles later.
 
+The mesh end of each link must reset to zero credits with
+``rst_core_n`` and may send one request per credit that it holds. A
+credit is a one-cycle pulse on ``link<k>_credit``, at most one per link
+per cycle.
+
 After ``rst_ring_n`` the ring registers read their reset values while
 the functional domains keep their old copies. A later reset of a
 functional domain copies the reset values, so every register must be
-written again after ``rst_ring_n``. A new ``credit_init`` takes effect at
-the next ``rst_ch<i>_n``.
+written again after ``rst_ring_n``. A new ``credit_init`` takes effect
+at the next ``rst_ch<i>_n``.
 
-4. Link credits
-===============
+6. Timing at the pins
+=====================
 
-Each link has six buffer entries. The mesh end must reset to zero
-credits with ``rst_core_n`` and send one request per credit it holds.
-A credit is a one-cycle pulse on ``link<k>_credit``, at most one per
-link per cycle. After ``rst_core_n`` the block returns exactly six
-pulses per link, as given in step 4 above, and from then on one pulse
-for every request that leaves the buffer, discarded requests included.
+6.1 Links, ring and status lanes
+--------------------------------
 
-5. Lane timing
-==============
+The block's budgets count from the mean clock arrival at its registers.
+Moved to the pins, they become the delays below, measured from the
+clock edge at the block's own clock pin. The hand-off constraints of
+each corner carry these values for every port.
 
-The lane figures below hold at the block pins.
+=====================  ==========  ============  ============  ============
+Ports                  Delay       SS, ps        TT, ps        FF, ps
+=====================  ==========  ============  ============  ============
+link inputs            input max   830.6         761.2         734.2
+                       input min   253.9         197.0         175.6
+link credits           output max  216.1         273.0         294.4
+                       output min  -300.6        -231.2        -204.2
+ring inputs            input max   5,295.5       5,232.6       5,199.3
+                       input min   255.7         201.9         173.5
+ring outputs           output max  4,744.3       4,798.1       4,826.5
+                       output min  -295.5        -232.6        -199.3
+status lane            input max   1,217.0       1,217.0       1,217.0
+                       input min   450.0         450.0         450.0
+=====================  ==========  ============  ============  ============
 
-========================  ===============================================
-Item                      Value
-========================  ===============================================
-command lane              48 bits, valid and parity, SDR on the clk_ch<i>
-                          rise, all 50 bits within 50 ps
-clk_fwd<i>                clk_ch<i> inverted, rising 833 +/- 60 ps after
-                          the centre of the command window
-back end                  150 ps setup and 150 ps hold, route to it at
-                          most 30 ps, which leaves 568 ps of margin
-status lane               valid from 450 ps before to 450 ps after each
-                          clk_ch<i> rise
-request links             input delay 530 ps, credit output delay 470 ps
-ring                      5 ns input and output delay
-========================  ===============================================
+The status lane is timed against ``clk_ch<i>`` at the pin, so its
+window of 450 ps before and after each rise needs no move.
 
-A lane-window report for every placement, at the slow and fast corners,
-comes with the block.
+6.2 Command lanes
+-----------------
 
-6. Scan and power
-=================
+The 48 data bits, valid and parity of lane ``i`` leave on the
+``clk_ch<i>`` rise, and ``clk_fwd<i>`` rises about half a period later.
+The specification holds the lane at the partition pins: all 50 bits
+within 50 ps, and the ``clk_fwd`` rise 833 +/- 60 ps after the window's
+centre. Each bit's early and late arrival carries 5% OCV on the part of
+its path that the bits and ``clk_fwd`` do not share. The back end needs
+150 ps of setup and hold, and the route to it adds up to 30 ps.
 
-Scan shift uses ``scan_mode`` = 1 and ``scan_en`` = 1, with every clock
-root switched to ``scan_clk``. Chains 0 to 3 are the top's, and chains
-``4 + 4i`` to ``7 + 4i`` those of partition ``i``. Outside scan,
-``scan_mode`` and ``scan_en`` must be held low. A partition used in
-another top must see its ``clk_ring`` pin within 142 ps of its
-``clk_ch`` pin in shift mode, the skew for which its shift hold is
-closed.
+The worst figures of the eight placements are given below.
 
-The block's static IR drop stays within its 3% of the supply, 1% in the
-partitions and 2% in the top, with the 16 SRAMs taken at 48 mW. The SoC
-grid must join the block's M7 straps.
+=============================  ==============  ==============  ==============
+Item                           SS              FF              Limit
+=============================  ==============  ==============  ==============
+window at the partition pins   50.1 ps         22.4 ps         50 ps
+                               (u_chan3)
+clk_fwd after the centre       811.3 to        824.8 to        773 to 893 ps
+                               846.4 ps        841.0 ps
+back-end setup margin          606.3 ps        633.6 ps        0 ps
+back-end hold margin           614.9 ps        633.8 ps        0 ps
+=============================  ==============  ==============  ==============
 
-7. Views delivered
-==================
+The window of ``u_chan3`` at SS exceeds the limit by 0.1 ps and is
+open. Its latest bit is ``cmd_parity`` and its earliest
+``cmd_data[45]``. The other seven placements held 49.4 to 49.8 ps.
 
-The views below are delivered for the top and for the partition.
+At the block pins the bits pass the south strip's port buffers and the
+hold buffers that the top's repair put on them, so the lane is wider
+there. The figures below were measured the same way and are not
+judged by the specification.
 
-==============  =======================================================
-View            Content
-==============  =======================================================
-GDS             merged layout
-netlist         routed Verilog netlist
-abstract        LEF of the block and of the partition
-timing          Liberty models at the slow and fast corners
-parasitics      SPEF
-constraints     SDC for the func and shift modes
-lane report     lane window per placement at both corners
-==============  =======================================================
+=============================  ==============  ==============
+Item at the block pins         SS              FF
+=============================  ==============  ==============
+window                         75.9 to         28.5 to
+                               186.0 ps        78.1 ps
+clk_fwd after the centre       567.2 to        709.6 to
+                               704.7 ps        774.5 ps
+back-end setup margin          331.4 ps        509.5 ps
+back-end hold margin           743.3 ps        697.2 ps
+=============================  ==============  ==============
 
-Timing through the SRAMs rests on typical-corner Liberty with a 10%
-derate, so those figures are estimates.
+The widest window is that of lane 4. The setup margin at the block pins
+is therefore smaller than the specification's derivation gives. The
+hand-off constraints keep every command bit at least 180 ps clear of
+the ``clk_fwd<i>`` rise on either side at the block pins, which covers
+the back end's 150 ps and its 30 ps route.
+
+7. Scan
+=======
+
+The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
+``4 + 4i`` to ``7 + 4i`` those of partition ``i``. In shift mode
+``scan_mode`` and ``scan_en`` are held high and every clock root is
+switched to ``scan_clk``. Outside scan both must be held low.
+
+The chains' lengths, taken from the stitch reports of the R11 layout,
+are listed below.
+
+==============  =============================  ==========  ==============
+Chains          Clock roots                    Flip-flops  Lockup latches
+==============  =============================  ==========  ==============
+0               clk_core                       3,059       0
+1               clk_core                       3,060       0
+2               clk_ch0 to clk_ch3             1,324       3
+3               clk_ch4 to clk_ch7, clk_ring   1,522       4
+4 + 4i          clk_ch of partition i          1,816       0
+5 + 4i, 6 + 4i  clk_ch of partition i          1,817       0
+7 + 4i          clk_ring of partition i        110         0
+==============  =============================  ==========  ==============
+
+Top chains 2 and 3 pass from one clock root to the next through a
+lockup latch, because each root reaches ``scan_clk`` through its own
+multiplexer. A partition's chain never mixes its two clock pins. The
+longest chain (3,060 flip-flops) shifts in 30.6 us at 100 MHz.
+Synchronizer flip-flops are not scanned.
+
+8. Power
+========
+
+The SoC grid must join the block's M7 straps (section 2.2) from M8.
+The static IR-drop limit of 3% of the supply is shared out between the
+levels, because their drops add. The top takes 2% and each partition
+1%. The SRAMs are taken at 4 mW for each ``fakeram_256x128`` and 2 mW
+for each ``fakeregfile_128x64``, 48 mW in all. The drop of the R11
+layout was not measured in R14.
+
+9. Placement in the SoC
+=======================
+
+The two instances must be placed as follows.
+
+* Each instance is placed R0, with its south edge facing the PHY row,
+  so that lane 0 is at the west end as in the PHY row's pin order. A
+  mirrored or rotated instance has not been timed.
+* Each lane's route between the block pins and its back end must stay
+  within 30 ps, which the command lane's margins assume.
+* The abstract blocks M1 to M7 over the whole outline, so SoC wiring
+  may cross the block only on M8 and above.
+* ``clk_core``, the ring input and the scan controls enter near the
+  middle of the north edge, and the scan chain pins lie along it
+  (section 2.1). The ring passes from ``ring in`` through the top's node
+  and partitions 0 to 7 to ``ring out`` at the east end.
+* No signal runs between the two instances. Each has its own clock,
+  reset, ring and scan pins, which the SoC may drive from common
+  sources.
+
+10. Views
+=========
+
+10.1 Delivered views
+--------------------
+
+``make handoff`` writes the views below for both levels, from the
+routed layouts as they stand, and lists each in a manifest with its
+corner, mode, commit, run and digest.
+
+=================  ============================  ===========================
+View               Files                         Corners and modes
+=================  ============================  ===========================
+GDS                ``LEVEL.gds``, with fill      all
+netlist            ``LEVEL.v``, with scan        all
+netlist, supply    ``LEVEL_power.v``             all
+abstract           ``LEVEL.lef``                 all
+timing model       ``LEVEL_SS.lib`` and so on    SS, TT, FF; functional mode
+parasitics         ``LEVEL_SS.spef`` and so on   SS, TT, FF
+constraints        ``LEVEL_func_SS.sdc`` and so  SS, TT, FF; func and shift
+                   on
+=================  ============================  ===========================
+
+``make lanes`` writes one lane-window report per placement and corner,
+sixteen in all.
+
+10.2 Limits of the views
+------------------------
+
+Each view leaves out what is listed below.
+
+================  ============================================================
+View              Left out or approximated
+================  ============================================================
+GDS               The SRAM cells are empty, because the kit's macros have no
+                  layout. Fill is the fill cells of the flow, with no metal
+                  fill.
+netlists          Tap and fill cells.
+abstract          Shapes inside the outline: every routing layer that the
+                  block uses is blocked over the whole outline.
+timing model      Shift mode. Exceptions given with ``-through`` or ``-to``,
+                  which can make the model stricter than the block. The
+                  area is the cell area, not the outline.
+parasitics        Corners: the kit has one set of extraction rules, so the
+                  three files hold the same extraction. It is the flow's
+                  extraction, not the sign-off command's. The partition's
+                  worst setup slack at SS reads +62.9 ps on it, against
+                  +88.2 ps in sign-off run R10.
+constraints       Driving cells. In shift mode the inputs' minimum delays
+                  keep the 20 ps margin below the budget that the flow
+                  closes against.
+================  ============================================================
+
+10.3 Estimates
+--------------
+
+Timing through the SRAMs rests on their typical-corner Liberty with a
+10% derate, so every figure of the top that involves an SRAM is an
+estimate, and so is the top's timing model at every corner. The top
+has no sign-off verdict on the R11 layout. Its open items, with their
+figures, are listed in ``signoff/pending`` and in the README.
