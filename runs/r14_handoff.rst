@@ -1,0 +1,139 @@
+.. ------------------------------------------------------------------
+.. r14_handoff.rst
+.. Hand-off views, their load check and the lane windows with OCV
+.. ------------------------------------------------------------------
+
+========================================================
+R14: hand-off views and lane windows with OCV
+========================================================
+
+``make handoff``, ``make lanes`` and their bad cases ran on commits
+a63bbe3 to 38d90cb against the routed layouts of R11: the top built on
+65b9e19 beside the partition of R10, whose GDS has the digest that the
+partition's passing sign-off run read. No layout was rebuilt. Every
+session ran with two threads, and the largest that was measured, the
+flat top of the lane window, peaked at 1.4 GB.
+
+Views and load check
+====================
+
+``make handoff`` wrote 32 views and checked them in six minutes, and
+listed each view in the manifest with its corner, mode, commit, run and digest. The GDS and
+both netlists are the flow's own, and the abstracts, timing models,
+parasitics and pin constraints were written one corner and mode a
+session. The top's three timing models are marked as estimates,
+because the SRAMs have typical-only Liberty.
+
+The load check read every level's abstract and timing model under a
+wrapper with the pin constraints, and every netlist with its parasitics
+and the pin constraints of both modes, each in a fresh timing session,
+then each GDS. All 20 loads passed. Worst slack in ps, as the load
+sessions timed it:
+
+==========  ==========  =====  ===============  ===============  ===============
+Level       Load        Mode   SS setup / hold  TT setup / hold  FF setup / hold
+==========  ==========  =====  ===============  ===============  ===============
+mcs_chan    model       func   +138.4 / +46.2   +294.0 / +27.3   +375.4 / +15.4
+mcs_chan    netlist     func   +62.9 / +37.7    +294.0 / +23.3   +375.4 / +13.1
+mcs_chan    netlist     shift  +1450.5 / +37.7  +1514.7 / +23.3  +1545.4 / +13.1
+mcs_top     model       func   +32.4 / +92.7    +196.4 / +59.0   +280.8 / +36.2
+mcs_top     netlist     func   +32.4 / +28.1    +196.4 / +20.4   +280.8 / +11.3
+mcs_top     netlist     shift  +611.7 / +13.7   +802.5 / +20.4   +911.2 / -8.7
+==========  ==========  =====  ===============  ===============  ===============
+
+The models time only paths through the ports, so their hold figures are
+not those of the netlists. The partition's netlist reads +62.9 ps of
+setup at SS on the flow's extraction, where sign-off run R10 read
++88.2 ps on the same GDS with its own. The top's shift hold at FF
+misses on the status inputs of lane 0 into ``u_chan0``, the paths of
+R11's open item. The pin constraints keep the flow's 20 ps cover below
+the input budget in shift mode, so this figure is not the sign-off
+command's -5.3 ps.
+
+The GDS loads found one top cell each, the outline of the routed DEF,
+192 cells in the partition and 467 in the top, with eight copies of
+``mcs_chan``. The two SRAM cells are empty.
+
+.. code-block:: text
+
+   PASS  handoff_gds mcs_chan: 192 cells, 408847 instances in the top cell
+   PASS  handoff_gds mcs_top: 467 cells, 2607706 instances in the top cell
+
+The partition's abstract without ``cmd_valid``
+(``tests/cases/handoff_lef_missing_pin.sed``) failed the load, as it
+must:
+
+.. code-block:: text
+
+   FAIL  handoff_load mcs_chan model func SS: abstract and timing model
+         have the same 220 pins (abstract only: , model only: cmd_valid)
+
+Lane window with OCV
+====================
+
+The lane window had been judged on the mean of each bit's early and
+late arrival, which drops OCV. The window with OCV that R11 quoted
+beside it (94.1 ps) kept the pessimism of the clock path that every bit
+shares. The script now finds the deepest clock pin that the 50 bits and
+``clk_fwd`` share (``lane_clock1699/Y`` in every placement), takes the
+path up to it at its nominal delay, and keeps the timer's early and
+late arrivals with the 5% derates past it. It also judges ``clk_fwd``
+early and late, and the back end's setup and hold margins after its
+route.
+
+=============================  ==============  ==============  ==============  ==============
+Figure, worst of 8 placements  R11 SS (mean)   R14 SS          R11 FF (mean)   R14 FF
+=============================  ==============  ==============  ==============  ==============
+window, limit 50 ps            23.3            50.1            9.8             22.4
+clk_fwd after the centre       824.2 to 834.8  811.3 to 846.4  830.7 to 835.6  824.8 to 841.0
+back-end setup margin          not judged      606.3           not judged      633.6
+back-end hold margin           not judged      614.9           not judged      633.8
+=============================  ==============  ==============  ==============  ==============
+
+Fifteen reports hold, and ``u_chan3`` misses at SS by 0.1 ps:
+
+.. code-block:: text
+
+   FAIL  lane_window u_chan3 slow: window 50.1 ps (limit 50), clk_fwd 811.3 to
+         835.8 ps after centre (833 +/- 60), setup 606.3 ps, hold 625.2 ps,
+         missed window
+   PASS  lane_window u_chan5 slow: window 49.8 ps (limit 50), clk_fwd 821.2 to
+         845.6 ps after centre (833 +/- 60), setup 616.3 ps, hold 615.5 ps
+
+Its latest bit is ``cmd_parity`` (443.3 ps late) and its earliest
+``cmd_data[45]`` (393.2 ps early). The other placements hold 49.4 to
+49.8 ps at SS, so every copy has less than 1 ps left. Past the shared
+pin, each bit's path is about 170 ps long at SS and its early and late
+arrivals lie about 26 ps apart, on top of the 23 ps by which the bits'
+nominal arrivals differ. The miss
+is to be mended in the partition (placement and drive of the command
+flip-flops and of ``cmd_parity``'s output path), not in the
+measurement, and was not mended here. The partition alone reads
+49.5 ps at SS and 22.2 ps at FF.
+
+The late-bit case of ``tests/cases/lane_window_late_bit.sed`` failed all
+eight placements (118.3 to 121.7 ps at SS), and the partition alone
+(121.6 ps).
+
+At the top's ports the lanes are wider: 75.9 to 186.0 ps at SS and 28.5
+to 78.1 ps at FF, with ``clk_fwd`` 567.2 to 774.5 ps after the centre.
+Each command bit passes 6 to 11 cells of the south strip after the
+partition pin, and ``clk_fwd3`` one. Of the ten cells after
+``cmd3_data[45]``, nine are hold buffers. The
+specification judges the partition pins, so these figures are reported
+and not judged. Why the top's repair put those buffers there was not
+read in this run.
+
+Not run or not checked
+======================
+
+* ``make handoff`` and ``make lanes`` ran in a work tree on the
+  existing layouts, not from a clean checkout after ``make signoff``.
+* The netlists with supply pins were not read by any tool, and no LVS
+  was run on them.
+* No timing model was written for shift mode. Shift timing of the
+  block is in its netlist, parasitics and shift constraints only.
+* Pessimism is removed up to the pin that all 51 paths share. Bits that
+  share a deeper leaf buffer get no credit for it. The lane margins
+  leave out clock jitter.
+* The static IR drop of the R11 layout was not measured.
