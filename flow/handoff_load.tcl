@@ -62,22 +62,21 @@ if {$check eq "netlist"} {
 # Timing views
 # ==================================================================
 
+# The kit's cells also give the constraints their driving cells
 set lib_dir $platform/lib/NLDM
-if {$check eq "netlist"} {
-    foreach vt {RVT LVT SLVT} {
-        read_view read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-        read_view read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-        read_view read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-        read_view read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-        read_view read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    }
-    if {$level eq "mcs_top"} {
-        read_view read_liberty $lib_dir/fakeram_256x128.lib
-        read_view read_liberty $lib_dir/fakeregfile_128x64.lib
-        read_view read_liberty $handoff/mcs_chan/mcs_chan_$process.lib
-    }
-} else {
+foreach vt {RVT LVT SLVT} {
+    read_view read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_view read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_view read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_view read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_view read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+if {$check eq "model"} {
     read_view read_liberty $views/${level}_$process.lib
+} elseif {$level eq "mcs_top"} {
+    read_view read_liberty $lib_dir/fakeram_256x128.lib
+    read_view read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_view read_liberty $handoff/mcs_chan/mcs_chan_$process.lib
 }
 
 # ==================================================================

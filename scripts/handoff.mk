@@ -43,18 +43,18 @@ handoff:
 # ==================================================================
 
 # Timing model, abstract, parasitics and pin constraints, one corner
-# and mode a session. The functional session of a corner extracts the
-# parasitics that its shift session reads.
+# and view a session. The model session of a corner extracts the
+# parasitics that its two constraint sessions read.
 handoff-views:
 	@for level in $(HANDOFF_LEVELS); do \
 	    mkdir -p $(HANDOFF_DIR)/$$level/logs; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        for mode in func shift; do \
-	            log=$(HANDOFF_DIR)/$$level/logs/views_$${corner}_$$mode.log; \
-	            LEVEL=$$level CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF_DIR)/$$level \
+	        for view in model func shift; do \
+	            log=$(HANDOFF_DIR)/$$level/logs/views_$${corner}_$$view.log; \
+	            LEVEL=$$level CORNER=$$corner VIEW=$$view HANDOFF=$(HANDOFF_DIR)/$$level \
 	                $(LAYOUT) -log $$log flow/handoff_views.tcl > /dev/null \
-	                || { echo "FAIL  handoff views $$level $$corner $$mode ($$log)"; exit 1; }; \
-	            echo "PASS  handoff views $$level $$corner $$mode"; \
+	                || { echo "FAIL  handoff views $$level $$corner $$view ($$log)"; exit 1; }; \
+	            echo "PASS  handoff views $$level $$corner $$view"; \
 	        done; \
 	    done; \
 	done
