@@ -177,20 +177,23 @@ at the next ``rst_ch<i>_n``.
 
 The block's budgets count from the mean clock arrival at its registers.
 Moved to the pins, they become the delays below, measured from the
-clock edge at the block's own clock pin. The hand-off constraints of
-each corner carry these values for every port.
+clock edge at the block's own clock pin. Each budget moves by the clock
+arrival of its reference register at that corner, the late one for
+input max and output min delays and the early one for the others, with
+the constraints' driving cells on the clock pins. The hand-off
+constraints of each corner carry these values for every port.
 
 =====================  ==========  ============  ============  ============
 Ports                  Delay       SS, ps        TT, ps        FF, ps
 =====================  ==========  ============  ============  ============
-link inputs            input max   830.6         761.2         734.2
-                       input min   253.9         197.0         175.6
-link credits           output max  216.1         273.0         294.4
-                       output min  -300.6        -231.2        -204.2
-ring inputs            input max   5,295.5       5,232.6       5,199.3
-                       input min   255.7         201.9         173.5
-ring outputs           output max  4,744.3       4,798.1       4,826.5
-                       output min  -295.5        -232.6        -199.3
+link inputs            input max   845.7         771.2         741.4
+                       input min   264.8         204.3         181.1
+link credits           output max  205.2         265.7         288.9
+                       output min  -315.7        -241.2        -211.4
+ring inputs            input max   5,310.7       5,242.6       5,206.5
+                       input min   266.7         209.3         178.9
+ring outputs           output max  4,733.3       4,790.7       4,821.1
+                       output min  -310.7        -242.6        -206.5
 status lane            input max   1,217.0       1,217.0       1,217.0
                        input min   450.0         450.0         450.0
 =====================  ==========  ============  ============  ============
@@ -355,9 +358,11 @@ parasitics        Corners: the kit has one set of extraction rules, so the
                   extraction, not the sign-off command's. The partition's
                   worst setup slack at SS reads +62.9 ps on it, against
                   +88.2 ps in sign-off run R10.
-constraints       Driving cells. In shift mode the inputs' minimum delays
-                  keep the 20 ps margin below the budget that the flow
-                  closes against.
+constraints       Credit for the clock path that a launching register shares
+                  with the reference register of its budget, so output paths
+                  read up to 12 ps less slack at the pins than inside the
+                  block. In shift mode the inputs' minimum delays keep the
+                  20 ps margin below the budget that the flow closes against.
 ================  ============================================================
 
 10.3 Estimates

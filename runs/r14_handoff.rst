@@ -8,7 +8,7 @@ R14: hand-off views and lane windows with OCV
 ========================================================
 
 ``make handoff``, ``make lanes`` and their bad cases ran on commits
-a63bbe3 to 38d90cb against the routed layouts of R11: the top built on
+a63bbe3 to bc05f19 against the routed layouts of R11: the top built on
 65b9e19 beside the partition of R10, whose GDS has the digest that the
 partition's passing sign-off run read. No layout was rebuilt. Every
 session ran with two threads, and the largest that was measured, the
@@ -17,12 +17,34 @@ flat top of the lane window, peaked at 1.4 GB.
 Views and load check
 ====================
 
-``make handoff`` wrote 32 views and checked them in six minutes, and
+``make handoff`` wrote 32 views and checked them in eight minutes, and
 listed each view in the manifest with its corner, mode, commit, run and digest. The GDS and
 both netlists are the flow's own, and the abstracts, timing models,
 parasitics and pin constraints were written one corner and mode a
 session. The top's three timing models are marked as estimates,
 because the SRAMs have typical-only Liberty.
+
+The pin constraints move each budget that counts from a reference
+register to the pin, by that register's clock arrival at the corner.
+The first build wrote them in the session of the timing model, whose
+constraints leave out the driving cells, so the arrivals came out
+16 ps early at SS and port paths read up to 10 ps more slack than in
+the block. From bc05f19 each mode's pin constraints are written from
+the committed constraints in a session of their own. Timed on the
+partition at SS, the port paths then read:
+
+==================  ===============  ===============  ===============
+Path                Block's own      Pins, a63bbe3    Pins, bc05f19
+==================  ===============  ===============  ===============
+q_data[0] setup     +361.7           +371.6           +361.7
+q_data[0] hold      +118.3           +117.8           +118.3
+ret_data[3] setup   +432.1           +424.6           +420.5
+ret_data[3] hold    +97.3            +89.8            +85.7
+==================  ===============  ===============  ===============
+
+Inputs now read the block's slack exactly. Outputs read up to 11.6 ps
+less, because a budget at the pin cannot take credit for the clock path
+that the launching register shares with the reference register.
 
 The load check read every level's abstract and timing model under a
 wrapper with the pin constraints, and every netlist with its parasitics
@@ -33,19 +55,20 @@ sessions timed it:
 ==========  ==========  =====  ===============  ===============  ===============
 Level       Load        Mode   SS setup / hold  TT setup / hold  FF setup / hold
 ==========  ==========  =====  ===============  ===============  ===============
-mcs_chan    model       func   +138.4 / +46.2   +294.0 / +27.3   +375.4 / +15.4
-mcs_chan    netlist     func   +62.9 / +37.7    +294.0 / +23.3   +375.4 / +13.1
-mcs_chan    netlist     shift  +1450.5 / +37.7  +1514.7 / +23.3  +1545.4 / +13.1
-mcs_top     model       func   +32.4 / +92.7    +196.4 / +59.0   +280.8 / +36.2
-mcs_top     netlist     func   +32.4 / +28.1    +196.4 / +20.4   +280.8 / +11.3
-mcs_top     netlist     shift  +611.7 / +13.7   +802.5 / +20.4   +911.2 / -8.7
+mcs_chan    model       func   +128.6 / +46.6   +287.6 / +27.7   +371.0 / +15.8
+mcs_chan    netlist     func   +62.9 / +37.7    +287.7 / +23.3   +370.9 / +13.1
+mcs_chan    netlist     shift  +1431.5 / +37.7  +1502.1 / +23.3  +1536.6 / +13.1
+mcs_top     model       func   +37.6 / +110.8   +199.8 / +66.8   +283.6 / +40.3
+mcs_top     netlist     func   +34.2 / +28.1    +199.9 / +20.4   +283.6 / +11.3
+mcs_top     netlist     shift  +603.2 / +16.8   +797.0 / +20.4   +907.6 / -7.1
 ==========  ==========  =====  ===============  ===============  ===============
 
 The models time only paths through the ports, so their hold figures are
-not those of the netlists. The partition's netlist reads +62.9 ps of
-setup at SS on the flow's extraction, where sign-off run R10 read
-+88.2 ps on the same GDS with its own. The top's shift hold at FF
-misses on the status inputs of lane 0 into ``u_chan0``, the paths of
+not those of the netlists. The top's netlist reads the flow's figures of
+R11 (+34.2 ps setup at SS, +11.3 ps hold at FF). The partition's reads
++62.9 ps of setup at SS on the flow's extraction, where sign-off run
+R10 read +88.2 ps on the same GDS with its own. The top's shift hold at
+FF misses on the status inputs of lane 0 into ``u_chan0``, the paths of
 R11's open item. The pin constraints keep the flow's 20 ps cover below
 the input budget in shift mode, so this figure is not the sign-off
 command's -5.3 ps.
