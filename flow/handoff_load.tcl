@@ -90,9 +90,13 @@ if {$check eq "model"} {
     set height [expr {[$master getHeight] / 1000.0}]
 
     # Outline from the routed layout's DEF
+    set die_width ""
     set def [open build/$level/final.def]
-    while {[gets $def line] >= 0 && ![regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_width die_height]} {}
+    while {[gets $def line] >= 0} {
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_width die_height]} break
+    }
     close $def
+    expect {$die_width ne ""} "the routed layout gives its outline"
     expect {abs($width * 1000 - $die_width) < 1 && abs($height * 1000 - $die_height) < 1} \
         "the abstract is $width x $height um, the layout's outline"
 
@@ -119,14 +123,22 @@ if {$check eq "model"} {
     foreach pin [get_lib_pins */$level/*] {
         dict set lib_pins [get_name $pin] [get_property $pin direction]
     }
-    set only_lef [lmap name [dict keys $lef_pins] { expr {[dict exists $lib_pins $name] ? [continue] : $name} }]
-    set only_lib [lmap name [dict keys $lib_pins] { expr {[dict exists $lef_pins $name] ? [continue] : $name} }]
+    set only_lef {}
+    set turned {}
+    foreach name [dict keys $lef_pins] {
+        if {![dict exists $lib_pins $name]} {
+            lappend only_lef $name
+        } elseif {[dict get $lef_pins $name] ne [dict get $lib_pins $name]} {
+            lappend turned $name
+        }
+    }
+    set only_lib {}
+    foreach name [dict keys $lib_pins] {
+        if {![dict exists $lef_pins $name]} { lappend only_lib $name }
+    }
     expect {![llength $only_lef] && ![llength $only_lib]} \
         "abstract and timing model have the same [dict size $lef_pins] pins" \
         "(abstract only: [lrange $only_lef 0 3], model only: [lrange $only_lib 0 3])"
-    set turned [lmap name [dict keys $lef_pins] {
-        expr {[dict get $lef_pins $name] eq [dict get $lib_pins $name] ? [continue] : $name}
-    }]
     expect {![llength $turned]} "every pin has one direction in both views" "(not so: [lrange $turned 0 3])"
 
     # Wrapper that places the block as the chip would, ports by name
@@ -143,9 +155,14 @@ if {$check eq "model"} {
     puts $wrapper "module ${level}_placed ([join [dict keys $buses] {, }]);"
     foreach base [dict keys $buses] {
         set bits [dict get $buses $base]
-        set pin [expr {[llength $bits] ? "$base\[[lindex $bits 0]\]" : $base}]
-        set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-        puts $wrapper "  [dict get $lef_pins $pin] $range$base;"
+        if {[llength $bits]} {
+            set direction [dict get $lef_pins "$base\[[lindex $bits 0]\]"]
+            set high [tcl::mathfunc::max {*}$bits]
+            set low  [tcl::mathfunc::min {*}$bits]
+            puts $wrapper "  $direction \[$high:$low\] $base;"
+        } else {
+            puts $wrapper "  [dict get $lef_pins $base] $base;"
+        }
     }
     set connections [lmap base [dict keys $buses] { format ".%s(%s)" $base $base }]
     puts $wrapper "  $level u_block ([join $connections {, }]);"

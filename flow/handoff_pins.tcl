@@ -92,6 +92,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Each edge's groups in order, west to east or south to north
+set edge_order {south 0 west 1 north 2 east 3}
 set rows {}
 foreach key [dict keys $groups] {
     lassign $key edge kind
@@ -102,22 +103,17 @@ foreach key [dict keys $groups] {
     set last  [lindex $sorted end $along]
     set layers [lsort -unique [lmap pin $pins { lindex $pin 3 }]]
     set pitch [expr {[llength $pins] > 1 ? ($last - $first) / ([llength $pins] - 1) : 0.0}]
-    lappend rows [list $edge $kind [llength $pins] $first $last $pitch [join $layers ,]]
+    set position [expr {[dict get $edge_order $edge] * 1e6 + $first}]
+    lappend rows [list $position $edge $kind [llength $pins] $first $last $pitch [join $layers ,]]
 }
-set order {south 0 west 1 north 2 east 3}
-set rows [lsort -command {apply {{a b} {
-    global order
-    set edge [expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}]
-    if {$edge != 0} { return $edge }
-    return [expr {[lindex $a 3] < [lindex $b 3] ? -1 : 1}]
-}}} $rows]
+set rows [lsort -real -index 0 $rows]
 
 set report [open $figures/pins_$level.txt w]
 puts $report [format "Pins of %s, outline %.3f x %.3f um, from build/%s/final.odb" $level $width $height $level]
 puts $report ""
 puts $report [format "%-6s %-12s %5s %10s %10s %9s  %s" edge interface pins from_um to_um pitch_um layers]
 foreach row $rows {
-    puts $report [format "%-6s %-12s %5d %10.3f %10.3f %9.3f  %s" {*}$row]
+    puts $report [format "%-6s %-12s %5d %10.3f %10.3f %9.3f  %s" {*}[lrange $row 1 end]]
 }
 
 # ==================================================================

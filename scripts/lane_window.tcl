@@ -112,7 +112,11 @@ proc common_point {pins} {
         if {$common eq ""} {
             set common $path
         } else {
-            set common [lmap node $common { expr {$node in $path ? $node : [continue]} }]
+            set shared {}
+            foreach node $common {
+                if {$node in $path} { lappend shared $node }
+            }
+            set common $shared
         }
     }
     set deepest ""
