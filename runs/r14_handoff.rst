@@ -8,7 +8,8 @@ R14: hand-off views and lane windows with OCV
 ========================================================
 
 ``make handoff``, ``make lanes`` and their bad cases ran on commits
-a63bbe3 to bc05f19 against the routed layouts of R11: the top built on
+a63bbe3 to 220087e, last on 220087e for the views and reports below,
+against the routed layouts of R11: the top built on
 65b9e19 beside the partition of R10, whose GDS has the digest that the
 partition's passing sign-off run read. No layout was rebuilt. Every
 session ran with two threads, and the largest that was measured, the
@@ -18,10 +19,10 @@ Views and load check
 ====================
 
 ``make handoff`` wrote 32 views and checked them in eight minutes, and
-listed each view in the manifest with its corner, mode, commit, run and digest. The GDS and
-both netlists are the flow's own, and the abstracts, timing models,
-parasitics and pin constraints were written one corner and mode a
-session. The top's three timing models are marked as estimates,
+listed each view in the manifest with its corner, mode, commit, run and
+digest. The GDS and both netlists are the flow's own, and the abstracts,
+timing models, parasitics and pin constraints were written one corner
+and view a session. The top's three timing models are marked as estimates,
 because the SRAMs have typical-only Liberty.
 
 The pin constraints move each budget that counts from a reference
@@ -102,7 +103,8 @@ shares. The script now finds the deepest clock pin that the 50 bits and
 path up to it at its nominal delay, and keeps the timer's early and
 late arrivals with the 5% derates past it. It also judges ``clk_fwd``
 early and late, and the back end's setup and hold margins after its
-route.
+route. It fails when a path past the shared pin shows less spread
+between early and late than the derates give.
 
 =============================  ==============  ==============  ==============  ==============
 Figure, worst of 8 placements  R11 SS (mean)   R14 SS          R11 FF (mean)   R14 FF
@@ -113,25 +115,48 @@ back-end setup margin          not judged      606.3           not judged      6
 back-end hold margin           not judged      614.9           not judged      633.8
 =============================  ==============  ==============  ==============  ==============
 
-Fifteen reports hold, and ``u_chan3`` misses at SS by 0.1 ps:
+Fifteen reports hold, and ``u_chan3`` misses at SS by 0.1 ps. The
+sixteen reports give, in ps:
+
+==========  ======  ======  ================  =======  =======  ======
+Placement   Corner  Window  clk_fwd offset    Setup    Hold     Result
+==========  ======  ======  ================  =======  =======  ======
+u_chan0     SS      49.5    819.5 to 843.9    614.7    617.3    held
+u_chan1     SS      49.5    817.2 to 841.7    612.5    619.6    held
+u_chan2     SS      49.5    813.1 to 837.5    608.4    623.7    held
+u_chan3     SS      50.1    811.3 to 835.8    606.3    625.2    missed
+u_chan4     SS      49.5    811.5 to 836.0    606.7    625.3    held
+u_chan5     SS      49.8    821.2 to 845.6    616.3    615.5    held
+u_chan6     SS      49.4    821.7 to 846.2    617.0    615.1    held
+u_chan7     SS      49.5    822.0 to 846.4    617.3    614.9    held
+u_chan0     FF      22.2    827.6 to 839.1    636.5    635.8    held
+u_chan1     FF      22.2    826.3 to 837.8    635.2    637.1    held
+u_chan2     FF      22.2    825.0 to 836.5    633.9    638.4    held
+u_chan3     FF      22.4    824.8 to 836.2    633.6    638.6    held
+u_chan4     FF      22.2    824.8 to 836.3    633.7    638.6    held
+u_chan5     FF      22.4    829.5 to 841.0    638.3    633.8    held
+u_chan6     FF      22.2    829.6 to 841.0    638.5    633.9    held
+u_chan7     FF      22.2    829.5 to 841.0    638.4    633.9    held
+==========  ======  ======  ================  =======  =======  ======
 
 .. code-block:: text
 
    FAIL  lane_window u_chan3 slow: window 50.1 ps (limit 50), clk_fwd 811.3 to
          835.8 ps after centre (833 +/- 60), setup 606.3 ps, hold 625.2 ps,
          missed window
-   PASS  lane_window u_chan5 slow: window 49.8 ps (limit 50), clk_fwd 821.2 to
-         845.6 ps after centre (833 +/- 60), setup 616.3 ps, hold 615.5 ps
 
 Its latest bit is ``cmd_parity`` (443.3 ps late) and its earliest
 ``cmd_data[45]`` (393.2 ps early). The other placements hold 49.4 to
 49.8 ps at SS, so every copy has less than 1 ps left. Past the shared
 pin, each bit's path is about 170 ps long at SS and its early and late
 arrivals lie about 26 ps apart, on top of the 23 ps by which the bits'
-nominal arrivals differ. The miss
-is to be mended in the partition (placement and drive of the command
-flip-flops and of ``cmd_parity``'s output path), not in the
-measurement, and was not mended here. The partition alone reads
+nominal arrivals differ. On the late paths of the partition alone at
+SS, the flip-flop of ``cmd_parity`` drives 3.3 fF and its inverter
+2.7 fF into the port buffer (29.8 ps of slew), where those of
+``cmd_data[45]`` drive 2.3 fF and 1.0 fF, and the bit arrives 22.4 ps
+later. The miss is to be mended in the partition, on
+that output path and the placement of the command flip-flops, not in
+the measurement, and was not mended here. The partition alone reads
 49.5 ps at SS and 22.2 ps at FF.
 
 The late-bit case of ``tests/cases/lane_window_late_bit.sed`` failed all
@@ -142,9 +167,8 @@ At the top's ports the lanes are wider: 75.9 to 186.0 ps at SS and 28.5
 to 78.1 ps at FF, with ``clk_fwd`` 567.2 to 774.5 ps after the centre.
 Each command bit passes 6 to 11 cells of the south strip after the
 partition pin, and ``clk_fwd3`` one. Of the ten cells after
-``cmd3_data[45]``, nine are hold buffers. The
-specification judges the partition pins, so these figures are reported
-and not judged. Why the top's repair put those buffers there was not
+``cmd3_data[45]``, nine are hold buffers. The specification judges the
+partition pins, so these figures are reported and not judged. Why the top's repair put those buffers there was not
 read in this run.
 
 Not run or not checked
