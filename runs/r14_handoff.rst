@@ -168,8 +168,29 @@ to 78.1 ps at FF, with ``clk_fwd`` 567.2 to 774.5 ps after the centre.
 Each command bit passes 6 to 11 cells of the south strip after the
 partition pin, and ``clk_fwd3`` one. Of the ten cells after
 ``cmd3_data[45]``, nine are hold buffers. The specification judges the
-partition pins, so these figures are reported and not judged. Why the top's repair put those buffers there was not
-read in this run.
+partition pins, so these figures are reported and not judged.
+
+The buffers can only serve shift mode, because in functional mode the
+command outputs keep more than 675 ps of hold slack (R11). In shift mode
+the command ports are among the
+outputs that the tester holds, with a minimum output delay of 0 against
+the mean arrival of ``scan_clk``, which reaches its reference register
+in ``u_chan5`` 384.1 ps after the pin at FF. The command bits leave the
+partition earlier than that, and the top's repair delayed them. The
+flat shift session at FF reads:
+
+.. code-block:: text
+
+   Startpoint: u_chan3/u_lane.cmd_data[45]$_SDFF_PP0_
+   Endpoint: cmd3_data[45] (output port clocked by scan_clk)
+     10.8  390.8 ^ hold18520/Y (BUFx2_ASAP7_75t_R)
+     16.6  486.8 ^ hold30380/Y (BUFx4_ASAP7_75t_R)
+           384.1   data required time
+           103.0   slack (MET)
+
+The shift constraints of the command outputs thus widen the functional
+lane at the block pins, to as much as 186.0 ps at SS. They were not
+changed here.
 
 Not run or not checked
 ======================
