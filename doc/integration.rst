@@ -230,8 +230,8 @@ open. Its latest bit is ``cmd_parity`` and its earliest
 ``cmd_data[45]``. The other seven placements held 49.4 to 49.8 ps.
 
 At the block pins the bits pass the south strip's port buffers and the
-hold buffers that the top's repair put on them, so the lane is wider
-there. The figures below were measured the same way and are not
+hold buffers that the top's repair put on them for the shift-mode hold
+check of the command outputs, so the lane is wider there. The figures below were measured the same way and are not
 judged by the specification.
 
 =============================  ==============  ==============
