@@ -214,6 +214,7 @@ sim-chan:
 include formal/model.mk
 include scripts/ci.mk
 -include scripts/checks.mk
+include scripts/handoff.mk
 
 # ==================================================================
 # Sign-off of every level
