@@ -5,7 +5,9 @@
 
 -- Two links and two subchannels, with buffers, queues and the batch
 -- table cut to the smallest depth at which requests still meet. A reset
--- reaches both sides of a two-clock FIFO in one step.
+-- reaches both sides of a two-clock FIFO in one step, except that with
+-- CROSSING_STEPS set the first core reset reaches the reader of queue 0
+-- through its synchronizers, one clk_ch edge at a time.
 
 const
   LINKS:       2;
@@ -18,6 +20,16 @@ const
 
   -- 1 clears both pointers of a queue on a core reset, 0 only the write one
   QUEUE_RESET_AS_UNIT: 1;
+
+  -- Stages from the write pointer to the reader's compare, and from the
+  -- writer's live flag to the reader's enable
+  POINTER_STAGES: 3;
+  LIVE_STAGES:    4;
+
+  -- 1 takes the first core reset one clk_ch edge at a time at queue 0.
+  -- Its liveness proof then runs past five minutes, so only the crossing
+  -- variants set it.
+  CROSSING_STEPS: 0;
 
   -- 1 leaves a subchannel in reset out of the credit condition
   CREDITS_SKIP_HELD: 1;
@@ -75,6 +87,23 @@ type
     read:    Pointer;
   end;
 
+  -- Reader side of a request queue across a core reset. A first
+  -- synchronizer stage that samples a changing input may keep the old
+  -- value, or a mix of old and new Gray bits, for one edge (held). The
+  -- live flag is never late, which only makes it reach the reader sooner.
+  Crossing: record
+    writer_reset: boolean;
+    writer_live:  boolean;
+    reset_sync:   array [0..1] of boolean;
+    reset_held:   boolean;
+    pointer_sync: array [0..1] of Pointer;
+    pointer_held: boolean;
+    write_seen:   Pointer;
+    live_sync:    array [0..3] of boolean;
+    reader_live:  boolean;
+    in_flight:    boolean;
+  end;
+
   Partition: record
     reset:       boolean;
     held:        boolean;
@@ -93,6 +122,7 @@ var
   ring_reset:   boolean;
   slice:        array [Subchannel] of Slice;
   queue:        array [Subchannel] of Queue;
+  crossing:     array [Subchannel] of Crossing;
   returned:     array [Subchannel] of Message;
   partition:    array [Subchannel] of Partition;
   resets_left:  0..RESETS;
@@ -135,6 +165,102 @@ begin
   return forall s: Subchannel do slice[s].state = RUN end;
 end;
 
+-- Queue crossing
+
+function reader_reset(s: Subchannel): boolean;
+begin
+  return crossing[s].reset_sync[1] | partition[s].reset;
+end;
+
+function write_view(s: Subchannel): Pointer;
+begin
+  if POINTER_STAGES = 3 then
+    return crossing[s].write_seen;
+  endif;
+  return crossing[s].pointer_sync[1];
+end;
+
+function reader_enabled(s: Subchannel): boolean;
+begin
+  return !reader_reset(s) & crossing[s].reader_live
+         & crossing[s].live_sync[LIVE_STAGES - 1];
+end;
+
+-- The writer sees the reader's live flag at once, which lets it move
+-- earlier than the design does.
+function writer_enabled(s: Subchannel): boolean;
+begin
+  return !crossing[s].writer_reset & crossing[s].writer_live
+         & crossing[s].reader_live;
+end;
+
+function gray_bit(p: Pointer; b: 0..1): 0..1;
+begin
+  if b = 1 then
+    return p / 2;
+  endif;
+  return (p + p / 2) % 2;
+end;
+
+-- Each Gray bit of a sample is the old or the new bit
+function mixes(v: Pointer; old: Pointer; new: Pointer): boolean;
+begin
+  return forall b: 0..1 do
+           gray_bit(v, b) = gray_bit(old, b) | gray_bit(v, b) = gray_bit(new, b)
+         end;
+end;
+
+function reset_input(): boolean;
+begin
+  return core_reset;
+end;
+
+-- The reader's reset clears its pointer and its copy of the writer's
+function clears(s: Subchannel): boolean;
+begin
+  return reader_reset(s) & (QUEUE_RESET_AS_UNIT = 1 | partition[s].reset);
+end;
+
+function stepped(s: Subchannel): boolean;
+begin
+  return s = 0 & crossing[s].in_flight;
+end;
+
+function reader_edge_changes(s: Subchannel): boolean;
+var
+  held: boolean;
+begin
+  held := reader_reset(s);
+  return crossing[s].reset_sync[0] != reset_input()
+         | crossing[s].reset_sync[1] != crossing[s].reset_sync[0]
+         | crossing[s].pointer_sync[0] != queue[s].write
+         | crossing[s].pointer_sync[1] != crossing[s].pointer_sync[0]
+         | crossing[s].write_seen != (clears(s) ? 0 : crossing[s].pointer_sync[1])
+         | crossing[s].live_sync[0] != crossing[s].writer_live
+         | crossing[s].live_sync[1] != crossing[s].live_sync[0]
+         | crossing[s].live_sync[2] != (!held & crossing[s].live_sync[1])
+         | crossing[s].live_sync[3] != (!held & crossing[s].live_sync[2])
+         | crossing[s].reader_live = held
+         | (clears(s) & queue[s].read != 0);
+end;
+
+-- A write moves the reader's view with it while nothing is in flight
+procedure advance_write(s: Subchannel);
+var
+  settled: boolean;
+begin
+  settled := !reader_reset(s)
+             & crossing[s].pointer_sync[0] = queue[s].write
+             & crossing[s].pointer_sync[1] = queue[s].write
+             & crossing[s].write_seen = queue[s].write;
+  queue[s].write := (queue[s].write + 1) % (2 * QUEUE);
+  if settled then
+    crossing[s].pointer_sync[0] := queue[s].write;
+    crossing[s].pointer_sync[1] := queue[s].write;
+    crossing[s].write_seen := queue[s].write;
+  endif;
+end;
+
 procedure empty_request(var r: Request);
 begin
   undefine r;
@@ -171,7 +297,79 @@ begin
   end;
   queue[s].write := 0;
   queue[s].read := 0;
+  crossing[s].pointer_sync[0] := 0;
+  crossing[s].pointer_sync[1] := 0;
+  crossing[s].pointer_held := false;
+  crossing[s].write_seen := 0;
+  crossing[s].reader_live := false;
+  crossing[s].live_sync[2] := false;
+  crossing[s].live_sync[3] := false;
   empty_message(returned[s]);
+end;
+
+-- One clk_ch edge at the reader of queue s
+procedure reader_edge(s: Subchannel; late_reset: boolean; sample: Pointer);
+var
+  held:    boolean;
+  cleared: boolean;
+  first:   boolean;
+begin
+  if !stepped(s) then
+    crossing[s].reset_sync[0] := reset_input();
+    crossing[s].reset_sync[1] := reset_input();
+    crossing[s].pointer_sync[0] := queue[s].write;
+    crossing[s].pointer_sync[1] := queue[s].write;
+    crossing[s].live_sync[0] := crossing[s].writer_live;
+    crossing[s].live_sync[1] := crossing[s].writer_live;
+  endif;
+
+  held := reader_reset(s);
+  cleared := clears(s);
+  first := cleared & crossing[s].reader_live;
+  if !stepped(s) then
+    crossing[s].live_sync[2] := !held & crossing[s].writer_live;
+    crossing[s].live_sync[3] := !held & crossing[s].writer_live;
+  endif;
+
+  -- From here the return FIFO is in reset too, so the partition holds
+  -- its output until the sync word
+  crossing[s].reset_sync[1] := crossing[s].reset_sync[0];
+  if crossing[s].reset_sync[1] then
+    partition[s].expect_sync := true;
+  endif;
+  if !late_reset then
+    crossing[s].reset_sync[0] := reset_input();
+  endif;
+  crossing[s].reset_held := late_reset;
+
+  crossing[s].write_seen := cleared ? 0 : crossing[s].pointer_sync[1];
+  crossing[s].pointer_sync[1] := crossing[s].pointer_sync[0];
+  crossing[s].pointer_sync[0] := sample;
+  crossing[s].pointer_held := sample != queue[s].write;
+
+  crossing[s].live_sync[3] := !held & crossing[s].live_sync[2];
+  crossing[s].live_sync[2] := !held & crossing[s].live_sync[1];
+  crossing[s].live_sync[1] := crossing[s].live_sync[0];
+  crossing[s].live_sync[0] := crossing[s].writer_live;
+  crossing[s].reader_live := !held;
+
+  -- The reader's reset drops what is left in the queue
+  if cleared then
+    queue[s].read := 0;
+  endif;
+  if first then
+    for i: 0..QUEUE - 1 do
+      if !isundefined(queue[s].storage[i].kind) then
+        if queue[s].storage[i].kind = REQUEST then
+          free_tag(queue[s].storage[i].tag);
+        endif;
+      endif;
+      undefine queue[s].storage[i];
+    end;
+  endif;
+  if !reader_edge_changes(s) & crossing[s].writer_live & reader_enabled(s) then
+    crossing[s].in_flight := false;
+  endif;
 end;
 
 procedure flush_slice(s: Subchannel);
@@ -261,30 +459,32 @@ end;
 ruleset s: Subchannel do
 
 rule "queue write"
-  !core_reset & !partition[s].reset & slice[s].pipe.valid & queue_count(s) < QUEUE
+  !core_reset & !partition[s].reset & writer_enabled(s)
+  & slice[s].pipe.valid & queue_count(s) < QUEUE
 ==>
 begin
   queue[s].storage[queue[s].write % QUEUE].kind := REQUEST;
   queue[s].storage[queue[s].write % QUEUE].tag := slice[s].pipe.tag;
   queue[s].storage[queue[s].write % QUEUE].epoch := slice[s].pipe.epoch;
-  queue[s].write := (queue[s].write + 1) % (2 * QUEUE);
+  advance_write(s);
   place[slice[s].pipe.tag] := QUEUED;
   empty_stamped(slice[s].pipe);
 end;
 
 rule "FIFOs of the subchannel leave reset"
-  !core_reset & !partition[s].reset & slice[s].state = WAIT_FIFO
+  !core_reset & !partition[s].reset & writer_enabled(s) & slice[s].state = WAIT_FIFO
 ==>
 begin
   slice[s].state := SEND_SYNC;
 end;
 
 rule "slice sends the sync word"
-  !core_reset & slice[s].state = SEND_SYNC & queue_count(s) < QUEUE
+  !core_reset & writer_enabled(s)
+  & slice[s].state = SEND_SYNC & queue_count(s) < QUEUE
 ==>
 begin
   queue[s].storage[queue[s].write % QUEUE].kind := SYNC;
-  queue[s].write := (queue[s].write + 1) % (2 * QUEUE);
+  advance_write(s);
   slice[s].state := WAIT_TIME;
 end;
 
@@ -324,7 +524,7 @@ end;
 -- Partition, subchannel side
 
 rule "partition reads the queue"
-  !core_reset & !partition[s].reset & queue[s].read != queue[s].write
+  reader_enabled(s) & queue[s].read != write_view(s)
   & (isundefined(queue[s].storage[queue[s].read % QUEUE].kind)
      | queue[s].storage[queue[s].read % QUEUE].kind = SYNC
      | exists e: Entry do !partition[s].batch[e].valid end)
@@ -391,7 +591,8 @@ end;
 end;
 
 rule "partition sends its return message"
-  !core_reset & !partition[s].reset & partition[s].output.valid & !returned[s].valid
+  !core_reset & !partition[s].reset
+  & partition[s].output.valid & !returned[s].valid
   & (RETURN_WAITS_FOR_SYNC = 0 | !partition[s].expect_sync)
 ==>
 begin
@@ -403,7 +604,7 @@ end;
 
 ruleset hold: boolean do
 rule "rst_ch asserted"
-  !partition[s].reset & resets_left > 0
+  !partition[s].reset & resets_left > 0 & !crossing[0].in_flight
 ==>
 begin
   resets_left := resets_left - 1;
@@ -435,7 +636,7 @@ end;
 -- Core reset alone: the partitions keep their batch tables
 
 rule "rst_core asserted"
-  !core_reset & resets_left > 0
+  !core_reset & resets_left > 0 & !crossing[0].in_flight
 ==>
 begin
   resets_left := resets_left - 1;
@@ -451,28 +652,85 @@ begin
     owed[k] := BUFFER;
   end;
   for s: Subchannel do
-    if QUEUE_RESET_AS_UNIT = 1 then
-      reset_fifos(s);
-    else
-      queue[s].write := 0;
-      empty_message(returned[s]);
-    endif;
+    empty_message(returned[s]);
     flush_slice(s);
-    partition[s].expect_sync := true;
+    if s = 0 & resets_left = RESETS - 1 & CROSSING_STEPS = 1 then
+      crossing[s].in_flight := true;
+    else
+      crossing[s].writer_reset := true;
+      crossing[s].writer_live := false;
+      queue[s].write := 0;
+      reader_edge(s, false, queue[s].write);
+    endif;
   end;
 end;
 
+-- The pin is held for at least four clk_core cycles, so every reader has
+-- its reset before the writer can move a pointer again.
 rule "rst_core released"
   core_reset
+  & forall s: Subchannel do
+      crossing[s].writer_reset & crossing[s].reset_sync[1] & !crossing[s].reader_live
+    end
 ==>
 begin
   core_reset := false;
+  for s: Subchannel do
+    if !stepped(s) then
+      crossing[s].writer_reset := false;
+      crossing[s].writer_live := true;
+      reader_edge(s, false, queue[s].write);
+    endif;
+  end;
+end;
+
+-- Queue crossing of a core reset
+
+ruleset s: Subchannel do
+
+rule "queue writer enters reset"
+  stepped(s) & core_reset & !crossing[s].writer_reset
+==>
+begin
+  crossing[s].writer_reset := true;
+  crossing[s].writer_live := false;
+  queue[s].write := 0;
+end;
+
+-- The live flag rises a cycle after the writer's reset ends
+rule "queue writer leaves reset"
+  stepped(s) & !core_reset & crossing[s].writer_reset
+==>
+begin
+  crossing[s].writer_reset := false;
+  crossing[s].writer_live := true;
+end;
+
+-- With CROSSING_STEPS set, subchannel 0 takes the first reset event, if
+-- it is a core reset, one clk_ch edge at a time from the fall of the pin
+-- until its reader has settled, and no other reset starts meanwhile.
+-- Every other reader settles in one step, and its writer clears at the
+-- fall and goes live at the rise.
+ruleset late_reset: boolean; sample: Pointer do
+rule "clk_ch edge at the queue reader"
+  reader_edge_changes(s)
+  & (!stepped(s) -> !late_reset & sample = queue[s].write)
+  & (late_reset -> !crossing[s].reset_held & crossing[s].reset_sync[0] != reset_input())
+  & (crossing[s].pointer_held | crossing[s].pointer_sync[0] = queue[s].write
+     -> sample = queue[s].write)
+  & mixes(sample, crossing[s].pointer_sync[0], queue[s].write)
+==>
+begin
+  reader_edge(s, late_reset, sample);
+end;
+end;
+
 end;
 
 -- Ring reset alone touches no functional state
 
 rule "rst_ring asserted"
-  !ring_reset & resets_left > 0
+  !ring_reset & resets_left > 0 & !crossing[0].in_flight
 ==>
 begin
   resets_left := resets_left - 1;
@@ -504,6 +762,20 @@ begin
     undefine queue[s];
     queue[s].write := 0;
     queue[s].read := 0;
+    crossing[s].writer_reset := false;
+    crossing[s].writer_live := true;
+    crossing[s].reset_held := false;
+    crossing[s].pointer_held := false;
+    crossing[s].write_seen := 0;
+    crossing[s].reader_live := true;
+    crossing[s].in_flight := false;
+    for i: 0..1 do
+      crossing[s].reset_sync[i] := false;
+      crossing[s].pointer_sync[i] := 0;
+    end;
+    for i: 0..3 do
+      crossing[s].live_sync[i] := true;
+    end;
     empty_message(returned[s]);
     empty_stamped(slice[s].pipe);
     slice[s].state := WAIT_FIFO;
