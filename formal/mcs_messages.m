@@ -713,12 +713,12 @@ end;
 -- fall and goes live at the rise.
 ruleset late_reset: boolean; sample: Pointer do
 rule "clk_ch edge at the queue reader"
-  reader_edge_changes(s)
-  & (!stepped(s) -> !late_reset & sample = queue[s].write)
+  (stepped(s) | !late_reset & sample = queue[s].write)
   & (late_reset -> !crossing[s].reset_held & crossing[s].reset_sync[0] != reset_input())
   & (crossing[s].pointer_held | crossing[s].pointer_sync[0] = queue[s].write
      -> sample = queue[s].write)
   & mixes(sample, crossing[s].pointer_sync[0], queue[s].write)
+  & reader_edge_changes(s)
 ==>
 begin
   reader_edge(s, late_reset, sample);
