@@ -667,6 +667,7 @@ sweep                                at thread 32
 slice 0, live flag of the core side  stuck at 1                                 survives
 partition 1, configuration copy      dirty flag set whenever no write arrives   survives
 partition 6, ring node (control)     frame start taken from any byte            survives
+partition 4, sync answer (control)   port held invalid one cycle more           survives
 ===================================  =========================================  ===============
 
 The scrub-stall mutant is caught by the race of ``reset_chan`` since the
@@ -700,6 +701,9 @@ for the reasons below.
 * Every ring node's reset ends in the same ring cycle, so no node after
   the top's sees the tail of a frame whose first byte came during its
   reset, and the frame-start term of the partitions' nodes never acts.
+* Partition 4's answer to a sync word, held off the port one cycle
+  longer, only starts the sweep one subchannel cycle later, and the
+  interface gives no time for that answer.
 * The bypass choice of a charge issued behind an intake of its own
   thread, and the pass-valid term of the least-pending search, act only
   in cycle-exact orders inside one slice or partition copy that the runs
@@ -709,13 +713,16 @@ for the reasons below.
 
 The results of the draw are given below.
 
-=========  ===================  ===================  =====
-Draw       76d20fc              1fb263e              Bar
-=========  ===================  ===================  =====
-all        20 of 30             25 of 30             26
-control    14 of 20             15 of 20             14
-=========  ===================  ===================  =====
+=========  ========  ========  ========  ========  ====
+Draw       76d20fc   1fb263e   0528f77   065e580   Bar
+=========  ========  ========  ========  ========  ====
+all        20 of 30  25 of 30  26 of 30  26 of 30  26
+control    14 of 20  15 of 20  15 of 20  16 of 20  14
+=========  ========  ========  ========  ========  ====
 
-The run on 1fb263e had ``+charge`` in ``release``. It had neither the
-charges of a burst in ``miss_only`` nor the row-hit check in every
-bank, which catch the return FIFO mutants and the open-row mutant.
+The run on 1fb263e had ``+charge`` in ``release`` and lacked the charges
+of a burst in ``miss_only``, which catch the return FIFO mutants. The
+row-hit check covers every bank from 949fcfb on, which catches the
+open-row mutant. The other runs ran the sign-off plusargs as committed.
+The draw on 065e580 has one control mutant that the earlier draw did
+not hold, in partition 4's answer to a sync word, which survives.
