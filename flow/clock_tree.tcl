@@ -73,6 +73,7 @@ foreach inst $inverters {
     if {![string match INV* [[$inst getMaster] getName]]} {
         error "lane bit driven by [$inst getName], not an inverter"
     }
+    $inst setDoNotTouch 0
     replace_cell [$inst getName] $clock_tree(lane_inverter)
     $inst setDoNotTouch 1
 }

@@ -13,13 +13,19 @@ open_stage scan_stitch
 estimate_parasitics -placement
 
 # Output buffers are the cell that drives clk_fwd, so that every lane
-# bit mirrors the forwarded clock, and repair leaves those of the lane.
+# bit mirrors the forwarded clock. Repair leaves those of the lane and
+# the inverters ahead of them, which sit beside their flip-flops.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $detail_place(output_buffer)
 foreach port [get_ports $detail_place(fixed_buffers)] {
     set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        $buffer setDoNotTouch 1
+        foreach input [[[$buffer findITerm A] getNet] getITerms] {
+            if {[$input isOutputSignal]} { [$input getInst] setDoNotTouch 1 }
+        }
     }
 }
 

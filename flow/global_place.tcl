@@ -13,29 +13,29 @@ set dbu   [$block getDbUnitsPerMicron]
 # Lane registers
 # ==================================================================
 
-# Follows a net back through buffers and inverters to its source cell
-proc source_cell {net} {
+# Cells from a port's source cell to the port, following its net back
+# through buffers and inverters
+proc port_chain {net} {
+    set chain {}
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} break
         set inst [$driver getInst]
+        set chain [linsert $chain 0 $inst]
         set inputs [lmap iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { set iterm } else { continue }
         }]
-        set master [[$inst getMaster] getName]
-        if {[llength $inputs] == 1 && [regexp {^(BUF|INV)} $master]} {
-            set net [[lindex $inputs 0] getNet]
-            continue
-        }
-        return $inst
+        if {[llength $inputs] != 1 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set net [[lindex $inputs 0] getNet]
     }
-    return ""
+    return $chain
 }
 
 set lane_cells {}
+set chains [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set lane 0
@@ -43,10 +43,13 @@ foreach bterm [$block getBTerms] {
         if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { set lane 1 }
     }
     if {!$lane} continue
-    set inst [source_cell [$bterm getNet]]
+    set chain [port_chain [$bterm getNet]]
+    set inst [lindex $chain 0]
     if {$inst eq "" || ![string match SDFH* [[$inst getMaster] getName]]} {
         error "lane port $name is not driven by a scan flip-flop"
     }
+
+    dict set chains $name $chain
     lappend lane_cells $inst
 }
 
@@ -74,9 +77,10 @@ if {![llength $clock_cells]} {
 foreach inst $clock_cells {
     $inst setDoNotTouch 1
 }
+dict set chains $global_place(lane_clock) [lreverse $clock_cells]
 set lane_cells [lsort -unique [concat $lane_cells $clock_cells]]
 
-# Two rows above the lowest one, centred on the command pins
+# Rows above the lowest one, centred on the command pins
 set xs {}
 foreach bterm [$block getBTerms] {
     foreach pattern [concat $global_place(lane_ports) $global_place(lane_clock)] {
@@ -111,6 +115,95 @@ puts [format "Lane region: %d cells in %.2f x %.2f um" [llength $lane_cells] \
 # ==================================================================
 
 global_placement -timing_driven -density $global_place(density)
+
+# ==================================================================
+# Lane cells at their pins
+# ==================================================================
+
+# The flip-flops and the inverters behind them take their final sizes,
+# and the region grows by the rows that the inverters need. The placer
+# saw the region of the flip-flops alone, so that the rest of the
+# placement does not move with the lane.
+set slot_high [expr {$low + $global_place(slot_rows) * $height}]
+if {$slot_high > $high} {
+    odb::dbBox_create $region $left $high $right $slot_high
+}
+dict for {name chain} $chains {
+    if {$name eq $global_place(lane_clock)} continue
+    replace_cell [[lindex $chain 0] getName] $global_place(lane_flop)
+    foreach cell [lrange $chain 1 end] {
+        if {[string match INV* [[$cell getMaster] getName]]} {
+            replace_cell [$cell getName] $clock_tree(lane_inverter)
+        }
+        $group addInst $cell
+    }
+}
+
+# Each lane pin gets its flip-flop and inverter (clk_fwd its three
+# cells) side by side, centred on the pin, in rows taken in turn from
+# west to east. The placer alone put some flip-flops 20 um from their
+# pins, which spread the lane by 40 ps at the slow corner.
+set site_width [[$row getSite] getWidth]
+set grid_base  [$core xMin]
+set first      [expr {$grid_base + (($left - $grid_base + $site_width - 1) / $site_width) * $site_width}]
+set last       [expr {$grid_base + ((min($right, [$core xMax]) - $grid_base) / $site_width) * $site_width}]
+set lane_pins {}
+dict for {name chain} $chains {
+    lappend lane_pins [list $name [[$block findBTerm $name] getBBox]]
+}
+set lane_pins [lsort -integer -command {apply {{a b} {
+    expr {[[lindex $a 1] xCenter] - [[lindex $b 1] xCenter]}
+}}} $lane_pins]
+
+# Slots of each row, west to east, kept inside the region and apart
+set slots [dict create]
+set index 0
+foreach entry $lane_pins {
+    lassign $entry name box
+    set chain [dict get $chains $name]
+    set width 0
+    foreach inst $chain { incr width [[$inst getMaster] getWidth] }
+    set x [expr {[$box xCenter] - $width / 2}]
+    set x [expr {$grid_base + (($x - $grid_base) / $site_width) * $site_width}]
+    dict lappend slots [expr {$index % $global_place(slot_rows)}] [list $chain $x $width]
+    incr index
+}
+
+dict for {lane_row entries} $slots {
+    set y [expr {$low + $lane_row * $height}]
+    set orient R0
+    foreach candidate [$block getRows] {
+        if {[lindex [$candidate getOrigin] 1] == $y} { set orient [$candidate getOrient] }
+    }
+
+    set placed {}
+    set next $first
+    foreach entry $entries {
+        lassign $entry chain x width
+        set x [expr {max($x, $next)}]
+        lappend placed [list $chain $x $width]
+        set next [expr {$x + $width}]
+    }
+    set limit $last
+    set final {}
+    foreach entry [lreverse $placed] {
+        lassign $entry chain x width
+        set x [expr {min($x, $limit - $width)}]
+        if {$x < $first} { error "lane row $lane_row does not fit in the lane region" }
+        lappend final [list $chain $x]
+        set limit $x
+    }
+
+    foreach entry $final {
+        lassign $entry chain x
+        foreach inst $chain {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x [[$inst getMaster] getWidth]
+        }
+    }
+}
 
 report_design_area
 save_stage global_place

@@ -77,12 +77,19 @@ set scan(band)           4.32
 
 set global_place(density)       0.68
 
-# Command flip-flops and the clk_fwd cell in two rows at the lane pins
+# Command flip-flops and the clk_fwd cells in two rows at the lane pins
+# for the placer, then with their inverters in three
 set global_place(lane_ports)    {cmd_data[*] cmd_valid cmd_parity}
 set global_place(lane_clock)    clk_fwd
 set global_place(lane_rows)     2
+set global_place(slot_rows)     3
 set global_place(lane_width)    38.0
 set global_place(lane_row_base) 1
+
+# The strongest scan flip-flop launches every command bit. Its shorter
+# clock-to-output leaves less delay past the lane leaf for OCV to
+# spread, 18 ps against 25 ps of the smallest at the slow corner.
+set global_place(lane_flop)     SDFHx4_ASAP7_75t_R
 
 # ==================================================================
 # Detailed placement
@@ -114,10 +121,10 @@ set clock_tree(lane_buffer)   BUFx12f_ASAP7_75t_L
 
 # Every lane bit gets the same strong inverter between its flip-flop
 # and its port buffer, so that wire lengths move the window less. The
-# mirror's delay cell is the slowest of its kind, because the smallest
-# left clk_fwd 90 ps early at the slow corner.
+# mirror's delay cell is sized to the lane's strong flip-flops, where
+# the slowest of its kind left clk_fwd 27 ps late at the slow corner.
 set clock_tree(lane_inverter) INVx3_ASAP7_75t_R
-set clock_tree(mirror_delay)  HB4xp67_ASAP7_75t_R
+set clock_tree(mirror_delay)  HB3xp67_ASAP7_75t_R
 
 # Hold is repaired past sign-off, because flat timing at the top reads
 # a partition's hold 4 to 6 ps worse than its own run
