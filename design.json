@@ -165,7 +165,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=release",
+      "+test=release +charge",
       "+test=reset_core",
       "+test=reset_chan",
       "+test=reset_ring",
