@@ -318,6 +318,14 @@ review as any other change to the architecture.
      - Both are a case over the eight groups, which every tool reads
        alike.
      - ``+test=release +charge``
+   * - L-6
+     - In the partition's own bench, a release already in R3 or R4 when
+       the sync word was read queued its return message, which left
+       ahead of the time-only answer once ``ret_ready`` rose (22 checker
+       errors in ``reset_core`` with ``+sync_in_flight``).
+     - ``ret_valid`` is low from the sync word until the answer has
+       replaced the partition's return queue (interface, section 8).
+     - ``+test=reset_core +sync_in_flight``
 
 5. Review of the changes from the models, the bench and the layout
 ==================================================================
@@ -336,6 +344,26 @@ changed.
      - Severity
      - Resolution
      - Covered by
+   * - RV-1
+     - When ``rst_core_n`` clears the write pointer of an empty queue (37
+       to 0), several Gray bits change at once. If the reader's pointer
+       and reset synchronizers resolve a cycle apart, the ``clk_ch<i>``
+       side could see the pointers differ before its own reset and
+       release an old command again (DR-5). The same holds for
+       ``rst_ch<i>_n`` and for the return FIFO.
+     - serious
+     - Already handled as stated, because the pointer copy is taken one
+       register behind its synchronizer, so the reset arrives no later
+       than the cleared pointer. The message model with synchronizer
+       delays then found the fault at the end of the reset instead. A
+       pointer cleared late in the reset could arrive after the other
+       side's live flag, which the design held only by the ratio of the
+       two clocks. Fixed: the live flag passes two more registers
+       (specification, section 2.2). The ``sync_skew`` runs pass before
+       and after the fix, so only the model shows the fault.
+     - message model with its crossing steps (by hand) and its two
+       crossing variants, ``+test=reset_core +sync_skew``,
+       ``+test=reset_chan +sync_skew``
    * - RV-2
      - Partition 3 releases row misses faster than charges drain, so the
        charge queue stays full, every I3 slot went to a charge and a
@@ -375,6 +403,17 @@ changed.
        none is open, at the rise one core cycle. The reference model
        uses the same windows.
      - ``+test=dispatch_edge``, ``+test=reset_chan``
+   * - RV-5
+     - Frames sent back to back through the end of ``rst_ring_n``. A node
+       that sees bytes 1 to 3 of frame A without its start cannot find
+       A's end, so it either reads frame B's data as a header or drops
+       every later frame.
+     - moderate
+     - Already handled. A node's byte count runs through its reset, so
+       it drops A whole and takes B. The interface, section 9.1, now
+       says so, and asks for one idle cycle on ``ring_in_valid`` after
+       power-on, because the count has no reset.
+     - ``+test=ring_back_to_back``, ``+test=reset_ring``
    * - RV-6
      - The specification's scan section kept every chain to one clock
        pin, while the top's chains cross roots through lockup latches

@@ -345,6 +345,10 @@ not, so that a full batch table can't hold it back. The slice holds
 ``ret_ready`` low from the reset of its return FIFO until two cycles
 after it has sent the sync word. On the sync word the partition drops
 the messages that it holds and answers with one time-only message.
+``ret_valid`` is low from the second cycle after the sync word is on
+``q_valid`` until the answer is queued. The message of a release that
+was already in R3 or R4 is therefore dropped with the others, and the
+answer is the first message after the sync word.
 The slice then sweeps: it writes every one of its 256 words with the
 stride 0 and every clock equal to the message's ``vt``, before it stamps
 any request for that subchannel. While the sweep runs, the slice leaves
@@ -394,6 +398,13 @@ A node counts the bytes of each frame, and a cycle without a byte
 starts a new count. Frames must therefore be sent whole, and one may
 follow another directly. A frame whose first byte reaches a node while
 that node is in reset is dropped whole by that node.
+
+The byte count runs through a node's reset, so a node that drops a
+frame whose first byte came in reset still finds its end, and takes a
+frame that follows it directly. The count has no reset of its own, so
+``ring_in_valid`` must be low for at least one ``clk_ring`` cycle after
+power-on before the first frame. Every other node sees idle cycles
+from the node before it, whose output is idle while it is in reset.
 
 9.2 Registers
 -------------

@@ -68,9 +68,20 @@ Each domain has its own active-low reset, synchronized inside each level
 that uses it. Logic is reset synchronously because no ASAP7 scan
 flip-flop has an asynchronous reset. Each two-clock FIFO (the queue and
 the return FIFO of every slice) is reset as one unit. Each side's reset
-is synchronized into the other side, both pointers and their
-synchronizers are cleared, and neither side accepts a transfer until both
-sides are out of reset.
+is synchronized into the other side, both pointers and the registers
+behind their synchronizers are cleared, and neither side accepts a
+transfer until both sides are out of reset.
+
+Two orders keep a side from moving a word on a pointer from before the
+reset, even where two synchronizers resolve a cycle apart, and at any
+ratio of the two clocks. A side's copy of the other side's pointer is
+taken one register behind its synchronizer, so the cleared pointer
+arrives no earlier than the reset that cleared it. Each side raises a
+live flag in the first cycle after its reset ends, and the other side
+takes that flag through its synchronizer and two more registers, one
+stage more than the pointer passes, so the flag arrives no earlier than
+the cleared pointer. The message model checks both orders at queue 0
+(section 10.2).
 
 A reset of one domain alone has the effects below.
 
@@ -523,12 +534,16 @@ with its own message. The runs are listed below.
 =============================================  ==================  =========  ======
 Run                                            Result              States     Time s
 =============================================  ==================  =========  ======
-messages                                       no error            4,670,338  224
+messages                                       no error            4,747,743  293
 slice                                          no error            6,414,268  194
-messages, queue reset clears write pointer     fails as planted    458        0
+messages, queue reset clears write pointer     fails as planted    390        0
 only
-messages, return output not held until sync    fails               328        0
-messages, credits wait for every slice         fails (liveness)    4,670,338  218
+messages, return output not held until sync    fails               636        0
+messages, credits wait for every slice         fails (liveness)    4,747,743  311
+messages, crossing steps, reader compares      fails as planted    1,120      0
+the synchronizer output
+messages, crossing steps, reader enabled       fails as planted    6,945      0
+straight from the live synchronizer
 slice, bypass prefers the older word           fails as planted    7,794      0
 slice, stall measured from the current pass    fails               1,310,612  11
 slice, ceiling not frozen during the stall     fails               2,968,292  35
@@ -536,7 +551,15 @@ slice, ceiling not frozen during the stall     fails               2,968,292  35
 
 Times are for four verifier threads on a shared machine, and the whole
 set takes about 12 minutes. About half of each passing run is the
-liveness proof after the search.
+liveness proof after the search. The crossing state added to the
+message model makes its runs slower than their state count suggests.
+On this shared machine the model before the crossing took 176 s and the
+model with it 293 s, the second under a somewhat higher load. The
+passing run and the credits variant (311 s) are therefore at the
+five-minute time-out of ``make model`` and can fail there on a busy
+machine. The message model with its crossing steps set was run by
+hand on two threads beside another run, and found no error in 4,772,155
+states and 582 s.
 
 10.2 Message model
 ------------------
@@ -557,10 +580,29 @@ reaches clocks of another virtual time. Its liveness checks are that
 link credits come back, that every request leaves, and that every
 subchannel out of reset runs again.
 
-It leaves out the synchronizer delay of a reset into the other side of a
-two-clock FIFO, which the ``reset_core`` and ``reset_ch`` bench runs and
-the crossing check cover, and the turn-taking between links, since the
-order between the links is free.
+The model can also step a core reset through the crossing at queue 0.
+With ``CROSSING_STEPS`` set, a first reset event that is a core reset
+reaches the reader of queue 0 one ``clk_ch`` edge at a time, through the
+reset and write pointer synchronizers, the register behind the pointer
+synchronizer, and the live flag's synchronizer with its two more
+registers. A first synchronizer stage that samples a changing input may
+keep the old value, or a mix of old and new Gray bits, for one edge. The
+writer clears its pointer at any point while ``rst_core_n`` is low, and
+the pin rises only once every reader is in reset, because it is held for
+at least four ``clk_core`` cycles. The writer sees the reader's live
+flag at once, which lets it move earlier than the design does, and no
+other reset starts until the reader of queue 0 has settled. The checks
+are that no queue word is read again after it was taken or cleared, and
+that the sync word comes first.
+
+That run found no error, but its liveness proof takes it past the
+five-minute limit (section 10.1), so ``make model`` runs the model with
+``CROSSING_STEPS`` clear, where every reset reaches both sides of a
+two-clock FIFO in one step, and only the two crossing variants set it.
+In either run the model leaves out the crossing of a second core reset,
+of ``rst_ch<i>_n`` and of the return FIFO, which use the same joint
+reset with the two clocks swapped, and the turn-taking between links,
+since the order between the links is free.
 
 10.3 Slice model
 ----------------
