@@ -186,9 +186,7 @@ sim:
 	done; exit $$failed
 
 # The partition's own bench. Its sign-off runs are the first twelve.
-# The last run sends a sync word while a release is in flight, which
-# the RTL answers out of order, so it fails and stands in
-# signoff/pending.
+# The last run sends a sync word while a release is in flight.
 CHAN_BENCH_RUNS := workload release reset_chan reset_ring reset_core single_credit \
                    bank_hold miss_only parity row_order backpressure random:+seed=3 \
                    reset_core:+sync_in_flight
