@@ -44,59 +44,142 @@ clock_tree_synthesis -buf_list $clock_tree(buffers) -root_buf $clock_tree(root_b
     -max_skew $clock_tree(max_skew) -no_inverters
 
 # ==================================================================
-# SRAM clock pins onto the register leaves
+# SRAM clock drivers
 # ==================================================================
 
-# A leaf net is driven by a tree buffer and drives register clock pins.
-# Walking up through buffers and inverters must reach the net that the
-# SRAM pin was on, so that no gated or foreign leaf is taken.
-proc leaf_root {net} {
+# Each SRAM clock pin gets a buffer of its own beside the pin, so that
+# no register leaf carries a 25 fF pin and its wire. The buffer taps
+# the branch that clocks the earliest register launching into the
+# SRAM, at the lowest net from which the SRAM is clocked at least
+# clock_tree(macro_lead) before that register at the fast corner. The
+# SRAMs' 50 ps hold, taken from a typical view, is then mostly met by
+# the registers' own clock-to-output delay instead of a chain of hold
+# buffers on every address and data pin.
+
+# Nets from a register's clock pin up through buffers, inverters and
+# clock gates to the tree's root
+proc branch_nets {net} {
+    set nets {}
     while {$net ne "NULL"} {
+        lappend nets $net
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            return [$net getName]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
         }
-        set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return $nets
 }
 
-set leaves [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    set name [$net getName]
-    if {[dict exists $leaves $name]} continue
-    dict set leaves $name [list [leaf_root $net] [$inst getLocation]]
-}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
+set driver_master [[ord::get_db] findMaster $clock_tree(macro_driver)]
+set halo [expr {round(($floorplan(macro_halo) + 0.5) * $dbu)}]
+set drivers {}
+set index 0
 foreach entry $macro_clocks {
     lassign $entry iterm root
-    set box [$iterm getBBox]
-    set x   [$box xCenter]
-    set y   [$box yCenter]
-    set best ""
-    dict for {leaf info} $leaves {
-        lassign $info leaf_root location
-        if {$leaf_root ne $root || $leaf eq $root} continue
-        lassign $location leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    set macro [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+
+    # Registers that launch into the pin's side of the SRAM: every input
+    # of a single-port SRAM, the w* or r* inputs of the register file.
+    # The earliest of those on the pin's root sets the branch.
+    set side [expr {$pin_name eq "clk" ? "" : [string index $pin_name 0]}]
+    set data_pins {}
+    foreach other [$macro getITerms] {
+        set name [[$other getMTerm] getName]
+        if {![$other isInputSignal] || $name eq $pin_name || [$other getNet] eq "NULL"} continue
+        if {$side ne "" && [string index $name 0] ne $side} continue
+        lappend data_pins [get_pins "[$macro getName]/$name"]
+    }
+    set earliest ""
+    foreach clock_pin [get_fanin -to $data_pins -startpoints_only] {
+        if {![string match */CLK [get_full_name $clock_pin]]} continue
+        set register [$block findInst [get_full_name [get_cells -of_objects $clock_pin]]]
+        set nets [branch_nets [[$register findITerm CLK] getNet]]
+        if {[[lindex $nets end] getName] ne $root} continue
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+            set branch $nets
+            set first $clock_pin
         }
     }
-    if {$best eq ""} {
-        error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$earliest eq "" || [llength $branch] < 4} {
+        error "no register below the root of $root launches into [$macro getName]/$pin_name"
     }
-    $iterm connect [$block findNet $best]
-    puts [format "  %s/%s on %s, %.1f um from its first register" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $best [expr {$best_distance / double($dbu)}]]
+
+    # Buffer outside the halo on the pin's edge
+    set box [$iterm getBBox]
+    set macro_box [$macro getBBox]
+    if {[$box xCenter] < [$macro_box xCenter]} {
+        set driver_x [expr {[$macro_box xMin] - $halo - [$driver_master getWidth]}]
+    } else {
+        set driver_x [expr {[$macro_box xMax] + $halo}]
+    }
+    set driver [odb::dbInst_create $block $driver_master macro_clock_driver_$index]
+    $driver setLocation $driver_x [$box yCenter]
+    $driver setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+
+    lappend drivers [dict create driver $driver pin [get_pins "[$macro getName]/$pin_name"] \
+        nets [lrange $branch 1 end-2] earliest $earliest register [get_full_name $first] \
+        name "[$macro getName]/$pin_name"]
 }
+
+# Drivers climb their branches together from the launching register's
+# leaf, and each stops at the first net that clocks its SRAM early
+# enough, or else keeps the earliest net that it passed. Drivers that
+# stopped stay put while the others go on, so that their load is timed
+# with them. Pin arrivals hold the earliest of the loaded corners,
+# which is the fast one. The root buffer's nets are never tapped,
+# because a long wire there slowed the whole tree, and the shift tree
+# balanced to it.
+set heights [tcl::mathfunc::max {*}[lmap entry $drivers { llength [dict get $entry nets] }]]
+for {set height 0} {$height < $heights} {incr height} {
+    foreach entry $drivers {
+        if {[dict exists $entry tap]} continue
+        [[dict get $entry driver] findITerm A] connect [lindex [dict get $entry nets] $height]
+    }
+    estimate_parasitics -placement
+    set drivers [lmap entry $drivers {
+        if {![dict exists $entry tap]} {
+            set arrival [get_property [dict get $entry pin] arrival_min_rise]
+            dict lappend entry arrivals $arrival
+            set arrivals [dict get $entry arrivals]
+            if {$arrival <= [dict get $entry earliest] - $clock_tree(macro_lead)} {
+                dict set entry tap $height
+            } elseif {$height == [llength [dict get $entry nets]] - 1} {
+                dict set entry tap [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+                [[dict get $entry driver] findITerm A] connect [lindex [dict get $entry nets] [dict get $entry tap]]
+            }
+        }
+        set entry
+    }]
+}
+
+foreach entry $drivers {
+    set tap [dict get $entry tap]
+    puts [format "  %s: %s at %.1f ps, SRAM at %s ps by height, tap %d on %s" [dict get $entry name] \
+        [dict get $entry register] [dict get $entry earliest] \
+        [join [lmap arrival [dict get $entry arrivals] { format %.1f $arrival }] " "] $tap \
+        [[lindex [dict get $entry nets] $tap] getName]]
+}
+estimate_parasitics -placement
 
 detailed_placement
 
@@ -136,6 +219,13 @@ if {[llength $repair_buffers]} {
 }
 puts "Shift clock: [llength $repair_buffers] repair buffers taken off [$shift_net getName]"
 
+# The SRAM drivers come off their taps meanwhile. The tree builder
+# would count them as sinks well ahead of the registers and deliver
+# scan_clk late to the roots that carry them.
+foreach entry $drivers {
+    [[dict get $entry driver] findITerm A] disconnect
+}
+
 set_case_analysis 1 [get_ports $clock_tree(shift_select)]
 create_clock -name $shift_name -period $shift_period [get_ports $shift_name]
 set_propagated_clock [get_clocks $shift_name]
@@ -144,6 +234,10 @@ clock_tree_synthesis -clk_nets [list [$shift_net getName]] \
     -buf_list $clock_tree(buffers) -root_buf $clock_tree(root_buffer) \
     -max_skew $clock_tree(max_skew) -no_inverters
 detailed_placement
+
+foreach entry $drivers {
+    [[dict get $entry driver] findITerm A] connect [lindex [dict get $entry nets] [dict get $entry tap]]
+}
 
 # ==================================================================
 # Repair at both corners and in both modes

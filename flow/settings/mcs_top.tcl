@@ -183,6 +183,14 @@ set clock_tree(max_skew)         40
 set clock_tree(macros)           {fakeram_256x128 fakeregfile_128x64}
 set clock_tree(macro_clock_pins) {clk wclk rclk}
 
+# Each SRAM clock pin has a driver of its own beside the pin, tapped
+# from its tree so that the SRAM is clocked this many ps before the
+# registers that launch into it at the fast corner. The registers' own
+# clock-to-output delay then covers most of the SRAM's 50 ps hold. One
+# BUFx4f drives the 25 fF pin at under 40 ps of slew at TT.
+set clock_tree(macro_driver)     BUFx4f_ASAP7_75t_SL
+set clock_tree(macro_lead)       10
+
 # Shift clock and period, and the port that switches the roots to it
 set clock_tree(shift_clock)      {scan_clk 10000}
 set clock_tree(shift_select)     scan_mode
