@@ -56,11 +56,10 @@ source /opt/signoff/sdc.tcl
 
 set shift [at_mean_arrival scan_clk]
 
-# The flow loads both corners in one session, so the reference register
-# of the input budgets is chosen for both at once. Sign-off takes one
-# corner at a time and picks another register at FF, which left a ring
-# input 3.8 ps short of hold that the flow read as met. Inputs are
-# closed against a minimum delay 20 ps below the budget to cover that.
+# Inputs are closed against a minimum delay 20 ps below the budget.
+# The cover dates from layouts whose flow picked one reference register
+# for both corners, and it is kept as margin for the difference between
+# the flow's extraction and sign-off's.
 set hold_cover -20
 
 set_input_delay  {*}$shift -max 3000        [get_ports {scan_in[*]}]

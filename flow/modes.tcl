@@ -63,6 +63,7 @@ proc report_stage {stage} {
 
     set lines [list [format "%-12s %10s %12s %10s %12s" scene setup_ps setup_tns_ps hold_ps hold_tns_ps]]
     foreach scene [sta::scenes] {
+        if {![regexp {^(func|shift)} [sta::scene_mode_name $scene]]} continue
         lappend lines [format "%-12s %10.1f %12.1f %10.1f %12.1f" [$scene name] \
             [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
             [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
@@ -101,7 +102,7 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.txt
     foreach mode {func shift} {
         set scenes [lmap scene [sta::scenes] {
-            if {[sta::scene_mode_name $scene] eq $mode} { $scene name } else continue
+            if {[string match ${mode}* [sta::scene_mode_name $scene]]} { $scene name } else continue
         }]
         report_checks -path_delay max -scenes $scenes -group_path_count 5 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 1 > $reports/setup_$mode.txt

@@ -245,8 +245,7 @@ foreach entry $drivers {
 
 # Port budgets now follow the tree: the SDC is read again with the
 # registers' mean clock arrival as reference.
-read_top_modes
-estimate_parasitics -placement
+read_top_modes {estimate_parasitics -placement}
 report_top_stage clock_tree/before_repair
 
 set max_util [expr {$clock_tree(max_util) * 100}]

@@ -6,7 +6,7 @@
 set corners {slow fast}
 source flow/library.tcl
 source flow/top_modes.tcl
-open_top_stage global_route
+open_top_stage global_route {estimate_parasitics -global_routing}
 
 set reports $build/detail_route
 file mkdir $reports
@@ -15,7 +15,6 @@ file mkdir $reports
 # Detailed route
 # ==================================================================
 
-estimate_parasitics -global_routing
 detailed_route -output_drc $reports/drc.rpt \
     -bottom_routing_layer $detail_route(bottom_layer) \
     -top_routing_layer $detail_route(top_layer) \

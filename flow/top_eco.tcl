@@ -6,7 +6,7 @@
 set corners {slow fast}
 source flow/library.tcl
 source flow/top_modes.tcl
-open_top_stage detail_route
+open_top_stage detail_route {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing}
 
 set reports $build/eco
 file mkdir $reports
@@ -15,7 +15,6 @@ file mkdir $reports
 # Extracted timing
 # ==================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_top_stage eco/before_repair
 
 # ==================================================================

@@ -6,7 +6,7 @@
 set corners {slow fast}
 source flow/library.tcl
 source flow/top_modes.tcl
-open_top_stage eco
+read_db $build/eco.odb
 
 set reports $build/finish
 file mkdir $reports
@@ -46,5 +46,5 @@ write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $build/final_pow
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_top_modes [list read_spef $build/final.spef]
 report_top_stage finish

@@ -10,17 +10,25 @@ source flow/top_reports.tcl
 # Modes behind the clock tree
 # ==================================================================
 
-# As read_modes, but each shift scene also takes the SRAM views and the
-# partition view of its corner, whose library names carry no process.
-proc read_top_modes {} {
-    global level platform corners corner_process
+# Each mode is timed at one corner, in a scene of its own, because the
+# port budgets count from the register nearest the mean clock arrival,
+# which sign-off picks at one corner at a time. A mode timed at both
+# corners takes one register for both, up to 22 ps off the fast
+# corner's mean, and repairs input hold against the wrong reference.
+# The scenes of the loaded corners go to a mode without constraints.
+set top_modes {func_slow func_fast shift_slow shift_fast}
+
+# Defines the scenes, sets the stage's parasitics by running the given
+# command, and then reads each mode's constraints. While one mode's
+# constraints are read, the clocks of the modes read before it are
+# ideal, so that only its own corner sets its reference registers.
+proc read_top_modes {parasitics} {
+    global level platform corner_process top_modes
     set ::clock_tree_built 1
 
-    set_mode func
-    read_sdc constraints/${level}_func.sdc
-
-    set_mode shift
-    foreach corner $corners {
+    set_mode layout
+    foreach mode $top_modes {
+        regexp {^(.*)_([^_]+)$} $mode -> constraints corner
         set process [dict get $corner_process $corner]
         set libraries [list fakeram_256x128 fakeregfile_128x64 mcs_chan_$corner]
         foreach library [get_libs *] {
@@ -28,23 +36,31 @@ proc read_top_modes {} {
                 lappend libraries [get_name $library]
             }
         }
-        define_scene shift_$corner -mode shift -liberty [lsort -unique $libraries]
+        set_mode $mode
+        define_scene $mode -mode $mode -liberty [lsort -unique $libraries]
     }
-    read_sdc constraints/${level}_shift.sdc
 
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
-    foreach mode {func shift} {
+    uplevel #0 $parasitics
+
+    foreach mode $top_modes {
+        regexp {^(.*)_([^_]+)$} $mode -> constraints corner
+        set_mode $mode
+        read_sdc constraints/${level}_$constraints.sdc
+        unset_propagated_clock [all_clocks]
+    }
+    foreach mode $top_modes {
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
-    set_mode func
+    set_mode func_slow
 }
 
-proc open_top_stage {stage} {
+proc open_top_stage {stage parasitics} {
     global build
     read_db $build/$stage.odb
-    read_top_modes
+    read_top_modes $parasitics
 }
 
 # ==================================================================
@@ -57,6 +73,7 @@ proc clock_slack_table {} {
     set lines [list [format "%-12s %-10s %10s %12s %8s %10s %12s %8s" \
         scene clock setup_ps setup_tns_ps failing hold_ps hold_tns_ps failing]]
     foreach scene [sta::scenes] {
+        if {[sta::scene_mode_name $scene] eq "layout"} continue
         set name [$scene name]
         set table [dict create]
         foreach {check delay} {setup max hold min} {
