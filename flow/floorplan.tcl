@@ -16,8 +16,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ==================================================================
 
-# Cell area as placed, with every flip-flop but the synchronizers
-# counted at the size of its scan twin
+# The outline is a set value. Cell area is counted as placed, with
+# every flip-flop but the synchronizers at the size of its scan twin,
+# and reported as the starting utilization.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -43,19 +44,20 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
-set core_area   [expr {$cell_area / $floorplan(utilization)}]
-set core_width  [expr {sqrt($core_area / $floorplan(aspect))}]
-set core_height [expr {$core_area / $core_width}]
-set sites       [expr {int(ceil($core_width / $site_width))}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
+lassign $floorplan(die_size) die_width die_height
 set margin      $floorplan(core_margin)
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set sites       [expr {$core_width / $site_width}]
+set rows        [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "core %.3f x %.3f um is not %.3f um sites by %.3f um rows" \
+        $core_width $core_height $site_width $row_height]
+}
 
-puts [format "Cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "Cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $core_width $core_height $die_width $die_height \
+    [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $floorplan(site) \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -67,13 +67,20 @@ foreach name $partitions {
         set x [expr {$x + $step}]
     }
 }
-set core_w [snap_up [expr {[dict get $part_x [lindex $partitions end]] + $part_w - $margin_x}] $site_w]
-set die_w  [expr {$core_w + 2 * $margin_x}]
 
-# Height from the aspect ratio, in whole rows
-set rows   [expr {int(round(($die_w / $floorplan(aspect) - 2 * $margin_y) / $row_h))}]
-set core_h [expr {$rows * $row_h}]
-set die_h  [expr {$core_h + 2 * $margin_y}]
+# The outline is a set value, and the partition row must fit its core
+lassign $floorplan(die_size) die_w die_h
+set core_w [expr {$die_w - 2 * $margin_x}]
+set core_h [expr {$die_h - 2 * $margin_y}]
+set row_end [expr {[dict get $part_x [lindex $partitions end]] + $part_w}]
+if {$row_end > $margin_x + $core_w + 1e-6} {
+    error [format "partition row ends at %.3f um, past the core's east edge at %.3f um" \
+        $row_end [expr {$margin_x + $core_w}]]
+}
+set rows [expr {$core_h / $row_h}]
+if {abs($rows - round($rows)) > 1e-6 || abs($core_w / $site_w - round($core_w / $site_w)) > 1e-6} {
+    error [format "core %.3f x %.3f um is not whole sites and rows" $core_w $core_h]
+}
 
 set part_y [expr {$margin_y + $floorplan(south_strip)}]
 set band_y0 [expr {$part_y + $part_h}]

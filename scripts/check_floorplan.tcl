@@ -16,8 +16,10 @@ set partition_lef [expr {[info exists env(PARTITION_LEF)] ? $env(PARTITION_LEF) 
 # Plan figures by level
 # ==================================================================
 
-# Utilization is held between the start figure and the settings' own
-# ceiling for repair. The top is judged by its outline instead.
+# Outlines frozen at RTL freeze, in um. Partition utilization is held
+# between the start figure and the settings' own ceiling for repair.
+set plan(mcs_chan,die)           {55.782 125.820}
+set plan(mcs_top,die)            {597.942 249.210}
 set plan(mcs_chan,utilization)   0.58
 set plan(mcs_chan,top_layer)     M6
 set plan(mcs_chan,chains)        4
@@ -189,10 +191,28 @@ foreach inst $standard_cells {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+# The die must be the plan's frozen outline, in the settings and in
+# the layout, to the database unit
+set die_size [list [um [width_of $die]] [um [height_of $die]]]
+set outline_faults {}
+if {![info exists floorplan(die_size)] || [llength $floorplan(die_size)] != 2} {
+    lappend outline_faults "settings give no die size"
+    set floorplan(die_size) {0 0}
+}
+foreach source {settings layout} size [list $floorplan(die_size) $die_size] {
+    foreach value $size frozen $plan($level,die) {
+        if {abs($value - $frozen) > 0.5 / $dbu} {
+            lappend outline_faults [format "%s %.3f x %.3f um" $source {*}$size]
+            break
+        }
+    }
+}
+result outline [expr {[llength $outline_faults] == 0}] \
+    [format "die %.3f x %.3f um, frozen %.3f x %.3f um%s" {*}$die_size {*}$plan($level,die) \
+        [expr {[llength $outline_faults] ? ": [some $outline_faults]" : ""}]]
+
 if {$level eq "mcs_chan"} {
     set start $plan(mcs_chan,utilization)
-    result utilization_setting [expr {abs($floorplan(utilization) - $start) < 1e-6}] \
-        [format "floorplan starts at %.0f%%, plan %.0f%%" [expr {100 * $floorplan(utilization)}] [expr {100 * $start}]]
     set ceiling $detail_place(max_util)
     set measured [expr {$cell_area / $core_area}]
     set ok [expr {$measured >= $start - $plan(utilization_tolerance) && $measured <= $ceiling}]
@@ -201,8 +221,7 @@ if {$level eq "mcs_chan"} {
 } else {
     set aspect [expr {double([width_of $die]) / [height_of $die]}]
     set ok [expr {abs($aspect / $plan(mcs_top,aspect) - 1) <= $plan(aspect_tolerance)}]
-    result outline $ok [format "die %.1f x %.1f um, aspect %.3f, plan %.1f" \
-        [um [width_of $die]] [um [height_of $die]] $aspect $plan(mcs_top,aspect)]
+    result aspect $ok [format "aspect %.3f, plan %.1f" $aspect $plan(mcs_top,aspect)]
 
     # The top's own cells over the core left free by partitions and macros
     set blocked 0.0

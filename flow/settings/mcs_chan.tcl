@@ -17,9 +17,9 @@ set_dont_use {
 # Floorplan
 # ==================================================================
 
-# Core sized from the synthesized cells, counted as scan flip-flops
-set floorplan(utilization)   0.58
-set floorplan(aspect)        [expr {120.0 / 52.0}]
+# Outline frozen at RTL freeze, where the synthesized cells, counted
+# as scan flip-flops, filled 58% of its core
+set floorplan(die_size)      {55.782 125.820}
 set floorplan(core_margin)   1.08
 set floorplan(site)          asap7sc7p5t
 set floorplan(signal_layers) M2-M6

@@ -17,7 +17,8 @@ set_dont_use {
 # Floorplan
 # ==================================================================
 
-set floorplan(aspect)          2.4
+# Outline frozen at RTL freeze, 2.4:1
+set floorplan(die_size)        {597.942 249.210}
 set floorplan(site)            asap7sc7p5t
 set floorplan(core_margin_x)   0.864
 set floorplan(core_margin_y)   1.08

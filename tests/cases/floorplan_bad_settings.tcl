@@ -7,7 +7,7 @@
 # Floorplan
 # ==================================================================
 
-set floorplan(utilization)   0.58
+set floorplan(die_size)      {55.782 125.820}
 set floorplan(signal_layers) M2-M7
 set floorplan(clock_layers)  M4-M6
 set floorplan(pin_layer)     M5
