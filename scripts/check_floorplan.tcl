@@ -27,6 +27,7 @@ set plan(mcs_chan,region)        lane_registers
 set plan(mcs_top,aspect)         2.4
 set plan(mcs_top,top_layer)      M7
 set plan(mcs_top,chains)         4
+set plan(mcs_top,root_crossing)  1
 set plan(mcs_top,partition_layer) M6
 set plan(mcs_top,channel)        12.0
 set plan(mcs_top,intake)         80.0
@@ -603,7 +604,10 @@ result scan_coverage [expr {[llength $unstitched] == 0 && [llength $scan_flops] 
 
 # One clock pin per chain, and the port that the settings give it.
 # The settings list either each root with its chains or each chain
-# with its roots.
+# with its roots. At the top a chain may run through several roots in
+# the settings' order, with a lockup latch at each change of root. A
+# partition chain never does, because the top feeds its clock pins
+# through separate multiplexers.
 set mixed {}
 set clock_of {}
 if {[info exists scan(chains)]} {
@@ -615,11 +619,22 @@ if {[info exists scan(chains)]} {
         }
     }
 }
+set crossing [info exists plan($level,root_crossing)]
 dict for {chain cells} $chains {
     set sources [lsort -unique [lmap inst $cells { clock_source $inst }]]
     set pins  [lsort -unique [lmap source $sources { lindex $source 0 }]]
     set ports [lsort -unique [lmap source $sources { lindex $source 1 }]]
-    if {[llength $pins] > 1} {
+    set order {}
+    foreach inst $cells {
+        set port [lindex [clock_source $inst] 1]
+        if {$port ne [lindex $order end]} { lappend order $port }
+    }
+    set crossings [expr {[info exists latches($chain)] ? [llength $latches($chain)] : 0}]
+    if {$crossing && [dict exists $clock_of $chain] && [llength [dict get $clock_of $chain]] > 1} {
+        if {$order ne [dict get $clock_of $chain] || $crossings != [llength $order] - 1} {
+            lappend mixed "chain $chain runs through [join $order {, }] with $crossings lockup latches, settings [join [dict get $clock_of $chain] {, }]"
+        }
+    } elseif {[llength $pins] > 1} {
         set through [expr {[info exists latches($chain)] ? " through [llength $latches($chain)] lockup latches" : ""}]
         lappend mixed "chain $chain mixes [llength $pins] clock pins$through ([join [lrange $pins 0 3] {, }])"
     } elseif {[dict exists $clock_of $chain] && [llength $ports] == 1 && $ports ne [dict get $clock_of $chain]} {
@@ -627,13 +642,13 @@ dict for {chain cells} $chains {
     }
 }
 dict for {chain roots} $clock_of {
-    if {[llength $roots] > 1} { lappend mixed "settings put chain $chain on [join $roots {, }]" }
+    if {[llength $roots] > 1 && !$crossing} { lappend mixed "settings put chain $chain on [join $roots {, }]" }
 }
 if {[dict size $clock_of] != $plan($level,chains)} {
     lappend mixed "settings give [dict size $clock_of] chains"
 }
 result scan_clocks [expr {[llength $mixed] == 0}] \
-    "[expr {[llength $mixed] ? [some $mixed] : "every chain on one clock pin, as the settings give it"}]"
+    "[expr {[llength $mixed] ? [some $mixed] : "every chain on its roots, as the settings give them"}]"
 
 set chained_synchronizers [lmap name [dict keys $in_chains] { if {[matches_any $name $scan(synchronizers)]} { set name } else continue }]
 set bad [lsort -unique [concat $scanned_synchronizers $chained_synchronizers]]
