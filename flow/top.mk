@@ -104,6 +104,13 @@ TOP_TREE := $(TOP)/finish/clocks_slow.txt $(TOP)/finish/clocks_fast.txt
 $(TOP)/finish/clocks_%.txt: $(TOP)/finish.odb $(CHAN_VIEWS) flow/top_tree_report.tcl scripts/clock_report.tcl
 	CORNER=$* LEVEL=mcs_top $(LAYOUT) -log $(TOP)/tree_report_$*.log flow/top_tree_report.tcl > /dev/null
 
+# Worst clock pin slew by clock at the typical corner, where sign-off
+# holds it to 60 ps
+TOP_TREE += $(TOP)/finish/clock_slew_typical.txt
+
+$(TOP)/finish/clock_slew_typical.txt: $(TOP)/finish.odb $(CHAN_VIEWS) $(CHAN)/views/mcs_chan_typical.lib flow/top_clock_slew.tcl
+	CORNER=typical LEVEL=mcs_top $(LAYOUT) -log $(TOP)/clock_slew_typical.log flow/top_clock_slew.tcl > /dev/null
+
 # ==================================================================
 # Pictures
 # ==================================================================
