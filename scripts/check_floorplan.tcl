@@ -16,8 +16,10 @@ set partition_lef [expr {[info exists env(PARTITION_LEF)] ? $env(PARTITION_LEF) 
 # Plan figures by level
 # ==================================================================
 
-# Utilization is held between the start figure and the settings' own
-# ceiling for repair. The top is judged by its outline instead.
+# Outlines frozen at RTL freeze, in um. Partition utilization is held
+# between the start figure and the settings' own ceiling for repair.
+set plan(mcs_chan,die)           {55.782 125.820}
+set plan(mcs_top,die)            {597.942 249.210}
 set plan(mcs_chan,utilization)   0.58
 set plan(mcs_chan,top_layer)     M6
 set plan(mcs_chan,chains)        4
@@ -25,6 +27,7 @@ set plan(mcs_chan,region)        lane_registers
 set plan(mcs_top,aspect)         2.4
 set plan(mcs_top,top_layer)      M7
 set plan(mcs_top,chains)         4
+set plan(mcs_top,root_crossing)  1
 set plan(mcs_top,partition_layer) M6
 set plan(mcs_top,channel)        12.0
 set plan(mcs_top,intake)         80.0
@@ -189,10 +192,28 @@ foreach inst $standard_cells {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+# The die must be the plan's frozen outline, in the settings and in
+# the layout, to the database unit
+set die_size [list [um [width_of $die]] [um [height_of $die]]]
+set outline_faults {}
+if {![info exists floorplan(die_size)] || [llength $floorplan(die_size)] != 2} {
+    lappend outline_faults "settings give no die size"
+    set floorplan(die_size) {0 0}
+}
+foreach source {settings layout} size [list $floorplan(die_size) $die_size] {
+    foreach value $size frozen $plan($level,die) {
+        if {abs($value - $frozen) > 0.5 / $dbu} {
+            lappend outline_faults [format "%s %.3f x %.3f um" $source {*}$size]
+            break
+        }
+    }
+}
+result outline [expr {[llength $outline_faults] == 0}] \
+    [format "die %.3f x %.3f um, frozen %.3f x %.3f um%s" {*}$die_size {*}$plan($level,die) \
+        [expr {[llength $outline_faults] ? ": [some $outline_faults]" : ""}]]
+
 if {$level eq "mcs_chan"} {
     set start $plan(mcs_chan,utilization)
-    result utilization_setting [expr {abs($floorplan(utilization) - $start) < 1e-6}] \
-        [format "floorplan starts at %.0f%%, plan %.0f%%" [expr {100 * $floorplan(utilization)}] [expr {100 * $start}]]
     set ceiling $detail_place(max_util)
     set measured [expr {$cell_area / $core_area}]
     set ok [expr {$measured >= $start - $plan(utilization_tolerance) && $measured <= $ceiling}]
@@ -201,8 +222,7 @@ if {$level eq "mcs_chan"} {
 } else {
     set aspect [expr {double([width_of $die]) / [height_of $die]}]
     set ok [expr {abs($aspect / $plan(mcs_top,aspect) - 1) <= $plan(aspect_tolerance)}]
-    result outline $ok [format "die %.1f x %.1f um, aspect %.3f, plan %.1f" \
-        [um [width_of $die]] [um [height_of $die]] $aspect $plan(mcs_top,aspect)]
+    result aspect $ok [format "aspect %.3f, plan %.1f" $aspect $plan(mcs_top,aspect)]
 
     # The top's own cells over the core left free by partitions and macros
     set blocked 0.0
@@ -584,7 +604,10 @@ result scan_coverage [expr {[llength $unstitched] == 0 && [llength $scan_flops] 
 
 # One clock pin per chain, and the port that the settings give it.
 # The settings list either each root with its chains or each chain
-# with its roots.
+# with its roots. At the top a chain may run through several roots in
+# the settings' order, with a lockup latch at each change of root. A
+# partition chain never does, because the top feeds its clock pins
+# through separate multiplexers.
 set mixed {}
 set clock_of {}
 if {[info exists scan(chains)]} {
@@ -596,11 +619,22 @@ if {[info exists scan(chains)]} {
         }
     }
 }
+set crossing [info exists plan($level,root_crossing)]
 dict for {chain cells} $chains {
     set sources [lsort -unique [lmap inst $cells { clock_source $inst }]]
     set pins  [lsort -unique [lmap source $sources { lindex $source 0 }]]
     set ports [lsort -unique [lmap source $sources { lindex $source 1 }]]
-    if {[llength $pins] > 1} {
+    set order {}
+    foreach inst $cells {
+        set port [lindex [clock_source $inst] 1]
+        if {$port ne [lindex $order end]} { lappend order $port }
+    }
+    set crossings [expr {[info exists latches($chain)] ? [llength $latches($chain)] : 0}]
+    if {$crossing && [dict exists $clock_of $chain] && [llength [dict get $clock_of $chain]] > 1} {
+        if {$order ne [dict get $clock_of $chain] || $crossings != [llength $order] - 1} {
+            lappend mixed "chain $chain runs through [join $order {, }] with $crossings lockup latches, settings [join [dict get $clock_of $chain] {, }]"
+        }
+    } elseif {[llength $pins] > 1} {
         set through [expr {[info exists latches($chain)] ? " through [llength $latches($chain)] lockup latches" : ""}]
         lappend mixed "chain $chain mixes [llength $pins] clock pins$through ([join [lrange $pins 0 3] {, }])"
     } elseif {[dict exists $clock_of $chain] && [llength $ports] == 1 && $ports ne [dict get $clock_of $chain]} {
@@ -608,13 +642,13 @@ dict for {chain cells} $chains {
     }
 }
 dict for {chain roots} $clock_of {
-    if {[llength $roots] > 1} { lappend mixed "settings put chain $chain on [join $roots {, }]" }
+    if {[llength $roots] > 1 && !$crossing} { lappend mixed "settings put chain $chain on [join $roots {, }]" }
 }
 if {[dict size $clock_of] != $plan($level,chains)} {
     lappend mixed "settings give [dict size $clock_of] chains"
 }
 result scan_clocks [expr {[llength $mixed] == 0}] \
-    "[expr {[llength $mixed] ? [some $mixed] : "every chain on one clock pin, as the settings give it"}]"
+    "[expr {[llength $mixed] ? [some $mixed] : "every chain on its roots, as the settings give them"}]"
 
 set chained_synchronizers [lmap name [dict keys $in_chains] { if {[matches_any $name $scan(synchronizers)]} { set name } else continue }]
 set bad [lsort -unique [concat $scanned_synchronizers $chained_synchronizers]]
