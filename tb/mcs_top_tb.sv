@@ -1269,6 +1269,7 @@ module mcs_top_tb;
     // sync word meets releases in flight
     if ($test$plusargs("sync_in_flight"))
       for (int round = 0; round < 12; round++) begin
+        traffic_cap[6] = -1;
         foreach (busy_cycles[lane]) begin
           busy_cycles[lane]    = 0;
           credit_latency[lane] = 1;
