@@ -160,49 +160,61 @@ include flow/top.mk
 # Bench on the RTL
 # ==================================================================
 
-# The sign-off runs, and release with +charge, which the sign-off
-# command's model of the RTL can't run (see the verification notes)
-BENCH_RUNS := workload release reset_core reset_chan reset_ring held_chan \
-              back_to_back single_credit bank_hold miss_only parity row_starve \
-              release:+charge
+# The sign-off runs
+BENCH_RUNS := workload release:+charge reset_core reset_chan reset_ring held_chan \
+              back_to_back single_credit bank_hold miss_only parity row_starve
 BENCH_DIR  := build/bench
 
-# Every run at the top, and again with the partition as the level under
-# test, as the two sign-off configurations run them
+# Runs of the review cases, at the top only
+REVIEW_RUNS := charge_bound dispatch_edge ring_back_to_back reset_core:+sync_in_flight
+
+# Both FIFO resets again with a synchronizer model that resolves some
+# instances a cycle late
+SKEW_RUNS := reset_core:+sync_skew reset_chan:+sync_skew
+
+# Plusargs of a run named TEST:+ARG, and its log name
+run_args = args="+test=$$(echo $$run | tr ':' ' ') $(1)"
+run_log  = log=$(1)/$$(echo $$run | tr ':+=' '___')$(2).log
+
+# Prints the verdict of the run just ended and marks a failure
+judge_run = status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	echo "$$args: $${verdict:-no verdict}, exit $$status"; \
+	case "$$status $$verdict" in "0 BENCH PASS") ;; *) failed=1 ;; esac
+
+# The sign-off runs at the top and again with the partition as the
+# level under test, as the two sign-off configurations run them, then
+# the review runs
 .PHONY: sim
 sim:
-	@mkdir -p $(BENCH_DIR)
+	@mkdir -p $(BENCH_DIR)/skew
 	@failed=0; for run in $(BENCH_RUNS); do \
-	    for level in top chan; do \
-	        case $$level in top) args="+period_ns=1.176" ;; chan) args="+level=chan" ;; esac; \
-	        args="+test=$$(echo $$run | tr ':' ' ') $$args"; \
-	        log=$(BENCH_DIR)/$$(echo $$run | tr ':+=' '___')_$$level.log; \
-	        $(call run_bench,$(BENCH_DIR),$$args) > $$log 2>&1; \
-	        status=$$?; \
-	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	        echo "$$args: $${verdict:-no verdict}, exit $$status"; \
-	        case "$$status $$verdict" in "0 BENCH PASS") ;; *) failed=1 ;; esac; \
-	    done; \
+	    $(call run_args,+period_ns=1.176); $(call run_log,$(BENCH_DIR),_top); \
+	    $(call run_bench,$(BENCH_DIR),$$args) > $$log 2>&1; $(judge_run); \
+	    $(call run_args,+level=chan); $(call run_log,$(BENCH_DIR),_chan); \
+	    $(call run_bench,$(BENCH_DIR),$$args) > $$log 2>&1; $(judge_run); \
+	done; \
+	for run in $(REVIEW_RUNS); do \
+	    $(call run_args,+period_ns=1.176); $(call run_log,$(BENCH_DIR),_top); \
+	    $(call run_bench,$(BENCH_DIR),$$args) > $$log 2>&1; $(judge_run); \
+	done; \
+	for run in $(SKEW_RUNS); do \
+	    $(call run_args,+period_ns=1.176); $(call run_log,$(BENCH_DIR),_skew); \
+	    $(call run_bench,$(BENCH_DIR)/skew,$$args,tb/mcs_top_tb_skew.f,mcs_top_tb) > $$log 2>&1; $(judge_run); \
 	done; exit $$failed
 
 # The partition's own bench. Its sign-off runs are the first twelve.
-# The last run sends a sync word while a release is in flight.
 CHAN_BENCH_RUNS := workload release reset_chan reset_ring reset_core single_credit \
                    bank_hold miss_only parity row_order backpressure random:+seed=3 \
-                   reset_core:+sync_in_flight
+                   reset_core:+sync_in_flight ring_back_to_back
 CHAN_BENCH_DIR  := build/bench_chan
 
 .PHONY: sim-chan
 sim-chan:
 	@mkdir -p $(CHAN_BENCH_DIR)
 	@failed=0; for run in $(CHAN_BENCH_RUNS); do \
-	    args="+test=$$(echo $$run | tr ':' ' ')"; \
-	    log=$(CHAN_BENCH_DIR)/$$(echo $$run | tr ':+=' '___').log; \
-	    $(call run_bench,$(CHAN_BENCH_DIR),$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; \
-	    status=$$?; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	    echo "$$args: $${verdict:-no verdict}, exit $$status"; \
-	    case "$$status $$verdict" in "0 BENCH PASS") ;; *) failed=1 ;; esac; \
+	    $(call run_args,); $(call run_log,$(CHAN_BENCH_DIR),); \
+	    $(call run_bench,$(CHAN_BENCH_DIR),$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; $(judge_run); \
 	done; exit $$failed
 
 # ==================================================================
