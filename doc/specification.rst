@@ -32,7 +32,7 @@ The levels and the sizing parameter are listed below.
 Item            Name          Content
 ==============  ============  ==================================================
 Top level       mcs_top       links, intake, eight slices, 16 SRAM macros,
-                              about 12,000 cells of its own
+                              about 36,000 cells of its own
 Partition       mcs_chan      one per subchannel, ``u_chan0`` to ``u_chan7``,
                               about 24,000 cells each
 Modes           func, shift   shift is scan shift on ``scan_clk``
@@ -480,13 +480,38 @@ the 16 macros, all in the slice band.
 9. Size and throughput
 ======================
 
-The planned size is about 204,000 placed cells: 12,000 in the top and
+The planned size is about 228,000 placed cells: 36,000 in the top and
 24,000 in each partition. ``BATCH_DEPTH`` is set after the first
 synthesis to come nearest to 24,000 cells per partition. The first
 synthesis gave 25,520 cells at 32 entries, 31,916 at 48 and 38,092 at
-64, so ``BATCH_DEPTH`` is 32. The top's own logic came to about 36,000
-cells, three times the plan's estimate, most of them in the eight
-slices' 128-bit word pipelines and return paths. That figure is open.
+64, so ``BATCH_DEPTH`` is 32. The top was first planned at 12,000
+cells. That estimate left out the width of the slices' 128-bit word
+pipelines and the flop return FIFOs, and the complete function came to
+about 36,000, which is now the plan. The project's cell count allows
+25% over it.
+
+The top's size by unit is given below. Each unit is synthesized alone
+with the top's libraries and constraints by ``make unit-cells``, and
+cells are counted without buffers and ties. A unit's own cells leave
+out the units inside it. The last line is the top synthesized whole,
+and the line above it holds what the units leave out, the clock
+multiplexers and reset synchronizers with the difference of the two
+syntheses.
+
+=================================  ======  =========  ======
+Unit                               Copies  Own cells  In all
+=================================  ======  =========  ======
+Link buffer                             2      1,040   2,080
+Dispatch                                1        804     804
+Registers                               1      2,012   2,012
+Slice pipeline and charge queue         8      2,111  16,888
+Stamp                                   8        630   5,040
+Command queue pointers                  8        309   2,472
+Return FIFO                             8        704   5,632
+FIFO joint reset                        8         36     288
+Clock multiplexers, resets, rest        1        503     503
+Top, synthesized whole                                35,719
+=================================  ======  =========  ======
 
 The throughput goals are derived below.
 
