@@ -344,7 +344,11 @@ is 15 um high because rows under 14 um beside a macro get no tap cells.
 The first synthesis gave 22,789 cells for the partition. At 58%
 utilization and with the core rounded to the placement rows, the
 partition and the die came out as in the table below. These are the
-outlines fixed at RTL freeze.
+outlines fixed at RTL freeze. From then on the layout settings give
+both outlines as set values, the floorplan no longer derives them from
+the netlist, and utilization is measured against them. The floorplan
+check fails when an outline differs from the table by one database
+unit.
 
 ==========  ========  =========  ==========
 Level       Width um  Height um  Area um^2
