@@ -1,18 +1,18 @@
 name,figure,value
 mcs_chan,bench_accepted_per_kcycle,2000
 mcs_chan,bench_held_accepted_per_kcycle,2000
-mcs_chan,bench_miss_release_per_kcycle,320
-mcs_chan,bench_release_per_kcycle,990
-mcs_chan,cell_area_um2,4197.19
+mcs_chan,bench_miss_release_per_kcycle,335
+mcs_chan,bench_release_per_kcycle,1000
+mcs_chan,cell_area_um2,4217.5
 mcs_chan,core_area_um2,6630.9
 mcs_chan,die_area_um2,7018.49
 mcs_chan,excepted_endpoints,11632
 mcs_chan,exceptions,11
-mcs_chan,hold_slack_ns,0.013048
+mcs_chan,hold_slack_ns,0.012747
 mcs_chan,max_delays_ns,5.666
 mcs_chan,period_ns,1.666
-mcs_chan,power_mw,2.88174
-mcs_chan,setup_slack_ns,0.088246
-mcs_chan,synth_cells,22789
+mcs_chan,power_mw,2.83073
+mcs_chan,setup_slack_ns,0.062198
+mcs_chan,synth_cells,22782
 mcs_chan,timed_endpoints,28302
-mcs_chan,wire_length_um,140978
+mcs_chan,wire_length_um,142904
