@@ -66,9 +66,9 @@ ci-sim-chan:
 
 # Coverage joined at RTL freeze. Both levels draw their own mutants,
 # the top over every module and the partition inside one copy. The
-# draws take most of the time, so they get more cores than the rest.
+# draws take most of the time, so they get nearly every core.
 SIGNOFF_SOURCES    := lock,design,bench,coverage,mutants
-CI_SIGNOFF_THREADS ?= 7
+CI_SIGNOFF_THREADS ?= 14
 
 ci-bench-top:
 	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES) -D partition=rtl -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_top
