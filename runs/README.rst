@@ -33,6 +33,12 @@ R09     ae4fb2c  mcs_top   sign-off, whole run  +9.2    0      -3.8    --       
 R10     e31506a  mcs_chan  sign-off, whole run  +88.2   0      +13.0   --        0      4,197     r10_chan_signoff_pass.rst
 R11     65b9e19  mcs_top   finish, GDS, views   +34.2   0      +11.3   2         0      8,511     r11_top_signoff.rst
 R11     5d4466d  mcs_top   sign-off, partial    +41.0   0      -5.3    --        --     8,511     r11_top_signoff.rst
+R12     bfb6325  mcs_top   finish               +64.8   0      +11.8   3         0      7,633     r12_top_clock_hold.rst
+R13     065e580  mcs_top   sign-off, mutants    --      --     --      --        --     --        r13_top_mutants.rst
+R14     ff8955b  both      hand-off views       --      --     --      --        --     --        r14_handoff.rst
+R15     a12cfe8  mcs_chan  finish, GDS, views   +53.8   0      +12.8   1         0      4,218     r15_chan_signoff.rst
+R15     a12cfe8  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r15_chan_signoff.rst
+R16     70920f7  mcs_top   finish, GDS, views   +7.2    0      +11.9   2         0      7,592     r16_top_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -46,4 +52,8 @@ global routing on edges that still had free tracks; detailed routing
 then ended with no violation in every run. R08 ended before its fast
 corner and its DRC deck, so its hold and DRC cells are empty. R11's whole run
 was killed for lack of memory; its sign-off row gives the timing
-sessions that ran alone after it, so its DRC cell is empty.
+sessions that ran alone after it, so its DRC cell is empty. R12 laid
+out the netlist and partition views of 65b9e19 again with the flow
+changes of the closure work and ran no GDS or views. R13 drew the top's
+mutants alone, and R14 built the hand-off views and lane reports from
+the layouts of R11.
