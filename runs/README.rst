@@ -35,7 +35,7 @@ R11     65b9e19  mcs_top   finish, GDS, views   +34.2   0      +11.3   2        
 R11     5d4466d  mcs_top   sign-off, partial    +41.0   0      -5.3    --        --     8,511     r11_top_signoff.rst
 R12     bfb6325  mcs_top   finish               +64.8   0      +11.8   3         0      7,633     r12_top_clock_hold.rst
 R13     065e580  mcs_top   sign-off, mutants    --      --     --      --        --     --        r13_top_mutants.rst
-R14     ff8955b  both      hand-off views       --      --     --      --        --     --        r14_handoff.rst
+R14     220087e  both      hand-off views       --      --     --      --        --     --        r14_handoff.rst
 R15     a12cfe8  mcs_chan  finish, GDS, views   +53.8   0      +12.8   1         0      4,218     r15_chan_signoff.rst
 R15     a12cfe8  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r15_chan_signoff.rst
 R16     70920f7  mcs_top   finish, GDS, views   +7.2    0      +11.9   2         0      7,592     r16_top_signoff.rst
