@@ -297,7 +297,7 @@ review as any other change to the architecture.
      - The top's flip-flops sit on ten clock roots in shift mode
        (``clk_core``, ``clk_ring`` and the eight ``clk_ch<i>``
        multiplexers), and the plan gives the top four chains, so a top
-       chain can't keep to one root.
+       chain cannot keep to one root.
      - Top chains cross roots only through a lockup latch at each root
        change, and the top's shift constraints time every hop, because
        all ten multiplexers sit in the top. Partition chains still never
@@ -324,7 +324,8 @@ review as any other change to the architecture.
        ahead of the time-only answer once ``ret_ready`` rose (22 checker
        errors in ``reset_core`` with ``+sync_in_flight``).
      - ``ret_valid`` is low from the sync word until the answer has
-       replaced the partition's return queue (interface, section 8).
+       replaced the partition's return queue (*Velan-MCS interface*,
+       section 8).
      - ``+test=reset_core +sync_in_flight``
 
 5. Review of the changes from the models, the bench and the layout
@@ -358,9 +359,10 @@ changed.
        delays then found the fault at the end of the reset instead. A
        pointer cleared late in the reset could arrive after the other
        side's live flag, which the design held only by the ratio of the
-       two clocks. Fixed: the live flag passes two more registers
-       (specification, section 2.2). The ``sync_skew`` runs pass before
-       and after the fix, so only the model shows the fault.
+       two clocks. Fixed. The live flag passes two more registers
+       (*Velan-MCS specification*, section 2.2). The ``sync_skew`` runs
+       pass before and after the fix, so only the model shows the
+       fault.
      - message model with its crossing steps (by hand) and its two
        crossing variants, ``+test=reset_core +sync_skew``,
        ``+test=reset_chan +sync_skew``
@@ -374,11 +376,12 @@ changed.
      - serious
      - Fixed. Requests that need a read take turns at I3 with charges and
        reserved scrub steps, a bypassed request passes both, and a charge
-       never passes a request of its own thread. The rule is in the
-       specification, section 3.2, the bounds and the miss-only cap in
-       the interface, section 5, and the specification, section 9, and
-       the reference model orders a charge and a request of one thread by
-       it. ``charge_bound`` failed before the fix with 30 core cycles of
+       never passes a request of its own thread. The rule is in
+       *Velan-MCS specification*, section 3.2, and the bounds and the
+       miss-only cap are in *Velan-MCS interface*, section 5, and
+       *Velan-MCS specification*, section 9. The reference model orders
+       a charge and a request of one thread by the rule.
+       ``charge_bound`` failed before the fix with 30 core cycles of
        extra wait at dispatch and passes with none.
      - ``+test=charge_bound``, slice assertions on the wait at I3
    * - RV-3
@@ -388,7 +391,8 @@ changed.
      - moderate
      - Fixed in the documents, as the RTL already behaved. The partition
        releases while its return queue has room, at most five commands
-       after the fall of ``rst_core_n`` (interface, section 8). The
+       after the fall of ``rst_core_n`` (*Velan-MCS interface*,
+       section 8). The
        message model now lets the partition release during the reset
        while its output has room.
      - ``+test=reset_core`` (count) in both benches, message model
@@ -398,20 +402,21 @@ changed.
        synchronizer, and the interface promised delivery just after the
        rise.
      - moderate
-     - Fixed in the documents, as the RTL already behaved. The interface,
-       section 4.4, gives the outcome by dispatch cycle. At the fall
-       none is open, at the rise one core cycle. The reference model
+     - Fixed in the documents, as the RTL already behaved.
+       *Velan-MCS interface*, section 4.4, gives the outcome by dispatch
+       cycle. At the fall none is open, and at the rise one core cycle
+       is open. The reference model
        uses the same windows.
      - ``+test=dispatch_edge``, ``+test=reset_chan``
    * - RV-5
-     - Frames sent back to back through the end of ``rst_ring_n``. A node
+     - Frames are sent back to back through the end of ``rst_ring_n``. A node
        that sees bytes 1 to 3 of frame A without its start cannot find
        A's end, so it either reads frame B's data as a header or drops
        every later frame.
      - moderate
      - Already handled. A node's byte count runs through its reset, so
-       it drops A whole and takes B. The interface, section 9.1, now
-       says so, and asks for one idle cycle on ``ring_in_valid`` after
+       it drops A whole and takes B. *Velan-MCS interface*, section 9.1,
+       now says so, and asks for one idle cycle on ``ring_in_valid`` after
        power-on, because the count has no reset.
      - ``+test=ring_back_to_back``, ``+test=reset_ring``
    * - RV-6
@@ -419,6 +424,7 @@ changed.
        pin, while the top's chains cross roots through lockup latches
        (L-3).
      - moderate
-     - Fixed in the documents. The specification, section 8, states the
-       L-3 rule for the top and the one-pin rule for the partition.
+     - Fixed in the documents. *Velan-MCS specification*, section 8,
+       states the L-3 rule for the top and the one-pin rule for the
+       partition.
      - scan check (top), scan shift simulation

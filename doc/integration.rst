@@ -74,8 +74,8 @@ The eight scan pins of partition ``i`` lie on the north edge above it.
 2.2 Supply pins
 ---------------
 
-The block's supply pins are the top's vertical M7 straps, which run
-over 247.068 um of the block's 249.210 um height.
+The block's supply pins are the top's vertical M7 straps listed below,
+which run over 247.068 um of the block's 249.210 um height.
 
 =====  =====  ======  ==========  ==========  ===========
 Net    Layer  Straps  Width (um)  Pitch (um)  Length (um)
@@ -100,12 +100,12 @@ fast (FF) corners, in the finish-stage clock reports of run R11. For
 Clock       Source                    Period   Corner  First (ps)      Mean (ps)       Last (ps)
 ==========  ========================  =======  ======  ==============  ==============  ==============
 clk_core    SoC clock generator       1176 ps  SS      272.8           287.9           319.3
-                                               FF      173.0           187.7           219.6
+clk_core                                       FF      173.0           187.7           219.6
 clk_ch<i>   back end of lane i        1666 ps  SS      240.6 to 341.5  243.7 to 358.8  253.6 to 372.8
-                                               FF      147.0 to 234.1  151.3 to 240.4  164.8 to 249.1
+clk_ch<i>                                      FF      147.0 to 234.1  151.3 to 240.4  164.8 to 249.1
 clk_ring    SoC                       10 ns    SS      286.0           288.3           290.8
-                                               FF      190.1           192.5           194.7
-scan_clk    tester, scan shift only   10 ns    --      not measured    not measured    not measured
+clk_ring                                       FF      190.1           192.5           194.7
+scan_clk    tester, scan shift only   10 ns    none    not measured    not measured    not measured
 ==========  ========================  =======  ======  ==============  ==============  ==============
 
 Inside each partition ``clk_ch`` reaches its registers 202.5 ps after
@@ -187,15 +187,15 @@ constraints of each corner carry these values for every port.
 Ports                  Delay       SS, ps        TT, ps        FF, ps
 =====================  ==========  ============  ============  ============
 link inputs            input max   845.7         771.2         741.4
-                       input min   264.8         204.3         181.1
+link inputs            input min   264.8         204.3         181.1
 link credits           output max  205.2         265.7         288.9
-                       output min  -315.7        -241.2        -211.4
+link credits           output min  -315.7        -241.2        -211.4
 ring inputs            input max   5,310.7       5,242.6       5,206.5
-                       input min   266.7         209.3         178.9
+ring inputs            input min   266.7         209.3         178.9
 ring outputs           output max  4,733.3       4,790.7       4,821.1
-                       output min  -310.7        -242.6        -206.5
+ring outputs           output min  -310.7        -242.6        -206.5
 status lane            input max   1,217.0       1,217.0       1,217.0
-                       input min   450.0         450.0         450.0
+status lane            input min   450.0         450.0         450.0
 =====================  ==========  ============  ============  ============
 
 The status lane is timed against ``clk_ch<i>`` at the pin, so its
@@ -206,11 +206,12 @@ window of 450 ps before and after each rise needs no move.
 
 The 48 data bits, valid and parity of lane ``i`` leave on the
 ``clk_ch<i>`` rise, and ``clk_fwd<i>`` rises about half a period later.
-The specification holds the lane at the partition pins: all 50 bits
-within 50 ps, and the ``clk_fwd`` rise 833 +/- 60 ps after the window's
-centre. Each bit's early and late arrival carries 5% OCV on the part of
-its path that the bits and ``clk_fwd`` do not share. The back end needs
-150 ps of setup and hold, and the route to it adds up to 30 ps.
+*Velan-MCS specification* sets two limits on the lane at the partition
+pins. All 50 bits must fall within 50 ps, and the ``clk_fwd`` rise must
+come 833 +/- 60 ps after the window's centre. Each bit's early and late
+arrival carries 5% OCV on the part of its path that the bits and
+``clk_fwd`` do not share. The back end needs 150 ps of setup and hold,
+and the route to it adds up to 30 ps.
 
 The worst figures of the eight placements are given below.
 
@@ -231,8 +232,9 @@ open. Its latest bit is ``cmd_parity`` and its earliest
 
 At the block pins the bits pass the south strip's port buffers and the
 hold buffers that the top's repair put on them for the shift-mode hold
-check of the command outputs, so the lane is wider there. The figures below were measured the same way and are not
-judged by the specification.
+check of the command outputs, so the lane is wider there. The figures
+below were measured the same way and are not judged by the
+specification.
 
 =============================  ==============  ==============
 Item at the block pins         SS              FF
@@ -320,18 +322,17 @@ The two instances must be placed as follows.
 routed layouts as they stand, and lists each in a manifest with its
 corner, mode, commit, run and digest.
 
-=================  ============================  ===========================
-View               Files                         Corners and modes
-=================  ============================  ===========================
-GDS                ``LEVEL.gds``, with fill      all
-netlist            ``LEVEL.v``, with scan        all
-netlist, supply    ``LEVEL_power.v``             all
-abstract           ``LEVEL.lef``                 all
-timing model       ``LEVEL_SS.lib`` and so on    SS, TT, FF; functional mode
-parasitics         ``LEVEL_SS.spef`` and so on   SS, TT, FF
-constraints        ``LEVEL_func_SS.sdc`` and so  SS, TT, FF; func and shift
-                   on
-=================  ============================  ===========================
+=================  ===============================  ================================
+View               Files                            Corners and modes
+=================  ===============================  ================================
+GDS                ``LEVEL.gds``, with fill         all
+netlist            ``LEVEL.v``, with scan           all
+netlist, supply    ``LEVEL_power.v``                all
+abstract           ``LEVEL.lef``                    all
+timing model       ``LEVEL_SS.lib`` and so on       SS, TT and FF, functional mode
+parasitics         ``LEVEL_SS.spef`` and so on      SS, TT and FF
+constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shift
+=================  ===============================  ================================
 
 ``make lanes`` writes one lane-window report per placement and corner,
 sixteen in all.
@@ -348,12 +349,12 @@ GDS               The SRAM cells are empty, because the kit's macros have no
                   layout. Fill is the fill cells of the flow, with no metal
                   fill.
 netlists          Tap and fill cells.
-abstract          Shapes inside the outline: every routing layer that the
+abstract          Shapes inside the outline. Every routing layer that the
                   block uses is blocked over the whole outline.
 timing model      Shift mode. Exceptions given with ``-through`` or ``-to``,
                   which can make the model stricter than the block. The
                   area is the cell area, not the outline.
-parasitics        Corners: the kit has one set of extraction rules, so the
+parasitics        Corners. The kit has one set of extraction rules, so the
                   three files hold the same extraction. It is the flow's
                   extraction, not the sign-off command's. The partition's
                   worst setup slack at SS reads +62.9 ps on it, against

@@ -14,9 +14,9 @@ Velan-MCS takes memory requests from two credited links of the mesh,
 stamps each with a virtual finish time and queues it for one of eight
 DDR5 subchannels. Each subchannel partition (``mcs_chan``) groups row
 hits per bank and sends one command per subchannel cycle to its back
-end. This document gives every port, word format, register and
-ordering rule that can be seen from outside the block. The plan with
-floorplan and clocking is in *Velan-MCS specification*.
+end. Every port, word format, register and ordering rule that can be
+seen from outside the block is given here. The floorplan and clocking
+are given in *Velan-MCS specification*.
 
 2. Clocks and resets
 ====================
@@ -84,7 +84,7 @@ those of partition ``i``.
 ---------------
 
 The request word is sampled on every ``clk_core`` rise at which
-``link<k>_req_valid`` is high.
+``link<k>_req_valid`` is high. Its fields are given below.
 
 =========  =======  ===============================================
 Bits       Field    Meaning
@@ -99,6 +99,8 @@ Bits       Field    Meaning
 
 4.2 Address map
 ---------------
+
+The address field is decoded as below.
 
 ==========  ===============
 Bits        Field
@@ -146,8 +148,8 @@ subchannel whose slice is sweeping stays in the buffer.
 The core side sees ``rst_ch<i>_n`` through a two-stage synchronizer,
 so the outcome of a request dispatched near either edge depends on the
 ``clk_core`` rise at which the synchronizer resolves the edge. The
-rises are counted from the edge at the pin: rise 1 is the first at or
-after the edge and rise 0 the one before it. A request is dispatched
+rises are counted from the edge at the pin. Rise 1 is the first at or
+after the edge, and rise 0 is the one before it. A request is dispatched
 at the earliest in the cycle that begins at the rise at which its link
 pins are sampled, later when older entries or the other link go first.
 The outcome by the cycle of dispatch is given below.
@@ -178,10 +180,10 @@ core cycle, the one that begins at rise 2.
 ===========
 
 Virtual time and virtual clocks are 15 bits and are compared modulo
-2^15: ``a`` is later than ``b`` when ``(a - b) mod 2^15`` lies in 1 to
-16,383. Each slice keeps the subchannel virtual time ``VT`` from the
+2^15, so ``a`` is later than ``b`` when ``(a - b) mod 2^15`` lies in 1
+to 16,383. Each slice keeps the subchannel virtual time ``VT`` from the
 newest return message, and one word per thread in its virtual-clock
-SRAM: an 8-bit stride and eight 15-bit bank-group clocks.
+SRAM, which holds an 8-bit stride and eight 15-bit bank-group clocks.
 
 For a request of thread ``t`` to bank group ``g`` with stride ``s``:
 
@@ -245,9 +247,11 @@ full, the turns give such requests one I3 slot in four core cycles.
 6. Command lane
 ===============
 
-One command per subchannel cycle at most. ``cmd<i>_data`` and
-``cmd<i>_valid`` change on the ``clk_ch<i>`` rise. ``cmd<i>_parity`` makes
-the 50 bits even (``cmd_parity = ^{cmd_valid, cmd_data}``).
+The partition sends at most one command per subchannel cycle.
+``cmd<i>_data`` and ``cmd<i>_valid`` change on the ``clk_ch<i>`` rise,
+and ``cmd<i>_parity`` makes the 50 bits even
+(``cmd_parity = ^{cmd_valid, cmd_data}``). The command word is given
+below.
 
 =========  =======  ====================================
 Bits       Field    Meaning
@@ -268,7 +272,8 @@ after the window's centre.
 ==============
 
 The status word is sampled on every ``clk_ch<i>`` rise. It is valid
-from 450 ps before to 450 ps after that rise at the pins.
+from 450 ps before to 450 ps after that rise at the pins, and its
+fields are given below.
 
 ===================  ====================================================
 Field                Meaning
@@ -293,10 +298,10 @@ have passed since the pick.
 8. Partition port (inside the block)
 ====================================
 
-Partition ``i`` connects to slice ``i`` of the top on ``clk_ch<i>``.
-Both use valid and ready: a word moves in a cycle in which valid and
-ready are both high. Every valid, ready and data signal is driven from
-a register at its own end.
+Partition ``i`` connects to slice ``i`` of the top on ``clk_ch<i>``
+through the ports below. Both sides use valid and ready, and a word
+moves in a cycle in which valid and ready are both high. Every valid,
+ready and data signal is driven from a register at its own end.
 
 ===============  ===  =====  =============================================
 Port             Dir  Width  Description
@@ -309,7 +314,7 @@ ret_data         out  36     return message
 ret_ready        in   1      slice can take a return message
 ===============  ===  =====  =============================================
 
-Queue word:
+The queue word is laid out as below.
 
 =========  ========  ==================================================
 Bits       Field     Meaning
@@ -319,7 +324,7 @@ Bits       Field     Meaning
 [63]       sync      1 for a sync word, which carries no request
 =========  ========  ==================================================
 
-Return message:
+The return message is laid out as below.
 
 =========  ==========  ==================================================
 Bits       Field       Meaning
@@ -341,7 +346,7 @@ does not release a command while its return message cannot be queued.
 After its two-clock FIFOs of subchannel ``i`` leave reset, the slice
 sends one sync word, valid for one cycle. The partition takes a sync
 word in any cycle in which it is valid, whether ``q_ready`` is high or
-not, so that a full batch table can't hold it back. The slice holds
+not, so that a full batch table cannot hold it back. The slice holds
 ``ret_ready`` low from the reset of its return FIFO until two cycles
 after it has sent the sync word. On the sync word the partition drops
 the messages that it holds and answers with one time-only message.
@@ -349,7 +354,8 @@ the messages that it holds and answers with one time-only message.
 ``q_valid`` until the answer is queued. The message of a release that
 was already in R3 or R4 is therefore dropped with the others, and the
 answer is the first message after the sync word.
-The slice then sweeps: it writes every one of its 256 words with the
+
+The slice then sweeps. It writes every one of its 256 words with the
 stride 0 and every clock equal to the message's ``vt``, before it stamps
 any request for that subchannel. While the sweep runs, the slice leaves
 return messages in the return FIFO.
@@ -377,7 +383,8 @@ The messages that leave in that time are cleared with the return FIFO.
 The ring carries frames of four bytes on consecutive ``clk_ring``
 cycles with ``ring_in_valid`` high. It passes the top's node and then
 partitions 0 to 7 in order, one register stage in each node, and
-leaves on ``ring_out_data`` and ``ring_out_valid``.
+leaves on ``ring_out_data`` and ``ring_out_valid``. The bytes of a
+frame are given below.
 
 =====  ==========================================================
 Byte   Content
@@ -418,7 +425,7 @@ of a functional domain copies those values, so every register must be
 written again. The top's and each partition's ``hit_cost`` must be
 equal.
 
-Top node registers:
+The top's node holds the registers below.
 
 =======  ===================  =======  ==================================
 Address  Name                 Reset    Meaning
@@ -429,7 +436,7 @@ Address  Name                 Reset    Meaning
                                        by rst_core_n
 =======  ===================  =======  ==================================
 
-Partition node registers:
+Each partition's node holds the registers below.
 
 =======  ===================  =======  ==================================
 Address  Name                 Reset    Meaning
@@ -453,6 +460,8 @@ end's buffer depth, and it is written before traffic starts or while
 
 10. Ordering rules
 ==================
+
+The block keeps the ordering rules below.
 
 - Requests to one bank and one row leave in arrival order at the
   partition.

@@ -46,20 +46,21 @@ Parameter       BATCH_DEPTH   batch-table entries, 32 (planned 48, accepted 32 t
 ----------
 
 All functional clocks are asynchronous to each other. The setup
-uncertainty is 3% of each period and the hold uncertainty 8 ps.
+uncertainty is 3% of each period and the hold uncertainty 8 ps. The
+clocks are listed below.
 
-==========  =====================  =========  ======  ===========  ==========================
-Clock       Source                 Frequency  Period  Setup unc.   Clocks
-==========  =====================  =========  ======  ===========  ==========================
-clk_core    SoC clock generator    850 MHz    1176    35.3 ps      links, intake, slices,
-                                              ps                   queue write sides
-clk_ch<i>   back end of lane i     600 MHz    1666    50 ps        partition i, queue read and
-                                              ps                   return write side of slice i
-clk_fwd<i>  partition i, inverted  600 MHz    1666    50 ps        command lane i
-            clk_ch<i>                         ps
-clk_ring    SoC                    100 MHz    10 ns   300 ps       ring nodes
-scan_clk    tester                 100 MHz    10 ns   300 ps       every scan flip-flop in shift
-==========  =====================  =========  ======  ===========  ==========================
+==========  =====================  =========  =======  =================  ==========================
+Clock       Source                 Frequency  Period   Setup uncertainty  Clocks
+==========  =====================  =========  =======  =================  ==========================
+clk_core    SoC clock generator    850 MHz    1176 ps  35.3 ps            links, intake, slices,
+                                                                          queue write sides
+clk_ch<i>   back end of lane i     600 MHz    1666 ps  50 ps              partition i, queue read and
+                                                                          return write side of slice i
+clk_fwd<i>  partition i, inverted  600 MHz    1666 ps  50 ps              command lane i
+            clk_ch<i>
+clk_ring    SoC                    100 MHz    10 ns    300 ps             ring nodes
+scan_clk    tester                 100 MHz    10 ns    300 ps             every scan flip-flop in shift
+==========  =====================  =========  =======  =================  ==========================
 
 2.2 Resets
 ----------
@@ -94,13 +95,12 @@ A reset of one domain alone has the effects below.
   keeps the return messages that it has not yet sent and releases
   commands only while its return queue has room, at most five after the
   reset pin falls (*Velan-MCS interface, section 8*). After the FIFOs
-  leave reset,
-  each slice sends its sync word, the partition drops its unsent return
-  message and answers with one time-only message, and the slice sweeps
-  its 256 words to the message's virtual time. The block then returns
-  exactly six credits on each link. Slices whose subchannel is in reset
-  are left out of that condition, and their sweep runs when their own
-  reset ends.
+  leave reset, each slice sends its sync word, the partition drops its
+  unsent return message and answers with one time-only message, and the
+  slice sweeps its 256 words to the message's virtual time. The block
+  then returns exactly six credits on each link. Slices whose
+  subchannel is in reset are left out of that condition, and their
+  sweep runs when their own reset ends.
 
 ``rst_ch<i>_n``
   Clears partition ``i`` (batch table, virtual time, credit count) and
@@ -127,8 +127,8 @@ so a partition with a full return FIFO stalls its releases.
 3.1 Intake pipeline
 -------------------
 
-The intake has five stages. It takes two requests per core cycle when
-they go to different subchannels.
+The intake takes two requests per core cycle when they go to different
+subchannels. Its five stages are listed below.
 
 =====  ============================================================  ====================
 Stage  Work                                                          Place
@@ -214,7 +214,7 @@ ahead. The scrub keeps clocks from falling 16,384 behind. It visits the
 256 words in order, one step at a time, and raises every clock of the
 word that is earlier than VT to VT.
 
-The stall rule below was decided from the slice model (section 9).
+The stall rule below was decided from the slice model (section 10.3).
 Intake of the slice stalls when VT has moved 8,192 or more since the
 start of the previous scrub pass, and the scrub then takes every slot.
 While the stall lasts, every update saturates at the ceiling taken when
@@ -256,7 +256,7 @@ its charges take turns with intake (section 3.2).
 
 The partition releases one request per subchannel cycle. Status at the
 pins reaches the command lane pins in five cycles, within the budget of
-seven.
+seven. The stages are listed below.
 
 =====  ================================================================
 Stage  Work
@@ -283,8 +283,9 @@ to at most 4,095 above the least finish time still pending.
 5. Memories
 ===========
 
-Each slice holds two macros. Both have typical-corner Liberty only, so
-timing through them carries a 10% derate and is marked as an estimate.
+Each slice holds the two macros listed below. Both have typical-corner
+Liberty only, so timing through them carries a 10% derate and is marked
+as an estimate.
 
 ========================  ==================  ===========  ===================  ===============================
 Instance                  Macro               Size (um)    Ports and clocks     Content
@@ -391,7 +392,8 @@ the slice band and the south strip.
 7.1 Trees
 ---------
 
-The insertion and skew budgets apply to each tree at its own level.
+The insertion and skew budgets below apply to each tree at its own
+level.
 
 =========  ===================================  =========  ======
 Tree       Root and reach                       Insertion  Skew
@@ -450,6 +452,7 @@ Each partition has four scan chains and the top has four, 36 in all.
 A chain stays within one level. A partition chain also stays on one
 clock pin, because the partition's two clock pins reach ``scan_clk``
 through different muxes in the top.
+
 The top's flip-flops sit on ten clock roots in shift mode (``clk_core``,
 ``clk_ring`` and the eight ``clk_ch<i>`` muxes), so two of its chains
 cross roots. Chains 0 and 1 run on ``clk_core``, chain 2 on
@@ -459,6 +462,7 @@ lockup latch on the clock of the flip-flop before it, which holds that
 bit for half a cycle. All ten muxes sit in the top, so the top's shift
 constraints time every such hop. The scan check in CI and the scan
 shift simulation must judge the chains by this rule.
+
 The partition's shift constraints time its two pins as two clocks of
 one waveform (``scan_clk`` on ``clk_ch``, ``scan_ring`` on
 ``clk_ring``) with 150 ps of hold uncertainty between them, so hold
@@ -466,6 +470,7 @@ between the two domains is closed for up to 142 ps of skew between the
 pins either way. The top's shift tree is balanced to the registers
 behind the pins, not to the pins, and flat timing of the first routed
 top put 106 ps between them at the fast corner.
+
 Synchronizer flip-flops are not scanned. With about 4,700 flip-flops in
 a partition (3,400 of them in the batch table) a chain holds about
 1,200, which shifts in 12 us at 100 MHz (an estimate).
@@ -560,23 +565,20 @@ written. ``make model`` generates, compiles and runs them, and then
 runs each variant in the project's test cases, each of which must fail
 with its own message. The runs are listed below.
 
-=============================================  ==================  =========  ======
-Run                                            Result              States     Time s
-=============================================  ==================  =========  ======
-messages                                       no error            4,747,743  293
-slice                                          no error            6,414,268  194
-messages, queue reset clears write pointer     fails as planted    390        0
-only
-messages, return output not held until sync    fails               636        0
-messages, credits wait for every slice         fails (liveness)    4,747,743  311
-messages, crossing steps, reader compares      fails as planted    1,120      0
-the synchronizer output
-messages, crossing steps, reader enabled       fails as planted    6,945      0
-straight from the live synchronizer
-slice, bypass prefers the older word           fails as planted    7,794      0
-slice, stall measured from the current pass    fails               1,310,612  11
-slice, ceiling not frozen during the stall     fails               2,968,292  35
-=============================================  ==================  =========  ======
+============================================================================  ================  =========  ========
+Run                                                                           Result            States     Time (s)
+============================================================================  ================  =========  ========
+messages                                                                      no error          4,747,743  293
+slice                                                                         no error          6,414,268  194
+messages, queue reset clears write pointer only                               fails as planted  390        0
+messages, return output not held until sync                                   fails             636        0
+messages, credits wait for every slice                                        fails (liveness)  4,747,743  311
+messages, crossing steps, reader compares the synchronizer output             fails as planted  1,120      0
+messages, crossing steps, reader enabled straight from the live synchronizer  fails as planted  6,945      0
+slice, bypass prefers the older word                                          fails as planted  7,794      0
+slice, stall measured from the current pass                                   fails             1,310,612  11
+slice, ceiling not frozen during the stall                                    fails             2,968,292  35
+============================================================================  ================  =========  ========
 
 Times are for four verifier threads on a shared machine, and the whole
 set takes about 12 minutes. About half of each passing run is the
@@ -703,30 +705,34 @@ workload     both links every cycle to different subchannels, rows reused
 release      partition 0 burst as in section 9, prints
              ``FIGURE release_per_kcycle``
 reset_core   rst_core_n alone in mid-traffic, then an access in the first
-             cycle after it; no command released twice or after its queue
-             was cleared, six credits per link after the sweeps
+             cycle after it. No command is released twice or after its
+             queue was cleared, and six credits per link return after the
+             sweeps.
 reset_ch     rst_ch<i>_n alone in mid-traffic at high virtual time, then two
-             threads; discards counted, fair order after the sweep
-reset_ring   rst_ring_n alone in mid-traffic; no transfer disturbed,
-             registers read their reset values
+             threads. Discards are counted, and the order after the sweep
+             is fair.
+reset_ring   rst_ring_n alone in mid-traffic. No transfer is disturbed, and
+             the registers read their reset values.
 one_thread   back-to-back requests of one thread, and four threads to one
-             subchannel; delivery, order and the latency of section 3.2
+             subchannel, checking delivery, order and the latency of
+             section 3.2
 held_reset   one subchannel held in reset while others carry traffic, and
-             across a core reset; the others get their credits
-credit_one   one back-end credit; commands never exceed credits, no bank
-             gets two commands within its hold time
+             across a core reset. The others get their credits.
+credit_one   one back-end credit. Commands never exceed credits, and no bank
+             gets two commands within its hold time.
 not_ready    a bank not ready for 200 subchannel cycles under a thread of
              the largest stride, then a write and a read to one row in
              arrival order
-miss_only    every release a row miss; every request delivered
-parity       injected status parity errors; counter read over the ring
+miss_only    every release a row miss, and every request delivered
+parity       injected status parity errors, with the counter read over the
+             ring
 row_hog      a stream of row hits while another row of the bank waits with a
-             lower finish time; the waiting request goes out
+             lower finish time. The waiting request goes out.
 ===========  ================================================================
 
 The RTL carries assertions for what the ports cannot show: the wait
-of a request at I3 of section 3.2, no bank picked
-while busy, no command without a credit, and no entry released twice.
+of a request at I3 of section 3.2, no bank picked while busy, no
+command without a credit, and no entry released twice.
 Each counterexample of section 10 is covered by a run or an assertion
 (see *Velan-MCS design review*).
 

@@ -48,11 +48,11 @@ scan_clk      10 ns       toggles in ``reset_ring`` only, with
 ============  ==========  ============================================
 
 Inputs change on the falling edge of their clock and outputs are
-sampled there. ``clk_fwd`` is checked on its own edges, so that the
-check adds no time step to the simulation. The status lane therefore changes 833 ps after the
+sampled there. The status lane therefore changes 833 ps after the
 ``clk_ch`` rise, inside the window in which the status lane may change.
-A reset pin changes just after a clock rise, so that the next rise is
-the first cycle after the reset ends.
+``clk_fwd`` is checked on its own edges, so that the check adds no time
+step to the simulation. A reset pin changes just after a clock rise, so
+that the next rise is the first cycle after the reset ends.
 
 2. Reference model
 ==================
@@ -60,7 +60,8 @@ the first cycle after the reset ends.
 The scoreboard keeps every request sent on a link and predicts its
 fate from the address map, the reset state of its subchannel and the
 time at which it was sent. Each request carries a serial number in its
-column and tag, so that every command is unique in its lane.
+column and tag, so that every command is unique in its lane. Each
+request is given one of the fates below.
 
 ===========  ==========================================================
 Fate         Meaning
@@ -283,56 +284,56 @@ The runs below cover the cases found in the review of the model and
 bench changes (*Velan-MCS design review*). They run in ``make sim`` at
 the top only and are not part of the sign-off bench.
 
-====================  ======================================================
-Run                   Stimulus and run-specific checks
-====================  ======================================================
-reset_core,           ``reset_core`` and ``reset_chan`` built with the
-reset_chan with       synchronizer model ``tb/mcs_sync_skew.sv`` in place of
-``+sync_skew``        the RTL one (file list ``tb/mcs_top_tb_skew.f``). Each
-                      synchronizer instance draws from its name and
-                      ``+seed`` whether it resolves in two cycles or three,
-                      so the two synchronizers of a two-clock FIFO reset
-                      can differ by one cycle. Lanes 0 to 5 go idle after
-                      traffic before the core reset, and every lane is
-                      idle before the reset of lane 5, so that queues meet
-                      a reset empty at equal pointers other than zero. No
-                      command may be released twice or lost, and the
-                      discard counts stay exact.
-charge_bound          an uncontested one-thread stream of 16 to lane 3
-                      sets the credit delay of a request dispatched in its
-                      first cycle. Then 120 row misses of 64 threads, each
-                      to a new row, are queued with the banks not ready and
-                      released at full rate, and after 60 core cycles
-                      thread 9 streams 48 requests to lane 3 on the other
-                      link. The link credit leaves as an entry is
-                      dispatched, so each request's wait is timed from its
-                      credit. No request may wait more than three core
-                      cycles longer than in the uncontested stream, which
-                      with the five intake stages is the stream's bound of
-                      8 core cycles from the link pins to the queue write.
-                      The first request waits at I3, where the bench can't
-                      see it, and each later one waits as long in the link
-                      buffer. At least one row
-                      miss must still be unreleased when the stream has
-                      been sent. Prints ``charge_bound_worst_wait``.
-dispatch_edge         on each lane in turn, three requests reach the link
-                      pins from the core rise at which ``rst_ch<i>_n``
-                      falls, and six from the rise at which it rises. The
-                      requests are dispatched one a cycle from the rise at
-                      which they are sampled. The scoreboard gives each its
-                      fate from its send cycle, a request dispatched from
-                      the third core rise after the rise must be released,
-                      and each discard counter must equal the requests of
-                      its lane that were not released.
-ring_back_to_back     three ``rst_ring_n`` pulses in mid-traffic. A write
-                      of the top's ``hit_cost`` starts one ring cycle
-                      before the reset ends, a read of a partition node
-                      follows at once, and a read of ``hit_cost`` follows
-                      after one idle cycle. The write must be dropped whole
-                      and never take effect, both reads must come back
-                      intact with the reset values, and three reads of
-                      other nodes follow in step.
-====================  ======================================================
+======================  ======================================================
+Run                     Stimulus and run-specific checks
+======================  ======================================================
+reset_core, reset_chan  both with ``+sync_skew``, built with the
+                        synchronizer model ``tb/mcs_sync_skew.sv`` in place of
+                        the RTL one (file list ``tb/mcs_top_tb_skew.f``). Each
+                        synchronizer instance draws from its name and
+                        ``+seed`` whether it resolves in two cycles or three,
+                        so the two synchronizers of a two-clock FIFO reset
+                        can differ by one cycle. Lanes 0 to 5 go idle after
+                        traffic before the core reset, and every lane is
+                        idle before the reset of lane 5, so that queues meet
+                        a reset empty at equal pointers other than zero. No
+                        command may be released twice or lost, and the
+                        discard counts stay exact.
+charge_bound            an uncontested one-thread stream of 16 to lane 3
+                        sets the credit delay of a request dispatched in its
+                        first cycle. Then 120 row misses of 64 threads, each
+                        to a new row, are queued with the banks not ready and
+                        released at full rate, and after 60 core cycles
+                        thread 9 streams 48 requests to lane 3 on the other
+                        link. The link credit leaves as an entry is
+                        dispatched, so each request's wait is timed from its
+                        credit. No request may wait more than three core
+                        cycles longer than in the uncontested stream, which
+                        with the five intake stages is the stream's bound of
+                        8 core cycles from the link pins to the queue write.
+                        The first request waits at I3, where the bench cannot
+                        see it, and each later one waits as long in the link
+                        buffer. At least one row miss must still be
+                        unreleased when the stream has been sent. Prints
+                        ``charge_bound_worst_wait``.
+dispatch_edge           on each lane in turn, three requests reach the link
+                        pins from the core rise at which ``rst_ch<i>_n``
+                        falls, and six from the rise at which it rises. The
+                        requests are dispatched one a cycle from the rise at
+                        which they are sampled. The scoreboard gives each its
+                        fate from its send cycle. A request dispatched from
+                        the third core rise after the rise must be released,
+                        and each discard counter must equal the requests of
+                        its lane that were not released.
+ring_back_to_back       three ``rst_ring_n`` pulses in mid-traffic. A write
+                        of the top's ``hit_cost`` starts one ring cycle
+                        before the reset ends, a read of a partition node
+                        follows at once, and a read of ``hit_cost`` follows
+                        after one idle cycle. The write must be dropped whole
+                        and never take effect, both reads must come back
+                        intact with the reset values, and three reads of
+                        other nodes follow in step.
+======================  ======================================================
 
 5. Running the bench
 ====================
@@ -340,9 +341,9 @@ ring_back_to_back     three ``rst_ring_n`` pulses in mid-traffic. A write
 ``tb/mcs_top_tb.f`` lists the simulator options, the RTL, the project's
 macro models, the kit's cell models and the bench, and
 ``tb/mcs_chan_tb.f`` does the same for the partition's own bench. The
-commands below run every run in the project's simulator (see
-``tools/README.rst``). The sign-off command builds both benches itself
-in Verilator.
+commands below run every run in the project's simulator, which is
+named in ``tools/``. The sign-off command builds both benches itself in
+Verilator.
 
 =================  =============================================================
 Command            Runs
@@ -365,30 +366,32 @@ tasks, the release run alone compiled to one function of more than
 150,000 lines, which took over 20 minutes to build. The plan is
 therefore a class of the model package, whose methods are compiled once,
 and each run is started from a process of its own. The bench now builds
-in about a minute. ``+period_ns`` sets the period of ``clk_core``, or of every
+in about a minute.
+
+``+period_ns`` sets the period of ``clk_core``, or of every
 ``clk_ch<i>`` where ``+level=chan`` is also given, as in the
 partition's own sign-off configuration.
 
 6. Results
 ==========
 
-The results below were taken in the sign-off command's own build of
-the bench for its mutant step, with no mutant on and three runs at a time on
+The results below were taken in the sign-off command's own build of the
+bench for its mutant step, with no mutant on and three runs at a time on
 a loaded machine. Figures are rounded down.
 
 =============  ======  =======  ===================================================
 Run            Result  CPU (s)  Figure or finding
 =============  ======  =======  ===================================================
 workload       pass    0.7      ``accepted_per_kcycle`` 2000 (goal 1,900)
-release        pass    2.0      ``release_per_kcycle`` 1000 (goal 950); both
+release        pass    2.0      ``release_per_kcycle`` 1000 (goal 950), and both
                                 bursts leave in the predicted finish order on
                                 every lane
 reset_core     pass    0.7
 reset_chan     pass    1.7      request after the second reset discarded and counted
 reset_ring     pass    1.1      every register of all nine nodes written and read
                                 back both ways
-held_chan      pass    2.0      2000 requests per 1,000 core cycles; every discard
-                                counter past 256 and exact
+held_chan      pass    2.0      2000 requests per 1,000 core cycles, and every
+                                discard counter past 256 and exact
 back_to_back   pass    0.6      link turns as stated on all eight lanes
 single_credit  pass    0.8      exact credit counts for eight values of
                                 ``credit_init``
@@ -421,29 +424,29 @@ Each check added in this round was seen to fail on one fault planted
 by hand in a scratch copy of the RTL, with the design's own assertions
 switched off. The faults and the runs that failed are listed below.
 
-==========================  ============================================  =============
-Check                       Planted fault                                 Failing run
-==========================  ============================================  =============
-stamping order              slice 4 takes the SRAM word instead of the    release
-                            bypass
-stamping order              slice 2's SRAM clock held low                 release
-stamping order              partition 6, group 3: one pairwise finish     release
-                            compare forced
-clocks through a scrub      slice 6 scrub raises group 1 clocks that are  release
-pass                        ahead of VT instead of behind
-charged clock (+charge)     slice 4 return FIFO reloads its head instead  release
-                            of holding it
-scrub after the race        slice 3 never enters the scrub stall          reset_chan
-link turns                  the turn never changes                        back_to_back
-credit counts               partition 1 credit compare, bit 1 of the      single_credit
-                            count stuck at 0
-discard counters            bit 8 of the sum stuck at 0 (lane 2 and       held_chan
-                            lane 5), lane 3 copy synchronizer stuck
-hold time 40                partition 6, bank 7, bit 4 of the hold count  bank_hold
-                            ignored
-read-only write             a write to an unused partition address        reset_ring
-                            loads ``hold_cycles``
-==========================  ============================================  =============
+===========================  ============================================  =============
+Check                        Planted fault                                 Failing run
+===========================  ============================================  =============
+stamping order               slice 4 takes the SRAM word instead of the    release
+                             bypass
+stamping order               slice 2's SRAM clock held low                 release
+stamping order               partition 6, group 3, one pairwise finish     release
+                             compare forced
+clocks through a scrub pass  slice 6 scrub raises group 1 clocks that are  release
+                             ahead of VT instead of behind
+charged clock (+charge)      slice 4 return FIFO reloads its head instead  release
+                             of holding it
+scrub after the race         slice 3 never enters the scrub stall          reset_chan
+link turns                   the turn never changes                        back_to_back
+credit counts                partition 1 credit compare, bit 1 of the      single_credit
+                             count stuck at 0
+discard counters             bit 8 of the sum stuck at 0 (lane 2 and       held_chan
+                             lane 5), lane 3 copy synchronizer stuck
+hold time 40                 partition 6, bank 7, bit 4 of the hold count  bank_hold
+                             ignored
+read-only write              a write to an unused partition address        reset_ring
+                             loads ``hold_cycles``
+===========================  ============================================  =============
 
 The sign-off command's mutant draw at the top and the checks added for
 it are described in section 8.
@@ -606,32 +609,32 @@ changes, a check was added to one of the twelve runs. The checks are
 listed below. Each runs on every lane, because a mutant sits in one
 partition copy or one slice only.
 
-=====================  ============  =================================================
-Check                  Run           Rule
-=====================  ============  =================================================
-next row after a       row_starve    with ``hit_cost`` 1, a bank that has released row
-release                              X and offers the head of row Y at VT + s leaves
-                                     before a bank of a lower group at VT + s + 1,
-                                     for s = 10 and 61
-new row of lower       row_starve    a row's first request, arriving behind another
-finish                               row's request 3 later in the same bank, leaves
-                                     first, at four finish positions 8 apart
-row hit without        row_starve    a row hit in each of the 32 banks, each behind
-charge                               another bank's release that followed the one
-                                     that opened its row, carries no charge: the
-                                     next request of each group's thread falls
-                                     between fresh requests one finish below and
-                                     one above
-charges of a burst     miss_only     16 row misses of one thread in one group, with
-                                     the charge queue full, add exactly
-                                     16 x (``miss_cost`` - ``hit_cost``) to its clock
-VT held behind a       bank_hold     after a race of thread 255 at stride 255 past a
-waiting request                      waiting request, a fresh request leaves before a
-                                     saturated request sent in mid-race
-ring in scan_mode      reset_ring    with every clock root on ``scan_clk``, each node
-                                     answers, and each frame leaves the ring 8 cycles
-                                     after it enters (one register stage per node)
-=====================  ============  =================================================
+================================  ============  =================================================
+Check                             Run           Rule
+================================  ============  =================================================
+next row after a release          row_starve    with ``hit_cost`` 1, a bank that has released row
+                                                X and offers the head of row Y at VT + s leaves
+                                                before a bank of a lower group at VT + s + 1,
+                                                for s = 10 and 61
+new row of lower finish           row_starve    a row's first request, arriving behind another
+                                                row's request 3 later in the same bank, leaves
+                                                first, at four finish positions 8 apart
+row hit without charge            row_starve    a row hit in each of the 32 banks, each behind
+                                                another bank's release that followed the one
+                                                that opened its row, carries no charge. The
+                                                next request of each group's thread falls
+                                                between fresh requests one finish below and
+                                                one above.
+charges of a burst                miss_only     16 row misses of one thread in one group, with
+                                                the charge queue full, add exactly
+                                                16 x (``miss_cost`` - ``hit_cost``) to its clock
+VT held behind a waiting request  bank_hold     after a race of thread 255 at stride 255 past a
+                                                waiting request, a fresh request leaves before a
+                                                saturated request sent in mid-race
+ring in scan_mode                 reset_ring    with every clock root on ``scan_clk``, each node
+                                                answers, and each frame leaves the ring 8 cycles
+                                                after it enters (one register stage per node)
+================================  ============  =================================================
 
 VT itself is not visible at the ports, so each finish-time case is set
 up while every bank of the lane is held not ready and VT stands still,
@@ -642,33 +645,31 @@ below. Each check was first seen to fail on the same change planted in
 a scratch copy of the RTL in the project's simulator, and then on the
 mutant itself in the sign-off command's model.
 
-===================================  =========================================  ===============
-Place                                Change                                     Outcome
-===================================  =========================================  ===============
-partition 0, search for the next     finish bit 0 of the search result stuck    row_starve
-candidate                            at 1
-partition 6, candidate of a bank     bit 5 of the current key cleared in the    row_starve
-                                     compare with a new row
-partition 0, row-hit test            row bit 0 of the release stuck at 1 in     row_starve
-                                     the compare with the open row
-partition 2, least pending finish    merge of the entries read stuck at 0       bank_hold
-slice 7, return FIFO                 valid flag inverted while held             miss_only
-lane 1, ring clock multiplexer       ``scan_clk`` inverted                      reset_ring
-slice 4, return FIFO (control)       head reloaded while held                   miss_only
-partition 0, open row of bank 21     loaded on every release                    row_starve
-(control)
-slice 3, scrub stall (control)       never entered                              reset_chan
-slice 1, charge issue (control)      bypass taken from the request's match      survives
-partition 5, least pending finish    pass-valid term of the merge stuck at 1    survives
-(control)
-partition 0, intake room test        bit 3 of the count stuck at 1              survives
-slice 4, scrub address after a       bit 5 inverted, so the first pass starts   survives
-sweep                                at thread 32
-slice 0, live flag of the core side  stuck at 1                                 survives
-partition 1, configuration copy      dirty flag set whenever no write arrives   survives
-partition 6, ring node (control)     frame start taken from any byte            survives
-partition 4, sync answer (control)   port held invalid one cycle more           survives
-===================================  =========================================  ===============
+===========================================  =========================================  ===============
+Place                                        Change                                     Outcome
+===========================================  =========================================  ===============
+partition 0, search for the next candidate   finish bit 0 of the search result stuck    row_starve
+                                             at 1
+partition 6, candidate of a bank             bit 5 of the current key cleared in the    row_starve
+                                             compare with a new row
+partition 0, row-hit test                    row bit 0 of the release stuck at 1 in     row_starve
+                                             the compare with the open row
+partition 2, least pending finish            merge of the entries read stuck at 0       bank_hold
+slice 7, return FIFO                         valid flag inverted while held             miss_only
+lane 1, ring clock multiplexer               ``scan_clk`` inverted                      reset_ring
+slice 4, return FIFO (control)               head reloaded while held                   miss_only
+partition 0, open row of bank 21 (control)   loaded on every release                    row_starve
+slice 3, scrub stall (control)               never entered                              reset_chan
+slice 1, charge issue (control)              bypass taken from the request's match      survives
+partition 5, least pending finish (control)  pass-valid term of the merge stuck at 1    survives
+partition 0, intake room test                bit 3 of the count stuck at 1              survives
+slice 4, scrub address after a sweep         bit 5 inverted, so the first pass starts   survives
+                                             at thread 32
+slice 0, live flag of the core side          stuck at 1                                 survives
+partition 1, configuration copy              dirty flag set whenever no write arrives   survives
+partition 6, ring node (control)             frame start taken from any byte            survives
+partition 4, sync answer (control)           port held invalid one cycle more           survives
+===========================================  =========================================  ===============
 
 The scrub-stall mutant is caught by the race of ``reset_chan`` since the
 charge write became a case over the eight groups. Before that, the
