@@ -28,14 +28,14 @@ moves the size directly. The plan asks for the depth within 32 to 64
 that comes nearest 24,000 cells, which is 32. ``BATCH_DEPTH`` was set
 to 32 in the RTL's default, and synthesis no longer overrides it.
 
-Placement at 48 entries met timing with ideal clocks:
+Placement at 48 entries met timing with ideal clocks, as below.
 
-======  =========  =====  =============================================
-Clock   WNS (ps)   TNS    Worst path
-======  =========  =====  =============================================
-clk_ch  +117.0     0      ``u_vtime.position[1]`` to ``bound_finish[7]``
-clk_fwd +372.9     0      ``u_lane.cmd_valid`` to ``cmd_valid``
-======  =========  =====  =============================================
+=======  =========  =====  =============================================
+Clock    WNS (ps)   TNS    Worst path
+=======  =========  =====  =============================================
+clk_ch   +117.0     0      ``u_vtime.position[1]`` to ``bound_finish[7]``
+clk_fwd  +372.9     0      ``u_lane.cmd_valid`` to ``cmd_valid``
+=======  =========  =====  =============================================
 
 The 50 command flip-flops and the ``clk_fwd`` cells sat in their fenced
 two-row region at the lane pins. No RTL change for timing was needed.

@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. r02_top_first_place.rst
-.. First placement of the top and a trial clk_core tree
+.. First top placement and a trial clk_core tree
 .. ------------------------------------------------------------------
 
 ========================================================
@@ -20,7 +20,7 @@ Synthesis gave 34,099 cells of the top's own, with 8,942 registers,
 against the plan's 12,000. Most of them sit in the eight slices (about
 3,900 cells each). The figure is listed as open in the README.
 
-Placed timing with ideal clocks at the slow corner:
+Placed timing with ideal clocks at the slow corner is given below.
 
 =========  ========  ==================================================
 Clock      WNS (ps)  Worst path
@@ -35,17 +35,17 @@ The ``scan_en`` misses come from the partition view's 900 ps setup on
 question between the levels, not a path to fix in the RTL.
 
 The trial tree, built from SLVT buffers with the SRAM clock pins taken
-off and hung on the nearest register leaf afterwards, gave this at the
-slow corner:
+off and hung on the nearest register leaf afterwards, gave the figures
+below at the slow corner.
 
-===========================  ========  ======
-Figure                       Measured  Target
-===========================  ========  ======
-clk_core insertion, mean     295.9 ps  --
-clk_core insertion, maximum  320.2 ps  350 ps
-clk_core skew                28.9 ps   80 ps
-SRAM clock pins              327 to 348 ps  --
-===========================  ========  ======
+===========================  =============  ======
+Figure                       Measured       Target
+===========================  =============  ======
+clk_core insertion, mean     295.9 ps       none
+clk_core insertion, maximum  320.2 ps       350 ps
+clk_core skew                28.9 ps        80 ps
+SRAM clock pins              327 to 348 ps  none
+===========================  =============  ======
 
 An earlier trial with RVT buffers reached 610 ps of insertion, so the
 tree is built from SLVT cells. The floorplan's clock reach holds.

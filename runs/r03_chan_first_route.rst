@@ -20,9 +20,9 @@ Before repair in shift mode, hold missed by up to 88 ps, because the
 Repair now covers both modes at both corners, with margins of 20 ps
 for setup and 12 ps for hold.
 
-The lane window was measured with a trial script at the slow corner:
-the command bits spread over 51 ps and the ``clk_fwd`` rise came 747
-ps after the window's centre, which misses both targets. Each command
+The lane window was measured with a trial script at the slow corner.
+The command bits spread over 51 ps and the ``clk_fwd`` rise came 747 ps
+after the window's centre, which misses both targets. Each command
 bit's output inverter became INVx3 and the delay cell in the
 ``clk_fwd`` path HB4xp67, which gave the figures below.
 
@@ -33,7 +33,7 @@ slow        33           810 ps                50 ps, 833 +/- 60 ps
 fast        15           826 ps                50 ps, 833 +/- 60 ps
 ==========  ===========  ====================  ==========
 
-Stage by stage (ps):
+The slack by stage is given below, in ps.
 
 ==================  ==========  =========  =========  ======
 Stage               Setup SS    Hold SS    Hold FF    Cells

@@ -9,14 +9,14 @@ R04: first whole sign-off run of the partition
 
 The sign-off command ran whole on the routed partition of R03, before
 the lane cells were resized. It took 23 minutes and ended with
-``SIGNOFF FAIL``: 20 checks passed and 8 failed.
+``SIGNOFF FAIL``, with 20 checks passed and 8 failed.
 
 Every layout, timing and deck check passed. Setup slack was +62.2 ps
 at the slow corner and hold +12.4 ps at the fast one, DRC and LVS were
 clean, and the static drop was 0.205%. Equivalence with the synthesized
 netlist and with the RTL passed.
 
-The failures, from the report:
+The failures read as follows in the report.
 
 .. code-block:: text
 
@@ -31,7 +31,7 @@ The failing bench run also stopped coverage, mutants and gatesim. The
 design check failed because the specification document was not yet in
 the tree.
 
-The causes and the fixes that followed:
+The causes and the fixes that followed are listed below.
 
 - The ring node lost the bytes of a frame that started in the first
   cycle after its reset. The interface now states when a reset ends,
@@ -44,5 +44,5 @@ The causes and the fixes that followed:
   RTL now corrects. The slice also took a row miss's return message only
   once its charge had gone through, so the partition's return queue
   filled and picks stopped. With the first fix alone the bench measured
-  925 releases per 1,000 cycles; the slice is changed next.
+  925 releases per 1,000 cycles. The slice is changed next.
 - ``runs/signoff.csv`` is written with ``--record`` once a run passes.

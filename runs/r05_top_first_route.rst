@@ -29,7 +29,7 @@ Four problems decided the shape of the top's back end.
   Clocking the SRAMs two tree levels earlier made hold worse (-236 ps
   before repair) and was dropped.
 
-Timing after each stage (ps):
+The timing after each stage is given below, in ps.
 
 ==================  =============  ========  ========  =================
 Stage               clk_core SS    Hold SS   Hold FF   Shift hold SS/FF
@@ -40,13 +40,13 @@ detailed route      +2.2           +13.7     +9.4      -23.9 / +0.9
 ECO, finish         +10.0          +13.7     +10.6     -23.9 / +0.9
 ==================  =============  ========  ========  =================
 
-One path missed setup by 2.2 ns at every stage: the scan hop from a
-``clk_ch4`` flip-flop to a ``clk_ch5`` one through a lockup latch,
+One path missed setup by 2.2 ns at every stage. It was the scan hop from
+a ``clk_ch4`` flip-flop to a ``clk_ch5`` one through a lockup latch,
 which the constraints related to no clock. The same miss stopped hold
-repair on the ``scan_in[2]`` and ``scan_in[3]`` paths in shift mode.
-The fix was in the constraints: the top's scan ports now take the
-clocks of the flip-flops that the stitch puts at each chain's ends,
-and each hop between two roots is bounded like a crossing.
+repair on the ``scan_in[2]`` and ``scan_in[3]`` paths in shift mode. The
+fix was in the constraints. The top's scan ports now take the clocks of
+the flip-flops that the stitch puts at each chain's ends, and each hop
+between two roots is bounded like a crossing.
 
 Global routing left 3 tracks of overflow on 3 gcell edges that still
 had free tracks, and detailed routing ended with no violation.

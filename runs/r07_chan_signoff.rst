@@ -9,10 +9,11 @@ R07: sign-off run of the rebuilt partition
 
 The sign-off command ran whole, with ``--record``, on the partition of
 R06 (commit 93903a9). It took 28 minutes and ended with ``SIGNOFF
-FAIL``: 25 checks passed and 2 failed.
+FAIL``, with 25 checks passed and 2 failed.
 
 Every layout, timing, logic and deck check passed, and so did the
-bench, coverage and gate-level simulation. The main figures:
+bench, coverage and gate-level simulation. The main figures are given
+below.
 
 ==========================  ===========
 Figure                      Value
@@ -27,7 +28,7 @@ placed cells                26,177
 utilization                 63.6%
 ==========================  ===========
 
-The two failures, from the report:
+The two failures read as follows in the report.
 
 .. code-block:: text
 

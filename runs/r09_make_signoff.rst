@@ -14,10 +14,10 @@ sign-off. This was the first build with two shift clocks in the
 partition's constraints (9a64db2). The partition took 3 minutes from RTL
 to views at 8 threads and the top 10 minutes.
 
-Layout
-======
+1. Layout
+=========
 
-The flow's own timing after extraction, in ps:
+The flow's own timing after extraction is given below, in ps.
 
 ==========  ========  ========  ========  ========  ======  ==========
 Level       Setup SS  Hold SS   Hold FF   Shift FF  Cells   Area um^2
@@ -31,12 +31,13 @@ the crossings between ``clk_ring`` and ``clk_ch`` that the new shift
 constraints time with 150 ps of hold uncertainty. Both levels routed
 with no router violation.
 
-Partition sign-off
-==================
+2. Partition sign-off
+=====================
 
 ``SIGNOFF FAIL``, with 25 checks passed. Setup slack was +88.2 ps at SS
 and hold slack +13.0 ps at FF, the static IR drop 0.184% on VDD and
-0.159% on VSS, and power 2.88 mW. The lines that did not pass:
+0.159% on VSS, and power 2.88 mW. The lines that did not pass are quoted
+below.
 
 .. code-block:: text
 
@@ -48,16 +49,17 @@ and hold slack +13.0 ps at FF, the static IR drop 0.184% on VDD and
 The release goal measured 990 against 950, so its pending row was
 removed (7778769).
 
-Top sign-off
-============
+3. Top sign-off
+===============
 
 ``SIGNOFF FAIL``, with 24 checks passed, after 3 hours and 10 minutes at
 7 cores, two thirds of it in the DRC deck (300 of 1,500 windows) and
 the single-threaded audits of the constraints. Every layout, deck,
 logic, power and IR check passed. Setup slack was +9.2 ps at SS, on a
 status input into partition 6, and the static IR drop 1.02% on VDD and
-1.90% on VSS, against the top's 2%. Three checks failed, and mutants and
-levels were open (levels because the partition's run had failed):
+1.90% on VSS, against the top's 2%. Three checks failed, and mutants
+and levels were open (levels because the partition's run had failed).
+The report reads as follows.
 
 .. code-block:: text
 
@@ -98,10 +100,10 @@ slice 5 over 54 um. That is still over the limit, so the change was
 not kept. The next step is a buffer of its own beside each SRAM clock
 pin, so that no register leaf carries an SRAM pin and its long wire.
 
-Project checks
-==============
+4. Project checks
+=================
 
-Run on the same build: flat timing passed in both modes at both
+On the same build, flat timing passed in both modes at both
 corners (shift hold +11.3 ps at FF, against -12.3 ps before the second
 shift clock), and so did the lane window on all eight placements
 (23.5 ps at SS, 9.8 ps at FF at most), the SLVT share (2.3%), the

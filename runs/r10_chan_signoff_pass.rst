@@ -11,12 +11,12 @@ Both runs below judged the partition that ``make -j2 signoff`` built
 from a clean checkout of da4ed5c. Its synthesized netlist is the same,
 byte for byte, as that of R09, and so is its layout.
 
-First run, da4ed5c
-==================
+1. First run, da4ed5c
+=====================
 
 A checker of the partition's ports had been attached to every
 partition copy of the top's bench by a ``bind`` statement. The run
-passed 26 checks, mutants included, and failed one:
+passed 26 checks, mutants included, and failed the one below.
 
 .. code-block:: text
 
@@ -30,10 +30,11 @@ ports, stands in for the slice and the back end, and carries the same
 checker on the port signals. It is listed as the partition's extra
 bench (e31506a).
 
-Second run, e31506a
-===================
+2. Second run, e31506a
+======================
 
-``SIGNOFF PASS mcs_chan: 27 passed``, in 25 minutes at 7 cores.
+The run ended with ``SIGNOFF PASS mcs_chan: 27 passed``, in 25 minutes
+at 7 cores. Its figures are compared with those of R09 below.
 
 ==============================  ===============  ===============
 Figure                          R09 (ae4fb2c)    R10 (e31506a)

@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. r11_top_signoff.rst
-.. Top rebuilt with the input hold fix, and its sign-off
+.. Top rebuilt with the input hold fix, its sign-off
 .. ------------------------------------------------------------------
 
 ============================================
@@ -9,7 +9,12 @@ R11: the top rebuilt with the input hold fix
 
 ``make top`` rebuilt the top from its clock tree stage on 65b9e19, with
 the shift constraints that close every input 20 ps below its budget,
-beside the partition of R10. The flow's own figures, extracted:
+beside the partition of R10.
+
+1. Layout
+=========
+
+The flow's own figures after extraction are given below.
 
 ==========  ========  ========  ========  ========  ======  ==========
 Level       Setup SS  Hold SS   Hold FF   Shift FF  Cells   Area um^2
@@ -22,7 +27,7 @@ of tracks, and detailed routing ended with no violation. ``clk_core``
 reached 319.3 ps at most with 46.5 ps of skew at SS.
 
 Flat timing of the whole hierarchy passed in both modes at both
-corners. Worst slack by clock, in ps:
+corners. The worst slack by clock is given below, in ps.
 
 ===========  ========  =======  ========  =======
 Clock        Setup SS  Hold SS  Setup FF  Hold FF
@@ -39,8 +44,8 @@ at FF at most, with ``clk_fwd`` 824.2 to 834.8 ps after the window's
 centre at SS and 830.7 to 835.6 ps at FF. SLVT cells were 2.5% of
 274,403.
 
-Sign-off
-========
+2. Sign-off
+===========
 
 The top's whole sign-off run on this layout (started on 5d4466d) was
 killed by the kernel for lack of memory after 66 minutes, while the
@@ -51,7 +56,7 @@ simulation passed 24 of 24 with the assertion fix, and mutants were
 open at 13 of 30 on that commit's bench. There was no time for a second
 whole run before this landing, so the top has no verdict on this
 layout. A run of ``slack``, ``clocks``, ``electrical`` and ``levels``
-followed:
+followed.
 
 The timing sessions of that run ended as below. ``clocks`` and
 ``levels`` had not ended when the work landed.

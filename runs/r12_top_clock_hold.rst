@@ -14,8 +14,8 @@ outlines). The placement came out the same as before, so the figures
 below compare one placement under the old and the new clock tree and
 repair stages. All slack is in ps.
 
-Clock slew and SRAM hold
-========================
+1. Clock slew and SRAM hold
+===========================
 
 The clock tree stage took the SRAMs' clock pins off before the tree was
 built and hung each on the nearest register leaf afterwards. Sign-off
@@ -33,8 +33,9 @@ the typical corner alone) read the same leaf on the old layout:
 The same leaf set the SRAMs' hold. Each SRAM pin sat at the far end of a
 large leaf, so the SRAM was clocked well after the registers that
 launch into it, and the 50 ps hold of its typical-only view had to be
-met by hold buffers on every address and data pin. A write data pin of
-slice 0 at FF before the change, clock tree abridged:
+met by hold buffers on every address and data pin. The path to a write
+data pin of slice 0 at FF before the change is shown below, with the
+clock tree abridged.
 
 .. code-block:: text
 
@@ -54,17 +55,17 @@ against 20 and 212 after the change.
 Each SRAM clock pin now has a BUFx4f of its own beside the pin. The
 clock tree stage finds the earliest register that launches into that
 side of the SRAM and taps the driver from that register's branch, one
-tree level higher at a time, until the SRAM is clocked 10 ps ahead of
-it at FF. The root buffer's nets are never tapped, because a trial
-that allowed them put ten drivers and their wires on the ``clk_core``
-root buffer, 109 fF in all, which every ``clk_core`` register waits
-for. With the drivers on their taps while the shift tree was built,
-``scan_clk`` reached the ``clk_core`` multiplexer 113 ps after the lane
-6 multiplexer at SS, and shift hold before repair read -118 ps at FF. The drivers are now taken off their taps for that
-step, which brought it to -66 ps. Most drivers tap the third net above
-the launching register's leaf, and the vc SRAMs of five slices the
-fifth. The write data pins now need no hold buffer, and the read side
-keeps one here:
+tree level higher at a time, until the SRAM is clocked 10 ps ahead of it
+at FF. The root buffer's nets are never tapped, because a trial that
+allowed them put ten drivers and their wires on the ``clk_core`` root
+buffer, 109 fF in all, which every ``clk_core`` register waits for. With
+the drivers on their taps while the shift tree was built, ``scan_clk``
+reached the ``clk_core`` multiplexer 113 ps after the lane 6 multiplexer
+at SS, and shift hold before repair read -118 ps at FF. The drivers are
+now taken off their taps for that step, which brought it to -66 ps. Most
+drivers tap the third net above the launching register's leaf, and the
+virtual-clock SRAMs of five slices the fifth. The write data pins now
+need no hold buffer, and the read side keeps one on the path below.
 
 .. code-block:: text
 
@@ -74,8 +75,8 @@ keeps one here:
     224.8 ^ u_slice0.u_queue_ram.u_macro/rclk, from macro_clock_driver_1
      20.5   slack (MET)
 
-Shift hold on the status inputs
-===============================
+2. Shift hold on the status inputs
+==================================
 
 Sign-off failed hold in shift at FF on 13 status inputs of lane 0 into
 ``u_chan0``. The input budgets count from the register nearest the
@@ -101,8 +102,8 @@ one corner now reads the same worst setup and hold as the flow in every
 mode and corner, and the lane 0 status inputs have +26.8 ps in shift at
 FF.
 
-Outlines
-========
+3. Outlines
+===========
 
 Both outlines are set values in the layout settings (597.942 x 249.210
 um and 55.782 x 125.820 um). The partition's floorplan was run alone on
@@ -117,8 +118,8 @@ latch at each change, and it failed a copy of the settings with two
 roots of chain 2 swapped. On the layouts of this run both levels pass
 every item.
 
-Results
-=======
+4. Results
+==========
 
 The table compares the top of R11 with this run. Slack is read in a
 session of one mode at one corner on the flow's extracted parasitics,
@@ -150,13 +151,14 @@ Global route left 3 tracks of overflow on 3 edges, all with free
 tracks, and detailed routing ended with no violation. Every
 clock met its insertion and skew limits at both corners.
 
-Sign-off
-========
+5. Sign-off
+===========
 
 ``signoff run --only clocks`` was started on this layout and stopped
 after 44 minutes, in a constraint audit after all six timing sessions
 had reported, because the machine was then needed for the whole runs.
-It gave no verdict. Its timing sessions report, in ps:
+It gave no verdict. Its timing sessions reported the figures below, in
+ps.
 
 =====  ========  ========  ========
 Mode   Corner    Setup     Hold
@@ -169,8 +171,8 @@ shift  FF        +913.6    +11.4
 shift  TT        +808.9    +20.8
 =====  ========  ========  ========
 
-Not checked
-===========
+6. Not checked
+==============
 
 The clock slew, insertion and port-register items of sign-off have no
 verdict on this layout, and its other checks were not run. The views,

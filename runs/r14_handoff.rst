@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. r14_handoff.rst
-.. Hand-off views, their load check and the lane windows with OCV
+.. Hand-off views, load check and lane windows with OCV
 .. ------------------------------------------------------------------
 
 ========================================================
@@ -9,21 +9,21 @@ R14: hand-off views and lane windows with OCV
 
 ``make handoff``, ``make lanes`` and their bad cases ran on commits
 a63bbe3 to 220087e, last on 220087e for the views and reports below,
-against the routed layouts of R11: the top built on
-65b9e19 beside the partition of R10, whose GDS has the digest that the
+against the routed layouts of R11. The top of R11 was built on 65b9e19
+beside the partition of R10, whose GDS has the digest that the
 partition's passing sign-off run read. No layout was rebuilt. Every
 session ran with two threads, and the largest that was measured, the
 flat top of the lane window, peaked at 1.4 GB.
 
-Views and load check
-====================
+1. Views and load check
+=======================
 
 ``make handoff`` wrote 32 views and checked them in eight minutes, and
 listed each view in the manifest with its corner, mode, commit, run and
-digest. The GDS and both netlists are the flow's own, and the abstracts,
-timing models, parasitics and pin constraints were written one corner
-and view a session. The top's three timing models are marked as estimates,
-because the SRAMs have typical-only Liberty.
+digest. The GDS and both netlists are the flow's own, and the
+abstracts, timing models, parasitics and pin constraints were written
+one corner and view a session. The top's three timing models are marked
+as estimates, because the SRAMs have typical-only Liberty.
 
 The pin constraints move each budget that counts from a reference
 register to the pin, by that register's clock arrival at the corner.
@@ -50,8 +50,8 @@ that the launching register shares with the reference register.
 The load check read every level's abstract and timing model under a
 wrapper with the pin constraints, and every netlist with its parasitics
 and the pin constraints of both modes, each in a fresh timing session,
-then each GDS. All 20 loads passed. Worst slack in ps, as the load
-sessions timed it:
+then each GDS. All 20 loads passed. The worst slack as the load
+sessions timed it is given below, in ps.
 
 ==========  ==========  =====  ===============  ===============  ===============
 Level       Load        Mode   SS setup / hold  TT setup / hold  FF setup / hold
@@ -92,19 +92,20 @@ must:
    FAIL  handoff_load mcs_chan model func SS: abstract and timing model
          have the same 220 pins (abstract only: , model only: cmd_valid)
 
-Lane window with OCV
-====================
+2. Lane window with OCV
+=======================
 
-The lane window had been judged on the mean of each bit's early and
-late arrival, which drops OCV. The window with OCV that R11 quoted
-beside it (94.1 ps) kept the pessimism of the clock path that every bit
-shares. The script now finds the deepest clock pin that the 50 bits and
+The lane window had been judged on the mean of each bit's early and late
+arrival, which drops OCV. The window with OCV that R11 quoted beside it
+(94.1 ps) kept the pessimism of the clock path that every bit shares.
+The script now finds the deepest clock pin that the 50 bits and
 ``clk_fwd`` share (``lane_clock1699/Y`` in every placement), takes the
-path up to it at its nominal delay, and keeps the timer's early and
-late arrivals with the 5% derates past it. It also judges ``clk_fwd``
-early and late, and the back end's setup and hold margins after its
-route. It fails when a path past the shared pin shows less spread
-between early and late than the derates give.
+path up to it at its nominal delay, and keeps the timer's early and late
+arrivals with the 5% derates past it. It also judges ``clk_fwd`` early
+and late, and the back end's setup and hold margins after its route. It
+fails when a path past the shared pin shows less spread between early
+and late than the derates give. The worst figures of the eight
+placements are compared with those of R11 below.
 
 =============================  ==============  ==============  ==============  ==============
 Figure, worst of 8 placements  R11 SS (mean)   R14 SS          R11 FF (mean)   R14 FF
@@ -150,34 +151,32 @@ Its latest bit is ``cmd_parity`` (443.3 ps late) and its earliest
 49.8 ps at SS, so every copy has less than 1 ps left. Past the shared
 pin, each bit's path is about 170 ps long at SS and its early and late
 arrivals lie about 26 ps apart, on top of the 23 ps by which the bits'
-nominal arrivals differ. On the late paths of the partition alone at
-SS, the flip-flop of ``cmd_parity`` drives 3.3 fF and its inverter
-2.7 fF into the port buffer (29.8 ps of slew), where those of
-``cmd_data[45]`` drive 2.3 fF and 1.0 fF, and the bit arrives 22.4 ps
-later. The miss is to be mended in the partition, on
-that output path and the placement of the command flip-flops, not in
-the measurement, and was not mended here. The partition alone reads
-49.5 ps at SS and 22.2 ps at FF.
+nominal arrivals differ. On the late paths of the partition alone at SS,
+the flip-flop of ``cmd_parity`` drives 3.3 fF and its inverter 2.7 fF
+into the port buffer (29.8 ps of slew), where those of ``cmd_data[45]``
+drive 2.3 fF and 1.0 fF, and the bit arrives 22.4 ps later. The miss is
+to be mended in the partition, on that output path and the placement of
+the command flip-flops, not in the measurement, and was not mended here.
+The partition alone reads 49.5 ps at SS and 22.2 ps at FF.
 
 The late-bit case of ``tests/cases/lane_window_late_bit.sed`` failed all
 eight placements (118.3 to 121.7 ps at SS), and the partition alone
 (121.6 ps).
 
-At the top's ports the lanes are wider: 75.9 to 186.0 ps at SS and 28.5
-to 78.1 ps at FF, with ``clk_fwd`` 567.2 to 774.5 ps after the centre.
-Each command bit passes 6 to 11 cells of the south strip after the
-partition pin, and ``clk_fwd3`` one. Of the ten cells after
+At the top's ports the lanes are wider, at 75.9 to 186.0 ps at SS and
+28.5 to 78.1 ps at FF, with ``clk_fwd`` 567.2 to 774.5 ps after the
+centre. Each command bit passes 6 to 11 cells of the south strip after
+the partition pin, and ``clk_fwd3`` one. Of the ten cells after
 ``cmd3_data[45]``, nine are hold buffers. The specification judges the
 partition pins, so these figures are reported and not judged.
 
 The buffers can only serve shift mode, because in functional mode the
 command outputs keep more than 675 ps of hold slack (R11). In shift mode
-the command ports are among the
-outputs that the tester holds, with a minimum output delay of 0 against
-the mean arrival of ``scan_clk``, which reaches its reference register
-in ``u_chan5`` 384.1 ps after the pin at FF. The command bits leave the
-partition earlier than that, and the top's repair delayed them. The
-flat shift session at FF reads:
+the command ports are among the outputs that the tester holds, with a
+minimum output delay of 0 against the mean arrival of ``scan_clk``,
+which reaches its reference register in ``u_chan5`` 384.1 ps after the
+pin at FF. The command bits leave the partition earlier than that, and
+the top's repair delayed them. The flat shift session at FF reads:
 
 .. code-block:: text
 
@@ -192,8 +191,8 @@ The shift constraints of the command outputs thus widen the functional
 lane at the block pins, to as much as 186.0 ps at SS. They were not
 changed here.
 
-Not run or not checked
-======================
+3. Not run or not checked
+=========================
 
 * ``make handoff`` and ``make lanes`` ran in a work tree on the
   existing layouts, not from a clean checkout after ``make signoff``.
