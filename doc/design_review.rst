@@ -197,6 +197,8 @@ The findings below were not taken into the plan.
      - minor
      - They stay at twice each estimate, because synthesis settings
        alone move the count by about half and the check is a ceiling.
+       At RTL freeze the top's plan was corrected to 36,000 cells and
+       its ceiling to 72,000.
      - the project's cell count against the planned size, and
        ``BATCH_DEPTH``
    * - NT-2

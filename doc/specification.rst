@@ -657,7 +657,7 @@ threads and two groups passed 13 million states without an error and
 had not finished after 280 s. Three threads are needed because only a
 word in the middle of a pass shows the stall fault. The link buffer is
 not in the model, so the bound for a stream of one thread is shown by
-the argument in section 3.2 and by the ``one_thread`` bench run. The
+the argument in section 3.2 and by the ``back_to_back`` bench run. The
 model has a single charge and no charge queue, so a charge enters I3
 only when no request waits and the turns of section 3.2 are not in it.
 They are covered by the argument there, by the slice's wait assertions
@@ -693,42 +693,44 @@ and section 3.
 =====================
 
 The self-checking testbench is written from this specification and
-*Velan-MCS interface* by someone other than the RTL's author, with a
-reference model as its scoreboard. The runs below are planned.
+*Velan-MCS interface*, not from the RTL, with a reference model as its
+scoreboard. The sign-off runs are listed below. *Velan-MCS
+verification* lists them with the runs that were added for the review
+cases.
 
-===========  ================================================================
-Run          Checks
-===========  ================================================================
-workload     both links every cycle to different subchannels, rows reused
-             about four times, prints ``FIGURE accepted_per_kcycle``, gives
-             the activity for power
-release      partition 0 burst as in section 9, prints
-             ``FIGURE release_per_kcycle``
-reset_core   rst_core_n alone in mid-traffic, then an access in the first
-             cycle after it. No command is released twice or after its
-             queue was cleared, and six credits per link return after the
-             sweeps.
-reset_ch     rst_ch<i>_n alone in mid-traffic at high virtual time, then two
-             threads. Discards are counted, and the order after the sweep
-             is fair.
-reset_ring   rst_ring_n alone in mid-traffic. No transfer is disturbed, and
-             the registers read their reset values.
-one_thread   back-to-back requests of one thread, and four threads to one
-             subchannel, checking delivery, order and the latency of
-             section 3.2
-held_reset   one subchannel held in reset while others carry traffic, and
-             across a core reset. The others get their credits.
-credit_one   one back-end credit. Commands never exceed credits, and no bank
-             gets two commands within its hold time.
-not_ready    a bank not ready for 200 subchannel cycles under a thread of
-             the largest stride, then a write and a read to one row in
-             arrival order
-miss_only    every release a row miss, and every request delivered
-parity       injected status parity errors, with the counter read over the
-             ring
-row_hog      a stream of row hits while another row of the bank waits with a
-             lower finish time. The waiting request goes out.
-===========  ================================================================
+=============  ================================================================
+Run            Checks
+=============  ================================================================
+workload       both links every cycle to different subchannels, rows reused
+               about four times, prints ``FIGURE accepted_per_kcycle``, gives
+               the activity for power
+release        partition 0 burst as in section 9, prints
+               ``FIGURE release_per_kcycle``
+reset_core     rst_core_n alone in mid-traffic, then an access in the first
+               cycle after it. No command is released twice or after its
+               queue was cleared, and six credits per link return after the
+               sweeps.
+reset_chan     rst_ch<i>_n alone in mid-traffic at high virtual time, then two
+               threads. Discards are counted, and the order after the sweep
+               is fair.
+reset_ring     rst_ring_n alone in mid-traffic. No transfer is disturbed, and
+               the registers read their reset values.
+back_to_back   back-to-back requests of one thread, and four threads to one
+               subchannel, checking delivery, order and the latency of
+               section 3.2
+held_chan      one subchannel held in reset while others carry traffic, and
+               across a core reset. The others get their credits.
+single_credit  one back-end credit. Commands never exceed credits, and no bank
+               gets two commands within its hold time.
+bank_hold      a bank not ready for 200 subchannel cycles under a thread of
+               the largest stride, then a write and a read to one row in
+               arrival order
+miss_only      every release a row miss, and every request delivered
+parity         injected status parity errors, with the counter read over the
+               ring
+row_starve     a stream of row hits while another row of the bank waits with a
+               lower finish time. The waiting request goes out.
+=============  ================================================================
 
 The RTL carries assertions for what the ports cannot show: the wait
 of a request at I3 of section 3.2, no bank picked while busy, no
