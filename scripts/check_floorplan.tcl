@@ -278,6 +278,11 @@ if {$level eq "mcs_chan"} {
     set bottom [expr {[$core yMin] + $global_place(lane_row_base) * $row_height}]
     set top    [expr {$bottom + $global_place(lane_rows) * $row_height}]
 
+    # After global placement each bit's cells stand over its pin in
+    # the slot rows, which may be more than the placer's region
+    set slot_rows [expr {[info exists global_place(slot_rows)] ? $global_place(slot_rows) : $global_place(lane_rows)}]
+    set slot_top  [expr {$bottom + $slot_rows * $row_height}]
+
     # The flow's region must have the settings' rows and width and
     # cover the middle of the lane pins; where it is missing, the
     # window centred on the pins stands in.
@@ -311,7 +316,7 @@ if {$level eq "mcs_chan"} {
             continue
         }
         incr flops
-        if {![inside [$inst getBBox] $left $bottom $right $top]} {
+        if {![inside [$inst getBBox] $left $bottom $right $slot_top]} {
             lappend outside [$inst getName]
         }
     }
@@ -320,7 +325,7 @@ if {$level eq "mcs_chan"} {
             [expr {[llength $region_faults] ? ": [some $region_faults]" : ""}]]
     result lane_registers [expr {[llength $outside] == 0 && $flops > 0}] \
         [format "%d lane flip-flops for %d ports, %d outside the %d rows of %.1f um at the lane pins%s" \
-            $flops [llength $lane_ports] [llength $outside] $global_place(lane_rows) [um [expr {$right - $left}]] \
+            $flops [llength $lane_ports] [llength $outside] $slot_rows [um [expr {$right - $left}]] \
             [expr {[llength $outside] ? ": [some $outside]" : ""}]]
 } else {
     # Partition row, west to east, with channels and the intake area
