@@ -28,11 +28,16 @@ supply                 VDD and VSS, 0.63 V at the slow corner
 partitions             ``u_chan0`` to ``u_chan7``, all R0, 55.782 x
                        125.820 um each
 macros                 8 ``fakeram_256x128``, 8 ``fakeregfile_128x64``
+placed cells           51,945 in the top and 26,315 in each partition,
+                       262,465 in all, without taps and fill
 =====================  ==============================================
 
-The figures in these notes were taken from the routed layouts of run
-R11 by the hand-off and lane-window scripts in run R14, unless a
-section names another run.
+The figures in these notes come from the release layouts, the top of
+run R16 (commit 70920f7) with the partition of run R15 (commit a12cfe8)
+placed in it. They were read from the flow's finish-stage reports, the
+hand-off views and the lane-window reports of those layouts, unless a
+section names another source. Section 10.3 lists the figures that come
+from elsewhere or are estimates.
 
 2. Pins
 =======
@@ -93,25 +98,31 @@ and 19 of VSS at a pitch of 6.48 um, and its signal pins on M5.
 The SoC provides the clocks below. They are asynchronous to each other
 and must run while their reset is low. Insertion is measured from the
 block pin to the clock pins of the top's registers at the slow (SS) and
-fast (FF) corners, in the finish-stage clock reports of run R11. For
+fast (FF) corners, in the finish-stage clock reports of run R16. For
 ``clk_ch<i>`` the range covers the eight lanes.
 
 ==========  ========================  =======  ======  ==============  ==============  ==============
 Clock       Source                    Period   Corner  First (ps)      Mean (ps)       Last (ps)
 ==========  ========================  =======  ======  ==============  ==============  ==============
-clk_core    SoC clock generator       1176 ps  SS      272.8           287.9           319.3
-clk_core                                       FF      173.0           187.7           219.6
-clk_ch<i>   back end of lane i        1666 ps  SS      240.6 to 341.5  243.7 to 358.8  253.6 to 372.8
-clk_ch<i>                                      FF      147.0 to 234.1  151.3 to 240.4  164.8 to 249.1
-clk_ring    SoC                       10 ns    SS      286.0           288.3           290.8
-clk_ring                                       FF      190.1           192.5           194.7
+clk_core    SoC clock generator       1176 ps  SS      264.4           289.7           314.5
+clk_core                                       FF      168.0           183.9           201.9
+clk_ch<i>   back end of lane i        1666 ps  SS      233.6 to 315.8  243.2 to 336.6  247.2 to 343.4
+clk_ch<i>                                      FF      145.4 to 213.0  149.4 to 222.6  157.3 to 226.2
+clk_ring    SoC                       10 ns    SS      252.5           253.7           255.2
+clk_ring                                       FF      168.0           169.4           170.7
 scan_clk    tester, scan shift only   10 ns    none    not measured    not measured    not measured
 ==========  ========================  =======  ======  ==============  ==============  ==============
 
-Inside each partition ``clk_ch`` reaches its registers 202.5 ps after
-the partition pin on average at SS (120.1 ps at FF), with 18.7 ps of
-skew. ``clk_fwd<i>`` is an output, made in partition ``i`` as the
-inverse of ``clk_ch<i>`` (section 6.2).
+The skew of the top's registers at SS is 50.2 ps on ``clk_core``,
+22.6 to 63.8 ps on the ``clk_ch<i>`` (the widest in lane 6) and 2.7 ps
+on ``clk_ring``, against a limit of 80 ps. Inside each partition
+``clk_ch`` reaches its registers 202.8 ps after the partition pin on
+average at SS (120.6 ps at FF), with 15.0 ps of skew (14.1 ps at FF).
+The partition pin itself is reached 71.8 to 170.0 ps after the block
+pin at SS, so the partitions' registers are clocked 274.6 to 372.8 ps
+after the block pin on average (160.3 to 234.4 ps at FF).
+``clk_fwd<i>`` is an output, made in partition ``i`` as the inverse of
+``clk_ch<i>`` (section 6.2).
 
 4. Resets
 =========
@@ -156,7 +167,7 @@ domain, so the order below loads every value before it is used.
 3. Release each ``rst_ch<i>_n`` together with the back end's reset.
 4. Release ``rst_core_n``. The block returns six credits on each link
    once every slice whose subchannel is out of reset has swept its 256
-   clocks, about 300 core cycles later.
+   clocks, about 300 core cycles (353 ns at 850 MHz) later.
 
 The mesh end of each link must reset to zero credits with
 ``rst_core_n`` and may send one request per credit that it holds. A
@@ -186,14 +197,14 @@ constraints of each corner carry these values for every port.
 =====================  ==========  ============  ============  ============
 Ports                  Delay       SS, ps        TT, ps        FF, ps
 =====================  ==========  ============  ============  ============
-link inputs            input max   845.7         771.2         741.4
-link inputs            input min   264.8         204.3         181.1
-link credits           output max  205.2         265.7         288.9
-link credits           output min  -315.7        -241.2        -211.4
-ring inputs            input max   5,310.7       5,242.6       5,206.5
-ring inputs            input min   266.7         209.3         178.9
-ring outputs           output max  4,733.3       4,790.7       4,821.1
-ring outputs           output min  -310.7        -242.6        -206.5
+link inputs            input max   841.4         755.6         730.7
+link inputs            input min   263.2         191.9         171.1
+link credits           output max  206.8         278.1         298.9
+link credits           output min  -311.4        -225.6        -200.7
+ring inputs            input max   5,273.1       5,213.3       5,181.3
+ring inputs            input min   233.5         183.3         156.6
+ring outputs           output max  4,766.5       4,816.7       4,843.4
+ring outputs           output min  -273.1        -213.3        -181.3
 status lane            input max   1,217.0       1,217.0       1,217.0
 status lane            input min   450.0         450.0         450.0
 =====================  ==========  ============  ============  ============
@@ -213,45 +224,52 @@ arrival carries 5% OCV on the part of its path that the bits and
 ``clk_fwd`` do not share. The back end needs 150 ps of setup and hold,
 and the route to it adds up to 30 ps.
 
-The worst figures of the eight placements are given below.
+The worst figures of the eight placements in the sixteen lane-window
+reports of R16 are given below. Every placement holds both limits at
+both corners.
 
 =============================  ==============  ==============  ==============
 Item                           SS              FF              Limit
 =============================  ==============  ==============  ==============
-window at the partition pins   50.1 ps         22.4 ps         50 ps
-                               (u_chan3)
-clk_fwd after the centre       811.3 to        824.8 to        773 to 893 ps
-                               846.4 ps        841.0 ps
-back-end setup margin          606.3 ps        633.6 ps        0 ps
-back-end hold margin           614.9 ps        633.8 ps        0 ps
+window at the partition pins   29.2 ps         13.0 ps         50 ps
+                               (u_chan3)       (u_chan3)
+clk_fwd after the centre       820.7 to        828.4 to        773 to 893 ps
+                               854.6 ps        844.5 ps
+back-end setup margin          626.1 ps        641.9 ps        0 ps
+back-end hold margin           617.2 ps        635.3 ps        0 ps
 =============================  ==============  ==============  ==============
 
-The window of ``u_chan3`` at SS exceeds the limit by 0.1 ps and is
-open. Its latest bit is ``cmd_parity`` and its earliest
-``cmd_data[45]``. The other seven placements held 49.4 to 49.8 ps.
+The other seven placements hold 28.5 to 29.1 ps at SS, and the
+partition timed alone reads 28.5 ps at SS and 12.6 ps at FF. In
+``u_chan3`` at SS the latest bit is ``cmd_data[8]`` and the earliest
+are ``cmd_data[12]`` and ``cmd_data[15]``.
 
 At the block pins the bits pass the south strip's port buffers and the
 hold buffers that the top's repair put on them for the shift-mode hold
-check of the command outputs, so the lane is wider there. The figures
-below were measured the same way and are not judged by the
-specification.
+check of the command outputs, so the lane is wider there. Traced in the
+top's netlist, each command bit passes 3 to 8 cells of the strip, 2 to
+7 of them hold buffers, and ``clk_fwd<i>`` passes one buffer. The
+figures below were measured the same way as those at the partition pins
+and are not judged by the specification.
 
 =============================  ==============  ==============
 Item at the block pins         SS              FF
 =============================  ==============  ==============
-window                         75.9 to         28.5 to
-                               186.0 ps        78.1 ps
-clk_fwd after the centre       567.2 to        709.6 to
-                               704.7 ps        774.5 ps
-back-end setup margin          331.4 ps        509.5 ps
-back-end hold margin           743.3 ps        697.2 ps
+window                         53.3 to         21.1 to
+                               93.4 ps         34.5 ps
+clk_fwd after the centre       622.5 to        735.1 to
+                               761.8 ps        801.7 ps
+back-end setup margin          395.8 ps        537.8 ps
+back-end hold margin           697.6 ps        673.8 ps
 =============================  ==============  ==============
 
-The widest window is that of lane 4. The setup margin at the block pins
-is therefore smaller than the specification's derivation gives. The
-hand-off constraints keep every command bit at least 180 ps clear of
-the ``clk_fwd<i>`` rise on either side at the block pins, which covers
-the back end's 150 ps and its 30 ps route.
+The widest window is that of lane 5, and the narrowest that of lane 6,
+whose bits pass the fewest hold buffers. Because the lane is wider at
+the block pins, its setup margin there is smaller than the 568 ps
+derived in *Velan-MCS specification, section 7.2*. The hand-off
+constraints keep every command bit at least 180 ps clear of the
+``clk_fwd<i>`` rise on either side at the block pins, which covers the
+back end's 150 ps and its 30 ps route.
 
 7. Scan
 =======
@@ -261,16 +279,19 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 ``scan_mode`` and ``scan_en`` are held high and every clock root is
 switched to ``scan_clk``. Outside scan both must be held low.
 
-The chains' lengths, taken from the stitch reports of the R11 layout,
-are listed below.
+The chain lengths below were measured on the R16 layouts. They are
+taken from the stitch reports of both levels, and the scan shift
+simulation on these layouts shifted every chain at these lengths. The
+chain of about 1,200 flip-flops in *Velan-MCS specification, section 8*
+is the estimate made before synthesis.
 
 ==============  =============================  ==========  ==============
 Chains          Clock roots                    Flip-flops  Lockup latches
 ==============  =============================  ==========  ==============
-0               clk_core                       3,059       0
-1               clk_core                       3,060       0
-2               clk_ch0 to clk_ch3             1,324       3
-3               clk_ch4 to clk_ch7, clk_ring   1,522       4
+0               clk_core                       3,071       0
+1               clk_core                       3,072       0
+2               clk_ch0 to clk_ch3             1,332       3
+3               clk_ch4 to clk_ch7, clk_ring   1,530       4
 4 + 4i          clk_ch of partition i          1,816       0
 5 + 4i, 6 + 4i  clk_ch of partition i          1,817       0
 7 + 4i          clk_ring of partition i        110         0
@@ -278,8 +299,10 @@ Chains          Clock roots                    Flip-flops  Lockup latches
 
 Top chains 2 and 3 pass from one clock root to the next through a
 lockup latch, because each root reaches ``scan_clk`` through its own
-multiplexer. A partition's chain never mixes its two clock pins. The
-longest chain (3,060 flip-flops) shifts in 30.6 us at 100 MHz.
+multiplexer. A partition's chain never mixes its two clock pins, so
+its 110 ``clk_ring`` flip-flops form chain ``7 + 4i`` and its other
+5,450 scanned flip-flops are split over three chains. The longest chain
+(3,072 flip-flops) sets the shift time of 30.7 us at 100 MHz.
 Synchronizer flip-flops are not scanned.
 
 8. Power
@@ -289,8 +312,13 @@ The SoC grid must join the block's M7 straps (section 2.2) from M8.
 The static IR-drop limit of 3% of the supply is shared out between the
 levels, because their drops add. The top takes 2% and each partition
 1%. The SRAMs are taken at 4 mW for each ``fakeram_256x128`` and 2 mW
-for each ``fakeregfile_128x64``, 48 mW in all. The drop of the R11
-layout was not measured in R14.
+for each ``fakeregfile_128x64``, 48 mW in all.
+
+The partition's drop was measured by its sign-off run R15 on the layout
+that R16 places, at 0.188% on VDD and 0.168% on VSS against its 1%.
+The top's drop on the R16 layout is not given, because its sign-off
+run had not reported it when these figures were read, so the sum of
+both levels against the 3% limit is still open.
 
 9. Placement in the SoC
 =======================
@@ -334,8 +362,11 @@ parasitics         ``LEVEL_SS.spef`` and so on      SS, TT and FF
 constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shift
 =================  ===============================  ================================
 
-``make lanes`` writes one lane-window report per placement and corner,
-sixteen in all.
+The GDS and both netlists are the flow's own files of R16, and the
+manifest names commit 70920f7 and run R16 for them. The other views
+were written from the R16 layouts by ``make handoff`` at commit
+954e561, which the manifest names for them. ``make lanes`` writes one
+lane-window report per placement and corner, sixteen in all.
 
 10.2 Limits of the views
 ------------------------
@@ -357,20 +388,39 @@ timing model      Shift mode. Exceptions given with ``-through`` or ``-to``,
 parasitics        Corners. The kit has one set of extraction rules, so the
                   three files hold the same extraction. It is the flow's
                   extraction, not the sign-off command's. The partition's
-                  worst setup slack at SS reads +62.9 ps on it, against
-                  +88.2 ps in sign-off run R10.
+                  worst setup slack at SS reads +53.8 ps on it, against
+                  +62.2 ps in sign-off run R15.
 constraints       Credit for the clock path that a launching register shares
-                  with the reference register of its budget, so output paths
-                  read up to 12 ps less slack at the pins than inside the
-                  block. In shift mode the inputs' minimum delays keep the
-                  20 ps margin below the budget that the flow closes against.
+                  with the reference register of its budget. On the
+                  partition at SS, output paths read up to 13.2 ps less
+                  slack at the pins than under the block's own constraints,
+                  and input paths up to 2.2 ps less. In shift mode the
+                  inputs' minimum delays keep the 20 ps margin below the
+                  budget that the flow closes against.
 ================  ============================================================
 
-10.3 Estimates
---------------
+10.3 Estimates and other sources
+--------------------------------
 
 Timing through the SRAMs rests on their typical-corner Liberty with a
 10% derate, so every figure of the top that involves an SRAM is an
-estimate, and so is the top's timing model at every corner. The top
-has no sign-off verdict on the R11 layout. Its open items, with their
-figures, are listed in ``signoff/pending`` and in the README.
+estimate, and so is the top's timing model at every corner. The SRAM
+power of section 8 is the specification's figure, not a measurement.
+The top's sign-off verdict on the R16 layout and its open items, with
+their figures, are given in ``signoff/pending`` and in the README.
+
+The figures listed below come from sources other than the reports of
+the R16 layouts.
+
+============================  ==============================================
+Figure                        Source
+============================  ==============================================
+partition IR drop, section 8  sign-off run R15 of the partition (a12cfe8),
+                              on the layout that R16 places
+top IR drop, section 8        not measured for these notes
+strip cells and hold          a trace of the top's R16 netlist from each
+buffers, section 6.2          command port back to its partition pin
+slack at the pins against     one timing session of the R15 partition at
+the block, section 10.2       SS under each set of constraints. The top and
+                              the FF corner were not compared.
+============================  ==============================================
