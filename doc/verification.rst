@@ -460,7 +460,7 @@ with credits held back.
 
 The links are drained before lane 2 is released, because a request
 that reaches the slice just after a subchannel reset waits for the end
-of the sweep, about 300 ns. It can then reach the back end after the
+of the sweep, about 300 core cycles (353 ns). It can then reach the back end after the
 credits are held back and take one of the five. The partition also
 counts against the reset value 8 for about six ring
 cycles after its reset ends, until the copy of ``credit_init``
