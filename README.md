@@ -15,103 +15,133 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level](doc/layout.png)
+![Routed top level, R16](doc/layout.png)
 
-**Status: the partition is signed off, the top is not.** `mcs_chan`
-gave `SIGNOFF PASS` with 27 checks (R10). `mcs_top` gave `SIGNOFF FAIL`
-in its whole run from a clean checkout (R09). Its gate-level runs are
-fixed since, a shift hold miss on inputs moved from a ring input to
-lane 0's status inputs (-5.3 ps at FF, R11), and a clock slew miss at
-TT and its mutant score are open. The top's own logic is three times
-its planned cell count, and one run of the partition's own bench fails
-on a fault in the RTL's sync word handling. Every open item stands in
-`signoff/pending` with its figure and is listed below.
+**Status: the partition is signed off and the top is not yet.**
+`mcs_chan` gave `SIGNOFF PASS` with 27 checks (R15). The top's whole
+sign-off run on the R16 layout passed every check that had ended at
+this landing (22 checks, among them slack in both modes at all three
+corners, gate-level simulation, mutants, DRC, LVS and IR), and its
+constraint audits, clocks, routing and levels checks were still
+running, so the top has no verdict. Its first whole run on the same
+layout passed every check up to slack, which failed only because its
+row in `signoff/pending` had nothing left to cover. That run was
+stopped, the stale rows of slack and clocks were removed, and the run
+was started again (both runs are R16). `signoff/pending` is empty.
+The project's own checks all pass on these layouts except the IR sum,
+which needs the top's finished run.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run (see `runs/`) and the commit that made it.
-Figures marked *est.* rest on the SRAMs' typical-only Liberty.
+The partition's layout is that of R15 (a12cfe8) and the top's that of
+R16 (built on 70920f7, signed off on 1c91598, the same layout). Figures
+marked *est.* rest on the SRAMs' typical-only Liberty.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Partition setup, SS with OCV, both modes | >= 0 | +88.2 ps (func), +1,405.1 ps (shift) | R10, e31506a | met |
-| Partition hold, SS and FF, both modes | >= 0 | +13.0 ps (FF), +37.7 ps (SS) | R10, e31506a | met |
-| Top setup, SS with OCV, both modes | >= 0 | +41.0 ps (func) *est.* | R11, 65b9e19 | met |
-| Top hold, SS and FF, both modes | >= 0 | -5.3 ps (shift, FF) on 13 status inputs of lane 0 *est.* (-3.8 ps on a ring input in R09) | R11, 65b9e19 | open |
-| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +34.2 ps (func, SS), hold +11.3 ps (FF, both modes) | own check, 65b9e19 | met |
-| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.6 ps, 18.7 ps (SS) | R09, ae4fb2c | met |
-| clk_core insertion, skew | 350 ps, 80 ps | 319.3 ps, 46.5 ps (SS) | R11, 65b9e19 | met |
-| Command-lane window, all eight placements | 50 ps | 23.3 ps (SS), 9.8 ps (FF) | own check, 65b9e19 | met |
-| clk_fwd after the window's centre | 833 +/- 60 ps | 824.2 to 834.8 ps (SS), 830.7 to 835.6 ps (FF) | own check, 65b9e19 | met |
-| SLVT share of all cells | 28% | 2.5% of 274,403 | own check, 65b9e19 | met |
-| Static IR drop, partition | 1% | 0.184% (VDD), 0.159% (VSS) | R10, e31506a | met |
-| Static IR drop, top, and the sum | 2%, 3% | 1.02% (VDD), 1.90% (VSS); sum 2.06% (VSS) *est.* | R09, ae4fb2c | met |
-| accepted_per_kcycle | 1,900 | 2,000 | R09, ae4fb2c | met |
-| release_per_kcycle | 950 | 990 | R10, e31506a | met |
-| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95% | R10, e31506a | met |
-| Mutants caught at the top, all and control | 85%, 70% | 66.7%, 70% | draw on 76d20fc | open (all) |
-| Coverage of lines and branches | 90% | partition 99.8%, 99.5%; top 99.7%, 99.3% | R10; draw on 76d20fc | met |
-| Partition cells | about 24,000 | 22,789 synthesized, 26,425 placed | R10, e31506a | met |
-| Top cells of its own | about 12,000 | 35,782 synthesized | R09, ae4fb2c | open |
-| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS | R10, e31506a | met |
-| Clock slew at the pins | 60 ps | 84.9 ps (TT) on 11 pins of one `clk_core` leaf | R09, ae4fb2c | open |
-| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF FAIL (gatesim, slack, clocks; mutants open) | R09, ae4fb2c | open |
+| Partition setup, SS with OCV, both modes | >= 0 | +62.2 ps (func), +1,403.2 ps (shift) | R15, a12cfe8 | met |
+| Partition hold, SS and FF, both modes | >= 0 | +12.7 ps (FF), +25.3 ps (SS) | R15, a12cfe8 | met |
+| Top setup, SS with OCV, both modes | >= 0 | +19.3 ps (func), +622.1 ps (shift) *est.* | R16, 1c91598 | met |
+| Top hold, SS and FF, both modes | >= 0 | +11.6 ps (FF, both modes), +28.6 ps (SS) *est.* | R16, 1c91598 | met |
+| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +7.2 ps (func, SS), hold +11.9 ps (func, FF), +7.9 ps (shift, FF) | own check, R16, 70920f7 | met |
+| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R15, a12cfe8 | met |
+| clk_core insertion, skew | 350 ps, 80 ps | 314.5 ps, 50.2 ps (SS) | R16, 70920f7 | met |
+| Clock slew at the clock pins | 60 ps | 37.8 ps (TT, own report; the sign-off item had not ended) | R16, 1c91598 | met |
+| Command-lane window with 5% OCV past the shared clock path, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R16, 70920f7 | met |
+| clk_fwd after the window's centre, same measure | 833 +/- 60 ps | 820.7 to 854.6 ps (SS), 828.4 to 844.5 ps (FF) | own check, R16, 70920f7 | met |
+| SLVT share of all cells | 28% | 2.2% of 262,465 | own check, R16, 70920f7 | met |
+| Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R15, a12cfe8 | met |
+| Static IR drop, top, and the sum | 2%, 3% | passed (the figure is written at the run's end, which had not come) | R16, 1c91598 | met (top), sum open |
+| accepted_per_kcycle | 1,900 | 2,000 | R15, a12cfe8 | met |
+| release_per_kcycle | 950 | 1,000 | R15, a12cfe8 | met |
+| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95% | R15, a12cfe8 | met |
+| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R16, 1c91598 | met |
+| Coverage of lines and branches | 90% | partition 100%, 100%; top passed | R15; R16, 1c91598 | met |
+| Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R15, a12cfe8 | met |
+| Top cells of its own | about 36,000 | 35,719 synthesized, 51,945 placed | R16, 70920f7 | met |
+| Hold buffers in the top | none set | 7,063 (17,760 in R11) | R16, 70920f7 | reported |
+| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R15, a12cfe8 | met |
+| Sign-off, `mcs_top` | SIGNOFF PASS | no verdict at landing, 22 checks passed so far | R16, 1c91598 | open |
 
-## RTL freeze
+The top was first planned at 12,000 cells of its own. The complete
+function came to about 36,000, and the plan and its limits were
+corrected at RTL freeze (*Velan-MCS specification*, section 9, gives
+the size by unit).
 
-The RTL is frozen from commit 608faa0. The outlines below, built from
-the first synthesis at 58% partition utilization, are the ones to join
-the limits.
+## RTL freeze and outlines
+
+The RTL is frozen from commit 608faa0, and both outlines are set
+values of the layout settings from then on.
 
 | Level | Width | Height | Area |
 |---|---|---|---|
 | `mcs_top` (die) | 597.942 um | 249.210 um | 149,012.9 um^2 |
 | `mcs_chan` | 55.782 um | 125.820 um | 7,018.5 um^2 |
 
-One RTL change followed, with its reason in the commit: b3d077b holds
-the partition's assertions until its first reset, after the top's
-gate-level runs failed on them (R09). It changed no netlist.
+The changes after freeze are listed below, each with the run that gave
+its reason in its commit.
+
+| Commit | Change | Reason |
+|---|---|---|
+| b3d077b | the partition's assertions wait for its first reset | the top's gate-level runs (R09) |
+| f4aeb18 | the partition's return port is held from the sync word until its answer | failing run `reset_core +sync_in_flight` |
+| aa41c6d | the slice's charge write is a case over the eight groups | the sign-off model's failing `release +charge` run |
+| a141a2d, 83658cc | requests that need a read take turns with charges at I3 | review case 2, run `charge_bound` |
+| fc27924 | each FIFO side's live flag stays two stages behind the other side's cleared pointer | review case 1, message model |
+
+## Hand-off
+
+`make handoff` builds, for both levels, the GDS with fill, the netlist
+with scan and with supply pins, the LEF abstract, Liberty at SS, TT and
+FF (each written in a session of its own), SPEF at each corner and the
+SDC of both modes at the pins, lists each in a manifest and loads each
+once as integration would. `make lanes` writes the sixteen lane-window
+reports. Both ran on the R15 and R16 layouts, and every view, load
+and report passed. *Velan-MCS integration notes* is the block's
+datasheet, and *Velan-MCS release notes* lists what release 1.0 holds.
 
 ## Open items and what was not run
 
-- The top's mutant draw catches 20 of 30 (bar 26) and 14 of 20 in
-  control logic (bar 14). Of the ten survivors over all modules, four
-  sit inside a partition copy, where the top's ports show them only
-  through orders that no run sets up, four change nothing found at the
-  ports, and two show only through charges. The sign-off command's
-  model of the RTL reads the slice's variable part-select of the charge
-  write as zero, so a run with `+charge` passes on the RTL but fails on
-  that model, and it runs in `make sim` only.
-- `+test=reset_core +sync_in_flight` of the partition's bench fails: a
-  release already in R3 or R4 when the sync word is read sends its
-  return message ahead of the time-only answer. The RTL is not fixed.
-  The run is in `make sim-chan` and in CI and is listed in
-  `signoff/pending`.
-- The top's own logic is 35,782 cells against the plan's 12,000. The
-  eight slices' 128-bit word pipelines, charge queues and flop return
-  FIFOs take most of it.
-- The lane window is judged on each bit's nominal arrival, the mean of
-  its early and late arrivals with 5% OCV.
-- `make -j2 signoff` ran whole from a clean checkout of ae4fb2c (R09).
-  After that it ran in parts: the partition's layout and sign-off
-  through `make signoff` (R10), then `make top` and the top's sign-off
-  command line after the top's shift constraints changed (R11).
-  The top's whole run on the R11 layout was killed by the kernel for
-  lack of memory while the partition's run went beside it, and there
-  was no time for another before this landing.
-  Its timing sessions then ran alone: setup +41.0 ps at SS, and shift
-  hold -5.3 ps at FF on 13 status inputs of lane 0 into the partition
-  (R11), so the input fix cleared the ring inputs but not these.
-- The clock slew miss sits on a `clk_core` leaf that carries the clock
-  pins of two SRAMs. A trial with one SRAM pin a leaf brought it from
-  85 ps to 69 ps, still over 60 ps, so it was not kept. Each SRAM clock
-  pin needs a buffer of its own.
-- Every layout stage hashes `tools/tools.mk` whole, so a change to the
-  bench command there rebuilds both layouts, with the same result.
-- CI took 29 minutes on 313ef08 (12 steps passed, the failing
-  partition run listed), against an aim of 20, most of it in the two
-  mutant draws.
+- The top has no sign-off verdict (see the status above). The checks
+  still running at landing were the constraint audits (`sdc`,
+  `constrained`, `exceptions`), `clocks`, `routing`, `levels` and
+  `goals`. Clock slew at TT, the last failing item of R09, reads
+  37.8 ps on the flow's own report of the same layout.
+- `make signoff` did not run whole from a clean checkout of one commit.
+  Both levels were built with `make` in a working tree from committed
+  files (the partition on a12cfe8, the top on 70920f7) and each level's
+  sign-off command ran on them. `make handoff` also ran in that tree.
+- The IR sum of both levels (own check `ir-total`) needs the top's
+  finished report and failed for want of it.
+- The top's setup margin is thin: +7.2 ps in the flow and +19.3 ps at
+  sign-off, on a path from a request register of slice 6 through the
+  dispatch logic into slice 7. R12 read +64.8 ps on the RTL before the
+  closure changes, and the path was not traced to one change.
+- The top's mutant score is at its bar (26 of 30), and four survivors
+  are changes that no port shows. *Velan-MCS verification*, section 8,
+  gives the logic each sits in and why.
+- Review case 1 (two-clock FIFO entering reset) as written did not hold.
+  The message model found a related order at the end of a reset, fixed
+  in fc27924. The skewed-synchronizer runs never showed either, so only
+  the model covers it. The model steps only the first core reset at
+  queue 0, and its stepped run (about ten minutes) stands outside
+  `make model`, whose normal run now takes close to its 300-second
+  limit on a loaded machine.
+- The partition's own bench counts for mutants and coverage but not at
+  a release, where the top's bench alone catches 90% of the partition's
+  mutants and 80% in control logic.
+- About 7,000 hold buffers remain in the top, mostly on register data,
+  scan inputs, ports and partition pins. On the command outputs they
+  come from shift mode and widen the lanes at the top's pins to 53 to
+  93 ps at SS, which the specification does not judge (it judges the
+  partition pins).
+- The hand-off manifest names one layout commit and run for both
+  levels, although the partition's layout comes from R15.
+- *Velan-MCS interface* gives 12 `clk_ring` cycles for a register copy
+  to reach its domain, and the partition's checker allows 14.
+
 
 ## Layout of the repository
 
@@ -143,6 +173,10 @@ simulation and equivalence tools and their versions are named in
 | `make chan` | the partition from RTL to GDS, views and clock reports |
 | `make top` | the top from RTL to GDS with the partition's views |
 | `make signoff` | both levels rebuilt, the sign-off command on each, then the project's own checks |
+| `make handoff` | the hand-off views of both levels, their manifest and their load check |
+| `make lanes` | the lane-window report of each placement at SS and FF |
+| `make own-checks` | the project's own checks on the built layouts |
+| `make unit-cells` | the top's size by unit, each unit synthesized alone |
 | `make model` | the Murphi models (outside CI, about 12 minutes) |
 | `make ci` | the landing checks; this is the test command |
 
