@@ -100,7 +100,7 @@ SDC of both modes at the pins, lists each in a manifest and loads each
 once as integration would. `make lanes` writes the sixteen lane-window
 reports. Both ran on the R15 and R16 layouts, and every view, load
 and report passed. *Velan-MCS integration notes* is the block's
-datasheet, and *Velan-MCS release notes* lists what release 1.0 holds.
+datasheet, and *Velan-MCS release notes* lists what the 1.0 candidate holds.
 
 ## Open items and what was not run
 
