@@ -39,8 +39,13 @@ Detailed route violations       0               0
 The worst setup path runs from a request register of slice 6 through
 the dispatch logic into the request register of slice 7, 1,054 ps of
 logic and wire. R12 read +64.8 ps on the RTL of 65b9e19, so the loss
-came with the RTL changes since, but the path was not traced to one of
-them before landing. Sign-off reads it 12 ps better than the flow.
+came with the RTL changes since. Read against the RTL, the path leaves
+slice 6 through its ``ready`` output, which waits on ``intake_issue``
+and so on ``charge_first``. Since a141a2d that term compares the
+charge's thread with the waiting request's thread and takes the bypass
+match, so the request register now reaches ``ready``, and the dispatch
+then steers the next request into slice 7. No build tested this
+reading. Sign-off reads the path 12 ps better than the flow.
 
 2. Sign-off
 ===========
@@ -117,6 +122,6 @@ The project's own checks ran on this layout with ``make own-checks``
 
 The top's verdict, its clock slew item at TT (the flow's own report reads
 37.8 ps), its IR figures and the IR sum of both levels were not
-available at landing. The cause of the setup loss against R12 was not
-traced. The project's own checks ran before the second sign-off run,
+available at landing. The cause of the setup loss against R12 is a
+reading of the RTL, not tested by a build. The project's own checks ran before the second sign-off run,
 except the IR sum, which failed for want of the top's report.

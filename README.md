@@ -118,7 +118,9 @@ datasheet, and *Velan-MCS release notes* lists what the 1.0 candidate holds.
 - The top's setup margin is thin: +7.2 ps in the flow and +19.3 ps at
   sign-off, on a path from a request register of slice 6 through the
   dispatch logic into slice 7. R12 read +64.8 ps on the RTL before the
-  closure changes, and the path was not traced to one change.
+  closure changes. By a reading of the RTL, slice 6's `ready` now waits
+  on the thread compare of the turns at I3 (a141a2d); no build tested
+  this.
 - The top's mutant score is at its bar (26 of 30), and four survivors
   are changes that no port shows. *Velan-MCS verification*, section 8,
   gives the logic each sits in and why.
