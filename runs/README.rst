@@ -40,6 +40,7 @@ R15     a12cfe8  mcs_chan  finish, GDS, views   +53.8   0      +12.8   1        
 R15     a12cfe8  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r15_chan_signoff.rst
 R16     70920f7  mcs_top   finish, GDS, views   +7.2    0      +11.9   2         0      7,592     r16_top_signoff.rst
 R16     5a677d9  mcs_top   sign-off, stopped    +19.3   0      +11.6   --        0      7,592     r16_top_signoff.rst
+R16     1c91598  mcs_top   sign-off, whole run  +19.3   0      +11.6   --        0      7,592     r16_top_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -59,4 +60,4 @@ changes of the closure work and ran no GDS or views. R13 drew the top's
 mutants alone, and R14 built the hand-off views and lane reports from
 the layouts of R11. R16's first sign-off run was stopped after its
 slack check failed only on a stale row of the pending list, and its
-second run had not ended at landing.
+second run gave SIGNOFF PASS.

@@ -78,19 +78,39 @@ shift  FF      +907.8   +11.6
 =====  ======  =======  ======
 
 The second whole run, ``signoff run signoff/mcs_top.toml -j 14
---record`` on 1c91598, had passed 22 checks when this record was
-written, slack among them with every item:
+--record`` on 1c91598, gave ``SIGNOFF PASS`` in 2 hours 20 minutes at
+14 cores. Its last lines are given below.
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 4122 s
    PASS  slack        36 of 36 items passed, 4519 s
-   PASS  corners      11 of 11 items passed, 4519 s
-   PASS  macros       15 of 15 items passed, 4520 s
+   PASS  clocks       22 of 22 items passed, 8184 s
+   PASS  sdc          30 of 30 items passed, 8187 s
+   PASS  constrained  19 of 19 items passed, 8195 s
+   PASS  routing      5 of 5 items passed, 8396 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS mcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its constraint audits run one mode at a time on one core, about 45
-minutes each on this design, and the clocks, routing, levels and goals
-checks follow them, so the run had no verdict at landing.
+The main figures of R09, the last whole run that ended, and of R16 are
+compared below.
+
+==============================  ===============  ===============
+Figure                          R09 (ae4fb2c)    R16 (1c91598)
+==============================  ===============  ===============
+setup slack, SS                 +9.2 ps          +19.3 ps
+hold slack, FF                  -3.8 ps          +11.6 ps
+clock slew, TT                  84.9 ps          28.7 ps
+static IR drop, VDD / VSS       1.02% / 1.90%    1.016% / 0.966%
+mutants caught, all / control   --               26 of 30 / 16 of 20
+lines / branches covered        --               99.7% / 99.4%
+gate-level runs                 0 of 24          24 of 24
+verdict                         FAIL             PASS
+==============================  ===============  ===============
+
+The IR sum of both levels is 1.204% on VDD against 3% (own check
+``ir-total``, with the partition's 0.188% of R15). The drop of the
+SRAMs rests on the specification's power figures, so it is an
+estimate.
 
 3. Own checks
 =============
@@ -120,8 +140,7 @@ The project's own checks ran on this layout with ``make own-checks``
 4. Not checked
 ==============
 
-The top's verdict, its clock slew item at TT (the flow's own report reads
-37.8 ps), its IR figures and the IR sum of both levels were not
-available at landing. The cause of the setup loss against R12 is a
-reading of the RTL, not tested by a build. The project's own checks ran before the second sign-off run,
-except the IR sum, which failed for want of the top's report.
+The cause of the setup loss against R12 is a reading of the RTL, not
+tested by a build. The project's own checks ran before the second
+sign-off run, and the IR sum after it. ``make signoff`` did not run
+whole from a clean checkout.

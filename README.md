@@ -17,19 +17,13 @@ report ready.
 
 ![Routed top level, R16](doc/layout.png)
 
-**Status: the partition is signed off and the top is not yet.**
-`mcs_chan` gave `SIGNOFF PASS` with 27 checks (R15). The top's whole
-sign-off run on the R16 layout passed every check that had ended at
-this landing (22 checks, among them slack in both modes at all three
-corners, gate-level simulation, mutants, DRC, LVS and IR), and its
-constraint audits, clocks, routing and levels checks were still
-running, so the top has no verdict. Its first whole run on the same
-layout passed every check up to slack, which failed only because its
-row in `signoff/pending` had nothing left to cover. That run was
-stopped, the stale rows of slack and clocks were removed, and the run
-was started again (both runs are R16). `signoff/pending` is empty.
-The project's own checks all pass on these layouts except the IR sum,
-which needs the top's finished run.
+**Status: both levels are signed off.** `mcs_chan` gave `SIGNOFF PASS`
+with 27 checks (R15, a12cfe8) and `mcs_top` gave `SIGNOFF PASS` with 29
+checks (R16, 1c91598), each in a whole run of the sign-off command on
+layouts that `make` built from committed files. `signoff/pending` is
+empty, and every one of the project's own checks passes on these
+layouts. `make signoff` has not yet run whole from a clean checkout of
+one commit, which the release waits for.
 
 ## Targets and results
 
@@ -48,22 +42,22 @@ marked *est.* rest on the SRAMs' typical-only Liberty.
 | Flat timing of the hierarchy, both modes and corners | >= 0 | setup +7.2 ps (func, SS), hold +11.9 ps (func, FF), +7.9 ps (shift, FF) | own check, R16, 70920f7 | met |
 | clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R15, a12cfe8 | met |
 | clk_core insertion, skew | 350 ps, 80 ps | 314.5 ps, 50.2 ps (SS) | R16, 70920f7 | met |
-| Clock slew at the clock pins | 60 ps | 37.8 ps (TT, own report; the sign-off item had not ended) | R16, 1c91598 | met |
+| Clock slew at the clock pins | 60 ps | 28.7 ps (TT), partition 31.5 ps | R16, 1c91598; R15 | met |
 | Command-lane window with 5% OCV past the shared clock path, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R16, 70920f7 | met |
 | clk_fwd after the window's centre, same measure | 833 +/- 60 ps | 820.7 to 854.6 ps (SS), 828.4 to 844.5 ps (FF) | own check, R16, 70920f7 | met |
 | SLVT share of all cells | 28% | 2.2% of 262,465 | own check, R16, 70920f7 | met |
 | Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R15, a12cfe8 | met |
-| Static IR drop, top, and the sum | 2%, 3% | passed (the figure is written at the run's end, which had not come) | R16, 1c91598 | met (top), sum open |
+| Static IR drop, top, and the sum | 2%, 3% | 1.016% (VDD), 0.966% (VSS); sum 1.204% (VDD) *est.* | R16, 1c91598 | met |
 | accepted_per_kcycle | 1,900 | 2,000 | R15, a12cfe8 | met |
 | release_per_kcycle | 950 | 1,000 | R15, a12cfe8 | met |
 | Mutants caught at the partition, all and control | 85%, 70% | 100%, 95% | R15, a12cfe8 | met |
 | Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R16, 1c91598 | met |
-| Coverage of lines and branches | 90% | partition 100%, 100%; top passed | R15; R16, 1c91598 | met |
+| Coverage of lines and branches | 90% | partition 100%, 100%; top 99.7%, 99.4% | R15; R16, 1c91598 | met |
 | Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R15, a12cfe8 | met |
 | Top cells of its own | about 36,000 | 35,719 synthesized, 51,945 placed | R16, 70920f7 | met |
 | Hold buffers in the top | none set | 7,063 (17,760 in R11) | R16, 70920f7 | reported |
 | Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R15, a12cfe8 | met |
-| Sign-off, `mcs_top` | SIGNOFF PASS | no verdict at landing, 22 checks passed so far | R16, 1c91598 | open |
+| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R16, 1c91598 | met |
 
 The top was first planned at 12,000 cells of its own. The complete
 function came to about 36,000, and the plan and its limits were
@@ -104,17 +98,10 @@ datasheet, and *Velan-MCS release notes* lists what the 1.0 candidate holds.
 
 ## Open items and what was not run
 
-- The top has no sign-off verdict (see the status above). The checks
-  still running at landing were the constraint audits (`sdc`,
-  `constrained`, `exceptions`), `clocks`, `routing`, `levels` and
-  `goals`. Clock slew at TT, the last failing item of R09, reads
-  37.8 ps on the flow's own report of the same layout.
 - `make signoff` did not run whole from a clean checkout of one commit.
   Both levels were built with `make` in a working tree from committed
   files (the partition on a12cfe8, the top on 70920f7) and each level's
   sign-off command ran on them. `make handoff` also ran in that tree.
-- The IR sum of both levels (own check `ir-total`) needs the top's
-  finished report and failed for want of it.
 - The top's setup margin is thin: +7.2 ps in the flow and +19.3 ps at
   sign-off, on a path from a request register of slice 6 through the
   dispatch logic into slice 7. R12 read +64.8 ps on the RTL before the
