@@ -102,6 +102,8 @@ datasheet, and *Velan-MCS release notes* lists what the 1.0 candidate holds.
   Both levels were built with `make` in a working tree from committed
   files (the partition on a12cfe8, the top on 70920f7) and each level's
   sign-off command ran on them. `make handoff` also ran in that tree.
+- CI's thirteen steps ran in parts on 862389f in a fresh clone and
+  all passed. Later commits change only documents and run records.
 - The top's setup margin is thin: +7.2 ps in the flow and +19.3 ps at
   sign-off, on a path from a request register of slice 6 through the
   dispatch logic into slice 7. R12 read +64.8 ps on the RTL before the
