@@ -41,6 +41,12 @@ R15     a12cfe8  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --       
 R16     70920f7  mcs_top   finish, GDS, views   +7.2    0      +11.9   2         0      7,592     r16_top_signoff.rst
 R16     5a677d9  mcs_top   sign-off, stopped    +19.3   0      +11.6   --        0      7,592     r16_top_signoff.rst
 R16     1c91598  mcs_top   sign-off, whole run  +19.3   0      +11.6   --        0      7,592     r16_top_signoff.rst
+R17     f6098a1  mcs_chan  make signoff, GDS    +53.8   0      +12.8   1         0      4,218     r17_clean_make_signoff.rst
+R17     f6098a1  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r17_clean_make_signoff.rst
+R17     f6098a1  mcs_top   make signoff, GDS    +7.2    0      +11.9   2         0      7,592     r17_clean_make_signoff.rst
+R17     f6098a1  mcs_top   sign-off, whole run  +19.3   0      +11.6   --        0      7,592     r17_clean_make_signoff.rst
+R17     f6098a1  mcs_chan  sign-off, release    +62.2   0      +12.7   --        0      4,218     r17_clean_make_signoff.rst
+R17     f6098a1  mcs_top   sign-off, release    +19.3   0      +11.6   --        0      7,592     r17_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -60,4 +66,6 @@ changes of the closure work and ran no GDS or views. R13 drew the top's
 mutants alone, and R14 built the hand-off views and lane reports from
 the layouts of R11. R16's first sign-off run was stopped after its
 slack check failed only on a stale row of the pending list, and its
-second run gave SIGNOFF PASS.
+second run gave SIGNOFF PASS. R17 is one ``make signoff`` from a clean
+checkout of f6098a1, which rebuilt both levels and signed them off,
+and its record also gives the sign-off runs with the release bars.
