@@ -32,9 +32,10 @@ placed cells           51,945 in the top and 26,315 in each partition,
                        262,465 in all, without taps and fill
 =====================  ==============================================
 
-The figures in these notes come from the release layouts, the top of
-run R16 (commit 70920f7) with the partition of run R15 (commit a12cfe8)
-placed in it. They were read from the flow's finish-stage reports, the
+The figures in these notes come from the release layouts, which run
+R17 built with ``make signoff`` from a clean checkout of commit
+f6098a1. R17 rebuilt the layouts of runs R15 (partition) and R16 (top)
+from the same inputs, and its sign-off figures equal theirs. They were read from the flow's finish-stage reports, the
 hand-off views and the lane-window reports of those layouts, unless a
 section names another source. Section 10.3 lists the figures that come
 from elsewhere or are estimates.
@@ -98,7 +99,7 @@ and 19 of VSS at a pitch of 6.48 um, and its signal pins on M5.
 The SoC provides the clocks below. They are asynchronous to each other
 and must run while their reset is low. Insertion is measured from the
 block pin to the clock pins of the top's registers at the slow (SS) and
-fast (FF) corners, in the finish-stage clock reports of run R16. For
+fast (FF) corners, in the finish-stage clock reports of run R17. For
 ``clk_ch<i>`` the range covers the eight lanes.
 
 ==========  ========================  =======  ======  ==============  ==============  ==============
@@ -225,7 +226,7 @@ arrival carries 5% OCV on the part of its path that the bits and
 and the route to it adds up to 30 ps.
 
 The worst figures of the eight placements in the sixteen lane-window
-reports of R16 are given below. Every placement holds both limits at
+reports of R17 are given below. Every placement holds both limits at
 both corners.
 
 =============================  ==============  ==============  ==============
@@ -279,7 +280,7 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 ``scan_mode`` and ``scan_en`` are held high and every clock root is
 switched to ``scan_clk``. Outside scan both must be held low.
 
-The chain lengths below were measured on the R16 layouts. They are
+The chain lengths below were measured on the R17 layouts. They are
 taken from the stitch reports of both levels, and the scan shift
 simulation on these layouts shifted every chain at these lengths. The
 chain of about 1,200 flip-flops in *Velan-MCS specification, section 8*
@@ -314,11 +315,11 @@ levels, because their drops add. The top takes 2% and each partition
 1%. The SRAMs are taken at 4 mW for each ``fakeram_256x128`` and 2 mW
 for each ``fakeregfile_128x64``, 48 mW in all.
 
-The partition's drop was measured by its sign-off run R15 on the layout
-that R16 places, at 0.188% on VDD and 0.168% on VSS against its 1%.
-The top's drop on the R16 layout is not given, because its sign-off
-run had not reported it when these figures were read, so the sum of
-both levels against the 3% limit is still open.
+The sign-off runs of R17 measured the partition's drop at 0.188% on
+VDD and 0.168% on VSS against its 1%, and the top's at 1.016% on VDD
+and 0.966% on VSS against its 2%. The sum of both levels is 1.204% on
+VDD against the 3% limit. The top's figure is an estimate, because the
+SRAM power is the specification's figure.
 
 9. Placement in the SoC
 =======================
@@ -362,10 +363,9 @@ parasitics         ``LEVEL_SS.spef`` and so on      SS, TT and FF
 constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shift
 =================  ===============================  ================================
 
-The GDS and both netlists are the flow's own files of R16, and the
-manifest names commit 70920f7 and run R16 for them. The other views
-were written from the R16 layouts by ``make handoff`` at commit
-954e561, which the manifest names for them. ``make lanes`` writes one
+In R17 every view was built from the layouts of the same
+``make signoff``, and the manifest names commit f6098a1 and run R17 for
+all 32 of them. ``make lanes`` writes one
 lane-window report per placement and corner, sixteen in all.
 
 10.2 Limits of the views
@@ -389,7 +389,7 @@ parasitics        Corners. The kit has one set of extraction rules, so the
                   three files hold the same extraction. It is the flow's
                   extraction, not the sign-off command's. The partition's
                   worst setup slack at SS reads +53.8 ps on it, against
-                  +62.2 ps in sign-off run R15.
+                  +62.2 ps in sign-off runs R15 and R17.
 constraints       Credit for the clock path that a launching register shares
                   with the reference register of its budget. On the
                   partition at SS, output paths read up to 13.2 ps less
@@ -406,18 +406,17 @@ Timing through the SRAMs rests on their typical-corner Liberty with a
 10% derate, so every figure of the top that involves an SRAM is an
 estimate, and so is the top's timing model at every corner. The SRAM
 power of section 8 is the specification's figure, not a measurement.
-The top's sign-off verdict on the R16 layout and its open items, with
-their figures, are given in ``signoff/pending`` and in the README.
+The top's sign-off verdict and its open items, with their figures, are
+given in the README and in *Velan-MCS release notes*.
 
-The figures listed below come from sources other than the reports of
-the R16 layouts.
+The figures listed below come from sources other than the flow's
+reports of the R17 layouts.
 
 ============================  ==============================================
 Figure                        Source
 ============================  ==============================================
-partition IR drop, section 8  sign-off run R15 of the partition (a12cfe8),
-                              on the layout that R16 places
-top IR drop, section 8        not measured for these notes
+IR drop, section 8            sign-off runs of R17 (f6098a1), partition
+                              and top
 strip cells and hold          a trace of the top's R16 netlist from each
 buffers, section 6.2          command port back to its partition pin
 slack at the pins against     one timing session of the R15 partition at

@@ -7,39 +7,58 @@
 Velan-MCS release notes
 =========================
 
-1. Release 1.0 candidate
-========================
+1. Release 1.0
+==============
 
-The candidate for release 1.0 of Velan-MCS is the top level
-``mcs_top`` with eight placements of the hardened partition
-``mcs_chan``, in ASAP7, laid out to GDS with the hand-off views that
-chip integration takes. The partition's layout is that of run R15
-(commit a12cfe8) and the top's that of run R16 (built on commit 70920f7
-and signed off on 1c91598, which changed no input of the layout).
-Release 1.0 is declared once ``make signoff`` and ``make handoff`` have
-run from a clean checkout of one commit.
+Release 1.0 of Velan-MCS is the top level ``mcs_top`` with eight
+placements of the hardened partition ``mcs_chan``, in ASAP7, laid out
+to GDS with the hand-off views that chip integration takes. It rests on
+commit f6098a1. One ``make signoff`` from a clean checkout of that
+commit (run R17) rebuilt both levels from committed files, signed each
+off and ran the project's own checks, and ``make handoff`` and
+``make lanes`` then ran in the same checkout. Commits after f6098a1
+change only documents and run records.
 
-The sign-off verdicts of the two levels are given below.
+The verdicts of the two levels are given below. The release runs are
+the sign-off command with its release bars (``--release``) on the same
+layouts, in which the partition's own bench no longer counts for
+mutants and coverage and no open item may stand.
 
-==========  ===========================================  ====  ========
-Level       Verdict                                      Run   Commit
-==========  ===========================================  ====  ========
-mcs_chan    SIGNOFF PASS, 27 checks                      R15   a12cfe8
-mcs_top     SIGNOFF PASS, 29 checks                      R16   1c91598
-==========  ===========================================  ====  ========
+==========  ===========================  ===========================  =====
+Level       ``make signoff``             With release bars            Run
+==========  ===========================  ===========================  =====
+mcs_chan    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks      R17
+mcs_top     SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks      R17
+==========  ===========================  ===========================  =====
 
-Every project check passes on these layouts as well, among them flat
-timing of the hierarchy in both modes and corners, the lane window
-with OCV on all eight placements, the IR sum of both levels (1.204%
-against 3%) and the scan shift simulation through all 36 chains.
+All eight of the project's own checks passed in the same run, among
+them flat timing of the hierarchy in both modes and corners, the lane
+window with OCV on all eight placements, the IR sum of both levels
+(1.204% against 3%) and the scan shift simulation through all 36
+chains. The main figures are given below.
+
+=================================  =========================  ==================
+Figure                             Measured                   Limit
+=================================  =========================  ==================
+Top setup, SS, func                +19.3 ps                   >= 0
+Top hold, FF, both modes           +11.6 ps                   >= 0
+Partition setup, SS, func          +62.2 ps                   >= 0
+Partition hold, FF                 +12.7 ps                   >= 0
+Flat hold, FF, shift               +7.9 ps                    >= 0
+Clock slew, TT                     28.7 ps top, 31.5 ps       60 ps
+                                   partition
+IR drop, sum of both levels        1.204%                     3%
+Lane window, worst of eight        29.2 ps SS, 13.0 ps FF     50 ps
+=================================  =========================  ==================
 
 2. Hand-off
 ===========
 
 ``make handoff`` writes the views below for each level into
 ``build/handoff`` and lists each in ``manifest.txt`` with its corner,
-mode, commit, run and digest. Each view was loaded once as integration
-would load it, and every load passed on the R15 and R16 layouts.
+mode, commit, run and digest. In R17 the manifest names commit f6098a1
+and run R17 for all 32 views. Each view was loaded once as integration
+would load it, and every load passed.
 
 =============================  =======================  ===================================
 View                           Corners and modes        Note
@@ -64,30 +83,29 @@ scan, power and placement rules.
 3. Open items
 =============
 
-``signoff/pending`` is empty, because every item it listed was cleared
-by the runs of R15 and R16. The items below stay open, each with its
+``signoff/pending`` is empty. The items below stay open, each with its
 figure.
 
-* The run of ``make signoff`` and ``make handoff`` from a clean
-  checkout (section 4).
-* The top's setup margin of +19.3 ps at SS is thin. Its worst path runs
-  from a request register of slice 6 through the dispatch logic into
-  slice 7.
+* The top's setup margin of +19.3 ps at SS is thin. Its worst path in
+  sign-off runs from slice 0's pipeline through the dispatch logic into
+  a request register of slice 7.
 * Four of the top's 30 mutants survive, at the bar of 85%. Each is a
   change that no port shows (*Velan-MCS verification*, section 8).
+  Under the release bars the partition's mutants are judged on the
+  top's bench alone, which catches 27 of 30 (90%) and 16 of 20 in
+  control logic.
 * Review case 1 is covered by the message model alone, whose normal run
   takes close to the 300-second limit of ``make model``.
+* The partition's checker allows 14 ``clk_ring`` cycles for a register
+  copy, where *Velan-MCS interface* gives 12.
 
 4. Not run
 ==========
 
 The following was not run for this release.
 
-* ``make signoff`` and ``make handoff`` from a clean checkout of the
-  release commit. Both levels were built with ``make`` in a working
-  tree from committed files, and the sign-off command ran on each level
-  from there.
 * LVS of the power netlists in any tool other than the sign-off
   command's own check, and a shift-mode Liberty model.
 * The message model's stepped crossing run, which takes about ten
   minutes and stands outside ``make model``.
+* Timing of a mirrored or rotated instance of the top.

@@ -15,49 +15,51 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level, R16](doc/layout.png)
+![Routed top level, R17 (f6098a1)](doc/layout.png)
 
-**Status: both levels are signed off.** `mcs_chan` gave `SIGNOFF PASS`
-with 27 checks (R15, a12cfe8) and `mcs_top` gave `SIGNOFF PASS` with 29
-checks (R16, 1c91598), each in a whole run of the sign-off command on
-layouts that `make` built from committed files. `signoff/pending` is
-empty, and every one of the project's own checks passes on these
-layouts. `make signoff` has not yet run whole from a clean checkout of
-one commit, which the release waits for.
+**Status: release 1.0, both levels signed off.** One `make signoff`
+from a clean checkout of commit f6098a1 (run R17) rebuilt both levels
+from committed files and gave `SIGNOFF PASS` for `mcs_chan` (27
+checks) and `mcs_top` (29 checks), and all eight of the project's own
+checks passed. The sign-off command's release bars (`--release`) then
+passed on the same layouts at both levels. `make handoff` and
+`make lanes` ran in the same clone and every view, load and lane
+report passed. `signoff/pending` is empty. *Velan-MCS release notes*
+gives what release 1.0 holds.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the run (see `runs/`) and the commit that made it.
-The partition's layout is that of R15 (a12cfe8) and the top's that of
-R16 (built on 70920f7, signed off on 1c91598, the same layout). Figures
+The table gives each target of the specification against the measured
+figure, with the run (see `runs/`) and the commit that made it. Every
+figure comes from R17, which rebuilt the layouts of R15 (partition) and
+R16 (top) from the same inputs and recorded the same figures. Figures
 marked *est.* rest on the SRAMs' typical-only Liberty.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Partition setup, SS with OCV, both modes | >= 0 | +62.2 ps (func), +1,403.2 ps (shift) | R15, a12cfe8 | met |
-| Partition hold, SS and FF, both modes | >= 0 | +12.7 ps (FF), +25.3 ps (SS) | R15, a12cfe8 | met |
-| Top setup, SS with OCV, both modes | >= 0 | +19.3 ps (func), +622.1 ps (shift) *est.* | R16, 1c91598 | met |
-| Top hold, SS and FF, both modes | >= 0 | +11.6 ps (FF, both modes), +28.6 ps (SS) *est.* | R16, 1c91598 | met |
-| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +7.2 ps (func, SS), hold +11.9 ps (func, FF), +7.9 ps (shift, FF) | own check, R16, 70920f7 | met |
-| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R15, a12cfe8 | met |
-| clk_core insertion, skew | 350 ps, 80 ps | 314.5 ps, 50.2 ps (SS) | R16, 70920f7 | met |
-| Clock slew at the clock pins | 60 ps | 28.7 ps (TT), partition 31.5 ps | R16, 1c91598; R15 | met |
-| Command-lane window with 5% OCV past the shared clock path, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R16, 70920f7 | met |
-| clk_fwd after the window's centre, same measure | 833 +/- 60 ps | 820.7 to 854.6 ps (SS), 828.4 to 844.5 ps (FF) | own check, R16, 70920f7 | met |
-| SLVT share of all cells | 28% | 2.2% of 262,465 | own check, R16, 70920f7 | met |
-| Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R15, a12cfe8 | met |
-| Static IR drop, top, and the sum | 2%, 3% | 1.016% (VDD), 0.966% (VSS); sum 1.204% (VDD) *est.* | R16, 1c91598 | met |
-| accepted_per_kcycle | 1,900 | 2,000 | R15, a12cfe8 | met |
-| release_per_kcycle | 950 | 1,000 | R15, a12cfe8 | met |
-| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95% | R15, a12cfe8 | met |
-| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R16, 1c91598 | met |
-| Coverage of lines and branches | 90% | partition 100%, 100%; top 99.7%, 99.4% | R15; R16, 1c91598 | met |
-| Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R15, a12cfe8 | met |
-| Top cells of its own | about 36,000 | 35,719 synthesized, 51,945 placed | R16, 70920f7 | met |
-| Hold buffers in the top | none set | 7,063 (17,760 in R11) | R16, 70920f7 | reported |
-| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R15, a12cfe8 | met |
-| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R16, 1c91598 | met |
+| Partition setup, SS with OCV, both modes | >= 0 | +62.2 ps (func), +1,403.2 ps (shift) | R17, f6098a1 | met |
+| Partition hold, SS and FF, both modes | >= 0 | +12.7 ps (FF), +25.3 ps (SS) | R17, f6098a1 | met |
+| Top setup, SS with OCV, both modes | >= 0 | +19.3 ps (func), +622.1 ps (shift) *est.* | R17, f6098a1 | met |
+| Top hold, SS and FF, both modes | >= 0 | +11.6 ps (FF, both modes), +28.6 ps (SS) *est.* | R17, f6098a1 | met |
+| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +7.2 ps (func, SS), hold +11.9 ps (func, FF), +7.9 ps (shift, FF) | own check, R17, f6098a1 | met |
+| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R17, f6098a1 | met |
+| clk_core insertion, skew | 350 ps, 80 ps | 314.5 ps, 50.2 ps (SS) | R17, f6098a1 | met |
+| Clock slew at the clock pins | 60 ps | 28.7 ps (TT), partition 31.5 ps | R17, f6098a1 | met |
+| Command-lane window with 5% OCV past the shared clock path, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R17, f6098a1 | met |
+| clk_fwd after the window's centre, same measure | 833 +/- 60 ps | 820.7 to 854.6 ps (SS), 828.4 to 844.5 ps (FF) | own check, R17, f6098a1 | met |
+| SLVT share of all cells | 28% | 2.2% of 262,465 | own check, R17, f6098a1 | met |
+| Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R17, f6098a1 | met |
+| Static IR drop, top, and the sum | 2%, 3% | 1.016% (VDD), 0.966% (VSS); sum 1.204% (VDD) *est.* | R17, f6098a1 | met |
+| accepted_per_kcycle | 1,900 | 2,000 | R17, f6098a1 | met |
+| release_per_kcycle | 950 | 1,000 | R17, f6098a1 | met |
+| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95%; 90%, 80% under the release bars, which leave out its own bench | R17, f6098a1 | met |
+| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R17, f6098a1 | met |
+| Coverage of lines and branches | 90% | partition 100%, 100%; top 99.7%, 99.4% | R17, f6098a1 | met |
+| Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R17, f6098a1 | met |
+| Top cells of its own | about 36,000 | 35,719 synthesized, 51,945 placed | R17, f6098a1 | met |
+| Hold buffers in the top | none set | 7,063 (17,760 in R11) | R17, f6098a1 | reported |
+| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R17, f6098a1 | met |
+| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R17, f6098a1 | met |
 
 The top was first planned at 12,000 cells of its own. The complete
 function came to about 36,000, and the plan and its limits were
@@ -92,24 +94,20 @@ with scan and with supply pins, the LEF abstract, Liberty at SS, TT and
 FF (each written in a session of its own), SPEF at each corner and the
 SDC of both modes at the pins, lists each in a manifest and loads each
 once as integration would. `make lanes` writes the sixteen lane-window
-reports. Both ran on the R15 and R16 layouts, and every view, load
-and report passed. *Velan-MCS integration notes* is the block's
-datasheet, and *Velan-MCS release notes* lists what the 1.0 candidate holds.
+reports. In R17 both ran on the layouts that `make signoff` had just
+built, the manifest names commit f6098a1 and run R17 for all 32 views,
+and every view, load and report passed. *Velan-MCS integration notes*
+is the block's datasheet.
 
 ## Open items and what was not run
 
-- `make signoff` did not run whole from a clean checkout of one commit.
-  Both levels were built with `make` in a working tree from committed
-  files (the partition on a12cfe8, the top on 70920f7) and each level's
-  sign-off command ran on them. `make handoff` also ran in that tree.
-- CI's thirteen steps ran in parts on 862389f in a fresh clone and
-  all passed. Later commits change only documents and run records.
-- The top's setup margin is thin: +7.2 ps in the flow and +19.3 ps at
-  sign-off, on a path from a request register of slice 6 through the
-  dispatch logic into slice 7. R12 read +64.8 ps on the RTL before the
-  closure changes. By a reading of the RTL, slice 6's `ready` now waits
-  on the thread compare of the turns at I3 (a141a2d); no build tested
-  this.
+- The top's setup margin is thin: +7.2 ps in the flow, from a request
+  register of slice 6, and +19.3 ps at sign-off, from slice 0's
+  pipeline, both through the dispatch logic into a request register of
+  slice 7. R12 read +64.8 ps on the RTL
+  before the closure changes. By a reading of the RTL, a slice's
+  `ready` now waits on the thread compare of the turns at I3
+  (a141a2d); no build tested this.
 - The top's mutant score is at its bar (26 of 30), and four survivors
   are changes that no port shows. *Velan-MCS verification*, section 8,
   gives the logic each sits in and why.
@@ -128,11 +126,11 @@ datasheet, and *Velan-MCS release notes* lists what the 1.0 candidate holds.
   come from shift mode and widen the lanes at the top's pins to 53 to
   93 ps at SS, which the specification does not judge (it judges the
   partition pins).
-- The hand-off manifest names one layout commit and run for both
-  levels, although the partition's layout comes from R15.
 - *Velan-MCS interface* gives 12 `clk_ring` cycles for a register copy
-  to reach its domain, and the partition's checker allows 14.
-
+  to reach its domain, and the partition's checker allows 14 for every
+  copy, so the bench does not hold the RTL to the interface's figure.
+- CI (`make ci`) passed on commit f6098a1 in 1,046 seconds. The
+  commits after it change only documents and run records.
 
 ## Layout of the repository
 
