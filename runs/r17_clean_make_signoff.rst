@@ -111,15 +111,31 @@ run R17. All 18 view steps, 18 timing loads, both GDS loads and both
 pin maps passed. The GDS loads read 407,573 instances in the
 partition's top cell and 2,581,533 in the top's.
 
-The sixteen lane-window reports all passed. The worst of each corner
-is given below.
+The sixteen lane-window reports of ``make lanes`` are summarized below,
+one line each, with the back end's setup and hold margins after its
+30 ps route. Every report holds its limits.
 
-======  =================  ========================  ==========  =========
-Corner  Worst window       ``clk_fwd`` after centre  Setup min   Hold min
-======  =================  ========================  ==========  =========
-SS      29.2 ps, u_chan3   820.7 to 854.6 ps         626.1 ps    617.2 ps
-FF      13.0 ps, u_chan3   828.4 to 844.5 ps         641.9 ps    635.3 ps
-======  =================  ========================  ==========  =========
+===========  ======  ========  ==================  ========  ========  ======
+Placement    Corner  Window    clk_fwd after       Setup     Hold      Result
+                     (ps)      centre (ps)         (ps)      (ps)
+===========  ======  ========  ==================  ========  ========  ======
+u_chan0      SS      28.5      826.1 to 848.2      631.9     623.5     held
+u_chan1      SS      28.5      826.2 to 848.3      631.9     623.5     held
+u_chan2      SS      28.6      822.7 to 844.8      628.4     626.9     held
+u_chan3      SS      29.2      820.7 to 842.8      626.1     628.6     held
+u_chan4      SS      29.1      820.9 to 843.1      626.4     628.4     held
+u_chan5      SS      28.5      822.2 to 844.3      628.0     627.5     held
+u_chan6      SS      28.5      832.4 to 854.6      638.2     617.2     held
+u_chan7      SS      28.5      827.5 to 849.6      633.3     622.2     held
+u_chan0      FF      12.6      829.9 to 840.3      643.7     639.5     held
+u_chan1      FF      12.5      830.1 to 840.4      643.8     639.4     held
+u_chan2      FF      12.6      828.8 to 839.1      642.4     640.6     held
+u_chan3      FF      13.0      828.4 to 838.7      641.9     640.8     held
+u_chan4      FF      12.8      828.4 to 838.7      642.0     640.9     held
+u_chan5      FF      12.7      828.8 to 839.1      642.5     640.6     held
+u_chan6      FF      12.5      834.1 to 844.5      647.9     635.3     held
+u_chan7      FF      12.6      831.1 to 841.4      644.8     638.3     held
+===========  ======  ========  ==================  ========  ========  ======
 
 The fault runs of both scripts then ran in the same clone. A copy of
 the partition's abstract with one pin taken out failed its load, and a
