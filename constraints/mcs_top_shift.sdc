@@ -68,16 +68,43 @@ set_output_delay {*}$shift -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0    [get_ports {scan_out[*]}]
 
 # ==================================================================
-# scan_clk: functional ports held by the tester
+# Functional ports in shift
 # ==================================================================
 
-set held_inputs [get_ports {link*_req_* sts* ring_in_*}]
-set_input_delay {*}$shift -max 3000        $held_inputs
-set_input_delay {*}$shift -min $hold_cover $held_inputs
+# The tester holds every functional input steady and compares scan_out
+# alone while it shifts, so no functional port has a shift budget. Each
+# group below keeps a setup bound of one shift period and no hold
+# check, as the resets do, so that shift adds no hold buffers at them.
 
-set held_outputs [get_ports {link*_credit cmd* ring_out_*}]
-set_output_delay {*}$shift -max 3000 $held_outputs
-set_output_delay {*}$shift -min 0    $held_outputs
+# Request links, held idle by the tester
+set link_requests [get_ports {link*_req_valid link*_req_data[*]}]
+set_max_delay 10000 -ignore_clock_latency -from $link_requests
+set_false_path -hold -from $link_requests
+
+# Status lanes, held by the tester in place of the back ends
+set status_lanes [get_ports {sts*}]
+set_max_delay 10000 -ignore_clock_latency -from $status_lanes
+set_false_path -hold -from $status_lanes
+
+# Ring input, held idle by the tester
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+set_max_delay 10000 -ignore_clock_latency -from $ring_inputs
+set_false_path -hold -from $ring_inputs
+
+# Link credits, not compared in shift
+set link_credits [get_ports {link*_credit}]
+set_max_delay 10000 -ignore_clock_latency -to $link_credits
+set_false_path -hold -to $link_credits
+
+# Command lanes, not compared in shift
+set command_lanes [get_ports {cmd*_data[*] cmd*_valid cmd*_parity}]
+set_max_delay 10000 -ignore_clock_latency -to $command_lanes
+set_false_path -hold -to $command_lanes
+
+# Ring output, not compared in shift
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+set_max_delay 10000 -ignore_clock_latency -to $ring_outputs
+set_false_path -hold -to $ring_outputs
 
 # ==================================================================
 # Asynchronous inputs

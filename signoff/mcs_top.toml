@@ -71,10 +71,16 @@ name       = "scan_out*"
 modes      = ["func"]
 output_pct = [0.0, 29.0]
 
+# In shift the tester compares scan_out alone and holds every
+# functional input steady, so only the scan ports carry a budget there.
 [[timing.port]]
-name      = "*"
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # ==================================================================
