@@ -40,7 +40,8 @@ $(TOP)/fakeregfile_128x64.lef: flow/top_regfile_lef.py
 TOP_LAYOUT_INPUTS := flow/library.tcl flow/settings/mcs_top.tcl constraints/mcs_top_func.sdc
 
 # Stages behind the clock tree time both modes at both corners
-TOP_TIMED := flow/top_modes.tcl flow/modes.tcl flow/top_reports.tcl constraints/mcs_top_shift.sdc
+TOP_TIMED := flow/top_modes.tcl flow/modes.tcl flow/top_reports.tcl constraints/mcs_top_shift.sdc \
+             tools/layout_settings.tcl
 
 # Each stage writes build/mcs_top/STAGE.odb and .def from flow/SCRIPT.tcl
 # $(call top_stage,STAGE,SCRIPT,PREVIOUS OUTPUT,OTHER INPUTS)

@@ -7,6 +7,7 @@ set corners {slow fast}
 source flow/library.tcl
 source flow/top_modes.tcl
 open_stage detail_place
+source tools/layout_settings.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -16,8 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # ==================================================================
 
 # The tree builder would put the SRAMs on a macro tree of their own,
-# clocked well before the registers. Their clock pins are taken off
+# clocked well before the registers. Each SRAM clock pin is taken off
 # before the tree is built and joined to its register leaves after.
+# Where the RTL gates the pin, its clock gate comes off with it.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -26,8 +28,20 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni $clock_tree(macro_clock_pins)} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend macro_clocks [list $iterm [$net getName]]
-        $iterm disconnect
+        set gate ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq ""} {
+            lappend macro_clocks [list $iterm [$net getName] ""]
+            $iterm disconnect
+        } else {
+            set gate_clock [$gate findITerm CLK]
+            lappend macro_clocks [list $iterm [[$gate_clock getNet] getName] $gate]
+            $gate_clock disconnect
+        }
     }
 }
 puts "Clock tree: [llength $macro_clocks] SRAM clock pins taken off"
@@ -83,11 +97,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set driver_master [[ord::get_db] findMaster $clock_tree(macro_driver)]
+set gate_master   [[ord::get_db] findMaster $clock_tree(macro_gate)]
 set halo [expr {round(($floorplan(macro_halo) + 0.5) * $dbu)}]
 set drivers {}
 set index 0
 foreach entry $macro_clocks {
-    lassign $entry iterm root
+    lassign $entry iterm root gate
     set macro [$iterm getInst]
     set pin_name [[$iterm getMTerm] getName]
 
@@ -119,24 +134,32 @@ foreach entry $macro_clocks {
         error "no register below the root of $root launches into [$macro getName]/$pin_name"
     }
 
-    # Buffer outside the halo on the pin's edge
+    # Driver outside the halo on the pin's edge: the SRAM's clock gate,
+    # sized up, or else a buffer of its own
+    if {$gate eq ""} {
+        set driver [odb::dbInst_create $block $driver_master macro_clock_driver_$index]
+        set net [odb::dbNet_create $block macro_clock_$index]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        $iterm connect $net
+        set input [$driver findITerm A]
+    } else {
+        set driver $gate
+        $driver swapMaster $gate_master
+        set input [$driver findITerm CLK]
+    }
     set box [$iterm getBBox]
     set macro_box [$macro getBBox]
     if {[$box xCenter] < [$macro_box xCenter]} {
-        set driver_x [expr {[$macro_box xMin] - $halo - [$driver_master getWidth]}]
+        set driver_x [expr {[$macro_box xMin] - $halo - [[$driver getMaster] getWidth]}]
     } else {
         set driver_x [expr {[$macro_box xMax] + $halo}]
     }
-    set driver [odb::dbInst_create $block $driver_master macro_clock_driver_$index]
     $driver setLocation $driver_x [$box yCenter]
     $driver setPlacementStatus PLACED
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    [$driver findITerm Y] connect $net
-    $iterm connect $net
     incr index
 
-    lappend drivers [dict create driver $driver pin [get_pins "[$macro getName]/$pin_name"] \
+    lappend drivers [dict create driver $driver input $input pin [get_pins "[$macro getName]/$pin_name"] \
         nets [lrange $branch 1 end-2] earliest $earliest register [get_full_name $first] \
         name "[$macro getName]/$pin_name"]
 }
@@ -153,7 +176,7 @@ set heights [tcl::mathfunc::max {*}[lmap entry $drivers { llength [dict get $ent
 for {set height 0} {$height < $heights} {incr height} {
     foreach entry $drivers {
         if {[dict exists $entry tap]} continue
-        [[dict get $entry driver] findITerm A] connect [lindex [dict get $entry nets] $height]
+        [dict get $entry input] connect [lindex [dict get $entry nets] $height]
     }
     estimate_parasitics -placement
     set drivers [lmap entry $drivers {
@@ -165,7 +188,7 @@ for {set height 0} {$height < $heights} {incr height} {
                 dict set entry tap $height
             } elseif {$height == [llength [dict get $entry nets]] - 1} {
                 dict set entry tap [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
-                [[dict get $entry driver] findITerm A] connect [lindex [dict get $entry nets] [dict get $entry tap]]
+                [dict get $entry input] connect [lindex [dict get $entry nets] [dict get $entry tap]]
             }
         }
         set entry
@@ -223,7 +246,7 @@ puts "Shift clock: [llength $repair_buffers] repair buffers taken off [$shift_ne
 # would count them as sinks well ahead of the registers and deliver
 # scan_clk late to the roots that carry them.
 foreach entry $drivers {
-    [[dict get $entry driver] findITerm A] disconnect
+    [dict get $entry input] disconnect
 }
 
 set_case_analysis 1 [get_ports $clock_tree(shift_select)]
@@ -236,11 +259,11 @@ clock_tree_synthesis -clk_nets [list [$shift_net getName]] \
 detailed_placement
 
 foreach entry $drivers {
-    [[dict get $entry driver] findITerm A] connect [lindex [dict get $entry nets] [dict get $entry tap]]
+    [dict get $entry input] connect [lindex [dict get $entry nets] [dict get $entry tap]]
 }
 
 # ==================================================================
-# Repair at both corners and in both modes
+# Setup repair at both corners and in both modes
 # ==================================================================
 
 # Port budgets now follow the tree: the SDC is read again with the
@@ -251,9 +274,8 @@ report_top_stage clock_tree/before_repair
 set max_util [expr {$clock_tree(max_util) * 100}]
 repair_design -max_utilization $max_util
 estimate_parasitics -placement
+# Hold is repaired once, at global route, on its wires
 repair_timing -setup -setup_margin $clock_tree(setup_margin) -max_utilization $max_util
-repair_timing -hold -hold_margin $clock_tree(hold_margin) -max_utilization $max_util
-repair_timing -setup -setup_margin 0 -max_utilization $max_util
 
 detailed_placement
 check_placement -verbose

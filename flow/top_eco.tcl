@@ -29,7 +29,9 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design -max_utilization $max_util
 repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $max_util -skip_cell_moves
+unset_dont_use $global_route(hold_cells)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $max_util -skip_cell_moves
+set_dont_use $global_route(hold_cells)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

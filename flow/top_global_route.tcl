@@ -35,7 +35,9 @@ set max_util [expr {$clock_tree(max_util) * 100}]
 global_route -start_incremental
 repair_design -max_utilization $max_util
 repair_timing -setup -setup_margin $global_route(setup_margin) -max_utilization $max_util
+unset_dont_use $global_route(hold_cells)
 repair_timing -hold -hold_margin $global_route(hold_margin) -max_utilization $max_util
+set_dont_use $global_route(hold_cells)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -60,6 +60,7 @@ proc read_top_modes {parasitics} {
 proc open_top_stage {stage parasitics} {
     global build
     read_db $build/$stage.odb
+    source tools/layout_settings.tcl
     read_top_modes $parasitics
 }
 

@@ -192,12 +192,15 @@ set clock_tree(macro_clock_pins) {clk wclk rclk}
 set clock_tree(macro_driver)     BUFx4f_ASAP7_75t_SL
 set clock_tree(macro_lead)       10
 
+# Where the RTL gates an SRAM clock pin, its clock gate takes the
+# driver's place, sized up to drive the pin as the buffer did.
+set clock_tree(macro_gate)       ICGx2_ASAP7_75t_SL
+
 # Shift clock and period, and the port that switches the roots to it
 set clock_tree(shift_clock)      {scan_clk 10000}
 set clock_tree(shift_select)     scan_mode
 
 set clock_tree(setup_margin)     20
-set clock_tree(hold_margin)      10
 set clock_tree(max_util)         0.80
 
 # The specification's tree limits, in ps
@@ -215,6 +218,15 @@ set clock_tree(partition_report) build/mcs_chan/finish/clock_clk_ch_%s.txt
 
 set global_route(adjustment)   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set global_route(setup_margin) 10
+
+# The kit's hold cells delay two to three times as much as the least
+# buffer for 1.4 times its area. The *xp* pattern above bars them, so
+# they are freed for hold repair alone.
+set global_route(hold_cells)   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Hold is repaired once, here. On 1.0 the worst hold endpoint lost
+# 7.6 ps from global to extracted routes and the flow read 0.3 ps more
+# than sign-off, so 8 ps covers both.
 set global_route(hold_margin)  8
 
 # ==================================================================
@@ -229,7 +241,9 @@ set detail_route(top_layer)    M7
 # ==================================================================
 
 set eco(setup_margin) 5
-set eco(hold_margin)  5
+
+# Only what routing leaves, against the flow's 0.3 ps over sign-off
+set eco(hold_margin)  1
 set eco(max_util)     0.85
 
 # ==================================================================
