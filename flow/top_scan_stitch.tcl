@@ -53,9 +53,12 @@ foreach inst [$block getInsts] {
 }
 
 # Every root must have a chain, and a root that several chains share
-# is split between them by columns, west to east in chain order
+# is split between them by columns, west to east in chain order, so
+# that every chain comes near the mean length
 set shares [dict create]
+set own    [dict create]
 dict for {chain roots} $scan(chains) {
+    dict set own $chain 0
     foreach root $roots {
         dict lappend shares $root $chain
     }
@@ -65,6 +68,18 @@ foreach root [dict keys $flops] {
         error "flip-flops on $root have no chain in the scan settings"
     }
 }
+set total 0
+dict for {root chain_ids} $shares {
+    if {![dict exists $flops $root]} {
+        error "no scan flip-flops on $root, which the scan settings name"
+    }
+    set count [llength [dict get $flops $root]]
+    incr total $count
+    if {[llength $chain_ids] == 1} {
+        dict incr own [lindex $chain_ids 0] $count
+    }
+}
+set mean [expr {double($total) / [dict size $scan(chains)]}]
 
 # ==================================================================
 # Chain order
@@ -97,17 +112,17 @@ proc segment_order {cells band} {
 set band [expr {int($scan(band) * $dbu)}]
 set segments [dict create]
 dict for {root chain_ids} $shares {
-    if {![dict exists $flops $root]} {
-        error "no scan flip-flops on $root, which the scan settings name"
-    }
     set cells [lsort -integer -index 1 [dict get $flops $root]]
     set count [llength $cells]
-    set parts [llength $chain_ids]
-    for {set part 0} {$part < $parts} {incr part} {
-        set first [expr {$part * $count / $parts}]
-        set last  [expr {($part + 1) * $count / $parts - 1}]
-        dict set segments [lindex $chain_ids $part],$root \
-            [segment_order [lrange $cells $first $last] $band]
+    set wanted [lmap chain $chain_ids { expr {max(0.0, $mean - [dict get $own $chain])} }]
+    set sum [tcl::mathop::+ 0.0 {*}$wanted]
+    set first 0
+    set placed 0.0
+    foreach chain $chain_ids part $wanted {
+        set placed [expr {$placed + $part}]
+        set upto [expr {$sum > 0 ? round($placed * $count / $sum) : $count}]
+        dict set segments $chain,$root [segment_order [lrange $cells $first [expr {$upto - 1}]] $band]
+        set first $upto
     }
 }
 

@@ -146,11 +146,14 @@ set scan(enable)         scan_en
 
 # Clock roots of each chain in stitch order. The top's flip-flops sit
 # on ten roots, so two chains cross roots through lockup latches.
+# clk_core is shared out so that the four chains come out near equal,
+# about 2,250 flip-flops each: chains 2 and 3 take it ahead of their
+# clk_ch roots.
 set scan(chains) {
     0 {clk_core}
     1 {clk_core}
-    2 {clk_ch0 clk_ch1 clk_ch2 clk_ch3}
-    3 {clk_ch4 clk_ch5 clk_ch6 clk_ch7 clk_ring}
+    2 {clk_core clk_ch0 clk_ch1 clk_ch2 clk_ch3}
+    3 {clk_core clk_ch4 clk_ch5 clk_ch6 clk_ch7 clk_ring}
 }
 set scan(band)           4.32
 set scan(lockup_latch)   DLLx1_ASAP7_75t_R
