@@ -60,7 +60,8 @@ $(eval $(call top_stage,global_place,top_global_place,$(TOP)/scan_swap.odb))
 $(eval $(call top_stage,scan_stitch,top_scan_stitch,$(TOP)/global_place.odb))
 $(eval $(call top_stage,detail_place,top_detail_place,$(TOP)/scan_stitch.odb,flow/top_reports.tcl))
 $(eval $(call top_stage,clock_tree,top_clock_tree,$(TOP)/detail_place.odb,$(TOP_TIMED)))
-$(eval $(call top_stage,global_route,top_global_route,$(TOP)/clock_tree.odb,$(TOP_TIMED)))
+$(eval $(call top_stage,scan_order,top_scan_order,$(TOP)/clock_tree.odb,$(TOP_TIMED)))
+$(eval $(call top_stage,global_route,top_global_route,$(TOP)/scan_order.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,detail_route,top_detail_route,$(TOP)/global_route.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,eco,top_eco,$(TOP)/detail_route.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,finish,top_finish,$(TOP)/eco.odb,$(TOP_TIMED)))
@@ -133,7 +134,7 @@ $(TOP)/final_small.png: $(TOP)/final.def flow/top_picture.tcl
 # Targets
 # ==================================================================
 
-.PHONY: floorplan-top grid-top swap-top gplace-top stitch-top place-top cts-top groute-top \
+.PHONY: floorplan-top grid-top swap-top gplace-top stitch-top place-top cts-top order-top groute-top \
         route-top eco-top finish-top gds-top views-top tree-top picture-top \
         route-check-top top
 floorplan-top:   $(TOP)/floorplan.odb
@@ -143,6 +144,7 @@ gplace-top:      $(TOP)/global_place.odb
 stitch-top:      $(TOP)/scan_stitch.odb
 place-top:       $(TOP)/detail_place.odb
 cts-top:         $(TOP)/clock_tree.odb
+order-top:       $(TOP)/scan_order.odb
 groute-top:      $(TOP)/global_route.odb
 route-top:       $(TOP)/detail_route.odb
 eco-top:         $(TOP)/eco.odb
