@@ -6,7 +6,7 @@
 set corners {slow fast}
 source flow/library.tcl
 source flow/top_modes.tcl
-open_top_stage clock_tree {estimate_parasitics -placement}
+open_top_stage scan_order {estimate_parasitics -placement}
 
 set reports $build/global_route
 file mkdir $reports
