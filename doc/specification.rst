@@ -455,11 +455,15 @@ through different muxes in the top.
 
 The top's flip-flops sit on ten clock roots in shift mode (``clk_core``,
 ``clk_ring`` and the eight ``clk_ch<i>`` muxes), so two of its chains
-cross roots. Chains 0 and 1 run on ``clk_core``, chain 2 on
-``clk_ch0`` to ``clk_ch3`` and chain 3 on ``clk_ch4`` to ``clk_ch7``
-and then ``clk_ring``. At each change of root the chain passes a
-lockup latch on the clock of the flip-flop before it, which holds that
-bit for half a cycle. All ten muxes sit in the top, so the top's shift
+cross roots. Chains 0 and 1 run on ``clk_core``. Chain 2 starts on
+``clk_core`` and goes on through ``clk_ch0`` to ``clk_ch3``, and chain 3
+starts on ``clk_core`` and goes on through ``clk_ch4`` to ``clk_ch7``
+and then ``clk_ring``. The ``clk_core`` flip-flops are shared out so
+that the four chains are of near equal length. At each change of root
+the chain passes a lockup latch on the clock of the flip-flop before
+it, which holds that bit for half a cycle. Once the clock tree is
+built, each root's part of a chain is ordered leaf by leaf of the
+tree, so that neighbours in a chain share a leaf or a near branch. All ten muxes sit in the top, so the top's shift
 constraints time every such hop. The scan check in CI and the scan
 shift simulation must judge the chains by this rule.
 
