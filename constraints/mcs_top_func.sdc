@@ -98,26 +98,20 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_data[*] ring_out_valid}
 # Scan ports
 # ==================================================================
 
-# Top chains 0 and 1 run on clk_core. Chain 2 starts on clk_ch0 and
-# ends on clk_ch3, chain 3 starts on clk_ch4 and ends on clk_ring, as
+# Top chains 0 and 1 run on clk_core. Chain 2 starts on clk_core and
+# ends on clk_ch3, chain 3 starts on clk_core and ends on clk_ring, as
 # the layout stitches them. Partition i has chains 4 + 4i to 6 + 4i on
 # clk_ch<i> and 7 + 4i on clk_ring. Each gets 30% of its period
 # outside, which leaves the top its wire to the partition within the
 # partition's own 40%.
-set_input_delay  {*}$core -max 350 [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay  {*}$core -max 350 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max 350 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[0] scan_out[1]}]
 
-set chain_start [at_mean_arrival clk_ch0]
-set_input_delay  {*}$chain_start -max 500 [get_ports {scan_in[2]}]
-set_input_delay  {*}$chain_start -min 0   [get_ports {scan_in[2]}]
 set chain_end [at_mean_arrival clk_ch3]
 set_output_delay {*}$chain_end -max 500 [get_ports {scan_out[2]}]
 set_output_delay {*}$chain_end -min 0   [get_ports {scan_out[2]}]
-set chain_start [at_mean_arrival clk_ch4]
-set_input_delay  {*}$chain_start -max 500 [get_ports {scan_in[3]}]
-set_input_delay  {*}$chain_start -min 0   [get_ports {scan_in[3]}]
 
 set ring_chains {}
 set ring_outputs [list scan_out[3]]
