@@ -217,6 +217,16 @@ sim-chan:
 	    $(call run_bench,$(CHAN_BENCH_DIR),$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; $(judge_run); \
 	done; exit $$failed
 
+# SRAM port accesses and clock edges of each slice in the workload run,
+# counted by a monitor bound into the slices
+SRAM_ACCESS_DIR := build/sram_access
+
+.PHONY: sram-access
+sram-access:
+	@mkdir -p $(SRAM_ACCESS_DIR)
+	@$(call run_bench,$(SRAM_ACCESS_DIR),tests/mcs_sram_monitor.sv +test=workload +period_ns=1.176) > $(SRAM_ACCESS_DIR)/workload.log 2>&1; \
+	    status=$$?; grep -E '^(SRAM|BENCH)' $(SRAM_ACCESS_DIR)/workload.log; exit $$status
+
 # ==================================================================
 # Models, CI and the project's own checks
 # ==================================================================
