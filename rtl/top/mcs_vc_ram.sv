@@ -12,8 +12,18 @@ module mcs_vc_ram (
   output logic [127:0] read_data
 );
 
+  logic gated_clk;
+
+  // No scan flip-flop follows this gate, so its test enable is tied low
+  mcs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
