@@ -232,6 +232,7 @@ sram-access:
 # ==================================================================
 
 include formal/model.mk
+include formal/proof.mk
 include scripts/ci.mk
 -include scripts/checks.mk
 include scripts/handoff.mk

@@ -1,0 +1,2 @@
+# Queue SRAM read clock gated by the write enable
+s/\.enable      (read_enable)/.enable      (write_enable)/
