@@ -73,3 +73,53 @@ eqcheck-chan-fault: $(CHAN)/scan_stitch.odb
 equivalence-chan: eqcheck-chan
 equivalence-chan-fault: eqcheck-chan-fault
 eqcheck-chan eqcheck-chan-fault: THREADS = $(CI_THREADS)
+
+# ==================================================================
+# Top, synthesized netlist
+# ==================================================================
+
+# The top's netlist from make synth-top against its RTL, with the
+# partition as a box. The SRAM clock gates are instances of the RTL,
+# so they pair one to one.
+EQUIVALENCE_TOP_DIR       ?= build/eqcheck_top
+EQUIVALENCE_TOP_FAULT_DIR ?= $(EQUIVALENCE_TOP_DIR)_fault
+EQUIVALENCE_TOP_FAULT     := tests/cases/equivalence_sram_gate_open.sed
+EQUIVALENCE_TOP_LIBS      := $(EQUIVALENCE_LIBS) fakeram_256x128.lib fakeregfile_128x64.lib
+
+# $(call equivalence_top_inputs,DIR)
+define equivalence_top_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	for lib in $(EQUIVALENCE_TOP_LIBS); do \
+	    if [ -f $(EQUIVALENCE_LIB_DIR)/$$lib.gz ]; then zcat $(EQUIVALENCE_LIB_DIR)/$$lib.gz; else cat $(EQUIVALENCE_LIB_DIR)/$$lib; fi \
+	        > $(1)/in/$$lib || exit 1; \
+	done
+	$(REFERENCE) --top mcs_top $(addprefix --lib $(1)/in/,$(EQUIVALENCE_TOP_LIBS)) \
+	    --blackbox mcs_chan --findings $(1)/in/findings.txt \
+	    -o $(1)/in/ref.v $(TOP_RTL) > $(1)/reference.log 2>&1
+	cp $(TOP)/synth.v $(1)/in/net.v
+	cp -r $(TOP)/stages $(1)/in/stages
+	libs=$$(printf 'in/%s, ' $(EQUIVALENCE_TOP_LIBS)); \
+	    sed -e 's/^threads:.*/threads: $(THREADS)/' -e "s#^liberty_files:.*#liberty_files: [$${libs%, }]#" \
+	        tools/eqcheck_mcs_top.yaml > $(1)/job.yaml
+endef
+
+.PHONY: eqcheck-top-synth eqcheck-top-synth-fault
+eqcheck-top-synth: $(TOP)/synth.v
+	$(call equivalence_top_inputs,$(EQUIVALENCE_TOP_DIR))
+	cd $$(realpath $(EQUIVALENCE_TOP_DIR)) && \
+	    $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -i verdict run.log | tail -n 1; exit $$status
+
+# One SRAM clock gate held open must end in a difference with a trace
+eqcheck-top-synth-fault: $(TOP)/synth.v
+	$(call equivalence_top_inputs,$(EQUIVALENCE_TOP_FAULT_DIR))
+	mv $(EQUIVALENCE_TOP_FAULT_DIR)/in/net.v $(EQUIVALENCE_TOP_FAULT_DIR)/in/net_clean.v
+	sed -f $(EQUIVALENCE_TOP_FAULT) $(EQUIVALENCE_TOP_FAULT_DIR)/in/net_clean.v > $(EQUIVALENCE_TOP_FAULT_DIR)/in/net.v
+	! cmp -s $(EQUIVALENCE_TOP_FAULT_DIR)/in/net_clean.v $(EQUIVALENCE_TOP_FAULT_DIR)/in/net.v || \
+	    { echo "$(EQUIVALENCE_TOP_FAULT) changed nothing"; exit 1; }
+	cd $$(realpath $(EQUIVALENCE_TOP_FAULT_DIR)) && \
+	    $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -E 'Found difference for|Verdict' run.log | tail -n 2; \
+	    [ $$status -eq 1 ] || { echo "expected exit 1, got $$status"; exit 1; }; \
+	    [ -s trace.vcd ] || { echo "no trace of the difference"; exit 1; }
