@@ -303,6 +303,30 @@ because the kit's model has the wrong ports. The pins of both macros
 are on one vertical M4 edge, so the macros are placed R0 or MY, in pairs
 whose pin edges face the slice logic, and never rotated.
 
+Each SRAM clock pin is driven by its own clock gate inside the wrapper,
+enabled by that port's access (``ce_in``, ``wen_in`` or ``ren_in``), so
+a macro sees a clock edge only when it is accessed. The macros change
+neither a word nor the read data on an edge without the enable, so the
+gates change no function. Their test enables are tied low, because no
+scan flip-flop follows them. The gates are
+``u_slice<i>.u_vc_ram.u_clock_gate``,
+``u_slice<i>.u_queue_ram.u_write_clock_gate`` and
+``u_slice<i>.u_queue_ram.u_read_clock_gate``.
+
+The table below gives the accesses of each port of one slice in the
+workload run, and the clock edges at its pin without and with the
+gates (slice 0, four-state RTL simulation of 1,109 core cycles). The
+virtual-clock SRAM is accessed in almost every cycle, because the scrub
+takes every idle port slot.
+
+==================  ===========  ==============  =============  ============
+Port                Per request  Per idle cycle  Edges ungated  Edges gated
+==================  ===========  ==============  =============  ============
+vc_ram clk          2.65         1.00            1,109          1,046
+queue_ram wclk      1.00         0               1,109          177
+queue_ram rclk      1.00         0               783            178
+==================  ===========  ==============  =============  ============
+
 6. Floorplan
 ============
 
@@ -481,7 +505,8 @@ a partition (3,400 of them in the batch table) a chain holds about
 
 The batch-table entries, the link buffers and the slice pipeline
 registers are clock-gated by the kit's integrated clock gate behind
-``mcs_clock_gate``, with the test enable on ``scan_en``.
+``mcs_clock_gate``, with the test enable on ``scan_en``. The SRAM clock
+gates of section 5 have their test enables tied low.
 
 The static IR-drop limit of 3% is shared out as 1% inside a partition
 and 2% in the top, because the drops add. The partition grid runs from
