@@ -187,7 +187,13 @@ for {set height 0} {$height < $heights} {incr height} {
             if {$arrival <= [dict get $entry earliest] - $clock_tree(macro_lead)} {
                 dict set entry tap $height
             } elseif {$height == [llength [dict get $entry nets]] - 1} {
-                dict set entry tap [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+                set earliest_tap 0
+                for {set index 1} {$index < [llength $arrivals]} {incr index} {
+                    if {[lindex $arrivals $index] < [lindex $arrivals $earliest_tap]} {
+                        set earliest_tap $index
+                    }
+                }
+                dict set entry tap $earliest_tap
                 [dict get $entry input] connect [lindex [dict get $entry nets] [dict get $entry tap]]
             }
         }

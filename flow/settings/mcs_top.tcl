@@ -196,8 +196,9 @@ set clock_tree(macro_driver)     BUFx4f_ASAP7_75t_SL
 set clock_tree(macro_lead)       10
 
 # Where the RTL gates an SRAM clock pin, its clock gate takes the
-# driver's place, sized up to drive the pin as the buffer did.
-set clock_tree(macro_gate)       ICGx2_ASAP7_75t_SL
+# driver's place. The RTL's ICGx1 gives about 330 ps of slew on the
+# 25 fF pin at SS, so the gate is sized up to one that gives about 50.
+set clock_tree(macro_gate)       ICGx5_ASAP7_75t_SL
 
 # Shift clock and period, and the port that switches the roots to it
 set clock_tree(shift_clock)      {scan_clk 10000}
