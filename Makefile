@@ -248,15 +248,28 @@ include scripts/handoff.mk
 # memory.
 SIGNOFF_THREADS ?= 7
 
+# Extra options of every sign-off run, such as -D stage=detail_place
+SIGNOFF_OPTIONS ?=
+
+# Each recipe prints the verdict line and ends with the command's own
+# status, so that a failing partition stops the top and the own checks.
+# SIGNOFF OPEN and PARTIAL exit 0 and let the next level go on.
+# $(call signoff_level,LEVEL,OPTIONS,LOG)
+define signoff_level
+	@mkdir -p $(dir $(3))
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) $(SIGNOFF_OPTIONS) > $(3) 2>&1; \
+	status=$$?; tail -n 1 $(3); exit $$status
+endef
+
 .PHONY: signoff signoff-chan signoff-top
 signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 signoff-chan: chan
-	signoff run signoff/mcs_chan.toml -j $(SIGNOFF_THREADS) --record > build/signoff_mcs_chan.log 2>&1; tail -n 1 build/signoff_mcs_chan.log
+	$(call signoff_level,mcs_chan,--record,build/signoff_mcs_chan.log)
 
 signoff-top: top | signoff-chan
-	signoff run signoff/mcs_top.toml -j $(SIGNOFF_THREADS) --record > build/signoff_mcs_top.log 2>&1; tail -n 1 build/signoff_mcs_top.log
+	$(call signoff_level,mcs_top,--record,build/signoff_mcs_top.log)
 
 # ==================================================================
 # Housekeeping
