@@ -261,15 +261,34 @@ define signoff_level
 	status=$$?; tail -n 1 $(3); exit $$status
 endef
 
+# make signoff judges the figures against the committed
+# runs/signoff.csv, where the record check compares them within 2%.
 .PHONY: signoff signoff-chan signoff-top
 signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 signoff-chan: chan
-	$(call signoff_level,mcs_chan,--record,build/signoff_mcs_chan.log)
+	$(call signoff_level,mcs_chan,,build/signoff_mcs_chan.log)
 
 signoff-top: top | signoff-chan
-	$(call signoff_level,mcs_top,--record,build/signoff_mcs_top.log)
+	$(call signoff_level,mcs_top,,build/signoff_mcs_top.log)
+
+# ==================================================================
+# Figures of record
+# ==================================================================
+
+# After a change that moves the figures, make record signs both levels
+# off with --record, which rewrites their rows of runs/signoff.csv in
+# place of the record check. Commit the file only from a run whose
+# levels both passed.
+.PHONY: record record-chan record-top
+record: record-chan record-top
+
+record-chan: chan
+	$(call signoff_level,mcs_chan,--record,build/record_mcs_chan.log)
+
+record-top: top | record-chan
+	$(call signoff_level,mcs_top,--record,build/record_mcs_top.log)
 
 # ==================================================================
 # Housekeeping

@@ -165,6 +165,7 @@ simulation and equivalence tools and their versions are named in
 | `make chan` | the partition from RTL to GDS, views and clock reports |
 | `make top` | the top from RTL to GDS with the partition's views |
 | `make signoff` | both levels rebuilt, the sign-off command on each, then the project's own checks |
+| `make record` | both levels signed off with `--record`, which rewrites `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels, their manifest and their load check |
 | `make lanes` | the lane-window report of each placement at SS and FF |
 | `make own-checks` | the project's own checks on the built layouts |
@@ -173,3 +174,10 @@ simulation and equivalence tools and their versions are named in
 | `make ci` | the landing checks; this is the test command |
 
 Build products go to `build/`, which may be a link to a cache folder.
+
+`make signoff` judges each level's main figures against the committed
+`runs/signoff.csv`, and its `record` check fails when one has moved by
+more than 2%. After a change that moves them, `make record` writes the
+file afresh, and it is committed with the change once both levels pass.
+Each sign-off target stops at the first level that fails, the
+partition first.
