@@ -291,6 +291,23 @@ record-top: top | record-chan
 	$(call signoff_level,mcs_top,--record,build/record_mcs_top.log)
 
 # ==================================================================
+# Release bars
+# ==================================================================
+
+# The release bars of both levels, the partition first, each in a
+# folder of its own so that the sign-off reports stay
+RELEASE_DIR := build/release
+
+.PHONY: release release-chan release-top
+release: release-chan release-top
+
+release-chan: chan
+	$(call signoff_level,mcs_chan,--release --out $(RELEASE_DIR)/mcs_chan,$(RELEASE_DIR)/mcs_chan.log)
+
+release-top: top | release-chan
+	$(call signoff_level,mcs_top,--release --out $(RELEASE_DIR)/mcs_top,$(RELEASE_DIR)/mcs_top.log)
+
+# ==================================================================
 # Housekeeping
 # ==================================================================
 

@@ -166,6 +166,7 @@ simulation and equivalence tools and their versions are named in
 | `make top` | the top from RTL to GDS with the partition's views |
 | `make signoff` | both levels rebuilt, the sign-off command on each, then the project's own checks |
 | `make record` | both levels signed off with `--record`, which rewrites `runs/signoff.csv` |
+| `make release` | the sign-off command's release bars on both levels, into `build/release/` |
 | `make handoff` | the hand-off views of both levels, their manifest and their load check |
 | `make lanes` | the lane-window report of each placement at SS and FF |
 | `make own-checks` | the project's own checks on the built layouts |
