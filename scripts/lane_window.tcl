@@ -85,6 +85,35 @@ proc clock_path {pin} {
     return [lsort -unique $path]
 }
 
+# Cells from a port of the top back to the partition pin that drives
+# it, one net driver at a time. The timer's fan-in is not used here,
+# because it also holds the top's own instance and, for clk_fwd, the
+# clock path ahead of the partition.
+proc cells_after_pin {port instance} {
+    set cells {}
+    set net [get_nets -of_objects $port]
+    while {1} {
+        set driver ""
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} { set driver $pin }
+        }
+        if {$driver eq ""} { error "no driver of [get_full_name $net]" }
+        if {[get_property $driver is_hierarchical]} {
+            if {![string match $instance/* [get_full_name $driver]]} {
+                error "[get_full_name $port] is driven from [get_full_name $driver]"
+            }
+            return $cells
+        }
+        set cell [get_cells -of_objects $driver]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            error "[get_full_name $cell] on the path to [get_full_name $port] is not a buffer"
+        }
+        lappend cells [get_full_name $cell]
+        set net [get_nets -of_objects $inputs]
+    }
+}
+
 # ==================================================================
 # Common clock path
 # ==================================================================
@@ -242,8 +271,7 @@ proc measure {instance file} {
         set top_latest -1e30
         set strip_cells {}
         foreach pin $top_pins {
-            set cells [get_fanin -to $pin -flat -only_cells]
-            lappend strip_cells [llength [lsearch -all -inline -not -glob [lmap cell $cells { get_full_name $cell }] $instance/*]]
+            lappend strip_cells [llength [cells_after_pin $pin $instance]]
             foreach transition {rise fall} {
                 lassign [shared_arrivals $pin $transition $common] edge early late
                 set top_earliest [expr {min($top_earliest, $early)}]

@@ -129,9 +129,6 @@ is the block's datasheet.
 - *Velan-MCS interface* gives 12 `clk_ring` cycles for a register copy
   to reach its domain, and the partition's checker allows 14 for every
   copy, so the bench does not hold the RTL to the interface's figure.
-- The lane-window report's count of cells after the partition pin is
-  one too high. It is a printed figure only, and the window and margins
-  come from arrival times.
 - CI (`make ci`) passed on commit f6098a1 in 1,046 seconds. The
   commits after it change only documents and run records.
 
