@@ -127,7 +127,9 @@ handoff-fault:
 # Lane window of every placement
 # ==================================================================
 
-# One report per placement and corner, from the flat top
+# One report per placement and corner at the partition pins, and one
+# per lane and corner at the top's own ports (lane0 to lane7), from the
+# flat top
 lanes:
 	@mkdir -p $(LANES_DIR)
 	@failed=0; \
@@ -139,7 +141,11 @@ lanes:
 	done; \
 	exit $$failed
 
-# One command bit slowed in every placement must miss the window
+# Both bad cases must miss the window in all eight lanes: one command
+# bit slowed in the partition, at the partition pins, and the same bit
+# slowed at the top's ports, at those ports alone. The second runs at
+# FF, where the clean top meets the window, so that only the bad cell
+# can fail it.
 lanes-fault:
 	@mkdir -p $(LANES_DIR)/faults
 	sed -f tests/cases/lane_window_late_bit.sed $(CHAN)/final.v > $(LANES_DIR)/faults/lane_window_late_bit.v
@@ -150,3 +156,13 @@ lanes-fault:
 	[ $$(grep -cE '^FAIL  lane_window u_chan[0-7] slow: .*, missed window' $(LANES_DIR)/faults/lane_window.log) -eq 8 ] \
 	    || { echo "the bad case failed for another reason"; exit 1; }; \
 	echo "EXPECTED  failure, $(LANES_DIR)/faults/lane_window.log"
+	sed -f tests/cases/lane_window_top_late_bit.sed $(TOP)/final.v > $(LANES_DIR)/faults/lane_window_top_late_bit.v
+	@mkdir -p $(LANES_DIR)/faults/top
+	@LEVEL=mcs_top CORNER=fast REPORTS=$(LANES_DIR)/faults/top TOP_NETLIST=$(LANES_DIR)/faults/lane_window_top_late_bit.v \
+	    $(LAYOUT) -log $(LANES_DIR)/faults/top/lane_window.log scripts/lane_window.tcl > /dev/null; \
+	status=$$?; log=$(LANES_DIR)/faults/top/lane_window.log; grep -E '^(PASS|FAIL)  ' $$log; \
+	if [ $$status -eq 0 ]; then echo "the bad case passed"; exit 1; fi; \
+	[ $$(grep -cE '^FAIL  lane_window lane[0-7] fast: .*, missed window' $$log) -eq 8 ] \
+	    && ! grep -qE '^FAIL  lane_window (u_chan[0-7] fast|mcs_top)' $$log \
+	    || { echo "the bad case failed for another reason"; exit 1; }; \
+	echo "EXPECTED  failure, $$log"

@@ -6,12 +6,15 @@
 # LEVEL (mcs_chan or mcs_top) and CORNER (slow or fast) come from the
 # environment, and REPORTS names the report folder. One corner a
 # session, because pin arrivals hold the worst of all loaded corners.
+# At the top each lane is judged at the partition pins and, unless
+# TOP_PINS is 0, again at the top's own ports (reports lane0 to lane7).
 
 source scripts/read_routed.tcl
 
-set level   [setting LEVEL mcs_chan]
-set corner  [setting CORNER slow]
-set reports [setting REPORTS build/checks]
+set level    [setting LEVEL mcs_chan]
+set corner   [setting CORNER slow]
+set reports  [setting REPORTS build/checks]
+set top_pins [setting TOP_PINS 1]
 
 # The specification's window at the partition pins and the back end's
 # needs, in ps
@@ -193,22 +196,23 @@ proc shared_arrivals {pin transition common} {
 }
 
 # ==================================================================
-# One placement
+# One lane
 # ==================================================================
 
-proc measure {instance file} {
-    global lane_ports level corner window_limit forward_target forward_limit period route \
+# A lane is judged at its pins, the bits' in the order of ports and
+# clk_fwd's. Where the pins are the top's own, instance names the
+# partition behind them, and the cells between are listed.
+proc measure {name ports pins forward_pin file {instance ""}} {
+    global corner window_limit forward_target forward_limit period route \
         back_end_setup back_end_hold early_derate late_derate
 
-    set pins [lmap port $lane_ports { lane_pin $instance $port }]
-    set forward_pin [lane_pin $instance clk_fwd]
     set common [common_point [concat $pins [list $forward_pin]]]
 
     # Bits
     set table {}
     set earliest 1e30
     set latest -1e30
-    foreach port $lane_ports pin $pins {
+    foreach port $ports pin $pins {
         set row [format "%-16s %-44s" $port [get_full_name $pin]]
         foreach transition {rise fall} {
             lassign [shared_arrivals $pin $transition $common] edge early late
@@ -234,7 +238,6 @@ proc measure {instance file} {
     set forward_met [expr {abs($offset_early - $forward_target) <= $forward_limit
                            && abs($offset_late - $forward_target) <= $forward_limit}]
     set margins_met [expr {$setup_margin >= 0 && $hold_margin >= 0}]
-    set name [expr {$instance eq "" ? $level : $instance}]
     set verdict [expr {$window_met && $forward_met && $margins_met}]
 
     set report [open $file w]
@@ -263,35 +266,23 @@ proc measure {instance file} {
     puts $report [format "%-24s %8.1f ps  clk_fwd early less the latest bit" "setup margin" $setup_margin]
     puts $report [format "%-24s %8.1f ps  earliest bit of the next cycle less clk_fwd late" "hold margin" $hold_margin]
 
-    # The same lane at the top's ports, behind the south strip
-    if {[regexp {(\d+)$} $instance -> lane]} {
-        set top_pins [get_ports [concat cmd${lane}_data\[*\] cmd${lane}_valid cmd${lane}_parity]]
-        if {[llength $top_pins] != 50} { error "lane $lane has [llength $top_pins] command ports" }
-        set top_earliest 1e30
-        set top_latest -1e30
-        set strip_cells {}
-        foreach pin $top_pins {
-            lappend strip_cells [llength [cells_after_pin $pin $instance]]
-            foreach transition {rise fall} {
-                lassign [shared_arrivals $pin $transition $common] edge early late
-                set top_earliest [expr {min($top_earliest, $early)}]
-                set top_latest   [expr {max($top_latest, $late)}]
-            }
+    # Cells between the partition and the top's pins
+    if {$instance ne ""} {
+        set counts {}
+        set holds {}
+        foreach pin $pins {
+            set cells [cells_after_pin $pin $instance]
+            lappend counts [llength $cells]
+            lappend holds [llength [lsearch -all -glob $cells hold*]]
         }
-        lassign [shared_arrivals [get_ports clk_fwd$lane] rise $common] edge top_forward_early top_forward_late
-        set top_centre [expr {($top_latest + $top_earliest) / 2.0}]
+        set forward_cells [cells_after_pin $forward_pin $instance]
         puts $report ""
-        puts $report "At the top's ports, measured the same way and not judged:"
-        puts $report [format "%-24s %8d to %d" "cells after the pin" \
-            [tcl::mathfunc::min {*}$strip_cells] [tcl::mathfunc::max {*}$strip_cells]]
-        puts $report [format "%-24s %8.1f to %.1f ps" "bits" $top_earliest $top_latest]
-        puts $report [format "%-24s %8.1f ps" window [expr {$top_latest - $top_earliest}]]
-        puts $report [format "%-24s %8.1f to %.1f ps" "clk_fwd$lane after centre" \
-            [expr {$top_forward_early - $top_centre}] [expr {$top_forward_late - $top_centre}]]
-        puts $report [format "%-24s %8.1f ps" "setup margin" \
-            [expr {$top_forward_early - $top_latest - $route - $back_end_setup}]]
-        puts $report [format "%-24s %8.1f ps" "hold margin" \
-            [expr {$top_earliest + $period - $top_forward_late - $route - $back_end_hold}]]
+        puts $report "Cells after the pins of $instance:"
+        puts $report [format "%-24s %8d to %d, of which %d to %d hold buffers, %d in all" bits \
+            [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] \
+            [tcl::mathfunc::min {*}$holds] [tcl::mathfunc::max {*}$holds] [tcl::mathop::+ {*}$holds]]
+        puts $report [format "%-24s %8d, of which %d hold buffers (%s)" clk_fwd \
+            [llength $forward_cells] [llength [lsearch -all -glob $forward_cells hold*]] [join $forward_cells {, }]]
     }
     close $report
 
@@ -316,11 +307,25 @@ if {[catch {
     }
 
     file mkdir $reports
-    set instances [expr {$level eq "mcs_top" ? $partitions : [list ""]}]
     set results {}
-    foreach instance $instances {
-        set name [expr {$instance eq "" ? $level : $instance}]
-        lappend results [measure $instance $reports/lane_window_${name}_${corner}.txt]
+    if {$level ne "mcs_top"} {
+        set pins [lmap port $lane_ports { lane_pin "" $port }]
+        lappend results [measure $level $lane_ports $pins [lane_pin "" clk_fwd] \
+            $reports/lane_window_${level}_${corner}.txt]
+    } else {
+        foreach instance $partitions {
+            set pins [lmap port $lane_ports { lane_pin $instance $port }]
+            lappend results [measure $instance $lane_ports $pins [lane_pin $instance clk_fwd] \
+                $reports/lane_window_${instance}_${corner}.txt]
+            if {!$top_pins} continue
+
+            # The same lane at the top's ports
+            set lane [string index $instance end]
+            set ports [lmap port $lane_ports { string map [list cmd_ cmd${lane}_] $port }]
+            set pins [lmap port $ports { get_ports $port }]
+            lappend results [measure lane$lane $ports $pins [get_ports clk_fwd$lane] \
+                $reports/lane_window_lane${lane}_${corner}.txt $instance]
+        }
     }
 } message]} {
     puts "FAIL  lane_window $level $corner: $message"

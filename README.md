@@ -93,8 +93,10 @@ its reason in its commit.
 with scan and with supply pins, the LEF abstract, Liberty at SS, TT and
 FF (each written in a session of its own), SPEF at each corner and the
 SDC of both modes at the pins, lists each in a manifest and loads each
-once as integration would. `make lanes` writes the sixteen lane-window
-reports. In R17 both ran on the layouts that `make signoff` had just
+once as integration would. `make lanes` writes a lane-window report
+of each lane at SS and FF, at the partition pins and again at the
+top's own ports. In R17, before the reports at the top's ports were
+added, both ran on the layouts that `make signoff` had just
 built, the manifest names commit f6098a1 and run R17 for all 32 views,
 and every view, load and report passed. *Velan-MCS integration notes*
 is the block's datasheet.
@@ -123,9 +125,11 @@ is the block's datasheet.
   mutants and 80% in control logic.
 - About 7,000 hold buffers remain in the top, mostly on register data,
   scan inputs, ports and partition pins. On the command outputs they
-  come from shift mode and widen the lanes at the top's pins to 53 to
-  93 ps at SS, which the specification does not judge (it judges the
-  partition pins).
+  come from shift mode and widen the lanes at the top's pins to 53.3
+  to 93.4 ps at SS, with `clk_fwd` 622.5 to 761.8 ps after the window's
+  centre. The specification judges the partition pins, which hold, so
+  the own check judges those alone. `make lanes` also judges the top's
+  pins, and 15 of those 16 reports fail on the 1.0 layouts.
 - *Velan-MCS interface* gives 12 `clk_ring` cycles for a register copy
   to reach its domain, and the partition's checker allows 14 for every
   copy, so the bench does not hold the RTL to the interface's figure.
@@ -165,7 +169,7 @@ simulation and equivalence tools and their versions are named in
 | `make record` | both levels signed off with `--record`, which rewrites `runs/signoff.csv` |
 | `make release` | the sign-off command's release bars on both levels, into `build/release/` |
 | `make handoff` | the hand-off views of both levels, their manifest and their load check |
-| `make lanes` | the lane-window report of each placement at SS and FF |
+| `make lanes` | the lane-window reports of each lane at SS and FF, at the partition pins and at the top's pins |
 | `make own-checks` | the project's own checks on the built layouts |
 | `make unit-cells` | the top's size by unit, each unit synthesized alone |
 | `make model` | the Murphi models (outside CI, about 12 minutes) |
