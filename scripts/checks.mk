@@ -89,11 +89,11 @@ lane-window-chan:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call lane_window,mcs_chan,slow); $(call lane_window,mcs_chan,fast); [ -z "$$failed" ]
 
-# The specification judges the window at the partition pins. The
-# top's own ports are judged by make lanes.
+# The specification judges the window at the partition pins, and
+# release 1.1 at the top's own ports too
 lane-window-top:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call lane_window,mcs_top,slow,TOP_PINS=0); $(call lane_window,mcs_top,fast,TOP_PINS=0); [ -z "$$failed" ]
+	@$(call lane_window,mcs_top,slow); $(call lane_window,mcs_top,fast); [ -z "$$failed" ]
 
 lane-window:
 	@status=0; \
