@@ -20,16 +20,16 @@ mcs_top,bench_accepted_per_kcycle,2000
 mcs_top,bench_held_accepted_per_kcycle,2000
 mcs_top,bench_miss_release_per_kcycle,335
 mcs_top,bench_release_per_kcycle,1000
-mcs_top,cell_area_um2,7591.63
+mcs_top,cell_area_um2,6906.95
 mcs_top,core_area_um2,147295
 mcs_top,die_area_um2,149013
-mcs_top,excepted_endpoints,19718
-mcs_top,exceptions,21
-mcs_top,hold_slack_ns,0.011573
-mcs_top,max_delays_ns,6.842
+mcs_top,excepted_endpoints,21456
+mcs_top,exceptions,33
+mcs_top,hold_slack_ns,0.009242
+mcs_top,max_delays_ns,16.842
 mcs_top,period_ns,1.176
-mcs_top,power_mw,135.942
-mcs_top,setup_slack_ns,0.019262
-mcs_top,synth_cells,35725
-mcs_top,timed_endpoints,52605
-mcs_top,wire_length_um,486698
+mcs_top,power_mw,108.585
+mcs_top,setup_slack_ns,0.071831
+mcs_top,synth_cells,35823
+mcs_top,timed_endpoints,52657
+mcs_top,wire_length_um,487401
