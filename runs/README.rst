@@ -47,6 +47,14 @@ R17     f6098a1  mcs_top   make signoff, GDS    +7.2    0      +11.9   2        
 R17     f6098a1  mcs_top   sign-off, whole run  +19.3   0      +11.6   --        0      7,592     r17_clean_make_signoff.rst
 R17     f6098a1  mcs_chan  sign-off, release    +62.2   0      +12.7   --        0      4,218     r17_clean_make_signoff.rst
 R17     f6098a1  mcs_top   sign-off, release    +19.3   0      +11.6   --        0      7,592     r17_clean_make_signoff.rst
+R18     b689a22  mcs_top   finish, GDS, views   +7.2    0      +11.9   2         0      7,592     r18_release_1_0_baseline.rst
+R19     947ee10  mcs_top   global route, A      +72.0   0      +9.6    --        --     7,375     r19_top_area_power.rst
+R19     947ee10  mcs_top   global route, B      +61.0   0      +9.5    --        --     7,028     r19_top_area_power.rst
+R19     947ee10  mcs_top   global route, C      +61.0   0      +9.5    --        --     6,917     r19_top_area_power.rst
+R19     947ee10  mcs_top   global route, D      +64.0   0      +9.4    --        --     6,936     r19_top_area_power.rst
+R19     341354c  mcs_top   finish, GDS, views   +66.9   0      +10.6   5         0      6,907     r19_top_area_power.rst
+R20     1e57f4b  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r20_release_1_1_signoff.rst
+R20     1e57f4b  mcs_top   sign-off, whole run  +71.8   0      +9.2    --        0      6,907     r20_release_1_1_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -69,3 +77,8 @@ slack check failed only on a stale row of the pending list, and its
 second run gave SIGNOFF PASS. R17 is one ``make signoff`` from a clean
 checkout of f6098a1, which rebuilt both levels and signed them off,
 and its record also gives the sign-off runs with the release bars.
+R18 rebuilt the 1.0 layouts to read their hold buffers, power and
+lanes. R19's rows A to D stopped at global route, where each step was
+judged, and their hold is the flow's at FF. They ran on working trees
+whose changes 947ee10 holds, but for D's, which was taken back. Row E
+went on to the finish. R20 signed off R19's run E with ``make record``.
