@@ -28,16 +28,15 @@ supply                 VDD and VSS, 0.63 V at the slow corner
 partitions             ``u_chan0`` to ``u_chan7``, all R0, 55.782 x
                        125.820 um each
 macros                 8 ``fakeram_256x128``, 8 ``fakeregfile_128x64``
-placed cells           51,945 in the top and 26,315 in each partition,
-                       262,465 in all, without taps and fill
+placed cells           44,278 in the top and 26,315 in each partition,
+                       254,798 in all, without taps and fill
 =====================  ==============================================
 
-The figures in these notes come from the release layouts, which run
-R17 built with ``make signoff`` from a clean checkout of commit
-f6098a1. R17 rebuilt the layouts of runs R15 (partition) and R16 (top)
-from the same inputs, and its sign-off figures equal theirs. They were read from the flow's finish-stage reports, the
-hand-off views and the lane-window reports of those layouts, unless a
-section names another source. Section 10.3 lists the figures that come
+The figures in these notes come from the layouts of release 1.1, which
+run R20 signed off. The partition's layout is that of release 1.0. The
+figures were read from the flow's finish-stage reports, the hand-off
+views and the lane-window reports of those layouts, unless a section
+names another source. Section 10.3 lists the figures that come
 from elsewhere or are estimates.
 
 2. Pins
@@ -99,29 +98,31 @@ and 19 of VSS at a pitch of 6.48 um, and its signal pins on M5.
 The SoC provides the clocks below. They are asynchronous to each other
 and must run while their reset is low. Insertion is measured from the
 block pin to the clock pins of the top's registers at the slow (SS) and
-fast (FF) corners, in the finish-stage clock reports of run R17. For
+fast (FF) corners, in the finish-stage clock reports of run R20. For
 ``clk_ch<i>`` the range covers the eight lanes.
 
 ==========  ========================  =======  ======  ==============  ==============  ==============
 Clock       Source                    Period   Corner  First (ps)      Mean (ps)       Last (ps)
 ==========  ========================  =======  ======  ==============  ==============  ==============
-clk_core    SoC clock generator       1176 ps  SS      264.4           289.7           314.5
-clk_core                                       FF      168.0           183.9           201.9
-clk_ch<i>   back end of lane i        1666 ps  SS      233.6 to 315.8  243.2 to 336.6  247.2 to 343.4
-clk_ch<i>                                      FF      145.4 to 213.0  149.4 to 222.6  157.3 to 226.2
-clk_ring    SoC                       10 ns    SS      252.5           253.7           255.2
-clk_ring                                       FF      168.0           169.4           170.7
+clk_core    SoC clock generator       1176 ps  SS      244.4           278.2           319.3
+clk_core                                       FF      154.5           177.0           207.0
+clk_ch<i>   back end of lane i        1666 ps  SS      234.5 to 355.3  242.6 to 376.1  249.4 to 381.8
+clk_ch<i>                                      FF      143.6 to 238.5  151.5 to 248.9  162.2 to 256.6
+clk_ring    SoC                       10 ns    SS      242.0           243.6           245.0
+clk_ring                                       FF      158.9           160.1           161.5
 scan_clk    tester, scan shift only   10 ns    none    not measured    not measured    not measured
 ==========  ========================  =======  ======  ==============  ==============  ==============
 
-The skew of the top's registers at SS is 50.2 ps on ``clk_core``,
-22.6 to 63.8 ps on the ``clk_ch<i>`` (the widest in lane 6) and 2.7 ps
+The skew of the top's registers at SS is 74.9 ps on ``clk_core``,
+25.0 to 63.0 ps on the ``clk_ch<i>`` (the widest in lane 1) and 3.0 ps
 on ``clk_ring``, against a limit of 80 ps. Inside each partition
 ``clk_ch`` reaches its registers 202.8 ps after the partition pin on
 average at SS (120.6 ps at FF), with 15.0 ps of skew (14.1 ps at FF).
-The partition pin itself is reached 71.8 to 170.0 ps after the block
-pin at SS, so the partitions' registers are clocked 274.6 to 372.8 ps
-after the block pin on average (160.3 to 234.4 ps at FF).
+The partition pin itself is reached 71.6 to 167.8 ps after the block
+pin at SS, so the partitions' registers are clocked 274.4 to 370.6 ps
+after the block pin on average (160.2 to 227.0 ps at FF). Each SRAM
+clock pin is driven by a clock gate that passes only the cycles in
+which its port is accessed.
 ``clk_fwd<i>`` is an output, made in partition ``i`` as the inverse of
 ``clk_ch<i>`` (section 6.2).
 
@@ -198,14 +199,14 @@ constraints of each corner carry these values for every port.
 =====================  ==========  ============  ============  ============
 Ports                  Delay       SS, ps        TT, ps        FF, ps
 =====================  ==========  ============  ============  ============
-link inputs            input max   841.4         755.6         730.7
-link inputs            input min   263.2         191.9         171.1
-link credits           output max  206.8         278.1         298.9
-link credits           output min  -311.4        -225.6        -200.7
-ring inputs            input max   5,273.1       5,213.3       5,181.3
-ring inputs            input min   233.5         183.3         156.6
-ring outputs           output max  4,766.5       4,816.7       4,843.4
-ring outputs           output min  -273.1        -213.3        -181.3
+link inputs            input max   836.9         770.7         717.3
+link inputs            input min   258.2         203.8         160.3
+link credits           output max  211.8         266.2         309.7
+link credits           output min  -306.9        -240.7        -187.3
+ring inputs            input max   5,263.1       5,203.9       5,172.3
+ring inputs            input min   224.5         175.1         148.7
+ring outputs           output max  4,775.5       4,824.9       4,851.3
+ring outputs           output min  -263.1        -203.9        -172.3
 status lane            input max   1,217.0       1,217.0       1,217.0
 status lane            input min   450.0         450.0         450.0
 =====================  ==========  ============  ============  ============
@@ -226,8 +227,8 @@ arrival carries 5% OCV on the part of its path that the bits and
 and the route to it adds up to 30 ps.
 
 The worst figures of the eight placements in the sixteen lane-window
-reports of R17 are given below. Every placement holds both limits at
-both corners.
+reports of R20 at the partition pins are given below. Every placement
+holds both limits at both corners.
 
 =============================  ==============  ==============  ==============
 Item                           SS              FF              Limit
@@ -235,9 +236,9 @@ Item                           SS              FF              Limit
 window at the partition pins   29.2 ps         13.0 ps         50 ps
                                (u_chan3)       (u_chan3)
 clk_fwd after the centre       820.7 to        828.4 to        773 to 893 ps
-                               854.6 ps        844.5 ps
+                               851.5 ps        843.5 ps
 back-end setup margin          626.1 ps        641.9 ps        0 ps
-back-end hold margin           617.2 ps        635.3 ps        0 ps
+back-end hold margin           620.3 ps        636.2 ps        0 ps
 =============================  ==============  ==============  ==============
 
 The other seven placements hold 28.5 to 29.1 ps at SS, and the
@@ -245,29 +246,24 @@ partition timed alone reads 28.5 ps at SS and 12.6 ps at FF. In
 ``u_chan3`` at SS the latest bit is ``cmd_data[8]`` and the earliest
 are ``cmd_data[12]`` and ``cmd_data[15]``.
 
-At the block pins the bits pass the south strip's port buffers and the
-hold buffers that the top's repair put on them for the shift-mode hold
-check of the command outputs, so the lane is wider there. Traced in the
-top's netlist, each command bit passes 3 to 8 cells of the strip, 2 to
-7 of them hold buffers, and ``clk_fwd<i>`` passes one buffer. The
-figures below were measured the same way as those at the partition pins
-and are not judged by the specification.
+At the block pins each bit and ``clk_fwd<i>`` pass one port buffer of
+the south strip and nothing else, since the shift constraints give the
+command outputs no hold check (release 1.1). ``make lanes`` judges the
+lane there as well, with the same limits, and all sixteen reports at
+the block pins of R20 hold them.
 
-=============================  ==============  ==============
-Item at the block pins         SS              FF
-=============================  ==============  ==============
-window                         53.3 to         21.1 to
-                               93.4 ps         34.5 ps
-clk_fwd after the centre       622.5 to        735.1 to
-                               761.8 ps        801.7 ps
-back-end setup margin          395.8 ps        537.8 ps
-back-end hold margin           697.6 ps        673.8 ps
-=============================  ==============  ==============
+=============================  ==============  ==============  ==============
+Item at the block pins         SS              FF              Limit
+=============================  ==============  ==============  ==============
+window                         29.5 to         14.4 to         50 ps
+                               31.1 ps         15.4 ps
+clk_fwd after the centre       805.9 to        823.1 to        773 to 893 ps
+                               839.2 ps        839.7 ps
+back-end setup margin          610.4 ps        635.5 ps        0 ps
+back-end hold margin           632.1 ps        639.1 ps        0 ps
+=============================  ==============  ==============  ==============
 
-The widest window is that of lane 5, and the narrowest that of lane 6,
-whose bits pass the fewest hold buffers. Because the lane is wider at
-the block pins, its setup margin there is smaller than the 568 ps
-derived in *Velan-MCS specification, section 7.2*. The hand-off
+The widest window at the block pins is that of lane 3. The hand-off
 constraints keep every command bit at least 180 ps clear of the
 ``clk_fwd<i>`` rise on either side at the block pins, which covers the
 back end's 150 ps and its 30 ps route.
@@ -280,7 +276,7 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 ``scan_mode`` and ``scan_en`` are held high and every clock root is
 switched to ``scan_clk``. Outside scan both must be held low.
 
-The chain lengths below were measured on the R17 layouts. They are
+The chain lengths below were measured on the R20 layouts. They are
 taken from the stitch reports of both levels, and the scan shift
 simulation on these layouts shifted every chain at these lengths. The
 chain of about 1,200 flip-flops in *Velan-MCS specification, section 8*
@@ -289,21 +285,23 @@ is the estimate made before synthesis.
 ==============  =============================  ==========  ==============
 Chains          Clock roots                    Flip-flops  Lockup latches
 ==============  =============================  ==========  ==============
-0               clk_core                       3,071       0
-1               clk_core                       3,072       0
-2               clk_ch0 to clk_ch3             1,332       3
-3               clk_ch4 to clk_ch7, clk_ring   1,530       4
+0               clk_core                       2,251       0
+1               clk_core                       2,252       0
+2               clk_core, clk_ch0 to clk_ch3   2,251       4
+3               clk_core, clk_ch4 to clk_ch7,  2,251       5
+                clk_ring
 4 + 4i          clk_ch of partition i          1,816       0
 5 + 4i, 6 + 4i  clk_ch of partition i          1,817       0
 7 + 4i          clk_ring of partition i        110         0
 ==============  =============================  ==========  ==============
 
-Top chains 2 and 3 pass from one clock root to the next through a
-lockup latch, because each root reaches ``scan_clk`` through its own
-multiplexer. A partition's chain never mixes its two clock pins, so
+Top chains 2 and 3 start on ``clk_core`` (919 and 721 flip-flops) and
+pass from one clock root to the next through a lockup latch, because
+each root reaches ``scan_clk`` through its own multiplexer. Within a
+root the top's chains follow the clock tree leaf by leaf. A partition's chain never mixes its two clock pins, so
 its 110 ``clk_ring`` flip-flops form chain ``7 + 4i`` and its other
 5,450 scanned flip-flops are split over three chains. The longest chain
-(3,072 flip-flops) sets the shift time of 30.7 us at 100 MHz.
+(2,252 flip-flops) sets the shift time of 22.5 us at 100 MHz.
 Synchronizer flip-flops are not scanned.
 
 8. Power
@@ -313,13 +311,17 @@ The SoC grid must join the block's M7 straps (section 2.2) from M8.
 The static IR-drop limit of 3% of the supply is shared out between the
 levels, because their drops add. The top takes 2% and each partition
 1%. The SRAMs are taken at 4 mW for each ``fakeram_256x128`` and 2 mW
-for each ``fakeregfile_128x64``, 48 mW in all.
+for each ``fakeregfile_128x64``, 48 mW in all, on top of their
+Liberty's energy of 1.345 pJ for each edge at a clock pin.
 
-The sign-off runs of R17 measured the partition's drop at 0.188% on
-VDD and 0.168% on VSS against its 1%, and the top's at 1.016% on VDD
-and 0.966% on VSS against its 2%. The sum of both levels is 1.204% on
-VDD against the 3% limit. The top's figure is an estimate, because the
-SRAM power is the specification's figure.
+In the sign-off run R20 the block takes 108.6 mW with the throughput
+run's activity, of which the SRAMs take 73.3 mW and the eight
+partitions 22.6 mW. The SRAM clock gates pass 11,206 of the 24,006
+edges that the SRAM clock pins would take ungated in that run. The
+partition's drop is 0.188% on VDD and 0.168% on VSS against its 1%, and
+the top's 0.751% on VDD and 0.952% on VSS against its 2%. The sum of both levels is 0.939% on VDD and 1.120% on VSS
+on VDD against the 3% limit. The top's figures are estimates, because
+the SRAMs' power rests on their typical-only model.
 
 9. Placement in the SoC
 =======================
@@ -363,10 +365,11 @@ parasitics         ``LEVEL_SS.spef`` and so on      SS, TT and FF
 constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shift
 =================  ===============================  ================================
 
-In R17 every view was built from the layouts of the same
-``make signoff``, and the manifest names commit f6098a1 and run R17 for
-all 32 of them. ``make lanes`` writes one
-lane-window report per placement and corner, sixteen in all.
+In R21 every view was built from the layouts of the same
+``make signoff``, and the manifest names the release commit and run R21
+for all 32 of them. ``make lanes`` writes one lane-window report per
+placement and corner at the partition pins and one per lane and corner
+at the block pins, 32 in all.
 
 10.2 Limits of the views
 ------------------------
@@ -389,14 +392,15 @@ parasitics        Corners. The kit has one set of extraction rules, so the
                   three files hold the same extraction. It is the flow's
                   extraction, not the sign-off command's. The partition's
                   worst setup slack at SS reads +53.8 ps on it, against
-                  +62.2 ps in sign-off runs R15 and R17.
+                  +62.2 ps in sign-off runs R15, R17 and R20.
 constraints       Credit for the clock path that a launching register shares
                   with the reference register of its budget. On the
                   partition at SS, output paths read up to 13.2 ps less
                   slack at the pins than under the block's own constraints,
-                  and input paths up to 2.2 ps less. In shift mode the
-                  inputs' minimum delays keep the 20 ps margin below the
-                  budget that the flow closes against.
+                  and input paths up to 2.2 ps less. In shift mode only
+                  the scan ports carry delays, and the scan inputs'
+                  minimum delays keep the 20 ps margin below the budget
+                  that the flow closes against.
 ================  ============================================================
 
 10.3 Estimates and other sources
@@ -405,20 +409,21 @@ constraints       Credit for the clock path that a launching register shares
 Timing through the SRAMs rests on their typical-corner Liberty with a
 10% derate, so every figure of the top that involves an SRAM is an
 estimate, and so is the top's timing model at every corner. The SRAM
-power of section 8 is the specification's figure, not a measurement.
+power of section 8 is the specification's figure and the typical
+Liberty's clock-pin energy, not a measurement.
 The top's sign-off verdict and its open items, with their figures, are
 given in the README and in *Velan-MCS release notes*.
 
 The figures listed below come from sources other than the flow's
-reports of the R17 layouts.
+reports of the R20 layouts.
 
 ============================  ==============================================
 Figure                        Source
 ============================  ==============================================
-IR drop, section 8            sign-off runs of R17 (f6098a1), partition
-                              and top
-strip cells and hold          a trace of the top's R16 netlist from each
-buffers, section 6.2          command port back to its partition pin
+IR drop and power, section 8  sign-off runs of R17 (partition) and R20
+                              (top)
+strip cells, section 6.2      the lane reports of R20, which trace each
+                              command port back to its partition pin
 slack at the pins against     one timing session of the R15 partition at
 the block, section 10.2       SS under each set of constraints. The top and
                               the FF corner were not compared.

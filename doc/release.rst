@@ -1,13 +1,101 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Release notes of Velan-MCS 1.0
+.. Release notes of Velan-MCS
 .. ------------------------------------------------------------------
 
 =========================
 Velan-MCS release notes
 =========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 recovers area and power at the top level and leaves the
+partition's layout of 1.0 unchanged. Its layouts were signed off in run
+R20 on commit 1e57f4b, whose design and flow the release commit keeps.
+The release commit adds the figures of record and the documents, and
+one ``make signoff`` from a clean checkout of it (run R21) is to
+rebuild both levels, sign each off and run the project's own checks,
+with ``make handoff`` and ``make lanes`` after it in the same checkout.
+
+1.1 What changed and why
+------------------------
+
+R18 read the 1.0 top and found three costs that no limit asked for, and
+R19 took each out at its cause.
+
+- Shift budgets. In scan shift the tester holds the functional inputs
+  and compares ``scan_out`` alone, but the shift constraints gave every
+  functional port a budget, and 80% of the top's 7,063 hold buffers
+  served shift mode. Each functional port now has a one-period setup
+  bound and no hold check in shift, named by group with its reason, and
+  the sign-off configuration's shift budget covers the scan ports.
+- Hold repair. Hold is repaired once, at global route, with one margin
+  of 8 ps, and the ECO repairs only what routing leaves. The kit's HB
+  delay cells may serve it.
+- Noise buffers. The router's repair put 4,284 buffers on nets into or
+  over the partitions and SRAMs where no limit was broken. Its noise
+  cures are off (``tools/layout_settings.tcl``).
+- Scan order and balance. Each chain is restitched by clock-tree leaf
+  after the tree, and the four chains share ``clk_core`` out, so the
+  longest falls from 3,072 to 2,252 flip-flops.
+- SRAM clock gates. Each SRAM clock pin has a kit clock gate enabled by
+  its port's access, proved equal to the ungated SRAM
+  (``make proof-sram-gating``). In the workload run the 24 SRAM clock
+  pins take 11,206 edges instead of 24,006.
+- Sign-off targets. ``make signoff`` stops at a failing level, judges
+  against the committed ``runs/signoff.csv``, and ``make record`` and
+  ``make release`` are targets of their own. ``make lanes`` judges each
+  lane at the top's own pins too.
+
+1.2 Figures against 1.0
+-----------------------
+
+The figures of both releases are given below. Those of 1.1 come from
+R19 (layout) and R20 (sign-off and own checks); the power rests on the
+SRAMs' typical-only model and is an estimate.
+
+=================================  ===============  ===============  ===================
+Figure                             1.0 (R17)        1.1              1.1 target
+=================================  ===============  ===============  ===================
+Hold buffers in the top            7,063            3,320            at most 1,500
+Hold buffers between the command   1,866            0                none
+and clk_fwd pins and the top's
+pins
+Lane window at the top's pins,     53.3 to 93.4 ps  29.5 to 31.1 ps  at most 50 ps
+SS (R18 for 1.0)
+Lane window at the top's pins, FF  21.1 to 34.5 ps  14.4 to 15.4 ps  at most 50 ps
+clk_fwd after centre at the        622.5 to         805.9 to         833 +/- 60 ps
+top's pins                         801.7 ps         839.7 ps
+Top placed cells                   51,945           44,278           at most 46,500
+Top cell area                      7,591.6 um^2     6,907.0 um^2     at most 7,100 um^2
+Top power, estimate                135.9 mW         108.6 mW         at most 115 mW
+Top setup, SS                      +19.3 ps         +71.8 ps         at least +19.3 ps
+Top hold, FF, func / shift         +11.6 / +11.6    +9.2 / +11.1 ps  >= 0
+Longest top scan chain             3,072            2,252            balanced
+Top sign-off                       PASS, 29 checks  PASS, 29 checks  SIGNOFF PASS
+Partition sign-off                 PASS, 27 checks  PASS, 27 checks  SIGNOFF PASS
+CI                                 1,046 s          710 s            under 20 minutes
+=================================  ===============  ===============  ===================
+
+
+1.3 Open items
+--------------
+
+``signoff/pending`` holds one row, ``top_hold_buffers``: the top keeps
+3,320 hold buffers against the target of 1,500. Three attempts in R19
+(hold cells, shift roots balanced, scan order) gave 3,469, 3,752 and
+3,320. Of the last, 2,188 serve shift-mode hold on paths from one
+functional clock root to another, which in shift all carry
+``scan_clk``. These are the capture paths of scan test, and the
+specification has no capture mode that would judge them instead, so
+their hold is kept. The open items of 1.0 stand otherwise, with the
+top's setup margin no longer among them, and the release bars were not
+run on 1.1.
+
+
+
+2. Release 1.0
 ==============
 
 Release 1.0 of Velan-MCS is the top level ``mcs_top`` with eight
@@ -51,8 +139,8 @@ IR drop, sum of both levels        1.204%                     3%
 Lane window, worst of eight        29.2 ps SS, 13.0 ps FF     50 ps
 =================================  =========================  ==================
 
-2. Hand-off
-===========
+2.1 Hand-off
+------------
 
 ``make handoff`` writes the views below for each level into
 ``build/handoff`` and lists each in ``manifest.txt`` with its corner,
@@ -80,8 +168,8 @@ after the window's centre at SS and 828.4 to 844.5 ps at FF (833 +/- 60
 ps). *Velan-MCS integration notes* gives the pin map, clocks, resets,
 scan, power and placement rules.
 
-3. Open items
-=============
+2.2 Open items of 1.0
+---------------------
 
 ``signoff/pending`` is empty. The items below stay open, each with its
 figure.
@@ -99,8 +187,8 @@ figure.
 * The partition's checker allows 14 ``clk_ring`` cycles for a register
   copy, where *Velan-MCS interface* gives 12.
 
-4. Not run
-==========
+2.3 Not run for 1.0
+-------------------
 
 The following was not run for this release.
 

@@ -15,56 +15,68 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level, R17 (f6098a1)](doc/layout.png)
+![Routed top level, release 1.1, R20 (1e57f4b)](doc/layout.png)
 
-**Status: release 1.0, both levels signed off.** One `make signoff`
-from a clean checkout of commit f6098a1 (run R17) rebuilt both levels
-from committed files and gave `SIGNOFF PASS` for `mcs_chan` (27
-checks) and `mcs_top` (29 checks), and all eight of the project's own
-checks passed. The sign-off command's release bars (`--release`) then
-passed on the same layouts at both levels. `make handoff` and
-`make lanes` ran in the same clone and every view, load and lane
-report passed. `signoff/pending` is empty. *Velan-MCS release notes*
-gives what release 1.0 holds.
+**Status: release 1.1, both levels signed off; one 1.1 target open.**
+Release 1.1 recovers area and power at the top and keeps the
+partition's layout of 1.0. The top was signed off with `make record`
+on commit 1e57f4b (run R20), giving `SIGNOFF PASS` for `mcs_chan`
+(27 checks) and `mcs_top` (29 checks), and all eight of the
+project's own checks passed on the same layouts. One `make signoff` from a clean checkout of the release commit (run R21) is to confirm this; its record gives the outcome. The top
+carries 3,320 hold buffers against the 1.1 target of 1,500, which is
+listed in `signoff/pending` with its cause. *Velan-MCS release notes*
+gives what changed and why.
 
-## Targets and results
+## Targets of release 1.1
 
-The table gives each target of the specification against the measured
-figure, with the run (see `runs/`) and the commit that made it. Every
-figure comes from R17, which rebuilt the layouts of R15 (partition) and
-R16 (top) from the same inputs and recorded the same figures. Figures
-marked *est.* rest on the SRAMs' typical-only Liberty.
+The table gives each target of release 1.1 against its figure in
+release 1.0 (R17, f6098a1) and in 1.1, with the run and commit that
+made it. Figures marked *est.* rest on the SRAMs' typical-only Liberty.
+
+| Figure | 1.0 (R17) | 1.1 target | 1.1 | Run, commit | State |
+|---|---|---|---|---|---|
+| Hold buffers in the top | 7,063 | at most 1,500 | 3,320 | R20, 1e57f4b | open, listed |
+| Hold buffers between a partition's command or `clk_fwd` pin and the top's pin | 1,866 | none | 0 | R20, 1e57f4b | met |
+| Lane window at the top's south pins, eight lanes | 53.3 to 93.4 ps SS, 21.1 to 34.5 ps FF (R18) | at most 50 ps | 29.5 to 31.1 ps SS, 14.4 to 15.4 ps FF | own check, R20, 1e57f4b | met |
+| `clk_fwd` after the window's centre at the top's pins | 622.5 to 801.7 ps (R18) | 833 +/- 60 ps | 805.9 to 839.2 ps SS, 823.1 to 839.7 ps FF | own check, R20, 1e57f4b | met |
+| Top placed cells | 51,945 | at most 46,500 | 44,278 | R20, 1e57f4b | met |
+| Top cell area | 7,591.6 um^2 | at most 7,100 um^2 | 6,907.0 um^2 | R20, 1e57f4b | met |
+| Top power, throughput run's activity | 135.9 mW *est.* | at most 115 mW | 108.6 mW *est.* | R20, 1e57f4b | met |
+| Top setup, SS with OCV | +19.3 ps | at least +19.3 ps | +71.8 ps (func), +705.8 ps (shift) | R20, 1e57f4b | met |
+| Top hold, SS and FF, both modes | +11.6 ps | >= 0 | +9.2 ps func FF, +11.1 ps shift FF, +24.1 ps func SS | R20, 1e57f4b | met |
+| Longest scan chain of the top | 3,072 flip-flops | balanced in the same four chains | 2,252 (2,251 to 2,252) | R20, 1e57f4b | met |
+| CI (`make ci`) | 1,046 s | under 20 minutes | 710 s | CI run on 1e57f4b | met |
+
+Every target of release 1.0 is held as well, as given below.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Partition setup, SS with OCV, both modes | >= 0 | +62.2 ps (func), +1,403.2 ps (shift) | R17, f6098a1 | met |
-| Partition hold, SS and FF, both modes | >= 0 | +12.7 ps (FF), +25.3 ps (SS) | R17, f6098a1 | met |
-| Top setup, SS with OCV, both modes | >= 0 | +19.3 ps (func), +622.1 ps (shift) *est.* | R17, f6098a1 | met |
-| Top hold, SS and FF, both modes | >= 0 | +11.6 ps (FF, both modes), +28.6 ps (SS) *est.* | R17, f6098a1 | met |
-| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +7.2 ps (func, SS), hold +11.9 ps (func, FF), +7.9 ps (shift, FF) | own check, R17, f6098a1 | met |
-| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R17, f6098a1 | met |
-| clk_core insertion, skew | 350 ps, 80 ps | 314.5 ps, 50.2 ps (SS) | R17, f6098a1 | met |
-| Clock slew at the clock pins | 60 ps | 28.7 ps (TT), partition 31.5 ps | R17, f6098a1 | met |
-| Command-lane window with 5% OCV past the shared clock path, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R17, f6098a1 | met |
-| clk_fwd after the window's centre, same measure | 833 +/- 60 ps | 820.7 to 854.6 ps (SS), 828.4 to 844.5 ps (FF) | own check, R17, f6098a1 | met |
-| SLVT share of all cells | 28% | 2.2% of 262,465 | own check, R17, f6098a1 | met |
-| Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R17, f6098a1 | met |
-| Static IR drop, top, and the sum | 2%, 3% | 1.016% (VDD), 0.966% (VSS); sum 1.204% (VDD) *est.* | R17, f6098a1 | met |
-| accepted_per_kcycle | 1,900 | 2,000 | R17, f6098a1 | met |
-| release_per_kcycle | 950 | 1,000 | R17, f6098a1 | met |
-| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95%; 90%, 80% under the release bars, which leave out its own bench | R17, f6098a1 | met |
-| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R17, f6098a1 | met |
-| Coverage of lines and branches | 90% | partition 100%, 100%; top 99.7%, 99.4% | R17, f6098a1 | met |
-| Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R17, f6098a1 | met |
-| Top cells of its own | about 36,000 | 35,719 synthesized, 51,945 placed | R17, f6098a1 | met |
-| Hold buffers in the top | none set | 7,063 (17,760 in R11) | R17, f6098a1 | reported |
-| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R17, f6098a1 | met |
-| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R17, f6098a1 | met |
+| Partition setup, SS with OCV, both modes | >= 0 | +62.2 ps (func), +1,403.2 ps (shift) | R20, 1e57f4b | met |
+| Partition hold, SS and FF, both modes | >= 0 | +12.7 ps (FF), +25.3 ps (SS) | R20, 1e57f4b | met |
+| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +53.8 ps (func, SS), hold +7.5 ps (func, FF), +8.4 ps (shift, FF) | own check, R20, 1e57f4b | met |
+| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R20, 1e57f4b | met |
+| clk_core insertion, skew | 350 ps, 80 ps | 319.3 ps, 74.9 ps (SS) | R20, 1e57f4b | met |
+| Clock slew at the clock pins | 60 ps | 29.2 ps (TT), partition 31.5 ps | R20, 1e57f4b | met |
+| Command-lane window at the partition pins with 5% OCV, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R20, 1e57f4b | met |
+| clk_fwd after the window's centre at the partition pins | 833 +/- 60 ps | 820.7 to 851.5 ps (SS), 828.4 to 843.5 ps (FF) | own check, R20, 1e57f4b | met |
+| SLVT share of all cells | 28% | 1.6% of 254,798 | own check, R20, 1e57f4b | met |
+| Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R20, 1e57f4b | met |
+| Static IR drop, top, and the sum | 2%, 3% | 0.751% (VDD), 0.952% (VSS); sum 0.939% (VDD), 1.120% (VSS) *est.* | R20, 1e57f4b | met |
+| accepted_per_kcycle | 1,900 | 2,000 | R20, 1e57f4b | met |
+| release_per_kcycle | 950 | 1,000 | R20, 1e57f4b | met |
+| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95% | R20, 1e57f4b | met |
+| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R20, 1e57f4b | met |
+| Coverage of lines and branches | 90% | partition 100%, 100%; top 99.7%, 99.4% | R20, 1e57f4b | met |
+| Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R20, 1e57f4b | met |
+| Top cells of its own | about 36,000 | 35,823 synthesized, 44,278 placed | R20, 1e57f4b | met |
+| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R20, 1e57f4b | met |
+| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R20, 1e57f4b | met |
 
 The top was first planned at 12,000 cells of its own. The complete
 function came to about 36,000, and the plan and its limits were
 corrected at RTL freeze (*Velan-MCS specification*, section 9, gives
-the size by unit).
+the size by unit). Release 1.0 stays buildable from its commit:
+`git checkout f6098a1` and `make signoff` rebuild it as R17 did.
 
 ## RTL freeze and outlines
 
@@ -86,6 +98,7 @@ its reason in its commit.
 | aa41c6d | the slice's charge write is a case over the eight groups | the sign-off model's failing `release +charge` run |
 | a141a2d, 83658cc | requests that need a read take turns with charges at I3 | review case 2, run `charge_bound` |
 | fc27924 | each FIFO side's live flag stays two stages behind the other side's cleared pointer | review case 1, message model |
+| 3556085 | each SRAM clock pin is gated by its port's access enable | R18: 24 SRAM clock pins clocked in every cycle, 51.8 mW of SRAM Liberty power |
 
 ## Hand-off
 
@@ -95,46 +108,49 @@ FF (each written in a session of its own), SPEF at each corner and the
 SDC of both modes at the pins, lists each in a manifest and loads each
 once as integration would. `make lanes` writes a lane-window report
 of each lane at SS and FF, at the partition pins and again at the
-top's own ports. In R17, before the reports at the top's ports were
-added, both ran on the layouts that `make signoff` had just
-built, the manifest names commit f6098a1 and run R17 for all 32 views,
-and every view, load and report passed. *Velan-MCS integration notes*
+top's own ports, 32 in all. On the R20 layouts every view, load and all 32 lane reports passed; the release run R21 repeats both in a clean checkout. *Velan-MCS integration notes*
 is the block's datasheet.
 
 ## Open items and what was not run
 
-- The top's setup margin is thin: +7.2 ps in the flow, from a request
-  register of slice 6, and +19.3 ps at sign-off, from slice 0's
-  pipeline, both through the dispatch logic into a request register of
-  slice 7. R12 read +64.8 ps on the RTL
-  before the closure changes. By a reading of the RTL, a slice's
-  `ready` now waits on the thread compare of the turns at I3
-  (a141a2d); no build tested this.
+- The top holds 3,320 hold buffers against the 1.1 target of 1,500
+  (`signoff/pending`, row `top_hold_buffers`). Three attempts in R19
+  took it from 7,063 to 3,469, 3,752 and 3,320. Of the last, 2,188
+  serve shift-mode hold on paths from one functional clock root to
+  another, which in shift all carry `scan_clk` and share little of the
+  tree. They are the capture paths of scan test, so their hold is kept.
+- The design has no capture mode of its own. Shift mode times every
+  register's data pin with `scan_en` high, which stands in for capture
+  hold, and no ATPG was run.
 - The top's mutant score is at its bar (26 of 30), and four survivors
   are changes that no port shows. *Velan-MCS verification*, section 8,
   gives the logic each sits in and why.
 - Review case 1 (two-clock FIFO entering reset) as written did not hold.
   The message model found a related order at the end of a reset, fixed
   in fc27924. The skewed-synchronizer runs never showed either, so only
-  the model covers it. The model steps only the first core reset at
-  queue 0, and its stepped run (about ten minutes) stands outside
-  `make model`, whose normal run now takes close to its 300-second
+  the model covers it. Its stepped run (about ten minutes) stands
+  outside `make model`, whose normal run takes close to its 300-second
   limit on a loaded machine.
 - The partition's own bench counts for mutants and coverage but not at
   a release, where the top's bench alone catches 90% of the partition's
-  mutants and 80% in control logic.
-- About 7,000 hold buffers remain in the top, mostly on register data,
-  scan inputs, ports and partition pins. On the command outputs they
-  come from shift mode and widen the lanes at the top's pins to 53.3
-  to 93.4 ps at SS, with `clk_fwd` 622.5 to 761.8 ps after the window's
-  centre. The specification judges the partition pins, which hold, so
-  the own check judges those alone. `make lanes` also judges the top's
-  pins, and 15 of those 16 reports fail on the 1.0 layouts.
+  mutants and 80% in control logic. The release bars (`make release`)
+  were not run on release 1.1.
 - *Velan-MCS interface* gives 12 `clk_ring` cycles for a register copy
   to reach its domain, and the partition's checker allows 14 for every
   copy, so the bench does not hold the RTL to the interface's figure.
-- CI (`make ci`) passed on commit f6098a1 in 1,046 seconds. The
-  commits after it change only documents and run records.
+  The bench is locked for release 1.1, so this stays open.
+- The SRAM clock gates are proved equal to the ungated SRAMs against
+  the SRAMs' behaviour models (`make proof-sram-gating`), because the
+  equivalence checker compares an SRAM at its pins and a gated clock
+  pin differs there. The proof's gate model is written from the cell's
+  Liberty function.
+- The virtual-clock SRAM is clocked in 94% of cycles, because its scrub
+  takes every idle slot. About one scrub write in a hundred rewrites an
+  unchanged word; dropping those would need a 120-bit compare in each
+  slice and was not done.
+- The clock reports print the top's `clk_ch<i>` registers against the
+  350 ps budget from the block pin, up to 381.8 ps in lane 7 at SS. The
+  specification's budget counts from the partition pin (214.0 ps).
 
 ## Layout of the repository
 
