@@ -13,10 +13,11 @@ Velan-MCS release notes
 Release 1.1 recovers area and power at the top level and leaves the
 partition's layout of 1.0 unchanged. Its layouts were signed off in run
 R20 on commit 1e57f4b, whose design and flow the release commit keeps.
-The release commit adds the figures of record and the documents, and
-one ``make signoff`` from a clean checkout of it (run R21) is to
-rebuild both levels, sign each off and run the project's own checks,
-with ``make handoff`` and ``make lanes`` after it in the same checkout.
+The release commit acf7f72 adds the figures of record and the
+documents. One ``make signoff`` from a clean checkout of it (run R21)
+rebuilt both layouts byte for byte as R20 signed them and ended with
+``SIGNOFF PASS mcs_top`` for the top; ``make handoff`` and ``make lanes``
+passed in the same checkout.
 
 1.1 What changed and why
 ------------------------

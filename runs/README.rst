@@ -55,6 +55,8 @@ R19     947ee10  mcs_top   global route, D      +64.0   0      +9.4    --       
 R19     341354c  mcs_top   finish, GDS, views   +66.9   0      +10.6   5         0      6,907     r19_top_area_power.rst
 R20     1e57f4b  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r20_release_1_1_signoff.rst
 R20     1e57f4b  mcs_top   sign-off, whole run  +71.8   0      +9.2    --        0      6,907     r20_release_1_1_signoff.rst
+R21     acf7f72  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r21_clean_make_signoff.rst
+R21     acf7f72  mcs_top   sign-off, whole run  +71.8   0      +9.2    --        0      6,907     r21_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -82,3 +84,4 @@ lanes. R19's rows A to D stopped at global route, where each step was
 judged, and their hold is the flow's at FF. They ran on working trees
 whose changes 947ee10 holds, but for D's, which was taken back. Row E
 went on to the finish. R20 signed off R19's run E with ``make record``.
+R21 is one ``make signoff`` from a clean checkout of acf7f72.

@@ -15,14 +15,14 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level, release 1.1, R20 (1e57f4b)](doc/layout.png)
+![Routed top level, release 1.1, R19 run E (341354c), rebuilt byte for byte in R21 (acf7f72)](doc/layout.png)
 
 **Status: release 1.1, both levels signed off; one 1.1 target open.**
 Release 1.1 recovers area and power at the top and keeps the
 partition's layout of 1.0. The top was signed off with `make record`
 on commit 1e57f4b (run R20), giving `SIGNOFF PASS` for `mcs_chan`
 (27 checks) and `mcs_top` (29 checks), and all eight of the
-project's own checks passed on the same layouts. One `make signoff` from a clean checkout of the release commit (run R21) is to confirm this; its record gives the outcome. The top
+project's own checks passed on the same layouts. One `make signoff` from a clean checkout of commit acf7f72 (run R21) rebuilt both levels byte for byte as R20 signed them, and gave `SIGNOFF PASS` for `mcs_chan` (28 checks) and `mcs_top` (30 checks), with the `record` check against the committed figures; own checks: 8 of 8 passed. `make handoff` and `make lanes` passed in the same clone. The top
 carries 3,320 hold buffers against the 1.1 target of 1,500, which is
 listed in `signoff/pending` with its cause. *Velan-MCS release notes*
 gives what changed and why.
@@ -108,7 +108,7 @@ FF (each written in a session of its own), SPEF at each corner and the
 SDC of both modes at the pins, lists each in a manifest and loads each
 once as integration would. `make lanes` writes a lane-window report
 of each lane at SS and FF, at the partition pins and again at the
-top's own ports, 32 in all. On the R20 layouts every view, load and all 32 lane reports passed; the release run R21 repeats both in a clean checkout. *Velan-MCS integration notes*
+top's own ports, 32 in all. In R21 both ran in a clean checkout of acf7f72: the manifest names acf7f72 and R21 for all 32 views, and every view, load and all 32 lane reports passed. *Velan-MCS integration notes*
 is the block's datasheet.
 
 ## Open items and what was not run
