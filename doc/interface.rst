@@ -447,16 +447,77 @@ Address  Name                 Reset    Meaning
 0x04     credit_init          8        back-end command credits, 1 to 15
 0x10     parity_errors        0        status words with bad parity,
                                        saturating, read only
+0x11     outstanding          0        commands sent and not yet
+                                       credited back, 5 bits, read only
 =======  ===================  =======  ==================================
 
-A copy reaches its functional domain within 12 ``clk_ring`` cycles of
-the write or of the end of that domain's reset. After ``rst_ch<i>_n``
-the slice's sweep holds the lane's requests for longer than that.
+A copy reaches its functional domain within 12 ``clk_ring`` cycles. The
+count starts at the ``clk_ring`` rise at which the target node takes
+byte 3 of the write frame, and at the end of the functional domain's
+reset, which is the second rise of its clock after its reset pin rises
+(section 2). From the rise 12 cycles after either point, the domain
+uses the value written last. After ``rst_ch<i>_n`` the slice's sweep
+holds the lane's requests for longer than that.
 
 ``credit_init`` is a static setting. The partition compares its
 outstanding commands with it at every pick, so it must equal the back
 end's buffer depth, and it is written before traffic starts or while
 ``rst_ch<i>_n`` of that lane is low.
+
+9.3 Counts read over the ring
+-----------------------------
+
+``discard_count<i>``, ``parity_errors`` and ``outstanding`` are counted
+in a functional domain and copied into the ring domain in a loop that
+repeats by itself. The value a read returns is therefore the count as
+it stood at one rise of the counting clock, within the age given
+below. The age is counted back from the ``clk_ring`` rise at which the
+node puts byte 3 of the answer on its ring output.
+
+===================  ============  =========  ==========================
+Register             Counted in    Age        Cleared by
+===================  ============  =========  ==========================
+discard_count<i>     clk_core      15 cycles  rst_core_n
+parity_errors        clk_ch<i>     15 cycles  rst_ch<i>_n
+outstanding          clk_ch<i>     15 cycles  rst_ch<i>_n
+===================  ============  =========  ==========================
+
+The age allows for one extra cycle in each of the four synchronizers
+of the loop. For a partition's counts it holds for every read taken by
+a node out of reset, including the first frame after ``rst_ring_n``
+ends, whose answer carries a count sampled as that reset ended. The
+top's discard counts keep the behaviour of release 1.1 at a ring reset
+and at a core reset, given at the end of this section.
+
+``outstanding`` rises by one at the ``clk_ch<i>`` rise that drives a
+command on ``cmd<i>``, and falls by one at the rise after the one that
+samples a status word with good parity and ``sts<i>_credit`` high. A
+command and a credit at the same rise leave it unchanged, and a credit
+while it is zero is ignored. It is at most ``credit_init``. A credit lost to a word with bad parity (section
+7) leaves it one higher until ``rst_ch<i>_n``. A lane with no command
+in flight therefore reads zero when no credit has been lost since its
+last subchannel reset.
+
+A partition's count copies keep running while ``rst_ch<i>_n`` is low,
+because their subchannel side is reset by ``rst_ring_n``. Both counts
+of a partition are zero from the second ``clk_ch<i>`` rise after
+``rst_ch<i>_n`` falls, so a read whose answer leaves 16 or more
+``clk_ring`` cycles after that fall returns zero, for as long as the
+reset is held. An earlier read follows the age rule, so it returns a
+count from before the reset or zero. After the reset ends the counts
+start from zero.
+
+The top's discard counts are copied as in release 1.1, with their
+core side reset by ``rst_core_n``. While ``rst_core_n`` is low the copy
+stops, and until 15 ``clk_ring`` cycles after the core reset ends a
+read returns the count from before the reset, zero, or, when the reset
+fell during a copy, a value that mixes the bits of those two. From then
+on reads follow the age rule, starting from zero. After ``rst_ring_n``
+ends, a read of a discard count within 15 ``clk_ring`` cycles can
+return the count from when the ring reset began.
+
+A read frame that is at a node when ``rst_ring_n`` falls can return any
+value.
 
 10. Ordering rules
 ==================
