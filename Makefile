@@ -30,10 +30,12 @@ GDS_WORDS       := $(GDS_VERSION) $(GDS_MERGE)
 # make include that holds them, so that a change to another command
 # there rebuilds nothing.
 # $(call stamp,FILE,INPUTS,WORDS)
+# The lines run under make -n as well, so that a dry run lists only
+# the steps whose inputs changed.
 define stamp
-	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+	+@mkdir -p $(dir $(1))
+	+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
 .PHONY: FORCE
@@ -157,6 +159,14 @@ synth-top: $(TOP)/synth.v
 include flow/top.mk
 
 # ==================================================================
+# Release 1.2 ECO
+# ==================================================================
+
+# The ECO's own rules read the 1.1 layouts and write only to
+# build/mcs_chan_eco and build/mcs_top_eco. No 1.1 rule names them.
+include flow/patch_top.mk
+
+# ==================================================================
 # Bench on the RTL
 # ==================================================================
 
@@ -261,10 +271,10 @@ define signoff_level
 	status=$$?; tail -n 1 $(3); exit $$status
 endef
 
-# make signoff judges the figures against the committed
-# runs/signoff.csv, where the record check compares them within 2%.
-.PHONY: signoff signoff-chan signoff-top
-signoff: signoff-chan signoff-top
+# Release 1.1's own sign-off, as its commit ran it. The record check
+# judges the figures against the committed runs/signoff.csv.
+.PHONY: signoff-1.1 signoff-chan signoff-top
+signoff-1.1: signoff-chan signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 signoff-chan: chan
@@ -272,6 +282,44 @@ signoff-chan: chan
 
 signoff-top: top | signoff-chan
 	$(call signoff_level,mcs_top,,build/signoff_mcs_top.log)
+
+# Release 1.2. The frozen 1.1 layouts are rebuilt and checked against
+# the digests of R21, before the ECO levels are built and again after,
+# and then both ECO configurations are signed off, the partition
+# first, and the project's checks run on the ECO layouts.
+FROZEN_DIGESTS := runs/r21_digests.sha256
+
+.PHONY: signoff signoff-chan-eco signoff-top-eco frozen-digests frozen-digests-fault
+signoff:
+	$(MAKE) --no-print-directory chan top
+	$(MAKE) --no-print-directory frozen-digests
+	$(MAKE) --no-print-directory chan-eco top-eco
+	$(MAKE) --no-print-directory frozen-digests
+	$(MAKE) --no-print-directory signoff-chan-eco
+	$(MAKE) --no-print-directory signoff-top-eco
+	$(MAKE) --no-print-directory own-checks-eco
+
+frozen-digests:
+	python3 scripts/frozen_digests.py --build build --against $(FROZEN_DIGESTS)
+
+# One byte added to a copy of the partition's final DEF must fail
+frozen-digests-fault:
+	@mkdir -p build/checks/faults
+	cp $(CHAN)/final.def build/checks/faults/frozen_changed.def
+	echo "# changed" >> build/checks/faults/frozen_changed.def
+	@python3 scripts/frozen_digests.py --build build --against $(FROZEN_DIGESTS) \
+	    --file mcs_chan/final.def=build/checks/faults/frozen_changed.def > build/checks/faults/frozen_digests.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)  ' build/checks/faults/frozen_digests.log; \
+	if [ $$status -eq 0 ]; then echo "the bad case passed"; exit 1; fi; \
+	grep -q '^FAIL  frozen_digests mcs_chan/final.def: digest' build/checks/faults/frozen_digests.log \
+	    || { echo "the bad case failed for another reason"; exit 1; }; \
+	echo "EXPECTED  failure, build/checks/faults/frozen_digests.log"
+
+signoff-chan-eco: chan-eco
+	$(call signoff_level,mcs_chan_eco,,build/signoff_mcs_chan_eco.log)
+
+signoff-top-eco: top-eco | signoff-chan-eco
+	$(call signoff_level,mcs_top_eco,,build/signoff_mcs_top_eco.log)
 
 # ==================================================================
 # Figures of record
@@ -290,6 +338,15 @@ record-chan: chan
 record-top: top | record-chan
 	$(call signoff_level,mcs_top,--record,build/record_mcs_top.log)
 
+.PHONY: record-eco record-chan-eco record-top-eco
+record-eco: record-chan-eco record-top-eco
+
+record-chan-eco: chan-eco
+	$(call signoff_level,mcs_chan_eco,--record,build/record_mcs_chan_eco.log)
+
+record-top-eco: top-eco | record-chan-eco
+	$(call signoff_level,mcs_top_eco,--record,build/record_mcs_top_eco.log)
+
 # ==================================================================
 # Release bars
 # ==================================================================
@@ -306,6 +363,15 @@ release-chan: chan
 
 release-top: top | release-chan
 	$(call signoff_level,mcs_top,--release --out $(RELEASE_DIR)/mcs_top,$(RELEASE_DIR)/mcs_top.log)
+
+.PHONY: release-eco release-chan-eco release-top-eco
+release-eco: release-chan-eco release-top-eco
+
+release-chan-eco: chan-eco
+	$(call signoff_level,mcs_chan_eco,--release --out $(RELEASE_DIR)/mcs_chan_eco,$(RELEASE_DIR)/mcs_chan_eco.log)
+
+release-top-eco: top-eco | release-chan-eco
+	$(call signoff_level,mcs_top_eco,--release --out $(RELEASE_DIR)/mcs_top_eco,$(RELEASE_DIR)/mcs_top_eco.log)
 
 # ==================================================================
 # Housekeeping
