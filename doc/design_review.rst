@@ -430,3 +430,83 @@ changed.
        states the L-3 rule for the top and the one-pin rule for the
        partition.
      - scan check (top), scan shift simulation
+
+6. Review of the release 1.2 ECO plan
+=====================================
+
+The ECO plan of *Velan-MCS specification*, section 12, was reviewed
+against the requirements in one round, by reading, with the 1.1 RTL,
+flow and sign-off configurations for facts. The review worked the 1.1
+configuration copy through and found it within 12 ring cycles (about
+8.5 from the write's last byte, 10.5 with both synchronizers late), so
+the bench could tighten its bound from 14 to 12 with no RTL fix. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - Run through the 1.1 scripts, the ECO would save into the 1.1
+       folder, so the closure, finish and view stages would overwrite
+       the frozen final database and views, the top would be rebuilt
+       from its floorplan, and the next ``make signoff`` would sign the
+       ECO layout as 1.1. Under another level name the views would carry
+       a cell name that the top's netlist cannot bind.
+     - serious
+     - Stages of the ECO's own read the 1.1 databases and write only to
+       ``build/mcs_chan_eco`` and ``build/mcs_top_eco``. The views keep
+       the cell name ``mcs_chan``, no 1.1 stamp names an ECO file, and
+       the partition's abstract is checked equal to 1.1's.
+     - digests of the 20 frozen files before and after the ECO targets
+       in the clean run, ``make -n signoff`` after it, the top ECO's
+       timing log
+   * - ER-2
+     - The 1.1 finish stage fills the whole core, so no site is free
+       beside the ring node, each removed fill cell counts as a removed
+       start cell, and the 1.1 closure stage legalizes with no cell
+       locked, so that neighbours can move.
+     - serious
+     - Fill is removed only inside a stated window, every start cell
+       stays locked through placement, repair and legalization, the
+       window is refilled, and the 263-cell ceiling counts cells other
+       than fill. Fill stands under the frozen table's exceptions.
+     - the empty-patch ECO run, the frozen check and the ECO cell report
+   * - ER-3
+     - With the new copy's source on ``rst_ch_n``, a lane held in reset
+       keeps its last read for the whole reset, a subchannel reset
+       inside a handshake lets the held value change while the ring
+       side loads it, and the first read after a ring reset alone can
+       be about 100 ring cycles old. The ``parity_errors`` copy has the
+       last two faults in 1.1.
+     - serious
+     - The subchannel side of both count copies is reset by
+       ``rst_ring_n`` synchronized into ``clk_ch``, with the shared
+       wrappers unchanged. *Velan-MCS interface*, section 9.3, gives the
+       age of a read, the idle rule and the top's discard counts across
+       ``rst_core_n``.
+     - the bench runs for ``outstanding`` and ``parity_errors`` across
+       each reset, and the held-value assertion at 16 phases of
+       ``rst_ch_n``
+   * - ER-4
+     - The bench that signs off the ECO lies outside the lock and would
+       be written with the RTL change.
+     - moderate
+     - The bench and model part of the patch is written from the
+       interface by an author other than the RTL's, adds runs and
+       checks, and changes only the copy bound from 14 to 12. The 1.1
+       RTL, bench and model stay locked.
+     - the lock check of both ECO configurations in CI, and the patch's
+       diff in the run record
+   * - ER-5
+     - A top ECO would lose hold margin, because the top's closure
+       repairs hold to 1 ps while 1.1 has +9.2 ps.
+     - moderate
+     - The shared wrappers stay unchanged, so the top is frozen whole.
+       Were it ever patched, its repair margin would be at least 4.2 ps.
+     - the top ECO's hold in both modes at FF against R20

@@ -772,3 +772,95 @@ measure: the lane-window report per placement, clock insertion and skew
 from the partition pin, the floorplan and scan check in CI, the scan
 shift simulation through every chain and the four-state simulation after
 reset.
+
+12. Release 1.2 ECO
+===================
+
+12.1 Change
+-----------
+
+A credit that a status word with bad parity carried is lost, and only
+``rst_ch<i>_n`` recovers it (*Velan-MCS interface*, section 7). In
+release 1.1 nothing showed the loss until the lane slowed. Release 1.2
+adds the read-only register ``outstanding`` at address 0x11 of each
+partition's ring node. It holds the partition's count of commands sent
+and not yet credited back, the 5-bit count that ``mcs_chan_credit``
+already keeps, and is copied into the ring domain by a second instance
+of the counter copy wrapper ``mcs_count_cdc``.
+
+In release 1.1 the subchannel side of the ``parity_errors`` copy was
+reset by ``rst_ch_n``. The source request was reset and the held value
+was not, so a subchannel reset inside a handshake could change the
+held value while the ring side loaded it, and the first read after a
+ring reset alone could be about 100 ring cycles old. In release 1.2
+the subchannel side of both count copies is reset by ``rst_ring_n``,
+synchronized into ``clk_ch`` by a reset synchronizer of its own
+(``u_ring_ch_reset_sync``). The copies run on through a subchannel
+reset, the held value changes only at a capture, and a lane held in
+reset reads zero within one copy loop. The shared wrappers do not
+change, so the top's netlist stays that of release 1.1. The behaviour
+at the ports is given in *Velan-MCS interface*, section 9.3.
+
+The partition gains 18 flip-flops: the two stages of the new reset
+synchronizer, two synchronizer stages on each side of the new copy,
+and the new copy's request, acknowledge, five held bits and five
+ring-side bits. The synchronizer stages stay plain flip-flops, as in
+release 1.1, and the other twelve are scan flip-flops.
+
+12.2 Method
+-----------
+
+Release 1.1 is frozen. Its RTL, bench, reference model and layout
+scripts stay as they are, and make rebuilds its databases, views and
+GDS byte for byte. The change is a patch in ``eco/`` that make applies
+to a copy of the sources (``build/mcs_chan_eco/src``): ``rtl.patch``
+for the RTL, and ``bench.patch`` for the bench and model, which was
+written from the interface by an author other than the RTL's.
+
+The ECO has stages of its own (``flow/patch_*.tcl``, driven by
+``flow/patch.mk`` and ``flow/patch_top.mk``). They read the 1.1 final
+databases and views and write only to ``build/mcs_chan_eco`` and
+``build/mcs_top_eco``, and no 1.1 stage or stamp names an ECO file. In
+the partition, the patched RTL is synthesized again, and the new and
+changed registers' fan-in cones and the ring read multiplexer are
+copied into the 1.1 routed database by register name. The cells they
+replace are removed and dead gates are swept. Fill is removed only
+inside a window around the ring node, every start cell stays locked
+through placement, repair and legalization, new scan flip-flops join a
+chain of their own clock pin, and routing is incremental. The 1.1
+closure repairs then run with the partition's margins, and the window
+is refilled. The partition keeps the ports, pins, outline and abstract
+of release 1.1, checked byte for byte, and its timing views are
+written again under the cell name ``mcs_chan``.
+
+The top ECO is the 1.1 top database, netlists and parasitics, with the
+ECO partition's timing views and its GDS merged into the eight
+instances in place of the old. Nothing of the top's own layout
+changes.
+
+12.3 Sign-off
+-------------
+
+Each level has an ECO sign-off configuration with the same limits as
+its 1.1 configuration and a frozen table against the 1.1 database of
+its level. The partition keeps its ports, pins, pin order, outline,
+placement and clock tree, with only the ECO's own cells and the fill of
+its window excepted. The top keeps everything, its routing layers
+included. The ECO's own targets are listed below.
+
+==========================================  ===============================
+Target                                      Bound
+==========================================  ===============================
+start cells moved                           none
+cells added to the partition, not fill      at most 263 (1% of 26,315)
+setup and hold, each level, mode, corner    at most 5 ps below release 1.1
+lane window, each lane and corner           within 1 ps of release 1.1
+``clk_fwd`` after the window's centre       833 +/- 60 ps
+==========================================  ===============================
+
+``make signoff`` rebuilds release 1.1, checks its 20 databases, views
+and GDS against the digests of its clean rebuild (GDS with their time
+stamps hashed as zero) before and after the ECO targets, builds both
+ECO levels, and runs the sign-off command on both ECO configurations
+and the project's checks on the ECO layouts. ``make signoff-1.1`` keeps
+the sign-off of release 1.1.
