@@ -123,3 +123,46 @@ eqcheck-top-synth-fault: $(TOP)/synth.v
 	    grep -E 'Found difference for|Verdict' run.log | tail -n 2; \
 	    [ $$status -eq 1 ] || { echo "expected exit 1, got $$status"; exit 1; }; \
 	    [ -s trace.vcd ] || { echo "no trace of the difference"; exit 1; }
+
+# ==================================================================
+# Release 1.2 ECO partition
+# ==================================================================
+
+# The ECO's final netlist against the patched RTL, and against the
+# patched RTL's synthesis, whose cones the ECO copied. Both take the
+# hints of that synthesis run.
+EQUIVALENCE_ECO_DIR ?= build/mcs_chan_eco/eqcheck
+CHAN_ECO_RTL        := $(addprefix $(CHAN_ECO)/src/,$(CHAN_RTL))
+
+# $(call equivalence_eco_inputs,DIR,REFERENCE NETLIST OR EMPTY FOR RTL)
+define equivalence_eco_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	for lib in $(EQUIVALENCE_LIBS); do \
+	    if [ -f $(EQUIVALENCE_LIB_DIR)/$$lib.gz ]; then zcat $(EQUIVALENCE_LIB_DIR)/$$lib.gz; else cat $(EQUIVALENCE_LIB_DIR)/$$lib; fi \
+	        > $(1)/in/$$lib || exit 1; \
+	done
+	LEVEL=mcs_chan_eco STAGE=final NETLIST=$(1)/in/net.v \
+	    $(LAYOUT) -log $(1)/netlist.log scripts/write_netlist.tcl > /dev/null
+	$(if $(2),cp $(2) $(1)/in/ref_netlist.v,true)
+	$(REFERENCE) --top mcs_chan $(addprefix --lib $(1)/in/,$(EQUIVALENCE_LIBS)) \
+	    --remove-port scan_out --findings $(1)/in/findings.txt \
+	    -o $(1)/in/ref.v $(if $(2),$(1)/in/ref_netlist.v,$(CHAN_ECO_RTL)) > $(1)/reference.log 2>&1
+	cp -r $(CHAN_ECO)/stages $(1)/in/stages
+	sed 's/^threads:.*/threads: $(THREADS)/' tools/eqcheck_mcs_chan.yaml > $(1)/job.yaml
+endef
+
+.PHONY: eqcheck-chan-eco eqcheck-chan-eco-rtl eqcheck-chan-eco-synth
+eqcheck-chan-eco: eqcheck-chan-eco-rtl eqcheck-chan-eco-synth
+
+eqcheck-chan-eco-rtl: $(CHAN_ECO)/final.odb
+	$(call equivalence_eco_inputs,$(EQUIVALENCE_ECO_DIR)/rtl,)
+	cd $$(realpath $(EQUIVALENCE_ECO_DIR)/rtl) && \
+	    $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -i verdict run.log | tail -n 1; exit $$status
+
+eqcheck-chan-eco-synth: $(CHAN_ECO)/final.odb
+	$(call equivalence_eco_inputs,$(EQUIVALENCE_ECO_DIR)/synth,$(CHAN_ECO)/synth.v)
+	cd $$(realpath $(EQUIVALENCE_ECO_DIR)/synth) && \
+	    $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -i verdict run.log | tail -n 1; exit $$status
