@@ -14,8 +14,8 @@ include tools/equivalence.mk
 CI_STEPS := \
     ci-sim \
     ci-sim-chan \
-    ci-bench-top \
-    ci-bench-chan \
+    ci-bench-top-eco \
+    ci-bench-chan-eco \
     ci-flow-chan \
     ci-stage-chan \
     ci-equivalence-chan \
@@ -70,6 +70,17 @@ ci-sim-chan:
 SIGNOFF_SOURCES    := lock,design,bench,coverage,mutants
 CI_SIGNOFF_THREADS ?= 14
 
+# Release 1.2's configurations run on the patched copy of the sources.
+# The 1.1 configurations' source checks left CI with release 1.2,
+# because their RTL, bench and model are locked and unchanged; the lock
+# check of the ECO configurations compares them on every landing.
+ci-bench-top-eco: build/mcs_chan_eco/src/copied
+	signoff run signoff/mcs_top_eco.toml --only $(SIGNOFF_SOURCES) -D partition=rtl -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_top_eco
+
+ci-bench-chan-eco: build/mcs_chan_eco/src/copied
+	signoff run signoff/mcs_chan_eco.toml --only $(SIGNOFF_SOURCES) -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_chan_eco
+
+# The 1.1 configurations, by hand
 ci-bench-top:
 	signoff run signoff/mcs_top.toml --only $(SIGNOFF_SOURCES) -D partition=rtl -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_top
 
