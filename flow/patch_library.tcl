@@ -10,6 +10,9 @@ set level      $env(LEVEL)
 set start      build/$level
 set build      build/${level}_eco
 set partition  build/mcs_chan_eco/views
+if {[info exists env(PARTITION_VIEWS)]} {
+    set partition $env(PARTITION_VIEWS)
+}
 set platform   $env(FLOW_HOME)/platforms/asap7
 set lib_dir    $platform/lib/NLDM
 set lef_dir    $platform/lef

@@ -45,10 +45,10 @@ TOP_ECO_HANDOFF := $(TOP_ECO)/views/mcs_top.lef $(foreach corner,$(TOP_ECO_CORNE
 TOP_ECO_FILES   := $(addprefix $(TOP_ECO)/,final.odb final.spef)
 
 $(TOP_ECO)/views.stamp: $(TOP_ECO_FILES) $(CHAN_ECO_LIBS) FORCE
-	$(call stamp,$@,$(TOP_ECO_FILES) $(CHAN_ECO_LEF) $(CHAN_ECO_LIBS) flow/patch_top_views.tcl flow/patch_library.tcl constraints/mcs_top_func.sdc,$(LAYOUT_WORDS))
+	$(call stamp,$@,$(TOP_ECO_FILES) $(CHAN_ECO_LEF) $(CHAN_ECO_LIBS) flow/patch_top_views.tcl flow/patch_library.tcl constraints/mcs_top_func.sdc,$(LAYOUT_WORDS) $(CHAN_ECO))
 
 $(TOP_ECO_HANDOFF) &: $(TOP_ECO)/views.stamp
-	$(foreach corner,$(TOP_ECO_CORNERS),CORNER=$(corner) LEVEL=mcs_top $(LAYOUT) -log $(TOP_ECO)/views_$(corner).log flow/patch_top_views.tcl > /dev/null &&) true
+	$(foreach corner,$(TOP_ECO_CORNERS),CORNER=$(corner) LEVEL=mcs_top PARTITION_VIEWS=$(CHAN_ECO)/views $(LAYOUT) -log $(TOP_ECO)/views_$(corner).log flow/patch_top_views.tcl > /dev/null &&) true
 
 # ==================================================================
 # Targets
