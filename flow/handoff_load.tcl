@@ -9,6 +9,7 @@
 # under a wrapper with the pin constraints, or "netlist", the level's
 # netlist with its parasitics and pin constraints on the views of what
 # it instantiates. Each session writes a record of what it read.
+# LAYOUT_DEF can name another routed DEF for the outline.
 
 set level   $env(LEVEL)
 set corner  $env(CORNER)
@@ -91,7 +92,7 @@ if {$check eq "model"} {
 
     # Outline from the routed layout's DEF
     set die_width ""
-    set def [open build/$level/final.def]
+    set def [open [expr {[info exists env(LAYOUT_DEF)] ? $env(LAYOUT_DEF) : "build/$level/final.def"}]]
     while {[gets $def line] >= 0} {
         if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_width die_height]} break
     }

@@ -4,6 +4,8 @@
 # ------------------------------------------------------------------
 
 # LEVEL and FIGURES (the report folder) come from the environment.
+# LAYOUT_DB and CHAN_LEF can name another routed database and the
+# partition abstract that it instantiates.
 
 set level   $env(LEVEL)
 set figures $env(FIGURES)
@@ -17,9 +19,10 @@ foreach vt {R L SL} {
 if {$level eq "mcs_top"} {
     read_lef $platform/lef/fakeram_256x128.lef
     read_lef build/mcs_top/fakeregfile_128x64.lef
-    read_lef build/mcs_chan/views/mcs_chan.lef
+    read_lef [expr {[info exists env(CHAN_LEF)] ? $env(CHAN_LEF) : "build/mcs_chan/views/mcs_chan.lef"}]
 }
-read_db build/$level/final.odb
+set layout_db [expr {[info exists env(LAYOUT_DB)] ? $env(LAYOUT_DB) : "build/$level/final.odb"}]
+read_db $layout_db
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -109,7 +112,7 @@ foreach key [dict keys $groups] {
 set rows [lsort -real -index 0 $rows]
 
 set report [open $figures/pins_$level.txt w]
-puts $report [format "Pins of %s, outline %.3f x %.3f um, from build/%s/final.odb" $level $width $height $level]
+puts $report [format "Pins of %s, outline %.3f x %.3f um, from %s" $level $width $height $layout_db]
 puts $report ""
 puts $report [format "%-6s %-12s %5s %10s %10s %9s  %s" edge interface pins from_um to_um pitch_um layers]
 foreach row $rows {

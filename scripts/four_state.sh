@@ -7,7 +7,8 @@
 # scripts/four_state.sh OUT_DIR VIEW...  with VIEW rtl, synth or final.
 # SIMULATE holds the simulator command, which takes a file list as its
 # last argument. Netlists can be replaced from the environment
-# (TOP_SYNTH, CHAN_SYNTH, TOP_FINAL, CHAN_FINAL) for the bad case.
+# (TOP_SYNTH, CHAN_SYNTH, TOP_FINAL, CHAN_FINAL) for the bad case, and
+# SOURCE_DIR names a folder that holds another copy of rtl/ and tb/.
 
 set -u
 
@@ -21,10 +22,11 @@ mkdir -p "$out_dir"
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 bench=tests/cases/four_state_tb.sv
+sources=${SOURCE_DIR:+$SOURCE_DIR/}
 
 # Packages first, then the modules in name order
 rtl_files() {
-    for dir in rtl/common rtl/chan rtl/top; do
+    for dir in ${sources}rtl/common ${sources}rtl/chan ${sources}rtl/top; do
         ls "$dir"/*_pkg.sv 2>/dev/null | sort
         ls "$dir"/*.sv | grep -v '_pkg\.sv$' | sort
     done
@@ -42,8 +44,8 @@ file_list() {
         for model in "$cells"/asap7sc7p5t_*_RVT_TT_*.v; do
             echo "-v $model"
         done
-        echo tb/macros/fakeram_256x128.sv
-        echo tb/macros/fakeregfile_128x64.sv
+        echo ${sources}tb/macros/fakeram_256x128.sv
+        echo ${sources}tb/macros/fakeregfile_128x64.sv
         case $view in
             rtl)
                 rtl_files

@@ -7,7 +7,8 @@
 # scripts/scan_shift.sh OUT_DIR LEVEL...  with LEVEL mcs_chan or mcs_top.
 # SIMULATE holds the simulator command, which takes a file list as its
 # last argument. Netlists and chain reports can be replaced from the
-# environment (CHAN_NETLIST, TOP_NETLIST, CHAN_CHAINS, TOP_CHAINS).
+# environment (CHAN_NETLIST, TOP_NETLIST, CHAN_CHAINS, TOP_CHAINS), and
+# SOURCE_DIR names a folder that holds another copy of tb/.
 
 set -u
 
@@ -23,6 +24,7 @@ chan_netlist=${CHAN_NETLIST:-build/mcs_chan/final.v}
 top_netlist=${TOP_NETLIST:-build/mcs_top/final.v}
 chan_chains=${CHAN_CHAINS:-build/mcs_chan/scan_chains.txt}
 top_chains=${TOP_CHAINS:-build/mcs_top/scan_chains.txt}
+sources=${SOURCE_DIR:+$SOURCE_DIR/}
 
 # Flip-flops of each chain from the stitch report, one line each in
 # chain order. A top chain lists its clock sections and their lockups.
@@ -108,8 +110,8 @@ for level in "$@"; do
             echo "-v $model"
         done
         if [ "$level" = mcs_top ]; then
-            echo tb/macros/fakeram_256x128.sv
-            echo tb/macros/fakeregfile_128x64.sv
+            echo ${sources}tb/macros/fakeram_256x128.sv
+            echo ${sources}tb/macros/fakeregfile_128x64.sv
             echo "$work/mcs_top.v"
         fi
         echo "$work/mcs_chan.v"

@@ -3,7 +3,8 @@
 # Core utilization of one level's layout
 # ------------------------------------------------------------------
 
-# LEVEL, STAGE (start or final) and DEF come from the environment.
+# LEVEL, STAGE (start or final) and DEF come from the environment, and
+# CHAN_LEF can replace the partition's abstract that the top reads.
 # The start is the layout that enters global placement. Only the
 # partition's start is judged. The final figures and the top's start
 # are reported, because the specification gives no figure for them.
@@ -34,7 +35,7 @@ proc utilization {def_file} {
     if {$level eq "mcs_top"} {
         read_lef $lef_dir/fakeram_256x128.lef
         read_lef $lef_dir/fakeregfile_128x64.lef
-        read_lef build/mcs_chan/views/mcs_chan.lef
+        read_lef [expr {[info exists env(CHAN_LEF)] ? $env(CHAN_LEF) : "build/mcs_chan/views/mcs_chan.lef"}]
     }
     read_def $def_file
 
