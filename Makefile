@@ -236,6 +236,7 @@ include formal/proof.mk
 include scripts/ci.mk
 -include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/eco_checks.mk
 
 # ==================================================================
 # Sign-off of every level
