@@ -21,12 +21,16 @@ COMPONENT = re.compile(
 def read_components(path):
     """Master, status, location and orientation of every component."""
     cells = {}
+    units = None
     declared = None
     inside = False
     statement = ""
     with open(path) as layout:
         for line in layout:
             if not inside:
+                match = re.match(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+                if match:
+                    units = int(match.group(1))
                 match = re.match(r"^COMPONENTS\s+(\d+)\s*;", line)
                 if match:
                     declared = int(match.group(1))
@@ -47,11 +51,11 @@ def read_components(path):
                 raise ValueError(f"{path}: component {name} given twice")
             place = (int(x), int(y), orient) if status else None
             cells[name] = (master, status or unplaced, place)
-    if declared is None:
-        raise ValueError(f"{path}: no COMPONENTS section")
+    if declared is None or units is None:
+        raise ValueError(f"{path}: no {'COMPONENTS section' if units else 'UNITS line'}")
     if len(cells) != declared:
         raise ValueError(f"{path}: {len(cells)} components read, {declared} declared")
-    return cells
+    return cells, units
 
 
 def is_fill(master):
@@ -66,8 +70,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        start = read_components(args.start)
-        eco = read_components(args.eco)
+        start, units = read_components(args.start)
+        eco, eco_units = read_components(args.eco)
+        if eco_units != units:
+            raise ValueError(f"{args.eco} has {eco_units} units a micron, {args.start} {units}")
     except (OSError, ValueError) as error:
         print(f"FAIL  eco_cells: {error}")
         return 1
@@ -100,6 +106,13 @@ def main():
     for kind in changes:
         print(f"{kind:<8} {counts[kind]['cells']:7d} {counts[kind]['fill']:7d}")
     print(f"cells other than fill, taps included: {start_cells} in 1.1, {eco_cells} in the ECO")
+
+    # Where the layout changed, for comparison with the ECO's stated window
+    places = [place for name, (_, _, place) in eco.items() if place and (name not in start or start[name] != eco[name])]
+    places += [place for name, (_, _, place) in start.items() if place and name not in eco]
+    if places:
+        print(f"changes within x {min(p[0] for p in places) / units:.3f} to {max(p[0] for p in places) / units:.3f} um, "
+              f"y {min(p[1] for p in places) / units:.3f} to {max(p[1] for p in places) / units:.3f} um (cell origins)")
 
     if args.report:
         with open(args.report, "w") as report:
