@@ -165,6 +165,7 @@ include flow/top.mk
 # The ECO's own rules read the 1.1 layouts and write only to
 # build/mcs_chan_eco and build/mcs_top_eco. No 1.1 rule names them.
 include flow/patch_source.mk
+include flow/patch.mk
 include flow/patch_top.mk
 
 # ==================================================================

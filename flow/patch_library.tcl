@@ -4,11 +4,15 @@
 # ------------------------------------------------------------------
 
 # The ECO reads the release 1.1 layout of its level from the start
-# folder and writes only to the level's ECO folder. The top binds the
-# ECO partition's views, which keep the cell name mcs_chan.
+# folder and writes only to the level's ECO folder, or to the folder
+# in ECO_DIR (the partition's run with the empty patch). The top binds
+# the ECO partition's views, which keep the cell name mcs_chan.
 set level      $env(LEVEL)
 set start      build/$level
 set build      build/${level}_eco
+if {[info exists env(ECO_DIR)]} {
+    set build $env(ECO_DIR)
+}
 set partition  build/mcs_chan_eco/views
 if {[info exists env(PARTITION_VIEWS)]} {
     set partition $env(PARTITION_VIEWS)
