@@ -196,7 +196,7 @@ plusargs  = ["+test=workload",      "+test=release",       "+test=reset_chan", "
 # The start is the 1.1 final database, rebuilt by make. Only the
 # ECO's own cells and the fill of its window may differ.
 [frozen]
-start  = "build/mcs_chan/final.odb"
+start  = "build/mcs_chan/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["ECO_EXCEPT"]
 reason = "ECO_REASON"
