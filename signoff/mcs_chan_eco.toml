@@ -198,8 +198,17 @@ plusargs  = ["+test=workload",      "+test=release",       "+test=reset_chan", "
 [frozen]
 start  = "build/mcs_chan/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["ECO_EXCEPT"]
-reason = "ECO_REASON"
+except = [
+    # New flip-flops of the outstanding count copy and of the ring reset
+    # synchronizer in clk_ch, which join clock leaves as new sinks
+    "u_ring.u_outstanding_cdc.*", "u_ring_ch_reset_sync.*",
+    # Gates of the old read data cones of read_low[0] to read_low[4] and
+    # of the parity copy's source request, removed once their registers
+    # took the patched cones
+    "_25293_", "_25294_", "_25295_", "_25296_", "_25297_", "_25298_", "_25299_", "_25300_",
+    "_25301_", "_25302_", "_25303_", "_25304_", "_25305_", "_25306_", "_38356_",
+]
+reason = "the 18 new flip-flops of the outstanding count copy and the ring reset synchronizer are new clock tree sinks, and the 15 gates that fed the changed read data and parity request registers are removed by the patch"
 
 # ==================================================================
 # Targets of the ECO
