@@ -251,7 +251,7 @@ foreach inst $new_cells {
 }
 
 proc neighbour_places {inst} {
-    global places scan
+    global places
     set points {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
