@@ -838,15 +838,53 @@ ECO partition's timing views and its GDS merged into the eight
 instances in place of the old. Nothing of the top's own layout
 changes.
 
-12.3 Sign-off
+12.3 Layout of the change
+-------------------------
+
+The window is the box from (4.05, 115.02) to (30.0, 124.74) um at the
+partition's north edge, where the ring node, both count copies and the
+credit counter lie. The command flip-flops are at the south edge, about
+113 um away, so no lane cell is near it. The cells of the change are
+listed below by kind.
+
+=====================================  =====
+Cells of the ECO                       Count
+=====================================  =====
+flip-flops of the change               18
+gates of the copied cones              105
+hold buffers of the closure repairs    25
+gates removed from the old cones       15
+start cells moved or resized           0
+=====================================  =====
+
+The new and changed registers are found by register name in both
+syntheses, and the cones are copied with their names prefixed
+``eco_``, which the frozen table's ``except`` list names. The read
+multiplexer of ``read_low[5]`` to ``read_low[7]`` is shared with the
+old cones and stays. The closure repairs of release 1.1 run with its
+margins, but hold repair mends only the ends that miss the margin.
+Without that restriction the repair also pads ends that meet the margin
+narrowly, which added 199 buffers to unchanged paths with the empty
+patch and would have passed the 263-cell bound with the real one.
+
+The twelve new scan flip-flops join the chains of their clock pins.
+Chain ``4 + 4i`` grows from 1,816 to 1,822 flip-flops (``clk_ch``)
+and chain ``7 + 4i`` from 110 to 116 (``clk_ring``), and chains
+``5 + 4i`` and ``6 + 4i`` keep 1,817.
+
+12.4 Sign-off
 -------------
 
 Each level has an ECO sign-off configuration with the same limits as
 its 1.1 configuration and a frozen table against the 1.1 database of
-its level. The partition keeps its ports, pins, pin order, outline,
-placement and clock tree, with only the ECO's own cells and the fill of
-its window excepted. The top keeps everything, its routing layers
-included. The ECO's own targets are listed below.
+its level, read from the 1.1 final DEF because the sign-off command
+cannot read the layout tool's database. The partition keeps its ports,
+pins, pin order, outline, placement and clock tree, with only the
+ECO's own flip-flops and the 15 removed gates excepted. Fill is not
+listed, because the frozen check leaves fill out of its placement
+comparison and fails an ``except`` entry that matches no change. The
+top keeps everything, its routing layers included. The ECO's own
+targets are listed below.
 
 ==========================================  ===============================
 Target                                      Bound
