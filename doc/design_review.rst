@@ -475,8 +475,10 @@ findings are listed below.
      - Fill is removed only inside a stated window, every start cell
        stays locked through placement, repair and legalization, the
        window is refilled, and the 263-cell ceiling counts cells other
-       than fill. Fill stands under the frozen table's exceptions.
-     - the empty-patch ECO run, the frozen check and the ECO cell report
+       than fill. The frozen check leaves fill out of its placement
+       comparison, so fill needs no entry under its exceptions.
+     - the empty-patch ECO run (R23), the frozen check and the ECO cell
+       report
    * - ER-3
      - With the new copy's source on ``rst_ch_n``, a lane held in reset
        keeps its last read for the whole reset, a subchannel reset

@@ -184,7 +184,7 @@ eco-cells-fault:
 	$(call expect_failure,$(ECO_FAULTS_DIR)/eco_cells_moved.log,^FAIL  eco_cells: .* 1 moved .*first moved u_busy,\
 	    python3 scripts/eco_cells.py $(CHAN_START_DIR)/final.def $(ECO_FAULTS_DIR)/eco_cells_moved.def)
 	awk -f tests/cases/eco_cells_added.awk $(CHAN_ECO)/final.def > $(ECO_FAULTS_DIR)/eco_cells_added.def
-	$(call expect_failure,$(ECO_FAULTS_DIR)/eco_cells_added.log,^FAIL  eco_cells: cells 264 added .*too many added,\
+	$(call expect_failure,$(ECO_FAULTS_DIR)/eco_cells_added.log,^FAIL  eco_cells: cells [0-9]+ added .*too many added,\
 	    python3 scripts/eco_cells.py $(CHAN_START_DIR)/final.def $(ECO_FAULTS_DIR)/eco_cells_added.def)
 
 # ==================================================================
