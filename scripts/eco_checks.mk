@@ -37,9 +37,9 @@ ECO_CHECKS_MAKE = $(ECO_INPUTS) $(CHECKS_MAKE) CHAN=$(CHAN_ECO) TOP=$(TOP_ECO) C
 # Checks of checks.mk that read their inputs through those folders,
 # then the ones that need an ECO rule of their own
 ECO_SHARED_CHECKS := lane-window flat-timing slvt-share cell-count ir-total
-ECO_OWN_CHECKS    := $(ECO_SHARED_CHECKS) utilization-eco four-state-eco scan-shift-eco lane-targets eco-cells
-ECO_TARGETS       := utilization-eco four-state-eco scan-shift-eco lane-targets eco-cells \
-                     $(addsuffix -fault,utilization-eco four-state-eco scan-shift-eco lane-targets eco-cells)
+ECO_OWN_CHECKS    := $(ECO_SHARED_CHECKS) utilization-eco four-state-eco scan-shift-eco lane-targets eco-cells top-frozen-eco
+ECO_TARGETS       := utilization-eco four-state-eco scan-shift-eco lane-targets eco-cells top-frozen-eco \
+                     $(addsuffix -fault,utilization-eco four-state-eco scan-shift-eco lane-targets eco-cells top-frozen-eco)
 
 .PHONY: own-checks-eco own-faults-eco lanes-eco lane-reference tree-eco $(ECO_TARGETS) \
         handoff-eco handoff-eco-views handoff-eco-copies handoff-eco-manifest handoff-eco-load handoff-eco-pins
@@ -186,6 +186,28 @@ eco-cells-fault:
 	awk -f tests/cases/eco_cells_added.awk $(CHAN_ECO)/final.def > $(ECO_FAULTS_DIR)/eco_cells_added.def
 	$(call expect_failure,$(ECO_FAULTS_DIR)/eco_cells_added.log,^FAIL  eco_cells: cells [0-9]+ added .*too many added,\
 	    python3 scripts/eco_cells.py $(CHAN_START_DIR)/final.def $(ECO_FAULTS_DIR)/eco_cells_added.def)
+
+# ==================================================================
+# Frozen top
+# ==================================================================
+
+# The top's own layout must be that of release 1.1 byte for byte. The
+# sign-off command's frozen check refuses a start equal to the final
+# layout, so this check compares the ECO top's files with R21's
+# digests in its place.
+TOP_FROZEN_FILES := final.odb final.def final.v final_power.v final.spef
+TOP_FROZEN_MAP    = $(foreach name,$(TOP_FROZEN_FILES),--file mcs_top/$(name)=$(1)/$(name))
+
+top-frozen-eco:
+	python3 scripts/frozen_digests.py --build build --against $(FROZEN_DIGESTS) $(call TOP_FROZEN_MAP,$(TOP_ECO))
+
+# One wire moved by one unit in a copy of the ECO top's DEF
+top-frozen-eco-fault:
+	@mkdir -p $(ECO_FAULTS_DIR)/top_frozen
+	$(foreach name,$(filter-out final.def,$(TOP_FROZEN_FILES)),cp $(TOP_ECO)/$(name) $(ECO_FAULTS_DIR)/top_frozen/ &&) true
+	sed -f tests/cases/top_frozen_moved_wire.sed $(TOP_ECO)/final.def > $(ECO_FAULTS_DIR)/top_frozen/final.def
+	$(call expect_failure,$(ECO_FAULTS_DIR)/top_frozen.log,^FAIL  frozen_digests mcs_top/final.def: digest,\
+	    python3 scripts/frozen_digests.py --build build --against $(FROZEN_DIGESTS) $(call TOP_FROZEN_MAP,$(ECO_FAULTS_DIR)/top_frozen))
 
 # ==================================================================
 # Clock tree reports

@@ -194,8 +194,10 @@ reason = "byte offset and reserved bits of the request word, which the specifica
 
 # The ECO changes the partition alone, and the top's netlist, cells,
 # placement, clock tree and every wire stay as release 1.1 built them.
+# The start is read from the final DEF, because the sign-off command
+# cannot read the layout tool's database.
 [frozen]
-start  = "build/mcs_top/final.odb"
+start  = "build/mcs_top/final.def"
 keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.2 changes only the partition, whose ports and abstract stay those of release 1.1"
