@@ -129,8 +129,9 @@ eqcheck-top-synth-fault: $(TOP)/synth.v
 # ==================================================================
 
 # The ECO's final netlist against the patched RTL, and against the
-# patched RTL's synthesis, whose cones the ECO copied. Both take the
-# hints of that synthesis run.
+# patched RTL's synthesis, whose cones the ECO copied. The registers
+# that the ECO kept carry the names of the 1.1 synthesis, so both
+# synthesis runs give hints.
 EQUIVALENCE_ECO_DIR ?= build/mcs_chan_eco/eqcheck
 CHAN_ECO_RTL        := $(addprefix $(CHAN_ECO)/src/,$(CHAN_RTL))
 
@@ -149,7 +150,9 @@ define equivalence_eco_inputs
 	    --remove-port scan_out --findings $(1)/in/findings.txt \
 	    -o $(1)/in/ref.v $(if $(2),$(1)/in/ref_netlist.v,$(CHAN_ECO_RTL)) > $(1)/reference.log 2>&1
 	cp -r $(CHAN_ECO)/stages $(1)/in/stages
-	sed 's/^threads:.*/threads: $(THREADS)/' tools/eqcheck_mcs_chan.yaml > $(1)/job.yaml
+	cp -r $(CHAN)/stages $(1)/in/stages_start
+	sed -e 's/^threads:.*/threads: $(THREADS)/' -e 's#^hints:.*#hints: [in/stages, in/stages_start]#' \
+	    tools/eqcheck_mcs_chan.yaml > $(1)/job.yaml
 endef
 
 .PHONY: eqcheck-chan-eco eqcheck-chan-eco-rtl eqcheck-chan-eco-synth
