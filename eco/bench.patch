@@ -4,9 +4,31 @@
 # ------------------------------------------------------------------
 
 diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
---- a/tb/mcs_chan_checker.sv	2026-12-23 05:39:21.631049658 +0000
-+++ b/tb/mcs_chan_checker.sv	2026-12-23 05:39:26.552336662 +0000
-@@ -66,9 +66,10 @@
+--- a/tb/mcs_chan_checker.sv	2026-12-23 06:19:51.939237784 +0000
++++ b/tb/mcs_chan_checker.sv	2026-12-23 07:17:08.521660108 +0000
+@@ -17,6 +17,11 @@
+   // byte from the third clk_ring rise on.
+   localparam int RING_LIVE_AGE = 3;
+ 
++  // Reads of parity_errors and outstanding checked against their counts,
++  // and the largest age that each answer needed, in clk_ring cycles
++  int unsigned count_reads [2] = '{0, 0};
++  real         count_age_high [2] = '{0.0, 0.0};
++
+ endpackage
+ 
+ module mcs_chan_checker #(
+@@ -50,6 +55,9 @@
+   input logic        ring_out_valid
+ );
+ 
++  import mcs_model_pkg::mcs_count_history;
++  import mcs_model_pkg::COUNT_AGE_CYCLES;
++
+   // ----------------------------------------------------------------
+   // Constants
+   // ----------------------------------------------------------------
+@@ -66,9 +74,10 @@
    localparam longint STATUS_FIRST = 6;
    localparam longint STATUS_LAST  = 3;
  
@@ -20,7 +42,59 @@ diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
  
    // The least pending finish time that holds the virtual time may be up to
    // two table passes old, so requests released this recently still count.
-@@ -519,7 +520,8 @@
+@@ -122,6 +131,11 @@
+     return command[41:25];
+   endfunction
+ 
++  function automatic bit good_status();
++    return !$isunknown({sts_ready, sts_refresh, sts_credit, sts_parity})
++           && ^{sts_ready, sts_refresh, sts_credit, sts_parity} == 1'b0;
++  endfunction
++
+   function automatic longint minimum(longint a, longint b);
+     return a < b ? a : b;
+   endfunction
+@@ -141,10 +155,13 @@
+   int         copy_value [4];
+   old_value_t copy_old [4][$];
+   int         parity_history [16];
++  int         parity_high_history [16];
+ 
+   initial begin
+-    foreach (parity_history[i])
+-      parity_history[i] = 0;
++    foreach (parity_history[i]) begin
++      parity_history[i]      = 0;
++      parity_high_history[i] = 0;
++    end
+     foreach (ring_value[r]) begin
+       ring_value[r] = RESET_VALUE[r];
+       copy_value[r] = RESET_VALUE[r];
+@@ -230,6 +247,23 @@
+   int          parity_low = 0;
+   int          parity_high = 0;
+ 
++  // Counts as the ring reads them. outstanding changes at the rise that
++  // drives a command and at the rise after a good credit is sampled.
++  // parity_errors counts a bad word from the rise that samples it, or up
++  // to three rises later.
++  localparam int PARITY_DELAY = 3;
++
++  mcs_count_history outstanding_counts = new(400.0);
++  mcs_count_history parity_counts      = new(400.0);
++  int               outstanding_now    = 0;
++  bit               credit_taken       = 1'b0;
++  bit               credit_applied     = 1'b0;
++  bit               count_clear        = 1'b1;
++  realtime          rise_time          = 0.0;
++  int               parity_now_low     = 0;
++  int               parity_now_high    = 0;
++  logic [PARITY_DELAY:0] parity_delay  = '0;
++
+   function automatic void clear_model();
+     foreach (bank_entries[b]) begin
+       bank_entries[b].delete();
+@@ -519,7 +553,8 @@
        if (reset_low == 4)
          clear_model();
      end else begin
@@ -30,21 +104,674 @@ diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
          for (int r = 0; r < 4; r++) begin
            copy_pending(r, copy_value[r]);
            copy_pending(r, RESET_VALUE[r]);
+@@ -530,6 +565,35 @@
+       model_clear = 1'b0;
+     end
+ 
++    // outstanding at the previous rise, from the command that it drove and
++    // the credit sampled at the rise before it. Both counts are zero from
++    // the second rise of a reset until it ends.
++    if (count_clear)
++      outstanding_now = 0;
++    else if (cmd_valid === 1'b1 && !credit_applied)
++      outstanding_now++;
++    else if (cmd_valid !== 1'b1 && credit_applied && outstanding_now > 0)
++      outstanding_now--;
++    outstanding_counts.set(rise_time, outstanding_now, outstanding_now);
++    rise_time      = $realtime;
++    count_clear    = reset_low >= 2 || (reset_low == 0 && reset_age <= 2);
++    credit_applied = credit_taken;
++    credit_taken   = reset_age >= 1 && good_status() && sts_credit === 1'b1;
++
++    // parity_errors at this rise
++    parity_delay = {parity_delay[PARITY_DELAY-1:0], reset_age >= 3 && !good_status()};
++    if (count_clear) begin
++      parity_delay    = '0;
++      parity_now_low  = 0;
++      parity_now_high = 0;
++    end else begin
++      if (reset_age >= 1 && !good_status() && parity_now_high < 'hffff)
++        parity_now_high++;
++      if (parity_delay[PARITY_DELAY] && parity_now_low < 'hffff)
++        parity_now_low++;
++    end
++    parity_counts.set(rise_time, parity_now_low, parity_now_high);
++
+     // Status lane
+     if (reset_age >= 1) begin
+       good = !$isunknown({sts_ready, sts_refresh, sts_credit, sts_parity})
+@@ -650,6 +714,19 @@
+   bit          out_data_any;
+   bit          out_parity_read = 1'b0;
+   logic [7:0]  out_parity_high;
++  int          out_count = -1;
++  logic [7:0]  out_count_high;
++  realtime     ring_rise = 0.0;
++  realtime     answer_rise = 0.0;
++  realtime     ring_period = 10.0;
++
++  function automatic int count_of(logic [7:0] address);
++    case (address)
++      8'h10:   return 0;
++      8'h11:   return 1;
++      default: return -1;
++    endcase
++  endfunction
+ 
+   function automatic int register_of(logic [7:0] address);
+     case (address)
+@@ -661,25 +738,56 @@
+     endcase
+   endfunction
+ 
++  // A read may return the count from before a subchannel reset for as
++  // long as its age allows, so the upper bound is kept over the same
++  // window as the lower one.
+   function automatic bit parity_read_allowed(int value);
+     int low;
+-    low = parity_low;
+-    foreach (parity_history[i])
+-      low = parity_history[i] < low ? parity_history[i] : low;
+-    return value >= low && value <= parity_high;
++    int high;
++    low  = parity_low;
++    high = parity_high;
++    foreach (parity_history[i]) begin
++      low  = parity_history[i] < low ? parity_history[i] : low;
++      high = parity_high_history[i] > high ? parity_high_history[i] : high;
++    end
++    return value >= low && value <= high;
++  endfunction
++
++  // Answer of a count read, whose byte 3 the node put out at the rise
++  // before this one
++  function automatic void check_count_read(int field, int value);
++    mcs_count_history counts;
++    realtime          age;
++    string            name;
++    counts = field == 0 ? parity_counts : outstanding_counts;
++    name   = field == 0 ? "parity_errors" : "outstanding";
++    mcs_chan_checker_pkg::count_reads[field]++;
++    if (!counts.allows(value, answer_rise, COUNT_AGE_CYCLES * ring_period)) begin
++      fail($sformatf("%s reads %0d, which the count did not hold in the %0d clk_ring cycles before the answer",
++                     name, value, COUNT_AGE_CYCLES));
++      return;
++    end
++    age = counts.age_of(value, answer_rise) / ring_period;
++    if (age > mcs_chan_checker_pkg::count_age_high[field])
++      mcs_chan_checker_pkg::count_age_high[field] = age;
+   endfunction
+ 
+   always @(posedge clk_ring) begin
+     int field;
+ 
+     ring_cycle++;
++    answer_rise = ring_rise;
++    if (ring_cycle > 2)
++      ring_period = $realtime - ring_rise;
++    ring_rise = $realtime;
+     if (rst_ring_n !== 1'b1) begin
+       ring_reset_age = 0;
+       foreach (ring_value[r])
+         ring_value[r] = RESET_VALUE[r];
+     end else
+       ring_reset_age++;
+-    parity_history[4'(ring_cycle)] = ring_reset_age >= 1 ? parity_low : 0;
++    parity_history[4'(ring_cycle)]      = ring_reset_age >= 1 ? parity_low : 0;
++    parity_high_history[4'(ring_cycle)] = parity_high;
+ 
+     // Node output against the byte taken in the previous cycle
+     if (out_check && ring_reset_age > mcs_chan_checker_pkg::RING_LIVE_AGE) begin
+@@ -690,9 +798,13 @@
+       else if (out_parity_read && byte_count == 0 && !parity_read_allowed(int'({out_parity_high, ring_out_data})))
+         fail($sformatf("parity_errors reads %0d, %0d to %0d bad status words were seen",
+                        {out_parity_high, ring_out_data}, parity_low, parity_high));
++      if (out_count >= 0 && byte_count == 0 && ring_out_valid === 1'b1)
++        check_count_read(out_count, int'({out_count_high, ring_out_data}));
+     end
+     if (out_parity_read && byte_count == 3)
+       out_parity_high = ring_out_data;
++    if (out_count >= 0 && byte_count == 3)
++      out_count_high = ring_out_data;
+ 
+     // Node input
+     out_check          = ring_reset_age >= mcs_chan_checker_pkg::RING_LIVE_AGE;
+@@ -700,6 +812,7 @@
+     out_data_expected  = ring_in_data;
+     out_data_any       = 1'b0;
+     out_parity_read    = 1'b0;
++    out_count          = -1;
+     if (ring_in_valid !== 1'b1) begin
+       byte_count    = 0;
+       ring_dropping = 1'b0;
+@@ -723,6 +836,7 @@
+               out_parity_read = 1'b1;
+             else
+               out_data_any = 1'b1;
++            out_count = count_of(frame_address);
+           end
+         end
+         default: begin
+@@ -733,6 +847,7 @@
+             else
+               out_data_any = 1'b1;
+             out_parity_read = frame_address == 8'h10;
++            out_count       = count_of(frame_address);
+           end
+           if (frame_target && frame_write && frame_checked) begin
+             field = register_of(frame_address);
 diff -ruN a/tb/mcs_chan_tb.sv b/tb/mcs_chan_tb.sv
---- a/tb/mcs_chan_tb.sv	2026-12-23 05:39:21.631120752 +0000
-+++ b/tb/mcs_chan_tb.sv	2026-12-23 05:39:26.552597491 +0000
-@@ -335,7 +335,7 @@
+--- a/tb/mcs_chan_tb.sv	2026-12-23 06:19:51.939629429 +0000
++++ b/tb/mcs_chan_tb.sv	2026-12-23 07:17:08.521783078 +0000
+@@ -7,6 +7,8 @@
+ module mcs_chan_tb;
+ 
+   import mcs_model_pkg::mcs_random;
++  import mcs_model_pkg::COUNT_AGE_CYCLES;
++  import mcs_model_pkg::COUNT_ZERO_CYCLES;
+ 
+   localparam int      BANKS        = 32;
+   localparam longint  SATURATION   = 4096;
+@@ -209,8 +211,16 @@
+   // Ring
+   // ================================================================
+   logic [31:0] ring_frames [$];
++  realtime     ring_frame_times [$];
+   logic [31:0] ring_assembling = '0;
+   int          ring_bytes = 0;
++  realtime     ring_rise_time = 0.0;
++  realtime     ring_answer_time = 0.0;
++
++  // The node puts each byte out at a rise, and the receiver takes it at
++  // the falling edge after that rise.
++  always @(posedge clk_ring)
++    ring_rise_time = $realtime;
+ 
+   // Ring register values as the bench last wrote them
+   int          ring_hit    = 2;
+@@ -228,6 +238,7 @@
+       ring_bytes++;
+       if (ring_bytes == 4) begin
+         ring_frames.push_back(ring_assembling);
++        ring_frame_times.push_back(ring_rise_time);
+         ring_bytes = 0;
+       end
+     end else begin
+@@ -255,8 +266,9 @@
+     frame = '0;
+     for (int k = 0; k < 10 && !found; k++) begin
+       if (ring_frames.size() > 0) begin
+-        frame = ring_frames.pop_front();
+-        found = 1'b1;
++        frame            = ring_frames.pop_front();
++        ring_answer_time = ring_frame_times.pop_front();
++        found            = 1'b1;
+       end else
+         @(negedge clk_ring);
+     end
+@@ -279,14 +291,19 @@
+       value = int'(back[15:0]);
+   endtask
+ 
+-  // Starts at once, so the caller picks the first cycle.
+-  task automatic ring_access(input int hop, input bit write, input int address, input int data,
+-                             output int value);
+-    logic [31:0] frame;
++  function automatic void ring_drop_stray();
+     if (ring_frames.size() > 0) begin
+       bench_error($sformatf("%0d ring frames arrived that were never sent", ring_frames.size()));
+       ring_frames.delete();
++      ring_frame_times.delete();
+     end
++  endfunction
++
++  // Starts at once, so the caller picks the first cycle.
++  task automatic ring_access(input int hop, input bit write, input int address, input int data,
++                             output int value);
++    logic [31:0] frame;
++    ring_drop_stray();
+     frame = {4'(hop), write, 3'b000, 8'(address), 16'(data)};
+     ring_send(frame);
+     ring_check(frame, value);
+@@ -308,6 +325,21 @@
+     endcase
+   endtask
+ 
++  task automatic ring_write_pair(input int address, input int first, input int second);
++    logic [31:0] frames [2];
++    int          unused;
++    frames[0] = {4'd0, 1'b1, 3'b000, 8'(address), 16'(first)};
++    frames[1] = {4'd0, 1'b1, 3'b000, 8'(address), 16'(second)};
++    @(negedge clk_ring);
++    ring_drop_stray();
++    ring_send(frames[0]);
++    ring_send(frames[1]);
++    ring_check(frames[0], unused);
++    ring_check(frames[1], unused);
++    if (address == 'h02)
++      ring_miss = second & 'h1ff;
++  endtask
++
+   task automatic ring_expect(input int address, input int expected, input string name);
+     int value;
+     @(negedge clk_ring);
+@@ -335,7 +367,125 @@
    endtask
  
    task automatic ring_wait_copy();
 -    repeat (14) @(posedge clk_ring);
 +    repeat (12) @(posedge clk_ring);
++  endtask
++
++  // ================================================================
++  // Counts read over the ring
++  // ================================================================
++  // The port checker judges every answer against its count. The reads
++  // here also keep each value with the rise at which its byte 3 left the
++  // node, for the rules that the runs check themselves.
++  localparam int      REG_PARITY_ERRORS = 'h10;
++  localparam int      REG_OUTSTANDING   = 'h11;
++  localparam realtime RING_PERIOD       = 10.0;
++
++  int      count_values [$];
++  realtime count_times [$];
++  realtime lane_fall_time = 0.0;
++  realtime lane_rise_time = 0.0;
++
++  function automatic string count_name(int address);
++    return address == REG_OUTSTANDING ? "outstanding" : "parity_errors";
++  endfunction
++
++  // One read frame after another with no idle cycle between them, from
++  // the current falling edge on
++  task automatic count_read_train(input int address, input int frames);
++    logic [31:0] frame;
++    int          value;
++    ring_drop_stray();
++    count_values.delete();
++    count_times.delete();
++    frame = {4'd0, 1'b0, 3'b000, 8'(address), 16'd0};
++    for (int n = 0; n < frames; n++)
++      ring_send(frame);
++    for (int n = 0; n < frames; n++) begin
++      ring_check(frame, value);
++      count_values.push_back(value);
++      count_times.push_back(ring_answer_time);
++    end
++  endtask
++
++  task automatic count_read(input int address, output int value);
++    @(negedge clk_ring);
++    count_read_train(address, 1);
++    value = count_values[0];
++  endtask
++
++  // Every answer that leaves the node COUNT_ZERO_CYCLES or more after
++  // rst_ch_n fell, and before the given time, reads zero. The caller
++  // gives the rise of the pin, or a later time while the lane stays idle.
++  function automatic void expect_zero_after_fall(int address, realtime ending, string what);
++    int late;
++    late = 0;
++    foreach (count_values[n])
++      if (count_times[n] >= lane_fall_time + COUNT_ZERO_CYCLES * RING_PERIOD && count_times[n] < ending) begin
++        late++;
++        if (count_values[n] != 0)
++          bench_error($sformatf("%s: %s reads %0d %0.1f clk_ring cycles after rst_ch_n fell",
++                                what, count_name(address), count_values[n],
++                                (count_times[n] - lane_fall_time) / RING_PERIOD));
++      end
++    if (late == 0)
++      bench_error($sformatf("%s: no read of %s left the node %0d clk_ring cycles after rst_ch_n fell",
++                            what, count_name(address), COUNT_ZERO_CYCLES));
++  endfunction
++
++  // A lane with no command in flight reads the credits lost since its
++  // last reset. Credits of the last commands return first.
++  task automatic expect_idle_outstanding(string what);
++    int value;
++    count_train_wait();
++    wait_cycles(lane_credit_latency + 4);
++    repeat (COUNT_AGE_CYCLES + 1) @(posedge clk_ring);
++    count_read(REG_OUTSTANDING, value);
++    if (value != lane_credits_lost)
++      bench_error($sformatf("%s: outstanding reads %0d with no command in flight and %0d credits lost",
++                            what, value, lane_credits_lost));
++  endtask
++
++  // Both counts in the first ring cycle after a subchannel reset ends,
++  // which is the second clk_ch rise after the pin rises
++  task automatic count_reads_after_chan_reset();
++    int value;
++    repeat (2) @(posedge clk_ch);
++    count_read(REG_OUTSTANDING, value);
++    count_read(REG_PARITY_ERRORS, value);
++  endtask
++
++  task automatic count_reads_after_core_reset();
++    int value;
++    count_read(REG_OUTSTANDING, value);
++    if (value != ring_credit)
++      bench_error($sformatf("outstanding reads %0d after a core reset with %0d credits held back", value, ring_credit));
++    count_read(REG_PARITY_ERRORS, value);
++  endtask
++
++  // Reads from a second process, so that they go on through a reset that
++  // the run applies meanwhile
++  event count_train_start;
++  int   count_train_address;
++  int   count_train_frames;
++  bit   count_train_done = 1'b1;
++
++  initial
++    forever begin
++      @(count_train_start);
++      @(negedge clk_ring);
++      count_read_train(count_train_address, count_train_frames);
++      count_train_done = 1'b1;
++    end
++
++  task automatic count_train_begin(input int address, input int frames);
++    count_train_address = address;
++    count_train_frames  = frames;
++    count_train_done    = 1'b0;
++    -> count_train_start;
++  endtask
++
++  task automatic count_train_wait();
++    wait (count_train_done);
    endtask
  
    // ================================================================
+@@ -641,6 +791,7 @@
+   task automatic chan_reset_low();
+     @(posedge clk_ch);
+     #0.1 rst_ch_n = 1'b0;
++    lane_fall_time = $realtime;
+   endtask
+ 
+   // The lane takes the ring's values again when its reset ends.
+@@ -650,6 +801,7 @@
+     lane_hold_cycles = ring_hold;
+     @(posedge clk_ch);
+     #0.1 rst_ch_n = 1'b1;
++    lane_rise_time = $realtime;
+   endtask
+ 
+   task automatic chan_reset(input int cycles);
+@@ -692,6 +844,7 @@
+       bench_error($sformatf("hit_cost reads %0d in the first cycle after the ring reset", value));
+     ring_expect_all();
+     ring_expect('h10, 0, "parity_errors");
++    ring_expect('h11, 0, "outstanding");
+     ring_write('h01, hit);
+     ring_write('h02, miss);
+     ring_write('h03, hold);
+@@ -718,6 +871,10 @@
+     if (messages < released_sure || messages > released_maybe)
+       bench_error($sformatf("%0d return messages for %0d to %0d commands after the last sync word",
+                             messages, released_sure, released_maybe));
++    expect_idle_outstanding("end of run");
++    $display("count reads: parity_errors %0d, largest age %0.1f clk_ring cycles; outstanding %0d, largest age %0.1f",
++             mcs_chan_checker_pkg::count_reads[0], mcs_chan_checker_pkg::count_age_high[0],
++             mcs_chan_checker_pkg::count_reads[1], mcs_chan_checker_pkg::count_age_high[1]);
+ 
+     count = bench_errors + lane_errors + int'(mcs_chan_checker_pkg::error_count);
+     $display("released %0d commands, %0d return messages, %0d bad status words",
+@@ -739,6 +896,98 @@
+   end
+ 
+   // ================================================================
++  // Count reads in the runs
++  // ================================================================
++  // Both counts read back to back while the queued traffic lasts
++  task automatic poll_counts(input int requests_left);
++    int reads;
++    int high;
++    reads = 0;
++    high  = 0;
++    while (requests.size() > requests_left) begin
++      @(negedge clk_ring);
++      count_read_train(REG_OUTSTANDING, 6);
++      foreach (count_values[n])
++        high = count_values[n] > high ? count_values[n] : high;
++      reads += 6;
++      @(negedge clk_ring);
++      count_read_train(REG_PARITY_ERRORS, 1);
++    end
++    $display("outstanding read %0d times under traffic, values up to %0d", reads, high);
++    if (high == 0)
++      bench_error("outstanding read zero in every frame under traffic");
++  endtask
++
++  // Fills the lane's credits and holds them back, with bad status words
++  // in the meantime, so that both counts stand above zero
++  task automatic fill_credits();
++    int injected;
++    wait_sent();
++    injected             = lane_parity_injected;
++    lane_parity_permille = 100;
++    lane_credit_stop     = 1'b1;
++    random_traffic(2 * ring_credit, '1, 4, 0, 1, 64);
++    for (int n = 0; n < 400 && lane_commands - lane_credits_returned < ring_credit; n++)
++      @(posedge clk_ch);
++    wait_cycles(40);
++    lane_parity_permille = 0;
++    if (lane_commands - lane_credits_returned != ring_credit || lane_parity_injected == injected)
++      bench_error($sformatf("%0d commands out with credits held back, expected %0d, and %0d bad status words",
++                            lane_commands - lane_credits_returned, ring_credit, lane_parity_injected - injected));
++  endtask
++
++  // A lane reset with every credit out, held 200 ring cycles with the
++  // count read in every frame
++  task automatic held_count_reset(input int address);
++    fill_credits();
++    chan_reset_low();
++    @(negedge clk_ring);
++    count_read_train(address, 50);
++    expect_zero_after_fall(address, $realtime, "lane held in reset with every credit out");
++    lane_credit_stop = 1'b0;
++    chan_reset_high();
++    wait_running();
++  endtask
++
++  // rst_ch_n falls at 16 points of the count copies' handshake. The
++  // handshake runs on through a subchannel reset, and its loop measured
++  // 36 clk_ch cycles in the copy check, so falls spaced a whole number of
++  // loops plus a sixteenth apart step through it. Each reset is the
++  // shortest allowed and meets every credit out, and both counts are read
++  // in the first ring cycle after it ends.
++  localparam int PHASES      = 16;
++  localparam int LOOP_CYCLES = 36;
++  localparam int PHASE_LOOPS = 14;
++
++  task automatic phase_resets();
++    realtime loop;
++    realtime first;
++    realtime fall;
++    realtime offset;
++    loop  = LOOP_CYCLES * period_ns;
++    first = $realtime + PHASE_LOOPS * loop;
++    for (int k = 0; k < PHASES; k++) begin
++      fill_credits();
++      fall = first + k * (PHASE_LOOPS * loop + loop / PHASES);
++      // Keep the pin clear of a clk_ch edge, so that no rise races it.
++      offset = fall - period_ns / 2.0 - period_ns * $floor((fall - period_ns / 2.0) / period_ns);
++      if (offset < 0.05 || offset > period_ns - 0.05)
++        fall += 0.1;
++      if ($realtime >= fall)
++        bench_error($sformatf("phase %0d: the lane was not ready %0.1f ns before its reset", k, $realtime - fall));
++      else
++        #(fall - $realtime);
++      rst_ch_n       = 1'b0;
++      lane_fall_time = $realtime;
++      wait_cycles(3);
++      lane_credit_stop = 1'b0;
++      chan_reset_high();
++      count_reads_after_chan_reset();
++      wait_running();
++    end
++  endtask
++
++  // ================================================================
+   // Runs
+   // ================================================================
+   task automatic run_workload();
+@@ -749,6 +998,7 @@
+     ret_stall_permille  = 100;
+     start_up(2, 20, 6, 8);
+     random_traffic(5000, '1, 4, 3, 4, 256);
++    poll_counts(100);
+   endtask
+ 
+   task automatic run_release();
+@@ -781,8 +1031,10 @@
+     random_traffic(1200, '1, 3, 2, 3, 64);
+     wait_cycles(400);
+ 
+-    // Alone in mid-traffic, sync word in the first cycle after it
++    // Alone in mid-traffic, sync word and count reads in the first cycle
++    // after it
+     chan_reset(6);
++    count_reads_after_chan_reset();
+     wait_cycles(60);
+ 
+     // Again while the slice waits for the answer, at the minimum length
+@@ -813,6 +1065,13 @@
+     lane_bank_hold = '0;
+     wait_running();
+     random_traffic(300, '1, 4, 1, 4, 32);
++
++    // Held resets with every credit out, one for each count, then the
++    // resets across the copy handshake
++    sync_delay = 3;
++    held_count_reset(REG_OUTSTANDING);
++    held_count_reset(REG_PARITY_ERRORS);
++    phase_resets();
+   endtask
+ 
+   task automatic run_reset_ring();
+@@ -886,6 +1145,25 @@
+     ring_expect_all();
+     random_traffic(300, '1, 4, 1, 4, 64);
+     ring_pass_through();
++
++    // rst_ring_n held 100 ring cycles under traffic with bad status words,
++    // and a count read in the first frame after it, once for each count.
++    // The lane keeps its copies of the registers.
++    for (int round = 0; round < 2; round++) begin
++      wait_sent();
++      lane_parity_permille = 40;
++      random_traffic(800, '1, 4, 1, 4, 64);
++      wait_cycles(150);
++      ring_reset_low();
++      repeat (99) @(posedge clk_ring);
++      ring_reset_high();
++      count_read_train(round == 0 ? REG_OUTSTANDING : REG_PARITY_ERRORS, 1);
++      ring_hit    = 2;
++      ring_miss   = 20;
++      ring_hold   = 6;
++      ring_credit = 8;
++      lane_parity_permille = 0;
++    end
+   endtask
+ 
+   // Frames sent back to back through the end of a ring reset. Frame A
+@@ -935,6 +1213,7 @@
+         bench_error($sformatf("%0d more ring frames came back from a train through the ring reset than the ring rule lets through",
+                               ring_frames.size()));
+         ring_frames.delete();
++        ring_frame_times.delete();
+       end
+       ring_expect_all();
+     end
+@@ -951,6 +1230,7 @@
+     while (requests.size() > 150)
+       @(posedge clk_ch);
+     core_reset(20);
++    count_train_begin(REG_OUTSTANDING, 3);
+     while (slice_state != SLICE_SWEEP)
+       @(posedge clk_ch);
+     wait_cycles(30);
+@@ -963,6 +1243,8 @@
+     wait_cycles(250);
+     sync_delay = 11;
+     core_reset(6);
++    count_train_wait();
++    count_train_begin(REG_PARITY_ERRORS, 3);
+     wait_running();
+     sync_delay = 3;
+     wait_cycles(200);
+@@ -983,9 +1265,19 @@
+       core_reset(3);
+       wait_running();
+     end
++
++    // With every credit out the partition's counts stand still through a
++    // core reset, and both are read in the first ring cycle after it.
++    answer_delay = 3;
++    fill_credits();
++    core_reset(8);
++    count_reads_after_core_reset();
++    lane_credit_stop = 1'b0;
++    wait_running();
+   endtask
+ 
+   task automatic run_single_credit();
++    int value;
+     lane_busy_cycles    = 0;
+     lane_credit_latency = 9;
+     start_up(2, 20, 6, 1);
+@@ -1016,6 +1308,10 @@
+     lane_credit_stop = 1'b1;
+     random_traffic(100, '1, 4, 0, 1, 32);
+     wait_cycles(150);
++    count_read(REG_OUTSTANDING, value);
++    if (value != 15 || lane_commands - lane_credits_returned != 15)
++      bench_error($sformatf("outstanding reads %0d with %0d commands out and credit_init 15",
++                            value, lane_commands - lane_credits_returned));
+     lane_credit_stop = 1'b0;
+   endtask
+ 
+@@ -1059,6 +1355,17 @@
+     ring_write('h01, 15);
+     hit_cost_top = 15;
+     random_traffic(400, '1, 1, 0, 1, 256);
++
++    // miss_cost written in pairs of back-to-back frames under sustained
++    // row misses. The second write of a pair waits for the copy of the
++    // first, and the messages around it show when its own copy arrives.
++    wait_sent();
++    ret_stall_permille = 0;
++    random_traffic(1000, '1, 1, 0, 1, 256);
++    for (int k = 0; k < 6; k++) begin
++      wait_cycles(100);
++      ring_write_pair('h02, 40 + 70 * k, 75 + 70 * k);
++    end
+   endtask
+ 
+   task automatic run_parity();
+@@ -1084,10 +1391,17 @@
+     if (lane_credits_lost == 0)
+       bench_error("no credit was lost with a bad status word");
+ 
+-    // The lane reset restores every credit.
++    // The lane reset restores every credit. Until then outstanding reads
++    // the credits lost, and from COUNT_ZERO_CYCLES after the fall it reads
++    // zero.
+     while (outstanding.size() > 0 && lane_credits_lost < 8)
+       @(posedge clk_ch);
++    expect_idle_outstanding("credits lost to bad status words");
++    count_train_begin(REG_OUTSTANDING, 12);
++    repeat (12) @(posedge clk_ring);
+     chan_reset(5);
++    count_train_wait();
++    expect_zero_after_fall(REG_OUTSTANDING, $realtime, "idle lane reset after credits were lost");
+     wait_running();
+     lane_credit_latency = 1;
+     random_traffic(300, '1, 4, 0, 1, 64);
 diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
---- a/tb/mcs_top_tb.sv	2026-12-23 05:39:21.631284859 +0000
-+++ b/tb/mcs_top_tb.sv	2026-12-23 05:40:18.069147164 +0000
+--- a/tb/mcs_top_tb.sv	2026-12-23 06:19:51.940282093 +0000
++++ b/tb/mcs_top_tb.sv	2026-12-23 07:17:08.527133543 +0000
 @@ -483,6 +483,42 @@
    endtask
  
@@ -115,3 +842,82 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
  
      foreach (bank_hold[lane])
        bank_hold[lane] = '1;
+diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
+--- a/model/mcs_model_pkg.sv	2026-12-23 06:19:51.940734221 +0000
++++ b/model/mcs_model_pkg.sv	2026-12-23 07:17:08.522012178 +0000
+@@ -113,6 +113,75 @@
+   endclass
+ 
+   // ----------------------------------------------------------------
++  // Counts read over the ring
++  // ----------------------------------------------------------------
++  // A partition's count read over the ring is at most this many clk_ring
++  // cycles old when byte 3 of the answer leaves the node, and reads zero
++  // from this many cycles after rst_ch_n falls.
++  localparam int COUNT_AGE_CYCLES  = 15;
++  localparam int COUNT_ZERO_CYCLES = 16;
++
++  // The values that a count took over time, each as a range where the
++  // interface leaves the cycle of a change open. A value read over the
++  // ring must lie in a range that stood at some time within the age.
++  class mcs_count_history;
++    realtime starts [$];
++    int      lows [$];
++    int      highs [$];
++    realtime keep;
++
++    function new(realtime keep);
++      this.keep = keep;
++      starts.push_back(0.0);
++      lows.push_back(0);
++      highs.push_back(0);
++    endfunction
++
++    function void set(realtime now, int low, int high);
++      if (low == lows[$] && high == highs[$])
++        return;
++      starts.push_back(now);
++      lows.push_back(low);
++      highs.push_back(high);
++      while (starts.size() > 2 && starts[1] < now - keep) begin
++        void'(starts.pop_front());
++        void'(lows.pop_front());
++        void'(highs.pop_front());
++      end
++    endfunction
++
++    // A change at the window's first instant still lets the value before
++    // it count, because a count sampled at that rise may be the old one.
++    function bit allows(int value, realtime answer, realtime age);
++      for (int i = starts.size() - 1; i >= 0; i--) begin
++        if (starts[i] > answer)
++          continue;
++        if (value >= lows[i] && value <= highs[i])
++          return 1;
++        if (starts[i] < answer - age)
++          break;
++      end
++      return 0;
++    endfunction
++
++    // Time back from the answer to the last instant at which the count
++    // could hold the value, or -1 if it never did in the history kept
++    function realtime age_of(int value, realtime answer);
++      for (int i = starts.size() - 1; i >= 0; i--) begin
++        if (starts[i] > answer)
++          continue;
++        if (value >= lows[i] && value <= highs[i])
++          return i == starts.size() - 1 || starts[i + 1] > answer ? 0.0 : answer - starts[i + 1];
++      end
++      return -1.0;
++    endfunction
++
++    function int high_now();
++      return highs[$];
++    endfunction
++  endclass
++
++  // ----------------------------------------------------------------
+   // Virtual clocks of one slice
+   // ----------------------------------------------------------------
+   // Times are plain integers counted from the VT at which a run starts
