@@ -5,7 +5,7 @@
 
 diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
 --- a/tb/mcs_chan_checker.sv	2026-12-23 06:19:51.939237784 +0000
-+++ b/tb/mcs_chan_checker.sv	2026-12-23 07:17:08.521660108 +0000
++++ b/tb/mcs_chan_checker.sv	2026-12-23 07:17:08.537038429 +0000
 @@ -17,6 +17,11 @@
    // byte from the third clk_ring rise on.
    localparam int RING_LIVE_AGE = 3;
@@ -262,7 +262,7 @@ diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
              field = register_of(frame_address);
 diff -ruN a/tb/mcs_chan_tb.sv b/tb/mcs_chan_tb.sv
 --- a/tb/mcs_chan_tb.sv	2026-12-23 06:19:51.939629429 +0000
-+++ b/tb/mcs_chan_tb.sv	2026-12-23 07:17:08.521783078 +0000
++++ b/tb/mcs_chan_tb.sv	2026-12-23 07:17:08.537140240 +0000
 @@ -7,6 +7,8 @@
  module mcs_chan_tb;
  
@@ -771,8 +771,16 @@ diff -ruN a/tb/mcs_chan_tb.sv b/tb/mcs_chan_tb.sv
      random_traffic(300, '1, 4, 0, 1, 64);
 diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
 --- a/tb/mcs_top_tb.sv	2026-12-23 06:19:51.940282093 +0000
-+++ b/tb/mcs_top_tb.sv	2026-12-23 07:17:08.527133543 +0000
-@@ -483,6 +483,42 @@
++++ b/tb/mcs_top_tb.sv	2026-12-23 07:17:08.542480786 +0000
+@@ -396,6 +396,7 @@
+   localparam int REG_HOLD_CYCLES   = 'h03;
+   localparam int REG_CREDIT_INIT   = 'h04;
+   localparam int REG_PARITY_ERRORS = 'h10;
++  localparam int REG_OUTSTANDING   = 'h11;
+   localparam int REG_DISCARD_COUNT = 'h10;
+ 
+   int ring_credit_init [LANES];
+@@ -483,6 +484,42 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -815,7 +823,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
    // Traffic profile, one per link
    // ----------------------------------------------------------------
    bit          traffic_enable = 1'b0;
-@@ -804,7 +840,7 @@
+@@ -804,7 +841,7 @@
          for (int lane = 0; lane < LANES; lane++)
            block_write(node_of(lane), REG_MISS_COST, STAMP_MISS_COST[lane]);
          block_check("hit_cost and miss_cost");
@@ -824,7 +832,37 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
        end
        default: ;
      endcase
-@@ -1045,7 +1081,7 @@
+@@ -834,9 +871,21 @@
+     if (backend_commands[lane] - previous != expected)
+       fail($sformatf("lane %0d: %0d commands sent with credits held back, expected %0d",
+                      lane, backend_commands[lane] - previous, expected));
++    check_outstanding(8'(1 << lane), $sformatf("lane %0d outstanding with credits held back", lane));
+     credit_stop[lane] = 1'b0;
+   endtask
+ 
++  // outstanding of the given lanes, once their counts have stood still
++  // for longer than a count read may be old. Each lane's count is its
++  // commands since its last reset less the good credits returned.
++  task automatic check_outstanding(logic [7:0] lanes, string what);
++    repeat (COUNT_AGE_CYCLES + 1) @(negedge clk_ring);
++    for (int lane = 0; lane < LANES; lane++)
++      if (lanes[lane])
++        block_add(node_of(lane), REG_OUTSTANDING, backend_commands[lane] - backend_credits_returned[lane]);
++    block_check(what);
++  endtask
++
+   // Every lane at once, each against its own credit_init
+   localparam int CREDIT_COUNTS [LANES] = '{1, 3, 6, 7, 2, 10, 11, 14};
+ 
+@@ -864,6 +913,7 @@
+       if (backend_commands[lane] - previous[lane] != CREDIT_COUNTS[lane])
+         fail($sformatf("lane %0d: %0d commands sent with credits held back, expected %0d",
+                        lane, backend_commands[lane] - previous[lane], CREDIT_COUNTS[lane]));
++    check_outstanding(8'hff, "outstanding with credits held back");
+     foreach (credit_stop[lane])
+       credit_stop[lane] = 1'b0;
+   endtask
+@@ -1045,7 +1095,7 @@
      for (int lane = 0; lane < LANES; lane++)
        block_write(node_of(lane), REG_HOLD_CYCLES, hold);
      block_check("hold_cycles");
@@ -833,7 +871,23 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
  
      foreach (bank_hold[lane]) begin
        hold_cycles_now[lane] = hold;
-@@ -2062,7 +2098,7 @@
+@@ -1164,6 +1214,7 @@
+     sent_end = scoreboard.link_sent[0] + scoreboard.link_sent[1];
+     $display("FIGURE accepted_per_kcycle %0d", figure(sent_end - sent_start, core_cycle - cycle_start));
+     drain(5000);
++    check_outstanding(8'hff, "outstanding of idle lanes after the workload");
+   endtask
+ 
+   task automatic run_release();
+@@ -1970,6 +2021,7 @@
+       block_add(node_of(lane), REG_PARITY_ERRORS, backend_parity_injected[lane]);
+     end
+     block_check("parity_errors");
++    check_outstanding(8'hff, "outstanding with credits lost to bad status words");
+ 
+     // A subchannel reset gives back the lost credits
+     chan_reset_pulse(3);
+@@ -2062,7 +2114,7 @@
      for (int node = 0; node < RING_NODES; node++)
        block_write(node, REG_HIT_COST, 1);
      block_check("hit_cost 1");
@@ -844,7 +898,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
        bank_hold[lane] = '1;
 diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 --- a/model/mcs_model_pkg.sv	2026-12-23 06:19:51.940734221 +0000
-+++ b/model/mcs_model_pkg.sv	2026-12-23 07:17:08.522012178 +0000
++++ b/model/mcs_model_pkg.sv	2026-12-23 07:17:08.537305821 +0000
 @@ -113,6 +113,75 @@
    endclass
  
