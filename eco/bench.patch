@@ -5,7 +5,7 @@
 
 diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
 --- a/tb/mcs_chan_checker.sv	2026-12-23 06:19:51.939237784 +0000
-+++ b/tb/mcs_chan_checker.sv	2026-12-23 07:17:08.537038429 +0000
++++ b/tb/mcs_chan_checker.sv	2026-12-23 06:24:36.006245274 +0000
 @@ -17,6 +17,11 @@
    // byte from the third clk_ring rise on.
    localparam int RING_LIVE_AGE = 3;
@@ -262,7 +262,7 @@ diff -ruN a/tb/mcs_chan_checker.sv b/tb/mcs_chan_checker.sv
              field = register_of(frame_address);
 diff -ruN a/tb/mcs_chan_tb.sv b/tb/mcs_chan_tb.sv
 --- a/tb/mcs_chan_tb.sv	2026-12-23 06:19:51.939629429 +0000
-+++ b/tb/mcs_chan_tb.sv	2026-12-23 07:17:08.537140240 +0000
++++ b/tb/mcs_chan_tb.sv	2026-12-23 06:41:20.347607203 +0000
 @@ -7,6 +7,8 @@
  module mcs_chan_tb;
  
@@ -769,9 +769,282 @@ diff -ruN a/tb/mcs_chan_tb.sv b/tb/mcs_chan_tb.sv
      wait_running();
      lane_credit_latency = 1;
      random_traffic(300, '1, 4, 0, 1, 64);
+diff -ruN a/tb/mcs_config_copy_age.sv b/tb/mcs_config_copy_age.sv
+--- a/tb/mcs_config_copy_age.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/mcs_config_copy_age.sv	2026-12-23 06:38:11.178822730 +0000
+@@ -0,0 +1,135 @@
++// ------------------------------------------------------------------
++// mcs_config_copy_age.sv
++// Configuration copy age bound into every copy
++// ------------------------------------------------------------------
++`timescale 1ns/1ps
++
++module mcs_config_copy_age (
++  input logic clk_src,
++  input logic rst_src_n,
++  input logic src_update,
++  input logic src_capture,
++  input logic clk_dst,
++  input logic rst_dst_n,
++  input logic dst_request_sync,
++  input logic dst_acknowledge
++);
++
++  // The copy bound in clk_src cycles, counted from the rise at which the
++  // node takes byte 3 of a write and from the end of the destination's
++  // reset. The destination uses a load from its next rise on, so each
++  // load must come before the rise this many cycles after its start.
++  int copy_cycles = 12;
++
++  initial
++    if (!$value$plusargs("copy_cycles=%d", copy_cycles))
++      copy_cycles = 12;
++
++  realtime src_rise     = -1.0;
++  realtime src_period   = 10.0;
++  realtime capture_time = -1.0;
++  realtime starts [$];
++  realtime updates [$];
++  bit      reset_open   = 1'b0;
++  realtime reset_end    = -1.0;
++  real     write_high   = 0.0;
++  real     reset_high   = 0.0;
++  int      writes       = 0;
++  int      reset_ends   = 0;
++  int      late         = 0;
++
++  // Source side. src_update is high in the cycle after the node takes
++  // byte 3, and a capture takes the registers from the cycle after it.
++  always @(posedge clk_src) begin
++    if (src_rise >= 0.0)
++      src_period = $realtime - src_rise;
++    if (rst_src_n !== 1'b1) begin
++      starts.delete();
++      updates.delete();
++    end else begin
++      if (src_capture === 1'b1)
++        capture_time = $realtime;
++      if (src_update === 1'b1) begin
++        starts.push_back(src_rise);
++        updates.push_back($realtime);
++      end
++    end
++    src_rise = $realtime;
++  end
++
++  // A write made while the destination is in reset is timed from the
++  // end of that reset.
++  always @(posedge rst_dst_n) begin
++    reset_end  = $realtime;
++    reset_open = 1'b1;
++    foreach (starts[i])
++      if (starts[i] < reset_end)
++        starts[i] = reset_end;
++  end
++
++  function automatic void judge(realtime start, string what, inout real high);
++    real age;
++    if (!functional) begin
++      unjudged++;
++      return;
++    end
++    age = ($realtime - start) / src_period;
++    if (age > high)
++      high = age;
++    if ($realtime >= start + copy_cycles * src_period) begin
++      late++;
++      $error("%m: copy after %s loaded %0.2f clk_src cycles after it, bound %0d", what, age, copy_cycles);
++    end
++  endfunction
++
++  // Destination side. The bound holds for the functional clocks, so a
++  // copy started while the destination clock was stopped is timed from
++  // its restart, and none is judged while that clock runs at scan_clk's
++  // rate, below twice the ring's.
++  realtime dst_rise   = -1.0;
++  bit      functional = 1'b1;
++  int      unjudged   = 0;
++
++  always @(posedge clk_dst) begin
++    if (dst_rise >= 0.0) begin
++      functional = $realtime - dst_rise < src_period / 2.0;
++      if ($realtime - dst_rise > 2 * src_period) begin
++        foreach (starts[i])
++          if (starts[i] < $realtime)
++            starts[i] = $realtime;
++        if (reset_open && reset_end < $realtime)
++          reset_end = $realtime;
++      end
++    end
++    dst_rise = $realtime;
++    if (rst_dst_n === 1'b1 && dst_request_sync === 1'b1 && dst_acknowledge === 1'b0) begin
++      if (reset_open) begin
++        reset_ends++;
++        judge(reset_end, "the end of a destination reset", reset_high);
++        reset_open = 1'b0;
++      end
++      while (updates.size() > 0 && updates[0] < capture_time) begin
++        writes++;
++        judge(starts[0], "a write", write_high);
++        void'(starts.pop_front());
++        void'(updates.pop_front());
++      end
++    end
++  end
++
++  final
++    $display("COPY %m: largest age %0.2f clk_src cycles over %0d writes and %0.2f over %0d reset ends, bound %0d, %0d loads at scan rate",
++             write_high, writes, reset_high, reset_ends, copy_cycles, unjudged);
++
++endmodule
++
++bind mcs_cfg_cdc mcs_config_copy_age u_config_copy_age (
++  .clk_src          (clk_src),
++  .rst_src_n        (rst_src_n),
++  .src_update       (src_update),
++  .src_capture      (src_capture),
++  .clk_dst          (clk_dst),
++  .rst_dst_n        (rst_dst_n),
++  .dst_request_sync (dst_request_sync),
++  .dst_acknowledge  (dst_acknowledge)
++);
+diff -ruN a/tb/mcs_count_copy_check.sv b/tb/mcs_count_copy_check.sv
+--- a/tb/mcs_count_copy_check.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/mcs_count_copy_check.sv	2026-12-23 06:56:07.830268645 +0000
+@@ -0,0 +1,130 @@
++// ------------------------------------------------------------------
++// mcs_count_copy_check.sv
++// Handshake checks bound into every counter copy
++// ------------------------------------------------------------------
++`timescale 1ns/1ps
++
++module mcs_count_copy_check #(
++  parameter int WIDTH = 16
++) (
++  input logic             clk_src,
++  input logic [WIDTH-1:0] src_count,
++  input logic             src_request,
++  input logic [WIDTH-1:0] src_hold,
++  input logic             clk_dst,
++  input logic             rst_dst_n,
++  input logic             dst_request_sync,
++  input logic             dst_acknowledge,
++  input logic [WIDTH-1:0] dst_count
++);
++
++  // A load in the destination answers the request as its synchronizer
++  // sampled it two rises earlier. src_hold must not have changed since
++  // that request rose. A load followed within this many destination
++  // cycles by the destination's own reset is judged no further, because
++  // the reset clears it before any read can take it.
++  localparam int RESET_SHADOW = 3;
++
++  realtime request_rise  = -1.0;
++  realtime hold_change   = -1.0;
++  realtime sampled_first = -1.0;
++  realtime sampled_last  = -1.0;
++  realtime suspect_time  = -1.0;
++  string   suspect_text;
++  int      suspect_age   = 0;
++  int      loads         = 0;
++  int      faults        = 0;
++  bit      load_last     = 1'b1;
++  logic [WIDTH-1:0] count_last;
++  int      shadowed      = 0;
++
++  // Loop period and the handshake's point at each subchannel reset, taken
++  // where the count drops to zero from two or more at once
++  realtime loop_ns       = 0.0;
++  int      resets        = 0;
++  bit      phase_seen [16];
++  int      last_count    = 0;
++
++  initial
++    foreach (phase_seen[i])
++      phase_seen[i] = 1'b0;
++
++  always @(posedge src_request) begin
++    if (request_rise >= 0.0)
++      loop_ns = $realtime - request_rise;
++    request_rise = $realtime;
++  end
++
++  always @(src_hold)
++    hold_change = $realtime;
++
++  // Destination side. dst_count changes only at a load or in reset.
++  always @(posedge clk_dst) begin
++    if (!load_last && !$isunknown(count_last) && dst_count !== count_last) begin
++      faults++;
++      $error("%m: dst_count changed from %0d to %0d at a rise without a load", count_last, dst_count);
++    end
++    count_last = dst_count;
++    load_last  = rst_dst_n !== 1'b1 || (dst_request_sync === 1'b1 && dst_acknowledge === 1'b0);
++    if (suspect_time >= 0.0) begin
++      if (rst_dst_n !== 1'b1) begin
++        shadowed++;
++        suspect_time = -1.0;
++      end else if (++suspect_age > RESET_SHADOW) begin
++        faults++;
++        $error("%m: %s", suspect_text);
++        suspect_time = -1.0;
++      end
++    end
++    if (rst_dst_n === 1'b1 && dst_request_sync === 1'b1 && dst_acknowledge === 1'b0 && sampled_last >= 0.0) begin
++      loads++;
++      if (hold_change > sampled_last && suspect_time < 0.0) begin
++        suspect_time = $realtime;
++        suspect_age  = 0;
++        suspect_text = $sformatf("held value changed %0.3f ns after the request rose and %0.3f ns before the load at %0.3f ns",
++                                 hold_change - sampled_last, $realtime - hold_change, $realtime);
++      end
++    end
++    sampled_last  = sampled_first;
++    sampled_first = src_request === 1'b1 ? request_rise : -1.0;
++  end
++
++  // Source side
++  always @(posedge clk_src) begin
++    int bin;
++    if (last_count >= 2 && src_count === '0 && loop_ns > 0.0) begin
++      resets++;
++      bin = int'($floor(16.0 * ($realtime - request_rise) / loop_ns)) % 16;
++      phase_seen[bin] = 1'b1;
++      $display("COPY %m: count cleared %0.3f ns after the request rose, loop %0.3f ns, phase %0d of 16, request %b acknowledge %b",
++               $realtime - request_rise, loop_ns, bin, src_request, dst_acknowledge);
++    end
++    last_count = $isunknown(src_count) ? 0 : int'(src_count);
++  end
++
++  final begin
++    int phases;
++    phases = 0;
++    foreach (phase_seen[i])
++      phases += phase_seen[i];
++    $display("COPY %m: %0d loads checked, %0d faults, %0d cleared by a destination reset, %0d resets over %0d of 16 phases",
++             loads, faults, shadowed, resets, phases);
++    if (loads == 0)
++      $error("%m: no load of the counter copy was checked");
++  end
++
++endmodule
++
++bind mcs_count_cdc mcs_count_copy_check #(
++  .WIDTH (WIDTH)
++) u_count_copy_check (
++  .clk_src          (clk_src),
++  .src_count        (src_count),
++  .src_request      (src_request),
++  .src_hold         (src_hold),
++  .clk_dst          (clk_dst),
++  .rst_dst_n        (rst_dst_n),
++  .dst_request_sync (dst_request_sync),
++  .dst_acknowledge  (dst_acknowledge),
++  .dst_count        (dst_count)
++);
 diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
 --- a/tb/mcs_top_tb.sv	2026-12-23 06:19:51.940282093 +0000
-+++ b/tb/mcs_top_tb.sv	2026-12-23 07:17:08.542480786 +0000
++++ b/tb/mcs_top_tb.sv	2026-12-23 06:29:25.519430434 +0000
 @@ -396,6 +396,7 @@
    localparam int REG_HOLD_CYCLES   = 'h03;
    localparam int REG_CREDIT_INIT   = 'h04;
@@ -898,7 +1171,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
        bank_hold[lane] = '1;
 diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 --- a/model/mcs_model_pkg.sv	2026-12-23 06:19:51.940734221 +0000
-+++ b/model/mcs_model_pkg.sv	2026-12-23 07:17:08.537305821 +0000
++++ b/model/mcs_model_pkg.sv	2026-12-23 06:23:45.356142032 +0000
 @@ -113,6 +113,75 @@
    endclass
  
