@@ -771,23 +771,26 @@ diff -ruN a/tb/mcs_chan_tb.sv b/tb/mcs_chan_tb.sv
      random_traffic(300, '1, 4, 0, 1, 64);
 diff -ruN a/tb/mcs_config_copy_age.sv b/tb/mcs_config_copy_age.sv
 --- a/tb/mcs_config_copy_age.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/mcs_config_copy_age.sv	2026-12-23 06:38:11.178822730 +0000
-@@ -0,0 +1,135 @@
++++ b/tb/mcs_config_copy_age.sv	2026-12-23 08:32:02.228062344 +0000
+@@ -0,0 +1,152 @@
 +// ------------------------------------------------------------------
 +// mcs_config_copy_age.sv
-+// Configuration copy age bound into every copy
++// Age and load checks bound into every configuration copy
 +// ------------------------------------------------------------------
 +`timescale 1ns/1ps
 +
-+module mcs_config_copy_age (
-+  input logic clk_src,
-+  input logic rst_src_n,
-+  input logic src_update,
-+  input logic src_capture,
-+  input logic clk_dst,
-+  input logic rst_dst_n,
-+  input logic dst_request_sync,
-+  input logic dst_acknowledge
++module mcs_config_copy_age #(
++  parameter int WIDTH = 16
++) (
++  input logic             clk_src,
++  input logic             rst_src_n,
++  input logic             src_update,
++  input logic             src_capture,
++  input logic             clk_dst,
++  input logic             rst_dst_n,
++  input logic             dst_request_sync,
++  input logic             dst_acknowledge,
++  input logic [WIDTH-1:0] dst_data
 +);
 +
 +  // The copy bound in clk_src cycles, counted from the rise at which the
@@ -811,7 +814,12 @@ diff -ruN a/tb/mcs_config_copy_age.sv b/tb/mcs_config_copy_age.sv
 +  real     reset_high   = 0.0;
 +  int      writes       = 0;
 +  int      reset_ends   = 0;
-+  int      late         = 0;
++  int      faults       = 0;
++  realtime dst_rise     = -1.0;
++  bit      functional   = 1'b1;
++  int      unjudged     = 0;
++  bit      load_last    = 1'b1;
++  logic [WIDTH-1:0] data_last;
 +
 +  // Source side. src_update is high in the cycle after the node takes
 +  // byte 3, and a capture takes the registers from the cycle after it.
@@ -852,19 +860,25 @@ diff -ruN a/tb/mcs_config_copy_age.sv b/tb/mcs_config_copy_age.sv
 +    if (age > high)
 +      high = age;
 +    if ($realtime >= start + copy_cycles * src_period) begin
-+      late++;
++      faults++;
 +      $error("%m: copy after %s loaded %0.2f clk_src cycles after it, bound %0d", what, age, copy_cycles);
 +    end
 +  endfunction
++
++  // dst_data changes only at a load or in reset
++  always @(posedge clk_dst) begin
++    if (!load_last && !$isunknown(data_last) && dst_data !== data_last) begin
++      faults++;
++      $error("%m: dst_data changed at a rise without a load");
++    end
++    data_last = dst_data;
++    load_last = rst_dst_n !== 1'b1 || (dst_request_sync === 1'b1 && dst_acknowledge === 1'b0);
++  end
 +
 +  // Destination side. The bound holds for the functional clocks, so a
 +  // copy started while the destination clock was stopped is timed from
 +  // its restart, and none is judged while that clock runs at scan_clk's
 +  // rate, below twice the ring's.
-+  realtime dst_rise   = -1.0;
-+  bit      functional = 1'b1;
-+  int      unjudged   = 0;
-+
 +  always @(posedge clk_dst) begin
 +    if (dst_rise >= 0.0) begin
 +      functional = $realtime - dst_rise < src_period / 2.0;
@@ -893,12 +907,14 @@ diff -ruN a/tb/mcs_config_copy_age.sv b/tb/mcs_config_copy_age.sv
 +  end
 +
 +  final
-+    $display("COPY %m: largest age %0.2f clk_src cycles over %0d writes and %0.2f over %0d reset ends, bound %0d, %0d loads at scan rate",
-+             write_high, writes, reset_high, reset_ends, copy_cycles, unjudged);
++    $display("COPY %m: largest age %0.2f clk_src cycles over %0d writes and %0.2f over %0d reset ends, bound %0d, %0d loads at scan rate, %0d faults",
++             write_high, writes, reset_high, reset_ends, copy_cycles, unjudged, faults);
 +
 +endmodule
 +
-+bind mcs_cfg_cdc mcs_config_copy_age u_config_copy_age (
++bind mcs_cfg_cdc mcs_config_copy_age #(
++  .WIDTH (WIDTH)
++) u_config_copy_age (
 +  .clk_src          (clk_src),
 +  .rst_src_n        (rst_src_n),
 +  .src_update       (src_update),
@@ -906,7 +922,8 @@ diff -ruN a/tb/mcs_config_copy_age.sv b/tb/mcs_config_copy_age.sv
 +  .clk_dst          (clk_dst),
 +  .rst_dst_n        (rst_dst_n),
 +  .dst_request_sync (dst_request_sync),
-+  .dst_acknowledge  (dst_acknowledge)
++  .dst_acknowledge  (dst_acknowledge),
++  .dst_data         (dst_data)
 +);
 diff -ruN a/tb/mcs_count_copy_check.sv b/tb/mcs_count_copy_check.sv
 --- a/tb/mcs_count_copy_check.sv	1970-01-01 00:00:00.000000000 +0000
