@@ -204,10 +204,12 @@ Top bench, skewed synchronizers     0       --              21          4.83
 ==================================  ======  ==============  ==========  ==============
 
 The largest age, 6.50 cycles, is that of the registers written while
-the lane is still held in reset at start-up. The first load after the
-reset takes the copy already in flight, and the later writes follow one
-handshake behind it. A write to a running lane loaded in 2.3 to 2.5
-cycles, or up to 4.5 where it met a copy in flight. In the top's
+the lane is still held in reset at start-up, timed from the end of the
+reset. The first load after the reset takes the copy already in flight,
+and the later writes follow one handshake behind it. The top's 5.66 is
+of the same kind, for lane 2 held in reset in ``reset_ring``. A write
+to a running lane loaded in 2.0 to 2.5 cycles, and in 3.3 and 4.5
+cycles the two times that it met a copy in flight. In the top's
 ``reset_ring`` run, 66 loads came while ``scan_clk`` drove every clock
 root for the ring's scan-mode reads. The bound is one of the functional
 clocks, so those loads were not timed.
