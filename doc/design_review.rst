@@ -477,7 +477,7 @@ findings are listed below.
        window is refilled, and the 263-cell ceiling counts cells other
        than fill. The frozen check leaves fill out of its placement
        comparison, so fill needs no entry under its exceptions.
-     - the empty-patch ECO run (R23), the frozen check and the ECO cell
+     - the empty-patch ECO run (R24), the frozen check and the ECO cell
        report
    * - ER-3
      - With the new copy's source on ``rst_ch_n``, a lane held in reset

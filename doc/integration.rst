@@ -28,16 +28,20 @@ supply                 VDD and VSS, 0.63 V at the slow corner
 partitions             ``u_chan0`` to ``u_chan7``, all R0, 55.782 x
                        125.820 um each
 macros                 8 ``fakeram_256x128``, 8 ``fakeregfile_128x64``
-placed cells           44,278 in the top and 26,315 in each partition,
-                       254,798 in all, without taps and fill
+placed cells           44,278 in the top and 26,448 in each partition,
+                       255,862 in all, without taps and fill
 =====================  ==============================================
 
-The figures in these notes come from the layouts of release 1.1, which
-run R20 signed off. The partition's layout is that of release 1.0. The
-figures were read from the flow's finish-stage reports, the hand-off
-views and the lane-window reports of those layouts, unless a section
-names another source. Section 10.3 lists the figures that come
-from elsewhere or are estimates.
+The figures in these notes come from the layouts of release 1.2, which
+runs R25 and R26 signed off. The top's own layout is that of release
+1.1, and the partition's is the 1.1 layout with the ECO of *Velan-MCS
+specification*, section 12. Release 1.2 adds the read-only register
+``outstanding`` at ring address 0x11 of each partition and changes
+nothing else at the block's pins. The figures were read from the
+flow's finish-stage reports, the hand-off views and the lane-window
+reports of those layouts, unless a section names another source.
+Section 10.3 lists the figures that come from elsewhere or are
+estimates.
 
 2. Pins
 =======
@@ -182,6 +186,14 @@ functional domain copies the reset values, so every register must be
 written again after ``rst_ring_n``. A new ``credit_init`` takes effect
 at the next ``rst_ch<i>_n``.
 
+A command credit that a status word with bad parity carried is lost
+until the next ``rst_ch<i>_n``. Each partition's ``outstanding``
+register (0x11) gives its count of commands sent and not yet credited
+back, so a lane at rest that reads more than zero has lost credits
+since its last subchannel reset. ``parity_errors`` (0x10) counts the
+bad words. The age of both counts and their values through each reset
+are given in *Velan-MCS interface*, section 9.3.
+
 6. Timing at the pins
 =====================
 
@@ -276,7 +288,7 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 ``scan_mode`` and ``scan_en`` are held high and every clock root is
 switched to ``scan_clk``. Outside scan both must be held low.
 
-The chain lengths below were measured on the R20 layouts. They are
+The chain lengths below were measured on the release 1.2 layouts. They are
 taken from the stitch reports of both levels, and the scan shift
 simulation on these layouts shifted every chain at these lengths. The
 chain of about 1,200 flip-flops in *Velan-MCS specification, section 8*
@@ -290,17 +302,18 @@ Chains          Clock roots                    Flip-flops  Lockup latches
 2               clk_core, clk_ch0 to clk_ch3   2,251       4
 3               clk_core, clk_ch4 to clk_ch7,  2,251       5
                 clk_ring
-4 + 4i          clk_ch of partition i          1,816       0
+4 + 4i          clk_ch of partition i          1,822       0
 5 + 4i, 6 + 4i  clk_ch of partition i          1,817       0
-7 + 4i          clk_ring of partition i        110         0
+7 + 4i          clk_ring of partition i        116         0
 ==============  =============================  ==========  ==============
 
 Top chains 2 and 3 start on ``clk_core`` (919 and 721 flip-flops) and
 pass from one clock root to the next through a lockup latch, because
 each root reaches ``scan_clk`` through its own multiplexer. Within a
 root the top's chains follow the clock tree leaf by leaf. A partition's chain never mixes its two clock pins, so
-its 110 ``clk_ring`` flip-flops form chain ``7 + 4i`` and its other
-5,450 scanned flip-flops are split over three chains. The longest chain
+its 116 ``clk_ring`` flip-flops form chain ``7 + 4i`` and its other
+5,456 scanned flip-flops are split over three chains. Release 1.2 added
+six flip-flops to each of chains ``4 + 4i`` and ``7 + 4i``. The longest chain
 (2,252 flip-flops) sets the shift time of 22.5 us at 100 MHz.
 Synchronizer flip-flops are not scanned.
 

@@ -16,6 +16,23 @@ mcs_chan,setup_slack_ns,0.062198
 mcs_chan,synth_cells,22782
 mcs_chan,timed_endpoints,28302
 mcs_chan,wire_length_um,142904
+mcs_chan_eco,bench_accepted_per_kcycle,2000
+mcs_chan_eco,bench_held_accepted_per_kcycle,2000
+mcs_chan_eco,bench_miss_release_per_kcycle,335
+mcs_chan_eco,bench_release_per_kcycle,1000
+mcs_chan_eco,cell_area_um2,4232.4
+mcs_chan_eco,core_area_um2,6630.9
+mcs_chan_eco,die_area_um2,7018.49
+mcs_chan_eco,excepted_endpoints,11688
+mcs_chan_eco,exceptions,11
+mcs_chan_eco,hold_slack_ns,0.01042
+mcs_chan_eco,max_delays_ns,5.666
+mcs_chan_eco,period_ns,1.666
+mcs_chan_eco,power_mw,2.84282
+mcs_chan_eco,setup_slack_ns,0.065561
+mcs_chan_eco,synth_cells,22739
+mcs_chan_eco,timed_endpoints,28374
+mcs_chan_eco,wire_length_um,143691
 mcs_top,bench_accepted_per_kcycle,2000
 mcs_top,bench_held_accepted_per_kcycle,2000
 mcs_top,bench_miss_release_per_kcycle,335

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. r23_eco_empty_patch.rst
+.. r24_eco_empty_patch.rst
 .. Partition ECO flow run with an empty patch
 .. ------------------------------------------------------------------
 
 ==============================================
-R23: partition ECO flow with an empty patch
+R24: partition ECO flow with an empty patch
 ==============================================
 
 1. Run
