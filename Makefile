@@ -229,6 +229,63 @@ sim-chan:
 	    $(call run_bench,$(CHAN_BENCH_DIR),$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; $(judge_run); \
 	done; exit $$failed
 
+# Release 1.2's bench runs on the patched copy, with the count copy and
+# configuration copy checks bound into every copy. Those checks reach
+# inside the design, which the sign-off bench may not, so they run here.
+ECO_BENCH_DIR    := $(CURDIR)/build/bench_eco
+ECO_BENCH_CHECKS := tb/mcs_count_copy_check.sv tb/mcs_config_copy_age.sv
+
+# The bound checks print one COPY line for each copy with its count of
+# faults, which the run's own verdict leaves out
+copy_faults = '^COPY .* [1-9][0-9]* faults'
+judge_eco_run = $(judge_run); \
+	if grep -qE $(copy_faults) $$log; then echo "$$args: copy check faults"; failed=1; fi; \
+	grep -q '^COPY ' $$log || { echo "$$args: no copy check line"; failed=1; }
+
+.PHONY: sim-eco
+sim-eco: $(CHAN_ECO)/src/copied
+	@mkdir -p $(ECO_BENCH_DIR)/chan $(ECO_BENCH_DIR)/top $(ECO_BENCH_DIR)/skew
+	@cd $(CHAN_ECO)/src && failed=0; \
+	for run in $(CHAN_BENCH_RUNS); do \
+	    $(call run_args,$(ECO_BENCH_CHECKS)); $(call run_log,$(ECO_BENCH_DIR)/chan,); \
+	    $(call run_bench,$(ECO_BENCH_DIR)/chan,$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; $(judge_eco_run); \
+	done; \
+	for run in $(BENCH_RUNS) $(REVIEW_RUNS); do \
+	    $(call run_args,+period_ns=1.176 $(ECO_BENCH_CHECKS)); $(call run_log,$(ECO_BENCH_DIR)/top,_top); \
+	    $(call run_bench,$(ECO_BENCH_DIR)/top,$$args) > $$log 2>&1; $(judge_eco_run); \
+	done; \
+	for run in $(BENCH_RUNS); do \
+	    $(call run_args,+level=chan $(ECO_BENCH_CHECKS)); $(call run_log,$(ECO_BENCH_DIR)/top,_chan); \
+	    $(call run_bench,$(ECO_BENCH_DIR)/top,$$args) > $$log 2>&1; $(judge_eco_run); \
+	done; \
+	for run in $(SKEW_RUNS); do \
+	    $(call run_args,+period_ns=1.176 $(ECO_BENCH_CHECKS)); $(call run_log,$(ECO_BENCH_DIR)/skew,_skew); \
+	    $(call run_bench,$(ECO_BENCH_DIR)/skew,$$args,tb/mcs_top_tb_skew.f,mcs_top_tb) > $$log 2>&1; $(judge_eco_run); \
+	done; exit $$failed
+
+# Each bad case, applied to one file of a copy of the patched sources,
+# must fail its partition run: CASE:FILE:RUN
+ECO_BENCH_FAULTS := count_age_short:model/mcs_model_pkg.sv:workload \
+                    copy_bound_short:tb/mcs_chan_checker.sv:miss_only \
+                    count_copy_load_always:rtl/common/mcs_count_cdc.sv:reset_chan \
+                    count_copy_hold_open:rtl/common/mcs_count_cdc.sv:reset_chan \
+                    config_copy_load_always:rtl/common/mcs_cfg_cdc.sv:miss_only
+
+.PHONY: sim-eco-fault
+sim-eco-fault: $(CHAN_ECO)/src/copied
+	@failed=0; for entry in $(ECO_BENCH_FAULTS); do \
+	    case=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; run=$${rest#*:}; \
+	    copy=$(ECO_BENCH_DIR)/faults/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    cp -r $(CHAN_ECO)/src/rtl $(CHAN_ECO)/src/tb $(CHAN_ECO)/src/model $$copy/; \
+	    sed -f tests/cases/$$case.sed $(CHAN_ECO)/src/$$file > $$copy/$$file; \
+	    if cmp -s $(CHAN_ECO)/src/$$file $$copy/$$file; then echo "FAIL  $$case changed nothing"; failed=1; continue; fi; \
+	    $(call run_args,$(ECO_BENCH_CHECKS)); log=$$copy/$$run.log; \
+	    ( cd $$copy && $(call run_bench,$$copy,$$args,tb/mcs_chan_tb.f,mcs_chan_tb) ) > $$log 2>&1; status=$$?; \
+	    if { [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log; } || grep -qE $(copy_faults) $$log; then \
+	        echo "EXPECTED  $$case fails $$run"; \
+	    else echo "FAIL  $$case: $$run did not fail ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
 # SRAM port accesses and clock edges of each slice in the workload run,
 # counted by a monitor bound into the slices
 SRAM_ACCESS_DIR := build/sram_access
