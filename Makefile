@@ -346,7 +346,8 @@ signoff-top: top | signoff-chan
 # Release 1.2. The frozen 1.1 layouts are rebuilt and checked against
 # the digests of R21, before the ECO levels are built and again after,
 # and then both ECO configurations are signed off, the partition
-# first, and the project's checks run on the ECO layouts.
+# first, and the project's checks run on the ECO layouts, with the
+# ECO partition's equivalence and the benches with the copy checks.
 FROZEN_DIGESTS := runs/r21_digests.sha256
 
 .PHONY: signoff signoff-chan-eco signoff-top-eco frozen-digests frozen-digests-fault
@@ -358,6 +359,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-chan-eco
 	$(MAKE) --no-print-directory signoff-top-eco
 	$(MAKE) --no-print-directory own-checks-eco
+	$(MAKE) --no-print-directory eqcheck-chan-eco sim-eco
 
 frozen-digests:
 	python3 scripts/frozen_digests.py --build build --against $(FROZEN_DIGESTS)
