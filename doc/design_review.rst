@@ -464,8 +464,9 @@ findings are listed below.
        the cell name ``mcs_chan``, no 1.1 stamp names an ECO file, and
        the partition's abstract is checked equal to 1.1's.
      - digests of the 20 frozen files before and after the ECO targets
-       in the clean run, ``make -n signoff`` after it, the top ECO's
-       timing log
+       in the clean run R26, ``make -n signoff`` after it, and the top
+       ECO's timing logs in R25 and R26, which read the ECO partition's
+       Liberty
    * - ER-2
      - The 1.1 finish stage fills the whole core, so no site is free
        beside the ring node, each removed fill cell counts as a removed
@@ -477,8 +478,8 @@ findings are listed below.
        window is refilled, and the 263-cell ceiling counts cells other
        than fill. The frozen check leaves fill out of its placement
        comparison, so fill needs no entry under its exceptions.
-     - the empty-patch ECO run (R24), the frozen check and the ECO cell
-       report
+     - the empty-patch ECO run (R24), and the frozen check and the ECO
+       cell report of R25 and R26
    * - ER-3
      - With the new copy's source on ``rst_ch_n``, a lane held in reset
        keeps its last read for the whole reset, a subchannel reset
@@ -493,8 +494,8 @@ findings are listed below.
        age of a read, the idle rule and the top's discard counts across
        ``rst_core_n``.
      - the bench runs for ``outstanding`` and ``parity_errors`` across
-       each reset, and the held-value assertion at 16 phases of
-       ``rst_ch_n``
+       each reset, and the held-value check at 16 phases of
+       ``rst_ch_n`` (R23), each seen to fail on the 1.1 RTL
    * - ER-4
      - The bench that signs off the ECO lies outside the lock and would
        be written with the RTL change.
@@ -504,11 +505,12 @@ findings are listed below.
        checks, and changes only the copy bound from 14 to 12. The 1.1
        RTL, bench and model stay locked.
      - the lock check of both ECO configurations in CI, and the patch's
-       diff in the run record
+       diff in R22
    * - ER-5
      - A top ECO would lose hold margin, because the top's closure
        repairs hold to 1 ps while 1.1 has +9.2 ps.
      - moderate
      - The shared wrappers stay unchanged, so the top is frozen whole.
        Were it ever patched, its repair margin would be at least 4.2 ps.
-     - the top ECO's hold in both modes at FF against R20
+     - the top ECO's hold in both modes at FF in R25 and R26 against
+       R20

@@ -727,3 +727,54 @@ row-hit check covers every bank from 949fcfb on, which catches the
 open-row mutant. The other runs ran the sign-off plusargs as committed.
 The draw on 065e580 has one control mutant that the earlier draw did
 not hold, in partition 4's answer to a sync word, which survives.
+
+9. Release 1.2 bench
+====================
+
+The bench and model of release 1.2 are the 1.1 bench and model with
+``eco/bench.patch`` applied, which make does in a copy of the sources.
+The patch was written from *Velan-MCS interface*, sections 9.2 and 9.3,
+without the RTL patch. It tightens the configuration copy bound from
+14 to 12 ``clk_ring`` cycles, counted from the rise at which the target
+node takes byte 3 of a write and from the end of the functional
+domain's reset, and it adds the checks below. Run R22 gives the bound
+on the 1.1 RTL and run R23 every new check with the bad input that it
+was seen to fail on.
+
+=============================  =====================================================
+Check                          Rule
+=============================  =====================================================
+count model                    every answer to a read of 0x10 or 0x11 is a value that
+                               its count held within the 15 ``clk_ring`` cycles before
+                               byte 3 of the answer left the node
+idle and lost credits          an idle lane reads 0, and a lane that lost credits reads
+                               their number until ``rst_ch<i>_n``
+lane reset held                from 16 cycles after ``rst_ch<i>_n`` falls, both counts
+                               read 0 for as long as the reset lasts
+ring reset held                the first read after ``rst_ring_n`` held for 100 cycles
+                               under traffic is within the age bound
+resets across the handshake    16 subchannel resets over the copy loop, each read in the
+                               first ring cycle after it ends
+count copy check               bound into every counter copy: the held value is stable
+                               from the rise of a request until the load that answers
+                               it, and the destination changes only at a load
+configuration copy check       bound into every configuration copy: every copy arrives
+                               within 12 cycles and the destination changes only at a
+                               load
+=============================  =====================================================
+
+The two bound checks reach inside the design, which the sign-off bench
+may not, so they run beside it in the project's simulator (``make
+sim-eco``, 44 runs), and ``make sim-eco-fault`` shows each of five bad
+cases in ``tests/cases`` fail its run. The sign-off configurations run
+the bench without them.
+
+Three mutants of the counter and configuration copies survive the
+sign-off bench in some draws: a destination or hold register that
+loads in every cycle. They only move a load earlier, within the age
+rule, so no port shows them. The bound checks fail all three. The
+partition's default draw keeps one of them, in ``u_parity_cdc``, as
+its single control survivor. With the seeds 2 and 3 the top's bench
+alone catches 76.7% and 80% of the partition's 30 mutants, below the
+release bar of 85%, and the partition's own bench lifts them to 100%
+and 93.3%.
