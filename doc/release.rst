@@ -7,7 +7,104 @@
 Velan-MCS release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds the read-only register ``outstanding`` at ring
+address 0x11 of each partition, made as a functional ECO on the
+databases of release 1.1. Its partition gave ``SIGNOFF PASS mcs_chan_eco`` (28 checks) in one ``make signoff`` from a clean checkout of d1805b8 (R26), and its top ``SIGNOFF OPEN`` (29 checks passed, open: frozen) in R25, on layouts that R26 rebuilt byte for byte.
+
+1.1 What changed and why
+------------------------
+
+A credit that a status word with bad parity carried is lost until the
+lane's next ``rst_ch<i>_n``, and in release 1.1 nothing showed the
+loss until the lane slowed. ``outstanding`` gives the partition's
+count of commands sent and not yet credited back, so a lane at rest
+that reads more than zero has lost credits. It is copied into the
+ring domain by a second instance of the counter copy wrapper.
+
+The subchannel side of both count copies is now reset by
+``rst_ring_n`` synchronized into ``clk_ch``. With ``rst_ch_n`` there,
+as ``parity_errors`` had in 1.1, a subchannel reset inside a handshake
+could change the held value while the ring side loaded it, and the
+first read after a ring reset alone could be about 100 ring cycles old
+(design review ER-3). The shared wrappers are unchanged, so the top's
+netlist and layout stay those of 1.1.
+
+The bench of 1.1 allowed 14 ring cycles for a configuration copy where
+the interface gives 12. The bench patch holds the copies to 12, and
+the 1.1 RTL meets it in every run of both benches, with a largest copy
+age of 6.5 cycles (R22). The patch also checks both counts against a
+model of their values over time, through each reset, on idle and on
+loaded lanes (R23). One 1.1 check was widened to the interface's age
+rule: a read of ``parity_errors`` may return any count of the last 16
+ring cycles, which for 15 cycles after ``rst_ch_n`` falls includes the
+count from before the reset. No 1.1 run read the count in that window.
+
+1.2 How it is built
+-------------------
+
+The RTL, bench and model change is ``eco/rtl.patch`` and
+``eco/bench.patch``, which make applies to a copy of the 1.1 sources.
+The ECO partition is the 1.1 routed database with the fan-in cones of
+the new and changed registers copied in by register name, 15 old gates
+removed, the new cells placed in a window at the north edge with every
+start cell locked, an incremental route and the 1.1 closure repairs.
+The ECO top is the 1.1 top database with the ECO partition's views and
+GDS. ``make signoff`` rebuilds 1.1, checks its 20 databases, views and
+GDS against R21's digests before and after the ECO targets, and signs
+off both ECO configurations. *Velan-MCS specification*, section 12,
+gives the method and the window.
+
+1.3 Figures against 1.1
+-----------------------
+
+The figures that the ECO moved are given below. Release 1.1's come
+from R20 and release 1.2's from R25, which R26 reproduced.
+
+=================================  =========================  =========================
+Figure                             1.1 (R20)                  1.2 (R25, R26)
+=================================  =========================  =========================
+Partition cells added / removed    --                         148 / 15, none moved
+Partition setup, func SS           +62.2 ps                   +65.6 ps
+Partition hold, FF, func / shift   +12.7 / +12.7 ps           +12.8 / +10.4 ps
+Top setup, SS, func / shift        +71.8 / +705.8 ps          +71.8 / +701.4 ps
+Top hold, FF, func / shift         +9.2 / +11.1 ps            +9.2 / +11.1 ps
+Lane windows, 34 reports           28.5 to 31.1 ps SS         unchanged
+Partition placed cells             26,315                     26,448
+Partition chains 4 + 4i, 7 + 4i    1,816 and 110              1,822 and 116
+Partition clock slew               31.5 ps                    37.0 ps
+Top power, estimate                108.6 mW                   108.7 mW
+Partition sign-off                 PASS, 27 checks            PASS, 28 checks
+Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 29 checks passed, `frozen` open (R25)
+=================================  =========================  =========================
+
+1.4 Release bars
+----------------
+
+The release bars ran on ``mcs_chan_eco`` in a worktree of d1805b8 with
+the layouts of R25 and the full bench patch. Every check passed but
+``record``, whose power row then held R25's 2.84 mW against the 2.65 mW
+that the full bench gives, and which R26 rewrote. Under the bars the
+partition's mutants count by the top's bench alone. The top's release
+run, about two hours, was not run, and it would fail on the open frozen
+item, because the bars allow no open item.
+
+1.5 Open items
+--------------
+
+- ``mcs_top_eco:frozen``: the sign-off command's frozen check refuses
+  a start equal to the final layout, and the ECO top's layout is the
+  1.1 layout byte for byte. The project's ``top-frozen-eco`` check
+  stands in, so the top of release 1.2 is SIGNOFF OPEN, not PASS.
+- Release 1.1's hold-buffer target (3,320 against 1,500) stays open.
+- Three copy-wrapper mutants survive the sign-off bench in some draws,
+  and only the bound checks of ``make sim-eco`` catch them.
+- The direct equivalence job from the ECO netlist to the patched RTL
+  gives no answer; the proof goes through the patched synthesis.
+
+2. Release 1.1
 ==============
 
 Release 1.1 recovers area and power at the top level and leaves the
@@ -19,7 +116,7 @@ rebuilt both layouts byte for byte as R20 signed them and ended with
 ``SIGNOFF PASS mcs_top`` for the top; ``make handoff`` and ``make lanes``
 passed in the same checkout.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 R18 read the 1.0 top and found three costs that no limit asked for, and
@@ -49,7 +146,7 @@ R19 took each out at its cause.
   ``make release`` are targets of their own. ``make lanes`` judges each
   lane at the top's own pins too.
 
-1.2 Figures against 1.0
+2.2 Figures against 1.0
 -----------------------
 
 The figures of both releases are given below. Those of 1.1 come from
@@ -80,7 +177,7 @@ CI                                 1,046 s          710 s            under 20 mi
 =================================  ===============  ===============  ===================
 
 
-1.3 Open items
+2.3 Open items
 --------------
 
 ``signoff/pending`` holds one row, ``top_hold_buffers``: the top keeps
@@ -96,7 +193,7 @@ run on 1.1.
 
 
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of Velan-MCS is the top level ``mcs_top`` with eight
@@ -140,7 +237,7 @@ IR drop, sum of both levels        1.204%                     3%
 Lane window, worst of eight        29.2 ps SS, 13.0 ps FF     50 ps
 =================================  =========================  ==================
 
-2.1 Hand-off
+3.1 Hand-off
 ------------
 
 ``make handoff`` writes the views below for each level into
@@ -169,7 +266,7 @@ after the window's centre at SS and 828.4 to 844.5 ps at FF (833 +/- 60
 ps). *Velan-MCS integration notes* gives the pin map, clocks, resets,
 scan, power and placement rules.
 
-2.2 Open items of 1.0
+3.2 Open items of 1.0
 ---------------------
 
 ``signoff/pending`` is empty. The items below stay open, each with its
@@ -188,7 +285,7 @@ figure.
 * The partition's checker allows 14 ``clk_ring`` cycles for a register
   copy, where *Velan-MCS interface* gives 12.
 
-2.3 Not run for 1.0
+3.3 Not run for 1.0
 -------------------
 
 The following was not run for this release.

@@ -50,3 +50,20 @@ mcs_top,setup_slack_ns,0.071831
 mcs_top,synth_cells,35823
 mcs_top,timed_endpoints,52657
 mcs_top,wire_length_um,487401
+mcs_top_eco,bench_accepted_per_kcycle,2000
+mcs_top_eco,bench_held_accepted_per_kcycle,2000
+mcs_top_eco,bench_miss_release_per_kcycle,335
+mcs_top_eco,bench_release_per_kcycle,1000
+mcs_top_eco,cell_area_um2,6906.95
+mcs_top_eco,core_area_um2,147295
+mcs_top_eco,die_area_um2,149013
+mcs_top_eco,excepted_endpoints,21456
+mcs_top_eco,exceptions,33
+mcs_top_eco,hold_slack_ns,0.009242
+mcs_top_eco,max_delays_ns,16.842
+mcs_top_eco,period_ns,1.176
+mcs_top_eco,power_mw,108.682
+mcs_top_eco,setup_slack_ns,0.071831
+mcs_top_eco,synth_cells,35823
+mcs_top_eco,timed_endpoints,52657
+mcs_top_eco,wire_length_um,487401

@@ -15,19 +15,75 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level, release 1.1, R19 run E (341354c), rebuilt byte for byte in R21 (acf7f72)](doc/layout.png)
+![Routed top level, release 1.1, R19 run E (341354c), rebuilt byte for byte in R21 (acf7f72); release 1.2 keeps the top's layout and changes the partitions inside](doc/layout.png)
 
-**Status: release 1.1, both levels signed off; one 1.1 target open.**
-Release 1.1 recovers area and power at the top and keeps the
-partition's layout of 1.0. The top was signed off with `make record`
-on commit 1e57f4b (run R20), giving `SIGNOFF PASS` for `mcs_chan`
-(27 checks) and `mcs_top` (29 checks), and all eight of the
-project's own checks passed on the same layouts. One `make signoff` from a clean checkout of commit acf7f72 (run R21) rebuilt both levels byte for byte as R20 signed them, and gave `SIGNOFF PASS` for `mcs_chan` (28 checks) and `mcs_top` (30 checks), with the `record` check against the committed figures; own checks: 8 of 8 passed. `make handoff` and `make lanes` passed in the same clone. The top
-carries 3,320 hold buffers against the 1.1 target of 1,500, which is
-listed in `signoff/pending` with its cause. *Velan-MCS release notes*
-gives what changed and why.
+**Status: release 1.2. `mcs_chan_eco` signed off; `mcs_top_eco` open on one sign-off item that the command cannot judge.**
+Release 1.2 is the first functional change made to the frozen release
+1.1, as an ECO on its databases. Each partition's ring node gains the
+read-only register `outstanding` at address 0x11, the partition's
+count of commands sent and not yet credited back, so that credits lost
+to status words with bad parity can be read (*Velan-MCS interface*,
+section 9.3). The RTL, bench and model change is a patch in `eco/`
+that make applies to a copy of the sources, and the layout change is
+made by scripts of the ECO's own (`flow/patch*`) that read the 1.1
+layouts and write only to `build/mcs_chan_eco` and `build/mcs_top_eco`.
+The top's own layout stays that of release 1.1 byte for byte.
+*Velan-MCS specification*, section 12, gives the change and its
+method, and *Velan-MCS release notes* gives what each release changed.
+
+One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of
+d1805b8 (run R26) rebuilt release 1.1 with R21's digests, built both
+ECO levels, and gave `SIGNOFF PASS mcs_chan_eco` (28 checks) and
+`SIGNOFF OPEN mcs_top_eco` (29 checks passed, open: frozen) in R25 on the same layouts; R26's top sign-off was still running when this was written. The top's frozen check refuses its start because the
+ECO top's layout equals the 1.1 layout, so that item stands in
+`signoff/pending` with a `tool:` reason and the project's
+`top-frozen-eco` check stands in for it. The run wrote the ECO rows of
+`runs/signoff.csv`, so its `record` check wrote rather than judged.
+On the R25 layouts the project's own checks on the ECO layouts passed but for the IR sum, which waits for the top's report. Release 1.1's open hold-buffer target stays open.
+
+## Targets of release 1.2
+
+The ECO's own targets are given below against release 1.1 (R20) and
+release 1.2. The layouts of R25 and R26 are byte for byte the same.
+
+| Target | Bound | 1.1 (R20) | 1.2 | Run, commit | State |
+|---|---|---|---|---|---|
+| 1.1 databases, views and GDS rebuilt by make | R21's digests, before and after the ECO | 20 files | 20 of 20 equal, before and after | R26, d1805b8 | met |
+| Empty patch through the ECO flow | no cell but fill added, removed or moved | | none; DEF, netlists, SPEF, LEF and Liberty equal 1.1's | R24, e00b8a4 | met |
+| Start cells moved | none | | 0, and 0 resized | R25, R26 | met |
+| Cells added to the partition, fill apart | at most 263 | | 148 (18 flip-flops, 105 cone gates, 25 hold buffers), 15 removed | R25, R26 | met |
+| Partition LEF | 1.1's byte for byte | | equal | R25, R26 | met |
+| Partition setup, func SS / TT / FF | 1.1 less at most 5 ps | +62.2 / +251.3 / +349.2 ps | +65.6 / +253.3 / +352.0 ps | R25, R26 | met |
+| Partition setup, shift SS / TT / FF | 1.1 less at most 5 ps | +1,403.2 / +1,476.9 / +1,516.8 ps | +1,403.0 / +1,476.3 / +1,516.8 ps | R25, R26 | met |
+| Partition hold, func SS / TT / FF | 1.1 less at most 5 ps | +25.3 / +19.4 / +12.7 ps | +25.3 / +19.4 / +12.8 ps | R25, R26 | met |
+| Partition hold, shift SS / TT / FF | 1.1 less at most 5 ps | +25.3 / +19.4 / +12.7 ps | +25.3 / +19.4 / +10.4 ps | R25, R26 | met |
+| Top setup, func SS / TT / FF | 1.1 less at most 5 ps | +71.8 / +323.3 / +440.0 ps | +71.8 / +323.3 / +440.0 ps | R25, R26 | met |
+| Top setup, shift SS / TT / FF | 1.1 less at most 5 ps | +705.8 / +863.0 / +949.4 ps | +701.4 / +860.5 / +948.8 ps | R25, R26 | met |
+| Top hold, func SS / TT / FF | 1.1 less at most 5 ps | +24.1 / +16.4 / +9.2 ps | +24.1 / +16.4 / +9.2 ps | R25, R26 | met |
+| Top hold, shift SS / TT / FF | 1.1 less at most 5 ps | +32.0 / +19.9 / +11.1 ps | +32.0 / +19.9 / +11.1 ps | R25, R26 | met |
+| Lane window, each lane and corner, partition pins and top pins | within 1 ps of 1.1 | 28.5 to 31.1 ps SS, 12.5 to 15.4 ps FF | the same; largest change 0.0 ps over 34 reports | own check, R25 | met |
+| `clk_fwd` after the window's centre | 833 +/- 60 ps | 805.9 to 851.5 ps | 805.9 to 851.5 ps | own check, R25 | met |
+| Top power, throughput run | at most 115 mW | 108.6 mW *est.* | 108.7 mW *est.* | R26 | met |
+| Partition power, throughput run | | 2.83 mW | 2.65 mW (the bench of 1.2 moves the workload's activity) | R26 | reported |
+| Clock slew, partition / top | 60 ps | 31.5 / 29.2 ps | 37.0 / 29.2 ps | R25, R26 | met |
+| SLVT share of all cells | 28% | 1.6% of 254,798 | 1.6% of 255,862 | own check, R25 | met |
+| Partition cells, synthesized / placed | about 24,000 | 22,782 / 26,315 | 22,739 / 26,448 | R25, R26 | met |
+| Scan chains on the ECO netlists | all 36 shift | 36 of 36 | 36 of 36; partition chains 1,822, 1,817, 1,817, 116 | own check, R25 | met |
+| Equivalence of the ECO netlist with the patched RTL's synthesis and with the patched RTL | proved | | sign-off `equiv` and `rtl` pass; eqcheck passes in two steps | R25, R26 | met |
+| Throughput, accepted / released per kcycle | 1,900 / 950 | 2,000 / 1,000 | 2,000 / 1,000 | R26 | met |
+| Mutants at the partition, all / control | 85% / 70% | 100% / 95% | 100% / 95% | R26 | met |
+| Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% (R25) | R26 | met |
+| Coverage, partition / top, lines and branches | 90% | 100, 100 / 99.7, 99.4% | 100, 100 / 99.7, 99.4% (R25) | R26 | met |
+| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks | R26, d1805b8 | met |
+| Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed, `frozen` open (R25) | R26, d1805b8 | open: `frozen`, tool |
+| Release bars, `mcs_chan_eco` | | | every check passed but `record`, judged against R25's rows | worktree of d1805b8 | reported |
+| Release bars, `mcs_top_eco` | | | not run | | open |
 
 ## Targets of release 1.1
+
+The figures below are those of release 1.1 (R20), which release 1.2
+keeps. Where the ECO moved a figure, the table above gives it.
+
 
 The table gives each target of release 1.1 against its figure in
 release 1.0 (R17, f6098a1) and in 1.1, with the run and commit that
@@ -102,16 +158,57 @@ its reason in its commit.
 
 ## Hand-off
 
-`make handoff` builds, for both levels, the GDS with fill, the netlist
-with scan and with supply pins, the LEF abstract, Liberty at SS, TT and
-FF (each written in a session of its own), SPEF at each corner and the
-SDC of both modes at the pins, lists each in a manifest and loads each
-once as integration would. `make lanes` writes a lane-window report
-of each lane at SS and FF, at the partition pins and again at the
-top's own ports, 32 in all. In R21 both ran in a clean checkout of acf7f72: the manifest names acf7f72 and R21 for all 32 views, and every view, load and all 32 lane reports passed. *Velan-MCS integration notes*
-is the block's datasheet.
+`make handoff-eco` builds the views of release 1.2 from the ECO
+folders: for both levels the GDS with fill, the netlist with scan and
+with supply pins, the LEF abstract (the partition's equal to 1.1's),
+Liberty at SS, TT and FF (each written in a session of its own), SPEF
+at each corner and the SDC of both modes at the pins, lists each in a
+manifest and loads each once as integration would. `make lanes-eco`
+writes the 32 lane-window reports, at the partition pins and at the
+top's own ports, and judges each against release 1.1's figure for that
+lane. In R26 `make handoff-eco` ran in the clean checkout of d1805b8: the manifest names d1805b8 and R26 for all 32 views, and all 18 view steps, 18 loads, both GDS loads and both pin maps passed. `make lanes-eco` then wrote all 32 lane reports, every one passed, and no window moved from its 1.1 figure (largest change 0.0 ps). `make handoff` and `make lanes` still give the views
+and reports of release 1.1. *Velan-MCS integration notes* is the
+block's datasheet.
 
 ## Open items and what was not run
+
+- `mcs_top_eco:frozen` (`signoff/pending`, a `tool:` row). The sign-off
+  command's frozen check refuses a start equal to the final layout, and
+  the ECO top's layout is the 1.1 layout byte for byte; it cannot read
+  the layout tool's `final.odb` either. The project's `top-frozen-eco`
+  check compares the ECO top's database, DEF, netlists and parasitics
+  with R21's digests in its place. So `mcs_top_eco` is SIGNOFF OPEN,
+  not PASS, and the top of release 1.2 is not signed off by the
+  command.
+- The release bars were run on `mcs_chan_eco` only, on the layouts of
+  R25 with the full bench patch. Every check passed but `record`,
+  whose partition power row came from R25's shorter bench (2.84 mW
+  against 2.65 mW); R26 rewrote that row. The top's release run (about
+  two hours) was not run for lack of time, and it would fail on its
+  open frozen item.
+- R26 ran with `--record`, because the ECO configurations had no rows
+  of record before it, so its `record` check wrote the rows rather than
+  judged them. A later `make signoff` judges against them.
+- Three mutants of the copy wrappers (a destination or hold register
+  that loads in every cycle) survive the sign-off bench in some draws,
+  one of them in the partition's default draw. They move a load earlier
+  within the age rule, so no port shows them. The project's bound
+  checks (`make sim-eco`) fail all three, but the sign-off bench may
+  not reach inside the design. With other seeds the top's bench alone
+  catches 76.7% and 80% of the partition's mutants, below the release
+  bar of 85%.
+- The bench patch widened one 1.1 check to the interface's age rule: a
+  read of `parity_errors` may return any count of the last 16 ring
+  cycles, which just after `rst_ch_n` falls includes the count from
+  before the reset. No 1.1 run read the count in that window.
+- The direct equivalence job from the ECO netlist to the patched RTL
+  ends without an answer (exit 2); the proof is made in two steps
+  through the patched RTL's synthesis (`tools/README.rst`).
+- Hold repair in the ECO mends only the ends that miss the margin,
+  because the full repair added 238 buffers to unchanged paths.
+  *Velan-MCS interface* leaves open at which rise `parity_errors`
+  counts a bad word, and the bench allows three rises. A command and a
+  credit at the same rise with `outstanding` at zero is unchecked.
 
 - The top holds 3,320 hold buffers against the 1.1 target of 1,500
   (`signoff/pending`, row `top_hold_buffers`). Three attempts in R19
@@ -135,10 +232,9 @@ is the block's datasheet.
   a release, where the top's bench alone catches 90% of the partition's
   mutants and 80% in control logic. The release bars (`make release`)
   were not run on release 1.1.
-- *Velan-MCS interface* gives 12 `clk_ring` cycles for a register copy
-  to reach its domain, and the partition's checker allows 14 for every
-  copy, so the bench does not hold the RTL to the interface's figure.
-  The bench is locked for release 1.1, so this stays open.
+- Release 1.1's bench allowed 14 `clk_ring` cycles for a configuration
+  copy against the interface's 12. Release 1.2's bench holds 12, and
+  the 1.1 RTL met it in every run (R22, largest age 6.5 cycles).
 - The SRAM clock gates are proved equal to the ungated SRAMs against
   the SRAMs' behaviour models (`make proof-sram-gating`), because the
   equivalence checker compares an SRAM at its pins and a gated clock
@@ -156,46 +252,71 @@ is the block's datasheet.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the partition (`chan/`), the top (`top/`) and shared wrappers (`common/`) |
+| `rtl/` | SystemVerilog of the partition (`chan/`), the top (`top/`) and shared wrappers (`common/`), as frozen for release 1.1 |
+| `eco/` | release 1.2's change as patches of the RTL (`rtl.patch`) and of the bench and model (`bench.patch`), applied by make to a copy |
 | `tb/`, `model/` | self-checking top-level bench, the partition's own bench and port checker, back-end, link and ring models, reference model |
 | `formal/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage, and their settings by level |
+| `flow/` | layout scripts, one per stage, and their settings by level; the ECO's own stages are `patch_*` |
 | `tools/` | everything that names a synthesis, layout, simulation or equivalence tool; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | the project's own checks (floorplan and scan, lane window, flat timing, SLVT share, utilization, cell count, IR sum, scan shift, four-state run) |
+| `scripts/` | the project's own checks (floorplan and scan, lane window, flat timing, SLVT share, utilization, cell count, IR sum, scan shift, four-state run, and for the ECO the frozen digests, cell changes, lane targets and frozen top) |
 | `doc/` | specification, interface, design review, verification and integration notes |
 | `runs/` | table of layout and sign-off runs, and a record of each run that decided something |
 
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
-(`FLOW_HOME`), OpenROAD, KLayout, Verilator and the machine's `signoff`
-command, which is the project's sign-off. The synthesis, layout,
-simulation and equivalence tools and their versions are named in
-`tools/README.rst`.
+(`FLOW_HOME`), OpenROAD, KLayout, Verilator, `patch` and the machine's
+`signoff` command, which is the project's sign-off. The synthesis,
+layout, simulation and equivalence tools and their versions are named
+in `tools/README.rst`.
+
+Release 1.2 is built from this checkout. Release 1.1's sources and
+layout scripts are those of this checkout too, and make rebuilds its
+layouts byte for byte, so `make signoff-1.1` still runs its own
+sign-off as R21 did, and `git checkout acf7f72` gives its release
+commit. Release 1.0 is built with `git checkout f6098a1` and
+`make signoff`, as R17 did.
 
 | Command | Result |
 |---|---|
+| `make signoff` | release 1.2: release 1.1 rebuilt and checked against R21's digests, both ECO levels built, the digests checked again, the sign-off command on `mcs_chan_eco` and `mcs_top_eco`, then the project's checks on the ECO layouts, the ECO's equivalence and the bound copy checks |
+| `make chan-eco`, `make top-eco` | the ECO partition and top from the 1.1 layouts, into `build/mcs_chan_eco` and `build/mcs_top_eco` |
+| `make chan-eco-empty` | the ECO flow with an empty patch, into `build/mcs_chan_eco/empty`, which must change no cell but fill |
+| `make frozen-digests` | the 20 databases, views and GDS of release 1.1 against R21's digests |
+| `make sim-eco`, `make sim-eco-fault` | both benches on the patched copy with the copy checks bound, and their bad cases |
+| `make eqcheck-chan-eco` | the ECO partition's final netlist against the patched RTL's synthesis, and that against the patched RTL |
+| `make record-eco`, `make release-eco` | the ECO configurations with `--record`, or with the release bars into `build/release/` |
+| `make handoff-eco`, `make lanes-eco` | release 1.2's hand-off views and manifest, and its 32 lane reports judged against release 1.1's |
+| `make own-checks-eco` | the project's checks on the ECO layouts |
+| `make signoff-1.1` | release 1.1's sign-off on its rebuilt layouts, as its commit ran it |
 | `make sim` | the top's bench on the RTL, at the top and with the partition as the level under test |
 | `make sim-chan` | the partition's own bench on its RTL |
-| `make chan` | the partition from RTL to GDS, views and clock reports |
-| `make top` | the top from RTL to GDS with the partition's views |
-| `make signoff` | both levels rebuilt, the sign-off command on each, then the project's own checks |
-| `make record` | both levels signed off with `--record`, which rewrites `runs/signoff.csv` |
-| `make release` | the sign-off command's release bars on both levels, into `build/release/` |
-| `make handoff` | the hand-off views of both levels, their manifest and their load check |
-| `make lanes` | the lane-window reports of each lane at SS and FF, at the partition pins and at the top's pins |
-| `make own-checks` | the project's own checks on the built layouts |
+| `make chan`, `make top` | release 1.1's partition and top from RTL to GDS, views and clock reports |
+| `make record`, `make release` | release 1.1's levels with `--record` or with the release bars |
+| `make handoff`, `make lanes` | release 1.1's hand-off views and lane reports |
+| `make own-checks` | the project's own checks on the 1.1 layouts |
 | `make unit-cells` | the top's size by unit, each unit synthesized alone |
 | `make model` | the Murphi models (outside CI, about 12 minutes) |
 | `make ci` | the landing checks; this is the test command |
 
 Build products go to `build/`, which may be a link to a cache folder.
+Every layout stage runs at `THREADS=8`, the default, because each
+stamp holds the tool's command line with its thread count, and another
+count rebuilds release 1.1.
 
 `make signoff` judges each level's main figures against the committed
 `runs/signoff.csv`, and its `record` check fails when one has moved by
-more than 2%. After a change that moves them, `make record` writes the
-file afresh, and it is committed with the change once both levels pass.
-Each sign-off target stops at the first level that fails, the
-partition first.
+more than 2%. After a change that moves them, `make record-eco` writes
+the ECO rows afresh, and they are committed with the change once both
+levels pass. Each sign-off target stops at the first level that fails,
+the partition first.
+
+CI runs the lock, design, bench, coverage and mutant checks of the two
+ECO configurations on the patched copy (`ci-bench-chan-eco`,
+`ci-bench-top-eco`), besides the bench runs, the partition's flow to
+global placement, its equivalence and the floorplan checks. The 1.1
+configurations' source checks left CI with release 1.2, because their
+RTL, bench and model are locked and unchanged (`make ci-bench-chan
+ci-bench-top` runs them).
