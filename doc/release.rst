@@ -12,7 +12,7 @@ Velan-MCS release notes
 
 Release 1.2 adds the read-only register ``outstanding`` at ring
 address 0x11 of each partition, made as a functional ECO on the
-databases of release 1.1. Its partition gave ``SIGNOFF PASS mcs_chan_eco`` (28 checks) in one ``make signoff`` from a clean checkout of d1805b8 (R26), and its top ``SIGNOFF OPEN`` (29 checks passed, open: frozen) in R25, on layouts that R26 rebuilt byte for byte.
+databases of release 1.1. Its partition gave ``SIGNOFF PASS mcs_chan_eco`` (28 checks) in one ``make signoff`` from a clean checkout of d1805b8 (R26), and its top ``SIGNOFF OPEN`` (29 checks passed, open: frozen) in the same run.
 
 1.1 What changed and why
 ------------------------
@@ -75,9 +75,9 @@ Lane windows, 34 reports           28.5 to 31.1 ps SS         unchanged
 Partition placed cells             26,315                     26,448
 Partition chains 4 + 4i, 7 + 4i    1,816 and 110              1,822 and 116
 Partition clock slew               31.5 ps                    37.0 ps
-Top power, estimate                108.6 mW                   108.7 mW
+Top power, estimate                108.6 mW                   104.8 mW
 Partition sign-off                 PASS, 27 checks            PASS, 28 checks
-Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 29 checks passed, `frozen` open (R25)
+Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 29 checks passed, `frozen` open
 =================================  =========================  =========================
 
 1.4 Release bars

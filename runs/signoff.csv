@@ -28,7 +28,7 @@ mcs_chan_eco,exceptions,11
 mcs_chan_eco,hold_slack_ns,0.01042
 mcs_chan_eco,max_delays_ns,5.666
 mcs_chan_eco,period_ns,1.666
-mcs_chan_eco,power_mw,2.84282
+mcs_chan_eco,power_mw,2.65087
 mcs_chan_eco,setup_slack_ns,0.065561
 mcs_chan_eco,synth_cells,22739
 mcs_chan_eco,timed_endpoints,28374
@@ -62,7 +62,7 @@ mcs_top_eco,exceptions,33
 mcs_top_eco,hold_slack_ns,0.009242
 mcs_top_eco,max_delays_ns,16.842
 mcs_top_eco,period_ns,1.176
-mcs_top_eco,power_mw,108.682
+mcs_top_eco,power_mw,104.775
 mcs_top_eco,setup_slack_ns,0.071831
 mcs_top_eco,synth_cells,35823
 mcs_top_eco,timed_endpoints,52657
