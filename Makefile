@@ -348,6 +348,8 @@ signoff-top: top | signoff-chan
 # and then both ECO configurations are signed off, the partition
 # first, and the project's checks run on the ECO layouts, with the
 # ECO partition's equivalence and the benches with the copy checks.
+# Both sign-off targets go to one make, because the top's order-only
+# prerequisite would sign the partition off again in a make of its own.
 FROZEN_DIGESTS := runs/r21_digests.sha256
 
 .PHONY: signoff signoff-chan-eco signoff-top-eco frozen-digests frozen-digests-fault
@@ -356,8 +358,7 @@ signoff:
 	$(MAKE) --no-print-directory frozen-digests
 	$(MAKE) --no-print-directory chan-eco top-eco
 	$(MAKE) --no-print-directory frozen-digests
-	$(MAKE) --no-print-directory signoff-chan-eco
-	$(MAKE) --no-print-directory signoff-top-eco
+	$(MAKE) --no-print-directory signoff-chan-eco signoff-top-eco
 	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory eqcheck-chan-eco sim-eco
 
