@@ -502,10 +502,13 @@ findings are listed below.
      - moderate
      - The bench and model part of the patch is written from the
        interface by an author other than the RTL's, adds runs and
-       checks, and changes only the copy bound from 14 to 12. The 1.1
-       RTL, bench and model stay locked.
-     - the lock check of both ECO configurations in CI, and the patch's
-       diff in R22
+       checks, and changes the copy bound from 14 to 12. It also widens
+       one 1.1 check to the interface's age rule: a read of
+       ``parity_errors`` may return the largest count of the last 16
+       ring cycles, where 1.1 bounded it by the count at the read. The
+       1.1 RTL, bench and model stay locked.
+     - the lock check of both ECO configurations in CI, the copy
+       bound's diff in R22, and the widened check in R23, section 1
    * - ER-5
      - A top ECO would lose hold margin, because the top's closure
        repairs hold to 1 ps while 1.1 has +9.2 ps.

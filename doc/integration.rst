@@ -33,7 +33,9 @@ placed cells           44,278 in the top and 26,448 in each partition,
 =====================  ==============================================
 
 The figures in these notes come from the layouts of release 1.2, which
-runs R25 and R26 signed off. The top's own layout is that of release
+runs R25 and R26 built and judged. The sign-off command passed the
+partition and left the top open on one item that it cannot judge (see
+the README). The top's own layout is that of release
 1.1, and the partition's is the 1.1 layout with the ECO of *Velan-MCS
 specification*, section 12. Release 1.2 adds the read-only register
 ``outstanding`` at ring address 0x11 of each partition and changes
@@ -121,7 +123,8 @@ The skew of the top's registers at SS is 74.9 ps on ``clk_core``,
 25.0 to 63.0 ps on the ``clk_ch<i>`` (the widest in lane 1) and 3.0 ps
 on ``clk_ring``, against a limit of 80 ps. Inside each partition
 ``clk_ch`` reaches its registers 202.8 ps after the partition pin on
-average at SS (120.6 ps at FF), with 15.0 ps of skew (14.1 ps at FF).
+average at SS (120.6 ps at FF), with 14.6 ps of skew (14.1 ps at FF)
+in the release 1.2 layout of R26.
 The partition pin itself is reached 71.6 to 167.8 ps after the block
 pin at SS, so the partitions' registers are clocked 274.4 to 370.6 ps
 after the block pin on average (160.2 to 227.0 ps at FF). Each SRAM
@@ -288,9 +291,9 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 ``scan_mode`` and ``scan_en`` are held high and every clock root is
 switched to ``scan_clk``. Outside scan both must be held low.
 
-The chain lengths below were measured on the release 1.2 layouts. They are
-taken from the stitch reports of both levels, and the scan shift
-simulation on these layouts shifted every chain at these lengths. The
+The chain lengths below were measured on the release 1.2 layouts of
+R26. They are taken from the stitch reports of both levels, and the
+scan shift simulation of R26 shifted every chain at these lengths. The
 chain of about 1,200 flip-flops in *Velan-MCS specification, section 8*
 is the estimate made before synthesis.
 
@@ -327,14 +330,15 @@ levels, because their drops add. The top takes 2% and each partition
 for each ``fakeregfile_128x64``, 48 mW in all, on top of their
 Liberty's energy of 1.345 pJ for each edge at a clock pin.
 
-In the sign-off run R20 the block takes 108.6 mW with the throughput
-run's activity, of which the SRAMs take 73.3 mW and the eight
-partitions 22.6 mW. The SRAM clock gates pass 11,206 of the 24,006
-edges that the SRAM clock pins would take ungated in that run. The
-partition's drop is 0.188% on VDD and 0.168% on VSS against its 1%, and
-the top's 0.751% on VDD and 0.952% on VSS against its 2%. The sum of both levels is 0.939% on VDD and 1.120% on VSS
-on VDD against the 3% limit. The top's figures are estimates, because
-the SRAMs' power rests on their typical-only model.
+In the sign-off run R26 the block takes 104.8 mW with the throughput
+run's activity, of which the SRAMs take 71.8 mW and the eight
+partitions 21.2 mW (2.65 mW each). The SRAM clock gates passed 11,206
+of the 24,006 edges that the SRAM clock pins would take ungated in the
+same run of release 1.1 (R20). In R26 the partition's drop is 0.168%
+on VDD and 0.167% on VSS against its 1%, and the top's 0.746% on VDD
+and 0.946% on VSS against its 2%. The sum of both levels is 0.914% on
+VDD and 1.113% on VSS, against the 3% limit. The top's figures are
+estimates, because the SRAMs' power rests on their typical-only model.
 
 9. Placement in the SoC
 =======================
@@ -378,11 +382,14 @@ parasitics         ``LEVEL_SS.spef`` and so on      SS, TT and FF
 constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shift
 =================  ===============================  ================================
 
-In R21 every view was built from the layouts of the same
-``make signoff``, and the manifest names the release commit and run R21
-for all 32 of them. ``make lanes`` writes one lane-window report per
-placement and corner at the partition pins and one per lane and corner
-at the block pins, 32 in all.
+``make handoff-eco`` writes the same views for release 1.2 from the
+ECO folders. In R26 every view was built from the layouts of the same
+``make signoff``, and the manifest names d1805b8 and run R26 for all 32
+of them. ``make lanes-eco`` writes one lane-window report per placement
+and corner at the partition pins and one per lane and corner at the
+block pins, 32 in all, and judges each against release 1.1's figure.
+``make handoff`` and ``make lanes`` still give release 1.1's views and
+reports, as R21 built them.
 
 10.2 Limits of the views
 ------------------------
@@ -428,13 +435,13 @@ The top's sign-off verdict and its open items, with their figures, are
 given in the README and in *Velan-MCS release notes*.
 
 The figures listed below come from sources other than the flow's
-reports of the R20 layouts.
+reports of the release 1.2 layouts.
 
 ============================  ==============================================
 Figure                        Source
 ============================  ==============================================
-IR drop and power, section 8  sign-off runs of R17 (partition) and R20
-                              (top)
+IR drop and power, section 8  sign-off run R26, both levels, and the
+                              SRAM clock edges of R20
 strip cells, section 6.2      the lane reports of R20, which trace each
                               command port back to its partition pin
 slack at the pins against     one timing session of the R15 partition at

@@ -29,7 +29,7 @@ The subchannel side of both count copies is now reset by
 as ``parity_errors`` had in 1.1, a subchannel reset inside a handshake
 could change the held value while the ring side loaded it, and the
 first read after a ring reset alone could be about 100 ring cycles old
-(design review ER-3). The shared wrappers are unchanged, so the top's
+(*Velan-MCS design review*, section 6, ER-3). The shared wrappers are unchanged, so the top's
 netlist and layout stay those of 1.1.
 
 The bench of 1.1 allowed 14 ring cycles for a configuration copy where

@@ -844,8 +844,8 @@ changes.
 The window is the box from (4.05, 115.02) to (30.0, 124.74) um at the
 partition's north edge, where the ring node, both count copies and the
 credit counter lie. The command flip-flops are at the south edge, about
-113 um away, so no lane cell is near it. The cells of the change are
-listed below by kind.
+113 um away, so no lane cell is near it. The cells of the change in
+the layouts of R25 and R26 are listed below by kind.
 
 =====================================  =====
 Cells of the ECO                       Count

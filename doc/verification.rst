@@ -765,8 +765,8 @@ configuration copy check       bound into every configuration copy: every copy a
 
 The two bound checks reach inside the design, which the sign-off bench
 may not, so they run beside it in the project's simulator (``make
-sim-eco``, 44 runs), and ``make sim-eco-fault`` shows each of five bad
-cases in ``tests/cases`` fail its run. The sign-off configurations run
+sim-eco``, 44 runs in R26), and ``make sim-eco-fault`` showed each of
+five bad cases in ``tests/cases`` fail its run in R27. The sign-off configurations run
 the bench without them.
 
 Three mutants of the counter and configuration copies survive the

@@ -57,7 +57,7 @@ R20     1e57f4b  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --       
 R20     1e57f4b  mcs_top   sign-off, whole run  +71.8   0      +9.2    --        0      6,907     r20_release_1_1_signoff.rst
 R21     acf7f72  mcs_chan  sign-off, whole run  +62.2   0      +12.7   --        0      4,218     r21_clean_make_signoff.rst
 R21     acf7f72  mcs_top   sign-off, whole run  +71.8   0      +9.2    --        0      6,907     r21_clean_make_signoff.rst
-R22     c4789e1  mcs_chan  bench, 1.1 RTL      --      --     --      --        --     --        r22_copy_bound_on_1_1.rst
+R22     c4789e1  both      bench, 1.1 RTL       --      --     --      --        --     --        r22_copy_bound_on_1_1.rst
 R23     77f995e  both      bench, source only   --      --     --      --        --     --        r23_count_readback_bench.rst
 R24     e00b8a4  mcs_chan  ECO, empty patch     +62.2   0      +12.7   --        0      4,218     r24_eco_empty_patch.rst
 R25     e00b8a4  mcs_chan  ECO sign-off         +65.6   0      +10.4   --        0      4,232     r25_eco_layouts.rst
@@ -92,7 +92,7 @@ judged, and their hold is the flow's at FF. They ran on working trees
 whose changes 947ee10 holds, but for D's, which was taken back. Row E
 went on to the finish. R20 signed off R19's run E with ``make record``.
 R21 is one ``make signoff`` from a clean checkout of acf7f72.
-R22 ran both benches with the copy bound of 12 on the 1.1 RTL, and R23
+R22     c4789e1  both      bench, 1.1 RTL       --      --     --      --        --     --        r22_copy_bound_on_1_1.rst
 the runs of the count readback on the patched sources and on the 1.1
 RTL. R24 ran the ECO flow with an empty patch on the 1.1 partition.
 R25 built both ECO levels and signed them off with ``--record``, the

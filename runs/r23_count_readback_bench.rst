@@ -48,7 +48,26 @@ partition checker bounded a read of ``parity_errors`` above by the
 count at the time of the read, which the interface's age rule
 contradicts for 15 cycles after ``rst_ch_n`` falls. Its upper bound is
 now the largest count of the last 16 ``clk_ring`` cycles, as its lower
-bound already was. No 1.1 run read the count in that window.
+bound already was. No 1.1 run read the count in that window. The
+change in the partition checker's part of the bench patch is given
+below.
+
+.. code-block:: diff
+
+    function automatic bit parity_read_allowed(int value);
+      int low;
+   -    low = parity_low;
+   -    foreach (parity_history[i])
+   -      low = parity_history[i] < low ? parity_history[i] : low;
+   -    return value >= low && value <= parity_high;
+   +    int high;
+   +    low  = parity_low;
+   +    high = parity_high;
+   +    foreach (parity_history[i]) begin
+   +      low  = parity_history[i] < low ? parity_history[i] : low;
+   +      high = parity_high_history[i] > high ? parity_high_history[i] : high;
+   +    end
+   +    return value >= low && value <= high;
 
 2. Runs and checks
 ==================
@@ -229,5 +248,6 @@ raised them to 100% and 93.3%.
 - The handshake loop of 36 cycles is a reading of the RTL and not a
   figure of the interface. If it changes, the 16 resets spread
   differently, and the count copy check prints where they fell.
-- The check files run beside the sign-off bench and have no make
-  target of their own.
+- The check files run beside the sign-off bench and had no make
+  target of their own at the time of this run. ``make sim-eco`` and
+  ``make sim-eco-fault`` run them since b450bf1 (R26 and R27).

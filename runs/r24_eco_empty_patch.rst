@@ -43,24 +43,38 @@ nothing, and the finish stage put the same fill back in the window.
 The table compares each output of the empty run with the 1.1 file that
 make rebuilt.
 
-=====================================  ==========================
-File                                   Against release 1.1
-=====================================  ==========================
-``final.def``                          byte for byte equal
-``final.v``, ``final_power.v``         byte for byte equal
-``final.spef``                         byte for byte equal
-``views/mcs_chan.lef``                 byte for byte equal
-``views/mcs_chan_{slow,fast,typical}`` byte for byte equal
-``final.gds``                          R21's digest, dates masked
-``final.odb``                          differs (database internals)
-=====================================  ==========================
+==========================================  ============================
+File                                        Against release 1.1
+==========================================  ============================
+``final.def``                               byte for byte equal
+``final.v``, ``final_power.v``              byte for byte equal
+``final.spef``                              byte for byte equal
+``views/mcs_chan.lef``                      byte for byte equal
+``views/mcs_chan_{slow,fast,typical}.lib``  byte for byte equal
+``final.gds``                               R21's digest, dates masked
+``final.odb``                               differs (database internals)
+==========================================  ============================
 
-The sign-off command's slack check ran on the empty run's layout
-(``--only frozen,slack,electrical,goals``) and gave 30 of 30 items,
-with setup +62.2 ps at SS and hold +12.7 ps at FF, the figures of R20.
-That run's frozen check did not judge the layout, because the ECO
-configuration then held a placeholder for its ``except`` list. The
-project's own comparison of the two DEF files above stands for it.
+The sign-off command ran on the empty run's layout with ``--only
+frozen,slack,electrical,goals``, and its verdict was SIGNOFF FAIL.
+Slack gave 30 of 30 items, with setup +62.2 ps at SS and hold +12.7 ps
+at FF, the figures of R20, and electrical 13 of 13. The frozen check
+ended in error without judging the layout, because the ECO
+configuration then held a placeholder for its ``except`` reasons. The
+goals check ended in error on three of its 15 figures
+(``bench_release_per_kcycle``, ``die_area_um2`` and ``cells_moved``),
+which only the checks left out by ``--only`` measure, so the command
+never measured ``cells_moved`` on this run. The project's own
+comparison of the two DEF files above stands for both. The lines
+below are taken from that run's ``report.json``.
+
+.. code-block:: text
+
+   verdict     FAIL
+   frozen      error  run: frozen.except needs its reason, in words (three or more)
+   goals       error  cells_moved: this run measured no figure cells_moved; it has hold_slack_func_FF_ns, ...
+   slack       pass   30 of 30 items
+   electrical  pass   13 of 13 items
 
 3. Not run
 ==========

@@ -89,6 +89,8 @@ partition clk_ch skew SS            15.0 ps                     14.6 ps
 partition clock slew                31.5 ps                     37.0 ps (limit 60)
 partition IR drop                   0.188%                      0.188%
 top IR drop                         0.952%                      0.952%
+partition power, TT                 2.83 mW                     2.84 mW (2.65 mW in R26)
+top power, TT, estimate             108.6 mW                    108.7 mW (104.8 mW in R26)
 lane windows, 34 reports            28.5 to 31.1 ps SS          unchanged (0.0 ps)
 clk_fwd after centre                805.9 to 851.5 ps           unchanged
 ==================================  ==========================  ==========================
@@ -111,4 +113,5 @@ state, scan shift and lane targets.
 The power figures of this run rest on the bench patch with only the
 copy bound, and the runs of R23 move the partition's workload
 activity, so R26 gives the figures of record. The top's release bars
-were not run (section 1.4 of the release notes).
+were not run then (*Velan-MCS release notes*, section 1.4). R27 ran
+them.

@@ -19,18 +19,18 @@ rather than judged. A run of R25's layouts under the release bars
 (section 3) judged the partition's earlier rows and found its power
 moved, which the rows of this run replace.
 
-=========================================  ========  ==========================
-Step                                       Minutes   Result
-=========================================  ========  ==========================
-1.1 partition and top, RTL to GDS, views   15        built
-1.1 digests against R21                    0         20 of 20 equal
-ECO partition and top, views, GDS          6         built
-1.1 digests against R21 again              0         20 of 20 equal
-``mcs_chan_eco`` sign-off, -j 7            36        SIGNOFF PASS, 28 checks
-``mcs_top_eco`` sign-off, -j 7             198  SIGNOFF OPEN, 29 passed
-own checks on the ECO layouts              3  11 of 11 passed
-ECO equivalence, bound copy checks         2   both proofs, 44 runs pass
-=========================================  ========  ==========================
+========================================  =======  ===================================
+Step                                      Minutes  Result
+========================================  =======  ===================================
+1.1 partition and top, RTL to GDS, views  15       built
+1.1 digests against R21                   0        20 of 20 equal
+ECO partition and top, views, GDS         6        built
+1.1 digests against R21 again             0        20 of 20 equal
+``mcs_chan_eco`` sign-off, -j 7, twice    16 + 20  SIGNOFF PASS, 28 checks, both times
+``mcs_top_eco`` sign-off, -j 7            198      SIGNOFF OPEN, 29 passed
+own checks on the ECO layouts             3        11 of 11 passed
+ECO equivalence, bound copy checks        2        both proofs, 44 runs pass
+========================================  =======  ===================================
 
 .. code-block:: text
 
@@ -40,6 +40,13 @@ ECO equivalence, bound copy checks         2   both proofs, 44 runs pass
    PASS  patch_nets: 89 nets rerouted, 148 added, 15 removed
    SIGNOFF PASS mcs_chan_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN mcs_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+The partition's sign-off ran twice, from 09:10 to 09:26 and from 09:26
+to 09:46, because ``make signoff`` called ``signoff-top-eco`` in a make
+of its own, and that target's order-only prerequisite
+``signoff-chan-eco`` ran again there. Both runs wrote the same rows.
+R27's commit makes both targets in one make, so that the partition is
+signed off once.
 
 The final DEF, netlists, parasitics and views of both ECO levels came
 out byte for byte as those of R25, which was built in the working tree
@@ -92,7 +99,21 @@ The top's release run was not made. It takes about two hours, and
 with the frozen item open it cannot pass, because the release bars
 allow no open item.
 
-4. Not run
+4. CI beside the run
+====================
+
+``.ci/run`` ran once in another clean clone of d1805b8 with an empty
+HOME, from 11:23 to 11:42, while the top's sign-off of this run went on
+beside it. All 13 steps passed in 1,153 s, under the 20-minute aim.
+The longest step was the top ECO's bench step (517 s).
+
+.. code-block:: text
+
+   PASS  ci-bench-top-eco (517 s, build/ci/ci-bench-top-eco.log)
+   PASS  ci-bench-chan-eco (154 s, build/ci/ci-bench-chan-eco.log)
+   13 passed, 0 failed
+
+5. Not run
 ==========
 
 No ``make signoff`` has judged the rows that this run wrote. The
