@@ -12,7 +12,14 @@ Velan-MCS release notes
 
 Release 1.2 adds the read-only register ``outstanding`` at ring
 address 0x11 of each partition, made as a functional ECO on the
-databases of release 1.1. Its partition gave ``SIGNOFF PASS mcs_chan_eco`` (28 checks) in one ``make signoff`` from a clean checkout of d1805b8 (R26), and its top ``SIGNOFF OPEN`` (29 checks passed, open: frozen) in the same run.
+databases of release 1.1. Release 1.2 is not signed off as a whole.
+One ``make
+signoff`` from a clean checkout of 258efb1 (R28) gave ``SIGNOFF PASS
+mcs_chan_eco`` (29 checks), judging the rows of record that R26
+wrote. The top gave ``SIGNOFF OPEN mcs_top_eco`` in R26, with 29 checks
+passed and ``frozen`` open, and R28's top run had not ended when these
+notes were written. The release bars (R27) passed the partition and failed the
+top on its open frozen item alone.
 
 1.1 What changed and why
 ------------------------
@@ -61,10 +68,12 @@ gives the method and the window.
 -----------------------
 
 The figures that the ECO moved are given below. Release 1.1's come
-from R20 and release 1.2's from R25, which R26 reproduced.
+from R20. Release 1.2's come from R25, whose layouts R26 and R28
+rebuilt byte for byte, except for the power, which is R26's with the
+full bench patch.
 
 =================================  =========================  =========================
-Figure                             1.1 (R20)                  1.2 (R25, R26)
+Figure                             1.1 (R20)                  1.2 (R25, R26, R28)
 =================================  =========================  =========================
 Partition cells added / removed    --                         148 / 15, none moved
 Partition setup, func SS           +62.2 ps                   +65.6 ps
@@ -76,20 +85,22 @@ Partition placed cells             26,315                     26,448
 Partition chains 4 + 4i, 7 + 4i    1,816 and 110              1,822 and 116
 Partition clock slew               31.5 ps                    37.0 ps
 Top power, estimate                108.6 mW                   104.8 mW
-Partition sign-off                 PASS, 27 checks            PASS, 28 checks
+Partition sign-off                 PASS, 27 checks            PASS, 29 checks (R28)
 Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 29 checks passed, `frozen` open
 =================================  =========================  =========================
 
 1.4 Release bars
 ----------------
 
-The release bars ran on ``mcs_chan_eco`` in a worktree of d1805b8 with
-the layouts of R25 and the full bench patch. Every check passed but
-``record``, whose power row then held R25's 2.84 mW against the 2.65 mW
-that the full bench gives, and which R26 rewrote. Under the bars the
-partition's mutants count by the top's bench alone. The top's release
-run, about two hours, was not run, and it would fail on the open frozen
-item, because the bars allow no open item.
+The release bars ran on both ECO configurations in R27, on the layouts
+of R26. ``mcs_chan_eco`` passed with 29 checks, its ``record`` check
+judging R26's rows. Under the bars the partition's mutants count by the
+top's bench alone, which caught 26 of 30 and 16 of 20 in control logic.
+``mcs_top_eco`` passed 30 checks and failed ``frozen``, its open
+``tool:`` item, because the bars allow no open item. The top's release
+run took 3 h 50 min. An earlier run of the partition's bars on R25's
+layouts (R26, section 3) failed only ``record``, against R25's power
+row from the shorter bench.
 
 1.5 Open items
 --------------
@@ -97,12 +108,14 @@ item, because the bars allow no open item.
 - ``mcs_top_eco:frozen``: the sign-off command's frozen check refuses
   a start equal to the final layout, and the ECO top's layout is the
   1.1 layout byte for byte. The project's ``top-frozen-eco`` check
-  stands in, so the top of release 1.2 is SIGNOFF OPEN, not PASS.
+  stands in, so the top of release 1.2 is SIGNOFF OPEN, not PASS, and
+  fails the release bars.
 - Release 1.1's hold-buffer target (3,320 against 1,500) stays open.
 - Three copy-wrapper mutants survive the sign-off bench in some draws,
   and only the bound checks of ``make sim-eco`` catch them.
 - The direct equivalence job from the ECO netlist to the patched RTL
-  gives no answer; the proof goes through the patched synthesis.
+  gives no answer in four attempts (R27), so the proof goes through the
+  patched synthesis.
 
 2. Release 1.1
 ==============

@@ -64,6 +64,12 @@ R25     e00b8a4  mcs_chan  ECO sign-off         +65.6   0      +10.4   --       
 R25     1db63d3  mcs_top   ECO sign-off         +71.8   0      +9.2    --        0      6,907     r25_eco_layouts.rst
 R26     d1805b8  mcs_chan  ECO sign-off, clean  +65.6   0      +10.4   --        0      4,232     r26_clean_make_signoff.rst
 R26     d1805b8  mcs_top   ECO sign-off, clean  +71.8   0      +9.2    --        0      6,907     r26_clean_make_signoff.rst
+R26     d1805b8  mcs_chan  ECO release bars     +65.6   0      +10.4   --        0      4,232     r26_clean_make_signoff.rst
+R27     e10e3e4  mcs_chan  ECO release bars     +65.6   0      +10.4   --        0      4,232     r27_release_bars_eco.rst
+R27     e10e3e4  mcs_top   ECO release bars     +71.8   0      +9.2    --        0      6,907     r27_release_bars_eco.rst
+R27     258efb1  mcs_chan  1.1 sign-off         +62.2   0      +12.7   --        0      4,218     r27_release_bars_eco.rst
+R28     258efb1  mcs_chan  ECO sign-off, clean  +65.6   0      +10.4   --        0      4,232     r28_clean_make_signoff.rst
+R28     258efb1  mcs_top   ECO sign-off, clean  --      --     --      --        --     6,907     r28_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -92,10 +98,15 @@ judged, and their hold is the flow's at FF. They ran on working trees
 whose changes 947ee10 holds, but for D's, which was taken back. Row E
 went on to the finish. R20 signed off R19's run E with ``make record``.
 R21 is one ``make signoff`` from a clean checkout of acf7f72.
-R22     c4789e1  both      bench, 1.1 RTL       --      --     --      --        --     --        r22_copy_bound_on_1_1.rst
+R22 ran both benches with the copy bound of 12 on the 1.1 RTL, and R23
 the runs of the count readback on the patched sources and on the 1.1
 RTL. R24 ran the ECO flow with an empty patch on the 1.1 partition.
 R25 built both ECO levels and signed them off with ``--record``, the
 bench patch then holding only the copy bound. R26 is one ``make
 signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of d1805b8.
-The partition's hold in R25 and R26 is that of shift mode at FF.
+R26's release row ran the partition's release bars on R25's layouts.
+R27 ran the release bars of both ECO levels on R26's layouts, and the
+1.1 partition's sign-off at 258efb1. R28 is one ``make signoff`` from a
+clean checkout of 258efb1, whose top sign-off had not ended when its
+record was written. The partition's hold in R25 to R28 is that of
+shift mode at FF.

@@ -17,7 +17,7 @@ report ready.
 
 ![Routed top level, release 1.1, R19 run E (341354c), rebuilt byte for byte in R21 (acf7f72); release 1.2 keeps the top's layout and changes the partitions inside](doc/layout.png)
 
-**Status: release 1.2. `mcs_chan_eco` signed off; `mcs_top_eco` open on one sign-off item that the command cannot judge.**
+**Status: release 1.2 is not signed off as a whole. `mcs_chan_eco` gives SIGNOFF PASS; `mcs_top_eco` is SIGNOFF OPEN on one item that the sign-off command cannot judge.**
 Release 1.2 is the first functional change made to the frozen release
 1.1, as an ECO on its databases. Each partition's ring node gains the
 read-only register `outstanding` at address 0x11, the partition's
@@ -31,20 +31,29 @@ The top's own layout stays that of release 1.1 byte for byte.
 *Velan-MCS specification*, section 12, gives the change and its
 method, and *Velan-MCS release notes* gives what each release changed.
 
-One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of
-d1805b8 (run R26) rebuilt release 1.1 with R21's digests, built both
-ECO levels, and gave `SIGNOFF PASS mcs_chan_eco` (28 checks) and
-`SIGNOFF OPEN mcs_top_eco` (29 checks passed, open: frozen). The top's frozen check refuses its start because the
-ECO top's layout equals the 1.1 layout, so that item stands in
-`signoff/pending` with a `tool:` reason and the project's
-`top-frozen-eco` check stands in for it. The run wrote the ECO rows of
-`runs/signoff.csv`, so its `record` check wrote rather than judged.
-All 11 of the project's checks on the ECO layouts, both equivalence steps and the 44 bench runs with the copy checks passed in the same run. Release 1.1's open hold-buffer target stays open.
+One `make signoff` from a clean checkout of 258efb1 (run R28) rebuilt
+release 1.1 with R21's digests, built both ECO levels and judged them
+against the rows of record that R26 wrote. It gave `SIGNOFF PASS
+mcs_chan_eco` (29 checks). Its top sign-off had passed 22 checks and
+left only `frozen` open when this was written, with the rest of the
+run still going (R28). R26 gave `SIGNOFF OPEN mcs_top_eco` with 29
+checks passed and `frozen` open. The top's frozen check refuses
+its start because the ECO top's layout equals the 1.1 layout, so that
+item stands in `signoff/pending` with a `tool:` reason, and the
+project's `top-frozen-eco` check stands in for it. In R26 the 11
+project checks on the ECO layouts, both equivalence steps and the 44
+bench runs with the copy checks passed. The release
+bars (R27) passed the partition (29 checks) and failed the top on that
+open item alone (30 checks passed). Release 1.1's open hold-buffer
+target stays open.
 
 ## Targets of release 1.2
 
 The ECO's own targets are given below against release 1.1 (R20) and
-release 1.2. The layouts of R25 and R26 are byte for byte the same.
+release 1.2. The layouts of R25, R26 and R28 are byte for byte the
+same. The runs were made on these commits: R24 on e00b8a4, R25 on
+e00b8a4 (partition) and 1db63d3 (top), R26 on d1805b8, R27 on e10e3e4
+and R28 on 258efb1.
 
 | Target | Bound | 1.1 (R20) | 1.2 | Run, commit | State |
 |---|---|---|---|---|---|
@@ -52,7 +61,7 @@ release 1.2. The layouts of R25 and R26 are byte for byte the same.
 | Empty patch through the ECO flow | no cell but fill added, removed or moved | | none; DEF, netlists, SPEF, LEF and Liberty equal 1.1's | R24, e00b8a4 | met |
 | Start cells moved | none | | 0, and 0 resized | R25, R26 | met |
 | Cells added to the partition, fill apart | at most 263 | | 148 (18 flip-flops, 105 cone gates, 25 hold buffers), 15 removed | R25, R26 | met |
-| Partition LEF | 1.1's byte for byte | | equal | R25, R26 | met |
+| Partition LEF | 1.1's byte for byte | | equal | R25, R26, R28 | met |
 | Partition setup, func SS / TT / FF | 1.1 less at most 5 ps | +62.2 / +251.3 / +349.2 ps | +65.6 / +253.3 / +352.0 ps | R25, R26 | met |
 | Partition setup, shift SS / TT / FF | 1.1 less at most 5 ps | +1,403.2 / +1,476.9 / +1,516.8 ps | +1,403.0 / +1,476.3 / +1,516.8 ps | R25, R26 | met |
 | Partition hold, func SS / TT / FF | 1.1 less at most 5 ps | +25.3 / +19.4 / +12.7 ps | +25.3 / +19.4 / +12.8 ps | R25, R26 | met |
@@ -61,6 +70,11 @@ release 1.2. The layouts of R25 and R26 are byte for byte the same.
 | Top setup, shift SS / TT / FF | 1.1 less at most 5 ps | +705.8 / +863.0 / +949.4 ps | +701.4 / +860.5 / +948.8 ps | R25, R26 | met |
 | Top hold, func SS / TT / FF | 1.1 less at most 5 ps | +24.1 / +16.4 / +9.2 ps | +24.1 / +16.4 / +9.2 ps | R25, R26 | met |
 | Top hold, shift SS / TT / FF | 1.1 less at most 5 ps | +32.0 / +19.9 / +11.1 ps | +32.0 / +19.9 / +11.1 ps | R25, R26 | met |
+| Flat timing, setup func SS / hold func FF / hold shift FF | at least 0 | +53.8 / +7.5 / +8.4 ps | +53.8 / +7.5 / +11.0 ps | own check, R26 | met |
+| Partition `clk_ch` skew, SS | 80 ps | 15.0 ps | 14.6 ps | R25, R26 | met |
+| IR drop, partition VDD / VSS | 1% | 0.188 / 0.168% | 0.168 / 0.167% | R26 | met |
+| IR drop, top VDD / VSS | 2% | 0.751 / 0.952% | 0.746 / 0.946% | R26 | met |
+| IR drop, sum of both levels, worst rail | 3% | 1.120% | 1.113% | own check, R26 | met |
 | Lane window, each lane and corner, partition pins and top pins | within 1 ps of 1.1 | 28.5 to 31.1 ps SS, 12.5 to 15.4 ps FF | the same; largest change 0.0 ps over 34 reports | own check, R25 | met |
 | `clk_fwd` after the window's centre | 833 +/- 60 ps | 805.9 to 851.5 ps | 805.9 to 851.5 ps | own check, R25 | met |
 | Top power, throughput run | at most 115 mW | 108.6 mW *est.* | 104.8 mW *est.* | R26 | met |
@@ -69,16 +83,16 @@ release 1.2. The layouts of R25 and R26 are byte for byte the same.
 | SLVT share of all cells | 28% | 1.6% of 254,798 | 1.6% of 255,862 | own check, R25 | met |
 | Partition cells, synthesized / placed | about 24,000 | 22,782 / 26,315 | 22,739 / 26,448 | R25, R26 | met |
 | Scan chains on the ECO netlists | all 36 shift | 36 of 36 | 36 of 36; partition chains 1,822, 1,817, 1,817, 116 | own check, R25 | met |
-| Equivalence of the ECO netlist with the patched RTL's synthesis and with the patched RTL | proved | | sign-off `equiv` and `rtl` pass; eqcheck passes in two steps | R25, R26 | met |
+| Equivalence of the ECO netlist with the patched RTL's synthesis and with the patched RTL | proved | | sign-off `equiv` and `rtl` pass (R25, R26); eqcheck passes in two steps (R26) | R25, R26 | met |
 | Throughput, accepted / released per kcycle | 1,900 / 950 | 2,000 / 1,000 | 2,000 / 1,000 | R26 | met |
 | Mutants at the partition, all / control | 85% / 70% | 100% / 95% | 100% / 95% | R26 | met |
 | Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | R26 | met |
 | Coverage, partition / top, lines and branches | 90% | 100, 100 / 99.7, 99.4% | 100, 100 / 99.7, 99.4% | R26 | met |
-| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks | R26, d1805b8 | met |
-| Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed, `frozen` open | R26, d1805b8 | open: `frozen`, tool |
-| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 1,153 s, 13 of 13 steps, beside R26's top sign-off | clean clone of d1805b8 | met |
-| Release bars, `mcs_chan_eco` | | | every check passed but `record`, judged against R25's rows | worktree of d1805b8 | reported |
-| Release bars, `mcs_top_eco` | | | not run | | open |
+| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks (R26, record written); 29 checks with `record` judged (R28) | R26, R28 | met |
+| Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed, `frozen` open (R26); R28's run had not ended at this commit | R26, R28 | open: `frozen`, tool |
+| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 1,153 s on d1805b8 and 1,486 s on 7ab0549, 13 of 13 steps each, both beside a top sign-off | R26, R27 | open: over the aim under load |
+| Release bars, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 29 checks, `record` judged against R26's rows | R27 | met |
+| Release bars, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF FAIL, 30 checks passed, `frozen` failed as an open item | R27 | open: `frozen`, tool |
 
 ## Targets of release 1.1
 
@@ -167,7 +181,12 @@ at each corner and the SDC of both modes at the pins, lists each in a
 manifest and loads each once as integration would. `make lanes-eco`
 writes the 32 lane-window reports, at the partition pins and at the
 top's own ports, and judges each against release 1.1's figure for that
-lane. In R26 `make handoff-eco` ran in the clean checkout of d1805b8: the manifest names d1805b8 and R26 for all 32 views, and all 18 view steps, 18 loads, both GDS loads and both pin maps passed. `make lanes-eco` then wrote all 32 lane reports, every one passed, and no window moved from its 1.1 figure (largest change 0.0 ps). `make handoff` and `make lanes` still give the views
+lane. In R28 `make handoff-eco` ran in the clean checkout of 258efb1.
+Its manifest names 258efb1 and R28 for all 32 views, and all 18 view
+steps, 18 loads, both GDS loads and both pin maps passed. `make
+lanes-eco` then wrote all 32 lane reports, every one passed, and no
+window moved from its 1.1 figure (largest change 0.0 ps). R26 gave the
+same on d1805b8. `make handoff` and `make lanes` still give the views
 and reports of release 1.1. *Velan-MCS integration notes* is the
 block's datasheet.
 
@@ -175,21 +194,14 @@ block's datasheet.
 
 - `mcs_top_eco:frozen` (`signoff/pending`, a `tool:` row). The sign-off
   command's frozen check refuses a start equal to the final layout, and
-  the ECO top's layout is the 1.1 layout byte for byte; it cannot read
-  the layout tool's `final.odb` either. The project's `top-frozen-eco`
-  check compares the ECO top's database, DEF, netlists and parasitics
-  with R21's digests in its place. So `mcs_top_eco` is SIGNOFF OPEN,
-  not PASS, and the top of release 1.2 is not signed off by the
-  command.
-- The release bars were run on `mcs_chan_eco` only, on the layouts of
-  R25 with the full bench patch. Every check passed but `record`,
-  whose partition power row came from R25's shorter bench (2.84 mW
-  against 2.65 mW); R26 rewrote that row. The top's release run (about
-  two hours) was not run for lack of time, and it would fail on its
-  open frozen item.
-- R26 ran with `--record`, because the ECO configurations had no rows
-  of record before it, so its `record` check wrote the rows rather than
-  judged them. A later `make signoff` judges against them.
+  the ECO top's layout is the 1.1 layout byte for byte. It cannot read
+  the layout tool's `final.odb` either. Sign-off command 1.6d refused
+  both starts again in R27. The project's `top-frozen-eco` check
+  compares the ECO top's database, DEF, netlists and parasitics with
+  R21's digests in its place. So `mcs_top_eco` is SIGNOFF OPEN, not
+  PASS, and the top of release 1.2 is not signed off by the command.
+- Under the release bars (R27) the top fails on that open item alone,
+  because the bars allow none. Its release run takes about four hours.
 - Three mutants of the copy wrappers (a destination or hold register
   that loads in every cycle) survive the sign-off bench in some draws,
   one of them in the partition's default draw. They move a load earlier
@@ -203,13 +215,19 @@ block's datasheet.
   cycles, which just after `rst_ch_n` falls includes the count from
   before the reset. No 1.1 run read the count in that window.
 - The direct equivalence job from the ECO netlist to the patched RTL
-  ends without an answer (exit 2); the proof is made in two steps
-  through the patched RTL's synthesis (`tools/README.rst`).
+  ends without an answer (exit 2), in four attempts of up to 1,200 s
+  (R27). The proof is made in two steps through the patched RTL's
+  synthesis (*Tools*, section 2, in `tools/`).
 - Hold repair in the ECO mends only the ends that miss the margin,
   because the full repair added 238 buffers to unchanged paths.
-  *Velan-MCS interface* leaves open at which rise `parity_errors`
-  counts a bad word, and the bench allows three rises. A command and a
-  credit at the same rise with `outstanding` at zero is unchecked.
+- *Velan-MCS interface* leaves open at which rise `parity_errors`
+  counts a bad word, and the bench allows three rises.
+- A command and a credit at the same rise with `outstanding` at zero
+  is unchecked, because a back end returns a credit only for a command
+  that it received.
+- `make signoff-1.1` was not run whole after R21. Its partition half
+  passed on the rebuilt 1.1 partition in R27 (28 checks), and its top
+  half, about three hours, was not run.
 
 - The top holds 3,320 hold buffers against the 1.1 target of 1,500
   (`signoff/pending`, row `top_hold_buffers`). Three attempts in R19
@@ -275,8 +293,8 @@ in `tools/README.rst`.
 
 Release 1.2 is built from this checkout. Release 1.1's sources and
 layout scripts are those of this checkout too, and make rebuilds its
-layouts byte for byte, so `make signoff-1.1` still runs its own
-sign-off as R21 did, and `git checkout acf7f72` gives its release
+layouts byte for byte (R28), so `make signoff-1.1` runs its own
+sign-off on them, and `git checkout acf7f72` gives its release
 commit. Release 1.0 is built with `git checkout f6098a1` and
 `make signoff`, as R17 did.
 
