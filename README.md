@@ -225,6 +225,9 @@ block's datasheet.
 - A command and a credit at the same rise with `outstanding` at zero
   is unchecked, because a back end returns a credit only for a command
   that it received.
+- CI took 1,486 s in R27 beside a top sign-off, over the 20-minute
+  aim, against 1,153 s in R26 under a like load. Its bench steps of the
+  ECO configurations take most of it.
 - `make signoff-1.1` was not run whole after R21. Its partition half
   passed on the rebuilt 1.1 partition in R27 (28 checks), and its top
   half, about three hours, was not run.
