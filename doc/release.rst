@@ -15,10 +15,9 @@ address 0x11 of each partition, made as a functional ECO on the
 databases of release 1.1. Release 1.2 is not signed off as a whole.
 One ``make
 signoff`` from a clean checkout of 258efb1 (R28) gave ``SIGNOFF PASS
-mcs_chan_eco`` (29 checks), judging the rows of record that R26
-wrote. The top gave ``SIGNOFF OPEN mcs_top_eco`` in R26, with 29 checks
-passed and ``frozen`` open, and R28's top run had not ended when these
-notes were written. The release bars (R27) passed the partition and failed the
+mcs_chan_eco`` (29 checks) and ``SIGNOFF OPEN mcs_top_eco`` (30
+checks passed, open: frozen), judging the rows of record that R26
+wrote. The release bars (R27) passed the partition and failed the
 top on its open frozen item alone.
 
 1.1 What changed and why
@@ -86,7 +85,7 @@ Partition chains 4 + 4i, 7 + 4i    1,816 and 110              1,822 and 116
 Partition clock slew               31.5 ps                    37.0 ps
 Top power, estimate                108.6 mW                   104.8 mW
 Partition sign-off                 PASS, 27 checks            PASS, 29 checks (R28)
-Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 29 checks passed, `frozen` open
+Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 30 checks passed, ``frozen`` open (R28)
 =================================  =========================  =========================
 
 1.4 Release bars

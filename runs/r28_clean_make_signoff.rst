@@ -29,8 +29,8 @@ Step                                        Minutes   Result
 ECO partition and top, views, GDS           5         built
 1.1 digests against R21 again               0         20 of 20 equal
 ``mcs_chan_eco`` sign-off, -j 7             20        SIGNOFF PASS, 29 checks, ``record`` judged
-``mcs_top_eco`` sign-off, -j 7              over 200  22 checks passed, ``frozen`` open, still running
-own checks, equivalence, bound copy checks  --        not reached
+``mcs_top_eco`` sign-off, -j 7              232       SIGNOFF OPEN, 30 passed, ``frozen`` open
+own checks, equivalence, bound copy checks  4         11 of 11, both proofs, 44 runs pass
 ==========================================  ========  ================================================
 
 .. code-block:: text
@@ -41,6 +41,10 @@ own checks, equivalence, bound copy checks  --        not reached
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mcs_chan_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    OPEN  frozen       0 of 1 items passed, 84 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN mcs_top_eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+   11 passed, 0 failed
+   [eqcheck] Verdict: EQUIVALENT (exit 0), both steps
 
 The final databases, DEF, netlists, parasitics, LEF and Liberty views
 of both 1.1 levels and both ECO levels, 36 files, came out byte for
@@ -64,12 +68,8 @@ passed. All 32 lane reports passed and none moved from release 1.1.
 3. Not run
 ==========
 
-- When this record was written the top's sign-off had run for over
-  three hours. Its checks of clocks, constraints, exceptions, routing,
-  IR and macros, and the ``levels``, ``goals`` and ``record`` checks,
-  had not reported, so R28 gives no verdict for ``mcs_top_eco``. R27's
-  release run judged the same top layout against the same rows and
-  passed all of them but ``frozen``.
-- The own checks, the ECO equivalence and the bound copy checks come
-  after the top's sign-off in ``make signoff`` and were not reached.
-  R26 ran them on the same files.
+The run took 4 h 38 min. The top's timing audits at SS ran single
+threaded for over an hour each, beside R27's release run. The top's
+setup (+71.8 ps func SS) and hold (+9.2 ps func FF), area and power
+(104.8 mW) equal R26's. The empty-patch flow was not run again (R24
+ran it), and the release bars ran in R27 on the same files.

@@ -34,15 +34,13 @@ method, and *Velan-MCS release notes* gives what each release changed.
 One `make signoff` from a clean checkout of 258efb1 (run R28) rebuilt
 release 1.1 with R21's digests, built both ECO levels and judged them
 against the rows of record that R26 wrote. It gave `SIGNOFF PASS
-mcs_chan_eco` (29 checks). Its top sign-off had passed 22 checks and
-left only `frozen` open when this was written, with the rest of the
-run still going (R28). R26 gave `SIGNOFF OPEN mcs_top_eco` with 29
-checks passed and `frozen` open. The top's frozen check refuses
+mcs_chan_eco` (29 checks) and `SIGNOFF OPEN mcs_top_eco` (30 checks
+passed, open: frozen), with both `record` checks passing. The top's frozen check refuses
 its start because the ECO top's layout equals the 1.1 layout, so that
 item stands in `signoff/pending` with a `tool:` reason, and the
-project's `top-frozen-eco` check stands in for it. In R26 the 11
-project checks on the ECO layouts, both equivalence steps and the 44
-bench runs with the copy checks passed. The release
+project's `top-frozen-eco` check stands in for it. All 11 project
+checks on the ECO layouts, both equivalence steps and the 44 bench
+runs with the copy checks passed in the same run (4 h 38 min). The release
 bars (R27) passed the partition (29 checks) and failed the top on that
 open item alone (30 checks passed). Release 1.1's open hold-buffer
 target stays open.
@@ -89,7 +87,7 @@ and R28 on 258efb1.
 | Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | R26 | met |
 | Coverage, partition / top, lines and branches | 90% | 100, 100 / 99.7, 99.4% | 100, 100 / 99.7, 99.4% | R26 | met |
 | Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks (R26, record written); 29 checks with `record` judged (R28) | R26, R28 | met |
-| Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed, `frozen` open (R26); R28's run had not ended at this commit | R26, R28 | open: `frozen`, tool |
+| Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed (R26, record written); 30 checks passed with `record` judged, `frozen` open (R28) | R26, R28 | open: `frozen`, tool |
 | CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 1,153 s on d1805b8 and 1,486 s on 7ab0549, 13 of 13 steps each, both beside a top sign-off | R26, R27 | open: over the aim under load |
 | Release bars, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 29 checks, `record` judged against R26's rows | R27 | met |
 | Release bars, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF FAIL, 30 checks passed, `frozen` failed as an open item | R27 | open: `frozen`, tool |
