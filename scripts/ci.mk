@@ -9,56 +9,72 @@ EQUIVALENCE_DIR := $(CI_DIR)/equivalence
 
 include tools/equivalence.mk
 
-# Run in this order. Each step reads what the steps before it built,
-# and a failed step does not stop the ones after it.
-CI_STEPS := \
-    ci-sim \
-    ci-sim-chan \
+# Two lanes run side by side: the benches and sign-off source checks
+# in one, the partition's flow and the early checks in the other. In a
+# lane each step reads what the steps before it built, and a failed
+# step does not stop the ones after it. The thread counts keep the two
+# lanes within the machine's 15 cores.
+CI_BENCH_STEPS := \
     ci-bench-top-eco \
     ci-bench-chan-eco \
+    ci-sim-chan
+
+CI_FLOW_STEPS := \
     ci-flow-chan \
     ci-stage-chan \
     ci-equivalence-chan \
     ci-equivalence-fault \
     ci-early-chan \
+    ci-floorplan-chan \
+    ci-floorplan-fault \
     ci-synth-top \
     ci-early-top \
-    ci-floorplan-chan \
-    ci-floorplan-fault
+    ci-sim
+
+CI_STEPS := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
 # Steps run in a make of their own, which reads this file too until
 # the Makefile includes it
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l scripts/ci.mk Makefile),,-f scripts/ci.mk)
 
+# Runs the steps of one lane and appends a verdict line for each
+ci_lane = for step in $(1); do \
+	    start=$$(date +%s); \
+	    if $(CI_MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        verdict=PASS; \
+	    elif grep -q "^$${step\#ci-} " signoff/pending 2>/dev/null; then \
+	        verdict=LISTED; \
+	    else \
+	        verdict=FAIL; \
+	    fi; \
+	    echo "$$verdict  $$step ($$(( $$(date +%s) - start )) s, $(CI_DIR)/$$step.log)" | tee -a $(CI_DIR)/verdicts; \
+	    if [ $$verdict != PASS ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/        /'; fi; \
+	done
+
 .PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; listed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(CI_MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=PASS; \
-	    elif grep -q "^$${step#ci-} " signoff/pending 2>/dev/null; then \
-	        listed=$$((listed + 1)); verdict=LISTED; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; \
-	    fi; \
-	    echo "$$verdict  $$step ($$(( $$(date +%s) - start )) s, $(CI_DIR)/$$step.log)"; \
-	    if [ $$verdict != PASS ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/        /'; fi; \
-	done; \
+	@rm -f $(CI_DIR)/verdicts; start=$$(date +%s); \
+	( $(call ci_lane,$(CI_BENCH_STEPS)) ) & bench=$$!; \
+	( $(call ci_lane,$(CI_FLOW_STEPS)) ) & flow=$$!; \
+	wait $$bench; wait $$flow; \
+	passed=$$(grep -c '^PASS ' $(CI_DIR)/verdicts); \
+	listed=$$(grep -c '^LISTED ' $(CI_DIR)/verdicts); \
+	failed=$$(grep -c '^FAIL ' $(CI_DIR)/verdicts); \
+	missing=$$(( $(words $(CI_STEPS)) - passed - listed - failed )); \
 	echo "$$listed failed steps are listed misses in signoff/pending"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$failed failed, $$missing without a verdict, in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$missing -eq 0
 
 # ==================================================================
 # Benches in the project's simulator
 # ==================================================================
 
 ci-sim:
-	$(MAKE) --no-print-directory sim BENCH_DIR=$(CI_DIR)/bench
+	$(MAKE) --no-print-directory sim BENCH_DIR=$(CI_DIR)/bench THREADS=$(CI_THREADS)
 
 ci-sim-chan:
-	$(MAKE) --no-print-directory sim-chan CHAN_BENCH_DIR=$(CI_DIR)/bench_chan
+	$(MAKE) --no-print-directory sim-chan CHAN_BENCH_DIR=$(CI_DIR)/bench_chan THREADS=1
 
 # ==================================================================
 # Sign-off on the sources
@@ -66,9 +82,10 @@ ci-sim-chan:
 
 # Coverage joined at RTL freeze. Both levels draw their own mutants,
 # the top over every module and the partition inside one copy. The
-# draws take most of the time, so they get nearly every core.
+# draws take most of the time, so they get every core that the flow
+# lane leaves.
 SIGNOFF_SOURCES    := lock,design,bench,coverage,mutants
-CI_SIGNOFF_THREADS ?= 14
+CI_SIGNOFF_THREADS ?= 10
 
 # Release 1.2's configurations run on the patched copy of the sources.
 # The 1.1 configurations' source checks left CI with release 1.2,
