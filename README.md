@@ -88,7 +88,7 @@ and R28 on 258efb1.
 | Coverage, partition / top, lines and branches | 90% | 100, 100 / 99.7, 99.4% | 100, 100 / 99.7, 99.4% | R26 | met |
 | Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks (R26, record written); 29 checks with `record` judged (R28) | R26, R28 | met |
 | Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed (R26, record written); 30 checks passed with `record` judged, `frozen` open (R28) | R26, R28 | open: `frozen`, tool |
-| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 1,153 s on d1805b8 and 1,486 s on 7ab0549, 13 of 13 steps each, both beside a top sign-off | R26, R27 | open: over the aim under load |
+| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 892 s, 13 of 13 steps in two lanes (1,153 s and 1,486 s one step after another in R26 and R27, beside a top sign-off) | R29, c284057 | met |
 | Release bars, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 29 checks, `record` judged against R26's rows | R27 | met |
 | Release bars, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF FAIL, 30 checks passed, `frozen` failed as an open item | R27 | open: `frozen`, tool |
 
@@ -224,8 +224,10 @@ block's datasheet.
   is unchecked, because a back end returns a credit only for a command
   that it received.
 - CI took 1,486 s in R27 beside a top sign-off, over the 20-minute
-  aim, against 1,153 s in R26 under a like load. Its bench steps of the
-  ECO configurations take most of it.
+  aim. Since c284057 its steps run in two lanes, and a clean clone
+  passed in 892 s (R29) with the machine otherwise idle. The top ECO's
+  mutants (655 s) bound that time, and CI was not timed beside a
+  top sign-off again.
 - `make signoff-1.1` was not run whole after R21. Its partition half
   passed on the rebuilt 1.1 partition in R27 (28 checks), and its top
   half, about three hours, was not run.
@@ -336,7 +338,10 @@ the partition first.
 CI runs the lock, design, bench, coverage and mutant checks of the two
 ECO configurations on the patched copy (`ci-bench-chan-eco`,
 `ci-bench-top-eco`), besides the bench runs, the partition's flow to
-global placement, its equivalence and the floorplan checks. The 1.1
+global placement, its equivalence and the floorplan checks. The source
+checks run in one lane at 10 threads, beside a lane that holds the
+flow, the early checks at four threads and the top's bench, and each
+lane keeps its steps in order. The 1.1
 configurations' source checks left CI with release 1.2, because their
 RTL, bench and model are locked and unchanged (`make ci-bench-chan
 ci-bench-top` runs them).
