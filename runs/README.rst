@@ -70,6 +70,8 @@ R27     e10e3e4  mcs_top   ECO release bars     +71.8   0      +9.2    --       
 R27     258efb1  mcs_chan  1.1 sign-off         +62.2   0      +12.7   --        0      4,218     r27_release_bars_eco.rst
 R28     258efb1  mcs_chan  ECO sign-off, clean  +65.6   0      +10.4   --        0      4,232     r28_clean_make_signoff.rst
 R28     258efb1  mcs_top   ECO sign-off, clean  +71.8   0      +9.2    --        0      6,907     r28_clean_make_signoff.rst
+R29     c284057  mcs_chan  1.1 sign-off         +62.2   0      +12.7   --        0      4,218     r29_ci_lanes_and_1_1_signoff.rst
+R29     c284057  mcs_top   1.1 sign-off         +71.8   0      +9.2    --        0      6,907     r29_ci_lanes_and_1_1_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -107,5 +109,7 @@ signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of d1805b8.
 R26's release row ran the partition's release bars on R25's layouts.
 R27 ran the release bars of both ECO levels on R26's layouts, and the
 1.1 partition's sign-off at 258efb1. R28 is one ``make signoff`` from a
-clean checkout of 258efb1, which judged the rows of R26. The partition's hold in R25 to R28 is that of
-shift mode at FF.
+clean checkout of 258efb1, which judged the rows of R26. The
+partition's hold in R25 to R28 is that of shift mode at FF. R29 ran
+release 1.1's whole sign-off on its layouts, rebuilt on a new machine
+with R21's digests, and timed CI in two lanes.

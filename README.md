@@ -88,7 +88,7 @@ and R28 on 258efb1.
 | Coverage, partition / top, lines and branches | 90% | 100, 100 / 99.7, 99.4% | 100, 100 / 99.7, 99.4% | R26 | met |
 | Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks (R26, record written); 29 checks with `record` judged (R28) | R26, R28 | met |
 | Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed (R26, record written); 30 checks passed with `record` judged, `frozen` open (R28) | R26, R28 | open: `frozen`, tool |
-| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 892 s, 13 of 13 steps in two lanes (1,153 s and 1,486 s one step after another in R26 and R27, beside a top sign-off) | R29, c284057 | met |
+| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 892 s idle and 842 s beside one sign-off thread, 13 of 13 steps in two lanes (1,153 s and 1,486 s one step after another in R26 and R27, beside a top sign-off) | R29, c284057 and 1a63b61 | met |
 | Release bars, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 29 checks, `record` judged against R26's rows | R27 | met |
 | Release bars, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF FAIL, 30 checks passed, `frozen` failed as an open item | R27 | open: `frozen`, tool |
 
@@ -224,13 +224,15 @@ block's datasheet.
   is unchecked, because a back end returns a credit only for a command
   that it received.
 - CI took 1,486 s in R27 beside a top sign-off, over the 20-minute
-  aim. Since c284057 its steps run in two lanes, and a clean clone
-  passed in 892 s (R29) with the machine otherwise idle. The top ECO's
-  mutants (655 s) bound that time, and CI was not timed beside a
-  top sign-off again.
-- `make signoff-1.1` was not run whole after R21. Its partition half
-  passed on the rebuilt 1.1 partition in R27 (28 checks), and its top
-  half, about three hours, was not run.
+  aim. Since c284057 its steps run in two lanes. A clean clone passed
+  in 892 s with the machine otherwise idle, and one of 1a63b61 in 842 s
+  beside a top sign-off's single-threaded timing audit (R29). The top
+  ECO's mutants (about 650 s) bound that time. CI was not timed beside
+  a sign-off that takes many cores, as R26 and R27 were.
+- `make signoff-1.1` ran whole in R29 on 1.1 layouts rebuilt with
+  R21's digests, and gave SIGNOFF PASS for `mcs_chan` (28 checks) and
+  `mcs_top` (30 checks), with all eight own checks passing. It ran in
+  a working tree, not a clean checkout.
 
 - The top holds 3,320 hold buffers against the 1.1 target of 1,500
   (`signoff/pending`, row `top_hold_buffers`). Three attempts in R19
@@ -296,9 +298,9 @@ in `tools/README.rst`.
 
 Release 1.2 is built from this checkout. Release 1.1's sources and
 layout scripts are those of this checkout too, and make rebuilds its
-layouts byte for byte (R28), so `make signoff-1.1` runs its own
-sign-off on them, and `git checkout acf7f72` gives its release
-commit. Release 1.0 is built with `git checkout f6098a1` and
+layouts byte for byte (R28, R29), so `make signoff-1.1` runs its own
+sign-off on them (SIGNOFF PASS at both levels in R29), and `git
+checkout acf7f72` gives its release commit. Release 1.0 is built with `git checkout f6098a1` and
 `make signoff`, as R17 did.
 
 | Command | Result |
