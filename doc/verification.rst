@@ -752,7 +752,10 @@ idle and lost credits          an idle lane reads 0, and a lane that lost credit
 lane reset held                from 16 cycles after ``rst_ch<i>_n`` falls, both counts
                                read 0 for as long as the reset lasts
 ring reset held                the first read after ``rst_ring_n`` held for 100 cycles
-                               under traffic is within the age bound
+                               under traffic is within the age bound (release 1.3:
+                               or zero, when its answer leaves within 8 cycles of
+                               the end of the reset, and a second read 9 cycles
+                               after the end is within the age bound)
 resets across the handshake    16 subchannel resets over the copy loop, each read in the
                                first ring cycle after it ends
 count copy check               bound into every counter copy: the held value is stable
@@ -778,3 +781,76 @@ its single control survivor. With the seeds 2 and 3 the top's bench
 alone catches 76.7% and 80% of the partition's 30 mutants, below the
 release bar of 85%, and the partition's own bench lifts them to 100%
 and 93.3%.
+
+10. Release 1.3 bench
+=====================
+
+The bench and model of release 1.3 add ``eco/bench_1_3.patch`` to those
+of release 1.2. The patch was written from *Velan-MCS interface*,
+sections 7 to 10, and *Velan-MCS specification*, sections 4 and 9, by
+an author other than the RTL's. Each new run below failed on the RTL of
+release 1.2 and passes on that of 1.3.
+
+==================  =========  ===================================================
+Run                 Bench      Stimulus and checks
+==================  =========  ===================================================
+config_copy         partition  ``credit_init`` 3, ``hit_cost`` 5, ``miss_cost`` 40
+                               and ``hold_cycles`` 9, traffic to every bank with
+                               credits returned 10 to 30 cycles late, then
+                               ``rst_ring_n`` low for 6 ring cycles in mid-traffic
+                               and one write of ``hit_cost``. No more than 3
+                               commands may be outstanding, and no bank may be
+                               picked again within 9 cycles.
+config_copy         top        the same on all eight lanes with ``hold_cycles`` 11
+                               and every lane's ``hit_cost`` written again
+batch_order         partition  four orders of one bank's rows and of two banks,
+                               each queued with the banks not ready and released
+                               at once, against the batch rule of *Velan-MCS
+                               interface*, section 10
+vt_release          partition  three rounds of bursts stamped within 4,096 of the
+                               last ``vt``, each released whole. Every message's
+                               ``vt`` must be the largest released finish time,
+                               held to at most 4,095 above the least finish time
+                               still pending.
+discard_copy        top        160 core resets of six cycles at random phases with
+                               discard count copies in flight, and reads through
+                               the resets, with the count load check bound in
+==================  =========  ===================================================
+
+The count load check (``tb/mcs_count_load_check.sv``) is bound into
+every counter copy. It fails when the held value changes within one
+source clock period of a load, and sets a load aside that the
+destination's reset follows within three cycles. The partition's port
+checker now keys each request by its own finish time, lets the open
+row win a tie, and bounds the virtual time by the largest finish time
+released up to each message.
+
+The sign-off benches hold twelve runs each, so the new runs run in
+``make sim-eco`` with the bound checks, and in CI.
+
+The patch also moves the ``workload`` run's figure to the steady state.
+After 3,000 core cycles of warm-up it counts three windows of 1,000
+core cycles, prints each as a ``WINDOW`` line, and prints the worst as
+``accepted_per_kcycle``. Before, it counted 600 cycles after 100 of
+warm-up, which ends before the first scrub stall (*Velan-MCS
+specification*, section 3.3). The windows on the RTL of release 1.3
+are given below, each seed a run of its own (``+seed``). The sign-off
+bench takes the default seed, 1.
+
+====  ========  ========  ========  =====
+Seed  Window 0  Window 1  Window 2  Worst
+====  ========  ========  ========  =====
+1     1,570     1,611     1,963     1,570
+2     1,074     1,894     1,279     1,074
+3     1,872     1,528     1,863     1,528
+4     1,501     1,269     1,218     1,218
+====  ========  ========  ========  =====
+
+Only slices 3 and 7 stall. They carry thread 255, which the bench
+gives stride 255, one from each link. Their VT moves about 6,000 in a
+scrub pass of about 1,370 core cycles at full load, so the stall rule
+trips every 1,500 to 2,000 cycles and holds their intake for 330 to
+560 cycles. Within 15 to 30 cycles the link buffer is full of requests
+for the stalled slice, and the link stops. In every window the
+requests lost on a link equal its stalled slice's stall cycles less
+about 15. The run takes about 8.5 s in Verilator, against 2 s before.
