@@ -159,14 +159,16 @@ synth-top: $(TOP)/synth.v
 include flow/top.mk
 
 # ==================================================================
-# Release 1.2 ECO
+# Release 1.3
 # ==================================================================
 
-# The ECO's own rules read the 1.1 layouts and write only to
-# build/mcs_chan_eco and build/mcs_top_eco. No 1.1 rule names them.
+# The patched copy of the sources and the release tree, which lays both
+# levels out again with the 1.1 flow. No 1.1 rule names their folders.
+# Release 1.2's ECO rules (flow/patch.mk, flow/patch_top.mk) and checks
+# (scripts/eco_checks.mk) stay in the tree for its commit, and are not
+# included.
 include flow/patch_source.mk
-include flow/patch.mk
-include flow/patch_top.mk
+include flow/release.mk
 
 # ==================================================================
 # Bench on the RTL
@@ -229,11 +231,16 @@ sim-chan:
 	    $(call run_bench,$(CHAN_BENCH_DIR),$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; $(judge_run); \
 	done; exit $$failed
 
-# Release 1.2's bench runs on the patched copy, with the count copy and
-# configuration copy checks bound into every copy. Those checks reach
-# inside the design, which the sign-off bench may not, so they run here.
-ECO_BENCH_DIR    := $(CURDIR)/build/bench_eco
-ECO_BENCH_CHECKS := tb/mcs_count_copy_check.sv tb/mcs_config_copy_age.sv
+# The release's bench runs on the patched copy, with the count copy,
+# configuration copy and count load checks bound into every copy. Those
+# checks reach inside the design, which the sign-off bench may not, so
+# they run here. The runs that release 1.3 added need its RTL and bench,
+# and the sign-off benches are full at twelve runs, so they run here
+# alone.
+ECO_BENCH_DIR    ?= $(CURDIR)/build/bench_eco
+ECO_BENCH_CHECKS := tb/mcs_count_copy_check.sv tb/mcs_config_copy_age.sv tb/mcs_count_load_check.sv
+ECO_CHAN_RUNS    := config_copy batch_order vt_release
+ECO_TOP_RUNS     := config_copy discard_copy
 
 # The bound checks print one COPY line for each copy with its count of
 # faults, which the run's own verdict leaves out
@@ -243,14 +250,14 @@ judge_eco_run = $(judge_run); \
 	grep -q '^COPY ' $$log || { echo "$$args: no copy check line"; failed=1; }
 
 .PHONY: sim-eco
-sim-eco: $(CHAN_ECO)/src/copied
+sim-eco: $(ECO_SOURCE)/copied
 	@mkdir -p $(ECO_BENCH_DIR)/chan $(ECO_BENCH_DIR)/top $(ECO_BENCH_DIR)/skew
-	@cd $(CHAN_ECO)/src && failed=0; \
-	for run in $(CHAN_BENCH_RUNS); do \
+	@cd $(ECO_SOURCE) && failed=0; \
+	for run in $(CHAN_BENCH_RUNS) $(ECO_CHAN_RUNS); do \
 	    $(call run_args,$(ECO_BENCH_CHECKS)); $(call run_log,$(ECO_BENCH_DIR)/chan,); \
 	    $(call run_bench,$(ECO_BENCH_DIR)/chan,$$args,tb/mcs_chan_tb.f,mcs_chan_tb) > $$log 2>&1; $(judge_eco_run); \
 	done; \
-	for run in $(BENCH_RUNS) $(REVIEW_RUNS); do \
+	for run in $(BENCH_RUNS) $(REVIEW_RUNS) $(ECO_TOP_RUNS); do \
 	    $(call run_args,+period_ns=1.176 $(ECO_BENCH_CHECKS)); $(call run_log,$(ECO_BENCH_DIR)/top,_top); \
 	    $(call run_bench,$(ECO_BENCH_DIR)/top,$$args) > $$log 2>&1; $(judge_eco_run); \
 	done; \
@@ -272,13 +279,13 @@ ECO_BENCH_FAULTS := count_age_short:model/mcs_model_pkg.sv:workload \
                     config_copy_load_always:rtl/common/mcs_cfg_cdc.sv:miss_only
 
 .PHONY: sim-eco-fault
-sim-eco-fault: $(CHAN_ECO)/src/copied
+sim-eco-fault: $(ECO_SOURCE)/copied
 	@failed=0; for entry in $(ECO_BENCH_FAULTS); do \
 	    case=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; run=$${rest#*:}; \
 	    copy=$(ECO_BENCH_DIR)/faults/$$case; rm -rf $$copy; mkdir -p $$copy; \
-	    cp -r $(CHAN_ECO)/src/rtl $(CHAN_ECO)/src/tb $(CHAN_ECO)/src/model $$copy/; \
-	    sed -f tests/cases/$$case.sed $(CHAN_ECO)/src/$$file > $$copy/$$file; \
-	    if cmp -s $(CHAN_ECO)/src/$$file $$copy/$$file; then echo "FAIL  $$case changed nothing"; failed=1; continue; fi; \
+	    cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $$copy/; \
+	    sed -f tests/cases/$$case.sed $(ECO_SOURCE)/$$file > $$copy/$$file; \
+	    if cmp -s $(ECO_SOURCE)/$$file $$copy/$$file; then echo "FAIL  $$case changed nothing"; failed=1; continue; fi; \
 	    $(call run_args,$(ECO_BENCH_CHECKS)); log=$$copy/$$run.log; \
 	    ( cd $$copy && $(call run_bench,$$copy,$$args,tb/mcs_chan_tb.f,mcs_chan_tb) ) > $$log 2>&1; status=$$?; \
 	    if { [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log; } || grep -qE $(copy_faults) $$log; then \
@@ -305,24 +312,21 @@ include formal/proof.mk
 include scripts/ci.mk
 -include scripts/checks.mk
 include scripts/handoff.mk
-include scripts/eco_checks.mk
 
 # ==================================================================
 # Sign-off of every level
 # ==================================================================
 
-# Rebuilds both levels to GDS, runs the sign-off command on each, the
-# partition first, and then the project's own checks. With make -j2 the
-# partition's run goes side by side with the top's layout. The two
-# sign-off runs never overlap, because each needs much of the machine's
-# memory.
+# Rebuilds both levels to GDS, runs the sign-off command on each, and
+# then the project's own checks. Release 1.3's two sign-off runs go side
+# by side, each with SIGNOFF_THREADS, because the top's takes hours.
 SIGNOFF_THREADS ?= 7
 
 # Extra options of every sign-off run, such as -D stage=detail_place
 SIGNOFF_OPTIONS ?=
 
 # Each recipe prints the verdict line and ends with the command's own
-# status, so that a failing partition stops the top and the own checks.
+# status, so that a failing level stops the own checks.
 # SIGNOFF OPEN and PARTIAL exit 0 and let the next level go on.
 # $(call signoff_level,LEVEL,OPTIONS,LOG)
 define signoff_level
@@ -343,22 +347,19 @@ signoff-chan: chan
 signoff-top: top | signoff-chan
 	$(call signoff_level,mcs_top,,build/signoff_mcs_top.log)
 
-# Release 1.2. The frozen 1.1 layouts are rebuilt and checked against
-# the digests of R21, before the ECO levels are built and again after,
-# and then both ECO configurations are signed off, the partition
-# first, and the project's checks run on the ECO layouts, with the
-# ECO partition's equivalence and the benches with the copy checks.
-# Both sign-off targets go to one make, because the top's order-only
-# prerequisite would sign the partition off again in a make of its own.
+# Release 1.3. The frozen 1.1 layouts are rebuilt beside the release
+# tree's layouts of both levels, which write only under their own
+# folder, and then checked against the digests of R21. Both release
+# configurations are then signed off side by side, and the project's
+# checks run on the new layouts, with the partition's equivalence and
+# the benches with the copy checks.
 FROZEN_DIGESTS := runs/r21_digests.sha256
 
 .PHONY: signoff signoff-chan-eco signoff-top-eco frozen-digests frozen-digests-fault
 signoff:
-	$(MAKE) --no-print-directory chan top
+	$(MAKE) --no-print-directory -j2 chan top chan-eco top-eco
 	$(MAKE) --no-print-directory frozen-digests
-	$(MAKE) --no-print-directory chan-eco top-eco
-	$(MAKE) --no-print-directory frozen-digests
-	$(MAKE) --no-print-directory signoff-chan-eco signoff-top-eco
+	$(MAKE) --no-print-directory -j2 signoff-chan-eco signoff-top-eco
 	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory eqcheck-chan-eco sim-eco
 
@@ -381,7 +382,7 @@ frozen-digests-fault:
 signoff-chan-eco: chan-eco
 	$(call signoff_level,mcs_chan_eco,,build/signoff_mcs_chan_eco.log)
 
-signoff-top-eco: top-eco | signoff-chan-eco
+signoff-top-eco: top-eco
 	$(call signoff_level,mcs_top_eco,,build/signoff_mcs_top_eco.log)
 
 # ==================================================================

@@ -1,25 +1,26 @@
 # ------------------------------------------------------------------
 # patch_source.mk
-# Patched copy of the sources for release 1.2
+# Patched copy of the sources of the releases after 1.1
 # ------------------------------------------------------------------
 
 # The 1.1 sources stay as they are. Every patch in eco/ is applied in
-# name order to a copy under the partition's ECO folder, which the ECO
-# synthesis, the ECO sign-off configurations and CI read.
-CHAN_ECO       ?= build/mcs_chan_eco
+# name order to a copy, which the release tree, the sign-off
+# configurations of the release and CI read.
+ECO_SOURCE       ?= build/mcs_chan_eco/src
+ECO_SOURCE_STAMP := $(ECO_SOURCE).stamp
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_DIRS := rtl tb model
 ECO_SOURCES    := $(shell find $(ECO_SOURCE_DIRS) -type f | LC_ALL=C sort)
 
-$(CHAN_ECO)/src.stamp: FORCE
+$(ECO_SOURCE_STAMP): FORCE
 	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) flow/patch_source.mk,patch -p1)
 
-$(CHAN_ECO)/src/copied: $(CHAN_ECO)/src.stamp
-	rm -rf $(CHAN_ECO)/src
-	mkdir -p $(CHAN_ECO)/src
-	cp -r $(ECO_SOURCE_DIRS) $(CHAN_ECO)/src/
-	$(foreach file,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(CHAN_ECO)/src < $(file) &&) true
+$(ECO_SOURCE)/copied: $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
+	$(foreach file,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $(file) &&) true
 	touch $@
 
 .PHONY: eco-source
-eco-source: $(CHAN_ECO)/src/copied
+eco-source: $(ECO_SOURCE)/copied

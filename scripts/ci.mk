@@ -9,27 +9,28 @@ EQUIVALENCE_DIR := $(CI_DIR)/equivalence
 
 include tools/equivalence.mk
 
-# Two lanes run side by side: the benches and sign-off source checks
-# in one, the partition's flow and the early checks in the other. In a
+# Two lanes run side by side: the sign-off source checks in one, the
+# partition's flow, the early checks and the benches in the other. In a
 # lane each step reads what the steps before it built, and a failed
 # step does not stop the ones after it. The thread counts keep the two
-# lanes within the machine's 15 cores.
+# lanes within the machine's 15 cores. Both lanes check the release
+# that ships: the flow steps named ci-tree-* run the step of that name
+# in the release tree, on the patched sources.
 CI_BENCH_STEPS := \
     ci-bench-top-eco \
-    ci-bench-chan-eco \
-    ci-sim-chan
+    ci-bench-chan-eco
 
 CI_FLOW_STEPS := \
-    ci-flow-chan \
-    ci-stage-chan \
-    ci-equivalence-chan \
-    ci-equivalence-fault \
-    ci-early-chan \
-    ci-floorplan-chan \
-    ci-floorplan-fault \
-    ci-synth-top \
-    ci-early-top \
-    ci-sim
+    ci-tree-flow-chan \
+    ci-tree-stage-chan \
+    ci-tree-equivalence-chan \
+    ci-tree-equivalence-fault \
+    ci-early-chan-eco \
+    ci-tree-floorplan-chan \
+    ci-tree-floorplan-fault \
+    ci-tree-synth-top \
+    ci-early-top-eco \
+    ci-sim-eco
 
 CI_STEPS := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
@@ -51,10 +52,11 @@ ci_lane = for step in $(1); do \
 	    if [ $$verdict != PASS ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/        /'; fi; \
 	done
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(filter-out ci-tree-%,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/verdicts; start=$$(date +%s); \
+	$(CI_MAKE) release-tree > $(CI_DIR)/release_tree.log 2>&1 || { cat $(CI_DIR)/release_tree.log; exit 1; }; \
 	( $(call ci_lane,$(CI_BENCH_STEPS)) ) & bench=$$!; \
 	( $(call ci_lane,$(CI_FLOW_STEPS)) ) & flow=$$!; \
 	wait $$bench; wait $$flow; \
@@ -76,6 +78,19 @@ ci-sim:
 ci-sim-chan:
 	$(MAKE) --no-print-directory sim-chan CHAN_BENCH_DIR=$(CI_DIR)/bench_chan THREADS=1
 
+# Every run of both benches on the patched sources, with the copy checks
+ci-sim-eco:
+	$(MAKE) --no-print-directory sim-eco ECO_BENCH_DIR=$(abspath $(CI_DIR))/bench_eco THREADS=$(CI_THREADS)
+
+# ==================================================================
+# Steps in the release tree
+# ==================================================================
+
+# The step of the same name without "tree-", run by the tree's make
+# with CI's folder and thread count
+ci-tree-%: $(RELEASE_TREE)/copied
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) CI_DIR=$(abspath $(CI_DIR)) CI_THREADS=$(CI_THREADS) ci-$*
+
 # ==================================================================
 # Sign-off on the sources
 # ==================================================================
@@ -87,10 +102,10 @@ ci-sim-chan:
 SIGNOFF_SOURCES    := lock,design,bench,coverage,mutants
 CI_SIGNOFF_THREADS ?= 10
 
-# Release 1.2's configurations run on the patched copy of the sources.
+# The release configurations run on the patched copy of the sources.
 # The 1.1 configurations' source checks left CI with release 1.2,
 # because their RTL, bench and model are locked and unchanged; the lock
-# check of the ECO configurations compares them on every landing.
+# check of the release configurations compares them on every landing.
 ci-bench-top-eco: build/mcs_chan_eco/src/copied
 	signoff run signoff/mcs_top_eco.toml --only $(SIGNOFF_SOURCES) -D partition=rtl -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff_top_eco
 
@@ -139,6 +154,14 @@ ci-synth-top:
 
 ci-early-top:
 	signoff run signoff/mcs_top.toml --early $(TOP)/synth.v -D partition=rtl -j $(CI_THREADS) --out $(CI_DIR)/early_top
+
+# The release configurations on the release tree's placed partition and
+# synthesized top
+ci-early-chan-eco:
+	signoff run signoff/mcs_chan_eco.toml --early $(CHAN_ECO)/scan_stitch.def -j $(CI_THREADS) --out $(CI_DIR)/early_chan_eco
+
+ci-early-top-eco:
+	signoff run signoff/mcs_top_eco.toml --early $(TOP_ECO)/synth.v -D partition=rtl -j $(CI_THREADS) --out $(CI_DIR)/early_top_eco
 
 # ==================================================================
 # Floorplan and scan

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # mcs_chan_eco.toml
-# Sign-off configuration of the partition after its ECO
+# Sign-off configuration of the partition of release 1.3
 # ------------------------------------------------------------------
 
 include  = "signoff/mcs_chan_eco.limits.toml"
@@ -16,12 +16,11 @@ patience = 2
 [vars]
 stage = "final"
 
-# The ECO's netlist is the patched RTL synthesized again, so that
-# equivalence compares the layout with the functional change.
+# The release tree lays the patched RTL out with the 1.1 flow
 [files]
-synth = "build/mcs_chan_eco/synth.v"
-def   = "build/mcs_chan_eco/$stage.def"
-gds   = "build/mcs_chan_eco/final.gds"
+synth = "build/release_1_3/mcs_chan/synth.v"
+def   = "build/release_1_3/mcs_chan/$stage.def"
+gds   = "build/release_1_3/mcs_chan/final.gds"
 
 # ==================================================================
 # Modes
@@ -147,8 +146,16 @@ reason = "each reset pin is asynchronous and passes a two-stage reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_config_cdc.src_request", "u_ring.u_config_cdc.dst_acknowledge", "u_ring.u_config_cdc.dst_fresh"]
-reason = "toggle handshake of the configuration copy from clk_ring into clk_ch"
+from   = ["u_ring.u_hit_cost_cdc.src_request", "u_ring.u_hit_cost_cdc.dst_acknowledge", "u_ring.u_hit_cost_cdc.dst_fresh",
+          "u_ring.u_miss_cost_cdc.src_request", "u_ring.u_miss_cost_cdc.dst_acknowledge", "u_ring.u_miss_cost_cdc.dst_fresh",
+          "u_ring.u_hold_cycles_cdc.src_request", "u_ring.u_hold_cycles_cdc.dst_acknowledge", "u_ring.u_hold_cycles_cdc.dst_fresh",
+          "u_ring.u_credit_init_cdc.src_request", "u_ring.u_credit_init_cdc.dst_acknowledge", "u_ring.u_credit_init_cdc.dst_fresh"]
+reason = "toggle handshakes of the four configuration register copies from clk_ring into clk_ch"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_reset_sync.u_sync.sync_stage2"]
+reason = "the ring reset, synchronized into clk_ring, into the reset synchronizer of the count copies' clk_ch side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -162,13 +169,14 @@ reason = "toggle handshake of the outstanding command count copy from clk_ch int
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_config_cdc.src_hold"]
-reason = "configuration word held stable while the synchronized request loads it into clk_ch"
+from   = ["u_ring.u_hit_cost_cdc.src_hold", "u_ring.u_miss_cost_cdc.src_hold", "u_ring.u_hold_cycles_cdc.src_hold",
+          "u_ring.u_credit_init_cdc.src_hold"]
+reason = "configuration registers held stable while the synchronized request loads them into clk_ch"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_parity_cdc.src_hold", "u_ring.u_outstanding_cdc.src_hold"]
-reason = "counter copies held stable while the synchronized request loads them into clk_ring"
+reason = "counter copies held stable while the synchronized request loads them into clk_ring, because their clk_ch side is reset only by the ring reset taken from the ring side's synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -193,77 +201,9 @@ plusargs  = ["+test=workload",      "+test=release",       "+test=reset_chan", "
 # Frozen against release 1.1
 # ==================================================================
 
-# The start is the 1.1 final database, rebuilt by make. Only the
-# ECO's own cells and the fill of its window may differ.
+# The partition is laid out again in the 1.1 outline with the 1.1 pins,
+# so that the top's floorplan, pins and partition abstract hold
 [frozen]
 start  = "build/mcs_chan/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    # New flip-flops of the outstanding count copy and of the ring reset
-    # synchronizer in clk_ch, which join clock leaves as new sinks
-    "u_ring.u_outstanding_cdc.*", "u_ring_ch_reset_sync.*",
-    # Gates of the old read data cones of read_low[0] to read_low[4] and
-    # of the parity copy's source request, removed once their registers
-    # took the patched cones
-    "_25293_", "_25294_", "_25295_", "_25296_", "_25297_", "_25298_", "_25299_", "_25300_",
-    "_25301_", "_25302_", "_25303_", "_25304_", "_25305_", "_25306_", "_38356_",
-]
-reason = "the 18 new flip-flops of the outstanding count copy and the ring reset synchronizer are new clock tree sinks, and the 15 gates that fed the changed read data and parity request registers are removed by the patch"
-
-# ==================================================================
-# Targets of the ECO
-# ==================================================================
-
-# Each slack may lie at most 5 ps below its release 1.1 figure (R20)
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min    = 0.0572
-
-[[goal]]
-figure = "setup_slack_func_TT_ns"
-min    = 0.2463
-
-[[goal]]
-figure = "setup_slack_func_FF_ns"
-min    = 0.3442
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min    = 1.3982
-
-[[goal]]
-figure = "setup_slack_shift_TT_ns"
-min    = 1.4719
-
-[[goal]]
-figure = "setup_slack_shift_FF_ns"
-min    = 1.5118
-
-[[goal]]
-figure = "hold_slack_func_SS_ns"
-min    = 0.0203
-
-[[goal]]
-figure = "hold_slack_func_TT_ns"
-min    = 0.0144
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min    = 0.0077
-
-[[goal]]
-figure = "hold_slack_shift_SS_ns"
-min    = 0.0203
-
-[[goal]]
-figure = "hold_slack_shift_TT_ns"
-min    = 0.0144
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min    = 0.0077
-
-# No start cell moves
-[[goal]]
-figure = "cells_moved"
-max    = 0
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes the partition's function and lays it out again, and keeps its ports, pins and outline for the top's floorplan"

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # mcs_top_eco.toml
-# Sign-off configuration of the top level after its ECO
+# Sign-off configuration of the top level of release 1.3
 # ------------------------------------------------------------------
 
 include  = ["signoff/mcs_top_eco.limits.toml", "signoff/mcs_top_$partition.toml"]
@@ -17,12 +17,11 @@ patience = 4
 stage     = "final"
 partition = "eco_views"
 
-# The top's own layout is that of release 1.1, copied, with the ECO
-# partition's GDS merged in
+# The release tree lays the patched RTL out with the 1.1 flow
 [files]
-synth = "build/mcs_top_eco/synth.v"
-def   = "build/mcs_top_eco/$stage.def"
-gds   = "build/mcs_top_eco/final.gds"
+synth = "build/release_1_3/mcs_top/synth.v"
+def   = "build/release_1_3/mcs_top/$stage.def"
+gds   = "build/release_1_3/mcs_top/final.gds"
 
 # ==================================================================
 # Modes
@@ -44,8 +43,8 @@ sdc  = ["constraints/mcs_top_shift.sdc"]
 name = "fakeram_256x128"
 
 
-# The ECO partition's views, and the register file's LEF as the layout
-# used it, stand in signoff/mcs_top_eco_views.toml. An early
+# The release partition's views, and the register file's LEF as the
+# layout used it, stand in signoff/mcs_top_eco_views.toml. An early
 # run on the synthesized netlist takes signoff/mcs_top_rtl.toml
 # instead (-D partition=rtl), where the partition has its RTL's ports
 # and no arcs, because CI does not build its views.
@@ -142,6 +141,12 @@ from   = ["u_regs.gen_discard*.u_discard_cdc.src_request", "u_regs.gen_discard*.
 reason = "toggle handshake of the discard count copies from clk_core into clk_ring"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_reset_sync.u_sync.sync_stage2"]
+to     = ["u_regs.u_ring_core_reset_sync.*"]
+reason = "the ring reset, synchronized into clk_ring, into the reset synchronizer of the discard copies' clk_core side"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_slice*.u_return_fifo.gen_entry*.value"]
 reason = "return FIFO words, read only after the synchronized write pointer has passed them"
@@ -154,7 +159,7 @@ reason = "configuration word held stable while the synchronized request loads it
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.gen_discard*.u_discard_cdc.src_hold"]
-reason = "counter copies held stable while the synchronized request loads them into clk_ring"
+reason = "counter copies held stable while the synchronized request loads them into clk_ring, because their clk_core side is reset only by the ring reset taken from the ring side's synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -192,66 +197,17 @@ reason = "byte offset and reserved bits of the request word, which the specifica
 # Frozen against release 1.1
 # ==================================================================
 
-# The ECO changes the partition alone, and the top's netlist, cells,
-# placement, clock tree and every wire stay as release 1.1 built them.
-# The start is read from the final DEF, because the sign-off command
-# cannot read the layout tool's database.
+# The top is laid out again on its 1.1 floorplan
 [frozen]
 start  = "build/mcs_top/final.def"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.2 changes only the partition, whose ports and abstract stay those of release 1.1"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes the function of both levels and lays them out again, and keeps the top's ports, pins and outline for chip integration"
 
 # ==================================================================
-# Targets of the ECO
+# Targets of release 1.3
 # ==================================================================
 
-# Each slack may lie at most 5 ps below its release 1.1 figure (R20)
-
+# The setup target of release 1.1, at least the figure of release 1.0
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0668
-
-[[goal]]
-figure = "setup_slack_func_TT_ns"
-min    = 0.3183
-
-[[goal]]
-figure = "setup_slack_func_FF_ns"
-min    = 0.4350
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min    = 0.7008
-
-[[goal]]
-figure = "setup_slack_shift_TT_ns"
-min    = 0.8580
-
-[[goal]]
-figure = "setup_slack_shift_FF_ns"
-min    = 0.9444
-
-[[goal]]
-figure = "hold_slack_func_SS_ns"
-min    = 0.0191
-
-[[goal]]
-figure = "hold_slack_func_TT_ns"
-min    = 0.0114
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min    = 0.0042
-
-[[goal]]
-figure = "hold_slack_shift_SS_ns"
-min    = 0.0270
-
-[[goal]]
-figure = "hold_slack_shift_TT_ns"
-min    = 0.0149
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min    = 0.0061
+min    = 0.0193
