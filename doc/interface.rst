@@ -36,8 +36,11 @@ Each reset input is active low and is synchronized inside each level
 that uses it. Logic is reset synchronously. A reset input must be held
 low for at least 4 cycles of its own clock, and the clock must run
 while it is low. A reset ends two cycles of its clock after its pin
-rises, which is the synchronizer's latency. A port may be used from the
-first cycle after that, and a ring frame may start in that cycle.
+rises, which is the synchronizer's latency, when the pin changes with
+the input timing of the ports of its clock. A port may be used from the
+first cycle after that, and a ring frame may start in that cycle. A pin
+that changes at any other time can end its reset one cycle later, and
+a ring frame that starts in the cycle before is dropped whole.
 
 3. Top-level ports
 ==================
@@ -291,9 +294,15 @@ the partition to the ring register ``credit_init`` and is also applied
 to the back end.
 
 The partition sends a command only while its credit count, less the
-pick still in flight, is above zero. A picked bank stays busy until the
-status lane shows it not ready or ``hold_cycles`` subchannel cycles
-have passed since the pick.
+pick still in flight, is above zero. The back end returns a credit only
+for a command that it holds. A picked bank stays busy until the status
+lane shows it not ready or ``hold_cycles`` subchannel cycles have
+passed since the pick, and in any case for six subchannel cycles.
+
+A command is picked on the status word sampled at the third
+``clk_ch<i>`` rise before the rise that drives it. The first status
+word in use after ``rst_ch<i>_n`` is the one sampled at the second
+``clk_ch<i>`` rise after the pin rises.
 
 8. Partition port (inside the block)
 ====================================
@@ -443,7 +452,8 @@ Address  Name                 Reset    Meaning
 =======  ===================  =======  ==================================
 0x01     hit_cost             2        occupancy of a row hit, 1 to 15
 0x02     miss_cost            20       occupancy of a row miss, up to 511
-0x03     hold_cycles          6        bank busy time after a pick
+0x03     hold_cycles          6        bank busy time after a pick, 8
+                                       bits, values below 6 act as 6
 0x04     credit_init          8        back-end command credits, 1 to 15
 0x10     parity_errors        0        status words with bad parity,
                                        saturating, read only
@@ -458,6 +468,11 @@ reset, which is the second rise of its clock after its reset pin rises
 (section 2). From the rise 12 cycles after either point, the domain
 uses the value written last. After ``rst_ch<i>_n`` the slice's sweep
 holds the lane's requests for longer than that.
+
+A ring reset that begins within 12 ``clk_ring`` cycles of a write, or
+of the end of a functional reset, leaves that domain with its old value
+or the new one. A read of an address that holds no register returns
+zero, and a write to it is ignored.
 
 ``credit_init`` is a static setting. The partition compares its
 outstanding commands with it at every pick, so it must equal the back
@@ -483,41 +498,31 @@ outstanding          clk_ch<i>     15 cycles  rst_ch<i>_n
 ===================  ============  =========  ==========================
 
 The age allows for one extra cycle in each of the four synchronizers
-of the loop. For a partition's counts it holds for every read taken by
-a node out of reset, including the first frame after ``rst_ring_n``
-ends, whose answer carries a count sampled as that reset ended. The
-top's discard counts keep the behaviour of release 1.1 at a ring reset
-and at a core reset, given at the end of this section.
+of the loop. It holds for every read taken by a node out of reset,
+except in the first cycles after ``rst_ring_n``. The copies restart
+with the ring reset, so a read whose answer leaves within 8
+``clk_ring`` cycles of the end of the ring reset can return zero.
 
 ``outstanding`` rises by one at the ``clk_ch<i>`` rise that drives a
 command on ``cmd<i>``, and falls by one at the rise after the one that
 samples a status word with good parity and ``sts<i>_credit`` high. A
-command and a credit at the same rise leave it unchanged, and a credit
-while it is zero is ignored. It is at most ``credit_init``. A credit lost to a word with bad parity (section
+command and a credit at the same rise leave it unchanged. It is at
+most ``credit_init``. A credit lost to a word with bad parity (section
 7) leaves it one higher until ``rst_ch<i>_n``. A lane with no command
 in flight therefore reads zero when no credit has been lost since its
 last subchannel reset.
 
-A partition's count copies keep running while ``rst_ch<i>_n`` is low,
-because their subchannel side is reset by ``rst_ring_n``. Both counts
-of a partition are zero from the second ``clk_ch<i>`` rise after
-``rst_ch<i>_n`` falls, so a read whose answer leaves 16 or more
-``clk_ring`` cycles after that fall returns zero, for as long as the
-reset is held. An earlier read follows the age rule, so it returns a
-count from before the reset or zero. After the reset ends the counts
-start from zero.
+The count copies keep running while the reset that clears their count
+is low, because their counting side is reset by ``rst_ring_n``, taken
+after the ring side's synchronizer. A count is zero from the second
+rise of its counting clock after ``rst_ch<i>_n`` or ``rst_core_n``
+falls, so a read whose answer leaves 16 or more ``clk_ring`` cycles
+after that fall returns zero, for as long as the reset is held. An
+earlier read follows the age rule, so it returns the count from before
+the reset or zero. After the reset ends the count starts from zero.
 
-The top's discard counts are copied as in release 1.1, with their
-core side reset by ``rst_core_n``. While ``rst_core_n`` is low the copy
-stops, and until 15 ``clk_ring`` cycles after the core reset ends a
-read returns the count from before the reset, zero, or, when the reset
-fell during a copy, a value that mixes the bits of those two. From then
-on reads follow the age rule, starting from zero. After ``rst_ring_n``
-ends, a read of a discard count within 15 ``clk_ring`` cycles can
-return the count from when the ring reset began.
-
-A read frame that is at a node when ``rst_ring_n`` falls can return any
-value.
+A frame that is in the ring when ``rst_ring_n`` falls may be lost, leave
+cut short, or return any value.
 
 10. Ordering rules
 ==================
@@ -528,7 +533,8 @@ The block keeps the ordering rules below.
   partition.
 - A bank's batch is its pending requests to one row. The open row's
   batch goes first, unless a request to another row of that bank has
-  a lower finish time. The batch is then closed to new requests, later
+  a lower finish time than the batch's oldest request. The open row
+  wins a tie. The batch is then closed to new requests, later
   hits to that row form a new batch, and the least finish time chooses
   between batches.
 - Across banks, the eligible bank whose next request has the least

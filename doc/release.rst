@@ -7,7 +7,58 @@
 Velan-MCS release notes
 =========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 mends four faults of release 1.2, found at the block's and
+the partition's ports, and lays both levels out again with the flow of
+release 1.1. It changes no port, pin or outline.
+
+1.1 What changed and why
+------------------------
+
+- A write to one of the partition's four configuration registers after
+  a ring reset copied the reset values of the other three into the
+  subchannel domain, because one copy carried all four. With
+  ``credit_init`` reset to 8 against a back end of depth 3, the
+  partition sent a fourth command while three were outstanding. Each
+  register now has a copy of its own.
+- A batch successor competed with the finish time of the request that
+  opened the batch, and a later hit of the open row lost a tie. Each
+  request now competes with its own finish time, and the open row wins
+  a tie (*Velan-MCS interface*, section 10).
+- The partition's VT stayed held after the least pending request had
+  left, for up to two passes of its table scan, and never rose back,
+  because no register held the largest released finish time. The least
+  pending finish time is now exact at every release, and VT is the
+  largest released finish time, held to at most 4,095 above it.
+- A core reset inside a discard count copy could change the held count
+  while the ring side loaded it, so a read could return bits of two
+  counts. The counting side of every count copy, in the top and in the
+  partition, is now reset by the ring reset after the ring side's
+  synchronizer, so no functional reset cuts a handshake. A read within
+  8 ``clk_ring`` cycles of the end of a ring reset can return zero
+  (*Velan-MCS interface*, section 9.3).
+
+The bench patch adds a run for each fault, each seen to fail on
+release 1.2 and pass on 1.3 (*Velan-MCS verification*, section 10). The
+``workload`` run now gives ``accepted_per_kcycle`` in steady state, as
+the worst of three windows of 1,000 core cycles after 3,000 of warm-up.
+That figure is 1,570 in the sign-off bench's run, against the goal of
+1,900, and the miss is listed with its cause.
+
+1.2 How it is built
+-------------------
+
+The RTL change is ``eco/rtl_1_3.patch`` and the bench and model change
+``eco/bench_1_3.patch``, applied after release 1.2's patches to a copy
+of the sources. The partition grew by about 2,000 synthesized cells,
+so both levels are laid out again by the 1.1 flow in a release tree
+(``build/release_1_3``), on the 1.1 floorplans. The partition's
+abstract is that of release 1.1 byte for byte. Release 1.2's ECO
+scripts stay in the tree and run at commit 258efb1.
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds the read-only register ``outstanding`` at ring
@@ -20,7 +71,7 @@ checks passed, open: frozen), judging the rows of record that R26
 wrote. The release bars (R27) passed the partition and failed the
 top on its open frozen item alone.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 A credit that a status word with bad parity carried is lost until the
@@ -48,7 +99,7 @@ rule: a read of ``parity_errors`` may return any count of the last 16
 ring cycles, which for 15 cycles after ``rst_ch_n`` falls includes the
 count from before the reset. No 1.1 run read the count in that window.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 The RTL, bench and model change is ``eco/rtl.patch`` and
@@ -63,7 +114,7 @@ GDS against R21's digests before and after the ECO targets, and signs
 off both ECO configurations. *Velan-MCS specification*, section 12,
 gives the method and the window.
 
-1.3 Figures against 1.1
+2.3 Figures against 1.1
 -----------------------
 
 The figures that the ECO moved are given below. Release 1.1's come
@@ -88,7 +139,7 @@ Partition sign-off                 PASS, 27 checks            PASS, 29 checks (R
 Top sign-off                       PASS, 29 checks            SIGNOFF OPEN, 30 checks passed, ``frozen`` open (R28)
 =================================  =========================  =========================
 
-1.4 Release bars
+2.4 Release bars
 ----------------
 
 The release bars ran on both ECO configurations in R27, on the layouts
@@ -101,7 +152,7 @@ run took 3 h 50 min. An earlier run of the partition's bars on R25's
 layouts (R26, section 3) failed only ``record``, against R25's power
 row from the shorter bench.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 - ``mcs_top_eco:frozen``: the sign-off command's frozen check refuses
@@ -116,7 +167,7 @@ row from the shorter bench.
   gives no answer in four attempts (R27), so the proof goes through the
   patched synthesis.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 recovers area and power at the top level and leaves the
@@ -128,7 +179,7 @@ rebuilt both layouts byte for byte as R20 signed them and ended with
 ``SIGNOFF PASS mcs_top`` for the top; ``make handoff`` and ``make lanes``
 passed in the same checkout.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 R18 read the 1.0 top and found three costs that no limit asked for, and
@@ -158,7 +209,7 @@ R19 took each out at its cause.
   ``make release`` are targets of their own. ``make lanes`` judges each
   lane at the top's own pins too.
 
-2.2 Figures against 1.0
+3.2 Figures against 1.0
 -----------------------
 
 The figures of both releases are given below. Those of 1.1 come from
@@ -189,7 +240,7 @@ CI                                 1,046 s          710 s            under 20 mi
 =================================  ===============  ===============  ===================
 
 
-2.3 Open items
+3.3 Open items
 --------------
 
 ``signoff/pending`` holds one row, ``top_hold_buffers``: the top keeps
@@ -205,7 +256,7 @@ run on 1.1.
 
 
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of Velan-MCS is the top level ``mcs_top`` with eight
@@ -249,7 +300,7 @@ IR drop, sum of both levels        1.204%                     3%
 Lane window, worst of eight        29.2 ps SS, 13.0 ps FF     50 ps
 =================================  =========================  ==================
 
-3.1 Hand-off
+4.1 Hand-off
 ------------
 
 ``make handoff`` writes the views below for each level into
@@ -278,7 +329,7 @@ after the window's centre at SS and 828.4 to 844.5 ps at FF (833 +/- 60
 ps). *Velan-MCS integration notes* gives the pin map, clocks, resets,
 scan, power and placement rules.
 
-3.2 Open items of 1.0
+4.2 Open items of 1.0
 ---------------------
 
 ``signoff/pending`` is empty. The items below stay open, each with its
@@ -297,7 +348,7 @@ figure.
 * The partition's checker allows 14 ``clk_ring`` cycles for a register
   copy, where *Velan-MCS interface* gives 12.
 
-3.3 Not run for 1.0
+4.3 Not run for 1.0
 -------------------
 
 The following was not run for this release.

@@ -254,9 +254,9 @@ its charges take turns with intake (section 3.2).
 4. Partition
 ============
 
-The partition releases one request per subchannel cycle. Status at the
-pins reaches the command lane pins in five cycles, within the budget of
-seven. The stages are listed below.
+The partition releases one request per subchannel cycle. A command is
+picked on the status word sampled at the third ``clk_ch<i>`` rise
+before the rise that drives it. The stages are listed below.
 
 =====  ================================================================
 Stage  Work
@@ -273,7 +273,8 @@ R5     command lane output register, at the pins
 =====  ================================================================
 
 A picked bank stays busy until the status lane shows it not ready or
-``hold_cycles`` have passed. A status word with bad parity is ignored,
+``hold_cycles`` have passed, and in any case for six subchannel
+cycles. A status word with bad parity is ignored,
 credit included, and counted. The batch table, the batch rules and the
 order of release are those of *Velan-MCS interface, section 10*.
 
@@ -555,11 +556,16 @@ The throughput goals are derived below.
 
 ``accepted_per_kcycle`` (goal 1,900)
   Both links offer one request per core cycle to different
-  subchannels, so the peak is 2,000 per 1,000 cycles. Each slice then
-  sees 0.25 requests per cycle on average against its 0.5, and needs
-  0.5 port slots for them plus 0.125 for charges when rows are reused
-  about four times (one miss in four, two slots each). The goal leaves 5%
-  for two heads on one subchannel and for reserved scrub slots.
+  subchannels, so the peak is 2,000 per 1,000 cycles. The workload
+  sends from all 256 threads, thread ``t`` at stride
+  ``1 + (29 t mod 48)`` and thread 255 at 255, with rows used four
+  times. Each slice then sees 0.25 requests per cycle on average
+  against its 0.5, and needs 0.5 port slots for them plus 0.125 for
+  charges (one miss in four, two slots each). The goal leaves 5% for
+  two heads on one subchannel and for reserved scrub slots. Intake of a
+  slice stops while its scrub stall lasts (section 3.3), and the
+  stalls come more often as the strides grow, because VT then moves
+  faster.
 
 ``release_per_kcycle`` (goal 950)
   The peak is one release per subchannel cycle. A bank is picked at most
@@ -573,14 +579,15 @@ The throughput goals are derived below.
   rule.
 
 Miss-only cap (DR-10)
-  A charge takes two of the 850 million port slots per second. When
-  every release is a miss and intake is idle, charges keep up with
-  850 / 2 = 425 million releases per second, 71% of 600 million. The
-  return FIFO then fills and releases settle near 708 per 1,000
-  subchannel cycles. While requests of other threads for that
-  subchannel also need the port, the turns of section 3.2 leave the
-  charges half of it, and releases settle near 354 per 1,000 subchannel
-  cycles. No return message is lost, because the partition does not
+  A charge takes two of the 850 million port slots per second. The
+  scrub's reserved read and write take 2 of every 16 slots, so charges
+  keep 14 of 16. When every release is a miss and intake is idle,
+  charges keep up with 850 x 14 / 16 / 2 = 372 million releases per
+  second, 62% of 600 million. The return FIFO then fills and releases
+  settle near 620 per 1,000 subchannel cycles. While requests of other
+  threads for that subchannel also need the port, the turns of section
+  3.2 leave the charges half of it, and releases settle near 310 per
+  1,000 subchannel cycles. No return message is lost, because the partition does not
   release while its message cannot be queued.
 
 10. Protocol models
@@ -896,9 +903,73 @@ lane window, each lane and corner           within 1 ps of release 1.1
 ``clk_fwd`` after the window's centre       833 +/- 60 ps
 ==========================================  ===============================
 
+The ECO's rules and scripts stay in the tree, and run at commit
+258efb1, whose ``make signoff`` built both ECO levels. ``make
+signoff-1.1`` keeps the sign-off of release 1.1.
+
+13. Release 1.3
+===============
+
+13.1 Changes
+------------
+
+Release 1.3 mends four faults of release 1.2 and changes no port. The
+partition's changes are listed below.
+
+- Each of ``hit_cost``, ``miss_cost``, ``hold_cycles`` and
+  ``credit_init`` has a copy of its own into ``clk_ch``
+  (``u_ring.u_hit_cost_cdc`` and the like), started by a write to its
+  own address and by each subchannel reset. A write to one register
+  after a ring reset no longer copies the reset values of the others.
+- A batch successor competes with its own finish time, read from the
+  table in the scan's first stage, and no longer with the finish time
+  of the request that opened the batch. The tie bit of a key marks a
+  request to the bank's open row. The released row's next request
+  takes it, and so does a new row list to the bank's open row, so that
+  the open row wins a tie (*Velan-MCS interface*, section 10).
+- The least pending finish time comes from a registered tree over the
+  table in groups of eight, fed with the valid bits after the release
+  of the cycle, and a register holds the largest released finish time.
+  VT is that register, held to at most 4,095 above the least pending
+  finish time, and rises again as soon as the hold ends.
+
+The counting side of every count copy, the partition's two and the
+top's eight discard counts, is reset by the ring reset taken after the
+ring side's synchronizer (``u_ring_ch_reset_sync`` in the partition,
+``u_regs.u_ring_core_reset_sync`` in the top). A core or subchannel
+reset no longer cuts a handshake, and the counting side enters and
+leaves reset only between two ``clk_ring`` rises at which the ring
+side can load nothing. The behaviour at the ports is given in
+*Velan-MCS interface*, section 9.3.
+
+13.2 Method
+-----------
+
+Release 1.1 stays frozen, and make rebuilds it byte for byte. The RTL
+change is ``eco/rtl_1_3.patch`` and the bench and model change
+``eco/bench_1_3.patch``, which make applies after the patches of
+release 1.2 to a copy of the sources (``build/mcs_chan_eco/src``).
+The partition grows by about 2,000 synthesized cells, too many for a
+change within the placed 1.1 database, so both levels are laid out
+again. The release tree (``build/release_1_3``) holds a copy of the
+project's flow, constraints and scripts with the patched sources in
+place of ``rtl``, ``tb`` and ``model``, and its make runs the 1.1 flow
+in it, with the 1.1 settings and floorplans. The partition keeps the
+ports, pins, outline and abstract of release 1.1, checked byte for
+byte, so the top's floorplan and pins stay those of 1.1.
+
+13.3 Sign-off
+-------------
+
+Each level's sign-off configuration (``mcs_chan_eco``,
+``mcs_top_eco``) has the limits of its 1.1 configuration and a frozen
+table against the 1.1 final DEF of its level, which keeps the ports,
+pins, pin order and outline. The top keeps the setup target of
+release 1.1, at least +19.3 ps at SS in functional mode.
+
 ``make signoff`` rebuilds release 1.1, checks its 20 databases, views
 and GDS against the digests of its clean rebuild (GDS with their time
-stamps hashed as zero) before and after the ECO targets, builds both
-ECO levels, and runs the sign-off command on both ECO configurations
-and the project's checks on the ECO layouts. ``make signoff-1.1`` keeps
-the sign-off of release 1.1.
+stamps hashed as zero) before and after the release tree is laid out,
+lays out both levels of release 1.3, and runs the sign-off command on
+both release configurations side by side, then the project's checks,
+the partition's equivalence and the benches on release 1.3.
