@@ -33,8 +33,10 @@ $(RELEASE_TREE)/copied: $(RELEASE_TREE)/tree.stamp
 
 # Each level runs through the tree's own make with the layout's thread
 # count, so that its stamps and results are those of a 1.1 build. The
-# tree is no repository, so it takes the commit of this checkout.
-RELEASE_MAKE = $(MAKE) --no-print-directory -j1 -C $(RELEASE_TREE) THREADS=$(THREADS) HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+# checks keep their own thread counts. The tree is no repository, so it
+# takes the commit of this checkout.
+RELEASE_CHECK_MAKE = $(MAKE) --no-print-directory -j1 -C $(RELEASE_TREE) HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+RELEASE_MAKE       = $(RELEASE_CHECK_MAKE) THREADS=$(THREADS)
 
 .PHONY: release-tree chan-eco top-eco
 release-tree: $(RELEASE_TREE)/copied
@@ -63,20 +65,20 @@ RELEASE_COMMIT  := LAYOUT_COMMIT=$(LAYOUT_COMMIT) LAYOUT_RUN=$(LAYOUT_RUN) HANDO
 
 .PHONY: own-checks-eco own-faults-eco eqcheck-chan-eco eqcheck-chan-eco-fault handoff-eco lanes-eco
 own-checks-eco: $(RELEASE_TREE)/copied
-	$(RELEASE_MAKE) $(RELEASE_SIGNOFF) CHECKS_DIR=checks own-checks
+	$(RELEASE_CHECK_MAKE) $(RELEASE_SIGNOFF) CHECKS_DIR=checks own-checks
 
 own-faults-eco: $(RELEASE_TREE)/copied
-	$(RELEASE_MAKE) $(RELEASE_SIGNOFF) CHECKS_DIR=checks own-faults
+	$(RELEASE_CHECK_MAKE) $(RELEASE_SIGNOFF) CHECKS_DIR=checks own-faults
 
 # The partition's stitched netlist against the patched RTL
 eqcheck-chan-eco: $(RELEASE_TREE)/copied
-	$(RELEASE_MAKE) EQUIVALENCE_DIR=eqcheck/chan eqcheck-chan
+	$(RELEASE_CHECK_MAKE) EQUIVALENCE_DIR=eqcheck/chan eqcheck-chan
 
 eqcheck-chan-eco-fault: $(RELEASE_TREE)/copied
-	$(RELEASE_MAKE) EQUIVALENCE_DIR=eqcheck/chan eqcheck-chan-fault
+	$(RELEASE_CHECK_MAKE) EQUIVALENCE_DIR=eqcheck/chan eqcheck-chan-fault
 
 handoff-eco: $(RELEASE_TREE)/copied
-	$(RELEASE_MAKE) $(RELEASE_COMMIT) HANDOFF_DIR=handoff handoff
+	$(RELEASE_CHECK_MAKE) $(RELEASE_COMMIT) HANDOFF_DIR=handoff handoff
 
 lanes-eco: $(RELEASE_TREE)/copied
-	$(RELEASE_MAKE) LANES_DIR=lanes lanes
+	$(RELEASE_CHECK_MAKE) LANES_DIR=lanes lanes

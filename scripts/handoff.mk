@@ -21,7 +21,7 @@ HANDOFF_THREADS ?= 4
 # The manifest names the commit and run that built each view. The
 # layouts are taken to come from the checked-out commit unless
 # LAYOUT_COMMIT and LAYOUT_RUN say otherwise.
-HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow scripts constraints || echo -modified)
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow scripts constraints || echo -modified)
 LAYOUT_COMMIT  ?= $(HANDOFF_COMMIT)
 LAYOUT_RUN     ?= make-signoff
 HANDOFF_RUN    ?= make-handoff
