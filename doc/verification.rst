@@ -828,6 +828,17 @@ released up to each message.
 The sign-off benches hold twelve runs each, so the new runs run in
 ``make sim-eco`` with the bound checks, and in CI.
 
+The top's draw on release 1.3 (R31) caught 25 of 30 mutants, below
+the bar of 26. Three survivors are those of section 8 that no port
+shows. Two sit in the new logic. In one, the destination of partition
+1's ``credit_init`` copy drops its fresh flag one cycle after its
+reset, so a subchannel reset that falls between two ring rises is not
+followed by a copy. ``single_credit`` now resets every lane for four
+cycles between two ring rises, once the copies of start-up have
+arrived, and its exact command counts fail that mutant on every lane.
+In the other, one node of partition 0's least pending tree never takes
+its right input. No check for it was written.
+
 The patch also moves the ``workload`` run's figure to the steady state.
 After 3,000 core cycles of warm-up it counts three windows of 1,000
 core cycles, prints each as a ``WINDOW`` line, and prints the worst as

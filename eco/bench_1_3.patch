@@ -771,7 +771,7 @@ diff -ruN a/tb/mcs_count_load_check.sv b/tb/mcs_count_load_check.sv
 +);
 diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
 --- a/tb/mcs_top_tb.sv	2026-12-24 16:01:13.295397414 +0000
-+++ b/tb/mcs_top_tb.sv	2026-12-24 16:29:43.118532555 +0000
++++ b/tb/mcs_top_tb.sv	2026-12-24 18:48:27.071127737 +0000
 @@ -70,7 +70,9 @@
      trace          = $test$plusargs("trace");
      ring_period    = 10.0;
@@ -783,7 +783,33 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      settings_ready = 1;
    end
  
-@@ -1195,10 +1197,20 @@
+@@ -784,6 +786,25 @@
+     wait_core(20);
+   endtask
+ 
++  // A reset of the minimum length, placed so that its synchronized
++  // pulse falls between two clk_ring rises. The copy that must follow
++  // the reset can then not rest on the ring side sampling the reset.
++  task automatic chan_reset_between_ring_rises(int lane);
++    real lead;
++    lead = ring_period - 5.0 * ch_period;
++    @(negedge clk_ring);
++    if (lead > 0.0)
++      #(lead);
++    @(negedge clk_ch[lane]);
++    rst_ch_n[lane] = 1'b0;
++    scoreboard.chan_reset_asserted(lane, core_cycle, 1'b0);
++    credit_init_now[lane] = ring_credit_init[lane];
++    hold_cycles_now[lane] = ring_hold_cycles[lane];
++    wait_lane(lane, 4);
++    rst_ch_n[lane] = 1'b1;
++    scoreboard.chan_reset_released(lane, core_cycle);
++  endtask
++
+   task automatic ring_reset_values();
+     foreach (ring_credit_init[lane]) begin
+       ring_credit_init[lane] = CREDIT_INIT_RESET;
+@@ -1195,10 +1216,20 @@
    // ----------------------------------------------------------------
    // Runs
    // ----------------------------------------------------------------
@@ -806,7 +832,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      foreach (refresh_period[lane]) begin
        refresh_period[lane] = 950;
        refresh_length[lane] = 26;
-@@ -1207,12 +1219,23 @@
+@@ -1207,12 +1238,23 @@
      set_traffic(1, 8'hf0, '1, 0, 255, 0, 4, 25);
      thread_turn[1] = 128;
      traffic_enable = 1;
@@ -836,7 +862,36 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      drain(5000);
      check_outstanding(8'hff, "outstanding of idle lanes after the workload");
    endtask
-@@ -2449,11 +2472,181 @@
+@@ -1778,12 +1820,22 @@
+   endtask
+ 
+   task automatic run_single_credit();
+-    logic [127:0] unused;
+-    for (int lane = 0; lane < LANES; lane++)
+-      chan_reset_assert(lane);
+-    wait_lane(1, 12);
+-    for (int lane = 0; lane < LANES; lane++)
+-      chan_reset_release(lane, -1, unused);
++    // A copy still in its handshake is loaded again after the reset, so
++    // the handshakes of the credit_init writes end first.
++    @(negedge clk_ring);
++    wait_copy_write();
++    repeat (4) @(negedge clk_ring);
++
++    fork
++      begin
++        for (int lane = 0; lane < LANES; lane++)
++          fork
++            automatic int reset_lane = lane;
++            chan_reset_between_ring_rises(reset_lane);
++          join_none
++        wait fork;
++      end
++    join
+     busy_cycles[1]    = 0;
+     credit_latency[1] = 1;
+     busy_cycles[4]    = 2;
+@@ -2449,11 +2501,181 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -1020,7 +1075,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
  
    bit run_go = 1'b0;
  
-@@ -2468,8 +2661,10 @@
+@@ -2468,8 +2690,10 @@
               scoreboard.releases.sum(), total, $realtime);
      if (total == 0)
        $display("BENCH PASS");
@@ -1032,7 +1087,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      $finish;
    endtask
  
-@@ -2638,9 +2833,26 @@
+@@ -2638,9 +2862,26 @@
    end
  
    initial begin

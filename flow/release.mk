@@ -61,7 +61,7 @@ eco-lef:
 # layouts, with the sign-off reports of the release configurations
 RELEASE_SIGNOFF := CHAN_SIGNOFF=$(CURDIR)/build/signoff/mcs_chan_eco/report.json \
                    TOP_SIGNOFF=$(CURDIR)/build/signoff/mcs_top_eco/report.json
-RELEASE_COMMIT  := LAYOUT_COMMIT=$(LAYOUT_COMMIT) LAYOUT_RUN=$(LAYOUT_RUN) HANDOFF_RUN=$(HANDOFF_RUN)
+RELEASE_COMMIT   = LAYOUT_COMMIT=$(LAYOUT_COMMIT) LAYOUT_RUN=$(LAYOUT_RUN) HANDOFF_RUN=$(HANDOFF_RUN)
 
 .PHONY: own-checks-eco own-faults-eco eqcheck-chan-eco eqcheck-chan-eco-fault handoff-eco lanes-eco
 own-checks-eco: $(RELEASE_TREE)/copied
