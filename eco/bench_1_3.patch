@@ -771,7 +771,7 @@ diff -ruN a/tb/mcs_count_load_check.sv b/tb/mcs_count_load_check.sv
 +);
 diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
 --- a/tb/mcs_top_tb.sv	2026-12-24 16:01:13.295397414 +0000
-+++ b/tb/mcs_top_tb.sv	2026-12-24 18:48:27.071127737 +0000
++++ b/tb/mcs_top_tb.sv	2026-12-24 19:49:31.352183510 +0000
 @@ -70,7 +70,9 @@
      trace          = $test$plusargs("trace");
      ring_period    = 10.0;
@@ -783,33 +783,50 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      settings_ready = 1;
    end
  
-@@ -784,6 +786,25 @@
+@@ -784,6 +786,42 @@
      wait_core(20);
    endtask
  
-+  // A reset of the minimum length, placed so that its synchronized
-+  // pulse falls between two clk_ring rises. The copy that must follow
-+  // the reset can then not rest on the ring side sampling the reset.
-+  task automatic chan_reset_between_ring_rises(int lane);
-+    real lead;
-+    lead = ring_period - 5.0 * ch_period;
-+    @(negedge clk_ring);
-+    if (lead > 0.0)
-+      #(lead);
-+    @(negedge clk_ch[lane]);
-+    rst_ch_n[lane] = 1'b0;
-+    scoreboard.chan_reset_asserted(lane, core_cycle, 1'b0);
-+    credit_init_now[lane] = ring_credit_init[lane];
-+    hold_cycles_now[lane] = ring_hold_cycles[lane];
-+    wait_lane(lane, 4);
-+    rst_ch_n[lane] = 1'b1;
-+    scoreboard.chan_reset_released(lane, core_cycle);
++  // A reset of the minimum length on every lane, placed so that its
++  // synchronized pulse falls between two clk_ring rises. The copy that
++  // must follow the reset can then not rest on the ring side sampling
++  // the reset.
++  // Each lane has a process of its own with a constant index. Verilator
++  // keeps a task argument that an event control reads, as in
++  // @(negedge clk_ch[lane]), in one variable for all calls, so forked
++  // calls of one task on several lanes all act on the last lane.
++  event ring_gap_reset_start;
++  int   ring_gap_resets_done;
++
++  for (genvar i = 0; i < LANES; i++) begin : g_ring_gap_reset
++    always @(ring_gap_reset_start) begin
++      real lead;
++      lead = ring_period - 5.0 * ch_period;
++      @(negedge clk_ring);
++      if (lead > 0.0)
++        #(lead);
++      @(negedge clk_ch[i]);
++      rst_ch_n[i] = 1'b0;
++      scoreboard.chan_reset_asserted(i, core_cycle, 1'b0);
++      credit_init_now[i] = ring_credit_init[i];
++      hold_cycles_now[i] = ring_hold_cycles[i];
++      repeat (4) @(negedge clk_ch[i]);
++      rst_ch_n[i] = 1'b1;
++      scoreboard.chan_reset_released(i, core_cycle);
++      ring_gap_resets_done++;
++    end
++  end
++
++  task automatic chan_reset_between_ring_rises();
++    ring_gap_resets_done = 0;
++    -> ring_gap_reset_start;
++    wait (ring_gap_resets_done == LANES);
 +  endtask
 +
    task automatic ring_reset_values();
      foreach (ring_credit_init[lane]) begin
        ring_credit_init[lane] = CREDIT_INIT_RESET;
-@@ -1195,10 +1216,20 @@
+@@ -1195,10 +1233,20 @@
    // ----------------------------------------------------------------
    // Runs
    // ----------------------------------------------------------------
@@ -832,7 +849,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      foreach (refresh_period[lane]) begin
        refresh_period[lane] = 950;
        refresh_length[lane] = 26;
-@@ -1207,12 +1238,23 @@
+@@ -1207,12 +1255,23 @@
      set_traffic(1, 8'hf0, '1, 0, 255, 0, 4, 25);
      thread_turn[1] = 128;
      traffic_enable = 1;
@@ -862,7 +879,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      drain(5000);
      check_outstanding(8'hff, "outstanding of idle lanes after the workload");
    endtask
-@@ -1778,12 +1820,22 @@
+@@ -1778,12 +1837,13 @@
    endtask
  
    task automatic run_single_credit();
@@ -878,20 +895,11 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
 +    wait_copy_write();
 +    repeat (4) @(negedge clk_ring);
 +
-+    fork
-+      begin
-+        for (int lane = 0; lane < LANES; lane++)
-+          fork
-+            automatic int reset_lane = lane;
-+            chan_reset_between_ring_rises(reset_lane);
-+          join_none
-+        wait fork;
-+      end
-+    join
++    chan_reset_between_ring_rises();
      busy_cycles[1]    = 0;
      credit_latency[1] = 1;
      busy_cycles[4]    = 2;
-@@ -2449,11 +2501,181 @@
+@@ -2449,11 +2509,181 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -1075,7 +1083,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
  
    bit run_go = 1'b0;
  
-@@ -2468,8 +2690,10 @@
+@@ -2468,8 +2698,10 @@
               scoreboard.releases.sum(), total, $realtime);
      if (total == 0)
        $display("BENCH PASS");
@@ -1087,7 +1095,7 @@ diff -ruN a/tb/mcs_top_tb.sv b/tb/mcs_top_tb.sv
      $finish;
    endtask
  
-@@ -2638,9 +2862,26 @@
+@@ -2638,9 +2870,26 @@
    end
  
    initial begin
