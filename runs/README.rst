@@ -72,6 +72,10 @@ R28     258efb1  mcs_chan  ECO sign-off, clean  +65.6   0      +10.4   --       
 R28     258efb1  mcs_top   ECO sign-off, clean  +71.8   0      +9.2    --        0      6,907     r28_clean_make_signoff.rst
 R29     c284057  mcs_chan  1.1 sign-off         +62.2   0      +12.7   --        0      4,218     r29_ci_lanes_and_1_1_signoff.rst
 R29     c284057  mcs_top   1.1 sign-off         +71.8   0      +9.2    --        0      6,907     r29_ci_lanes_and_1_1_signoff.rst
+R30     7482011  mcs_chan  finish, GDS, views   +38.4   0      +12.0   --        0      4,518     r30_release_1_3_layouts.rst
+R30     7482011  mcs_top   finish, GDS, views   +91.0   0      +11.3   --        0      6,892     r30_release_1_3_layouts.rst
+R31     0b9c3c7  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r31_clean_make_signoff.rst
+R31     0b9c3c7  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r31_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -113,3 +117,9 @@ clean checkout of 258efb1, which judged the rows of R26. The
 partition's hold in R25 to R28 is that of shift mode at FF. R29 ran
 release 1.1's whole sign-off on its layouts, rebuilt on a new machine
 with R21's digests, and timed CI in two lanes.
+R30 laid release 1.3 out again with the 1.1 flow in the release tree,
+first on release 1.2's sources and then on 1.3's, in the working tree;
+its figures are the flow's own reports. R31 is one ``make signoff
+SIGNOFF_OPTIONS=--record`` from a clean checkout of 0b9c3c7, whose
+layouts equal R30's byte for byte; its figures are the sign-off
+command's.
