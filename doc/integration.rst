@@ -28,20 +28,26 @@ supply                 VDD and VSS, 0.63 V at the slow corner
 partitions             ``u_chan0`` to ``u_chan7``, all R0, 55.782 x
                        125.820 um each
 macros                 8 ``fakeram_256x128``, 8 ``fakeregfile_128x64``
-placed cells           44,278 in the top and 26,448 in each partition,
-                       255,862 in all, without taps and fill
+placed cells           43,442 in the top and 29,001 in each partition,
+                       275,450 in all, without taps and fill
 =====================  ==============================================
 
-The figures in these notes come from the layouts of release 1.2, which
-runs R25 and R26 built and judged. The sign-off command passed the
-partition and left the top open on one item that it cannot judge (see
-the README). The top's own layout is that of release
-1.1, and the partition's is the 1.1 layout with the ECO of *Velan-MCS
-specification*, section 12. Release 1.2 adds the read-only register
-``outstanding`` at ring address 0x11 of each partition and changes
-nothing else at the block's pins. The figures were read from the
-flow's finish-stage reports, the hand-off views and the lane-window
-reports of those layouts, unless a section names another source.
+The figures in these notes come from the layouts of release 1.3, which
+run R31 built from a clean checkout of commit 0b9c3c7. Release 1.3
+mends four faults of release 1.2 and lays both levels out again with
+the flow and floorplans of release 1.1 (*Velan-MCS specification*,
+section 13). It changes no pin, port, outline or register address, and
+the partition's abstract is that of release 1.1 byte for byte. Three
+of its changes show at the ports: a write to one of a partition's four
+configuration registers no longer copies the others, a request to a
+bank's open row wins a tie, and every count read over the ring
+restarts with the ring reset (section 5). The figures were read from
+the flow's finish-stage and stitch reports, its views and the
+lane-window reports of R31, unless a section names another source.
+In R31 the sign-off command gave SIGNOFF PASS for the partition, with
+28 checks passed, and SIGNOFF FAIL for the top, with 28 checks passed,
+its mutant score below the bar and its throughput goal open (see the
+README).
 Section 10.3 lists the figures that come from elsewhere or are
 estimates.
 
@@ -104,30 +110,29 @@ and 19 of VSS at a pitch of 6.48 um, and its signal pins on M5.
 The SoC provides the clocks below. They are asynchronous to each other
 and must run while their reset is low. Insertion is measured from the
 block pin to the clock pins of the top's registers at the slow (SS) and
-fast (FF) corners, in the finish-stage clock reports of run R20. For
+fast (FF) corners, in the finish-stage clock reports of run R31. For
 ``clk_ch<i>`` the range covers the eight lanes.
 
 ==========  ========================  =======  ======  ==============  ==============  ==============
 Clock       Source                    Period   Corner  First (ps)      Mean (ps)       Last (ps)
 ==========  ========================  =======  ======  ==============  ==============  ==============
-clk_core    SoC clock generator       1176 ps  SS      244.4           278.2           319.3
-clk_core                                       FF      154.5           177.0           207.0
-clk_ch<i>   back end of lane i        1666 ps  SS      234.5 to 355.3  242.6 to 376.1  249.4 to 381.8
-clk_ch<i>                                      FF      143.6 to 238.5  151.5 to 248.9  162.2 to 256.6
-clk_ring    SoC                       10 ns    SS      242.0           243.6           245.0
-clk_ring                                       FF      158.9           160.1           161.5
+clk_core    SoC clock generator       1176 ps  SS      271.2           297.4           336.7
+clk_core                                       FF      174.7           191.3           229.1
+clk_ch<i>   back end of lane i        1666 ps  SS      240.5 to 312.6  251.2 to 324.1  256.7 to 330.4
+clk_ch<i>                                      FF      152.8 to 205.3  158.4 to 208.1  162.2 to 210.9
+clk_ring    SoC                       10 ns    SS      285.6           286.5           287.3
+clk_ring                                       FF      190.6           191.5           192.3
 scan_clk    tester, scan shift only   10 ns    none    not measured    not measured    not measured
 ==========  ========================  =======  ======  ==============  ==============  ==============
 
-The skew of the top's registers at SS is 74.9 ps on ``clk_core``,
-25.0 to 63.0 ps on the ``clk_ch<i>`` (the widest in lane 1) and 3.0 ps
+The skew of the top's registers at SS is 65.5 ps on ``clk_core``,
+21.1 to 54.3 ps on the ``clk_ch<i>`` (the widest in lane 6) and 1.7 ps
 on ``clk_ring``, against a limit of 80 ps. Inside each partition
-``clk_ch`` reaches its registers 202.8 ps after the partition pin on
-average at SS (120.6 ps at FF), with 14.6 ps of skew (14.1 ps at FF)
-in the release 1.2 layout of R26.
-The partition pin itself is reached 71.6 to 167.8 ps after the block
-pin at SS, so the partitions' registers are clocked 274.4 to 370.6 ps
-after the block pin on average (160.2 to 227.0 ps at FF). Each SRAM
+``clk_ch`` reaches its registers 197.0 ps after the partition pin on
+average at SS (116.5 ps at FF), with 15.4 ps of skew (15.8 ps at FF).
+The partition pin itself is reached 71.6 to 167.1 ps after the block
+pin at SS, so the partitions' registers are clocked 268.6 to 364.1 ps
+after the block pin on average (156.1 to 226.9 ps at FF). Each SRAM
 clock pin is driven by a clock gate that passes only the cycles in
 which its port is accessed.
 ``clk_fwd<i>`` is an output, made in partition ``i`` as the inverse of
@@ -153,8 +158,9 @@ rst_core_n    clk_core   stops both links and clears every queue and return
 rst_ch<i>_n   clk_ch<i>  clears partition i, its queue and its return FIFO.
                          Requests for subchannel i are discarded and counted
                          while it is seen, and the other subchannels go on.
-rst_ring_n    clk_ring   resets the ring nodes. The functional domains keep
-                         their copies of every register.
+rst_ring_n    clk_ring   resets the ring nodes and restarts the count copies.
+                         The functional domains keep their copies of every
+                         register.
 ============  =========  =====================================================
 
 ``rst_ch<i>_n`` must be applied to the back end of lane ``i`` at the
@@ -186,16 +192,20 @@ per cycle.
 After ``rst_ring_n`` the ring registers read their reset values while
 the functional domains keep their old copies. A later reset of a
 functional domain copies the reset values, so every register must be
-written again after ``rst_ring_n``. A new ``credit_init`` takes effect
-at the next ``rst_ch<i>_n``.
+written again after ``rst_ring_n``. ``credit_init`` must be written
+before traffic starts or while that lane's ``rst_ch<i>_n`` is low.
 
 A command credit that a status word with bad parity carried is lost
 until the next ``rst_ch<i>_n``. Each partition's ``outstanding``
 register (0x11) gives its count of commands sent and not yet credited
 back, so a lane at rest that reads more than zero has lost credits
 since its last subchannel reset. ``parity_errors`` (0x10) counts the
-bad words. The age of both counts and their values through each reset
-are given in *Velan-MCS interface*, section 9.3.
+bad words. These two counts and the top's ``discard_count<i>`` read
+zero from 16 ``clk_ring`` cycles after the reset that clears them
+falls, for as long as it is held. A read whose answer leaves within 8
+``clk_ring`` cycles of the end of ``rst_ring_n`` can return zero. The
+age of every count and its value through each reset are given in
+*Velan-MCS interface*, section 9.3.
 
 6. Timing at the pins
 =====================
@@ -214,14 +224,14 @@ constraints of each corner carry these values for every port.
 =====================  ==========  ============  ============  ============
 Ports                  Delay       SS, ps        TT, ps        FF, ps
 =====================  ==========  ============  ============  ============
-link inputs            input max   836.9         770.7         717.3
-link inputs            input min   258.2         203.8         160.3
-link credits           output max  211.8         266.2         309.7
-link credits           output min  -306.9        -240.7        -187.3
-ring inputs            input max   5,263.1       5,203.9       5,172.3
-ring inputs            input min   224.5         175.1         148.7
-ring outputs           output max  4,775.5       4,824.9       4,851.3
-ring outputs           output min  -263.1        -203.9        -172.3
+link inputs            input max   888.9         783.4         721.5
+link inputs            input min   303.1         216.2         163.6
+link credits           output max  166.9         253.8         306.4
+link credits           output min  -358.9        -253.4        -191.5
+ring inputs            input max   5,308.0       5,240.3       5,204.7
+ring inputs            input min   264.3         207.3         177.4
+ring outputs           output max  4,735.7       4,792.7       4,822.6
+ring outputs           output min  -308.0        -240.3        -204.7
 status lane            input max   1,217.0       1,217.0       1,217.0
 status lane            input min   450.0         450.0         450.0
 =====================  ==========  ============  ============  ============
@@ -242,40 +252,41 @@ arrival carries 5% OCV on the part of its path that the bits and
 and the route to it adds up to 30 ps.
 
 The worst figures of the eight placements in the sixteen lane-window
-reports of R20 at the partition pins are given below. Every placement
+reports of R31 at the partition pins are given below. Every placement
 holds both limits at both corners.
 
 =============================  ==============  ==============  ==============
 Item                           SS              FF              Limit
 =============================  ==============  ==============  ==============
-window at the partition pins   29.2 ps         13.0 ps         50 ps
-                               (u_chan3)       (u_chan3)
-clk_fwd after the centre       820.7 to        828.4 to        773 to 893 ps
-                               851.5 ps        843.5 ps
-back-end setup margin          626.1 ps        641.9 ps        0 ps
-back-end hold margin           620.3 ps        636.2 ps        0 ps
+window at the partition pins   29.3 ps         13.4 ps         50 ps
+                               (u_chan3)       (u_chan0 and
+                                               u_chan5)
+clk_fwd after the centre       822.8 to        828.9 to        773 to 893 ps
+                               855.3 ps        844.6 ps
+back-end setup margin          628.1 ps        642.2 ps        0 ps
+back-end hold margin           616.5 ps        634.9 ps        0 ps
 =============================  ==============  ==============  ==============
 
-The other seven placements hold 28.5 to 29.1 ps at SS, and the
-partition timed alone reads 28.5 ps at SS and 12.6 ps at FF. In
-``u_chan3`` at SS the latest bit is ``cmd_data[8]`` and the earliest
-are ``cmd_data[12]`` and ``cmd_data[15]``.
+The other seven placements hold 28.4 to 28.9 ps at SS. In ``u_chan3``
+at SS the latest bit is ``cmd_data[8]`` and the earliest is
+``cmd_data[40]``.
 
 At the block pins each bit and ``clk_fwd<i>`` pass one port buffer of
 the south strip and nothing else, since the shift constraints give the
-command outputs no hold check (release 1.1). ``make lanes`` judges the
-lane there as well, with the same limits, and all sixteen reports at
-the block pins of R20 hold them.
+command outputs no hold check (release 1.1). None of the top's 2,735
+hold buffers lies on these paths. ``make lanes`` judges the lane there
+as well, with the same limits, and all sixteen reports at the block
+pins of R31 hold them.
 
 =============================  ==============  ==============  ==============
 Item at the block pins         SS              FF              Limit
 =============================  ==============  ==============  ==============
-window                         29.5 to         14.4 to         50 ps
-                               31.1 ps         15.4 ps
-clk_fwd after the centre       805.9 to        823.1 to        773 to 893 ps
-                               839.2 ps        839.7 ps
-back-end setup margin          610.4 ps        635.5 ps        0 ps
-back-end hold margin           632.1 ps        639.1 ps        0 ps
+window                         29.3 to         14.8 to         50 ps
+                               31.3 ps         15.4 ps
+clk_fwd after the centre       808.0 to        823.7 to        773 to 893 ps
+                               842.9 ps        840.8 ps
+back-end setup margin          612.4 ps        636.0 ps        0 ps
+back-end hold margin           628.4 ps        637.8 ps        0 ps
 =============================  ==============  ==============  ==============
 
 The widest window at the block pins is that of lane 3. The hand-off
@@ -291,11 +302,9 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 ``scan_mode`` and ``scan_en`` are held high and every clock root is
 switched to ``scan_clk``. Outside scan both must be held low.
 
-The chain lengths below were measured on the release 1.2 layouts of
-R26. They are taken from the stitch reports of both levels, and the
-scan shift simulation of R26 shifted every chain at these lengths. The
-chain of about 1,200 flip-flops in *Velan-MCS specification, section 8*
-is the estimate made before synthesis.
+The chain lengths below are taken from the stitch reports of both
+levels in R31. The chain of about 1,200 flip-flops in *Velan-MCS
+specification, section 8* is the estimate made before synthesis.
 
 ==============  =============================  ==========  ==============
 Chains          Clock roots                    Flip-flops  Lockup latches
@@ -305,19 +314,21 @@ Chains          Clock roots                    Flip-flops  Lockup latches
 2               clk_core, clk_ch0 to clk_ch3   2,251       4
 3               clk_core, clk_ch4 to clk_ch7,  2,251       5
                 clk_ring
-4 + 4i          clk_ch of partition i          1,822       0
-5 + 4i, 6 + 4i  clk_ch of partition i          1,817       0
-7 + 4i          clk_ring of partition i        116         0
+4 + 4i to       clk_ch of partition i          1,834       0
+6 + 4i
+7 + 4i          clk_ring of partition i        122         0
 ==============  =============================  ==========  ==============
 
 Top chains 2 and 3 start on ``clk_core`` (919 and 721 flip-flops) and
 pass from one clock root to the next through a lockup latch, because
 each root reaches ``scan_clk`` through its own multiplexer. Within a
-root the top's chains follow the clock tree leaf by leaf. A partition's chain never mixes its two clock pins, so
-its 116 ``clk_ring`` flip-flops form chain ``7 + 4i`` and its other
-5,456 scanned flip-flops are split over three chains. Release 1.2 added
-six flip-flops to each of chains ``4 + 4i`` and ``7 + 4i``. The longest chain
-(2,252 flip-flops) sets the shift time of 22.5 us at 100 MHz.
+root the top's chains follow the clock tree leaf by leaf. A partition's
+chain never mixes its two clock pins, so its 122 ``clk_ring``
+flip-flops form chain ``7 + 4i`` and its other 5,502 scanned flip-flops
+are split evenly over three chains. Each partition has 52 scanned
+flip-flops more than in release 1.2, 46 of them on ``clk_ch``. The top's
+chains keep their release 1.2 lengths. The longest chain (2,252
+flip-flops) sets the shift time of 22.5 us at 100 MHz.
 Synchronizer flip-flops are not scanned.
 
 8. Power
@@ -330,15 +341,17 @@ levels, because their drops add. The top takes 2% and each partition
 for each ``fakeregfile_128x64``, 48 mW in all, on top of their
 Liberty's energy of 1.345 pJ for each edge at a clock pin.
 
-In the sign-off run R26 the block takes 104.8 mW with the throughput
-run's activity, of which the SRAMs take 71.8 mW and the eight
-partitions 21.2 mW (2.65 mW each). The SRAM clock gates passed 11,206
-of the 24,006 edges that the SRAM clock pins would take ungated in the
-same run of release 1.1 (R20). In R26 the partition's drop is 0.168%
-on VDD and 0.167% on VSS against its 1%, and the top's 0.746% on VDD
-and 0.946% on VSS against its 2%. The sum of both levels is 0.914% on
-VDD and 1.113% on VSS, against the 3% limit. The top's figures are
-estimates, because the SRAMs' power rests on their typical-only model.
+In the sign-off run R31 the block takes 113.3 mW with the throughput
+run's activity, of which its macros take 99.4 mW, the eight
+partitions 24.1 mW of it (3.01 mW each) and the 16 SRAMs the rest. In the throughput run of release 1.1 (R20) the SRAM clock
+gates passed 11,206 of the 24,006 edges that the SRAM clock pins would
+take ungated. In R31 the partition's drop is 0.213% on VDD and 0.181% on
+VSS against its 1%, and the top's 0.833% on
+VDD and 0.560% on VSS against its 2%. The sum
+of both levels is 1.046% on VDD and
+0.741% on VSS, against the 3% limit. The top's
+figures are estimates, because the SRAMs' power rests on their
+typical-only model.
 
 9. Placement in the SoC
 =======================
@@ -382,14 +395,16 @@ parasitics         ``LEVEL_SS.spef`` and so on      SS, TT and FF
 constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shift
 =================  ===============================  ================================
 
-``make handoff-eco`` writes the same views for release 1.2 from the
-ECO folders. In R26 every view was built from the layouts of the same
-``make signoff``, and the manifest names d1805b8 and run R26 for all 32
-of them. ``make lanes-eco`` writes one lane-window report per placement
-and corner at the partition pins and one per lane and corner at the
-block pins, 32 in all, and judges each against release 1.1's figure.
-``make handoff`` and ``make lanes`` still give release 1.1's views and
-reports, as R21 built them.
+``make handoff-eco`` writes the same views for release 1.3 from the
+layouts of the release tree (``build/release_1_3``). In R31 every view
+was built from the layouts of the same clean checkout, and the
+manifest names 0b9c3c7 and R31 for all 32 of them. All 18 view steps,
+18 loads, both GDS loads and both pin maps passed. ``make lanes-eco``
+writes one lane-window report per placement and corner at the
+partition pins and one per lane and corner at the block pins, 32 in
+all, and judges each against the limits of section 6.2. All 32 reports
+of R31 pass. ``make handoff`` and ``make lanes`` still give release
+1.1's views and reports, as R21 built them.
 
 10.2 Limits of the views
 ------------------------
@@ -411,8 +426,8 @@ timing model      Shift mode. Exceptions given with ``-through`` or ``-to``,
 parasitics        Corners. The kit has one set of extraction rules, so the
                   three files hold the same extraction. It is the flow's
                   extraction, not the sign-off command's. The partition's
-                  worst setup slack at SS reads +53.8 ps on it, against
-                  +62.2 ps in sign-off runs R15, R17 and R20.
+                  worst setup slack at SS reads +38.4 ps on it, against
+                  +71.8 ps in sign-off run R31.
 constraints       Credit for the clock path that a launching register shares
                   with the reference register of its budget. On the
                   partition at SS, output paths read up to 13.2 ps less
@@ -435,16 +450,22 @@ The top's sign-off verdict and its open items, with their figures, are
 given in the README and in *Velan-MCS release notes*.
 
 The figures listed below come from sources other than the flow's
-reports of the release 1.2 layouts.
+reports of the release 1.3 layouts.
 
 ============================  ==============================================
 Figure                        Source
 ============================  ==============================================
-IR drop and power, section 8  sign-off run R26, both levels, and the
-                              SRAM clock edges of R20
-strip cells, section 6.2      the lane reports of R20, which trace each
-                              command port back to its partition pin
+delays at the pins,           the hand-off view script on the top of R31,
+section 6.1                   one session per corner on the flow's
+                              extraction
+IR drop and power, section 8  sign-off run R31, both levels, and the
+                              SRAM clock edges of R20 (release 1.1)
+strip cells, section 6.2      the lane reports of R31, which trace each
+                              command port back to its partition pin, and
+                              the top's hold-buffer report of R30, whose
+                              top layout R31 rebuilt byte for byte
 slack at the pins against     one timing session of the R15 partition at
-the block, section 10.2       SS under each set of constraints. The top and
-                              the FF corner were not compared.
+the block, section 10.2       SS under each set of constraints. The top,
+                              the FF corner and release 1.3 were not
+                              compared.
 ============================  ==============================================

@@ -12,7 +12,8 @@ Velan-MCS release notes
 
 Release 1.3 mends four faults of release 1.2, found at the block's and
 the partition's ports, and lays both levels out again with the flow of
-release 1.1. It changes no port, pin or outline.
+release 1.1. It changes no port, pin or outline. It is not signed off
+(section 1.3).
 
 1.1 What changed and why
 ------------------------
@@ -57,6 +58,29 @@ so both levels are laid out again by the 1.1 flow in a release tree
 (``build/release_1_3``), on the 1.1 floorplans. The partition's
 abstract is that of release 1.1 byte for byte. Release 1.2's ECO
 scripts stay in the tree and run at commit 258efb1.
+
+1.3 Sign-off
+------------
+
+One ``make signoff`` from a clean checkout of 0b9c3c7 (R31) gave
+``SIGNOFF PASS mcs_chan_eco`` (28 checks) and ``SIGNOFF FAIL
+mcs_top_eco`` (28 checks passed), with the rows of record written. The
+top failed on its mutant score, 25 of 30 against 26, and left the
+throughput goal open. A check added after the run catches a sixth
+mutant, and CI of 022e9f2 measured the same draw at 26 of 30. The
+figures are given in the README against release 1.2's. Release 1.3 is
+not signed off.
+
+1.4 Open items
+--------------
+
+- ``accepted_per_kcycle`` is 1,570 in steady state against 1,900.
+- The partition's start utilization is 61.6% against the floorplan
+  target of 58%, because the outline stays that of RTL freeze.
+- The top holds 2,735 hold buffers against the target of 1,500.
+- One survivor of the top's draw, in partition 0's least pending tree,
+  has no check.
+- The top's whole sign-off has not run on the bench of 022e9f2.
 
 2. Release 1.2
 ==============

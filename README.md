@@ -15,137 +15,93 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level, release 1.1, R19 run E (341354c), rebuilt byte for byte in R21 (acf7f72); release 1.2 keeps the top's layout and changes the partitions inside](doc/layout.png)
+![Routed top level of release 1.3, run R30 in the working tree of 7482011, rebuilt byte for byte by R31 from a clean checkout of 0b9c3c7; drawn by flow/top_picture.tcl](doc/layout.png)
 
-**Status: release 1.2 is not signed off as a whole. `mcs_chan_eco` gives SIGNOFF PASS; `mcs_top_eco` is SIGNOFF OPEN on one item that the sign-off command cannot judge.**
-Release 1.2 is the first functional change made to the frozen release
-1.1, as an ECO on its databases. Each partition's ring node gains the
-read-only register `outstanding` at address 0x11, the partition's
-count of commands sent and not yet credited back, so that credits lost
-to status words with bad parity can be read (*Velan-MCS interface*,
-section 9.3). The RTL, bench and model change is a patch in `eco/`
-that make applies to a copy of the sources, and the layout change is
-made by scripts of the ECO's own (`flow/patch*`) that read the 1.1
-layouts and write only to `build/mcs_chan_eco` and `build/mcs_top_eco`.
-The top's own layout stays that of release 1.1 byte for byte.
-*Velan-MCS specification*, section 12, gives the change and its
-method, and *Velan-MCS release notes* gives what each release changed.
+**Status: release 1.3 is not signed off. In R31, `mcs_chan_eco` gives SIGNOFF PASS and `mcs_top_eco` SIGNOFF FAIL, on its mutant score (25 of 30, bar 26) with the listed miss of `accepted_per_kcycle` (1,570 against 1,900) open. A better check since catches 26 of 30 (CI of 022e9f2), outside a whole sign-off run.**
+Release 1.3 mends four faults of release 1.2 (*Velan-MCS specification*,
+section 13). Each partition copies its four configuration registers
+into the subchannel domain one by one, a batch successor competes with
+its own finish time and the open row wins a tie, the partition's
+virtual time is held against the exact least pending finish time and
+rises again when the hold ends, and no functional reset cuts a count
+copy's handshake. The RTL, bench and model changes are patches in
+`eco/`, applied by make after release 1.2's to a copy of the sources.
+The partition grew by about 2,000 synthesized cells, so both levels
+are laid out again by the 1.1 flow, on the 1.1 floorplans, in a
+release tree (`build/release_1_3`). No port, pin or outline changes,
+and the partition's abstract is that of release 1.1 byte for byte.
+Release 1.2's ECO scripts (`flow/patch*`, `scripts/eco_checks.mk`,
+`tools/equivalence_eco.mk`) stay in the tree outside the build and CI,
+and run at 258efb1. *Velan-MCS release notes* gives what each release
+changed.
 
-One `make signoff` from a clean checkout of 258efb1 (run R28) rebuilt
-release 1.1 with R21's digests, built both ECO levels and judged them
-against the rows of record that R26 wrote. It gave `SIGNOFF PASS
-mcs_chan_eco` (29 checks) and `SIGNOFF OPEN mcs_top_eco` (30 checks
-passed, open: frozen), with both `record` checks passing. The top's frozen check refuses
-its start because the ECO top's layout equals the 1.1 layout, so that
-item stands in `signoff/pending` with a `tool:` reason, and the
-project's `top-frozen-eco` check stands in for it. All 11 project
-checks on the ECO layouts, both equivalence steps and the 44 bench
-runs with the copy checks passed in the same run (4 h 38 min). The release
-bars (R27) passed the partition (29 checks) and failed the top on that
-open item alone (30 checks passed). Release 1.1's open hold-buffer
-target stays open.
+One `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of
+0b9c3c7 (run R31) rebuilt release 1.1 with R21's digests beside both
+release levels, and signed both off side by side. It gave `SIGNOFF
+PASS mcs_chan_eco` (28 checks) and `SIGNOFF FAIL mcs_top_eco` (28
+checks passed, failed: mutants, open: goals), with both `record` rows
+written, not judged. The top's frozen check, which could not judge
+release 1.2, passed on ports, pins, pin order and outline. Because the
+top failed, make stopped before the project's checks, the partition's
+equivalence and the bench runs, which then ran in the same clone
+(section 5 of R31's record). Hand-off views and lane reports of the
+same clone all passed. Release 1.1's hold-buffer target and the
+steady-state throughput goal stay open, listed in `signoff/pending`.
 
-## Targets of release 1.2
+## Targets of release 1.3
 
-The ECO's own targets are given below against release 1.1 (R20) and
-release 1.2. The layouts of R25, R26 and R28 are byte for byte the
-same. The runs were made on these commits: R24 on e00b8a4, R25 on
-e00b8a4 (partition) and 1db63d3 (top), R26 on d1805b8, R27 on e10e3e4
-and R28 on 258efb1.
+The table gives each target against release 1.2's figure (R26, R28)
+and release 1.3's, with the run and commit that made it. R30 laid
+release 1.3 out in the working tree of 7482011, and R31 is one `make
+signoff SIGNOFF_OPTIONS=--record` from a clean checkout of 0b9c3c7,
+whose layouts equal R30's byte for byte. Figures marked *est.* rest on
+the SRAMs' typical-only Liberty.
 
-| Target | Bound | 1.1 (R20) | 1.2 | Run, commit | State |
+| Target | Bound | 1.2 | 1.3 | Run, commit | State |
 |---|---|---|---|---|---|
-| 1.1 databases, views and GDS rebuilt by make | R21's digests, before and after the ECO | 20 files | 20 of 20 equal, before and after | R26, d1805b8 | met |
-| Empty patch through the ECO flow | no cell but fill added, removed or moved | | none; DEF, netlists, SPEF, LEF and Liberty equal 1.1's | R24, e00b8a4 | met |
-| Start cells moved | none | | 0, and 0 resized | R25, R26 | met |
-| Cells added to the partition, fill apart | at most 263 | | 148 (18 flip-flops, 105 cone gates, 25 hold buffers), 15 removed | R25, R26 | met |
-| Partition LEF | 1.1's byte for byte | | equal | R25, R26, R28 | met |
-| Partition setup, func SS / TT / FF | 1.1 less at most 5 ps | +62.2 / +251.3 / +349.2 ps | +65.6 / +253.3 / +352.0 ps | R25, R26 | met |
-| Partition setup, shift SS / TT / FF | 1.1 less at most 5 ps | +1,403.2 / +1,476.9 / +1,516.8 ps | +1,403.0 / +1,476.3 / +1,516.8 ps | R25, R26 | met |
-| Partition hold, func SS / TT / FF | 1.1 less at most 5 ps | +25.3 / +19.4 / +12.7 ps | +25.3 / +19.4 / +12.8 ps | R25, R26 | met |
-| Partition hold, shift SS / TT / FF | 1.1 less at most 5 ps | +25.3 / +19.4 / +12.7 ps | +25.3 / +19.4 / +10.4 ps | R25, R26 | met |
-| Top setup, func SS / TT / FF | 1.1 less at most 5 ps | +71.8 / +323.3 / +440.0 ps | +71.8 / +323.3 / +440.0 ps | R25, R26 | met |
-| Top setup, shift SS / TT / FF | 1.1 less at most 5 ps | +705.8 / +863.0 / +949.4 ps | +701.4 / +860.5 / +948.8 ps | R25, R26 | met |
-| Top hold, func SS / TT / FF | 1.1 less at most 5 ps | +24.1 / +16.4 / +9.2 ps | +24.1 / +16.4 / +9.2 ps | R25, R26 | met |
-| Top hold, shift SS / TT / FF | 1.1 less at most 5 ps | +32.0 / +19.9 / +11.1 ps | +32.0 / +19.9 / +11.1 ps | R25, R26 | met |
-| Flat timing, setup func SS / hold func FF / hold shift FF | at least 0 | +53.8 / +7.5 / +8.4 ps | +53.8 / +7.5 / +11.0 ps | own check, R26 | met |
-| Partition `clk_ch` skew, SS | 80 ps | 15.0 ps | 14.6 ps | R25, R26 | met |
-| IR drop, partition VDD / VSS | 1% | 0.188 / 0.168% | 0.168 / 0.167% | R26 | met |
-| IR drop, top VDD / VSS | 2% | 0.751 / 0.952% | 0.746 / 0.946% | R26 | met |
-| IR drop, sum of both levels, worst rail | 3% | 1.120% | 1.113% | own check, R26 | met |
-| Lane window, each lane and corner, partition pins and top pins | within 1 ps of 1.1 | 28.5 to 31.1 ps SS, 12.5 to 15.4 ps FF | the same; largest change 0.0 ps over 34 reports | own check, R25 | met |
-| `clk_fwd` after the window's centre | 833 +/- 60 ps | 805.9 to 851.5 ps | 805.9 to 851.5 ps | own check, R25 | met |
-| Top power, throughput run | at most 115 mW | 108.6 mW *est.* | 104.8 mW *est.* | R26 | met |
-| Partition power, throughput run | | 2.83 mW | 2.65 mW (the bench of 1.2 moves the workload's activity) | R26 | reported |
-| Clock slew, partition / top | 60 ps | 31.5 / 29.2 ps | 37.0 / 29.2 ps | R25, R26 | met |
-| SLVT share of all cells | 28% | 1.6% of 254,798 | 1.6% of 255,862 | own check, R25 | met |
-| Partition cells, synthesized / placed | about 24,000 | 22,782 / 26,315 | 22,739 / 26,448 | R25, R26 | met |
-| Scan chains on the ECO netlists | all 36 shift | 36 of 36 | 36 of 36; partition chains 1,822, 1,817, 1,817, 116 | own check, R25 | met |
-| Equivalence of the ECO netlist with the patched RTL's synthesis and with the patched RTL | proved | | sign-off `equiv` and `rtl` pass (R25, R26); eqcheck passes in two steps (R26) | R25, R26 | met |
-| Throughput, accepted / released per kcycle | 1,900 / 950 | 2,000 / 1,000 | 2,000 / 1,000 | R26 | met |
-| Mutants at the partition, all / control | 85% / 70% | 100% / 95% | 100% / 95% | R26 | met |
-| Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | R26 | met |
-| Coverage, partition / top, lines and branches | 90% | 100, 100 / 99.7, 99.4% | 100, 100 / 99.7, 99.4% | R26 | met |
-| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 28 checks (R26, record written); 29 checks with `record` judged (R28) | R26, R28 | met |
-| Sign-off, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF OPEN, 29 checks passed (R26, record written); 30 checks passed with `record` judged, `frozen` open (R28) | R26, R28 | open: `frozen`, tool |
-| CI (`make ci`, empty HOME) | under 20 minutes | 710 s | 892 s idle and 842 s beside one sign-off thread, 13 of 13 steps in two lanes (1,153 s and 1,486 s one step after another in R26 and R27, beside a top sign-off) | R29, c284057 and 1a63b61 | met |
-| Release bars, `mcs_chan_eco` | SIGNOFF PASS | | SIGNOFF PASS, 29 checks, `record` judged against R26's rows | R27 | met |
-| Release bars, `mcs_top_eco` | SIGNOFF PASS | | SIGNOFF FAIL, 30 checks passed, `frozen` failed as an open item | R27 | open: `frozen`, tool |
+| Fault 1: a write copies only its own register | test `config_copy`, both benches | fails | passes | R30, R31 | met |
+| Fault 2: own finish time, open row wins a tie | test `batch_order`, cases a, e, k, t | fails | passes | R30, R31 | met |
+| Fault 3: VT held against the exact least pending finish | test `vt_release` | fails | passes | R30, R31 | met |
+| Fault 4: no held count changes within a core period of a load | test `discard_copy` with the count load check | 12 faults a copy | 0 | R30, R31 | met |
+| 1.1 databases, views and GDS rebuilt by make | R21's digests | 20 of 20 | 20 of 20 | R31, 0b9c3c7 | met |
+| Ports, pins, pin order, outline against 1.1, both levels | sign-off `frozen` | top refused (tool) | 4 of 4 items at each level | R31, 0b9c3c7 | met |
+| Partition abstract | 1.1's byte for byte | equal | equal | R30, R31 | met |
+| Partition setup, func / shift, SS | at least 0 | +65.6 / +1,403.0 ps | +71.8 / +1,404.5 ps (the flow's own report: +38.4 ps, on a configuration copy under its maximum delay) | R31, 0b9c3c7 | met |
+| Partition hold, func / shift, FF | at least 0 | +12.8 / +10.4 ps | +12.3 / +10.8 ps | R31, 0b9c3c7 | met |
+| Top setup, func SS | at least +19.3 ps (1.1 target) | +71.8 ps | +103.7 ps (the flow's report: +91.0 ps) | R31, 0b9c3c7 | met |
+| Top setup, shift SS | at least 0 | +701.4 ps | +772.4 ps | R31, 0b9c3c7 | met |
+| Top hold, func / shift, FF | at least 0 | +9.2 / +11.1 ps | +11.1 / +11.1 ps | R31, 0b9c3c7 | met |
+| Flat timing, setup func SS / hold func FF / hold shift FF | at least 0 | +53.8 / +7.5 / +11.0 ps | +38.4 / +4.1 / +11.3 ps | own check, R31 | met |
+| Lane window at the partition pins, eight placements, SS / FF | at most 50 ps | 28.5 to 29.2 / 12.5 to 13.0 ps | 28.4 to 29.3 / 13.0 to 13.4 ps | `make lanes-eco`, R31 | met |
+| Lane window at the top's pins, eight lanes, SS / FF | at most 50 ps | 29.5 to 31.1 / 14.4 to 15.4 ps | 29.3 to 31.3 / 14.8 to 15.4 ps | `make lanes-eco`, R31 | met |
+| `clk_fwd` after the window's centre, both pin sets | 833 +/- 60 ps | 805.9 to 851.5 ps | 808.0 to 855.3 ps | `make lanes-eco`, R31 | met |
+| Hold buffers in the top | at most 1,500 (1.1 target) | 3,320 | 2,735 | R30 | open, listed |
+| Hold buffers between a command or `clk_fwd` pin and the top's pin | none | 0 | 0 | R30 | met |
+| Top placed cells / cell area | at most 46,500 / 7,100 um^2 | 44,278 / 6,907.0 um^2 | 43,442 / 6,892.2 um^2 | R31, 0b9c3c7 | met |
+| Top power, throughput run | at most 115 mW | 104.8 mW *est.* | 113.3 mW *est.* (the longer workload run moves the activity) | R31, 0b9c3c7 | met |
+| Partition cells, synthesized / placed | about 24,000, 25% allowed | 22,739 / 26,448 | 24,730 / 29,001 | R31, 0b9c3c7 | met |
+| `clk_ch` in the partition, insertion / skew, SS | 350 / 80 ps | 202.8 / 14.6 ps (mean, R26) | 206.8 / 15.4 ps | R31 | met |
+| `clk_core` insertion / skew, SS | 350 / 80 ps | 319.3 / 74.9 ps | 336.7 / 65.5 ps | R31 | met |
+| Clock slew at the clock pins, TT | 60 ps | 29.2 ps, partition 37.0 ps | 29.1 ps (the flow's report: 33.3 ps), partition 31.9 ps | R31 | met |
+| Static IR drop, partition VDD / VSS | 1% | 0.168 / 0.167% | 0.213 / 0.181% | R31 | met |
+| Static IR drop, top VDD / VSS, and the sum | 2%, 3% | 0.746 / 0.946%, 1.113% | 0.833 / 0.560%, 1.045% | R31, own check | met |
+| SLVT share of all cells | 28% | 1.6% | 2.8% of 275,450 | own check, R31 | met |
+| Scan chains | all 36 shift, balanced | 36 of 36, longest 2,252 | 36 of 36; top 2,251 to 2,252, partition 1,834, 1,834, 1,834, 122 | own check, R31 | met |
+| Partition start utilization | 58 +/- 0.5% (floorplan target) | within it (R28) | 61.6% | own check, R31 | open, listed |
+| `accepted_per_kcycle`, steady state | at least 1,900 | 2,000 before the first stall (1,070 to 1,570 in steady state on the 1.2 RTL) | 1,570 (sign-off bench), 1,074 to 1,570 over four seeds | R30, R31 | open, listed |
+| `release_per_kcycle` | at least 950 | 1,000 | 1,000 at the top, 990 with the partition as the level under test | R31 | met |
+| Mutants at the partition, all / control | 85% / 70% | 100% / 95% | 96.7% / 85% | R31 | met |
+| Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 83.3% / 70% with the bench of 0b9c3c7 (R31); 86.7% / 70% with that of 022e9f2 (CI) | R31, CI of 022e9f2 | met since 022e9f2, not in a whole run |
+| Coverage, lines and branches | 90% | partition 100, 100%; top 99.7, 99.4% | partition 100, 100%; top 99.7, 99.4% | R31 | met |
+| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | PASS (R28) | SIGNOFF PASS, 28 checks, `record` written | R31, 0b9c3c7 | met |
+| Sign-off, `mcs_top_eco` | SIGNOFF PASS | OPEN on `frozen` (R28) | SIGNOFF FAIL, 28 checks passed, failed: mutants, open: goals (`accepted_per_kcycle`), `record` written | R31, 0b9c3c7 | open |
+| CI (`make ci`, empty HOME) | under 20 minutes | 892 s (R29) | 900 s, 12 of 12 steps, beside R31's top sign-off at 7 threads | clean clone of 022e9f2 | met |
 
-## Targets of release 1.1
-
-The figures below are those of release 1.1 (R20), which release 1.2
-keeps. Where the ECO moved a figure, the table above gives it.
-
-
-The table gives each target of release 1.1 against its figure in
-release 1.0 (R17, f6098a1) and in 1.1, with the run and commit that
-made it. Figures marked *est.* rest on the SRAMs' typical-only Liberty.
-
-| Figure | 1.0 (R17) | 1.1 target | 1.1 | Run, commit | State |
-|---|---|---|---|---|---|
-| Hold buffers in the top | 7,063 | at most 1,500 | 3,320 | R20, 1e57f4b | open, listed |
-| Hold buffers between a partition's command or `clk_fwd` pin and the top's pin | 1,866 | none | 0 | R20, 1e57f4b | met |
-| Lane window at the top's south pins, eight lanes | 53.3 to 93.4 ps SS, 21.1 to 34.5 ps FF (R18) | at most 50 ps | 29.5 to 31.1 ps SS, 14.4 to 15.4 ps FF | own check, R20, 1e57f4b | met |
-| `clk_fwd` after the window's centre at the top's pins | 622.5 to 801.7 ps (R18) | 833 +/- 60 ps | 805.9 to 839.2 ps SS, 823.1 to 839.7 ps FF | own check, R20, 1e57f4b | met |
-| Top placed cells | 51,945 | at most 46,500 | 44,278 | R20, 1e57f4b | met |
-| Top cell area | 7,591.6 um^2 | at most 7,100 um^2 | 6,907.0 um^2 | R20, 1e57f4b | met |
-| Top power, throughput run's activity | 135.9 mW *est.* | at most 115 mW | 108.6 mW *est.* | R20, 1e57f4b | met |
-| Top setup, SS with OCV | +19.3 ps | at least +19.3 ps | +71.8 ps (func), +705.8 ps (shift) | R20, 1e57f4b | met |
-| Top hold, SS and FF, both modes | +11.6 ps | >= 0 | +9.2 ps func FF, +11.1 ps shift FF, +24.1 ps func SS | R20, 1e57f4b | met |
-| Longest scan chain of the top | 3,072 flip-flops | balanced in the same four chains | 2,252 (2,251 to 2,252) | R20, 1e57f4b | met |
-| CI (`make ci`) | 1,046 s | under 20 minutes | 710 s | CI run on 1e57f4b | met |
-
-Every target of release 1.0 is held as well, as given below.
-
-| Target | Limit | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Partition setup, SS with OCV, both modes | >= 0 | +62.2 ps (func), +1,403.2 ps (shift) | R20, 1e57f4b | met |
-| Partition hold, SS and FF, both modes | >= 0 | +12.7 ps (FF), +25.3 ps (SS) | R20, 1e57f4b | met |
-| Flat timing of the hierarchy, both modes and corners | >= 0 | setup +53.8 ps (func, SS), hold +7.5 ps (func, FF), +8.4 ps (shift, FF) | own check, R20, 1e57f4b | met |
-| clk_ch insertion from the partition pin, skew | 350 ps, 80 ps | 212.0 ps, 15.0 ps (SS) | R20, 1e57f4b | met |
-| clk_core insertion, skew | 350 ps, 80 ps | 319.3 ps, 74.9 ps (SS) | R20, 1e57f4b | met |
-| Clock slew at the clock pins | 60 ps | 29.2 ps (TT), partition 31.5 ps | R20, 1e57f4b | met |
-| Command-lane window at the partition pins with 5% OCV, eight placements | 50 ps | 29.2 ps (SS, `u_chan3`), 13.0 ps (FF) | own check, R20, 1e57f4b | met |
-| clk_fwd after the window's centre at the partition pins | 833 +/- 60 ps | 820.7 to 851.5 ps (SS), 828.4 to 843.5 ps (FF) | own check, R20, 1e57f4b | met |
-| SLVT share of all cells | 28% | 1.6% of 254,798 | own check, R20, 1e57f4b | met |
-| Static IR drop, partition | 1% | 0.188% (VDD), 0.168% (VSS) | R20, 1e57f4b | met |
-| Static IR drop, top, and the sum | 2%, 3% | 0.751% (VDD), 0.952% (VSS); sum 0.939% (VDD), 1.120% (VSS) *est.* | R20, 1e57f4b | met |
-| accepted_per_kcycle | 1,900 | 2,000 | R20, 1e57f4b | met |
-| release_per_kcycle | 950 | 1,000 | R20, 1e57f4b | met |
-| Mutants caught at the partition, all and control | 85%, 70% | 100%, 95% | R20, 1e57f4b | met |
-| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 80% | R20, 1e57f4b | met |
-| Coverage of lines and branches | 90% | partition 100%, 100%; top 99.7%, 99.4% | R20, 1e57f4b | met |
-| Partition cells | about 24,000 | 22,782 synthesized, 26,315 placed | R20, 1e57f4b | met |
-| Top cells of its own | about 36,000 | 35,823 synthesized, 44,278 placed | R20, 1e57f4b | met |
-| Sign-off, `mcs_chan` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R20, 1e57f4b | met |
-| Sign-off, `mcs_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R20, 1e57f4b | met |
-
-The top was first planned at 12,000 cells of its own. The complete
-function came to about 36,000, and the plan and its limits were
-corrected at RTL freeze (*Velan-MCS specification*, section 9, gives
-the size by unit). Release 1.0 stays buildable from its commit:
-`git checkout f6098a1` and `make signoff` rebuild it as R17 did.
+Release 1.2's figures against release 1.1, and release 1.1's against
+1.0, stand in *Velan-MCS release notes*, sections 2 and 3. Release 1.0
+stays buildable from its commit: `git checkout f6098a1` and `make
+signoff` rebuild it as R17 did, and `git checkout 258efb1` gives
+release 1.2's ECO flow and `make signoff`.
 
 ## RTL freeze and outlines
 
@@ -171,81 +127,87 @@ its reason in its commit.
 
 ## Hand-off
 
-`make handoff-eco` builds the views of release 1.2 from the ECO
-folders: for both levels the GDS with fill, the netlist with scan and
+`make handoff-eco` builds the views of release 1.3 from the release
+tree: for both levels the GDS with fill, the netlist with scan and
 with supply pins, the LEF abstract (the partition's equal to 1.1's),
 Liberty at SS, TT and FF (each written in a session of its own), SPEF
 at each corner and the SDC of both modes at the pins, lists each in a
 manifest and loads each once as integration would. `make lanes-eco`
 writes the 32 lane-window reports, at the partition pins and at the
-top's own ports, and judges each against release 1.1's figure for that
-lane. In R28 `make handoff-eco` ran in the clean checkout of 258efb1.
-Its manifest names 258efb1 and R28 for all 32 views, and all 18 view
-steps, 18 loads, both GDS loads and both pin maps passed. `make
-lanes-eco` then wrote all 32 lane reports, every one passed, and no
-window moved from its 1.1 figure (largest change 0.0 ps). R26 gave the
-same on d1805b8. `make handoff` and `make lanes` still give the views
-and reports of release 1.1. *Velan-MCS integration notes* is the
-block's datasheet.
+top's own ports, and judges each against the limits. In R31 both ran
+in the clean checkout of 0b9c3c7. The manifest names 0b9c3c7 and R31
+for all 32 views (its step ran a second time with the layout commit
+given, see R31's record), and all 18 view steps, 18 loads, both GDS
+loads and both pin maps passed. All 32 lane reports passed. `make
+handoff` and `make lanes` still give the views and reports of release
+1.1. *Velan-MCS integration notes* is the block's datasheet.
 
 ## Open items and what was not run
 
-- `mcs_top_eco:frozen` (`signoff/pending`, a `tool:` row). The sign-off
-  command's frozen check refuses a start equal to the final layout, and
-  the ECO top's layout is the 1.1 layout byte for byte. It cannot read
-  the layout tool's `final.odb` either. Sign-off command 1.6d refused
-  both starts again in R27. The project's `top-frozen-eco` check
-  compares the ECO top's database, DEF, netlists and parasitics with
-  R21's digests in its place. So `mcs_top_eco` is SIGNOFF OPEN, not
-  PASS, and the top of release 1.2 is not signed off by the command.
-- Under the release bars (R27) the top fails on that open item alone,
-  because the bars allow none. Its release run takes about four hours.
+- `accepted_per_kcycle` in steady state is 1,570 in the sign-off
+  bench's workload run, against the goal of 1,900 (`signoff/pending`,
+  row `mcs_top_eco:goals:bench_accepted_per_kcycle`). Over four seeds
+  the worst window is 1,074 to 1,570. Slices 3 and 7 carry thread 255
+  at stride 255, their scrub stall (*Velan-MCS specification*, section
+  3.3) holds their intake for 330 to 560 core cycles every 1,500 to
+  2,000, and the link buffer fills with their requests and stops the
+  link. Meeting the goal needs the stall rule to be measured from the
+  previous pass's start of the segment that holds the next word, about
+  135 flip-flops in each slice, which release 1.3 does not make. Until
+  release 1.2 the figure was taken over 600 cycles after 100 of
+  warm-up, before the first stall, and read 2,000.
+- R31's whole sign-off of the top ran the bench of 0b9c3c7, whose top
+  draw caught 25 of 30 mutants (83.3%, bar 85%). The `single_credit`
+  check of 022e9f2 catches the survivor in partition 1's `credit_init`
+  copy, and CI of 022e9f2 measured the same draw at 26 of 30 (86.7%)
+  and 14 of 20 in control logic (70%), both at their bars. The top's
+  whole sign-off has not run on that bench.
+- One survivor of the top's draw, in partition 0's least pending tree
+  (one node that never takes its right input), has no check. VT is not
+  visible at the ports, and a check needs pending entries placed at
+  those table positions with finish times that the hold binds on.
+- The count copies restart with the ring reset, so a read whose answer
+  leaves within 8 ring cycles of the end of a ring reset can return
+  zero (*Velan-MCS interface*, section 9.3). Release 1.2 answered the
+  first frame after a ring reset with a fresh partition count. The
+  bench saw the latest zero 4 ring cycles after the end, from one seed
+  and one clock phase.
+- The top bench's `reset_ring` run with the skewed synchronizer model
+  fails on release 1.2 and 1.3 alike: a three-cycle draw of the top's
+  ring reset synchronizer drops the bench's first frame whole, as
+  *Velan-MCS interface*, section 9.1 requires. The run is in no run
+  list. The interface now says that a reset pin changing off its
+  clock's input timing can end its reset a cycle later.
+- The sign-off benches hold twelve runs each, so the runs that release
+  1.3 added (`config_copy`, `batch_order`, `vt_release`,
+  `discard_copy`) run only in `make sim-eco` and CI, not in the sign-off
+  command's bench, mutant and coverage checks. The twelve top runs take
+  about 43 s together in Verilator, over the 40 s that the command asks
+  for, because the workload run now runs 6,000 core cycles.
+- Fault 4's test catches a changed held count by chance: seeds 1 to 3
+  hit 12, 9 and 9 of 160 resets per copy on release 1.2.
+- The partition's flow reports +38.4 ps of setup at SS on a
+  configuration copy path under its maximum delay, and the sign-off
+  command +71.8 ps on its own timing of the same layout.
 - Three mutants of the copy wrappers (a destination or hold register
-  that loads in every cycle) survive the sign-off bench in some draws,
-  one of them in the partition's default draw. They move a load earlier
-  within the age rule, so no port shows them. The project's bound
-  checks (`make sim-eco`) fail all three, but the sign-off bench may
-  not reach inside the design. With other seeds the top's bench alone
-  catches 76.7% and 80% of the partition's mutants, below the release
-  bar of 85%.
-- The bench patch widened one 1.1 check to the interface's age rule: a
-  read of `parity_errors` may return any count of the last 16 ring
-  cycles, which just after `rst_ch_n` falls includes the count from
-  before the reset. No 1.1 run read the count in that window.
-- The direct equivalence job from the ECO netlist to the patched RTL
-  ends without an answer (exit 2), in four attempts of up to 1,200 s
-  (R27). The proof is made in two steps through the patched RTL's
-  synthesis (*Tools*, section 2, in `tools/`).
-- Hold repair in the ECO mends only the ends that miss the margin,
-  because the full repair added 238 buffers to unchanged paths.
+  that loads in every cycle) survive the sign-off bench in some draws.
+  They move a load earlier within the age rule, so no port shows them.
+  The project's bound checks (`make sim-eco`) fail all three, but the
+  sign-off bench may not reach inside the design.
 - *Velan-MCS interface* leaves open at which rise `parity_errors`
   counts a bad word, and the bench allows three rises.
-- A command and a credit at the same rise with `outstanding` at zero
-  is unchecked, because a back end returns a credit only for a command
-  that it received.
-- CI took 1,486 s in R27 beside a top sign-off, over the 20-minute
-  aim. Since c284057 its steps run in two lanes. A clean clone passed
-  in 892 s with the machine otherwise idle, and one of 1a63b61 in 842 s
-  beside a top sign-off's single-threaded timing audit (R29). The top
-  ECO's mutants (about 650 s) bound that time. CI was not timed beside
-  a sign-off that takes many cores, as R26 and R27 were.
-- `make signoff-1.1` ran whole in R29 on 1.1 layouts rebuilt with
-  R21's digests, and gave SIGNOFF PASS for `mcs_chan` (28 checks) and
-  `mcs_top` (30 checks), with all eight own checks passing. It ran in
-  a working tree, not a clean checkout.
-
-- The top holds 3,320 hold buffers against the 1.1 target of 1,500
-  (`signoff/pending`, row `top_hold_buffers`). Three attempts in R19
-  took it from 7,063 to 3,469, 3,752 and 3,320. Of the last, 2,188
-  serve shift-mode hold on paths from one functional clock root to
-  another, which in shift all carry `scan_clk` and share little of the
-  tree. They are the capture paths of scan test, so their hold is kept.
+- The top holds 2,735 hold buffers against the 1.1 target of 1,500
+  (`signoff/pending`, row `top_hold_buffers`), 3,320 in release 1.1.
+  Of them, 1,998 serve shift-mode hold on register data at FF, on
+  paths from one functional clock root to another, which in shift all
+  carry `scan_clk` and share little of the tree. They are the capture
+  paths of scan test, so their hold is kept.
 - The design has no capture mode of its own. Shift mode times every
   register's data pin with `scan_en` high, which stands in for capture
   hold, and no ATPG was run.
-- The top's mutant score is at its bar (26 of 30), and four survivors
-  are changes that no port shows. *Velan-MCS verification*, section 8,
-  gives the logic each sits in and why.
+- Three of the top's survivors are changes that no port shows.
+  *Velan-MCS verification*, section 8, gives the logic each sits in and
+  why.
 - Review case 1 (two-clock FIFO entering reset) as written did not hold.
   The message model found a related order at the end of a reset, fixed
   in fc27924. The skewed-synchronizer runs never showed either, so only
@@ -254,8 +216,8 @@ block's datasheet.
   limit on a loaded machine.
 - The partition's own bench counts for mutants and coverage but not at
   a release, where the top's bench alone catches 90% of the partition's
-  mutants and 80% in control logic. The release bars (`make release`)
-  were not run on release 1.1.
+  mutants and 80% in control logic. The release bars (`make
+  release-eco`) were not run on release 1.3.
 - Release 1.1's bench allowed 14 `clk_ring` cycles for a configuration
   copy against the interface's 12. Release 1.2's bench holds 12, and
   the 1.1 RTL met it in every run (R22, largest age 6.5 cycles).
@@ -269,22 +231,23 @@ block's datasheet.
   unchanged word; dropping those would need a 120-bit compare in each
   slice and was not done.
 - The clock reports print the top's `clk_ch<i>` registers against the
-  350 ps budget from the block pin, up to 381.8 ps in lane 7 at SS. The
-  specification's budget counts from the partition pin (214.0 ps).
+  350 ps budget from the block pin, up to 330.4 ps in lane 7 at SS in
+  release 1.3. The specification's budget counts from the partition pin
+  (206.8 ps).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the partition (`chan/`), the top (`top/`) and shared wrappers (`common/`), as frozen for release 1.1 |
-| `eco/` | release 1.2's change as patches of the RTL (`rtl.patch`) and of the bench and model (`bench.patch`), applied by make to a copy |
+| `eco/` | the changes of releases 1.2 (`rtl.patch`, `bench.patch`) and 1.3 (`rtl_1_3.patch`, `bench_1_3.patch`) as patches of the RTL and of the bench and model, applied by make in name order to a copy |
 | `tb/`, `model/` | self-checking top-level bench, the partition's own bench and port checker, back-end, link and ring models, reference model |
 | `formal/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage, and their settings by level; the ECO's own stages are `patch_*` |
+| `flow/` | layout scripts, one per stage, and their settings by level; `release.mk` builds release 1.3 with them in a release tree; release 1.2's ECO stages are `patch_*` (not included since 1.3, run at 258efb1) |
 | `tools/` | everything that names a synthesis, layout, simulation or equivalence tool; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | the project's own checks (floorplan and scan, lane window, flat timing, SLVT share, utilization, cell count, IR sum, scan shift, four-state run, and for the ECO the frozen digests, cell changes, lane targets and frozen top) |
+| `scripts/` | the project's own checks (floorplan and scan, lane window, flat timing, SLVT share, utilization, cell count, IR sum, scan shift, four-state run, the frozen digests of release 1.1 and the LEF comparison); release 1.2's ECO checks are in `eco_checks.mk`, not included since 1.3 |
 | `doc/` | specification, interface, design review, verification and integration notes |
 | `runs/` | table of layout and sign-off runs, and a record of each run that decided something |
 
@@ -296,24 +259,25 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts
 layout, simulation and equivalence tools and their versions are named
 in `tools/README.rst`.
 
-Release 1.2 is built from this checkout. Release 1.1's sources and
+Release 1.3 is built from this checkout. Release 1.1's sources and
 layout scripts are those of this checkout too, and make rebuilds its
-layouts byte for byte (R28, R29), so `make signoff-1.1` runs its own
-sign-off on them (SIGNOFF PASS at both levels in R29), and `git
-checkout acf7f72` gives its release commit. Release 1.0 is built with `git checkout f6098a1` and
-`make signoff`, as R17 did.
+layouts byte for byte (R31), so `make signoff-1.1` runs its own
+sign-off on them, and `git checkout acf7f72` gives its release commit.
+Release 1.2 is built with `git checkout 258efb1` and `make signoff`, as
+R28 did, and release 1.0 with `git checkout f6098a1` and `make
+signoff`, as R17 did.
 
 | Command | Result |
 |---|---|
-| `make signoff` | release 1.2: release 1.1 rebuilt and checked against R21's digests, both ECO levels built, the digests checked again, the sign-off command on `mcs_chan_eco` and `mcs_top_eco`, then the project's checks on the ECO layouts, the ECO's equivalence and the bound copy checks |
-| `make chan-eco`, `make top-eco` | the ECO partition and top from the 1.1 layouts, into `build/mcs_chan_eco` and `build/mcs_top_eco` |
-| `make chan-eco-empty` | the ECO flow with an empty patch, into `build/mcs_chan_eco/empty`, which must change no cell but fill |
+| `make signoff` | release 1.3: release 1.1 rebuilt beside the release tree's layouts of both levels, 1.1 checked against R21's digests, the sign-off command on `mcs_chan_eco` and `mcs_top_eco` side by side, then the project's checks in the release tree, the partition's equivalence and the bench runs with the copy checks |
+| `make chan-eco`, `make top-eco` | release 1.3's partition and top, laid out by the 1.1 flow in `build/release_1_3` |
+| `make eco-lef` | the release partition's LEF against release 1.1's, byte for byte |
 | `make frozen-digests` | the 20 databases, views and GDS of release 1.1 against R21's digests |
-| `make sim-eco`, `make sim-eco-fault` | both benches on the patched copy with the copy checks bound, and their bad cases |
-| `make eqcheck-chan-eco` | the ECO partition's final netlist against the patched RTL's synthesis, and that against the patched RTL |
-| `make record-eco`, `make release-eco` | the ECO configurations with `--record`, or with the release bars into `build/release/` |
-| `make handoff-eco`, `make lanes-eco` | release 1.2's hand-off views and manifest, and its 32 lane reports judged against release 1.1's |
-| `make own-checks-eco` | the project's checks on the ECO layouts |
+| `make sim-eco`, `make sim-eco-fault` | both benches on the patched copy with the copy checks bound, with release 1.3's runs, and their bad cases |
+| `make eqcheck-chan-eco` | the release partition's stitched netlist against the patched RTL |
+| `make record-eco`, `make release-eco` | the release configurations with `--record`, or with the release bars into `build/release/` |
+| `make handoff-eco`, `make lanes-eco` | release 1.3's hand-off views and manifest, and its 32 lane reports |
+| `make own-checks-eco` | the project's checks on the release layouts |
 | `make signoff-1.1` | release 1.1's sign-off on its rebuilt layouts, as its commit ran it |
 | `make sim` | the top's bench on the RTL, at the top and with the partition as the level under test |
 | `make sim-chan` | the partition's own bench on its RTL |
@@ -333,17 +297,17 @@ count rebuilds release 1.1.
 `make signoff` judges each level's main figures against the committed
 `runs/signoff.csv`, and its `record` check fails when one has moved by
 more than 2%. After a change that moves them, `make record-eco` writes
-the ECO rows afresh, and they are committed with the change once both
-levels pass. Each sign-off target stops at the first level that fails,
-the partition first.
+the release rows afresh, and they are committed with the change. R31
+ran with `SIGNOFF_OPTIONS=--record`, so its rows are written, not
+judged.
 
 CI runs the lock, design, bench, coverage and mutant checks of the two
-ECO configurations on the patched copy (`ci-bench-chan-eco`,
-`ci-bench-top-eco`), besides the bench runs, the partition's flow to
-global placement, its equivalence and the floorplan checks. The source
-checks run in one lane at 10 threads, beside a lane that holds the
-flow, the early checks at four threads and the top's bench, and each
-lane keeps its steps in order. The 1.1
+release configurations on the patched copy (`ci-bench-chan-eco`,
+`ci-bench-top-eco`) in one lane at 10 threads. The other lane runs, in
+the release tree, the partition's flow to global placement, its stage
+check, equivalence and floorplan checks and the top's synthesis, then
+the early checks of both release configurations at four threads and
+`make sim-eco`. Each lane keeps its steps in order. The 1.1
 configurations' source checks left CI with release 1.2, because their
 RTL, bench and model are locked and unchanged (`make ci-bench-chan
 ci-bench-top` runs them).
