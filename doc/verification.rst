@@ -163,8 +163,9 @@ Run            Stimulus and run-specific checks
 =============  ===========================================================
 workload       link 0 to lanes 0 to 3 and link 1 to lanes 4 to 7, a
                request every cycle, all 256 threads, rows used four
-               times, refresh windows. Prints ``accepted_per_kcycle``
-               over 600 core cycles after 100 cycles of warm-up.
+               times, refresh windows. Prints each of three windows of
+               1,000 core cycles after 3,000 cycles of warm-up, and the
+               worst as ``accepted_per_kcycle``.
 release        ``hit_cost`` 7 in every node and ``miss_cost`` 20 to 511
                by lane. Each lane gets one request per bank with all
                banks held not ready, from six threads in chains within
@@ -382,7 +383,8 @@ a loaded machine. Figures are rounded down.
 =============  ======  =======  ===================================================
 Run            Result  CPU (s)  Figure or finding
 =============  ======  =======  ===================================================
-workload       pass    0.7      ``accepted_per_kcycle`` 2000 (goal 1,900)
+workload       pass    0.7      ``accepted_per_kcycle`` 1,570 (goal 1,900), a listed
+                                miss
 release        pass    2.0      ``release_per_kcycle`` 1000 (goal 950), and both
                                 bursts leave in the predicted finish order on
                                 every lane
@@ -839,14 +841,9 @@ arrived, and its exact command counts fail that mutant on every lane.
 In the other, one node of partition 0's least pending tree never takes
 its right input. No check for it was written.
 
-The patch also moves the ``workload`` run's figure to the steady state.
-After 3,000 core cycles of warm-up it counts three windows of 1,000
-core cycles, prints each as a ``WINDOW`` line, and prints the worst as
-``accepted_per_kcycle``. Before, it counted 600 cycles after 100 of
-warm-up, which ends before the first scrub stall (*Velan-MCS
-specification*, section 3.3). The windows on the RTL of release 1.3
-are given below, each seed a run of its own (``+seed``). The sign-off
-bench takes the default seed, 1.
+The ``workload`` run prints each window as a ``WINDOW`` line. The
+windows on the RTL of release 1.3 are given below, each seed a run of
+its own (``+seed``). The sign-off bench takes the default seed, 1.
 
 ====  ========  ========  ========  =====
 Seed  Window 0  Window 1  Window 2  Worst
