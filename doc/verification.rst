@@ -376,46 +376,46 @@ partition's own sign-off configuration.
 6. Results
 ==========
 
-The results below were taken in the sign-off command's own build of the
-bench for its mutant step, with no mutant on and three runs at a time on
-a loaded machine. Figures are rounded down.
+The results below are those of the sign-off command's bench check of
+the top in run R33, on the bench of release 1.3, with the CPU time that
+the simulator printed for each run. Figures are rounded down.
 
 =============  ======  =======  ===================================================
 Run            Result  CPU (s)  Figure or finding
 =============  ======  =======  ===================================================
-workload       pass    0.7      ``accepted_per_kcycle`` 1,570 (goal 1,900), a listed
+workload       pass    2.4      ``accepted_per_kcycle`` 1,570 (goal 1,900), a listed
                                 miss
-release        pass    2.0      ``release_per_kcycle`` 1000 (goal 950), and both
+release        pass    1.4      ``release_per_kcycle`` 1000 (goal 950), and both
                                 bursts leave in the predicted finish order on
                                 every lane
-reset_core     pass    0.7
-reset_chan     pass    1.7      request after the second reset discarded and counted
-reset_ring     pass    1.1      every register of all nine nodes written and read
+reset_core     pass    0.5
+reset_chan     pass    1.2      request after the second reset discarded and counted
+reset_ring     pass    0.9      every register of all nine nodes written and read
                                 back both ways
-held_chan      pass    2.0      2000 requests per 1,000 core cycles, and every
+held_chan      pass    1.3      2000 requests per 1,000 core cycles, and every
                                 discard counter past 256 and exact
-back_to_back   pass    0.6      link turns as stated on all eight lanes
-single_credit  pass    0.8      exact credit counts for eight values of
-                                ``credit_init``
-bank_hold      pass    1.1      every repeat pick of a ready bank exactly 40 cycles
+back_to_back   pass    0.4      link turns as stated on all eight lanes
+single_credit  pass    0.6      exact credit counts for eight values of
+                                ``credit_init``, and after lane resets between two
+                                ring rises
+bank_hold      pass    1.4      every repeat pick of a ready bank exactly 40 cycles
                                 after the last
-miss_only      pass    0.7      ``miss_release_per_kcycle`` 320
-parity         pass    1.0      parity errors read back in all eight partitions
-row_starve     pass    0.4
+miss_only      pass    0.7      ``miss_release_per_kcycle`` 335
+parity         pass    0.9      parity errors read back in all eight partitions
+row_starve     pass    1.0
 =============  ======  =======  ===================================================
 
-The twelve runs took 13 s of CPU time together, against the 40 s that
-the sign-off command allows for them. ``reset_ring`` took 12.7 s before
-its final register pattern ran with the other clocks stopped.
+The twelve runs took 13.4 s of CPU time together, against the 40 s that
+the sign-off command allows for them.
 
-Coverage, measured by the sign-off command over all twelve runs, is
-given below.
+Coverage, measured by the sign-off command over all twelve runs in
+R33, is given below.
 
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-mcs_top    99.7% (752 of 754)      99.3% (311 of 313)
-mcs_chan   100% (403 of 403)       100% (185 of 185)
+mcs_top    99.7% (765 of 767)      99.3% (331 of 333)
+mcs_chan   100% (381 of 381)       100% (181 of 181)
 =========  ======================  ======================
 
 What the top leaves out is the saturation of a discard counter, which
@@ -468,9 +468,9 @@ counts against the reset value 8 for about six ring
 cycles after its reset ends, until the copy of ``credit_init``
 arrives, so the burst starts 12 ring cycles after the release.
 
-With row misses only, a subchannel releases 320 requests per 1,000
-subchannel cycles over the whole burst, below the cap of about 700 that
-the design review states for miss-heavy traffic.
+With row misses only, a subchannel releases 335 requests per 1,000
+subchannel cycles over the whole burst, within the miss-only cap of
+*Velan-MCS specification*, section 9.
 
 The first request after the second subchannel reset of ``reset_chan``
 is always discarded, because the slice still sees the reset in that
@@ -830,16 +830,35 @@ released up to each message.
 The sign-off benches hold twelve runs each, so the new runs run in
 ``make sim-eco`` with the bound checks, and in CI.
 
-The top's draw on release 1.3 (R31) caught 25 of 30 mutants, below
-the bar of 26. Three survivors are those of section 8 that no port
-shows. Two sit in the new logic. In one, the destination of partition
-1's ``credit_init`` copy drops its fresh flag one cycle after its
-reset, so a subchannel reset that falls between two ring rises is not
-followed by a copy. ``single_credit`` now resets every lane for four
-cycles between two ring rises, once the copies of start-up have
-arrived, and its exact command counts fail that mutant on every lane.
-In the other, one node of partition 0's least pending tree never takes
-its right input. No check for it was written.
+The top's draw on release 1.3, in sign-off runs R32 and R33, caught 26 of 30
+mutants over all modules and 14 of 20 in control logic, both at their
+bars. One mutant was set aside by the command. The survivors are listed
+below.
+
+=====  ==========================================  =====================================  ===============================
+Draw   Place                                       Change                                 Outcome
+=====  ==========================================  =====================================  ===============================
+all    partition 0, least pending tree of group 3  one node never takes its right input   no check
+all    slice 4, scrub address after a sweep        bit 5 inverted                         section 8, no port shows it
+all    partition 0, intake room test               bit 3 of the count stuck at 1          section 8, no port shows it
+all    slice 0, live flag of the core side         stuck at 1                             section 8, no port shows it
+ctrl   slice 1, charge issue                       bypass taken from the request's match  section 8
+ctrl   partition 6, ring node                      frame start taken from any byte        section 8, no port shows it
+ctrl   partition 4, sync answer                    port held invalid one cycle more       section 8, no port shows it
+ctrl   partition 4, ring registers                 a write of ``credit_init`` starts no   no check
+                                                   copy
+ctrl   partition 0, ``miss_cost`` copy             source hold loads in every cycle       copy wrapper class of section 9
+ctrl   slice 3, scrub stall                        never entered                          no check in the 1.3 bench
+=====  ==========================================  =====================================  ===============================
+
+The fresh flag of partition 1's ``credit_init`` copy, cleared one cycle
+after its reset, is caught by ``single_credit``, which resets every
+lane for four cycles between two ring rises, once the copies of
+start-up have arrived, and checks exact command counts on every lane.
+The four survivors marked "no check" are open: VT is not visible at the
+ports, and the least pending tree needs pending entries at those table
+positions with finish times that the hold binds on; the other three
+were not studied in release 1.3.
 
 The ``workload`` run prints each window as a ``WINDOW`` line. The
 windows on the RTL of release 1.3 are given below, each seed a run of
@@ -861,4 +880,4 @@ trips every 1,500 to 2,000 cycles and holds their intake for 330 to
 560 cycles. Within 15 to 30 cycles the link buffer is full of requests
 for the stalled slice, and the link stops. In every window the
 requests lost on a link equal its stalled slice's stall cycles less
-about 15. The run takes about 8.5 s in Verilator, against 2 s before.
+about 15.
