@@ -62,14 +62,18 @@ scripts stay in the tree and run at commit 258efb1.
 1.3 Sign-off
 ------------
 
-One ``make signoff`` from a clean checkout of 0b9c3c7 (R31) gave
-``SIGNOFF PASS mcs_chan_eco`` (28 checks) and ``SIGNOFF FAIL
-mcs_top_eco`` (28 checks passed), with the rows of record written. The
-top failed on its mutant score, 25 of 30 against 26, and left the
-throughput goal open. A check added after the run catches a sixth
-mutant, and CI of 022e9f2 measured the same draw at 26 of 30. The
-figures are given in the README against release 1.2's. Release 1.3 is
-not signed off.
+One ``make signoff`` from a clean checkout of 08a05f3 (R32) gave
+``SIGNOFF PASS mcs_chan_eco`` (29 checks) and ``SIGNOFF OPEN
+mcs_top_eco`` (30 checks passed, open: goals), judging the rows of
+record. The top's one open item is the throughput goal, a listed miss.
+The top's mutant draw caught 26 of 30 and 14 of 20 in control logic,
+at both bars. Of the project's checks that followed, the partition's
+start utilization failed, a listed item, and the scan-shift check
+failed on file dates after a by-hand command in the same clone, an
+item that is not listed. A second run in a clean clone (R33) was
+stopped before the top's sign-off had finished. The figures are given
+in the README against release 1.2's. Release 1.3 is not signed off,
+because only SIGNOFF PASS is.
 
 1.4 Open items
 --------------
@@ -78,9 +82,10 @@ not signed off.
 - The partition's start utilization is 61.6% against the floorplan
   target of 58%, because the outline stays that of RTL freeze.
 - The top holds 2,735 hold buffers against the target of 1,500.
-- One survivor of the top's draw, in partition 0's least pending tree,
-  has no check.
-- The top's whole sign-off has not run on the bench of 022e9f2.
+- Four survivors of the top's draw have no check, one in partition 0's
+  least pending tree and three in control logic.
+- No whole ``make signoff`` of release 1.3 has failed only on listed
+  items.
 
 2. Release 1.2
 ==============

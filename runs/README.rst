@@ -76,6 +76,10 @@ R30     7482011  mcs_chan  finish, GDS, views   +38.4   0      +12.0   --       
 R30     7482011  mcs_top   finish, GDS, views   +91.0   0      +11.3   --        0      6,892     r30_release_1_3_layouts.rst
 R31     0b9c3c7  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r31_clean_make_signoff.rst
 R31     0b9c3c7  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r31_clean_make_signoff.rst
+R32     08a05f3  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r32_signoff_and_handoff.rst
+R32     08a05f3  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r32_signoff_and_handoff.rst
+R33     08a05f3  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r33_clean_make_signoff.rst
+R33     08a05f3  mcs_top   1.3 sign-off, stop   --      --     --      --        --     6,892     r33_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -122,4 +126,9 @@ first on release 1.2's sources and then on 1.3's, in the working tree;
 its figures are the flow's own reports. R31 is one ``make signoff
 SIGNOFF_OPTIONS=--record`` from a clean checkout of 0b9c3c7, whose
 layouts equal R30's byte for byte; its figures are the sign-off
-command's.
+command's. R32 is one ``make signoff`` from a clean checkout of
+08a05f3, which judged R31's rows, with the hand-off views and lane
+reports built in the same clone; a by-hand command in that clone
+failed one of the project's checks on file dates. R33 is one ``make
+signoff`` from another clean checkout of 08a05f3, with nothing else
+run in it, stopped before the top's sign-off had finished.
