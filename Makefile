@@ -352,7 +352,10 @@ signoff-top: top | signoff-chan
 # folder, and then checked against the digests of R21. Both release
 # configurations are then signed off side by side, and the project's
 # checks run on the new layouts, with the partition's equivalence and
-# the benches with the copy checks.
+# the benches with the copy checks. Those last three steps all run even
+# when one of them fails, so that a failing project check (listed or
+# not) does not hide the equivalence and bench results; make signoff
+# then exits non-zero, and the log names each step that failed.
 FROZEN_DIGESTS := runs/r21_digests.sha256
 
 .PHONY: signoff signoff-chan-eco signoff-top-eco frozen-digests frozen-digests-fault
@@ -360,8 +363,11 @@ signoff:
 	$(MAKE) --no-print-directory -j2 chan top chan-eco top-eco
 	$(MAKE) --no-print-directory frozen-digests
 	$(MAKE) --no-print-directory -j2 signoff-chan-eco signoff-top-eco
-	$(MAKE) --no-print-directory own-checks-eco
-	$(MAKE) --no-print-directory eqcheck-chan-eco sim-eco
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-eco || { status=1; echo "signoff: own-checks-eco failed; the steps after it still run"; }; \
+	$(MAKE) --no-print-directory eqcheck-chan-eco || { status=1; echo "signoff: eqcheck-chan-eco failed"; }; \
+	$(MAKE) --no-print-directory sim-eco || { status=1; echo "signoff: sim-eco failed"; }; \
+	exit $$status
 
 frozen-digests:
 	python3 scripts/frozen_digests.py --build build --against $(FROZEN_DIGESTS)
