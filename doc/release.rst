@@ -82,8 +82,8 @@ because only SIGNOFF PASS is.
 - The partition's start utilization is 61.6% against the floorplan
   target of 58%, because the outline stays that of RTL freeze.
 - The top holds 2,735 hold buffers against the target of 1,500.
-- Four survivors of the top's draw have no check, one in partition 0's
-  least pending tree and three in control logic.
+- Three survivors of the top's draw are caught by checks added to the
+  bench since, and the fourth changes nothing that the ports show.
 - No whole ``make signoff`` of release 1.3 has failed only on listed
   items.
 

@@ -198,7 +198,9 @@ reset_chan     threads 201 and 203 at stride 255 drive lanes 5 and 3
                ahead with a request every 8 core cycles, while threads
                that send once in each quarter of the race fall idle.
                Each idle thread must then leave ahead of a thread
-               stamped after the race with twice its stride. Then
+               stamped after the race with twice its stride, and so must
+               one request of each of 16 threads, one in every 16, that
+               never used those lanes. Then
                ``rst_ch5_n`` alone with 20 requests during it. A second
                reset while the slice sweeps finds four requests in the
                link buffer, and a request follows in the first cycle
@@ -236,16 +238,19 @@ back_to_back   three pairs per lane sent on both links in one cycle to
                threads to one subchannel after idle gaps of 3 to 23 core
                cycles, then four threads and one thread from both links.
 single_credit  ``credit_init`` 1, 3, 6, 7, 2, 10, 11 and 14 on lanes 0
-               to 7, exact credit counts on every lane at once with
-               credits held back, then traffic to two banks of lane 1
-               and four of lane 4.
+               to 7, written at start-up and equal to the back ends'
+               depths. Exact credit counts on every lane at once with
+               credits held back, once on the copies of those writes and
+               once after a reset of every lane, then traffic to two
+               banks of lane 1 and four of lane 4.
 bank_hold      bank 0 of lane 6 held not ready for 200 subchannel cycles
                while thread 255 at stride 255 sends row misses, a write
                then a read to one row before and after, refresh windows.
                Then ``hold_cycles`` 40 and six row hits on each of four
                always-ready banks per lane, each bank picked exactly
                every 40 cycles. Last, the VT hold on every lane
-               (section 8).
+               (section 8), also with the waiting request queued 27th
+               into an empty table (section 10).
 miss_only      every request a row miss on lanes 0 and 7. Prints
                ``miss_release_per_kcycle``. Then 16 charged row misses of
                one thread on every lane (section 8).
@@ -833,32 +838,92 @@ The sign-off benches hold twelve runs each, so the new runs run in
 The top's draw on release 1.3, in sign-off runs R32 and R33, caught 26 of 30
 mutants over all modules and 14 of 20 in control logic, both at their
 bars. One mutant was set aside by the command. The survivors are listed
-below.
+below, with the run that now fails on each mutant where a check was
+added.
 
 =====  ==========================================  =====================================  ===============================
 Draw   Place                                       Change                                 Outcome
 =====  ==========================================  =====================================  ===============================
-all    partition 0, least pending tree of group 3  one node never takes its right input   no check
+all    partition 0, least pending tree of group 3  one node never takes its right input   bank_hold
 all    slice 4, scrub address after a sweep        bit 5 inverted                         section 8, no port shows it
 all    partition 0, intake room test               bit 3 of the count stuck at 1          section 8, no port shows it
 all    slice 0, live flag of the core side         stuck at 1                             section 8, no port shows it
 ctrl   slice 1, charge issue                       bypass taken from the request's match  section 8
 ctrl   partition 6, ring node                      frame start taken from any byte        section 8, no port shows it
 ctrl   partition 4, sync answer                    port held invalid one cycle more       section 8, no port shows it
-ctrl   partition 4, ring registers                 a write of ``credit_init`` starts no   no check
+ctrl   partition 4, ring registers                 a write of ``credit_init`` starts no   single_credit
                                                    copy
-ctrl   partition 0, ``miss_cost`` copy             source hold loads in every cycle       copy wrapper class of section 9
-ctrl   slice 3, scrub stall                        never entered                          no check in the 1.3 bench
+ctrl   partition 0, ``miss_cost`` copy             source hold loads in every cycle       no port shows it (below)
+ctrl   slice 3, scrub stall                        never entered                          reset_chan
 =====  ==========================================  =====================================  ===============================
 
 The fresh flag of partition 1's ``credit_init`` copy, cleared one cycle
 after its reset, is caught by ``single_credit``, which resets every
 lane for four cycles between two ring rises, once the copies of
 start-up have arrived, and checks exact command counts on every lane.
-The four survivors marked "no check" are open: VT is not visible at the
-ports, and the least pending tree needs pending entries at those table
-positions with finish times that the hold binds on; the other three
-were not studied in release 1.3.
+The checks below were added to three of the twelve runs for the other
+survivors. Each follows a rule of the interface or the specification
+and runs on every lane, or on both lanes of the race.
+
+==============================  =============  ====================================================
+Check                           Run            Rule
+==============================  =============  ====================================================
+counts on the start-up copies   single_credit  ``credit_init`` written at start-up, before any
+                                               traffic, reaches its lane by its own copy
+                                               (*Velan-MCS interface*, section 9.2), so the exact
+                                               command counts hold before the lane resets as well
+                                               as after them
+threads new to the race lanes   reset_chan     after the race, one request of each of threads 8,
+                                               24 and so on to 248, which never used lanes 3 and 5,
+                                               leaves ahead of the recent thread of twice its
+                                               stride, because no clock falls 16,384 behind VT
+                                               (*Velan-MCS specification*, section 3.3)
+VT held deep in the table       bank_hold      the VT hold of section 8, with the waiting request
+                                               queued 27th into an empty table behind 26 requests
+                                               that leave before the race, two of them at
+                                               VT + 4096. VT stays within 4,095 of the waiting
+                                               request (*Velan-MCS specification*, section 4), so
+                                               a fresh request of stride 1 sent after the race
+                                               leaves before one of stride 255 sent before it.
+==============================  =============  ====================================================
+
+In ``single_credit`` each back end has the depth that the start-up
+write gives its lane, from the first reset on. The 1.3 bench reset
+every lane before its first count, so the copy that follows a reset
+stood in for the copy of the write. The race of ``reset_chan`` moves
+the VT of an unstalled slice by about the whole range in one scrub
+pass, so the idle threads of the race, raised near its end, came
+back within range and hid the missing stall. The threads new to the
+lanes were last raised at points spread over the pass, and four of the
+16 on lane 3 leave after the recent thread without the stall. The table
+fill of ``bank_hold`` puts the waiting request behind entries of a
+higher finish in the same group of the least pending tree.
+
+The mutant bench of R32, built again with these runs, failed on each of
+the three mutants in the run named above and on no other run, still
+failed on each of the 40 mutants that the draw had caught, in the same
+run, and passed every run unmutated. The lines below are from those
+runs. The sign-off command's bench check passes all twelve runs, which
+took 13.7 s of CPU time against 13.0 s in R32, and ``make sim-eco``
+passes all 49 runs in the project's simulator.
+
+::
+
+  lane 4: command 3 since reset exceeds 2 credits plus 0 returned
+  lane 3: thread 24, never sent to the lane before, left after a recent thread of twice its stride
+  lane 0: with the held request queued 27th, a fresh request sent after the race left as release 198, after one of stride 255 sent before it (197)
+
+The ``miss_cost`` copy's source hold that loads in every cycle differs
+from a hold that loads at the capture only while a copy waits for its
+destination. While the destination's clock runs and its reset is high,
+it loads the hold within three ``clk_ch`` cycles of the capture, well
+inside one ``clk_ring`` cycle, and the ring register changes no sooner
+than one frame after a write. A ring reset clears the request at the
+edge at which it resets the register, so the destination never loads
+the reset value. A destination in reset loads the hold when its reset
+ends, and then takes a value written during the reset one copy early.
+The interface allows either value until 12 ring cycles after the end of
+the reset, so no run at the ports can tell the two apart.
 
 The ``workload`` run prints each window as a ``WINDOW`` line. The
 windows on the RTL of release 1.3 are given below, each seed a run of

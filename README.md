@@ -173,15 +173,14 @@ handoff` and `make lanes` still give the views and reports of release
   135 flip-flops in each slice, which release 1.3 does not make. Until
   release 1.2 the figure was taken over 600 cycles after 100 of
   warm-up, before the first stall, and read 2,000.
-- Four survivors of the top's draw in R32 and R33 have no check: one node of
-  partition 0's least pending tree that never takes its right input,
-  and in control logic partition 4's write of `credit_init` that starts
-  no copy, partition 0's `miss_cost` copy whose source hold loads in
-  every cycle, and slice 3's scrub stall never entered. *Velan-MCS
-  verification*, section 10, lists every survivor. The bars are met
-  exactly, 26 of 30 and 14 of 20. VT is not
-  visible at the ports, and a check needs pending entries placed at
-  those table positions with finish times that the hold binds on.
+- The draw of R32 and R33 met the top's bars exactly, 26 of 30 and 14
+  of 20. Checks in `single_credit`, `reset_chan` and `bank_hold` now
+  fail on three of its survivors (partition 4's write of `credit_init`
+  that starts no copy, slice 3's scrub stall never entered, and one
+  node of partition 0's least pending tree). The fourth, partition 0's
+  `miss_cost` copy whose source hold loads in every cycle, changes
+  nothing that the ports show. *Velan-MCS verification*, section 10,
+  lists every survivor.
 - The count copies restart with the ring reset, so a read whose answer
   leaves within 8 ring cycles of the end of a ring reset can return
   zero (*Velan-MCS interface*, section 9.3). Release 1.2 answered the
