@@ -905,7 +905,10 @@ failed on each of the 40 mutants that the draw had caught, in the same
 run, and passed every run unmutated. The lines below are from those
 runs. The sign-off command's bench check passes all twelve runs, which
 took 13.7 s of CPU time against 13.0 s in R32, and ``make sim-eco``
-passes all 49 runs in the project's simulator.
+passes all 49 runs in the project's simulator. The sign-off command's
+mutant check on these sources, with the same draw, caught 27 of 30
+mutants over all modules and 16 of 20 in control logic, against bars
+of 26 and 14.
 
 ::
 

@@ -179,8 +179,9 @@ handoff` and `make lanes` still give the views and reports of release
   that starts no copy, slice 3's scrub stall never entered, and one
   node of partition 0's least pending tree). The fourth, partition 0's
   `miss_cost` copy whose source hold loads in every cycle, changes
-  nothing that the ports show. *Velan-MCS verification*, section 10,
-  lists every survivor.
+  nothing that the ports show. With those checks the same draw catches
+  27 of 30 and 16 of 20. *Velan-MCS verification*, section 10, lists
+  every survivor.
 - The count copies restart with the ring reset, so a read whose answer
   leaves within 8 ring cycles of the end of a ring reset can return
   zero (*Velan-MCS interface*, section 9.3). Release 1.2 answered the
