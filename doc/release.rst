@@ -62,18 +62,16 @@ scripts stay in the tree and run at commit 258efb1.
 1.3 Sign-off
 ------------
 
-One ``make signoff`` from a clean checkout of 08a05f3 (R32) gave
+One ``make signoff`` from a clean checkout of 07db83a (R35) gave
 ``SIGNOFF PASS mcs_chan_eco`` (29 checks) and ``SIGNOFF OPEN
 mcs_top_eco`` (30 checks passed, open: goals), judging the rows of
 record. The top's one open item is the throughput goal, a listed miss.
-The top's mutant draw caught 26 of 30 and 14 of 20 in control logic,
-at both bars. Of the project's checks that followed, the partition's
-start utilization failed, a listed item, and the scan-shift check
-failed on file dates after a by-hand command in the same clone, an
-item that is not listed. A second run in a clean clone (R33) was
-stopped before the top's sign-off had finished. The figures are given
-in the README against release 1.2's. Release 1.3 is not signed off,
-because only SIGNOFF PASS is.
+The top's mutant draw caught 27 of 30 and 16 of 20 in control logic,
+against bars of 26 and 14. Of the project's checks that followed, only
+the partition's start utilization failed, a listed item, and the
+partition's equivalence and the 49 bench runs with the bound checks
+passed. The figures are given in the README against release 1.2's.
+Release 1.3 is not signed off, because only SIGNOFF PASS is.
 
 1.4 Open items
 --------------
@@ -82,10 +80,10 @@ because only SIGNOFF PASS is.
 - The partition's start utilization is 61.6% against the floorplan
   target of 58%, because the outline stays that of RTL freeze.
 - The top holds 2,735 hold buffers against the target of 1,500.
-- Three survivors of the top's draw are caught by checks added to the
-  bench since, and the fourth changes nothing that the ports show.
-- No whole ``make signoff`` of release 1.3 has failed only on listed
-  items.
+- Partition 0's ``miss_cost`` copy with a source hold that loads in
+  every cycle survives the top's draw and changes nothing that the
+  ports show.
+- The release bars (``make release-eco``) were not run.
 
 2. Release 1.2
 ==============

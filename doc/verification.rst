@@ -382,39 +382,39 @@ partition's own sign-off configuration.
 ==========
 
 The results below are those of the sign-off command's bench check of
-the top in run R33, on the bench of release 1.3, with the CPU time that
+the top in run R35, on the bench of release 1.3, with the CPU time that
 the simulator printed for each run. Figures are rounded down.
 
 =============  ======  =======  ===================================================
 Run            Result  CPU (s)  Figure or finding
 =============  ======  =======  ===================================================
-workload       pass    2.4      ``accepted_per_kcycle`` 1,570 (goal 1,900), a listed
+workload       pass    2.7      ``accepted_per_kcycle`` 1,570 (goal 1,900), a listed
                                 miss
-release        pass    1.4      ``release_per_kcycle`` 1000 (goal 950), and both
+release        pass    0.9      ``release_per_kcycle`` 1000 (goal 950), and both
                                 bursts leave in the predicted finish order on
                                 every lane
-reset_core     pass    0.5
-reset_chan     pass    1.2      request after the second reset discarded and counted
-reset_ring     pass    0.9      every register of all nine nodes written and read
+reset_core     pass    0.4
+reset_chan     pass    0.8      request after the second reset discarded and counted
+reset_ring     pass    0.8      every register of all nine nodes written and read
                                 back both ways
-held_chan      pass    1.3      2000 requests per 1,000 core cycles, and every
+held_chan      pass    1.2      2000 requests per 1,000 core cycles, and every
                                 discard counter past 256 and exact
 back_to_back   pass    0.4      link turns as stated on all eight lanes
-single_credit  pass    0.6      exact credit counts for eight values of
-                                ``credit_init``, and after lane resets between two
-                                ring rises
-bank_hold      pass    1.4      every repeat pick of a ready bank exactly 40 cycles
+single_credit  pass    0.8      exact credit counts for eight values of
+                                ``credit_init``, on the copies of the start-up
+                                writes and after lane resets between two ring rises
+bank_hold      pass    1.3      every repeat pick of a ready bank exactly 40 cycles
                                 after the last
-miss_only      pass    0.7      ``miss_release_per_kcycle`` 335
-parity         pass    0.9      parity errors read back in all eight partitions
-row_starve     pass    1.0
+miss_only      pass    0.6      ``miss_release_per_kcycle`` 335
+parity         pass    0.7      parity errors read back in all eight partitions
+row_starve     pass    0.7
 =============  ======  =======  ===================================================
 
-The twelve runs took 13.4 s of CPU time together, against the 40 s that
+The twelve runs took 11.6 s of CPU time together, against the 40 s that
 the sign-off command allows for them.
 
 Coverage, measured by the sign-off command over all twelve runs in
-R33, is given below.
+R35, is given below.
 
 =========  ======================  ======================
 Level      Lines                   Branches
@@ -835,11 +835,12 @@ released up to each message.
 The sign-off benches hold twelve runs each, so the new runs run in
 ``make sim-eco`` with the bound checks, and in CI.
 
-The top's draw on release 1.3, in sign-off runs R32 and R33, caught 26 of 30
-mutants over all modules and 14 of 20 in control logic, both at their
-bars. One mutant was set aside by the command. The survivors are listed
-below, with the run that now fails on each mutant where a check was
-added.
+The top's draw on release 1.3 caught 26 of 30 mutants over all modules
+and 14 of 20 in control logic in sign-off runs R32 to R34, both at their
+bars. One mutant was set aside by the command. With the checks added
+in 92a2b3e, the same draw caught 27 of 30 and 16 of 20 in R35. The
+survivors of R32's draw are listed below, with the run that fails on
+each mutant where a check was added.
 
 =====  ==========================================  =====================================  ===============================
 Draw   Place                                       Change                                 Outcome
@@ -903,12 +904,9 @@ The mutant bench of R32, built again with these runs, failed on each of
 the three mutants in the run named above and on no other run, still
 failed on each of the 40 mutants that the draw had caught, in the same
 run, and passed every run unmutated. The lines below are from those
-runs. The sign-off command's bench check passes all twelve runs, which
-took 13.7 s of CPU time against 13.0 s in R32, and ``make sim-eco``
-passes all 49 runs in the project's simulator. The sign-off command's
-mutant check on these sources, with the same draw, caught 27 of 30
-mutants over all modules and 16 of 20 in control logic, against bars
-of 26 and 14.
+runs. In R35 the sign-off command's bench check passed all twelve runs
+(section 6), and ``make sim-eco`` passed all 49 runs in the project's
+simulator.
 
 ::
 

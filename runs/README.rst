@@ -80,6 +80,10 @@ R32     08a05f3  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --       
 R32     08a05f3  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r32_signoff_and_handoff.rst
 R33     08a05f3  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r33_clean_make_signoff.rst
 R33     08a05f3  mcs_top   1.3 sign-off, stop   --      --     --      --        --     6,892     r33_clean_make_signoff.rst
+R34     e1085bf  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r34_clean_make_signoff.rst
+R34     e1085bf  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r34_clean_make_signoff.rst
+R35     07db83a  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r35_clean_make_signoff.rst
+R35     07db83a  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r35_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -131,4 +135,7 @@ command's. R32 is one ``make signoff`` from a clean checkout of
 reports built in the same clone; a by-hand command in that clone
 failed one of the project's checks on file dates. R33 is one ``make
 signoff`` from another clean checkout of 08a05f3, with nothing else
-run in it, stopped before the top's sign-off had finished.
+run in it, stopped before the top's sign-off had finished. R34 and R35
+are whole ``make signoff`` runs from clean checkouts of e1085bf and of
+07db83a, whose bench adds three checks, each failing only on listed
+items; R35 also built the hand-off views and lane reports.
