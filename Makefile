@@ -31,11 +31,15 @@ GDS_WORDS       := $(GDS_VERSION) $(GDS_MERGE)
 # there rebuilds nothing.
 # $(call stamp,FILE,INPUTS,WORDS)
 # The lines run under make -n as well, so that a dry run lists only
-# the steps whose inputs changed.
+# the steps whose inputs changed. Each make writes the new content to a
+# file of its own: CI's two lanes look at the same stamps at once, and
+# with one shared file each could compare the stamp with the other's
+# half-written copy, see a change, and remove the folder that the other
+# was reading.
 define stamp
 	+@mkdir -p $(dir $(1))
-	+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+	+@new=$$(mktemp $(1).new.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$new && \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "changed: $(1)"; fi
 endef
 
 .PHONY: FORCE
