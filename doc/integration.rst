@@ -33,7 +33,7 @@ placed cells           43,442 in the top and 29,001 in each partition,
 =====================  ==============================================
 
 The figures in these notes come from the layouts of release 1.3, which
-run R35 built from a clean checkout of commit 07db83a. Release 1.3
+run R36 built from a clean checkout of commit aa9e597. Release 1.3
 mends four faults of release 1.2 and lays both levels out again with
 the flow and floorplans of release 1.1 (*Velan-MCS specification*,
 section 13). It changes no pin, port, outline or register address, and
@@ -43,8 +43,8 @@ configuration registers no longer copies the others, a request to a
 bank's open row wins a tie, and every count read over the ring
 restarts with the ring reset (section 5). The figures were read from
 the flow's finish-stage and stitch reports, its views and the
-lane-window reports of R35, unless a section names another source. In
-R35 the sign-off command gave SIGNOFF PASS for the partition, with 29
+lane-window reports of R36, unless a section names another source. In
+R36 the sign-off command gave SIGNOFF PASS for the partition, with 29
 checks passed, and SIGNOFF OPEN for the top, with 30 checks passed and
 its throughput goal open (see the README).
 Section 10.3 lists the figures that come from elsewhere or are
@@ -109,7 +109,7 @@ and 19 of VSS at a pitch of 6.48 um, and its signal pins on M5.
 The SoC provides the clocks below. They are asynchronous to each other
 and must run while their reset is low. Insertion is measured from the
 block pin to the clock pins of the top's registers at the slow (SS) and
-fast (FF) corners, in the finish-stage clock reports of run R35. For
+fast (FF) corners, in the finish-stage clock reports of run R36. For
 ``clk_ch<i>`` the range covers the eight lanes.
 
 ==========  ========================  =======  ======  ==============  ==============  ==============
@@ -251,7 +251,7 @@ arrival carries 5% OCV on the part of its path that the bits and
 and the route to it adds up to 30 ps.
 
 The worst figures of the eight placements in the sixteen lane-window
-reports of R35 at the partition pins are given below. Every placement
+reports of R36 at the partition pins are given below. Every placement
 holds both limits at both corners.
 
 =============================  ==============  ==============  ==============
@@ -275,7 +275,7 @@ the south strip and nothing else, since the shift constraints give the
 command outputs no hold check (release 1.1). None of the top's 2,735
 hold buffers lies on these paths. ``make lanes`` judges the lane there
 as well, with the same limits, and all sixteen reports at the block
-pins of R35 hold them.
+pins of R36 hold them.
 
 =============================  ==============  ==============  ==============
 Item at the block pins         SS              FF              Limit
@@ -302,7 +302,7 @@ The block has 36 scan chains. Chains 0 to 3 are the top's, and chains
 switched to ``scan_clk``. Outside scan both must be held low.
 
 The chain lengths below are taken from the stitch reports of both
-levels in R35. The chain of about 1,200 flip-flops in *Velan-MCS
+levels in R36. The chain of about 1,200 flip-flops in *Velan-MCS
 specification, section 8* is the estimate made before synthesis.
 
 ==============  =============================  ==========  ==============
@@ -340,11 +340,11 @@ levels, because their drops add. The top takes 2% and each partition
 for each ``fakeregfile_128x64``, 48 mW in all, on top of their
 Liberty's energy of 1.345 pJ for each edge at a clock pin.
 
-In the sign-off run R35 the block takes 113.3 mW with the throughput
+In the sign-off run R36 the block takes 113.3 mW with the throughput
 run's activity, of which its macros take 99.4 mW, the eight
 partitions 24.1 mW of it (3.01 mW each) and the 16 SRAMs the rest. In the throughput run of release 1.1 (R20) the SRAM clock
 gates passed 11,206 of the 24,006 edges that the SRAM clock pins would
-take ungated. In R35 the partition's drop is 0.213% on VDD and 0.181% on
+take ungated. In R36 the partition's drop is 0.213% on VDD and 0.181% on
 VSS against its 1%, and the top's 0.833% on
 VDD and 0.560% on VSS against its 2%. The sum
 of both levels is 1.046% on VDD and
@@ -395,14 +395,14 @@ constraints        ``LEVEL_func_SS.sdc`` and so on  SS, TT and FF, func and shif
 =================  ===============================  ================================
 
 ``make handoff-eco`` writes the same views for release 1.3 from the
-layouts of the release tree (``build/release_1_3``). In R35 every view
-was built from the layouts of a clean checkout of 07db83a, and the
-manifest names 07db83a and R35 for all 32 of them. All 18 view steps,
+layouts of the release tree (``build/release_1_3``). In R36 every view
+was built from the layouts of a clean checkout of aa9e597, and the
+manifest names aa9e597 and R36 for all 32 of them. All 18 view steps,
 18 loads, both GDS loads and both pin maps passed. ``make lanes-eco``
 writes one lane-window report per placement and corner at the
 partition pins and one per lane and corner at the block pins, 32 in
 all, and judges each against the limits of section 6.2. All 32 reports
-of R35 pass. ``make handoff`` and ``make lanes`` still give release
+of R36 pass. ``make handoff`` and ``make lanes`` still give release
 1.1's views and reports, as R21 built them.
 
 10.2 Limits of the views
@@ -426,7 +426,7 @@ parasitics        Corners. The kit has one set of extraction rules, so the
                   three files hold the same extraction. It is the flow's
                   extraction, not the sign-off command's. The partition's
                   worst setup slack at SS reads +38.4 ps on it, against
-                  +71.8 ps in sign-off run R35.
+                  +71.8 ps in sign-off run R36.
 constraints       Credit for the clock path that a launching register shares
                   with the reference register of its budget. On the
                   partition at SS, output paths read up to 13.2 ps less
@@ -454,15 +454,15 @@ reports of the release 1.3 layouts.
 ============================  ==============================================
 Figure                        Source
 ============================  ==============================================
-delays at the pins,           the hand-off view script on the top of R35,
+delays at the pins,           the hand-off view script on the top of R36,
 section 6.1                   one session per corner on the flow's
                               extraction
-IR drop and power, section 8  sign-off run R35, both levels, and the
+IR drop and power, section 8  sign-off run R36, both levels, and the
                               SRAM clock edges of R20 (release 1.1)
-strip cells, section 6.2      the lane reports of R35, which trace each
+strip cells, section 6.2      the lane reports of R36, which trace each
                               command port back to its partition pin, and
                               the top's hold-buffer report of R30, whose
-                              top layout R35 rebuilt byte for byte
+                              top layout R36 rebuilt byte for byte
 slack at the pins against     one timing session of the R15 partition at
 the block, section 10.2       SS under each set of constraints. The top,
                               the FF corner and release 1.3 were not

@@ -62,7 +62,7 @@ scripts stay in the tree and run at commit 258efb1.
 1.3 Sign-off
 ------------
 
-One ``make signoff`` from a clean checkout of 07db83a (R35) gave
+One ``make signoff`` from a clean checkout of aa9e597 (R36) gave
 ``SIGNOFF PASS mcs_chan_eco`` (29 checks) and ``SIGNOFF OPEN
 mcs_top_eco`` (30 checks passed, open: goals), judging the rows of
 record. The top's one open item is the throughput goal, a listed miss.

@@ -838,7 +838,7 @@ The sign-off benches hold twelve runs each, so the new runs run in
 The top's draw on release 1.3 caught 26 of 30 mutants over all modules
 and 14 of 20 in control logic in sign-off runs R32 to R34, both at their
 bars. One mutant was set aside by the command. With the checks added
-in 92a2b3e, the same draw caught 27 of 30 and 16 of 20 in R35. The
+in 92a2b3e, the same draw caught 27 of 30 and 16 of 20 in R35 and R36. The
 survivors of R32's draw are listed below, with the run that fails on
 each mutant where a check was added.
 
@@ -904,9 +904,9 @@ The mutant bench of R32, built again with these runs, failed on each of
 the three mutants in the run named above and on no other run, still
 failed on each of the 40 mutants that the draw had caught, in the same
 run, and passed every run unmutated. The lines below are from those
-runs. In R35 the sign-off command's bench check passed all twelve runs
-(section 6), and ``make sim-eco`` passed all 49 runs in the project's
-simulator.
+runs. In R35 and R36 the sign-off command's bench check passed all
+twelve runs (section 6), and ``make sim-eco`` passed all 49 runs in the
+project's simulator.
 
 ::
 

@@ -84,6 +84,8 @@ R34     e1085bf  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --       
 R34     e1085bf  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r34_clean_make_signoff.rst
 R35     07db83a  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r35_clean_make_signoff.rst
 R35     07db83a  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r35_clean_make_signoff.rst
+R36     aa9e597  mcs_chan  1.3 sign-off, clean  +71.8   0      +10.8   --        0      4,518     r36_clean_make_signoff.rst
+R36     aa9e597  mcs_top   1.3 sign-off, clean  +103.7  0      +11.1   --        0      6,892     r36_clean_make_signoff.rst
 ======  =======  ========  ===================  ======  =====  ======  ========  =====  ========  =========================
 
 R01 ran with ``BATCH_DEPTH`` at 48 and R02 on the top's first RTL. R02
@@ -138,4 +140,6 @@ signoff`` from another clean checkout of 08a05f3, with nothing else
 run in it, stopped before the top's sign-off had finished. R34 and R35
 are whole ``make signoff`` runs from clean checkouts of e1085bf and of
 07db83a, whose bench adds three checks, each failing only on listed
-items; R35 also built the hand-off views and lane reports.
+items; R35 also built the hand-off views and lane reports. R36 is the
+same at aa9e597, which mends a race in CI between the stamps of its two
+lanes, with the hand-off views, lane reports and CI run on it.

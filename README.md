@@ -15,9 +15,9 @@ eight times, groups row hits per bank and releases one command per
 subchannel cycle in least-finish-time order across the banks that
 report ready.
 
-![Routed top level of release 1.3, run R30 in the working tree of 7482011, rebuilt byte for byte by R35 from a clean checkout of 07db83a; drawn by flow/top_picture.tcl](doc/layout.png)
+![Routed top level of release 1.3, run R30 in the working tree of 7482011, rebuilt byte for byte by R36 from a clean checkout of aa9e597; drawn by flow/top_picture.tcl](doc/layout.png)
 
-**Status: release 1.3 is not signed off. In R35, one `make signoff` from a clean checkout of 07db83a, `mcs_chan_eco` gives SIGNOFF PASS and `mcs_top_eco` SIGNOFF OPEN: every check of the top passes but its goals, where `accepted_per_kcycle` is 1,570 against 1,900. Of the project's checks that follow, only the partition's start utilization fails. Both misses are listed in `signoff/pending`, and nothing else failed. Only SIGNOFF PASS is signed off.**
+**Status: release 1.3 is not signed off. In R36, one `make signoff` from a clean checkout of aa9e597, `mcs_chan_eco` gives SIGNOFF PASS and `mcs_top_eco` SIGNOFF OPEN: every check of the top passes but its goals, where `accepted_per_kcycle` is 1,570 against 1,900. Of the project's checks that follow, only the partition's start utilization fails. Both misses are listed in `signoff/pending`, and nothing else failed. Only SIGNOFF PASS is signed off.**
 Release 1.3 mends four faults of release 1.2 (*Velan-MCS specification*,
 section 13). Each partition copies its four configuration registers
 into the subchannel domain one by one, a batch successor competes with
@@ -35,7 +35,7 @@ Release 1.2's ECO scripts (`flow/patch*`, `scripts/eco_checks.mk`,
 and run at 258efb1. *Velan-MCS release notes* gives what each release
 changed.
 
-One `make signoff` from a clean checkout of 07db83a (run R35) rebuilt
+One `make signoff` from a clean checkout of aa9e597 (run R36) rebuilt
 release 1.1 with R21's digests beside both release levels, and signed
 both off side by side, judging the rows of record that R31 wrote. It
 gave `SIGNOFF PASS mcs_chan_eco` (29 checks) and `SIGNOFF OPEN
@@ -45,60 +45,60 @@ caught 27 of 30 and 16 of 20 in control logic, against bars of 26 and
 `utilization` failed on the partition's start. The partition's
 equivalence and the 49 bench runs with the bound checks then passed,
 and make exited non-zero on the utilization check. In the same clone
-the hand-off views and the 32 lane reports of 07db83a then all passed.
+the hand-off views and the 32 lane reports of aa9e597 then all passed.
 Release 1.1's hold-buffer target, the partition's start utilization
 and the steady-state throughput goal stay open, listed in
-`signoff/pending`. The commits after 07db83a change only documents and
+`signoff/pending`. The commits after aa9e597 change only documents and
 run records.
 
 ## Targets of release 1.3
 
 The table gives each target against release 1.2's figure (R26, R28)
 and release 1.3's, with the run and commit that made it. R30 laid
-release 1.3 out in the working tree of 7482011, and R35 is one `make
-signoff` from a clean checkout of 07db83a, whose layouts equal R30's
-byte for byte, as did those of R31 to R34. Figures marked *est.* rest on
+release 1.3 out in the working tree of 7482011, and R36 is one `make
+signoff` from a clean checkout of aa9e597, whose layouts equal R30's
+byte for byte, as did those of R31 to R35. Figures marked *est.* rest on
 the SRAMs' typical-only Liberty.
 
 | Target | Bound | 1.2 | 1.3 | Run, commit | State |
 |---|---|---|---|---|---|
-| Fault 1: a write copies only its own register | test `config_copy`, both benches | fails | passes | R30, R35 | met |
-| Fault 2: own finish time, open row wins a tie | test `batch_order`, cases a, e, k, t | fails | passes | R30, R35 | met |
-| Fault 3: VT held against the exact least pending finish | test `vt_release` | fails | passes | R30, R35 | met |
-| Fault 4: no held count changes within a core period of a load | test `discard_copy` with the count load check | 12 faults a copy | 0 | R30, R35 | met |
-| 1.1 databases, views and GDS rebuilt by make | R21's digests | 20 of 20 | 20 of 20 | R35, 07db83a | met |
-| Ports, pins, pin order, outline against 1.1, both levels | sign-off `frozen` | top refused (tool) | 4 of 4 items at each level | R35, 07db83a | met |
-| Partition abstract | 1.1's byte for byte | equal | equal | R30, R35 | met |
-| Partition setup, func / shift, SS | at least 0 | +65.6 / +1,403.0 ps | +71.8 / +1,404.5 ps (the flow's own report: +38.4 ps, on a configuration copy under its maximum delay) | R35, 07db83a | met |
-| Partition hold, func / shift, FF | at least 0 | +12.8 / +10.4 ps | +12.3 / +10.8 ps | R35, 07db83a | met |
-| Top setup, func SS | at least +19.3 ps (1.1 target) | +71.8 ps | +103.7 ps (the flow's report: +91.0 ps) | R35, 07db83a | met |
-| Top setup, shift SS | at least 0 | +701.4 ps | +772.4 ps | R35, 07db83a | met |
-| Top hold, func / shift, FF | at least 0 | +9.2 / +11.1 ps | +11.1 / +11.1 ps | R35, 07db83a | met |
-| Flat timing, setup func SS / hold func FF / hold shift FF | at least 0 | +53.8 / +7.5 / +11.0 ps | +38.4 / +4.1 / +11.3 ps | own check, R35 | met |
-| Lane window at the partition pins, eight placements, SS / FF | at most 50 ps | 28.5 to 29.2 / 12.5 to 13.0 ps | 28.4 to 29.3 / 13.0 to 13.4 ps | `make lanes-eco`, R35 | met |
-| Lane window at the top's pins, eight lanes, SS / FF | at most 50 ps | 29.5 to 31.1 / 14.4 to 15.4 ps | 29.3 to 31.3 / 14.8 to 15.4 ps | `make lanes-eco`, R35 | met |
-| `clk_fwd` after the window's centre, both pin sets | 833 +/- 60 ps | 805.9 to 851.5 ps | 808.0 to 855.3 ps | `make lanes-eco`, R35 | met |
+| Fault 1: a write copies only its own register | test `config_copy`, both benches | fails | passes | R30, R36 | met |
+| Fault 2: own finish time, open row wins a tie | test `batch_order`, cases a, e, k, t | fails | passes | R30, R36 | met |
+| Fault 3: VT held against the exact least pending finish | test `vt_release` | fails | passes | R30, R36 | met |
+| Fault 4: no held count changes within a core period of a load | test `discard_copy` with the count load check | 12 faults a copy | 0 | R30, R36 | met |
+| 1.1 databases, views and GDS rebuilt by make | R21's digests | 20 of 20 | 20 of 20 | R36, aa9e597 | met |
+| Ports, pins, pin order, outline against 1.1, both levels | sign-off `frozen` | top refused (tool) | 4 of 4 items at each level | R36, aa9e597 | met |
+| Partition abstract | 1.1's byte for byte | equal | equal | R30, R36 | met |
+| Partition setup, func / shift, SS | at least 0 | +65.6 / +1,403.0 ps | +71.8 / +1,404.5 ps (the flow's own report: +38.4 ps, on a configuration copy under its maximum delay) | R36, aa9e597 | met |
+| Partition hold, func / shift, FF | at least 0 | +12.8 / +10.4 ps | +12.3 / +10.8 ps | R36, aa9e597 | met |
+| Top setup, func SS | at least +19.3 ps (1.1 target) | +71.8 ps | +103.7 ps (the flow's report: +91.0 ps) | R36, aa9e597 | met |
+| Top setup, shift SS | at least 0 | +701.4 ps | +772.4 ps | R36, aa9e597 | met |
+| Top hold, func / shift, FF | at least 0 | +9.2 / +11.1 ps | +11.1 / +11.1 ps | R36, aa9e597 | met |
+| Flat timing, setup func SS / hold func FF / hold shift FF | at least 0 | +53.8 / +7.5 / +11.0 ps | +38.4 / +4.1 / +11.3 ps | own check, R36 | met |
+| Lane window at the partition pins, eight placements, SS / FF | at most 50 ps | 28.5 to 29.2 / 12.5 to 13.0 ps | 28.4 to 29.3 / 13.0 to 13.4 ps | `make lanes-eco`, R36 | met |
+| Lane window at the top's pins, eight lanes, SS / FF | at most 50 ps | 29.5 to 31.1 / 14.4 to 15.4 ps | 29.3 to 31.3 / 14.8 to 15.4 ps | `make lanes-eco`, R36 | met |
+| `clk_fwd` after the window's centre, both pin sets | 833 +/- 60 ps | 805.9 to 851.5 ps | 808.0 to 855.3 ps | `make lanes-eco`, R36 | met |
 | Hold buffers in the top | at most 1,500 (1.1 target) | 3,320 | 2,735 | R30 | open, listed |
 | Hold buffers between a command or `clk_fwd` pin and the top's pin | none | 0 | 0 | R30 | met |
-| Top placed cells / cell area | at most 46,500 / 7,100 um^2 | 44,278 / 6,907.0 um^2 | 43,442 / 6,892.2 um^2 | R35, 07db83a | met |
-| Top power, throughput run | at most 115 mW | 104.8 mW *est.* | 113.3 mW *est.* (the longer workload run moves the activity) | R35, 07db83a | met |
-| Partition cells, synthesized / placed | about 24,000, 25% allowed | 22,739 / 26,448 | 24,730 / 29,001 | R35, 07db83a | met |
-| `clk_ch` in the partition, insertion / skew, SS | 350 / 80 ps | 202.8 / 14.6 ps (mean, R26) | 206.8 / 15.4 ps | R35 | met |
-| `clk_core` insertion / skew, SS | 350 / 80 ps | 319.3 / 74.9 ps | 336.7 / 65.5 ps | R35 | met |
-| Clock slew at the clock pins, TT | 60 ps | 29.2 ps, partition 37.0 ps | 29.1 ps (the flow's report: 33.3 ps), partition 31.9 ps | R35 | met |
-| Static IR drop, partition VDD / VSS | 1% | 0.168 / 0.167% | 0.213 / 0.181% | R35 | met |
-| Static IR drop, top VDD / VSS, and the sum | 2%, 3% | 0.746 / 0.946%, 1.113% | 0.833 / 0.560%, 1.045% | R35, own check | met |
-| SLVT share of all cells | 28% | 1.6% | 2.8% of 275,450 | own check, R35 | met |
-| Scan chains | all 36 shift, balanced | 36 of 36, longest 2,252 | 36 of 36; top 2,251 to 2,252, partition 1,834, 1,834, 1,834, 122 | own check, R35 | met |
-| Partition start utilization | 58 +/- 0.5% (floorplan target) | within it (R28) | 61.6% | own check, R35 | open, listed |
-| `accepted_per_kcycle`, steady state | at least 1,900 | 2,000 before the first stall (1,070 to 1,570 in steady state on the 1.2 RTL) | 1,570 (sign-off bench), 1,074 to 1,570 over four seeds | R30, R35 | open, listed |
-| `release_per_kcycle` | at least 950 | 1,000 | 1,000 at the top, 990 with the partition as the level under test | R35 | met |
-| Mutants at the partition, all / control | 85% / 70% | 100% / 95% | 96.7% / 85% | R35 | met |
-| Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 90% / 80% (27 of 30, 16 of 20) | R35, 07db83a | met |
-| Coverage, lines and branches | 90% | partition 100, 100%; top 99.7, 99.4% | partition 100, 100%; top 99.7, 99.4% | R35 | met |
-| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | PASS (R28) | SIGNOFF PASS, 29 checks, `record` judged | R35, 07db83a | met |
-| Sign-off, `mcs_top_eco` | SIGNOFF PASS | OPEN on `frozen` (R28) | SIGNOFF OPEN, 30 checks passed, open: goals (`accepted_per_kcycle`, listed) | R35, 07db83a | open |
-| CI (`make ci`, empty HOME) | under 20 minutes | 892 s (R29) | 824 s, 12 of 12 steps, beside the top sign-offs of R34 and R35 | clean clone of 07db83a | met |
+| Top placed cells / cell area | at most 46,500 / 7,100 um^2 | 44,278 / 6,907.0 um^2 | 43,442 / 6,892.2 um^2 | R36, aa9e597 | met |
+| Top power, throughput run | at most 115 mW | 104.8 mW *est.* | 113.3 mW *est.* (the longer workload run moves the activity) | R36, aa9e597 | met |
+| Partition cells, synthesized / placed | about 24,000, 25% allowed | 22,739 / 26,448 | 24,730 / 29,001 | R36, aa9e597 | met |
+| `clk_ch` in the partition, insertion / skew, SS | 350 / 80 ps | 202.8 / 14.6 ps (mean, R26) | 206.8 / 15.4 ps | R36 | met |
+| `clk_core` insertion / skew, SS | 350 / 80 ps | 319.3 / 74.9 ps | 336.7 / 65.5 ps | R36 | met |
+| Clock slew at the clock pins, TT | 60 ps | 29.2 ps, partition 37.0 ps | 29.1 ps (the flow's report: 33.3 ps), partition 31.9 ps | R36 | met |
+| Static IR drop, partition VDD / VSS | 1% | 0.168 / 0.167% | 0.213 / 0.181% | R36 | met |
+| Static IR drop, top VDD / VSS, and the sum | 2%, 3% | 0.746 / 0.946%, 1.113% | 0.833 / 0.560%, 1.045% | R36, own check | met |
+| SLVT share of all cells | 28% | 1.6% | 2.8% of 275,450 | own check, R36 | met |
+| Scan chains | all 36 shift, balanced | 36 of 36, longest 2,252 | 36 of 36; top 2,251 to 2,252, partition 1,834, 1,834, 1,834, 122 | own check, R36 | met |
+| Partition start utilization | 58 +/- 0.5% (floorplan target) | within it (R28) | 61.6% | own check, R36 | open, listed |
+| `accepted_per_kcycle`, steady state | at least 1,900 | 2,000 before the first stall (1,070 to 1,570 in steady state on the 1.2 RTL) | 1,570 (sign-off bench), 1,074 to 1,570 over four seeds | R30, R36 | open, listed |
+| `release_per_kcycle` | at least 950 | 1,000 | 1,000 at the top, 990 with the partition as the level under test | R36 | met |
+| Mutants at the partition, all / control | 85% / 70% | 100% / 95% | 96.7% / 85% | R36 | met |
+| Mutants at the top, all / control | 85% / 70% | 86.7% / 80% | 90% / 80% (27 of 30, 16 of 20) | R36, aa9e597 | met |
+| Coverage, lines and branches | 90% | partition 100, 100%; top 99.7, 99.4% | partition 100, 100%; top 99.7, 99.4% | R36 | met |
+| Sign-off, `mcs_chan_eco` | SIGNOFF PASS | PASS (R28) | SIGNOFF PASS, 29 checks, `record` judged | R36, aa9e597 | met |
+| Sign-off, `mcs_top_eco` | SIGNOFF PASS | OPEN on `frozen` (R28) | SIGNOFF OPEN, 30 checks passed, open: goals (`accepted_per_kcycle`, listed) | R36, aa9e597 | open |
+| CI (`make ci`, empty HOME) | under 20 minutes | 892 s (R29) | 897 s, 12 of 12 steps | clean clone of aa9e597, R36 | met |
 
 Release 1.2's figures against release 1.1, and release 1.1's against
 1.0, stand in *Velan-MCS release notes*, sections 2 and 3. Release 1.0
@@ -137,8 +137,8 @@ Liberty at SS, TT and FF (each written in a session of its own), SPEF
 at each corner and the SDC of both modes at the pins, lists each in a
 manifest and loads each once as integration would. `make lanes-eco`
 writes the 32 lane-window reports, at the partition pins and at the
-top's own ports, and judges each against the limits. In R35 both ran
-in a clean checkout of 07db83a. The manifest names 07db83a and R35 for
+top's own ports, and judges each against the limits. In R36 both ran
+in a clean checkout of aa9e597. The manifest names aa9e597 and R36 for
 all 32 views, and all 18 view steps, 18 loads, both GDS loads and both
 pin maps passed. All 32 lane reports passed. `make
 handoff` and `make lanes` still give the views and reports of release
@@ -158,7 +158,7 @@ handoff` and `make lanes` still give the views and reports of release
   135 flip-flops in each slice, which release 1.3 does not make. Until
   release 1.2 the figure was taken over 600 cycles after 100 of
   warm-up, before the first stall, and read 2,000.
-- The top's draw in R35 caught 27 of 30 and 16 of 20 in control
+- The top's draw in R36 caught 27 of 30 and 16 of 20 in control
   logic. Of its survivors, partition 0's `miss_cost` copy whose source
   hold loads in every cycle changes nothing that the ports show, and
   *Velan-MCS verification*, section 8, explains the others. Its
@@ -263,7 +263,7 @@ in `tools/README.rst`.
 
 Release 1.3 is built from this checkout. Release 1.1's sources and
 layout scripts are those of this checkout too, and make rebuilds its
-layouts byte for byte (R35), so `make signoff-1.1` runs its own
+layouts byte for byte (R36), so `make signoff-1.1` runs its own
 sign-off on them, and `git checkout acf7f72` gives its release commit.
 Release 1.2 is built with `git checkout 258efb1` and `make signoff`, as
 R28 did, and release 1.0 with `git checkout f6098a1` and `make
@@ -300,7 +300,7 @@ count rebuilds release 1.1.
 `runs/signoff.csv`, and its `record` check fails when one has moved by
 more than 2%. After a change that moves them, `make record-eco` writes
 the release rows afresh, and they are committed with the change. R31
-wrote the release rows, and R35 judged them.
+wrote the release rows, and R36 judged them.
 
 CI runs the lock, design, bench, coverage and mutant checks of the two
 release configurations on the patched copy (`ci-bench-chan-eco`,
